@@ -128,6 +128,10 @@ Kind Name         src, handle, info When
 For an any-source receive that finds no match, ``src`` is the event's field,
 as given.
 
+Each slice has 256 header entries. A stored header takes the lowest-numbered
+entry of its slice that is free after every earlier event, and an entry is
+free again for every event after the one that removed its header.
+
 4. Behaviour
 ============
 
