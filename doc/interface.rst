@@ -170,14 +170,20 @@ left. Refused inserts still advance the arrival count.
 4.4 Ageing
 ----------
 
-Before an insert with stamp ``S`` is stored, every stored header whose stamp
-``h`` has ``(S - h) mod 2^24`` of 2^23 or more is removed and answered with
-an aged spill result. These results come after the results of all earlier
-events and before the insert's own. When several headers are spilled ahead of
-one insert, their order among themselves is free. A header whose stamp is
-younger than that bound is never spilled. A load of the arrival count
-(section 5) can make headers old in this sense; they are spilled ahead of
-the next insert.
+Before an insert with stamp ``S`` is stored, each slice gives up its oldest
+header ``h`` for as long as ``(S - h) mod 2^24`` is 2^23 or more. Each header
+given up is removed and answered with an aged spill result. These results
+come after the results of all earlier events and before the insert's own.
+When several headers are spilled ahead of one insert, their order among
+themselves is free. A header whose stamp is younger than that bound is never
+spilled. Ageing is judged ahead of every insert that is not an error, stored
+or refused, and before its refusal is judged.
+
+A load of the arrival count (section 5) can make headers old in this sense,
+and they are spilled ahead of the next insert. The count should only be
+loaded forward of every stored stamp. A load back into the range of stored
+stamps leaves the headers stamped at or after the loaded value in place, and
+their order against later inserts is then free.
 
 4.5 Order of requests that meet
 -------------------------------
