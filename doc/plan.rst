@@ -2,9 +2,528 @@
 .. plan.rst  Specification of umq_top and umq_slice
 .. ===========================================================================
 
-===========================
+============================
 Cantanhede-UMQ specification
-===========================
+============================
+
+1. Design
+=========
+
+Cantanhede-UMQ (``umq_top``) is the unexpected-message match index of an
+800 Gb/s NIC, built in ASAP7 for an 840 ps core clock. It holds MPI headers
+that arrived before a matching receive was posted, and hands each one to the
+first receive that claims it, oldest first. What is seen at the ports and
+registers is specified in the Cantanhede-UMQ interface specification. This
+document gives the organisation behind those ports, its budgets and its
+physical plan. Stage-by-stage detail of a slice is in the slice design
+description.
+
+A spine takes one event per cycle at the south edge, stamps it, and steers
+it to one of eight slices or to all eight. Each slice (``umq_slice``) is a
+hardened partition that holds a multibit trie in ten SRAM macros and serves
+the sources with ``src[2:0]`` equal to its index. The spine returns exactly
+one result per event, in event order.
+
+An event flows as follows. The intake captures it, decodes and stamps it,
+takes a credit for each slice it goes to, enters it in the order queue and
+sends it up the request bus (REQ) through one station to the slice port. The
+slice walks its trie from the root through the source level, four tag levels
+and the header store, one SRAM read per level, and returns a reply down the
+reply bus (RSP) through one station into its reply queue at the south end.
+The result stage takes the head of the order queue, pops its reply (or all
+eight replies of an any-source receive, reduced to the oldest), builds the
+result word and presents it on ``res_*``. The verdict on an any-source
+receive goes up the commit bus (CMT). Each slice reports its oldest live
+stamp and its occupancy on its status bus (STS), from which the intake
+decides ageing. The arrangement is sketched below.
+
+::
+
+           west (mirrored)        spine          east
+        +-----------------+   +----------+   +-----------------+
+        |    u_slice_6    |   |          |   |    u_slice_7    |  pair 3
+        +-----------------+   |   mid    |   +-----------------+
+        |    u_slice_4    |   | station  |   |    u_slice_5    |  pair 2
+        +-----------------+   |          |   +-----------------+
+        |    u_slice_2    |   |   near   |   |    u_slice_3    |  pair 1
+        +-----------------+   | station  |   +-----------------+
+        |    u_slice_0    |   |          |   |    u_slice_1    |  pair 0
+        +-----------------+   |south end |   +-----------------+
+                      APB     ev_*  res_*     scan      (south edge)
+
+The main figures are listed below. Figures marked planned or estimated rest
+on this document's derivations, not on any run.
+
+=============================== ============================== ===============
+Item                            Value                          Basis
+=============================== ============================== ===============
+Core clock                      840 ps (1.19 GHz)              requirement
+APB clock                       10 ns, asynchronous to core    requirement
+Cells per slice                 26,000                         estimated
+Cells of the top's own logic    12,000                         estimated
+SRAM macros                     80 (ten per slice)             plan
+Walk contexts per slice         16 (WALKS, 12 to 24)           planned
+Uncontended latency             15 cycles (limit 20)           planned
+Sustained throughput            0.9 events per cycle or more   requirement
+Slice outline (core)            about 181 x 205.5 um           estimated
+Top outline                     410.04 x 860.04 um             plan
+Idle over full-load power       15% or less                    requirement
+SLVT share at each level        25% or less                    requirement
+Static IR drop                  2% per rail (0.5% + 1.5%)      requirement
+=============================== ============================== ===============
+
+2. Operations and results
+=========================
+
+Every accepted event is stamped, steered and answered. The event word, the
+result word and the register map are given bit by bit in the interface
+specification (sections 2, 3 and 5) and are not repeated here. The mapping
+from events to slice requests and results is listed below.
+
+=========================== ============= ========== ==========================
+Event                       Slice request Slices     Result kinds
+=========================== ============= ========== ==========================
+insert                      0 insert      ``src``    stored (0), refused (1)
+receive, fixed source       1 receive     ``src``    matched (2), no match (3)
+receive, any source         2 any-source  all eight  matched (2), no match (3)
+cancel                      3 cancel      ``src``    cancelled (4),
+                                                     not found (5)
+spill, issued by the spine  4 spill       one        aged spill (6), or none
+op 3, or a flag on an       none          none       error (7)
+insert or a cancel
+=========================== ============= ========== ==========================
+
+"``src``" means slice ``src[2:0]``. The ``any_tag`` flag of a receive travels
+as ``req_any_tag``. Stamps, the arrival count and their order are as the
+interface specification (section 2) defines them.
+
+A slice echoes the request's source, handle and length in every reply that
+carries the event's fields (stored, refused, no match, not found). A stored
+reply carries in ``rsp_len`` the entry index (bits 15:8) and the stamp's low
+byte (bits 7:0). A stored header takes the lowest-numbered free entry of its
+slice, judged after every earlier event (section 4.2).
+
+Error events never reach a slice. The intake puts their result word (kind
+7, with the event's source, handle and length) in a two-entry local queue,
+and the result stage presents it when its turn comes in the order queue.
+
+An any-source receive goes to all eight slices. Each replies with its
+candidate (kind 2, with the header's stamp) or with kind 3. The result stage
+takes the oldest candidate, returns it as matched, and sends commit to its
+slice and cancel to the rest. When every slice replies kind 3, the result is
+no match with the event's source.
+
+A spill is an event that the spine issues on its own (section 6.5). Its
+kind 6 reply becomes an aged spill result in the spill's place in the order.
+Its kind 3 reply is discarded, produces no result, and only returns the
+credit.
+
+3. Slice memories and formats
+=============================
+
+3.1 Memories
+------------
+
+Each slice holds ten macros behind the wrappers ``umq_sram_64x256`` and
+``umq_sram_256x128``. Every node holds, for each child, a pointer and the
+oldest stamp below it, and names its oldest child, so a walk can follow the
+oldest branch and a removal can recompute a node from one read. The levels
+are listed below.
+
+========== ============================ ========= =============================
+Level      Storage                      Entries   Contents of one entry
+========== ============================ ========= =============================
+root       flops                        1 node    64 children (one per SRC
+                                                  node): valid, oldest stamp,
+                                                  and the SRC node's oldest
+                                                  child (3 b)
+SRC        1 fakeram7_64x256            64 x 256  8 sources: valid, T1 pointer
+                                                  (6 b), stamp (24 b); the
+                                                  oldest index is in the root
+T1 to T3   2 fakeram7_64x256 each,      64 x 512  16 children: valid, pointer
+           side by side                           (6 b), stamp (24 b); oldest
+                                                  index (4 b); 500 b used
+T4         2 fakeram7_64x256            64 x 512  16 children: header pointer
+                                                  (8 b), stamp (24 b); 512 b
+T4 summary flops, beside T4             64 x 20   16 valid bits and the oldest
+                                                  index of each T4 node
+HDR        1 fakeram_256x128            256 x 128 handle, length, source, tag,
+                                                  stamp, next and back
+                                                  pointers; tail pointer in a
+                                                  chain's head
+========== ============================ ========= =============================
+
+The exact layout of each word is the slice design description's.
+
+3.2 Indexing
+------------
+
+A source's slice-local index is ``src[11:3]``. Its SRC node is ``src[11:6]``
+and its child in that node is ``src[5:3]``, so SRC needs no allocation. Tag
+level n (1 to 4) is indexed by ``tag[19-4n:16-4n]``. A key (source, tag)
+therefore has one T1 node for its source, one T2 node for (source,
+``tag[15:12]``), one T3 node for (source, ``tag[15:8]``) and one T4 node for
+(source, ``tag[15:4]``), and headers of one source share the nodes of their
+common prefixes. The T4 child of a key points at the head of its chain. The
+chain links headers of one key in arrival order through next and back
+pointers, and its head holds the tail pointer.
+
+3.3 State in flops
+------------------
+
+Besides the root and the T4 summary, a slice keeps these in flops:
+
+* a free list per level T1 to T4 (a 64-bit bitmap with a find-first
+  encoder) and one for HDR (a 256-bit bitmap, which hands out the
+  lowest-numbered free entry),
+* a live bit per HDR entry, set when the entry is allocated for an insert
+  and cleared when its header is removed or at reset (it is the complement
+  of the entry's free bit),
+* WALKS walk contexts (planned 16, from 12 to 24), each holding one
+  operation in flight and what its later writes need.
+
+Every write to a macro is a read-modify-write of the latest word. The slice
+design description spaces its pipeline passes so that each stage reads its
+macro in one cycle and writes it in the next, and every read then sees every
+earlier write.
+
+WALKS sizes the context table and the hazard comparators and moves the
+slice's cell count most. After the first full-size synthesis it is set to
+bring the slice nearest 26,000 cells.
+
+3.4 Trust after reset
+---------------------
+
+A reset clears no SRAM, so no word is trusted until it has been written.
+Nodes T1 to T4 and HDR entries are written whole when allocated and are
+reached only through valid pointers. An SRC node whose root child is not
+valid reads as empty. The memory models return valid data only in the cycle
+after a read, so read data is used in that cycle and never later.
+
+4. Slice pipelines
+==================
+
+4.1 Walk
+--------
+
+A request is sampled at the slice's port register, enters the intake queue
+(eight entries, one per credit) and starts its walk in intake order
+(section 5.1). With the queue empty it reaches the root stage in the next
+cycle. The walk reads the root (flops), then SRC, T1, T2, T3, T4 and
+HDR. Each SRAM's read data selects the next macro's address in the same
+cycle, with no register between them. The hop budget at SS is given below.
+
+============================== =========
+Hop item                       ps
+============================== =========
+SRAM clock to output           240
+select and valid check         150
+forwarding allowance           40
+wire                           80
+setup at the next macro        50
+setup uncertainty              25
+left for placement             255
+total                          840
+============================== =========
+
+A hop that misses in placed timing gets a register. The slice may spend up
+to four such cycles and the spine one (section 9).
+
+The walk's choice at each level depends on its kind:
+
+* A fixed-key walk (a receive with fixed source and tag, a cancel, an
+  insert) takes the child that its key names.
+* A fixed-source walk with any tag takes child ``src[5:3]`` in SRC and
+  then, at every tag level, the node's oldest child.
+* An any-source walk with any tag and a spill take the oldest child at
+  every level, from the root down.
+* An any-source walk with a fixed tag visits, in turn, every source of the
+  slice that holds headers, walks the tag levels with the fixed tag, and
+  keeps the oldest match. It is exempt from the latency limit.
+
+While a walk reads each level it also computes, in a side pipeline off its
+critical path, the oldest child other than the one it follows (the
+runner-up, stamp and index). A removal then needs no compare tree of its
+own.
+
+The reply register takes the result of the walk. A slice's replies leave in
+the order its requests arrived, because the spine pairs replies with events
+by order alone.
+
+4.2 Insert
+----------
+
+An insert walks its key like a fixed receive. The first level at which its
+path has no node, and every level below it, need a new node. At its decision
+point, which comes in intake order after every older operation of the slice
+has decided what it frees, the insert is refused exactly when one of these
+holds:
+
+* its slice is disabled (``cfg_enable`` is 0),
+* a level that its path lacks has no free node,
+* the header store has no free entry.
+
+This is judged on the state that every older operation leaves. Nodes and
+entries that younger inserts may take later play no part, and nothing is
+reserved at intake. A refused insert changes nothing.
+
+A stored insert takes a free node at each level that it lacks and the
+lowest-numbered free HDR entry. It writes each new node whole with its one
+child, writes the parent's child field (valid, pointer and its own stamp),
+writes the SRC word whole when the root child was not valid, and updates the
+T4 summary and the root. An append to an existing chain reads the head for
+the tail pointer, writes the new entry, links it after the tail and moves
+the head's tail pointer to it. A new key's entry is its own head and tail.
+The live bit of the entry is set. The new stamp is the youngest in the slice
+(section 6.5), so no existing oldest stamp or oldest index changes.
+
+While an older any-source receive holds a candidate in the slice, its
+verdict may free that candidate's entry and nodes. An insert whose
+refusal, or whose entry index, that verdict could change waits for it. It
+waits when it would be refused for lack of a node or an entry, and when the
+held entry is lower-numbered than the entry it would take.
+
+4.3 Removal
+-----------
+
+A removal is a committed any-source candidate, a matched fixed receive, a
+successful cancel or a spill. A removal of a chain's head first reads the
+stamp of its successor from HDR. For an any-source candidate this read is
+made during the hold, before the verdict arrives. The new stamps then
+follow, level by level from T4 up to the root, in a short compare chain:
+
+* The key's T4 child takes the successor's stamp, or becomes invalid when
+  there is none.
+* Each node's new oldest stamp and index are the older of its rewritten
+  child and its runner-up.
+* The parent's child field takes that stamp, or becomes invalid when the
+  node is empty.
+
+Every level's rewrite is a read-modify-write of the latest word with known
+fields, so the removal needs no compare tree of its own. An SRC word, which
+eight sources share, is changed only in the removal's own child, and the
+root entry of that node is recomputed from the written word. Nodes that
+become empty return to their free lists. The removed entry returns to the
+HDR free list and its live bit is cleared.
+
+A cancel checks that the named entry is live and that its source, tag,
+handle and stamp low byte equal the cancel's. It then unlinks the entry
+through its back and next pointers, and updates the head's tail pointer when
+the entry was the tail. When the entry is a chain's head, the path is
+rewritten as for a receive, and otherwise no stamp changes. A cancel
+searches no chain, so its latency equals a fixed receive's at any depth.
+
+4.4 Any-source hold
+-------------------
+
+Each slice answers an any-source receive with its candidate or with kind 3,
+and holds the candidate. The candidate's path keeps its pending marks
+(section 5.2) until the verdict has been applied. Every slice gets exactly
+one ``cmt_valid`` for each any-source receive, in request order. On commit
+the slice removes the candidate (section 4.3). On cancel it releases the
+marks and writes nothing. A slice with no candidate ignores the verdict's
+value. A slice keeps its clock gate open from the intake of an any-source
+receive until its verdict has arrived. A slice holds at most one candidate
+at a time, because a later any-source walk waits at the root until the
+earlier verdict has been applied (section 5.3).
+
+5. Order and hazards in a slice
+===============================
+
+Events take effect as if each were carried out alone, in the order the spine
+accepted them (interface specification, section 4.5). Inside a slice, the
+rules below give that result while walks overlap.
+
+5.1 Walk order
+--------------
+
+Walks start in intake order and keep that order at every level. An
+operation that waits holds up every younger operation of its slice, and a
+walk that restarts from its top has no younger operation in flight ahead of
+it. No younger operation can therefore pass an older wildcard walk or
+any-source search before that older operation has its final candidate or
+has found no match.
+
+5.2 Pending marks
+-----------------
+
+Every operation marks each word of its path from the cycle in which it reads
+the word until its rewrite of that word is written, or until it knows that it
+writes nothing. The marked words are the root's child entries, the SRC and
+T1 to T4 node words, the T4 summary entries, and the HDR entries that the
+operation reads or writes (chain head, tail, neighbours, named entry). An
+insert's writes count as rewrites. An any-source candidate keeps its marks
+through the hold. The slice design description holds the marks as one lock
+per context on the operation's source, which covers the source's T1 to T4
+nodes, its HDR entries and its child of the SRC word.
+
+5.3 Waits, restarts and forwarding
+----------------------------------
+
+A later operation that reaches a word marked by an older one waits when it
+depends on that word. What it depends on, and how it resumes, is listed
+below.
+
+======================== ================================ ====================
+Operation                Depends on                       Resumes
+======================== ================================ ====================
+fixed-key walk (receive  its own child's pointer and      with the rewritten
+with fixed source and    valid bit, the chain head, and   word, by forwarding
+tag, cancel)             for a cancel the named entry     or by reading it
+                         and its neighbours               after the write
+oldest-branch walk (any  a rewrite of the branch it       from its top (the
+tag, any source, spill)  follows, and a root that has     root, or the SRC
+                         not settled since the last SRC   node for a fixed
+                         write                            source) once the
+                                                          rewrite is written
+insert                   every node it may allocate       with the rewritten
+                         under and every word it writes   word
+======================== ================================ ====================
+
+An oldest-branch walk does not depend on rewrites of other branches: a
+removal only makes stamps younger and an insert adds the youngest, so a walk
+whose chosen branch is not marked has found the oldest header. A walk that
+waits before it starts, as a fixed-source walk does behind its source's
+lock, meets these rules. Everything a resumed operation derives from a word
+(child pointer, valid bit, runner-up) comes from the word as rewritten.
+
+5.4 No stale words
+------------------
+
+A removal never uses a node word, runner-up or successor stamp that another
+operation rewrote after the removal read it. Marks make this hold: a younger
+operation cannot write a word that an older one has marked, and an operation
+that waited takes the word as rewritten. During an any-source hold the
+successor and every node of the candidate's path stay marked, so no insert
+can append to the candidate's chain before the verdict has been applied.
+
+5.5 Live bits
+-------------
+
+A cancel of an entry whose live bit is clear answers not found and changes
+nothing, whatever the entry's SRAM word holds. This covers entries that were
+never written since reset and entries whose header has been removed.
+
+5.6 Replies
+-----------
+
+Replies leave a slice in request order whatever the waits, because walks
+reach the reply register in request order (section 5.1).
+
+6. Spine
+========
+
+The spine is the top's own logic: intake, stations, reply queues, order and
+result stage, reduction, ageing, APB registers and counters.
+
+6.1 Intake
+----------
+
+``ev_data`` is captured in a two-entry input buffer, and ``ev_ready`` comes
+from a register that is high while the buffer has a free entry. In the next
+cycle the intake decodes the head event, stamps an insert, steers it and
+issues it into the south REQ register. The head event waits, and the buffer
+then fills, while any of these holds:
+
+* a slice that the event goes to has no credit,
+* the order queue is full, or for an error the local queue is full,
+* the ageing hold is issuing spills ahead of an insert (section 6.5),
+* the core is in reset or has not finished its reset sequence (section 8).
+
+6.2 Stations
+------------
+
+REQ, CMT and RSP have one register stage between the south end and every
+slice, in each direction. The mid station serves pairs 2 and 3 from a lane
+in the spine beside them, and the near station, an equalizing stage, serves
+pairs 0 and 1 from a lane beside them, so every slice sees a request, a
+verdict and a reply in the same cycle. The core reset reaches the slices the
+same way. STS may take a different number of stages per pair, because a late
+report is never younger than the truth. The buses are listed below.
+
+======= =========== ============================================ ===========
+Bus     Direction   Contents                                     Width
+======= =========== ============================================ ===========
+REQ     up          ``req_*`` fields, shared; ``req_valid`` and   96 + 2 x 8
+                    ``req_wake`` per slice
+CMT     up          ``cmt_valid``, ``cmt_commit`` per slice      2 x 8
+RST     up          ``rst`` per slice                            8
+RSP     down        ``rsp_*`` per slice                          80 x 8
+STS     down        ``sts_*`` per slice                          34 x 8
+======= =========== ============================================ ===========
+
+``req_wake`` runs one stage ahead of the request. It is decoded from the
+event as the input buffer captures it and passes the same stations one cycle
+earlier, so it is high at the slice port in the cycle before each
+``req_valid``. Each station's data registers sit behind a clock gate that
+opens on the valid of the register that feeds it. ``cfg_enable`` does not
+use the stations. It comes from a synchronizer of its SLICE_EN bit beside
+each slice (section 6.6).
+
+6.3 Credits and order
+---------------------
+
+A credit is one slot of a slice's south reply queue, eight per slice. It is
+taken at issue, one from every slice for an any-source receive, and returned
+when the result stage pops that reply. Spills take credits like any request.
+The order queue holds 64 entries, one for every issued event, spills and
+errors included, with its target and kind. No reply or order queue can
+overflow, whatever the pattern of ``res_ready``.
+
+The result stage takes the head of the order queue once all its replies are
+present, pops them, builds the result word in the result-build register and
+moves it to the output register that drives ``res_*``. A two-entry output
+buffer lets ``res_ready`` go straight to a register. While ``res_ready`` is
+low the result stage stops, replies collect, and the credits then stop the
+intake.
+
+6.4 Reduction
+-------------
+
+For an any-source receive the result stage compares the eight replies'
+stamps and picks the oldest candidate. Stamps of live headers lie within
+2^23 of each other, so the order is total except for equal stamps, which
+only a count load onto a live stamp can create. The lower slice index wins
+such a tie, and within a slice the lower child index. In the same cycle
+it registers commit for the winner's slice and cancel for every other slice
+on the CMT bus.
+
+6.5 Ageing
+----------
+
+Each slice reports on ``sts_oldest_valid`` and ``sts_oldest_stamp`` the
+stamp of its oldest header. The report may lag, but is never younger than
+the truth (section 7). Before the intake issues an insert with stamp S, it
+compares S with every slice's report. When a slice reports a stamp h with
+``(S - h) mod 2^24`` of 2^23 or more, the intake holds the insert and issues
+a spill carrying S to that slice instead, at most one spill per cycle. The
+slice removes its oldest header only when that header is 2^23 or more older
+than the carried stamp. Otherwise it replies kind 3, which the spine
+discards, so a spill issued on a stale report removes nothing. The insert is
+issued once no report is that old. A late report is never younger than the
+truth, so the hold is never late, no two live stamps ever differ by 2^23 or
+more, and a slice that gets no other traffic still ages.
+
+A load of the arrival count (section 6.6) takes effect between two issues.
+Headers that it makes 2^23 or more old are spilled by the same rule before
+the next insert.
+
+6.6 APB registers and counters
+------------------------------
+
+The APB registers of the interface specification (section 5) sit in the
+``pclk`` domain. The event and result counters, the arrival count and the
+occupancies live in the core domain and are copied to the APB domain one
+value at a time, round robin, by a request-acknowledge handshake behind
+``umq_sync`` synchronizers. A full round of 21 values takes well under the
+2 us that the interface specification allows. Each bit of SLICE_EN crosses
+to the core through its own ``umq_sync`` beside its slice and drives that
+slice's ``cfg_enable``.
+
+A write to COUNT_LOAD sets STATUS bit 0 and raises a request to the core. The
+core loads the count between two issues, acknowledges, and STATUS bit 0
+clears when the acknowledgement arrives. STATUS bit 1 is the core reset,
+synchronized into ``pclk``.
 
 7. Partition ports
 ==================
@@ -67,3 +586,565 @@ changes nothing, and the spine discards that reply.
 truth, but are never younger than the oldest header the slice holds:
 a header is reported before it is written and stays reported until its
 removal is written.
+
+8. Resets
+=========
+
+Each domain has one asynchronous reset input, which asserts without a clock
+and is released through ``umq_reset_sync`` in its own domain. Every other
+flop resets synchronously, because ASAP7's scan flops have no asynchronous
+reset, so a reset acts only while its clock runs. ``rst_n`` must stay low for
+at least four ``clk`` cycles and ``presetn`` for at least four ``pclk``
+cycles. The outcome of each reset alone is given in the interface
+specification (section 6). This section gives the sequence that produces it.
+
+8.1 Core reset
+--------------
+
+The synchronizer's output rises with ``rst_n``. It forces ``ev_ready`` and
+``res_valid`` low at once and opens every clock gate of the spine and of the
+slices, so that every core flop sees its reset at the next edges. The spine
+holds its own reset for eight cycles beyond the synchronizer's release and
+drives each slice's ``rst`` through the same station stage as REQ, so all
+eight slices see it in the same cycle and leave reset a few edges after the
+spine. Inside a slice, ``rst`` goes straight to a register on the ungated
+clock, which holds the slice's gate open.
+
+The core reset clears the contexts, intake queues, pipeline, verdict queue,
+root, T4 summaries and free lists (which come out full, so every live bit is
+clear). In the spine it clears the input buffer, credits (which come out at
+eight per slice), reply, order and local queues, station valid bits, result
+stage, ageing hold, arrival count and counters. SRAM contents are kept and
+distrusted (section 3.4). Events in flight are lost and get no result.
+
+``ev_ready`` rises only once every slice is out of reset, planned 12 edges
+after the synchronizer releases (the spine design description gives each
+edge). Each slice's ``cfg_enable`` comes from its SLICE_EN synchronizer,
+which passes the APB register's value again within a few cycles of the
+release, so a slice disabled before the reset is still disabled when
+``ev_ready`` rises. A count load that is pending, or written during the core
+reset, is acknowledged only after the reset and then takes effect. STATUS
+bit 1 reads 1 while the core is in reset.
+
+8.2 APB reset
+-------------
+
+The APB synchronizer's output holds ``apb_pready`` low from the assertion of
+``presetn`` until its release, so an access started meanwhile completes
+after the reset. The reset returns SLICE_EN, COUNT_LOAD and the APB copies
+of the counters to their reset values and withdraws a count load that the
+core has not acknowledged. Each slice's ``cfg_enable`` then follows the
+reset value of SLICE_EN through its synchronizer, and core traffic goes on.
+The counters are not cleared, and the round robin refreshes every copy
+within 2 us after the release.
+
+The count load crosses by a four-phase handshake and the counter copies by
+a toggle handshake, each side's flops reset by its own domain. After a reset
+of either side alone the next transfer completes. A count load that was
+acknowledged is never replayed, and one still standing after a core reset is
+taken after it.
+
+9. Latency budget
+=================
+
+Latency is counted in clock edges, from the edge that captures the event
+(``ev_valid`` and ``ev_ready`` high) to the first cycle with ``res_valid``
+high, with no other traffic. Every station is counted below, and the bus plan
+counts the same stations. The register that each edge loads is listed below.
+
+======== ============================================ ============ ======
+Edge     Register loaded                              Place        Budget
+======== ============================================ ============ ======
+0        input buffer (capture)                       south end    none
+1        decode, stamp, steer: south REQ register     south end    1
+2        mid station, or near station for pairs 0     spine        1
+         and 1
+3        slice port register (samples ``req_valid``)  slice port   1
+4 to 11  the walk: intake and root (1), six dependent slice        8
+         SRAM reads, SRC, T1 to T4 and HDR (6), reply
+         register (1); ``rsp_valid`` high after 11
+12       RSP station                                  spine        1
+13       south reply queue                            south end    1
+14       reduction and result build                   south end    1
+15       output register (``res_valid`` high after    south end    1
+         it)
+======== ============================================ ============ ======
+
+The slice design description gives the stage that each of edges 4 to 11
+loads. The spine spends 7 edges (limit 8) and the slice 8, counted from the
+edge that samples ``req_valid`` to the first cycle with ``rsp_valid`` high
+(limit 12). The total is 15 against the limit of 20. Five cycles remain for
+registers that placed timing requires: up to four in the slice and one in
+the spine.
+
+The planned latency of each uncontended kind is listed below. The bench's
+largest measured figure (``FIGURE uncontended_latency_cycles``) must equal
+the bus plan's sum for the slowest kind, which is 15 as planned.
+
+=========================================== ========= ======================
+Kind                                        Edges     Note
+=========================================== ========= ======================
+insert, stored or refused                   15
+receive, fixed source, fixed tag            15
+receive, fixed source, any tag              15
+receive, any source, any tag                15        all eight slices reply
+                                                      at edge 13
+cancel, cancelled or not found, any depth   15
+error                                       3         answered by the spine
+receive, any source, fixed tag              more      exempt; grows with the
+                                                      sources that hold
+                                                      headers
+=========================================== ========= ======================
+
+10. Throughput budget
+=====================
+
+The spine issues at most one event per cycle. The sustained run offers an
+event every cycle with ``res_ready`` high: 50% inserts, 40% fixed-source
+receives (three quarters with a fixed tag), 5% any-source any-tag receives
+and 5% cancels, over 256 sources spread evenly and tags 0 to 15, with
+receives aimed at present keys nine times in ten. It must accept at least
+0.9 events per cycle over 10,000 events after warm-up.
+
+10.1 Load per slice
+-------------------
+
+At 0.9 events per cycle each slice gets 0.107 requests per cycle of its own
+(0.9 x 0.95 / 8) and 0.045 any-source receives, about 0.15 in all. A slice
+enters a pass into its pipeline at most every second cycle (slice design
+description), and every macro, HDR included, is used only by the passes.
+The use of its resources is estimated below.
+
+=================================== ============ ========
+Resource                            Use          Capacity
+=================================== ============ ========
+walk passes                         0.15 / cycle
+write, rewrite and fix passes       0.17 / cycle
+all pipeline passes                 0.32 / cycle 0.5
+credits held, uncontended           2.0          8
+order queue entries, whole spine    13           64
+=================================== ============ ========
+
+The write passes are counted at their most: 0.056 inserts with a write pass
+and a fix pass each, 0.047 removals (fixed receives that match, and the
+winning any-source candidate) with one rewrite pass, and 0.006 cancels with
+two fix passes. A credit is held from issue (edge 1) to the pop (edge 14),
+about 13 cycles, so each slice holds 0.15 x 13 = 2.0 of its eight.
+
+10.2 Any-source loop
+--------------------
+
+In the slice that won an any-source receive, the next any-source walk waits
+until the verdict has been applied and the root has settled (section 5.3).
+The loop from one reduction to the next is counted below.
+
+================================================================ ========
+Step                                                             Cycles
+================================================================ ========
+CMT from the reduction register through the station to the port  2
+verdict to the issue of the rewrite pass                         1
+rewrite pass to its SRC write                                    2
+root settling                                                    3
+next walk, issue to reply register                               8
+RSP to the south reply queue                                     2
+reduction                                                        1
+loop                                                             19
+================================================================ ========
+
+The mix brings an any-source receive every 22 events (0.045 per cycle at 0.9
+accepted), so the loop is about 86% used. A loop of L cycles caps the
+accepted rate at 1 / (0.05 L) events per cycle, 1.05 at L = 19, and reaches
+the limit of 0.9 at L = 22. Every register added to the walk, to REQ, RSP or
+CMT, to the reduction, to the rewrite or to the root's settling lengthens the
+loop by one cycle. The bench run ``test=anysource`` measures the loop.
+
+10.3 Losses at the result stage
+-------------------------------
+
+The result port gives at most one result per cycle, and the result stage
+stalls while the head of the order queue waits for a reply. At 0.9 accepted
+of 1.0 offered, such stalls may cost 0.1 cycle per cycle, or about 2.2
+cycles per any-source receive. An any-source receive that follows the
+previous one by g cycles, less than the loop, is delayed by 19 - g cycles.
+For arrivals at 0.045 per cycle that happens to about 57% of them and
+averages 6.2 cycles over all of them, more than the 2.2 allowed. The delay
+costs result cycles only where the result stage has no older work left.
+While the intake is full, results can build up ahead of the result stage for
+about 30 cycles: eight credits at 0.17 requests per cycle cover 47 cycles,
+of which the pipeline itself takes 13, and the order queue (64) covers more.
+That absorbs most of the delay. Waits of any-source walks behind a settling
+root, and of fixed-source any-tag walks behind their source's lock, add to
+it. This budget has the least margin of all, and the sustained run measures
+it.
+
+11. Clocks and clock gating
+===========================
+
+The clocks are listed below. Uncertainty is 25 ps for setup and 8 ps for
+hold. Setup and hold are checked at SS (0.63 V, 100 C) and hold also at FF,
+with 5% OCV, and power and IR at TT. The SRAMs have a typical view only and
+are derated by 10%, which gives 240 ps clock to output and 50 ps setup and
+hold at every corner.
+
+====== ================ =========================== ==========================
+Clock  Period           Mode                        Drives
+====== ================ =========================== ==========================
+clk    840 ps           ``func``                    spine, stations, slices
+clk    10 ns            ``shift``                   the same
+pclk   10 ns            ``func``, ``shift``         APB registers and copies
+====== ================ =========================== ==========================
+
+11.1 Trees
+----------
+
+The top's tree starts at the ``clk`` pin on the south edge and runs up the
+spine on M6 and M7 with double width and spacing. It drives each slice's
+``clk`` pin and the station and south-block gates. A slice's tree, behind its
+root gate, has a fixed insertion target that all eight copies meet, since
+they are one layout. The top's tree treats each slice's ``clk`` pin as a sink
+with that insertion delay, taken from the slice's timing view at each corner,
+so the slices' port registers are balanced with the stations. The planned
+targets are estimates, listed below.
+
+============================================== ======= =======
+Quantity                                       SS      FF
+============================================== ======= =======
+slice, ``clk`` pin to mean register arrival    250 ps  130 ps
+top, ``clk`` port to each slice ``clk`` pin    300 ps  170 ps
+top, ``clk`` port to spine registers           550 ps  300 ps
+port registers around their mean               30 ps   30 ps
+============================================== ======= =======
+
+The SRAMs' clock pins are taken off the macro tree before the tree is built
+and joined to the register tree after it, one or two buffer levels above the
+register leaves, about 40 ps early at FF. Addresses and write data launched
+from flops then meet the macros' 50 ps hold without a chain of buffers on
+each of a slice's 2,514 SRAM inputs (9 x 264 + 138). SRAM-to-SRAM hops are
+unchanged, and flop-to-SRAM setup loses the 40 ps. Hold buffers that remain
+are counted.
+
+11.2 Clock gates
+----------------
+
+Every gate is a ``umq_icg`` (ICGx1_ASAP7_75t_R) with ``scan_en`` on its test
+enable, and the core reset opens every core gate. The gates are listed
+below.
+
+================== ========================= =================================
+Gate               Place                     Open while
+================== ========================= =================================
+slice root         each slice, at ``clk``    ``req_wake``, work in the slice
+                                             (a request queued or in flight,
+                                             a verdict pending, the root
+                                             settling, a reply in its
+                                             register), reset
+station banks      each station              a request, verdict or reply for
+                                             the slices it serves
+queue entries      reply, order and local    a write of that entry
+                   queues
+registers          input buffer, result and  a load of that register
+                   output registers
+counters           south                     that counter advances
+APB copies         ``pclk`` domain           their transfer
+================== ========================= =================================
+
+With no traffic, only the clock trunk up to the gates, the gates' enable
+logic, valid bits, the ageing flags, the reset stretch, the synchronizers,
+each slice's reset and wake registers and the counter transfer, which runs
+on continuously, are clocked.
+Idle over full-load standard-cell power (limit 15%) is taken from the bench
+runs ``test=idle`` (between ``idle_start_ns`` and ``idle_end_ns``) and
+``test=sustained``, on the routed and extracted top at TT.
+
+12. Outlines
+============
+
+12.1 Slice
+----------
+
+The slice's outline is fixed at RTL freeze from the synthesized cell area at
+54% utilization, counting macros as instances. Until then it rests on the
+estimate below. Of about 9,000 flops, the root takes 1,606, the T4 summary
+1,280, the pipeline and its saved words about 2,500, the contexts about
+1,900, the intake queue about 800 and the free lists and live bits 768.
+
+====================================== ========= ==========
+Part                                   Count     Area (um2)
+====================================== ========= ==========
+scan flops (SDFHx1, 0.36 um2)          9,000     3,300
+other cells (about 0.08 um2)           17,000    1,350
+fakeram7_64x256 (33.25 x 46.8 um)      9         14,005
+fakeram_256x128 (16.72 x 84 um)        1         1,404
+all instances                                    20,059
+core at 54%                                      37,150
+====================================== ========= ==========
+
+The height follows from the ladder: four rungs of 46.8 um between two
+corridors of at least 9 um, each rounded up to whole rows, give a core
+205.47 um tall. The estimated 20,059 um2 at 54% then gives a core 180.7 um
+wide, and the slice's 1.08 um margins make its outline about 182.9 x
+207.6 um. The macro arrangement needs 175.8 um of that width (section 13.1).
+The standard cells fill about 21% of the core that the macros leave, before
+the tree, hold buffers and repair. These figures are estimates until the
+first full-size synthesis.
+
+12.2 Top
+--------
+
+The top's outline is fixed at 410.04 x 860.04 um, with its core 1.08 um
+inside the west and east edges and 2.16 um inside the south and north
+edges. The slices stand flush with the core's west and east edges, and the
+spine takes what lies between them. The pairs are stacked down from the
+core's north edge at a pitch of one slice height and a 4.32 um channel,
+rounded to 2.16 um so that rows and M4 tracks line up, and the south strip
+below pair 0 takes the rest. The result for the estimated slice is given
+below.
+
+=================================================== ==========
+Dimension                                           um
+=================================================== ==========
+spine width (407.88 - 2 x 182.9)                    42.2
+pair pitch (207.6 + 4.32, rounded)                  213.84
+south strip below pair 0                            6.5
+=================================================== ==========
+
+Each um of slice height costs the south strip 4 um. The strip is 21.6 um for
+a slice 205.2 um tall, and it holds the pins and the middle of the south
+end, so the slice's height is the outline figure to watch at RTL freeze.
+
+The top's own logic is about 12,000 cells, of which about 8,500 are flops:
+5,184 in the reply queues (8 x 8 x 79 and their pointers), about 1,400 in
+the stations, about 1,000 in the APB registers, counters and copies, and
+about 900 in the intake, order, local and result logic. That is about
+3,400 um2 (estimate), mostly in the south end.
+
+13. Floorplan
+=============
+
+13.1 Slice
+----------
+
+The slice's macros obstruct M1 to M4 and have every pin on their left edge
+on M4, with read data at the bottom of that edge (up to 12.3 um from the
+macro's bottom on a fakeram7_64x256, 36.6 um on the fakeram_256x128) and
+the address near its top (39 um and 78.4 um). Every macro therefore faces a
+logic channel with its pin edge, and horizontal wires cross a macro column
+only through a corridor. The east copy is placed as below, in core
+coordinates (estimated, for the core of section 12.1). The west copies are
+mirrored about the vertical axis.
+
+============== ================ ================ ===========================
+Object         x (um)           y (um)           Orientation, pins
+============== ================ ================ ===========================
+strip          0 to 35          0 to 205.47      slice pins, intake, root,
+                                                 reply register, spill,
+                                                 status
+SRC            35 to 68.25      9.18 to 55.98    R0, pins west
+HDR            35 to 51.72      112.38 to 196.38 R0, pins west
+T1A to T4A     69.33 to 102.58  rungs below      MY, pins east
+channel        102.58 to 147.45 9.18 to 196.38   select logic, T4 summary
+T1B to T4B     147.45 to 180.7  rungs below      R0, pins west
+south corridor 35 to 103.66     0 to 9.18        SRC to T1, soft blockage
+north corridor 35 to 103.66     196.38 to 205.47 T4 to HDR, soft blockage
+============== ================ ================ ===========================
+
+The rungs are stacked in walk order from y 9.18 at a pitch of 46.8 um, T4
+ending at 196.38. The channel takes whatever width the core has beyond the
+40 um minimum. The pocket between HDR and the ladder (x 51.72 to 69.33)
+holds HDR's select and data logic. The floorplan script places macros by
+query. Placed timing of the hops decides between this arrangement and a
+second one, in which every ladder macro is also flipped about the horizontal
+axis (A at R180, B at MX), so that its read data leaves at its north end
+next to the rung above. The estimated hop lengths, from read data pins
+through the select logic to the next address pins, are listed below.
+
+==================== ================================== ========= =========
+Hop                  Route                              First     Second
+==================== ================================== ========= =========
+root to SRC          within the strip                   40 um     40 um
+SRC to T1            strip, south corridor, channel     170 um    125 um
+T1 to T2, T2 to T3,  up the channel, across it          130 um    60 um
+T3 to T4
+T4 to HDR            channel, north corridor, strip     165 um    125 um
+HDR to reply         within the strip                   40 um     40 um
+==================== ================================== ========= =========
+
+A 170 um hop on M4 is about 75 ps at SS with one driver, at the edge of the
+hop budget's 80 ps of wire (section 4.1), and a 125 um hop about 55 ps.
+
+The slice's pins are spread evenly over its spine-facing edge on M4, from
+south to north in this order: ``req_*``, ``cmt_*``, ``cfg_*``, ``rst``,
+``scan_en``, ``scan_in``, ``clk``, ``scan_out``, ``sts_*``, ``rsp_*``. The
+slice routes on M1 to M5 and leaves M6 and M7 to the top.
+
+13.2 Top
+--------
+
+Slice k sits in pair k/2, counted from the south. The west slice of each
+pair (even index) is mirrored about the vertical axis so that its pins face
+the spine, and the east slice (odd index) is not. The south end holds the
+intake, reply queues, order and result stage, reduction, reset and APB
+logic, in the spine's lowest 100 um and the middle 120 um of the south
+strip. Each station is held to a lane 20 um wide and 200 um tall down the
+middle of the spine, centred on the channel between the two pairs that it
+serves. That leaves the lane's sides to the repeaters of the slice buses.
+The estimated hop lengths of the spine buses are listed below.
+
+============================== ================================ ==========
+From                           To                               Length
+============================== ================================ ==========
+south end                      near station                     215 um
+south end                      mid station                      640 um
+near station                   pair 0 and pair 1 port pins      230 um
+mid station                    pair 2 and pair 3 port pins      230 um
+============================== ================================ ==========
+
+The longest hop, south end to mid station, is the top's own and has a whole
+cycle: 95 ps from the register, about 225 ps of wire, 35 ps of setup and
+25 ps of uncertainty leave about 460 ps. The hops to the slices are bounded
+by the port budgets (section 16).
+
+Every signal pin of the top is on the south edge, on M4 and M5, measured
+from the spine's centre line: ``clk`` and ``rst_n`` within 4 um of it,
+``ev_*`` from 64 to 6 um west, ``res_*`` from 6 to 64 um east, the APB pins
+from 150 to 70 um west and the scan pins from 70 to 130 um east. The
+spine's M5 and M7 give about 1,500 tracks before power. The south end, where
+about 1,000 bus wires arrive, is the fullest place, and the buses of the far
+pairs may also run on M7 over the slices' strips. The layers are used as
+below.
+
+====== ===================================== ================================
+Layer  Slice                                 Top
+====== ===================================== ================================
+M1-M3  cells and local routing               cells in the spine
+M4     horizontal routing, pins              pins, slice pin connections
+M5     vertical routing, supply straps and   pins, spine buses, supply
+       pins                                  straps
+M6     none                                  buses, straps onto slice M5
+M7     none                                  buses over slices and spine,
+                                             straps
+M8-M9  none                                  power mesh, supply pins on M9
+====== ===================================== ================================
+
+14. Power grid and IR drop
+==========================
+
+The static drop of 2% per rail is shared. A slice may drop 0.5% (3.5 mV at
+0.7 V, TT) from its M5 supply pins to any cell or macro, and the top 1.5%
+(10.5 mV) from its M9 supply pins to the slices' M5 pins and its own cells.
+The drops add, so each level is analysed against its own share, with every
+SRAM macro at 1.5 mW. The currents are estimated below.
+
+================================== =========== =========
+Load                               Power (mW)  mA at TT
+================================== =========== =========
+ten macros of a slice              15          21
+standard cells of a slice          8           11
+one slice                          23          33
+top's own cells                    5           7
+whole top                          190         270
+================================== =========== =========
+
+A slice's grid has M1 and M2 rails on every row and M5 straps across the
+whole slice, macros included, joined to the macros' M4 supply pins. The M5
+straps are the slice's supply pins. The top has an M8 and M9 mesh, M7 and
+M6 straps that join the slices' M5 pins and the spine's own grid, and its
+supply pins on M9. Strap widths, pitches and via arrays are the power-grid
+script's.
+
+15. Scan
+========
+
+Both domains are fully scanned with muxed flops (SDFH), whose QN output
+inverts each chain. Clock gates take ``scan_en`` on their test enable. In
+``shift`` both clocks run at 10 ns and both resets stay inactive. No chain
+mixes clocks, and no chain ends on a synchronizer's first stage. The chains
+are listed below, with estimated lengths.
+
+======= ========================================= ======= =============
+Chain   Runs through                              Clock   Flops
+======= ========================================= ======= =============
+0 to 15 slice k holds chains 2k and 2k+1          clk     about 4,500
+16      the spine's core domain                   clk     about 7,900
+17      the spine's APB domain                    pclk    about 600
+======= ========================================= ======= =============
+
+Each slice stitches its own two chains between its ``scan_in`` and
+``scan_out`` pins, and the top joins them to ``scan_in[2k]``,
+``scan_in[2k+1]`` and the matching outputs. The project's scan shift
+simulation flushes every chain and states which chains shift the pattern and
+which its complement.
+
+16. Slice port budgets
+======================
+
+One set of budgets holds for all eight placements, mirrored ones included.
+It is written in the slice's SDC, relative to the mean clock arrival at the
+slice's registers, and confirmed by flat timing of the top with all eight
+slice netlists and their parasitics. The budgets are listed below.
+
+======================================= ================================
+Item                                    Budget
+======================================= ================================
+input delay, max                        336 ps (40% of the period)
+input delay, min                        0
+output delay, max                       504 ps (60% left outside)
+output delay, min                       0
+slice inputs                            straight to a register, or to
+                                        the root gate's enable
+                                        (``req_wake``)
+slice outputs                           straight from a register
+======================================= ================================
+
+An output must thus leave by 336 ps after the clock. The worst placement
+sets each bound: the longest hop between a station and a slice pin (about
+230 um, section 13.2) sets the setup budgets, and a pin next to its station
+sets hold. Mirroring changes no
+length, because every slice's pins face the spine and the top is symmetric
+about it. Every copy has the same insertion delay (section 11.1), which the
+top's tree balances, so the budgets count from one mean arrival in all
+eight. Repeated M6 and M7 wire is taken at about 35 ps per 100 um at SS,
+from the kit's layer resistance and capacitance with BUFx12f repeaters every
+150 um. The derivation at SS follows, with estimated figures.
+
+============================================= ======== ========
+Setup at SS                                   Inputs   Outputs
+============================================= ======== ========
+launching register's clock late by            30       30
+clock to output of an SDFHx1                  95       95
+230 um of repeated M6 and M7 wire             80       none
+pin buffer and slew                           20       30
+arrival at the pin                            225      155
+budget                                        336      336
+============================================= ======== ========
+
+Outside the slice an output then has 504 ps for 230 um of wire (80 ps),
+setup at the station (35 ps), uncertainty (25 ps) and a station clock up to
+30 ps early, 170 ps in all. Inside the slice an input has 840 - 336 ps for
+its pin-to-register path less setup, uncertainty and 30 ps of early register
+clock, about 410 ps.
+
+The hold derivation at FF follows. The slice's side of each bound must hold
+against a pin that changes at the budget's minimum of 0, and the top's side
+must keep the pin from changing earlier.
+
+============================================= ======== ========
+Hold at FF                                    Inputs   Outputs
+============================================= ======== ========
+launching register's clock early by           30       30
+clock to output of an SDFHx1                  40       40
+buffer and shortest wire                      14       12
+earliest change at the pin                    24       22
+needed after the pin: 30 ps late capture,     48       48
+10 ps hold, 8 ps uncertainty
+============================================= ======== ========
+
+A slice input thus needs at least 48 ps from its pin to its register at FF,
+given by the input buffer and one or two hold buffers on each of its data
+inputs. The top gives the same after each slice output where a station sits
+close to its slice. At SS the flops' hold grows to about 25 ps with slow
+slews, but every cell's delay grows with it, so the same buffers hold.
+``req_wake`` is timed against the root gate's clock, which arrives one
+slice insertion earlier than the registers'. That leaves about 200 ps at SS
+for its path from the pin to the gate, after the gate's setup and the
+uncertainty.
