@@ -483,8 +483,9 @@ intake.
 For an any-source receive the result stage compares the eight replies'
 stamps and picks the oldest candidate. Stamps of live headers lie within
 2^23 of each other, so the order is total except for equal stamps, which
-only a count load onto a live stamp can create. The lower slice index wins
-such a tie, and within a slice the lower child index. In the same cycle
+only a count load back into the live range can create. The lower slice
+index wins such a tie, but the interface specification leaves the order
+free there, and the testbench never loads the count backwards. In the same cycle
 it registers commit for the winner's slice and cancel for every other slice
 on the CMT bus.
 
