@@ -129,8 +129,13 @@ For an any-source receive that finds no match, ``src`` is the event's field,
 as given.
 
 Each slice has 256 header entries. A stored header takes the lowest-numbered
-entry of its slice that is free after every earlier event, and an entry is
-free again for every event after the one that removed its header.
+entry of its slice that is free after every earlier event. An entry is free
+again for every event after the one that removed its header, with one
+exception: the entry of a header matched by an any-source receive stays
+taken until the next any-source receive is accepted, and so do the nodes
+that the header alone used (section 4.3). A slice learns whether its
+candidate won only after the reduction, and this keeps its inserts from
+waiting for that verdict.
 
 4. Behaviour
 ============
@@ -165,7 +170,9 @@ of their common prefixes. An insert is refused, with no change, exactly when
 its slice is disabled (section 5), or its slice already holds 256 headers, or
 one of the nodes that its key needs does not exist and that level already
 holds 64 nodes. This is judged against the state that every earlier event
-left. Refused inserts still advance the arrival count.
+left, in which the entry and nodes of a header matched by the latest
+any-source receive are still taken (section 3). Refused inserts still
+advance the arrival count.
 
 4.4 Ageing
 ----------

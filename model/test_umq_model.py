@@ -612,6 +612,33 @@ def test_load_into_live_range_keeps_header_ahead_in_one_slice(model):
     assert sorted(h.stamp for h in model.live_headers()) == [100, 150, 200]
 
 
+def test_any_source_match_keeps_entry_until_next_any_source_receive(model):
+    # The entry of a header taken by an any-source receive is free again only
+    # from the next any-source receive on.
+    fill(model, [(3, 1), (11, 2)])
+    assert receive(model, any_src=1, any_tag=1) == word(MATCHED, 3, 0, 0)
+    spills, result = insert(model, 19, 4, 7)
+    assert result == stored(19, 7, 2, 2)
+    assert model.free_nodes(3)[4] == 253
+    assert receive(model, any_src=1, tag=9) == word(NO_MATCH, 0, 0, 0)
+    assert model.free_nodes(3)[4] == 254
+    spills, result = insert(model, 27, 4, 8)
+    assert result == stored(27, 8, 0, 3)
+
+
+def test_any_source_match_keeps_nodes_until_next_any_source_receive(model):
+    # Level 1 full of single-header sources; the node freed by an any-source
+    # match is not available to an insert before the next any-source receive.
+    keys = [(3 + 8 * n, 0) for n in range(64)]
+    fill(model, keys)
+    assert receive(model, any_src=1, any_tag=1) == word(MATCHED, 3, 0, 0)
+    spills, result = insert(model, 3 + 8 * 64, 0, 99)
+    assert result == word(REFUSED, 3 + 8 * 64, 99, 0)
+    receive(model, any_src=1, tag=5)
+    spills, result = insert(model, 3 + 8 * 64, 0, 100)
+    assert result == stored(3 + 8 * 64, 100, 0, 65)
+
+
 # -----------------------------------------------------------------------------
 # Counters and conservation
 # -----------------------------------------------------------------------------

@@ -154,6 +154,7 @@ class UmqModel:
     def reset(self):
         self.slices = [dict() for _ in range(SLICES)]
         self.nodes = [[Counter() for _ in range(LEVELS)] for _ in range(SLICES)]
+        self.held = [None for _ in range(SLICES)]
         self.arrival = 0
         self.sequence = 0
         self.count = {name: 0 for name in self._counter_names()}
@@ -185,6 +186,8 @@ class UmqModel:
             spills = self._age(stamp)
             result = self._insert(event, stamp)
         elif event.op == OP_RECEIVE:
+            if event.any_src:
+                self._release_held()
             result = self._receive(event)
         else:
             result = self._cancel(event)
@@ -227,14 +230,16 @@ class UmqModel:
         nodes = self.nodes[slice_index]
         path = [node_prefix(level, event.src, event.tag) for level in range(1, LEVELS + 1)]
 
-        refused = not (self.slice_enable >> slice_index) & 1 or len(headers) >= ENTRIES
+        held = self.held[slice_index]
+        taken = len(headers) + (held is not None)
+        refused = not (self.slice_enable >> slice_index) & 1 or taken >= ENTRIES
         for in_use, prefix in zip(nodes, path):
             if prefix not in in_use and len(in_use) >= NODES:
                 refused = True
         if refused:
             return self._answer(KIND_REFUSED, event)
 
-        entry = next(e for e in range(ENTRIES) if e not in headers)
+        entry = next(e for e in range(ENTRIES) if e not in headers and (held is None or e != held.entry))
         headers[entry] = _Stored(entry, event.src, event.tag, event.handle, event.len,
                                  stamp, self.sequence)
         self.sequence += 1
@@ -261,7 +266,10 @@ class UmqModel:
         if best is None:
             return self._answer(KIND_NO_MATCH, event)
         slice_index, header = best
-        self._remove(slice_index, header)
+        if event.any_src:
+            self._take(slice_index, header)
+        else:
+            self._remove(slice_index, header)
         return self._report(KIND_MATCHED, header)
 
     def _cancel(self, event):
@@ -273,8 +281,23 @@ class UmqModel:
         self._remove(slice_index, header)
         return self._report(KIND_CANCELLED, header)
 
+    def _take(self, slice_index, header):
+        # An any-source match leaves its entry and nodes allocated until the
+        # next any-source receive, because the slice learns the verdict late.
+        del self.slices[slice_index][header.entry]
+        self.held[slice_index] = header
+
+    def _release_held(self):
+        for slice_index, header in enumerate(self.held):
+            if header is not None:
+                self._free_nodes(slice_index, header)
+                self.held[slice_index] = None
+
     def _remove(self, slice_index, header):
         del self.slices[slice_index][header.entry]
+        self._free_nodes(slice_index, header)
+
+    def _free_nodes(self, slice_index, header):
         for level, in_use in enumerate(self.nodes[slice_index], start=1):
             prefix = node_prefix(level, header.src, header.tag)
             in_use[prefix] -= 1
@@ -297,4 +320,5 @@ class UmqModel:
 
     def free_nodes(self, slice_index):
         free = [NODES - len(in_use) for in_use in self.nodes[slice_index]]
-        return tuple(free) + (ENTRIES - len(self.slices[slice_index]),)
+        held = self.held[slice_index] is not None
+        return tuple(free) + (ENTRIES - len(self.slices[slice_index]) - held,)
