@@ -133,7 +133,8 @@ entry of its slice that is free after every earlier event. An entry is free
 again for every event after the one that removed its header, with one
 exception: the entry of a header matched by an any-source receive stays
 taken until the next any-source receive is accepted, and so do the nodes
-that the header alone used (section 4.3). A slice learns whether its
+that the header alone used (section 4.3). Such nodes serve no key in the
+meantime, so an insert of the same key needs new ones. A slice learns whether its
 candidate won only after the reduction, and this keeps its inserts from
 waiting for that verdict.
 

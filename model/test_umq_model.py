@@ -639,6 +639,18 @@ def test_any_source_match_keeps_nodes_until_next_any_source_receive(model):
     assert result == stored(3 + 8 * 64, 100, 0, 65)
 
 
+def test_any_source_match_path_needs_new_nodes_while_held(model):
+    # The nodes emptied by an any-source match serve no path while held: an
+    # insert of the same key needs new ones.
+    fill(model, [(3, 1)])
+    receive(model, any_src=1, any_tag=1)
+    assert model.free_nodes(3) == (63, 63, 63, 63, 255)
+    insert(model, 3, 1, 5)
+    assert model.free_nodes(3) == (62, 62, 62, 62, 254)
+    receive(model, any_src=1, tag=7)
+    assert model.free_nodes(3) == (63, 63, 63, 63, 255)
+
+
 # -----------------------------------------------------------------------------
 # Counters and conservation
 # -----------------------------------------------------------------------------

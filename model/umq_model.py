@@ -231,15 +231,16 @@ class UmqModel:
         path = [node_prefix(level, event.src, event.tag) for level in range(1, LEVELS + 1)]
 
         held = self.held[slice_index]
+        held_entry = None if held is None else held[0].entry
         taken = len(headers) + (held is not None)
         refused = not (self.slice_enable >> slice_index) & 1 or taken >= ENTRIES
-        for in_use, prefix in zip(nodes, path):
-            if prefix not in in_use and len(in_use) >= NODES:
+        for level, (in_use, prefix) in enumerate(zip(nodes, path), start=1):
+            if prefix not in in_use and len(in_use) + self._held_nodes(slice_index, level) >= NODES:
                 refused = True
         if refused:
             return self._answer(KIND_REFUSED, event)
 
-        entry = next(e for e in range(ENTRIES) if e not in headers and (held is None or e != held.entry))
+        entry = next(e for e in range(ENTRIES) if e not in headers and e != held_entry)
         headers[entry] = _Stored(entry, event.src, event.tag, event.handle, event.len,
                                  stamp, self.sequence)
         self.sequence += 1
@@ -282,27 +283,34 @@ class UmqModel:
         return self._report(KIND_CANCELLED, header)
 
     def _take(self, slice_index, header):
-        # An any-source match leaves its entry and nodes allocated until the
-        # next any-source receive, because the slice learns the verdict late.
+        # An any-source match leaves its entry, and the nodes that it alone
+        # used, taken until the next any-source receive, because the slice
+        # learns the verdict late. Those nodes no longer serve any path.
         del self.slices[slice_index][header.entry]
-        self.held[slice_index] = header
+        emptied = self._free_nodes(slice_index, header)
+        self.held[slice_index] = (header, emptied)
 
     def _release_held(self):
-        for slice_index, header in enumerate(self.held):
-            if header is not None:
-                self._free_nodes(slice_index, header)
-                self.held[slice_index] = None
+        for slice_index in range(SLICES):
+            self.held[slice_index] = None
+
+    def _held_nodes(self, slice_index, level):
+        held = self.held[slice_index]
+        return 0 if held is None else held[1].count(level)
 
     def _remove(self, slice_index, header):
         del self.slices[slice_index][header.entry]
         self._free_nodes(slice_index, header)
 
     def _free_nodes(self, slice_index, header):
+        emptied = []
         for level, in_use in enumerate(self.nodes[slice_index], start=1):
             prefix = node_prefix(level, header.src, header.tag)
             in_use[prefix] -= 1
             if in_use[prefix] == 0:
                 del in_use[prefix]
+                emptied.append(level)
+        return emptied
 
     # observation
 
@@ -319,6 +327,7 @@ class UmqModel:
                 for h in sorted(headers.values(), key=lambda h: h.entry)]
 
     def free_nodes(self, slice_index):
-        free = [NODES - len(in_use) for in_use in self.nodes[slice_index]]
+        free = [NODES - len(in_use) - self._held_nodes(slice_index, level)
+                for level, in_use in enumerate(self.nodes[slice_index], start=1)]
         held = self.held[slice_index] is not None
         return tuple(free) + (ENTRIES - len(self.slices[slice_index]) - held,)

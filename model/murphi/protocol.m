@@ -14,6 +14,7 @@ const
   STAMPS:   8;
   HALF:     4;
   LOADS:    1;
+  EVENTS:   6;
 
 type
   SliceId:     0..SLICES-1;
@@ -29,6 +30,7 @@ type
   OrderCount:  0..ORDERS;
   OrderSlot:   0..ORDERS-1;
   LoadCount:   0..LOADS;
+  EventCount:  0..EVENTS;
 
   Op:   enum {OpInsert, OpReceive, OpAnySource, OpCancel, OpSpill, OpReserved};
   Kind: enum {KindStored, KindRefused, KindMatched, KindNoMatch,
@@ -97,6 +99,7 @@ var
   report:      array [SliceId] of Report;
   order:       array [OrderSlot] of Request;
   orders:      OrderCount;
+  offered:     EventCount;
   pending:     boolean;
   event:       Request;
   count:       Stamp;
@@ -472,7 +475,7 @@ end;
 
 ruleset s: Source; t: Tag do
   rule "offer insert"
-    !pending & nextHeader < HEADERS
+    !pending & offered < EVENTS & nextHeader < HEADERS
   ==>
   begin
     undefine event;
@@ -485,11 +488,12 @@ ruleset s: Source; t: Tag do
     headerSrc[nextHeader] := s;
     headerTag[nextHeader] := t;
     nextHeader := nextHeader + 1;
+    offered := offered + 1;
     pending := true;
   end;
 
   rule "offer fixed receive"
-    !pending
+    !pending & offered < EVENTS
   ==>
   begin
     undefine event;
@@ -498,13 +502,14 @@ ruleset s: Source; t: Tag do
     event.src := s;
     event.tag := t;
     event.anytag := false;
+    offered := offered + 1;
     pending := true;
   end;
 endruleset;
 
 ruleset s: Source do
   rule "offer fixed-source any-tag receive"
-    !pending
+    !pending & offered < EVENTS
   ==>
   begin
     undefine event;
@@ -512,36 +517,39 @@ ruleset s: Source do
     event.slice := SliceOf(s);
     event.src := s;
     event.anytag := true;
+    offered := offered + 1;
     pending := true;
   end;
 endruleset;
 
 ruleset t: Tag do
   rule "offer any-source receive"
-    !pending
+    !pending & offered < EVENTS
   ==>
   begin
     undefine event;
     event.op := OpAnySource;
     event.tag := t;
     event.anytag := false;
+    offered := offered + 1;
     pending := true;
   end;
 endruleset;
 
 rule "offer any-source any-tag receive"
-  !pending
+  !pending & offered < EVENTS
 ==>
 begin
   undefine event;
   event.op := OpAnySource;
   event.anytag := true;
+  offered := offered + 1;
   pending := true;
 end;
 
 ruleset h: HeaderId do
   rule "offer cancel"
-    !pending & known[h].live
+    !pending & offered < EVENTS & known[h].live
   ==>
   begin
     undefine event;
@@ -553,18 +561,10 @@ ruleset h: HeaderId do
     event.header := h;
     event.entry := known[h].entry;
     event.check := headerStamp[h];
+    offered := offered + 1;
     pending := true;
   end;
 endruleset;
-
-rule "offer reserved op"
-  !pending
-==>
-begin
-  undefine event;
-  event.op := OpReserved;
-  pending := true;
-end;
 
 ruleset v: Stamp do
   rule "APB count load"
@@ -819,6 +819,17 @@ begin
   PopOrder();
 end;
 
+-- the offered events are spent and every queue has drained
+rule "idle"
+  offered = EVENTS & !pending & !resultFull & orders = 0
+  & forall k: SliceId do
+      slices[k].intakes = 0 & slices[k].replies = 0
+      & slices[k].oweds = 0 & slices[k].verdicts = 0
+    endforall
+==>
+begin
+end;
+
 rule "result taken"
   resultFull
 ==>
@@ -847,6 +858,7 @@ begin
   end;
   undefine order;
   orders := 0;
+  offered := 0;
   pending := false;
   undefine event;
   count := 0;
