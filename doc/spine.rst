@@ -35,7 +35,8 @@ REQ station           2            mid station (slices 4 to 7) or
 slice port register   3            inside the slice
 slice reply register  3 + L        inside the slice
 RSP station           4 + L        mid station or equalizing register
-south reply queue     5 + L        one entry per reply
+reply queue head      5 + L        reply, straight into an empty queue's
+                                   head register
 result register       6 + L        result word and commit verdicts
 output register       7 + L        ``res_valid``, ``res_data``
 ===================== ============ ==========================================
@@ -202,7 +203,8 @@ Bus       Register           Slices    Width   Gated clock enabled by
 REQ       south register     all       96 + 8  an issue
 REQ       mid station        4 to 7    96 + 4  a request to slices 4 to 7
 REQ       equalizing reg.    0 to 3    96 + 4  a request to slices 0 to 3
-REQ wake  south, station     all       8       any wake set or arriving
+REQ wake  south, station     all       8       an event offered or held, any
+                                               valid or wake bit set
 RSP       mid station        4 to 7    79 + 1  that slice's ``rsp_valid``
 RSP       equalizing reg.    0 to 3    79 + 1  that slice's ``rsp_valid``
 CMT       south register     all       1 + 8   a verdict
@@ -214,8 +216,10 @@ STS       south register     all       34      spine awake
 
 The request's data fields (op 3, any_tag 1, src 12, tag 16, handle 24,
 len 16, stamp 24) are common to all slices, with one valid bit per slice.
-Valid bits are on a gate of their own that runs while any of them is set
-or arriving, so that they clear. A reply carries kind 3, src 12, handle 24,
+The south valid and wake bits are on a gate of their own that runs while an
+event is offered at ``ev_valid`` or held in the input register, or while any
+of them is set, so that they clear. The enable takes no issue decision,
+which keeps the order queue's count and the aged flags off the gate's path. A reply carries kind 3, src 12, handle 24,
 len 16 and stamp 24 bits.
 
 3.2 Wake
@@ -249,12 +253,21 @@ SLICE_EN bit, which is placed beside the slice.
 ===============
 
 Each slice has an eight-entry reply queue at the south end, written from its
-RSP station and read by the result stage. An entry holds the 79-bit reply.
-Each entry is a bank on its own gated clock, enabled only by a write to that
-entry. The queue has 4-bit write and read pointers and is empty when they
-are equal. Credits keep it from overflowing, so it has no full flag. A
-one-hot copy of the read pointer selects the head, which keeps the pointer's
-decode off the result stage's path.
+RSP station and read by the result stage. The queue is a head register
+followed by a seven-entry body, each entry holding the 79-bit reply on its
+own gated clock. A reply that reaches an empty queue, or a queue whose only
+entry is popped in the same cycle, is written straight into the head
+register. Otherwise it is written into the body, and the head register is
+refilled from the body when the head is popped. The result stage therefore
+reads only registers, and a reply is at the head in the same edge as it
+would be in a plain queue.
+
+The head has a valid bit, which is the queue's not-empty flag. A fill
+count (0 to 8) tells whether the body is empty, and 3-bit write and read
+pointers address the body. Credits keep the queue from overflowing, so it
+has no full flag. The order queue and the local queue are built the same
+way (a head register and a body of 63 and 1 entries), so the order queue's
+count that the intake checks is a register too.
 
 5. Result stage
 ===============
@@ -280,7 +293,10 @@ local       nothing                         pop the local queue, result kind 7
 =========== =============================== =====================================
 
 The result word is built from the reply as kind, nine zero bits, src,
-handle and len, so a slice's reply carries the result word's fields.
+handle and len, so a slice's reply carries the result word's fields. One
+select bit per reply queue, and one for the local queue, is formed from the
+order queue's head and the reduction's winner, so the word is a single
+AND-OR of the nine heads.
 
 5.2 Reduction
 -------------
@@ -289,8 +305,9 @@ Every reply of kind 2 in a broadcast is a candidate. For each of the 28
 pairs of slices i < j, one 24-bit subtraction gives bit 23 of
 (stamp[j] - stamp[i]) mod 2^24, which is set when j is older. A candidate
 wins when it is older than every other candidate. All 28 comparisons run in
-parallel, so the reduction is one compare level deep and fits the result
-stage's cycle with the queue read and the result selection. A three-level
+parallel from the reply queues' head registers, so the reduction is one
+compare level deep and fits the result stage's cycle with the result
+selection. A three-level
 tree of seven comparators, with the stamp selection between levels, would
 not fit 840 ps at the slow corner.
 
@@ -325,7 +342,11 @@ low. Nothing is dropped.
 The registers are those of the interface specification. An access
 completes in its access phase. ``prdata`` and ``pslverr`` are loaded into
 registers at the end of the setup phase from ``paddr``, so the port
-budget of 5 ns each way leaves a whole cycle for the decode. A write takes
+budget of 5 ns each way leaves a whole cycle for the decode. They are also
+loaded in an access cycle with ``apb_pready`` low, and the load takes
+priority over their reset. The synchronized APB reset ends two ``pclk``
+edges after ``presetn`` rises, so a setup phase can fall inside it, and the
+registers that it reads already hold their reset values. A write takes
 effect at the end of the access phase. An address with ``paddr[1:0]`` not
 zero is unlisted.
 
@@ -428,10 +449,10 @@ station valid bits          2     any valid bit of the station set or arriving
 RSP stations                8     ``rsp_valid`` of that slice
 CMT south data              1     a verdict
 STS banks                   2     spine awake
-reply queue entries         64    write of that entry
-order queue entries         64    write of that entry
-local queue entries         2     write of that entry
-queue pointers              10    push or pop of that queue
+reply queue heads, entries  64    write of that register
+order queue head, entries   64    write of that register
+local queue head, entry     2     write of that register
+queue pointers and fill     10    push or pop of that queue
 result register             1     a result emitted
 output and skid registers   2     load of that register
 counters                    12    that counter advances
@@ -485,8 +506,10 @@ hold three fifths of them.
 ======================== =========== ==========================================
 Unit                     Bits        Made up of
 ======================== =========== ==========================================
-reply queues             5,184       8 x 8 x 79 entries, 8 x 16 pointer bits
-order and local queues   446         64 x 5 and 2 x 52 entries, pointers
+reply queues             5,144       8 x 8 x 79 heads and entries, 8 x 11
+                                     pointer, fill and valid bits
+order and local queues   449         64 x 5 and 2 x 52 heads and entries,
+                                     pointers, fill and valid bits
 RSP stations             640         8 x (79 + 1)
 STS stations, flags      424         4 x 34 mid, 8 x 34 south, 16 flags
 REQ bus                  320         96 + 16 south, 2 x (96 + 8) stations

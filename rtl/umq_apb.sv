@@ -54,7 +54,6 @@ module umq_apb (
   logic [4:0] copy_index;
   logic       listed;
   logic       writable;
-  logic       setup;
   logic       write_access;
 
   assign word       = apb_paddr[11:2];
@@ -77,7 +76,6 @@ module umq_apb (
     end
   end
 
-  assign setup        = apb_psel & ~apb_penable;
   assign write_access = apb_psel & apb_penable & apb_pwrite & ~apb_pslverr;
 
   // --------------------------------------------------------------------------
@@ -197,6 +195,7 @@ module umq_apb (
   // --------------------------------------------------------------------------
 
   logic [31:0] read_value;
+  logic        capture;
 
   always_comb begin
     read_value = '0;
@@ -222,13 +221,18 @@ module umq_apb (
     end
   end
 
+  // The synchronized reset ends two edges after presetn, so a setup phase can
+  // fall in it. Capture still takes priority, and is repeated while pready is
+  // low, because the registers read already hold their reset values.
+  assign capture = apb_psel & ~(apb_penable & apb_pready);
+
   always_ff @(posedge pclk) begin
-    if (rst) begin
-      apb_prdata  <= '0;
-      apb_pslverr <= 1'b0;
-    end else if (setup) begin
+    if (capture) begin
       apb_prdata  <= read_value;
       apb_pslverr <= ~listed | (apb_pwrite & ~writable);
+    end else if (rst) begin
+      apb_prdata  <= '0;
+      apb_pslverr <= 1'b0;
     end
   end
 

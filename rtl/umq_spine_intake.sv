@@ -368,12 +368,14 @@ module umq_spine_intake (
     end
   end
 
-  // Valid and wake bits, clocked while any is set or arriving
+  // Valid and wake bits, clocked while an event is offered or held or any bit
+  // is set. The enable uses no issue decision, which keeps the order queue and
+  // the aged flags off the gate's path.
   logic request_clk;
 
   umq_icg u_request_icg (
     .clk         (clk),
-    .enable      (rst | (|req_valid_next) | (|req_valid) | (|wake_next) | (|req_wake)),
+    .enable      (rst | ev_valid | in_valid | (|req_valid) | (|req_wake)),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );

@@ -95,35 +95,28 @@ module umq_spine_result (
     .found     (found)
   );
 
-  // The reply of one slice, and the broadcast's winner. With no candidate
-  // slice 0's reply carries the event's fields.
+  // One select per source, so the result word takes a single AND-OR level.
+  // With no candidate slice 0's reply carries the event's fields.
   logic [7:0]  winner_select;
-  logic [78:0] single;
-  logic [78:0] reduced;
-  logic [78:0] chosen;
+  logic [7:0]  pick;
+  logic [2:0]  single_kind;
+  logic [54:0] chosen;
   logic [63:0] word;
 
   assign winner_select = found ? winner : 8'h01;
+  assign pick          = local_head_type ? 8'h00 : (broadcast ? winner_select : slice_onehot);
 
+  // kind, src, handle, len
   always_comb begin
-    single  = '0;
-    reduced = '0;
+    single_kind = '0;
+    chosen      = {3'd7, local_head} & {55{local_head_type}};
     for (int k = 0; k < 8; k++) begin
-      single  = single  | (reply_head[k] & {79{slice_onehot[k]}});
-      reduced = reduced | (reply_head[k] & {79{winner_select[k]}});
+      single_kind = single_kind | (reply_head[k][78:76] & {3{slice_onehot[k]}});
+      chosen      = chosen | (reply_head[k][78:24] & {55{pick[k]}});
     end
   end
 
-  assign chosen = broadcast ? reduced : single;
-
-  // kind, zeros, src, handle, len
-  always_comb begin
-    if (local_head_type) begin
-      word = {3'd7, 9'd0, local_head};
-    end else begin
-      word = {chosen[78:76], 9'd0, chosen[75:24]};
-    end
-  end
+  assign word = {chosen[54:52], 9'd0, chosen[51:0]};
 
   // --------------------------------------------------------------------------
   // Firing
@@ -140,7 +133,7 @@ module umq_spine_result (
   assign fire        = order_ready & replies_present & (~result_valid | result_move);
 
   // A spill answered with no match leaves no result
-  assign emit        = fire & ~(spill & (single[78:76] == 3'd3));
+  assign emit        = fire & ~(spill & (single_kind == 3'd3));
 
   assign order_pop   = fire;
   assign local_pop   = fire & local_head_type;

@@ -235,9 +235,8 @@ module umq_top (
 
   for (genvar k = 0; k < 8; k++) begin : g_reply_queue
     umq_spine_fifo #(
-      .DEPTH     (8),
-      .WIDTH     (79),
-      .FAST_HEAD (1'b1)
+      .DEPTH (8),
+      .WIDTH (79)
     ) u_reply_queue (
       .clk       (clk),
       .rst       (spine_reset),
