@@ -1,0 +1,156 @@
+# ===========================================================================
+# Makefile  Build and check targets of Cantanhede-UMQ
+# ===========================================================================
+
+SHELL       := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+BUILD := build
+SLICE := $(BUILD)/umq_slice
+
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+
+include $(wildcard tools/*.mk)
+-include model/murphi/model.mk
+
+# ---------------------------------------------------------------------------
+# Slice sources and settings
+# ---------------------------------------------------------------------------
+SLICE_RTL      ?= $(sort $(wildcard rtl/umq_slice*.sv)) rtl/umq_sram_64x256.sv \
+                  rtl/umq_sram_256x128.sv rtl/umq_icg.sv
+SLICE_SDC      := constraints/umq_slice_func.sdc
+SLICE_VIEW_SDC := constraints/umq_slice_abstract.sdc
+SLICE_CONFIG   := flow/umq_slice/config.mk
+SLICE_SIGNOFF  := signoff/umq_slice.toml
+
+SLICE_FLOW_RESULTS := $(SLICE)/orfs/results/asap7/umq_slice/base
+
+SLICE_LEFS     := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(KIT_DIR)/lef/fakeram7_64x256.lef $(KIT_DIR)/lef/fakeram_256x128.lef
+
+SLICE_FLOORPLAN_HOOKS := $(addprefix flow/umq_slice/,floorplan.tcl pins.tcl macros.tcl \
+                           scan_swap.tcl pdn.tcl supply_check.tcl)
+SLICE_PLACE_HOOKS     := flow/umq_slice/global_place.tcl flow/umq_slice/placed.tcl
+
+# ---------------------------------------------------------------------------
+# Input signatures
+# ---------------------------------------------------------------------------
+# A stage depends on the signature of its inputs, which is rewritten only
+# when their content changes. A stage that rebuilds an identical database
+# therefore leaves the later stages alone.
+
+# $(call signature,FILE,INPUT FILES,SETTINGS COMMAND)
+define signature
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2); $(3); } > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1) changed"; fi
+endef
+
+# The settings sections of the layout configuration, by their titles.
+config_sections = awk '/^\# -{20}/ {ruled = 1; next} ruled && /^\# [A-Z]/ {keep = /^\# ($(1))/} {ruled = 0} keep' $(SLICE_CONFIG)
+
+# ---------------------------------------------------------------------------
+# Slice synthesis
+# ---------------------------------------------------------------------------
+.PHONY: synth-slice
+synth-slice: $(SLICE)/synth.v
+
+$(SLICE)/synth.inputs: FORCE
+	$(call signature,$@,$(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT),echo '$(SYNTH_SETTINGS)')
+
+$(SLICE)/synth.v: $(SLICE)/synth.inputs
+	$(call run_synthesis,umq_slice,$(SLICE_RTL),$(SLICE_SDC),$(SLICE))
+
+# ---------------------------------------------------------------------------
+# Slice floorplan, scan swap and power grid
+# ---------------------------------------------------------------------------
+.PHONY: floorplan-slice
+floorplan-slice: $(SLICE)/floorplan.odb
+
+$(SLICE)/floorplan.inputs: $(SLICE)/synth.v FORCE
+	$(call signature,$@,$< $(SLICE_SDC) $(SLICE_FLOORPLAN_HOOKS),$(call config_sections,Design|Libraries|Floorplan|Power))
+
+$(SLICE)/floorplan.odb: $(SLICE)/floorplan.inputs
+	mkdir -p $(SLICE_FLOW_RESULTS)
+	cp $(SLICE)/synth.v $(SLICE_FLOW_RESULTS)/1_2_yosys.v
+	cp $(SLICE_SDC) $(SLICE_FLOW_RESULTS)/1_2_yosys.sdc
+	$(call run_layout,$(SLICE_CONFIG),do-1_synth do-2_1_floorplan do-2_2_floorplan_macro \
+	  do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
+	cp $(SLICE_FLOW_RESULTS)/2_floorplan.odb $@
+
+# ---------------------------------------------------------------------------
+# Slice global placement
+# ---------------------------------------------------------------------------
+.PHONY: place-slice
+place-slice: $(SLICE)/placed.def $(SLICE)/placed.png
+
+$(SLICE)/place.inputs: $(SLICE)/floorplan.odb FORCE
+	$(call signature,$@,$< $(SLICE_PLACE_HOOKS),$(call config_sections,Placement))
+
+$(SLICE)/placed.def: $(SLICE)/place.inputs
+	$(call run_layout,$(SLICE_CONFIG),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	  do-3_4_place_resized)
+	cp $(SLICE_FLOW_RESULTS)/3_4_place_resized.odb $(SLICE)/placed.odb
+	cp $(SLICE_FLOW_RESULTS)/3_4_place_resized.v $(SLICE)/placed.v
+	cp $(SLICE_FLOW_RESULTS)/3_4_place_resized.def $@
+
+$(SLICE)/placed.png: $(SLICE)/placed.def scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$@ LEFS="$(SLICE_LEFS)" \
+	  $(OPENROAD_OPEN) scripts/picture.tcl
+
+# ---------------------------------------------------------------------------
+# Slice timing views
+# ---------------------------------------------------------------------------
+# One session for each corner, each with only its own libraries loaded, from
+# constraints without a driving cell.
+SLICE_VIEWS := $(SLICE)/views
+SLICE_VIEW_FILES := $(SLICE_VIEWS)/umq_slice.lef \
+                    $(foreach corner,slow typical fast,$(SLICE_VIEWS)/umq_slice_$(corner).lib)
+
+.PHONY: abstract-slice
+abstract-slice: $(SLICE_VIEW_FILES)
+
+$(SLICE)/views.inputs: $(SLICE)/placed.def FORCE
+	$(call signature,$@,$(SLICE)/placed.odb $(SLICE_VIEW_SDC) flow/umq_slice/abstract.tcl,true)
+
+$(SLICE_VIEW_FILES) &: $(SLICE)/views.inputs
+	mkdir -p $(SLICE_VIEWS)
+	for corner in slow typical fast; do \
+	  $(call run_layout_script,$(SLICE_CONFIG),flow/umq_slice/abstract.tcl,views_$$corner, \
+	    SLICE_VIEW_CORNER=$$corner SLICE_VIEW_DB=$(abspath $(SLICE)/placed.odb) \
+	    SLICE_VIEW_SDC=$(abspath $(SLICE_VIEW_SDC)) SLICE_VIEWS=$(abspath $(SLICE_VIEWS))); \
+	done
+
+# ---------------------------------------------------------------------------
+# Slice checks
+# ---------------------------------------------------------------------------
+.PHONY: check-floorplan eqcheck-slice early-slice ci-flow
+
+check-floorplan: $(SLICE)/placed.def
+	DEF=$< NETLIST=$(SLICE)/synth.v CONFIG=$(SLICE_CONFIG) LEFS="$(SLICE_LEFS)" \
+	  $(OPENROAD_OPEN) scripts/check_floorplan.tcl
+
+eqcheck-slice: $(SLICE)/placed.def
+	$(call run_equivalence,umq_slice,$(wildcard $(SLICE)/sources/*.sv),$(SLICE)/placed.v,$(SLICE)/stages,$(SLICE)/eqcheck)
+
+early-slice: $(SLICE)/placed.def
+	signoff run $(SLICE_SIGNOFF) --early $<
+
+# Synthesis through global placement, then the checks that CI holds it to,
+# one after the other on the same database.
+.NOTPARALLEL: ci-flow
+ci-flow: $(SLICE)/placed.def check-floorplan eqcheck-slice early-slice
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# ---------------------------------------------------------------------------
+# Housekeeping
+# ---------------------------------------------------------------------------
+.PHONY: clean
+clean:
+	rm -rf $(SLICE) $(BUILD)/signoff/umq_slice $(BUILD)/signoff/umq_slice.early

@@ -1,0 +1,105 @@
+# ===========================================================================
+# config.mk  Layout settings of umq_slice by stage
+# ===========================================================================
+
+SLICE_FLOW   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(SLICE_FLOW)/../..)
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+export DESIGN_NAME     = umq_slice
+export DESIGN_NICKNAME = umq_slice
+export PLATFORM        = asap7
+export WORK_HOME      ?= $(PROJECT_ROOT)/build/umq_slice/orfs
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/umq_slice/synth.v
+export SDC_FILE             = $(PROJECT_ROOT)/constraints/umq_slice_func.sdc
+export SLICE_SDC            = $(SDC_FILE)
+
+export NUM_CORES = 4
+
+# ---------------------------------------------------------------------------
+# Libraries and corners
+# ---------------------------------------------------------------------------
+# LVT and RVT only: no SLVT cell can be chosen, which keeps the SLVT share of
+# the slice at 0% against the 25% limit. SLVT is admitted only where placed
+# timing shows a path that needs it.
+export ASAP7_USE_VT = LVT RVT
+
+# Plain flops must map to DFFHQN, whose scan twin is SDFH. The platform sets
+# this list after the design, so it is overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+
+SRAM_NODE   = fakeram7_64x256
+SRAM_HEADER = fakeram_256x128
+SRAM_LEFS   = $(PLATFORM_DIR)/lef/$(SRAM_NODE).lef $(PLATFORM_DIR)/lef/$(SRAM_HEADER).lef
+SRAM_LIBS   = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_NODE).lib $(PLATFORM_DIR)/lib/NLDM/$(SRAM_HEADER).lib
+
+export ADDITIONAL_LEFS = $(SRAM_LEFS)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# The core is sized from the synthesized area (cells and macros). Its height
+# is set by the ladder of four rungs and its two corridors.
+export PRE_FLOORPLAN_TCL = $(SLICE_FLOW)/floorplan.tcl
+export SLICE_UTILIZATION = 54
+export SLICE_MARGIN      = 1.08
+
+# The slice routes on M1 to M5 and leaves M6 and M7 to the top.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M5
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Spine edge strip, macro column gap, least ladder channel and corridors, in
+# um. The channel takes the width that the area gives beyond these.
+export SLICE_STRIP    = 35
+export SLICE_GAP      = 1.08
+export SLICE_CHANNEL  = 40
+export SLICE_CORRIDOR = 9
+
+# Pins on the west edge, groups listed south to north
+export FOOTPRINT_TCL   = $(SLICE_FLOW)/pins.tcl
+export SLICE_PIN_ORDER = req_* cmt_* cfg_* rst scan_en scan_in* clk scan_out* sts_* rsp_*
+export SLICE_PIN_LAYER = M4
+
+# Scan flops in place of plain flops, before the grid is built
+export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/scan_swap.tcl
+
+# Walk order of the macros: level names and instance patterns
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
+export SLICE_MACROS        = SRC *u_source.*      HDR *u_header.* \
+                             T1A *level*1*u_low* T1B *level*1*u_high* \
+                             T2A *level*2*u_low* T2B *level*2*u_high* \
+                             T3A *level*3*u_low* T3B *level*3*u_high* \
+                             T4A *level*4*u_low* T4B *level*4*u_high*
+export MACRO_PLACE_HALO    = 2.16 1.08
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 1.08
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+export PDN_TCL       = $(SLICE_FLOW)/pdn.tcl
+export POST_PDN_TCL  = $(SLICE_FLOW)/supply_check.tcl
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT        = 100
+
+# Scan chains stitched by location after global placement, then the checks
+# and the hand-off files after the electrical repair
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/global_place.tcl
+export SLICE_SCAN_CHAINS     = 2
+export POST_RESIZE_TCL       = $(SLICE_FLOW)/placed.tcl

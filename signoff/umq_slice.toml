@@ -1,0 +1,65 @@
+# ===========================================================================
+# umq_slice.toml  Sign-off configuration of the slice partition
+# ===========================================================================
+
+include = "signoff/umq_slice.limits.toml"
+design  = "designs/umq_slice.json"
+
+[files]
+synth = "build/umq_slice/synth.v"
+def   = "build/umq_slice/final.def"
+gds   = "build/umq_slice/final.gds"
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/umq_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/umq_slice_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+# One set for all eight placements, counted from the mean clock arrival at
+# the slice's registers.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.336]
+output_ns = [0.0, 0.504]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+against   = "mean"
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+against   = "mean"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow; the RTL ties scan_out low"
