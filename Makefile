@@ -154,3 +154,10 @@ ci:
 .PHONY: clean
 clean:
 	rm -rf $(SLICE) $(BUILD)/signoff/umq_slice $(BUILD)/signoff/umq_slice.early
+
+# ---------------------------------------------------------------------------
+# Top checks
+# ---------------------------------------------------------------------------
+.PHONY: early-top
+early-top: $(SLICE_VIEW_FILES) $(TOP_BUILD)/synth.v
+	signoff run signoff/umq_top.toml --early $(TOP_BUILD)/synth.v
