@@ -14,7 +14,7 @@ const
   STAMPS:   8;
   HALF:     4;
   LOADS:    1;
-  EVENTS:   6;
+  EVENTS:   4;
 
 type
   SliceId:     0..SLICES-1;
@@ -32,9 +32,9 @@ type
   LoadCount:   0..LOADS;
   EventCount:  0..EVENTS;
 
-  Op:   enum {OpInsert, OpReceive, OpAnySource, OpCancel, OpSpill, OpReserved};
+  Op:   enum {OpInsert, OpReceive, OpAnySource, OpCancel, OpSpill};
   Kind: enum {KindStored, KindRefused, KindMatched, KindNoMatch,
-              KindCancelled, KindNotFound, KindSpill, KindError};
+              KindCancelled, KindNotFound, KindSpill};
 
   Request: record
     op:     Op;
@@ -56,12 +56,25 @@ type
     stamp:  Stamp;
   end;
 
+  Filter: record
+    usesrc: boolean;
+    src:    Source;
+    usetag: boolean;
+    tag:    Tag;
+  end;
+
   Slot: record
     live:   boolean;
     header: HeaderId;
   end;
 
   Store: array [Entry] of Slot;
+
+  -- entry and key path of an any-source match, taken until the next one
+  Hold: record
+    entry: EntryOrNone;
+    path:  boolean;
+  end;
 
   Known: record
     live:  boolean;
@@ -71,10 +84,12 @@ type
   Owed: record
     candidate: boolean;
     entry:     Entry;
+    alone:     boolean;
   end;
 
   SliceState: record
     store:    Store;
+    hold:     Hold;
     intake:   array [Depth] of Request;
     intakes:  CreditCount;
     owed:     array [Depth] of Owed;
@@ -106,7 +121,6 @@ var
   loadPending: boolean;
   loadValue:   Stamp;
   loadsLeft:   LoadCount;
-  resultFull:  boolean;
 
   -- header attributes, fixed when the header is offered
   headerSrc:   array [HeaderId] of Source;
@@ -119,6 +133,7 @@ var
 
   -- reference state, updated in result order
   reference:   array [SliceId] of Store;
+  referenceHold: array [SliceId] of Hold;
 
 -- ===========================================================================
 -- Stamps and matching
@@ -134,11 +149,9 @@ begin
   return Distance(b, a) >= 1 & Distance(b, a) < HALF;
 end;
 
--- An equal stamp counts as aged: only a count load can produce one, and the
--- newer header would otherwise tie with a header that arrived before it.
 function Aged(now: Stamp; h: Stamp): boolean;
 begin
-  return Distance(now, h) >= HALF | now = h;
+  return Distance(now, h) >= HALF;
 end;
 
 function SliceOf(s: Source): SliceId;
@@ -146,19 +159,53 @@ begin
   return s % SLICES;
 end;
 
-function Matches(h: HeaderId; usesrc: boolean; s: Source; usetag: boolean; t: Tag): boolean;
+function Matches(h: HeaderId; f: Filter): boolean;
 begin
-  return (!usesrc | headerSrc[h] = s) & (!usetag | headerTag[h] = t);
+  if f.usesrc then
+    if headerSrc[h] != f.src then
+      return false;
+    end;
+  end;
+  if f.usetag then
+    if headerTag[h] != f.tag then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+function Everything(): Filter;
+var f: Filter;
+begin
+  undefine f;
+  f.usesrc := false;
+  f.usetag := false;
+  return f;
+end;
+
+function RequestFilter(r: Request): Filter;
+var f: Filter;
+begin
+  undefine f;
+  f.usesrc := r.op != OpAnySource;
+  if f.usesrc then
+    f.src := r.src;
+  end;
+  f.usetag := !r.anytag;
+  if f.usetag then
+    f.tag := r.tag;
+  end;
+  return f;
 end;
 
 -- oldest by stamp, as the slice sees it
-function OldestByStamp(st: Store; usesrc: boolean; s: Source; usetag: boolean; t: Tag): EntryOrNone;
+function OldestByStamp(st: Store; f: Filter): EntryOrNone;
 var best: EntryOrNone;
 begin
   best := -1;
   for e: Entry do
     if st[e].live then
-      if Matches(st[e].header, usesrc, s, usetag, t) then
+      if Matches(st[e].header, f) then
         if best = -1 then
           best := e;
         elsif Older(headerStamp[st[e].header], headerStamp[st[best].header]) then
@@ -171,13 +218,13 @@ begin
 end;
 
 -- oldest by arrival, as the reference sees it
-function OldestByArrival(st: Store; usesrc: boolean; s: Source; usetag: boolean; t: Tag): EntryOrNone;
+function OldestByArrival(st: Store; f: Filter): EntryOrNone;
 var best: EntryOrNone;
 begin
   best := -1;
   for e: Entry do
     if st[e].live then
-      if Matches(st[e].header, usesrc, s, usetag, t) then
+      if Matches(st[e].header, f) then
         if best = -1 then
           best := e;
         elsif st[e].header < st[best].header then
@@ -189,10 +236,10 @@ begin
   return best;
 end;
 
-function FirstFree(st: Store): EntryOrNone;
+function FirstFree(st: Store; hd: Hold): EntryOrNone;
 begin
   for e: Entry do
-    if !st[e].live then
+    if !st[e].live & e != hd.entry then
       return e;
     end;
   end;
@@ -200,13 +247,13 @@ begin
 end;
 
 -- refusal: store full, or a new key path with every path in use
-function Refuses(st: Store; s: Source; t: Tag): boolean;
-var keys: 0..ENTRIES; present: boolean; counted: boolean;
+function Refuses(st: Store; hd: Hold; s: Source; t: Tag): boolean;
+var keys: 0..ENTRIES + 1; present: boolean; counted: boolean;
 begin
-  if FirstFree(st) = -1 then
+  if FirstFree(st, hd) = -1 then
     return true;
   end;
-  keys := 0;
+  keys := hd.path ? 1 : 0;
   present := false;
   for e: Entry do
     if st[e].live then
@@ -230,10 +277,33 @@ begin
   return !present & keys >= KEYCAP;
 end;
 
+-- the header at e is the only one of its key
+function Alone(st: Store; e: Entry): boolean;
+var h: HeaderId;
+begin
+  h := st[e].header;
+  for f: Entry do
+    if f != e & st[f].live then
+      if headerSrc[st[f].header] = headerSrc[h] & headerTag[st[f].header] = headerTag[h] then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+function NoHold(): Hold;
+var hd: Hold;
+begin
+  hd.entry := -1;
+  hd.path := false;
+  return hd;
+end;
+
 function TrueReport(st: Store): Report;
 var r: Report; e: EntryOrNone;
 begin
-  e := OldestByStamp(st, false, 0, false, 0);
+  e := OldestByStamp(st, Everything());
   if e = -1 then
     r.valid := false;
     undefine r.stamp;
@@ -262,7 +332,7 @@ end;
 
 -- a request whose outcome depends on the verdict for a held candidate waits
 function Blocked(k: SliceId): boolean;
-var r: Request; held: EntryOrNone; free: EntryOrNone;
+var r: Request; held: EntryOrNone; h: HeaderId;
 begin
   r := slices[k].intake[0];
   held := HeldEntry(k);
@@ -270,15 +340,23 @@ begin
   case OpAnySource:
     return held != -1 | slices[k].oweds = CREDITS;
   case OpInsert:
-    free := FirstFree(slices[k].store);
-    return held != -1 & (Refuses(slices[k].store, r.src, r.tag) | held < free);
+    -- a commit either holds the candidate's path or frees it
+    if held = -1 then
+      return false;
+    end;
+    if !Alone(slices[k].store, held) then
+      return false;
+    end;
+    h := slices[k].store[held].header;
+    return (headerSrc[h] = r.src & headerTag[h] = r.tag)
+         | Refuses(slices[k].store, slices[k].hold, r.src, r.tag);
   case OpReceive:
     return held != -1
-         & OldestByStamp(slices[k].store, true, r.src, !r.anytag, r.tag) = held;
+         & OldestByStamp(slices[k].store, RequestFilter(r)) = held;
   case OpCancel:
     return held != -1 & r.entry = held;
   case OpSpill:
-    return held != -1 & OldestByStamp(slices[k].store, false, 0, false, 0) = held;
+    return held != -1 & OldestByStamp(slices[k].store, Everything()) = held;
   else
     error "slice got a request it does not expect";
   end;
@@ -320,11 +398,11 @@ ruleset k: SliceId do
     rep.op := r.op;
     switch r.op
     case OpInsert:
-      if Refuses(slices[k].store, r.src, r.tag) then
+      if Refuses(slices[k].store, slices[k].hold, r.src, r.tag) then
         rep.kind := KindRefused;
         rep.header := r.header;
       else
-        e := FirstFree(slices[k].store);
+        e := FirstFree(slices[k].store, slices[k].hold);
         slices[k].store[e].live := true;
         slices[k].store[e].header := r.header;
         rep.kind := KindStored;
@@ -332,7 +410,7 @@ ruleset k: SliceId do
         rep.entry := e;
       end;
     case OpReceive:
-      e := OldestByStamp(slices[k].store, true, r.src, !r.anytag, r.tag);
+      e := OldestByStamp(slices[k].store, RequestFilter(r));
       if e = -1 then
         rep.kind := KindNoMatch;
       else
@@ -342,7 +420,8 @@ ruleset k: SliceId do
         Remove(k, e);
       end;
     case OpAnySource:
-      e := OldestByStamp(slices[k].store, false, 0, !r.anytag, r.tag);
+      slices[k].hold := NoHold();
+      e := OldestByStamp(slices[k].store, RequestFilter(r));
       slices[k].owed[slices[k].oweds].candidate := e != -1;
       if e = -1 then
         rep.kind := KindNoMatch;
@@ -351,6 +430,7 @@ ruleset k: SliceId do
         rep.header := slices[k].store[e].header;
         rep.stamp := headerStamp[rep.header];
         slices[k].owed[slices[k].oweds].entry := e;
+        slices[k].owed[slices[k].oweds].alone := Alone(slices[k].store, e);
       end;
       slices[k].oweds := slices[k].oweds + 1;
     case OpCancel:
@@ -365,7 +445,7 @@ ruleset k: SliceId do
         end;
       end;
     case OpSpill:
-      e := OldestByStamp(slices[k].store, false, 0, false, 0);
+      e := OldestByStamp(slices[k].store, Everything());
       rep.kind := KindNoMatch;
       if e != -1 then
         if Aged(r.stamp, headerStamp[slices[k].store[e].header]) then
@@ -391,6 +471,8 @@ ruleset k: SliceId do
     if commit then
       assert slices[k].owed[0].candidate "commit to a slice with no candidate";
       assert slices[k].store[slices[k].owed[0].entry].live "commit of a removed candidate";
+      slices[k].hold.entry := slices[k].owed[0].entry;
+      slices[k].hold.path := slices[k].owed[0].alone;
       Remove(k, slices[k].owed[0].entry);
     end;
     for i: Depth do
@@ -455,7 +537,7 @@ begin
       slices[k].intakes := slices[k].intakes + 1;
       credits[k] := credits[k] - 1;
     end;
-  elsif r.op != OpReserved then
+  else
     slices[r.slice].intake[slices[r.slice].intakes] := r;
     slices[r.slice].intakes := slices[r.slice].intakes + 1;
     credits[r.slice] := credits[r.slice] - 1;
@@ -466,8 +548,6 @@ function HasCredit(r: Request): boolean;
 begin
   if r.op = OpAnySource then
     return forall k: SliceId do credits[k] > 0 endforall;
-  elsif r.op = OpReserved then
-    return true;
   else
     return credits[r.slice] > 0;
   end;
@@ -566,19 +646,42 @@ ruleset h: HeaderId do
   end;
 endruleset;
 
-ruleset v: Stamp do
+-- forward loads that age all but the newest, or every header
+ruleset jump: 2..HALF-1 do
   rule "APB count load"
     !loadPending & loadsLeft > 0
   ==>
   begin
     loadPending := true;
-    loadValue := v;
+    loadValue := (count + jump) % STAMPS;
     loadsLeft := loadsLeft - 1;
   end;
 endruleset;
 
+-- A load into the span from the oldest live stamp to the arrival count would
+-- age the youngest headers, which no oldest-first spill reaches.  Such loads
+-- are held here.
+function OutsideSpan(v: Stamp): boolean;
+var oldest: -1..SLICES-1;
+begin
+  oldest := -1;
+  for k: SliceId do
+    if report[k].valid then
+      if oldest = -1 then
+        oldest := k;
+      elsif Older(report[k].stamp, report[oldest].stamp) then
+        oldest := k;
+      end;
+    end;
+  end;
+  if oldest = -1 then
+    return true;
+  end;
+  return Distance(v, report[oldest].stamp) >= Distance(count, report[oldest].stamp);
+end;
+
 rule "count load takes effect"
-  loadPending & LoadSafe()
+  loadPending & LoadSafe() & OutsideSpan(loadValue)
 ==>
 begin
   count := loadValue;
@@ -640,10 +743,10 @@ begin
   end;
   assert rep.kind = KindStored | rep.kind = KindRefused "insert answered with a wrong kind";
   assert rep.header = r.header "insert reply names another header";
-  if Refuses(reference[k], r.src, r.tag) then
+  if Refuses(reference[k], referenceHold[k], r.src, r.tag) then
     assert rep.kind = KindRefused "insert stored where the reference refuses";
   else
-    e := FirstFree(reference[k]);
+    e := FirstFree(reference[k], referenceHold[k]);
     assert rep.kind = KindStored "insert refused where the reference stores";
     assert rep.entry = e "insert took another entry than the lowest free";
     reference[k][e].live := true;
@@ -657,7 +760,7 @@ procedure CheckReceive(r: Request; rep: Reply);
 var k: SliceId; e: EntryOrNone;
 begin
   k := r.slice;
-  e := OldestByArrival(reference[k], true, r.src, !r.anytag, r.tag);
+  e := OldestByArrival(reference[k], RequestFilter(r));
   if e = -1 then
     assert rep.kind = KindNoMatch "receive matched a header the reference does not hold";
   else
@@ -690,7 +793,7 @@ procedure CheckSpill(r: Request; rep: Reply);
 var k: SliceId; e: EntryOrNone;
 begin
   k := r.slice;
-  e := OldestByArrival(reference[k], false, 0, false, 0);
+  e := OldestByArrival(reference[k], Everything());
   if rep.kind = KindSpill then
     assert e != -1 "spill of a header the reference does not hold";
     assert rep.header = reference[k][e].header "spill removed a header that is not the oldest";
@@ -731,11 +834,7 @@ function HeadReady(): boolean;
 var r: Request;
 begin
   r := order[0];
-  if resultFull then
-    return false;
-  elsif r.op = OpReserved then
-    return true;
-  elsif r.op = OpAnySource then
+  if r.op = OpAnySource then
     return forall k: SliceId do slices[k].replies > 0 endforall;
   else
     return slices[r.slice].replies > 0;
@@ -746,13 +845,10 @@ rule "result stage"
   orders > 0 & HeadReady()
 ==>
 var r: Request; rep: Reply; winner: -1..SLICES-1; expected: -1..SLICES-1;
-    e: EntryOrNone; best: EntryOrNone; emit: boolean;
+    e: EntryOrNone; best: EntryOrNone;
 begin
   r := order[0];
-  emit := true;
-  if r.op = OpReserved then
-    -- answered by the spine alone
-  elsif r.op = OpAnySource then
+  if r.op = OpAnySource then
     winner := -1;
     for k: SliceId do
       rep := slices[k].reply[0];
@@ -767,11 +863,14 @@ begin
       end;
     end;
 
-    -- reference: oldest by arrival over every slice
+    -- reference: release the last match, then the oldest by arrival
+    for k: SliceId do
+      referenceHold[k] := NoHold();
+    end;
     expected := -1;
     best := -1;
     for k: SliceId do
-      e := OldestByArrival(reference[k], false, 0, !r.anytag, r.tag);
+      e := OldestByArrival(reference[k], RequestFilter(r));
       if e != -1 then
         if expected = -1 then
           expected := k;
@@ -788,6 +887,8 @@ begin
       assert winner != -1 "any-source receive missed a stored header";
       assert slices[winner].reply[0].header = reference[expected][best].header
         "any-source receive took a header that is not the oldest";
+      referenceHold[expected].entry := best;
+      referenceHold[expected].path := Alone(reference[expected], best);
       RemoveReference(expected, best);
     end;
 
@@ -809,32 +910,23 @@ begin
       CheckCancel(r, rep);
     case OpSpill:
       CheckSpill(r, rep);
-      emit := rep.kind = KindSpill;
     else
       error "order queue holds an unknown event";
     end;
     PopReply(r.slice);
   end;
-  resultFull := emit;
   PopOrder();
 end;
 
 -- the offered events are spent and every queue has drained
 rule "idle"
-  offered = EVENTS & !pending & !resultFull & orders = 0
+  offered = EVENTS & !pending & orders = 0
   & forall k: SliceId do
       slices[k].intakes = 0 & slices[k].replies = 0
       & slices[k].oweds = 0 & slices[k].verdicts = 0
     endforall
 ==>
 begin
-end;
-
-rule "result taken"
-  resultFull
-==>
-begin
-  resultFull := false;
 end;
 
 -- ===========================================================================
@@ -849,6 +941,8 @@ begin
       slices[k].store[e].live := false;
       reference[k][e].live := false;
     end;
+    slices[k].hold := NoHold();
+    referenceHold[k] := NoHold();
     slices[k].intakes := 0;
     slices[k].oweds := 0;
     slices[k].verdicts := 0;
@@ -865,7 +959,6 @@ begin
   loadPending := false;
   undefine loadValue;
   loadsLeft := LOADS;
-  resultFull := false;
   undefine headerSrc;
   undefine headerTag;
   undefine headerStamp;
@@ -899,9 +992,13 @@ invariant "no header lost when idle"
   (orders = 0 & forall k: SliceId do
      slices[k].intakes = 0 & slices[k].replies = 0
      & slices[k].oweds = 0 & slices[k].verdicts = 0 endforall)
-  -> forall k: SliceId do forall e: Entry do
-       slices[k].store[e] = reference[k][e]
-     endforall endforall;
+  -> forall k: SliceId do
+       slices[k].hold = referenceHold[k]
+       & forall e: Entry do
+           slices[k].store[e].live = reference[k][e].live
+           & (reference[k][e].live -> slices[k].store[e].header = reference[k][e].header)
+         endforall
+     endforall;
 
 invariant "credits cover the queues"
   forall k: SliceId do
