@@ -1,0 +1,1114 @@
+#!/usr/bin/env python3
+# =============================================================================
+# gen_cases.py  Case files of the umq_top testbench
+# =============================================================================
+
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+from umq_model import UmqModel, encode_event, decode_result  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+
+# -----------------------------------------------------------------------------
+# Codes and register map
+# -----------------------------------------------------------------------------
+
+INSERT, RECEIVE, CANCEL, RESERVED = 0, 1, 2, 3
+
+STORED, REFUSED, MATCHED, NO_MATCH, CANCELLED, NOT_FOUND, SPILL, ERROR = range(8)
+
+REG_ID          = 0x000
+REG_SLICE_EN    = 0x004
+REG_COUNT_LOAD  = 0x008
+REG_STATUS      = 0x00C
+REG_ARRIVAL     = 0x010
+REG_EV_INSERT   = 0x020
+REG_EV_RECEIVE  = 0x024
+REG_EV_CANCEL   = 0x028
+REG_EV_RESERVED = 0x02C
+REG_RES_KIND0   = 0x030
+REG_OCC0        = 0x050
+
+ID_VALUE   = 0x554D5101
+AGE_LIMIT  = 1 << 23
+STAMP_MOD  = 1 << 24
+
+# Copies of the counters may be up to 2 us old; the margin covers the
+# synchronizers and the last result leaving.
+COPY_WAIT_NS = 2300
+ENABLE_WAIT_NS = 2300
+
+COUNTER_REGS = (
+    [("EV_INSERT", REG_EV_INSERT, 0xFFFFFFFF),
+     ("EV_RECEIVE", REG_EV_RECEIVE, 0xFFFFFFFF),
+     ("EV_CANCEL", REG_EV_CANCEL, 0xFFFFFFFF),
+     ("EV_RESERVED", REG_EV_RESERVED, 0xFFFFFFFF)]
+    + [(f"RES_KIND{k}", REG_RES_KIND0 + 4 * k, 0xFFFFFFFF) for k in range(8)]
+    + [("ARRIVAL", REG_ARRIVAL, 0x00FFFFFF)]
+    + [(f"OCC{k}", REG_OCC0 + 4 * k, 0x000001FF) for k in range(8)]
+)
+
+
+def key_slice(src):
+    return src & 7
+
+
+# -----------------------------------------------------------------------------
+# Case writer
+# -----------------------------------------------------------------------------
+
+class Case:
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.seed = seed
+        self.model = UmqModel()
+        self.lines = []
+        self.next_handle = 1
+        # live headers by handle: (src, tag, slice, entry, check)
+        self.live = {}
+        self.live_list = []
+        self.enable = 0xFF
+        self.count_load_value = 0
+        self.events = 0
+
+    # tracking of stored headers
+
+    def _track_add(self, handle, src, tag, info):
+        self.live[handle] = (src, tag, key_slice(src), info >> 8, info & 0xFF)
+        self.live_list.append(handle)
+
+    def _track_remove(self, handle):
+        if handle in self.live:
+            del self.live[handle]
+            self.live_list.remove(handle)
+
+    def _track_reset(self):
+        self.live.clear()
+        self.live_list.clear()
+
+    def live_in_slice(self, slice_index):
+        return [h for h in self.live_list if self.live[h][2] == slice_index]
+
+    # events
+
+    def event(self, word):
+        spills, result = self.model.event(word)
+        for spill in spills:
+            self.lines.append(f"S {spill:016x}")
+            self._track_remove(decode_result(spill)["handle"])
+        self.lines.append(f"E {word:018x} {result:016x}")
+        self.events += 1
+        fields = decode_result(result)
+        op = word >> 70
+        if fields["kind"] == STORED:
+            src = (word >> 56) & 0xFFF
+            tag = (word >> 40) & 0xFFFF
+            self._track_add(fields["handle"], src, tag, fields["info"])
+        elif fields["kind"] in (MATCHED, CANCELLED):
+            self._track_remove(fields["handle"])
+        assert op in (0, 1, 2, 3)
+        return result
+
+    def new_handle(self):
+        handle = self.next_handle
+        self.next_handle = (self.next_handle + 1) % (1 << 24) or 1
+        return handle
+
+    def insert(self, src, tag, handle=None, length=None, any_src=0, any_tag=0):
+        if handle is None:
+            handle = self.new_handle()
+        if length is None:
+            length = self.rng.randrange(1 << 16)
+        return self.event(encode_event(INSERT, any_src, any_tag, src, tag, handle, length))
+
+    def receive(self, src=0, tag=0, any_src=0, any_tag=0, handle=None, length=None):
+        if handle is None:
+            handle = self.rng.randrange(1 << 24)
+        if length is None:
+            length = self.rng.randrange(1 << 16)
+        if any_src and src is None:
+            src = self.rng.randrange(1 << 12)
+        return self.event(encode_event(RECEIVE, any_src, any_tag, src, tag, handle, length))
+
+    def cancel_handle(self, handle, check_delta=0, entry_delta=0, handle_delta=0, tag_delta=0):
+        src, tag, slice_index, entry, check = self.live[handle]
+        length = (((entry + entry_delta) & 0xFF) << 8) | ((check + check_delta) & 0xFF)
+        return self.event(encode_event(CANCEL, 0, 0, src, (tag + tag_delta) & 0xFFFF,
+                                       (handle + handle_delta) & 0xFFFFFF, length))
+
+    def cancel_raw(self, src, tag, handle, entry, check, any_src=0, any_tag=0):
+        return self.event(encode_event(CANCEL, any_src, any_tag, src, tag, handle,
+                                       ((entry & 0xFF) << 8) | (check & 0xFF)))
+
+    def reserved(self, any_src=0, any_tag=0):
+        return self.event(encode_event(RESERVED, any_src, any_tag, self.rng.randrange(1 << 12),
+                                       self.rng.randrange(1 << 16), self.rng.randrange(1 << 24),
+                                       self.rng.randrange(1 << 16)))
+
+    def stored_info(self, handle):
+        return self.live[handle]
+
+    # directives
+
+    def comment(self, text):
+        self.lines.append(f"# {text}")
+
+    def section(self, name):
+        self.lines.append(f"C {name}")
+
+    def gap(self, cycles):
+        self.lines.append(f"G {cycles}")
+
+    def gaps(self, percent):
+        self.lines.append(f"V {percent}")
+
+    def ready(self, mode, a=0, b=0):
+        self.lines.append(f"Y {mode} {a} {b}")
+
+    def drain(self):
+        self.lines.append("D")
+
+    def wait_ns(self, ns):
+        self.lines.append(f"T {ns}")
+
+    def apb_write(self, addr, data, err=0):
+        self.lines.append(f"W {addr:03x} {data:08x} {err}")
+
+    def apb_read(self, addr, data, mask=0xFFFFFFFF, err=0):
+        self.lines.append(f"A {addr:03x} {data & mask:08x} {mask:08x} {err}")
+
+    def apb_read_background(self, addr, data, mask):
+        self.lines.append(f"B {addr:03x} {data & mask:08x} {mask:08x}")
+
+    def apb_read_bounded(self, addr):
+        self.lines.append(f"U {addr:03x}")
+
+    def count_load(self, value):
+        self.drain()
+        self.lines.append(f"L {value:06x}")
+        self.model.load_count(value)
+        self.count_load_value = value
+
+    def slice_enable(self, mask):
+        self.drain()
+        self.apb_write(REG_SLICE_EN, mask)
+        self.wait_ns(ENABLE_WAIT_NS)
+        self.model.set_slice_enable(mask)
+        self.enable = mask
+
+    def core_reset(self, delay, hold, load=None, status=False):
+        flag = 0 if load is None else 1
+        self.lines.append(f"X {delay} {hold} {flag} {0 if load is None else load:06x} {int(status)}")
+        self.model.reset()
+        self._track_reset()
+        if load is not None:
+            self.model.load_count(load)
+            self.count_load_value = load
+
+    def apb_reset(self, delay_ns, hold_pclk, addr, data, mask):
+        self.lines.append(f"P {delay_ns} {hold_pclk} {addr:03x} {data & mask:08x} {mask:08x}")
+
+    def latency(self, name, counted=1):
+        self.lines.append(f"K {name} {counted}")
+
+    def measure(self, name, events, mode, window="-"):
+        self.lines.append(f"M {name} {events} {mode} {window}")
+
+    def idle(self, ns):
+        self.lines.append(f"I {ns}")
+
+    def check_counters(self):
+        self.drain()
+        self.wait_ns(COPY_WAIT_NS)
+        values = self.model.counters()
+        for name, addr, mask in COUNTER_REGS:
+            self.apb_read(addr, values[name], mask)
+
+    def check_occupancy(self):
+        self.drain()
+        self.wait_ns(COPY_WAIT_NS)
+        values = self.model.counters()
+        for k in range(8):
+            self.apb_read(REG_OCC0 + 4 * k, values[f"OCC{k}"], 0x1FF)
+
+    # traffic
+
+    def pick_live(self, slice_mask=0xFF):
+        if not self.live_list:
+            return None
+        for _ in range(8):
+            handle = self.rng.choice(self.live_list)
+            if (slice_mask >> self.live[handle][2]) & 1:
+                return handle
+        candidates = [h for h in self.live_list if (slice_mask >> self.live[h][2]) & 1]
+        return self.rng.choice(candidates) if candidates else None
+
+    def mixed(self, count, sources, tags, insert=50, fixed=40, any_any=5, cancel=5,
+              any_fixed=0, error=0, hit=90, insert_mask=0xFF, bad_cancel=0,
+              background_reads=0):
+        weights = [insert, fixed, any_any, cancel, any_fixed, error]
+        kinds = ["insert", "fixed", "any_any", "cancel", "any_fixed", "error"]
+        allowed_sources = [s for s in sources if (insert_mask >> key_slice(s)) & 1]
+        slice_mask = 0xFF
+        for _ in range(count):
+            kind = self.rng.choices(kinds, weights)[0]
+            if kind == "insert":
+                if not allowed_sources:
+                    kind = "fixed"
+                else:
+                    self.insert(self.rng.choice(allowed_sources), self.rng.choice(tags))
+            if kind == "fixed":
+                handle = self.pick_live(slice_mask)
+                any_tag = self.rng.randrange(4) == 0
+                if handle is not None and self.rng.randrange(100) < hit:
+                    src, tag = self.live[handle][0], self.live[handle][1]
+                else:
+                    src, tag = self.rng.choice(sources), self.rng.choice(tags)
+                self.receive(src, tag, 0, int(any_tag))
+            elif kind == "any_any":
+                self.receive(self.rng.randrange(1 << 12), self.rng.randrange(1 << 16), 1, 1)
+            elif kind == "any_fixed":
+                handle = self.pick_live()
+                if handle is not None and self.rng.randrange(100) < hit:
+                    tag = self.live[handle][1]
+                else:
+                    tag = self.rng.choice(tags)
+                self.receive(self.rng.randrange(1 << 12), tag, 1, 0)
+            elif kind == "cancel":
+                handle = self.pick_live()
+                if handle is None:
+                    self.cancel_raw(self.rng.choice(sources), self.rng.choice(tags),
+                                    self.rng.randrange(1 << 24), self.rng.randrange(256),
+                                    self.rng.randrange(256))
+                elif self.rng.randrange(100) < bad_cancel:
+                    damage = self.rng.randrange(4)
+                    self.cancel_handle(handle, check_delta=int(damage == 0),
+                                       entry_delta=int(damage == 1), handle_delta=int(damage == 2),
+                                       tag_delta=int(damage == 3))
+                else:
+                    self.cancel_handle(handle)
+            elif kind == "error":
+                choice = self.rng.randrange(5)
+                if choice == 0:
+                    self.reserved(self.rng.randrange(2), self.rng.randrange(2))
+                elif choice in (1, 2):
+                    self.insert(self.rng.choice(sources), self.rng.choice(tags),
+                                any_src=int(choice == 1), any_tag=int(choice == 2))
+                else:
+                    self.cancel_raw(self.rng.choice(sources), self.rng.choice(tags),
+                                    self.rng.randrange(1 << 24), 0, 0,
+                                    any_src=int(choice == 3), any_tag=int(choice == 4))
+            if background_reads and self.rng.randrange(1000) < background_reads:
+                self.apb_read_bounded(self.rng.choice([a for _, a, _ in COUNTER_REGS]))
+
+    def drain_all(self, any_source=False):
+        # Fixed receives of every stored key, so the block ends empty.
+        while self.live_list:
+            handle = self.live_list[0]
+            src, tag = self.live[handle][0], self.live[handle][1]
+            if any_source:
+                self.receive(0, 0, 1, 1)
+            else:
+                self.receive(src, tag)
+
+    # output
+
+    def write(self):
+        CASES.mkdir(parents=True, exist_ok=True)
+        path = CASES / f"{self.name}.txt"
+        header = [f"# tests/gen_cases.py generates this file (seed {self.seed}); do not edit",
+                  "# S spill, E event and result, G gap, V gap percent, Y res_ready pattern,",
+                  "# D drain, T wait ns, W and A APB write and read, B and U background reads,",
+                  "# L count load, X core reset, P APB reset, K latency, M measure, I idle window"]
+        path.write_text("\n".join(header + self.lines) + "\n")
+        return path
+
+
+def spread_sources(rng, count):
+    # Sources spread evenly over the slices, with random upper bits.
+    per_slice = count // 8
+    sources = []
+    for slice_index in range(8):
+        picks = rng.sample(range(512), per_slice)
+        sources += [(p << 3) | slice_index for p in picks]
+    rng.shuffle(sources)
+    return sources
+
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+
+def case_sustained():
+    case = Case("sustained", 101)
+    sources = spread_sources(case.rng, 256)
+    tags = list(range(16))
+    case.section("warm-up")
+    case.gaps(0)
+    case.ready(0)
+    for _ in range(600):
+        case.insert(case.rng.choice(sources), case.rng.choice(tags))
+    case.mixed(1000, sources, tags)
+    case.section("measured window")
+    case.measure("events_per_cycle", 10000, 0, "sustained")
+    case.mixed(10000, sources, tags)
+    case.mixed(200, sources, tags)
+    case.check_counters()
+    return case
+
+
+def case_idle():
+    case = Case("idle", 102)
+    sources = spread_sources(case.rng, 64)
+    tags = list(range(16))
+    case.gaps(0)
+    case.ready(0)
+    for _ in range(200):
+        case.insert(case.rng.choice(sources), case.rng.choice(tags))
+    case.mixed(600, sources, tags)
+    case.check_counters()
+    case.idle(5000)
+    case.section("after idle")
+    case.mixed(100, sources, tags)
+    case.drain_all()
+    case.check_occupancy()
+    return case
+
+
+def case_latency():
+    case = Case("latency", 103)
+    case.gaps(0)
+    case.ready(0)
+    for slice_index in (0, 7):
+        src = 0x120 | slice_index
+        other = 0x2A8 | slice_index
+        case.section(f"slice {slice_index}")
+        for n in range(3):
+            case.insert(other, 0x40 + n)
+        case.drain()
+        case.latency(f"insert_s{slice_index}")
+        case.insert(src, 0x1234)
+        case.latency(f"receive_fixed_tag_s{slice_index}")
+        case.receive(src, 0x1234)
+        case.insert(src, 0x0777)
+        case.insert(src, 0x0778)
+        case.drain()
+        case.latency(f"receive_any_tag_s{slice_index}")
+        case.receive(src, 0, 0, 1)
+        case.latency(f"receive_any_source_s{slice_index}")
+        case.receive(0xFFF, 0, 1, 1)
+        case.drain_all()
+        case.drain()
+        handles = []
+        for n in range(8):
+            handles.append(case.new_handle())
+            case.insert(src, 0x0505, handle=handles[-1])
+        case.drain()
+        case.latency(f"cancel_seventh_s{slice_index}")
+        case.cancel_handle(handles[6])
+        case.latency(f"no_match_s{slice_index}")
+        case.receive(src, 0x0999)
+        case.latency(f"error_s{slice_index}")
+        case.reserved()
+        case.drain_all()
+        case.drain()
+    case.slice_enable(0x7E)
+    for slice_index in (0, 7):
+        case.latency(f"refused_s{slice_index}")
+        case.insert(0x350 | slice_index, 0x0001)
+    case.slice_enable(0xFF)
+    case.section("exempt kinds")
+    case.insert(0x018, 0x0042)
+    case.insert(0x121, 0x0042)
+    case.drain()
+    case.latency("receive_any_source_fixed_tag", 0)
+    case.receive(0, 0x0042, 1, 0)
+    case.drain_all()
+    case.drain()
+    arrival = case.model.counters()["ARRIVAL"]
+    case.insert(0x0F2, 0x0042)
+    case.count_load((arrival + AGE_LIMIT) % STAMP_MOD)
+    case.latency("insert_behind_spill", 0)
+    case.insert(0x0F5, 0x0042)
+    case.drain_all()
+    case.drain()
+    case.check_counters()
+    return case
+
+
+def case_hazards():
+    case = Case("hazards", 104)
+    case.gaps(0)
+    case.ready(0)
+
+    case.section("insert then receive of one key")
+    for n in range(6):
+        src = 0x008 + 8 * n + (n % 8)
+        case.insert(src, 5)
+        case.receive(src, 5)
+    for n in range(4):
+        src = 0x200 + n
+        case.insert(src, 9)
+        case.receive(src, 0, 0, 1)
+        case.insert(src, 10)
+        case.receive(0, 0, 1, 1)
+        case.insert(src, 11)
+        case.receive(0, 11, 1, 0)
+    case.section("insert then cancel of it")
+    for n in range(4):
+        src = 0x310 + n
+        handle = case.new_handle()
+        case.insert(src, 0x77, handle=handle)
+        case.cancel_handle(handle)
+    case.drain()
+    case.check_occupancy()
+
+    case.section("inserts under one new source")
+    for n in range(4):
+        src = 0x400 + 8 * n + 3
+        for tag in (0x0001, 0x0002, 0x1001, 0x1101, 0x1111, 0xF00F):
+            case.insert(src, tag)
+    case.check_occupancy()
+    case.drain_all()
+    case.check_occupancy()
+    case.section("capacity after drain")
+    case.receive(0, 0x7777, 1, 0)
+    for n in range(64):
+        case.insert((n << 3) | 3, 0)
+    case.insert((64 << 3) | 3, 0)
+    case.insert(3, 0x0010)
+    case.insert(3, 0x0003)
+    case.drain_all()
+    case.check_occupancy()
+
+    case.section("two any-source receives")
+    case.insert(8, 5)
+    case.insert(512, 2)
+    for n in range(6):
+        case.insert(0x101 + n, 1)
+    case.insert(8, 5)
+    case.drain()
+    case.receive(0, 0, 1, 1)
+    case.receive(0, 0, 1, 1)
+    case.receive(0, 0, 1, 1)
+    case.drain_all()
+    case.drain()
+    sources = [0x010, 0x021, 0x032, 0x043, 0x054, 0x065, 0x076, 0x087, 0x098, 0x0A1]
+    for n in range(40):
+        case.insert(case.rng.choice(sources), case.rng.randrange(4) * 0x111)
+    case.drain()
+    for n in range(44):
+        case.receive(0, 0, 1, 1)
+    case.drain()
+
+    case.section("any tag behind fixed receive of one source")
+    for n in range(3):
+        case.insert(0x040, 5)
+        case.insert(0x040, 7)
+        case.insert(0x040, 5)
+        case.insert(0x240, 0x3000 + n)
+    case.drain()
+    for n in range(3):
+        case.receive(0x040, 5)
+        case.receive(0x040, 0, 0, 1)
+    case.receive(0x240, 0x3000)
+    case.receive(0x240, 0, 0, 1)
+    case.receive(0, 0, 1, 1)
+    case.drain_all()
+    case.drain()
+
+    case.section("fixed receives then any-tag receive")
+    for variant in range(3):
+        src = 0x0C5 + 0x100 * variant
+        for tag in (1, 2, 3):
+            case.insert(src, tag)
+        case.drain()
+        case.receive(src, 1)
+        case.receive(src, 2)
+        if variant == 2:
+            case.receive(0, 0, 1, 1)
+        else:
+            case.receive(src, 0, 0, 1)
+        case.drain()
+
+    case.section("fixed, any-source, fixed")
+    for variant in range(4):
+        a, b, c = 0x111 + variant, 0x222 + variant, 0x333 + variant
+        case.insert(a, 0x10)
+        case.insert(b, 0x20)
+        case.insert(c, 0x30)
+        case.insert(b, 0x20)
+        case.drain()
+        case.receive(a, 0x10)
+        case.receive(0, 0, 1, 1)
+        case.receive(b if variant % 2 else c, 0x20 if variant % 2 else 0x30)
+        case.drain_all()
+        case.drain()
+
+    case.section("mixed traffic with collisions")
+    sources = [0x005, 0x00D, 0x015, 0x006, 0x00E, 0x007]
+    case.mixed(800, sources, [0, 1, 0x10, 0x100], insert=45, fixed=30, any_any=10,
+               cancel=10, any_fixed=5)
+    case.drain_all()
+    case.check_counters()
+    return case
+
+
+def case_backpressure():
+    case = Case("backpressure", 105)
+    sources = spread_sources(case.rng, 128)
+    tags = list(range(16))
+    case.gaps(0)
+    case.ready(0)
+    for _ in range(200):
+        case.insert(case.rng.choice(sources), case.rng.choice(tags))
+    case.section("long stalls")
+    case.ready(2, 300, 40)
+    case.mixed(1200, sources, tags)
+    case.section("random ready")
+    case.ready(1, 30)
+    case.mixed(800, sources, tags)
+    case.section("random stalls")
+    case.ready(3, 120, 20)
+    case.mixed(800, sources, tags, any_any=10, cancel=10, insert=45, fixed=35)
+    case.section("stall during any-source receives")
+    case.ready(2, 500, 10)
+    for _ in range(30):
+        case.receive(0, 0, 1, 1)
+        case.insert(case.rng.choice(sources), case.rng.choice(tags))
+    case.ready(0)
+    case.drain_all()
+    case.check_counters()
+    return case
+
+
+def case_capacity():
+    case = Case("capacity", 106)
+    case.gaps(0)
+    case.ready(0)
+
+    case.section("header store full")
+    sources = [(n << 3) | 3 for n in range(16)]
+    for src in sources:
+        for tag in range(16):
+            case.insert(src, tag)
+    case.insert(sources[0], 0)
+    case.insert((99 << 3) | 3, 0)
+    case.insert(sources[5], 7)
+    case.insert(0x004, 0)
+    case.check_occupancy()
+    case.section("partial drain and refill")
+    for tag in (3, 4, 9):
+        case.receive(sources[2], tag)
+    case.insert(sources[7], 1)
+    case.insert(sources[7], 2)
+    case.insert(sources[7], 3)
+    case.insert(sources[7], 4)
+    case.drain_all()
+    case.check_occupancy()
+    for src in sources:
+        for tag in range(16):
+            case.insert(src, tag)
+    case.insert(sources[1], 1)
+    case.receive(0, 0, 1, 1)
+    case.insert(sources[1], 1)
+    case.receive(0, 0x0999, 1, 0)
+    case.insert(sources[1], 1)
+    case.insert(sources[1], 1)
+    case.drain_all()
+
+    case.section("level full")
+    sources = [(n << 3) | 5 for n in range(64)]
+    for src in sources:
+        case.insert(src, 0x1234)
+    case.insert((64 << 3) | 5, 0x1234)
+    case.insert(sources[0], 0x2234)
+    case.insert(sources[0], 0x1334)
+    case.insert(sources[0], 0x1244)
+    case.insert(sources[0], 0x1235)
+    case.insert(sources[9], 0x1234)
+    case.insert(0x006, 0x2234)
+    case.check_occupancy()
+    case.receive(sources[10], 0x1234)
+    case.receive(sources[11], 0x1234)
+    case.insert((64 << 3) | 5, 0x1234)
+    case.insert((65 << 3) | 5, 0x9999)
+    case.insert((66 << 3) | 5, 0x9999)
+    case.insert(sources[0], 0x1235)
+    case.section("full levels, existing keys until the store is full")
+    for n in range(256):
+        case.insert(sources[n % 20], 0x1234)
+    case.check_occupancy()
+    case.drain_all()
+    case.check_occupancy()
+
+    case.section("tag levels full under few sources")
+    sources = [(n << 3) | 1 for n in range(4)]
+    for src in sources:
+        for prefix in range(16):
+            case.insert(src, prefix << 12)
+    case.insert(sources[0], 0x0100)
+    case.insert(sources[0], 0x0010)
+    case.insert(sources[0], 0x0001)
+    case.insert(sources[3], 0xF000)
+    case.insert((4 << 3) | 1, 0)
+    case.drain_all()
+    for src in sources:
+        for prefix in range(16):
+            case.insert(src, prefix << 8)
+    case.insert(sources[1], 0x1000)
+    case.drain_all(any_source=True)
+    case.check_counters()
+    return case
+
+
+def case_ageing():
+    case = Case("ageing", 107)
+    case.gaps(0)
+    case.ready(0)
+
+    case.section("burst of inserts to the ageing slice")
+    for n in range(10):
+        case.insert(0x102, n)
+    base = 0
+    case.count_load((base + AGE_LIMIT - 3) % STAMP_MOD)
+    for n in range(16):
+        case.insert(0x10A, 0x100 + n)
+    case.drain()
+    for n in range(4):
+        case.receive(0x102, 6 + n)
+    case.drain_all()
+    case.check_occupancy()
+
+    case.section("old header in a quiet slice")
+    start = case.model.counters()["ARRIVAL"]
+    case.insert(0x045, 0x55)
+    quiet_stamp = start
+    case.count_load((quiet_stamp + AGE_LIMIT - 40) % STAMP_MOD)
+    sources = [0x010, 0x011, 0x012, 0x013, 0x014, 0x016, 0x017]
+    case.mixed(160, sources, list(range(8)), insert=60, fixed=40, any_any=0, cancel=0)
+    case.drain_all()
+    case.check_occupancy()
+
+    case.section("spill against a receive of the same header")
+    arrival = case.model.counters()["ARRIVAL"]
+    case.insert(0x0A3, 1)
+    case.insert(0x0A3, 1)
+    case.insert(0x0B3, 2)
+    case.count_load((arrival + AGE_LIMIT) % STAMP_MOD)
+    case.receive(0x0A3, 1)
+    case.insert(0x011, 3)
+    case.insert(0x011, 3)
+    case.insert(0x011, 3)
+    case.drain_all()
+    arrival = case.model.counters()["ARRIVAL"]
+    case.insert(0x0A3, 1)
+    case.insert(0x0A3, 1)
+    case.insert(0x0B3, 2)
+    case.count_load((arrival + AGE_LIMIT) % STAMP_MOD)
+    case.insert(0x011, 3)
+    case.receive(0x0A3, 1)
+    case.receive(0, 0, 1, 1)
+    case.insert(0x011, 3)
+    case.receive(0x0A3, 1)
+    case.drain_all()
+
+    case.section("many old headers ahead of one insert")
+    arrival = case.model.counters()["ARRIVAL"]
+    for n in range(24):
+        case.insert(0x300 + n, n & 3)
+    case.count_load((arrival + AGE_LIMIT + 12) % STAMP_MOD)
+    case.receive(0x305, 1)
+    case.insert(0x777, 9)
+    case.insert(0x777, 9)
+    case.drain_all()
+
+    case.section("wrap of the arrival count")
+    case.count_load(STAMP_MOD - 20)
+    sources = [0x021, 0x022, 0x023, 0x029]
+    for n in range(40):
+        case.insert(case.rng.choice(sources), n % 3)
+    for n in range(10):
+        case.receive(0, 0, 1, 1)
+    for src in sources:
+        case.receive(src, 0, 0, 1)
+        case.receive(0, 1, 1, 0)
+    case.drain_all()
+
+    case.section("disabled slice still ages")
+    arrival = case.model.counters()["ARRIVAL"]
+    case.insert(0x0C6, 4)
+    case.insert(0x0C6, 5)
+    case.slice_enable(0xBF)
+    case.count_load((arrival + AGE_LIMIT) % STAMP_MOD)
+    case.insert(0x0C6, 6)
+    case.insert(0x0C1, 6)
+    case.insert(0x0C1, 6)
+    case.slice_enable(0xFF)
+    case.drain_all()
+
+    case.section("random traffic across the ageing bound")
+    arrival = case.model.counters()["ARRIVAL"]
+    sources = spread_sources(case.rng, 32)
+    for _ in range(40):
+        case.insert(case.rng.choice(sources), case.rng.randrange(4))
+    case.count_load((arrival + AGE_LIMIT - 30) % STAMP_MOD)
+    case.mixed(300, sources, list(range(4)), insert=70, fixed=25, any_any=5, cancel=0)
+    case.drain_all()
+    case.check_counters()
+    return case
+
+
+def case_cancel():
+    case = Case("cancel", 108)
+    case.gaps(0)
+    case.ready(0)
+
+    case.section("positions in a chain")
+    src, tag = 0x0A4, 0x4242
+    handles = []
+    for n in range(10):
+        handles.append(case.new_handle())
+        case.insert(src, tag, handle=handles[-1])
+    case.drain()
+    for index in (6, 0, 9, 4):
+        case.cancel_handle(handles[index])
+    case.drain()
+    case.receive(src, tag)
+    case.receive(src, 0, 0, 1)
+    case.insert(src, tag)
+    case.cancel_handle(handles[8])
+    case.receive(src, tag)
+    case.drain_all()
+    case.drain()
+
+    case.section("neighbours back to back")
+    handles = []
+    for n in range(6):
+        handles.append(case.new_handle())
+        case.insert(0x1A4, 7, handle=handles[-1])
+    case.cancel_handle(handles[2])
+    case.cancel_handle(handles[3])
+    case.cancel_handle(handles[5])
+    case.cancel_handle(handles[0])
+    handle = case.new_handle()
+    case.insert(0x1A4, 7, handle=handle)
+    case.cancel_handle(handle)
+    case.receive(0x1A4, 7)
+    case.receive(0x1A4, 7)
+    case.receive(0x1A4, 7)
+    case.drain()
+
+    case.section("cancel of a matched header")
+    handle = case.new_handle()
+    case.insert(0x2B4, 1, handle=handle)
+    case.insert(0x2B4, 1)
+    case.drain()
+    saved = case.live[handle]
+    case.receive(0x2B4, 1)
+    case.cancel_raw(saved[0], saved[1], handle, saved[3], saved[4])
+    case.drain()
+    case.cancel_raw(saved[0], saved[1], handle, saved[3], saved[4])
+    case.insert(0x2B4, 1)
+    case.cancel_raw(saved[0], saved[1], handle, saved[3], saved[4])
+    case.receive(0x2B4, 1)
+    case.receive(0x2B4, 1)
+    case.receive(0x2B4, 1)
+
+    case.section("cancel and receive of one header")
+    for order in range(4):
+        first = case.new_handle()
+        case.insert(0x3C4, 2, handle=first)
+        case.insert(0x3C4, 2)
+        case.drain()
+        saved = case.live[first]
+        if order == 0:
+            case.cancel_handle(first)
+            case.receive(0x3C4, 2)
+        elif order == 1:
+            case.receive(0x3C4, 2)
+            case.cancel_raw(saved[0], saved[1], first, saved[3], saved[4])
+        elif order == 2:
+            case.receive(0, 0, 1, 1)
+            case.cancel_raw(saved[0], saved[1], first, saved[3], saved[4])
+        else:
+            case.cancel_handle(first)
+            case.receive(0x3C4, 0, 0, 1)
+        case.drain_all()
+        case.drain()
+
+    case.section("wrong fields")
+    handle = case.new_handle()
+    case.insert(0x5E4, 0x0F0F, handle=handle)
+    case.drain()
+    case.cancel_handle(handle, check_delta=1)
+    case.cancel_handle(handle, check_delta=0x80)
+    case.cancel_handle(handle, entry_delta=1)
+    case.cancel_handle(handle, handle_delta=1)
+    case.cancel_handle(handle, tag_delta=1)
+    src, tag, _, entry, check = case.live[handle]
+    case.cancel_raw(src ^ 0x008, tag, handle, entry, check)
+    case.cancel_raw(src, tag, handle, 200, check)
+    case.receive(0x5E4, 0x0F0F)
+    case.cancel_raw(src, tag, handle, entry, check)
+
+    case.section("cancel of a reused entry")
+    handle = case.new_handle()
+    case.insert(0x6F4, 3, handle=handle)
+    case.drain()
+    saved = case.live[handle]
+    case.receive(0x6F4, 3)
+    case.insert(0x6F4, 3, handle=handle)
+    case.cancel_raw(saved[0], saved[1], handle, saved[3], saved[4])
+    case.drain_all()
+    case.drain()
+
+    case.section("cancel-heavy traffic")
+    sources = [0x004, 0x00C, 0x014, 0x01C, 0x005, 0x00D]
+    case.mixed(700, sources, [0, 1, 2, 0x20], insert=45, fixed=20, any_any=5, cancel=30,
+               bad_cancel=15)
+    case.drain_all()
+    case.check_counters()
+    return case
+
+
+def case_resets():
+    case = Case("resets", 109)
+    sources = spread_sources(case.rng, 64)
+    tags = list(range(8))
+    case.gaps(0)
+    case.ready(0)
+
+    case.section("core reset in mid-traffic")
+    case.count_load(0x000100)
+    case.mixed(300, sources, tags)
+    case.core_reset(2, 40)
+    case.section("after the core reset")
+    case.apb_read(REG_COUNT_LOAD, 0x000100, 0x00FFFFFF)
+    case.mixed(40, sources, tags, insert=80, fixed=20, any_any=0, cancel=0)
+    case.mixed(200, sources, tags)
+    case.check_counters()
+
+    case.section("core reset with results stalled")
+    case.slice_enable(0x7F)
+    case.ready(2, 60, 5)
+    case.mixed(200, sources, tags, insert_mask=0x7F)
+    case.core_reset(4, 30)
+    case.ready(0)
+    case.apb_read(REG_SLICE_EN, 0x7F)
+    case.mixed(200, sources, tags, insert_mask=0x7F)
+    case.slice_enable(0xFF)
+    case.check_counters()
+
+    case.section("count load written during a long core reset")
+    case.mixed(100, sources, tags)
+    case.core_reset(1, 3100, load=0x7FFFF0, status=True)
+    case.mixed(60, sources, tags)
+    case.apb_read(REG_STATUS, 0, 0x3)
+    case.check_counters()
+
+    case.section("APB reset in mid-traffic")
+    case.slice_enable(0xFB)
+    case.count_load((case.model.counters()["ARRIVAL"] + 0x1000) % STAMP_MOD)
+    case.ready(1, 70)
+    case.apb_reset(150, 6, REG_SLICE_EN, 0xFF, 0xFFFFFFFF)
+    case.mixed(400, sources, tags, insert_mask=0xFB)
+    case.drain()
+    case.wait_ns(ENABLE_WAIT_NS)
+    case.model.set_slice_enable(0xFF)
+    case.enable = 0xFF
+    case.apb_read(REG_SLICE_EN, 0xFF)
+    case.apb_read(REG_COUNT_LOAD, 0)
+    case.ready(0)
+    case.mixed(200, sources, tags)
+    case.check_counters()
+
+    case.section("APB reset with a read of ID first")
+    case.apb_reset(10, 3, REG_ID, ID_VALUE, 0xFFFFFFFF)
+    case.mixed(300, sources, tags)
+    case.drain_all()
+    case.check_counters()
+    return case
+
+
+def case_anysource():
+    case = Case("anysource", 110)
+    case.gaps(0)
+    case.ready(0)
+    sources = spread_sources(case.rng, 96)
+    tags = [0, 1, 2, 3, 0x10, 0x111]
+
+    case.section("fill")
+    for _ in range(400):
+        case.insert(case.rng.choice(sources), case.rng.choice(tags))
+    case.section("any-source receives, any tag")
+    for _ in range(60):
+        case.receive(case.rng.randrange(1 << 12), case.rng.randrange(1 << 16), 1, 1)
+    case.section("any-source receives, fixed tag")
+    for _ in range(60):
+        case.receive(case.rng.randrange(1 << 12), case.rng.choice(tags + [0x999]), 1, 0)
+    case.section("mixed")
+    case.mixed(1200, sources, tags, insert=45, fixed=20, any_any=15, cancel=5, any_fixed=15)
+    case.drain_all(any_source=True)
+    case.drain()
+
+    case.section("entry of an any-source match held until the next one")
+    for n in range(3):
+        case.insert(0x0A2, 0x0C0 + n)
+    case.drain()
+    case.receive(0, 0, 1, 1)
+    case.insert(0x0A2, 0x0C0)
+    case.insert(0x1A2, 0x0C0)
+    case.receive(0x0A2, 0x0C0)
+    case.receive(0, 0x0C1, 1, 0)
+    case.insert(0x0A2, 0x0C0)
+    case.receive(0, 0x0999, 1, 0)
+    case.insert(0x0A2, 0x0C5)
+    case.insert(0x0A2, 0x0C6)
+    case.drain_all()
+    case.drain()
+
+    case.section("loop of any-source receives won by one slice")
+    for n in range(48):
+        case.insert(0x013 + 8 * (n % 6), n % 4)
+    for n in range(48):
+        case.insert(0x104 + 8 * (n % 5) + (n % 3), n % 4)
+    case.drain()
+    case.measure("anysource_loop_cycles", 40, 1)
+    for n in range(40):
+        case.receive(0, 0, 1, 1)
+    case.drain()
+    case.drain_all(any_source=True)
+    case.check_counters()
+    return case
+
+
+def case_errors_apb():
+    case = Case("errors_apb", 111)
+    case.gaps(0)
+    case.ready(0)
+
+    case.section("reset values")
+    case.apb_read(REG_ID, ID_VALUE)
+    case.apb_read(REG_SLICE_EN, 0xFF)
+    case.apb_read(REG_COUNT_LOAD, 0)
+    case.apb_read(REG_STATUS, 0, 0x3)
+    case.apb_read(REG_ARRIVAL, 0)
+    for name, addr, mask in COUNTER_REGS:
+        case.apb_read(addr, 0, mask)
+
+    case.section("unmapped addresses and read-only writes")
+    for addr in (0x014, 0x018, 0x01C, 0x070, 0x074, 0x100, 0x800, 0xFFC):
+        case.apb_read(addr, 0, 0, 1)
+        case.apb_write(addr, 0xFFFFFFFF, 1)
+    for addr in (REG_ID, REG_STATUS, REG_ARRIVAL, REG_EV_INSERT, REG_RES_KIND0 + 8,
+                 REG_OCC0 + 12):
+        case.apb_write(addr, 0x00A5A5A5, 1)
+    case.apb_read(REG_ID, ID_VALUE)
+    case.apb_read(REG_SLICE_EN, 0xFF)
+    case.apb_read(REG_COUNT_LOAD, 0)
+
+    case.section("read and write registers")
+    case.apb_write(REG_SLICE_EN, 0x5A)
+    case.apb_read(REG_SLICE_EN, 0x5A)
+    case.apb_write(REG_SLICE_EN, 0xFF)
+    case.apb_read(REG_SLICE_EN, 0xFF)
+    case.count_load(0x123456)
+    case.apb_read(REG_COUNT_LOAD, 0x123456, 0x00FFFFFF)
+    case.apb_read(REG_STATUS, 0, 0x3)
+    case.insert(0x001, 1)
+    case.drain()
+    case.wait_ns(2300)
+    case.apb_read(REG_ARRIVAL, 0x123457, 0x00FFFFFF)
+    case.apb_write(REG_ARRIVAL, 0, 1)
+    case.insert(0x001, 1)
+
+    case.section("error events")
+    for _ in range(4):
+        case.reserved(0, 0)
+    case.reserved(1, 0)
+    case.reserved(0, 1)
+    case.reserved(1, 1)
+    case.insert(0x001, 1, any_src=1)
+    case.insert(0x001, 1, any_tag=1)
+    case.insert(0x001, 1, any_src=1, any_tag=1)
+    handle = case.live_list[0]
+    src, tag, _, entry, check = case.live[handle]
+    case.cancel_raw(src, tag, handle, entry, check, any_src=1)
+    case.cancel_raw(src, tag, handle, entry, check, any_tag=1)
+    case.receive(0x001, 1)
+    case.insert(0x002, 2)
+    case.reserved()
+    case.receive(0x002, 2)
+    case.reserved()
+    case.reserved()
+
+    case.section("disabled slice")
+    sources = [0x009, 0x011, 0x00A, 0x012, 0x00B]
+    for n in range(12):
+        case.insert(sources[n % 5], n % 3)
+    case.slice_enable(0xFD)
+    for n in range(12):
+        case.insert(sources[n % 5], n % 3)
+    handle = next(h for h in case.live_list if case.live[h][2] == 1)
+    case.cancel_handle(handle)
+    case.receive(0x009, 1)
+    case.receive(0x011, 0, 0, 1)
+    case.receive(0, 0, 1, 1)
+    case.drain()
+    case.apb_read(REG_SLICE_EN, 0xFD)
+    case.slice_enable(0x00)
+    case.insert(0x00A, 0)
+    case.insert(0x00F, 0)
+    case.slice_enable(0xFF)
+    case.insert(0x009, 9)
+    case.mixed(200, sources, [0, 1, 2], error=10)
+    case.drain_all()
+    case.check_counters()
+    case.apb_read(REG_STATUS, 0, 0x3)
+    return case
+
+
+def case_random():
+    case = Case("random", 112)
+    case.gaps(20)
+    case.ready(1, 75)
+    sources = spread_sources(case.rng, 48) + [0x000, 0xFFF, 0x800, 0x007]
+    tags = [0, 1, 2, 0xFFFF, 0x8000, 0x0F00, 0x1234, 0x00F0]
+    case.mixed(1200, sources, tags, insert=45, fixed=25, any_any=8, cancel=10, any_fixed=6,
+               error=6, bad_cancel=20, background_reads=40)
+    case.ready(3, 40, 30)
+    case.gaps(5)
+    case.mixed(1200, sources, tags, insert=42, fixed=28, any_any=8, cancel=10, any_fixed=6,
+               error=6, bad_cancel=20, background_reads=40)
+    case.ready(0)
+    case.gaps(0)
+    case.apb_read_background(REG_ID, ID_VALUE, 0xFFFFFFFF)
+    case.apb_read_background(REG_SLICE_EN, 0xFF, 0xFFFFFFFF)
+    case.mixed(400, sources, tags, background_reads=20)
+    case.drain_all()
+    case.check_counters()
+    return case
+
+
+RUNS = [case_sustained, case_idle, case_latency, case_hazards, case_backpressure,
+        case_capacity, case_ageing, case_cancel, case_resets, case_anysource,
+        case_errors_apb, case_random]
+
+
+def main():
+    for run in RUNS:
+        case = run()
+        path = case.write()
+        print(f"{path.relative_to(ROOT)}: {case.events} events")
+
+
+if __name__ == "__main__":
+    main()
