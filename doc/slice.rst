@@ -1,0 +1,445 @@
+.. ===========================================================================
+.. slice.rst  Micro-architecture of umq_slice
+.. ===========================================================================
+
+==================================
+umq_slice micro-architecture
+==================================
+
+A slice holds the headers of the sources with ``src[2:0]`` equal to its own
+index in a multibit trie of ten single-port macros. A source's slice-local
+index is ``src[11:3]`` (9 bits). Its SRC node is ``src[11:6]`` and its child
+in that node is ``src[5:3]``. Tag level n (1 to 4) is indexed by
+``tag[19-4n:16-4n]``. The slice answers every request with exactly one reply,
+in request order, and learns nothing of its own index except through
+``req_src``. The ports are those of the specification, section 7.
+
+1. Organisation
+===============
+
+Every request enters an eight-entry intake queue and starts its walk in
+request order. A walk is one pass through a fixed pipeline of ten stages:
+one per memory (SRC, T1, T2, T3, T4, HDR and a second HDR cycle) and three
+that finish the stamp chain and file the result. Each stage reads its macro
+in one cycle, and the read data selects the next macro's address in the
+following cycle. The same pipeline carries the passes that write the trie
+after a walk: a rewrite pass for a removal, a write pass for an insert and
+fix passes that change chain pointers in HDR. A pass is issued at most every
+second cycle, so each stage owns its macro for two consecutive cycles, the
+first to read and the second to write. A read-modify-write therefore always
+reads the latest word and needs no forwarding.
+
+The blocks of the slice are listed below.
+
+================== =========================================================
+Module             Contents
+================== =========================================================
+umq_slice          port registers, reset register, root clock gate, scan
+                   tie-off
+umq_slice_intake   eight-entry request queue with bypass, held until reply
+umq_slice_engine   issue control, pipeline, macros, T4 summaries, free
+                   lists, contexts, pass queue, hold, replies and status
+umq_slice_root     root flops, SRC node and root reductions, commit shadow
+umq_slice_first    find-first-set encoder
+================== =========================================================
+
+2. Memories and formats
+=======================
+
+Stamps are 24 bits and compare modulo 2^24: stamp a is older than b when
+``(b - a) mod 2^24`` lies in 1 to 2^23 - 1. The compare trees look only at
+the sign of the difference, so equal stamps, which only a count load can
+make, are ordered arbitrarily. Node pointers are 6 bits and header pointers
+8 bits. No SRAM word is cleared at reset, and no word is trusted until it
+has been written: SRC words behind a root bit, T1 to T4 nodes and HDR
+entries behind valid pointers. Read data is used only in the cycle after the
+read.
+
+2.1 Root
+--------
+
+The root is held in flops, one entry per SRC node, as listed below.
+
+========= ===== ===========================================================
+Field     Bits  Meaning
+========= ===== ===========================================================
+valid     1     the SRC node has a valid child; its SRAM word is trusted
+stamp     24    oldest stamp of the node
+child     3     index of that oldest child
+========= ===== ===========================================================
+
+The valid bit follows every SRC write in the same edge. The written word is
+captured in that edge and reduced in three further edges: to its node entry,
+then the node's group of eight to the group's best, then the eight groups to
+the root's oldest node (valid, node, child, stamp). Each step compares all 28
+pairs of its eight entries side by side and selects the one older than all
+others. Until the last step the root is settling.
+
+2.2 SRC node (umq_sram_64x256)
+------------------------------
+
+Node k sits at address k. The word's fields are given below; bits 255:248
+are written as zeros.
+
+=============== ==========================================================
+Bits            Field
+=============== ==========================================================
+31j+30          child j valid (j = 0 to 7)
+31j+29:31j+24   child j T1 pointer
+31j+23:31j      child j oldest stamp
+=============== ==========================================================
+
+The SRC word holds no oldest index; the root entry holds it. A node whose
+root bit is clear reads as all children invalid, and its first write is a
+whole word.
+
+2.3 T1 to T3 nodes (two umq_sram_64x256 each)
+---------------------------------------------
+
+A node is 512 bits, bits 255:0 in macro A and 511:256 in macro B at the same
+address. The fields are listed below.
+
+================= ==========================================================
+Bits              Field
+================= ==========================================================
+31i+30            child i valid (i = 0 to 7, in A)
+31i+29:31i+24     child i pointer to the next level
+31i+23:31i        child i oldest stamp
+256+31(i-8)+...   child i for i = 8 to 15, same layout, in B
+507:504           index of the oldest valid child
+others            zero
+================= ==========================================================
+
+2.4 T4 nodes and summaries
+--------------------------
+
+A T4 node is 512 bits in two macros. Child i occupies bits 32i+31:32i, a
+header pointer in 32i+31:32i+24 and the stamp of the chain's head in
+32i+23:32i. The valid bits and the oldest index do not fit and are kept in
+flops, one summary per node, as follows.
+
+========= ===== ===========================================================
+Field     Bits  Meaning
+========= ===== ===========================================================
+valid     16    child i holds a chain
+oldest    4     index of the valid child with the oldest stamp
+========= ===== ===========================================================
+
+2.5 HDR entry (umq_sram_256x128)
+--------------------------------
+
+Entry e sits at address e. Headers of one key form a chain in arrival
+order, linked by next and back pointers. The head of a chain also holds the
+chain's tail pointer. The fields are listed below.
+
+========= ========= ========================================================
+Bits      Field     Meaning
+========= ========= ========================================================
+23:0      handle    header handle
+39:24     len       header length
+51:40     src       source
+67:52     tag       tag
+91:68     stamp     arrival stamp
+100       nextv     a younger entry follows
+99:92     next      that entry
+109       backv     an older entry precedes
+108:101   back      that entry
+117:110   tail      last entry of the chain (used in the head only)
+127:118   --        zero
+========= ========= ========================================================
+
+2.6 Free lists, live bits and the taken entry
+---------------------------------------------
+
+Each tag level has a 64-bit free bitmap and HDR has a 256-bit one, all full
+at reset. A level hands out its lowest free node and HDR exactly its lowest
+free entry, because the entry index returns in the stored reply. An entry is
+live when it is allocated and not free, except the taken entry.
+
+A committed any-source candidate is not freed at once. Its entry and the
+nodes that its removal emptied stay taken (out of the free lists, and the
+entry not live) until the next any-source request of the slice reaches
+stage 7, as the interface specification requires. At most one such set is
+taken at a time. ``sts_count`` counts allocated entries less the taken one.
+
+3. Walk pipeline
+================
+
+A pass is issued in one cycle and is in stage 1 in the next. The stages of a
+walk are listed below; t is the cycle in which the pass is in stage 1.
+
+====== ====== ============================================================
+Stage  Cycle  Action
+====== ====== ============================================================
+1      t      read SRC node k
+2      t+1    select child j; check the root bit, the child's valid bit and,
+              for a walk from the root, the lock (5.4); read T1
+3      t+2    select the T1 child (tag nibble, or the node's oldest index);
+              read T2; pair the T1 children for the runner-up
+4      t+3    same for T2; read T3
+5      t+4    same for T3; read T4 and keep the T4 node pointer
+6      t+5    look up the T4 summary and select the chain head; read HDR
+              (head, or the named entry for a cancel); allocate for an
+              insert; take the request's fields from the intake queue
+7      t+6    HDR data; second HDR cycle (read the successor, or write the
+              new entry); release for a removal; load the reply register
+8      t+7    successor stamp
+9      t+8    stamp chain (4.1)
+10     t+9    file the pass descriptor in the pass queue or the hold
+====== ====== ============================================================
+
+A missing child ends the walk's reads; the later stages only carry the
+result. The runner-up of level L (the oldest valid child other than the one
+followed) is built beside the walk: the sixteen children are paired in the
+level's data stage, the eight pairs are reduced to two in the next stage by
+two four-way picks (all six compares side by side, then a one-hot select),
+and the last two in the stage after. The walk also records, per level,
+whether it followed the node's oldest child and whether that child was the
+node's only one.
+
+4. Passes after the walk
+========================
+
+4.1 Removal rewrite
+-------------------
+
+A removal (matched fixed receive, committed any-source candidate, spill,
+cancel of a chain's head) removes the head h of its chain. The successor n
+is read in stage 7, so its stamp is known in stage 8, also during an
+any-source hold. In stage 9 the new oldest of every node on the path is
+found at once: level L's new oldest is the oldest of its runner-up, the
+runner-ups below it and the successor, and the ten pairwise compares of
+these five values run side by side. The index is the runner-up's when it
+wins and the followed child's otherwise. A node with no result is empty.
+
+The rewrite pass then writes, each level in the cycle after it reads:
+
+* SRC in stage 2: the child takes T1's new oldest stamp, or becomes invalid;
+* T1 to T3 in stages 3 to 5: the followed child takes the stamp of the node
+  below, or becomes invalid, and the oldest index is updated;
+* T4 in stage 6, with its summary: the child takes n and n's stamp, or its
+  valid bit clears;
+* in stages 6 and 7, n is read and written as the new head (back pointer
+  invalid, tail taken from h).
+
+A level whose followed child's stamp does not move is not written, so SRC is
+rewritten (and the root recomputed) only when every level below followed its
+node's oldest child. Empty nodes are not written; their parent's child
+becomes invalid. Nodes and entries are freed in stage 7 of the walk, except
+for an any-source candidate (2.6).
+
+4.2 Insert
+----------
+
+In stage 6 an insert with stamp X is refused when ``cfg_enable`` is low, HDR
+has no free entry, or a level that its path lacks has no free node. A
+refused insert writes nothing. Otherwise it takes the lowest free HDR entry e
+and one free node at each level from the first missing one down. Allocation
+in stage 6 and release in stage 7 happen in request order, because walks
+reach those stages in request order.
+
+In stage 7 the entry e is written whole, with its back pointer at the
+chain's tail t (the head's tail field) or invalid for a new chain, and its
+own index as tail. The stored reply leaves then. The write pass follows:
+
+* the parent of the first missing level is read and written with the new
+  child (valid, new node, stamp X); nodes below it are written whole with
+  their one child as oldest; an existing node keeps its oldest index,
+  because X is younger than every stamp in it;
+* the T4 child of a new chain takes e and X, and the summary is set;
+* for an existing chain, t is read and written with next = e (and tail = e
+  when t is the head). When the head is another entry, a fix pass sets its
+  tail to e.
+
+4.3 Cancel
+----------
+
+A cancel walks its key path as a fixed receive does, but reads the named
+entry e in stage 6. It succeeds when the key path exists, e is live, and its
+src, tag, handle and stamp[7:0] equal the request's (``len[15:8]`` names e,
+``len[7:0]`` holds the check bits). Otherwise it replies "not found" and
+changes nothing. A cancel of the head is a removal (4.1). For another entry,
+with p its back entry and n its next, fix passes unlink it as listed below.
+
+================== ==========================================================
+Position of e      Fix passes
+================== ==========================================================
+middle             p.next = n; n.back = p
+tail, p is head    p.next = none and p.tail = p
+tail, p not head   p.next = none; head.tail = p
+================== ==========================================================
+
+A fix pass reads one HDR entry in stage 6 and writes it in stage 7.
+
+4.4 Pass queue and issue order
+------------------------------
+
+A walk that leaves passes files their descriptor in stage 10: in a
+four-entry pass queue, or in the hold register for an any-source candidate.
+A pass copies its descriptor at issue and carries it down the stages. Each
+issue slot goes, in this order, to the rewrite of a committed candidate, to
+the pass at the head of the queue, and to the next request. A request starts
+only while the queue has room for every walk in flight.
+
+5. Hazards
+==========
+
+5.1 In-order start
+------------------
+
+Requests start strictly in order. A request that must wait holds up all
+younger ones, so no operation overtakes an older one.
+
+5.2 Source locks
+----------------
+
+Each of the WALKS contexts locks the source index of one operation, from the
+issue of its walk until its last pass is issued (or its verdict is a
+cancel). A fixed-source request starts only if no context holds its source,
+so a source's T1 to T4 nodes and HDR entries never change under a walk, and
+what the walk saved stays valid until its passes are written. A lock can be
+released when the last pass is issued, because every later pass reads each
+macro after that pass wrote it. Two inserts under one new source serialize
+on the lock, so the second finds the first's path.
+
+5.3 Shared words
+----------------
+
+An SRC word holds eight sources and the root holds all 64 SRC nodes. A pass
+changes only its own child's fields of an SRC word, in a read-modify-write
+from the latest word, and the root is recomputed from the written word.
+
+5.4 Walks that follow the oldest branch
+---------------------------------------
+
+An any-source any-tag receive and a spill start from the root's oldest
+node and child, and only when the root has settled. An any-source receive
+also waits while a candidate is held or another any-source walk is in
+flight, so at most one candidate is held. In stage 2 the chosen source is
+checked against the locks. If another context holds it, the walk is dropped
+and the request waits at the head of the queue until that lock is released,
+then starts again from the root. No younger request starts while such a walk
+is in stages 1 and 2. Locked sources may show stamps older than the truth,
+never younger, and an insert in flight only adds a stamp younger than every
+stored header, so a walk that reaches an unlocked source has found the
+oldest header. If the root is empty while an insert is in flight, the walk
+waits for it. A fixed-source any-tag receive starts at its SRC node under its
+own lock.
+
+5.5 Any-source hold and verdicts
+--------------------------------
+
+An any-source receive replies with its candidate (kind 2 and the header's
+stamp) or with kind 3, and keeps its lock until its verdict. Verdicts arrive
+in order, one per any-source request, and are matched to the requests in an
+eight-entry verdict queue; a verdict for the queue's head is taken in the
+cycle it leaves the port register. A commit makes the candidate's entry and
+emptied nodes taken (2.6) and issues the rewrite at once. A cancel frees the
+context.
+
+To spare the next any-source walk the root's settling, the candidate's walk
+sends its SRC word, without the candidate's child, to the root as a shadow
+write in stage 2. The root reduces it without changing itself and keeps the
+node, group and root results. At a commit the child's new stamp is picked
+against each of them and installed in the same edge, and the rewrite's own
+SRC write then changes only the root bit. Any other SRC write between the
+shadow and the rewrite's write cancels the install, and the root is then
+recomputed as usual.
+
+5.6 Any-source fixed-tag receive
+--------------------------------
+
+This request waits until no context is in use and the root has settled. It
+then issues a probe pass for each child of every valid SRC node, a fixed-tag
+walk down to T4 that keeps the oldest chain head found. A final walk of the
+chosen source reads the head and successor and holds the candidate as in
+5.5; with no match it replies kind 3. Younger requests wait until the final
+walk has started.
+
+6. Spill
+========
+
+A spill with the held insert's stamp S starts like an any-source walk. If
+the root is empty, or ``(S - h) mod 2^24`` is below 2^23 for the root's
+oldest stamp h, it replies kind 3 and changes nothing. Otherwise it removes
+the oldest header as a matched receive would and replies kind 6.
+
+7. Replies and status
+=====================
+
+Every request's reply is loaded into the reply register in its walk's stage
+7, so replies leave in request order, one per request. The request stays in
+the intake queue until then. The reply fields are listed below.
+
+============== ========= ========= =========== ==============================
+Request        Kind      src       handle, len stamp
+============== ========= ========= =========== ==============================
+insert         0 or 1    request   request;    X
+                                   len = entry
+                                   and X[7:0]
+                                   for kind 0
+receive        2 or 3    header or header or   header (kind 2)
+                         request   request
+cancel         4 or 5    header or header or   header (kind 4)
+                         request   request
+spill          6 or 3    header or header or   header (kind 6)
+                         request   request
+other op       7         request   request     --
+============== ========= ========= =========== ==============================
+
+``sts_oldest_stamp`` is the root's oldest stamp, copied whenever the root
+has settled, or, when that is older or the root is empty, the stamp of the
+first insert in flight. A header is thus reported from its insert's start
+until its removal has been written and the root has settled.
+
+8. Clock gating and reset
+=========================
+
+The slice's clock passes through ``umq_icg``. Its enable is ``req_wake``,
+the wake registered at the port (which keeps the gate open for the edge that
+samples the request), the reset register, and the slice being busy: a
+request queued, a context, pass or walk in flight, a verdict awaited, the
+root settling, a reply in the register, or a reported stamp not yet
+settled, plus three cycles after. Its test enable is ``scan_en``.
+
+``rst`` goes to one register on the ungated clock. That register opens the
+gate and resets every other flop synchronously: queues, contexts, pass queue,
+hold, verdict queue, pipeline, root, T4 summaries and free lists. No SRAM is
+cleared. Every other port input is registered before use, and every output
+comes from a register.
+
+9. Latency
+==========
+
+Latency is counted from the edge that samples ``req_valid`` in the port
+register to the first cycle with ``rsp_valid`` high, without contention. The
+request is issued from the port register (through the queue's bypass) in the
+next cycle, and the reply register is loaded in stage 7. The counts are
+listed below.
+
+================================== ==========================================
+Request                            Cycles
+================================== ==========================================
+insert, stored or refused          8
+receive, fixed source, either tag  8
+any-source any-tag receive         8
+cancel, any entry                  8
+spill, removing or not             8
+any-source fixed-tag receive       18 + 16 per valid SRC node
+================================== ==========================================
+
+In the slice that wins an any-source receive, the next any-source request's
+reply follows 10 edges after the verdict is sampled at the port (rewrite
+issued with the verdict, next walk two cycles later) when the shadow install
+applies, and 4 edges more when the root must settle instead.
+
+10. Walk contexts
+=================
+
+WALKS (default 16, legal 12 to 24) is the number of contexts, that is of
+operations that can hold a source lock at once. It sizes the lock table
+and its comparators. Each context holds a source index and three flags;
+what the passes need is in the pass queue and the hold. The pass-queue rule
+in 4.4 keeps at most nine contexts in use (four walks or queued passes, four
+passes in the pipeline and the hold), so any legal WALKS never stalls a
+request.

@@ -1,0 +1,58 @@
+// ===========================================================================
+// umq_slice_intake.sv  Request queue, held until each reply
+// ===========================================================================
+
+module umq_slice_intake #(
+  parameter int WIDTH = 96
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             advance,
+  input  logic             retire,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data,
+  output logic [2:0]       head_index,
+  input  logic [2:0]       read_index,
+  output logic [WIDTH-1:0] read_data,
+  output logic             occupied
+);
+
+  logic [WIDTH-1:0] entry [8];
+  logic [2:0]       write_pointer;
+  logic [2:0]       issue_pointer;
+  logic [3:0]       held;
+  logic [3:0]       waiting;
+
+  // An entry stays from its arrival until its reply; the spine's credits
+  // keep at most eight outstanding, so the queue cannot overflow.
+  assign head_valid = (waiting != 4'd0) | push;
+  assign head_data  = (waiting != 4'd0) ? entry[issue_pointer] : push_data;
+  assign head_index = issue_pointer;
+  assign read_data  = entry[read_index];
+  assign occupied   = (held != 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      issue_pointer <= '0;
+      held          <= '0;
+      waiting       <= '0;
+      for (int i = 0; i < 8; i++) begin
+        entry[i] <= '0;
+      end
+    end else begin
+      if (push) begin
+        entry[write_pointer] <= push_data;
+        write_pointer        <= write_pointer + 3'd1;
+      end
+      if (advance) begin
+        issue_pointer <= issue_pointer + 3'd1;
+      end
+      held    <= held + {3'd0, push} - {3'd0, retire};
+      waiting <= waiting + {3'd0, push} - {3'd0, advance};
+    end
+  end
+
+endmodule
