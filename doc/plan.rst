@@ -278,10 +278,14 @@ The live bit of the entry is set. The new stamp is the youngest in the slice
 (section 6.5), so no existing oldest stamp or oldest index changes.
 
 While an older any-source receive holds a candidate in the slice, its
-verdict may free that candidate's entry and nodes. An insert whose
-refusal, or whose entry index, that verdict could change waits for it. It
-waits when it would be refused for lack of a node or an entry, and when the
-held entry is lower-numbered than the entry it would take.
+verdict decides whether the candidate is removed. The interface
+specification keeps the entry and the emptied nodes of a committed
+candidate taken until the next any-source receive, so an insert's entry and
+refusal do not depend on the verdict and no insert waits for it. On commit
+the slice clears the entry's live bit and parks the entry and the emptied
+nodes in one held register, which returns them to the free lists when the
+next any-source request starts. An insert of the candidate's own key waits
+for the verdict on the source lock (section 5.2).
 
 4.3 Removal
 -----------
@@ -303,8 +307,10 @@ Every level's rewrite is a read-modify-write of the latest word with known
 fields, so the removal needs no compare tree of its own. An SRC word, which
 eight sources share, is changed only in the removal's own child, and the
 root entry of that node is recomputed from the written word. Nodes that
-become empty return to their free lists. The removed entry returns to the
-HDR free list and its live bit is cleared.
+become empty return to their free lists, and the removed entry returns to
+the HDR free list with its live bit cleared. A committed any-source
+candidate is the exception of section 4.2: its entry and emptied nodes
+return when the next any-source request starts.
 
 A cancel checks that the named entry is live and that its source, tag,
 handle and stamp low byte equal the cancel's. It then unlinks the entry
