@@ -159,7 +159,8 @@ live when it is allocated and not free, except the taken entry.
 A committed any-source candidate is not freed at once. Its entry and the
 nodes that its removal emptied stay taken (out of the free lists, and the
 entry not live) until the next any-source request of the slice reaches
-stage 7, as the interface specification requires. At most one such set is
+stage 7, or is answered from the cache (5.5), as the interface specification
+requires. At most one such set is
 taken at a time. ``sts_count`` counts allocated entries less the taken one.
 
 3. Walk pipeline
@@ -337,6 +338,19 @@ cycle it leaves the port register. A commit makes the candidate's entry and
 emptied nodes taken (2.6) and issues the rewrite at once. A cancel frees the
 context.
 
+A candidate of an any-source any-tag walk that is cancelled stays cached. It
+is still the slice's oldest header, because a lost verdict removes nothing,
+later inserts are younger and its source was locked until the cancel. The
+cache is dropped when a walk of any kind is issued for that source, when an
+any-source fixed-tag search starts, or when the cache is used. The next
+any-source any-tag request then needs no walk. Once every older walk has
+loaded its reply (no walk in stages 1 to 7) and a context is free, the
+request loads the cached reply into the reply register, pushes its verdict
+queue entry, releases a taken set (2.6), locks the source again and holds
+the candidate as in the paragraph above, all in one cycle and without an
+issue slot. A fixed-tag candidate is never cached, because it need not be
+the oldest header.
+
 To spare the next any-source walk the root's settling, the candidate's walk
 sends its SRC word, without the candidate's child, to the root as a shadow
 write in stage 2. The root reduces it without changing itself and keeps the
@@ -368,8 +382,9 @@ the oldest header as a matched receive would and replies kind 6.
 =====================
 
 Every request's reply is loaded into the reply register in its walk's stage
-7, so replies leave in request order, one per request. The request stays in
-the intake queue until then. The reply fields are listed below.
+7, or, for an any-source request answered from the cache, once no walk is in
+stages 1 to 7, so replies leave in request order, one per request. The
+request stays in the intake queue until then. The reply fields are listed below.
 
 ============== ========= ========= =========== ==============================
 Request        Kind      src       handle, len stamp
@@ -431,7 +446,10 @@ any-source fixed-tag receive       18 + 16 per valid SRC node
 In the slice that wins an any-source receive, the next any-source request's
 reply follows 10 edges after the verdict is sampled at the port (rewrite
 issued with the verdict, next walk two cycles later) when the shadow install
-applies, and 4 edges more when the root must settle instead.
+applies, and 4 edges more when the root must settle instead. In a slice
+that loses, a waiting any-source any-tag request answers from the cache
+(5.5), and its reply register is loaded 2 edges after the cancel is sampled
+at the port.
 
 10. Walk contexts
 =================

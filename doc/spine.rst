@@ -207,9 +207,9 @@ REQ wake  south, station     all       8       an event offered or held, any
                                                valid or wake bit set
 RSP       mid station        4 to 7    79 + 1  that slice's ``rsp_valid``
 RSP       equalizing reg.    0 to 3    79 + 1  that slice's ``rsp_valid``
-CMT       south register     all       1 + 8   a verdict
-CMT       mid station        4 to 7    1 + 4   a verdict
-CMT       equalizing reg.    0 to 3    1 + 4   a verdict
+CMT       south register     all       8 + 8   a verdict
+CMT       mid station        4 to 7    4 + 4   a verdict
+CMT       equalizing reg.    0 to 3    4 + 4   a verdict
 STS       mid station        4 to 7    34      spine awake
 STS       south register     all       34      spine awake
 ========= ================== ========= ======= ====================================
@@ -288,7 +288,8 @@ spill       reply queue k not empty         pop queue k, return credit k, clear
                                             the outstanding spill; kind 6 is a
                                             result, kind 3 is dropped
 broadcast   all eight queues not empty      pop all eight, return eight credits,
-                                            reduce (5.2), send the verdicts
+                                            reduce (5.2), send the verdicts not
+                                            yet sent
 local       nothing                         pop the local queue, result kind 7
 =========== =============================== =====================================
 
@@ -301,27 +302,39 @@ AND-OR of the nine heads.
 5.2 Reduction
 -------------
 
-Every reply of kind 2 in a broadcast is a candidate. For each of the 28
-pairs of slices i < j, one 24-bit subtraction gives bit 23 of
-(stamp[j] - stamp[i]) mod 2^24, which is set when j is older. A candidate
-wins when it is older than every other candidate. All 28 comparisons run in
-parallel from the reply queues' head registers, so the reduction is one
-compare level deep and fits the result stage's cycle with the result
-selection. A three-level
-tree of seven comparators, with the stamp selection between levels, would
-not fit 840 ps at the slow corner.
+Every reply of kind 2 at the head of its queue is a candidate. For each of
+the 28 pairs of slices i < j, one 24-bit subtraction gives bit 23 of
+(stamp[j] - stamp[i]) mod 2^24, which is set when j is older. A candidate is
+beaten when another candidate is older, and wins when it is not beaten. All
+28 comparisons run in parallel from the reply queues' head registers, so the
+reduction is one compare level deep and fits the result stage's cycle with
+the result selection. A three-level tree of seven comparators, with the
+stamp selection between levels, would not fit 840 ps at the slow corner.
 
 Equal stamps in two slices arise only when a count load lands on a live
 stamp. The spine does not know their arrival order, so the lower slice index
 wins such a tie.
 
 The result is the winner's reply. If there is no candidate, the result is
-slice 0's reply, which is kind 3 with the event's fields. In the same edge
-the CMT south register is loaded with ``cmt_valid`` and a commit bit that
-is set only for the winner, so every slice gets exactly one verdict for
-each any-source receive, in order.
+slice 0's reply, which is kind 3 with the event's fields.
 
-5.3 Result and output registers
+5.3 Verdicts
+------------
+
+Every slice gets exactly one verdict for each broadcast, in order, as a
+``cmt_valid`` pulse of its own with a commit bit. While a broadcast waits at
+the order queue's head for replies, every slice whose reply is present and
+is either no candidate or beaten by a candidate already present is sent a
+cancel at once. Such a slice cannot win, because a reply that arrives later
+can only beat the present candidates further. The slice can then go on with
+its next any-source request without waiting for the slowest slice. When the
+broadcast fires, the slices not yet answered are sent their verdicts in the
+same edge, a commit to the winner and cancels to the rest. A register of
+eight sent bits, cleared when the broadcast fires, keeps each slice to one
+verdict. The CMT south register is loaded with the eight valid bits and the
+commit bits whenever a verdict is sent.
+
+5.4 Result and output registers
 -------------------------------
 
 The result register is followed by the output register and a skid
@@ -495,7 +508,9 @@ issue to the cycle in which the returned credit can be used again, so eight
 credits carry up to 8 / (6 + L) requests per cycle to one slice (0.57 with
 L = 8). The any-source loop spends 5 edges on the spine, from the slice's
 reply register to the slice's port register for the verdict: RSP station,
-reply queue, result stage and CMT south register, CMT station.
+reply queue, result stage and CMT south register, CMT station. A slice that loses
+gets its cancel from the first cycle in which a candidate older than its own
+is present, so only the winner's loop waits for the slowest slice.
 
 10. Size
 ========
@@ -516,7 +531,7 @@ REQ bus                  320         96 + 16 south, 2 x (96 + 8) stations
 input and skid           147         2 x 72, valid bits, ready
 result, output, skid     195         3 x (64 + 1)
 credits, count, spills   76          8 x 4 credits, 24 count, 8 spills, control
-CMT bus                  19          9 south, 2 x 5 stations
+CMT bus                  40          16 + 8 south, 2 x 8 stations
 counters and transfer    428         12 x 32, transfer 37, handshake
 APB registers, copies    577         480 copy bits, SLICE_EN, COUNT_LOAD, held
                                      value, read data

@@ -431,6 +431,13 @@ module umq_slice_engine #(
   logic [CW-1:0]     hold_context;
   logic [8:0]        hold_source;
 
+  // A candidate that lost stays the slice's oldest header until an
+  // operation on its source or another search starts, so the next
+  // any-source request can answer it again without a walk.
+  logic              cache_valid;
+  logic              hold_oldest;
+  logic [75:0]       hold_reply;
+
   logic [15:0]  leaf_valid [64];
   logic [3:0]   leaf_oldest [64];
 
@@ -634,6 +641,7 @@ module umq_slice_engine #(
   logic [CW-1:0] context_free;
   logic        root_settled;
   logic        pipeline_empty;
+  logic        replies_due;
   logic        any_in_flight;
   logic        probes_in_flight;
 
@@ -662,6 +670,12 @@ module umq_slice_engine #(
     pipeline_empty   = 1'b1;
     probes_in_flight = 1'b0;
     any_in_flight    = 1'b0;
+    replies_due      = 1'b0;
+    for (int i = 1; i <= 7; i++) begin
+      if (s[i].valid & (s[i].pass == PASS_WALK)) begin
+        replies_due = 1'b1;
+      end
+    end
     for (int i = 1; i <= 10; i++) begin
       if (s[i].valid) begin
         pipeline_empty = 1'b0;
@@ -743,6 +757,12 @@ module umq_slice_engine #(
   assign root_walk_checking = s[2].valid & (s[2].pass == PASS_WALK)
                             & ((s[2].op == WALK_ANY) | (s[2].op == WALK_SPILL));
 
+  // The cached candidate is answered straight into the reply register once
+  // every older walk has replied, and takes no issue slot.
+  logic cache_reply;
+  assign cache_reply = head_valid & (head_op == REQ_ANY) & head_any_tag & cache_valid
+                     & ~replies_due & context_free_any;
+
   always_comb begin
     issue          = '0;
     issue_head     = 1'b0;
@@ -803,7 +823,7 @@ module umq_slice_engine #(
           endcase
         end
         issue_pass = 1'b1;
-      end else if (head_valid & ~root_walk_checking & queue_room) begin
+      end else if (head_valid & ~root_walk_checking & queue_room & ~cache_reply) begin
         case (head_op)
           REQ_INSERT: begin
             if (~head_locked & context_free_any) begin
@@ -890,7 +910,7 @@ module umq_slice_engine #(
 
     // A walk from the root leaves the queue only once stage 2 has found
     // its source unlocked.
-    if (root_walk_checking & ~check_locked) begin
+    if ((root_walk_checking & ~check_locked) | cache_reply) begin
       head_advance = 1'b1;
     end
   end
@@ -1472,7 +1492,7 @@ module umq_slice_engine #(
   assign commit_release = verdict_take & verdict_head_candidate & verdict_head_commit;
   assign commit_now     = commit_release;
   assign root_install   = commit_now & hold_desc.changes[0] & ~root_write;
-  assign taken_release  = taken_valid & s[7].valid & (s[7].pass == PASS_WALK) & s[7].any_source;
+  assign taken_release  = taken_valid & ((s[7].valid & (s[7].pass == PASS_WALK) & s[7].any_source) | cache_reply);
 
   // ------------------------------------------------------------------------
   // Registers
@@ -1562,6 +1582,9 @@ module umq_slice_engine #(
       hold_desc    <= '0;
       hold_context <= '0;
       hold_source  <= '0;
+      cache_valid  <= 1'b0;
+      hold_oldest  <= 1'b0;
+      hold_reply   <= '0;
       verdict_candidate <= '0;
       verdict_decided   <= '0;
       verdict_commit    <= '0;
@@ -1650,6 +1673,12 @@ module umq_slice_engine #(
       end
 
       // Contexts
+      if (cache_reply) begin
+        context_used[context_free]   <= 1'b1;
+        context_lock[context_free]   <= 1'b1;
+        context_source[context_free] <= hold_source;
+        context_insert[context_free] <= 1'b0;
+      end
       if (issue_takes_context) begin
         context_used[issue.context_index]    <= 1'b1;
         context_lock[issue.context_index]    <= 1'b1;
@@ -1689,6 +1718,7 @@ module umq_slice_engine #(
         hold_desc    <= written;
         hold_context <= s[10].context_index;
         hold_source  <= s[10].source;
+        hold_oldest  <= (s[10].op == WALK_ANY);
       end
       if (root_install & root_shadow_ready & ~root_write) begin
         hold_installed <= 1'b1;
@@ -1728,9 +1758,27 @@ module umq_slice_engine #(
         end
       end
 
+      // Cached candidate
+      if (s[7].valid & (s[7].pass == PASS_WALK) & walk_hold) begin
+        hold_reply <= {reply_stamp, reply_src, reply_handle, reply_len};
+      end
+      if (cache_reply) begin
+        hold_valid   <= 1'b1;
+        hold_ready   <= 1'b1;
+        hold_commit  <= 1'b0;
+        hold_context <= context_free;
+      end
+      // A fixed-tag candidate is not the slice's oldest and is never cached
+      if (verdict_take & verdict_head_candidate & ~verdict_head_commit & hold_oldest) begin
+        cache_valid <= 1'b1;
+      end else if (cache_reply | search_start
+                   | (issue.valid & (issue.pass == PASS_WALK) & (issue.source == hold_source))) begin
+        cache_valid <= 1'b0;
+      end
+
       // Verdict queue
-      if (verdict_push) begin
-        verdict_candidate[verdict_write] <= verdict_push_candidate;
+      if (verdict_push | cache_reply) begin
+        verdict_candidate[verdict_write] <= verdict_push_candidate | cache_reply;
         verdict_decided[verdict_write]   <= 1'b0;
         verdict_write                    <= verdict_write + 3'd1;
       end
@@ -1742,16 +1790,19 @@ module umq_slice_engine #(
       if (verdict_take) begin
         verdict_read <= verdict_read + 3'd1;
       end
-      verdict_count <= verdict_count + {3'd0, verdict_push} - {3'd0, verdict_take};
+      verdict_count <= verdict_count + {3'd0, verdict_push | cache_reply} - {3'd0, verdict_take};
 
       // Reply
-      rsp_valid <= reply_load;
+      rsp_valid <= reply_load | cache_reply;
       if (reply_load) begin
         rsp_kind   <= reply_kind;
         rsp_stamp  <= reply_stamp;
         rsp_src    <= reply_src;
         rsp_handle <= reply_handle;
         rsp_len    <= reply_len;
+      end else if (cache_reply) begin
+        rsp_kind   <= KIND_MATCHED;
+        {rsp_stamp, rsp_src, rsp_handle, rsp_len} <= hold_reply;
       end
 
       // Oldest report
@@ -1782,7 +1833,7 @@ module umq_slice_engine #(
   end
 
   assign sts_count    = live_count;
-  assign head_retire  = reply_load;
+  assign head_retire  = reply_load | cache_reply;
 
   assign busy_now = head_valid | |context_used | ~pipeline_empty | (verdict_count != 4'd0)
                   | ~root_idle | rsp_valid | (search_state != SEARCH_IDLE) | pending_valid;

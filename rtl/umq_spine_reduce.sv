@@ -6,6 +6,7 @@ module umq_spine_reduce (
   input  logic [7:0]       candidate,
   input  logic [7:0][23:0] stamp,
   output logic [7:0]       winner,
+  output logic [7:0]       beaten,
   output logic             found
 );
 
@@ -29,15 +30,16 @@ module umq_spine_reduce (
     end
   end
 
-  // A candidate wins against every other candidate
+  // A candidate that another candidate beats has lost; the one left wins
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      winner[i] = candidate[i];
+      beaten[i] = 1'b0;
       for (int j = 0; j < 8; j++) begin
         if (j != i) begin
-          winner[i] = winner[i] & (~candidate[j] | beats[i][j]);
+          beaten[i] = beaten[i] | (candidate[j] & ~beats[i][j]);
         end
       end
+      winner[i] = candidate[i] & ~beaten[i];
     end
   end
 

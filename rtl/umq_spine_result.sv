@@ -24,7 +24,7 @@ module umq_spine_result (
   output logic             local_pop,
 
   // Verdicts, CMT south register
-  output logic             cmt_valid,
+  output logic [7:0]       cmt_valid,
   output logic [7:0]       cmt_commit,
 
   // Result port
@@ -78,13 +78,16 @@ module umq_spine_result (
   // Reduction
   // --------------------------------------------------------------------------
 
+  // Only replies at a queue head take part, so a reply that has not yet
+  // arrived can neither win nor beat another.
   logic [7:0]       candidate;
   logic [7:0][23:0] candidate_stamp;
   logic [7:0]       winner;
+  logic [7:0]       beaten;
   logic             found;
 
   for (genvar k = 0; k < 8; k++) begin : g_candidate
-    assign candidate[k]       = (reply_head[k][78:76] == 3'd2);
+    assign candidate[k]       = reply_ready[k] & (reply_head[k][78:76] == 3'd2);
     assign candidate_stamp[k] = reply_head[k][23:0];
   end
 
@@ -92,6 +95,7 @@ module umq_spine_result (
     .candidate (candidate),
     .stamp     (candidate_stamp),
     .winner    (winner),
+    .beaten    (beaten),
     .found     (found)
   );
 
@@ -140,12 +144,30 @@ module umq_spine_result (
   assign reply_pop   = (fire & ~local_head_type) ? (broadcast ? 8'hFF : slice_onehot) : 8'h00;
   assign spill_done  = (fire & spill) ? slice_onehot : 8'h00;
 
-  // Verdicts
+  // Verdicts. While the head broadcast waits for replies, a slice whose
+  // reply is no candidate, or is beaten by a candidate already present, is
+  // cancelled at once, so that it need not wait for the slowest slice. The
+  // rest get their verdict when the broadcast fires.
+  logic [7:0] verdict_sent;
+  logic [7:0] early_cancel;
+  logic [7:0] verdict_next;
+  logic       broadcast_waiting;
+
+  assign broadcast_waiting = order_ready & broadcast & ~fire;
+  assign early_cancel      = {8{broadcast_waiting}} & reply_ready & ~verdict_sent & (~candidate | beaten);
+  assign verdict_next      = (fire & broadcast) ? ~verdict_sent : early_cancel;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      cmt_valid <= 1'b0;
+      cmt_valid    <= '0;
+      verdict_sent <= '0;
     end else begin
-      cmt_valid <= fire & broadcast;
+      cmt_valid <= verdict_next;
+      if (fire) begin
+        verdict_sent <= '0;
+      end else begin
+        verdict_sent <= verdict_sent | early_cancel;
+      end
     end
   end
 
@@ -154,8 +176,8 @@ module umq_spine_result (
   ) u_cmt_bank (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (fire & broadcast),
-    .d       (winner),
+    .enable  (|verdict_next),
+    .d       (winner & {8{fire & broadcast}}),
     .q       (cmt_commit)
   );
 

@@ -18,9 +18,9 @@ module umq_spine_station #(
   output logic [3:0]       req_wake,
 
   // Verdicts
-  input  logic             cmt_valid_in,
+  input  logic [3:0]       cmt_valid_in,
   input  logic [3:0]       cmt_commit_in,
-  output logic             cmt_valid,
+  output logic [3:0]       cmt_valid,
   output logic [3:0]       cmt_commit,
 
   // Replies
@@ -50,7 +50,7 @@ module umq_spine_station #(
   logic control_enable;
 
   assign control_enable = rst | (|req_valid_in) | (|req_valid) | (|req_wake_in) | (|req_wake)
-                        | cmt_valid_in | cmt_valid | (|rsp_valid_in) | (|rsp_valid);
+                        | (|cmt_valid_in) | (|cmt_valid) | (|rsp_valid_in) | (|rsp_valid);
 
   umq_icg u_control_icg (
     .clk         (clk),
@@ -63,7 +63,7 @@ module umq_spine_station #(
     if (rst) begin
       req_valid <= '0;
       req_wake  <= '0;
-      cmt_valid <= 1'b0;
+      cmt_valid <= '0;
       rsp_valid <= '0;
     end else begin
       req_valid <= req_valid_in;
@@ -88,7 +88,7 @@ module umq_spine_station #(
   ) u_cmt_bank (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (cmt_valid_in),
+    .enable  (|cmt_valid_in),
     .d       (cmt_commit_in),
     .q       (cmt_commit)
   );

@@ -117,7 +117,7 @@ module umq_top (
   // Stations: equalizing registers for pairs 0 and 1, mid station for 2 and 3
   // --------------------------------------------------------------------------
 
-  logic             cmt_valid;
+  logic [7:0]       cmt_valid;
   logic [7:0]       cmt_commit;
   logic [7:0]       slice_enable;
   logic [7:0]       slice_rsp_valid;
@@ -128,8 +128,8 @@ module umq_top (
   logic [7:0]       slice_wake;
   logic [95:0]      near_req_data;
   logic [95:0]      far_req_data;
-  logic             near_cmt_valid;
-  logic             far_cmt_valid;
+  logic [3:0]       near_cmt_valid;
+  logic [3:0]       far_cmt_valid;
   logic [7:0]       slice_commit;
   logic [7:0]       slice_cfg_enable;
   logic [7:0]       slice_reset;
@@ -146,7 +146,7 @@ module umq_top (
     .req_valid          (slice_req_valid[3:0]),
     .req_data           (near_req_data),
     .req_wake           (slice_wake[3:0]),
-    .cmt_valid_in       (cmt_valid),
+    .cmt_valid_in       (cmt_valid[3:0]),
     .cmt_commit_in      (cmt_commit[3:0]),
     .cmt_valid          (near_cmt_valid),
     .cmt_commit         (slice_commit[3:0]),
@@ -175,7 +175,7 @@ module umq_top (
     .req_valid          (slice_req_valid[7:4]),
     .req_data           (far_req_data),
     .req_wake           (slice_wake[7:4]),
-    .cmt_valid_in       (cmt_valid),
+    .cmt_valid_in       (cmt_valid[7:4]),
     .cmt_commit_in      (cmt_commit[7:4]),
     .cmt_valid          (far_cmt_valid),
     .cmt_commit         (slice_commit[7:4]),
@@ -350,7 +350,7 @@ module umq_top (
     .rsp_src          (slice_rsp[0][75:64]),
     .rsp_handle       (slice_rsp[0][63:40]),
     .rsp_len          (slice_rsp[0][39:24]),
-    .cmt_valid        (near_cmt_valid),
+    .cmt_valid        (near_cmt_valid[0]),
     .cmt_commit       (slice_commit[0]),
     .cfg_enable       (slice_cfg_enable[0]),
     .sts_oldest_valid (slice_status[0][33]),
@@ -379,7 +379,7 @@ module umq_top (
     .rsp_src          (slice_rsp[1][75:64]),
     .rsp_handle       (slice_rsp[1][63:40]),
     .rsp_len          (slice_rsp[1][39:24]),
-    .cmt_valid        (near_cmt_valid),
+    .cmt_valid        (near_cmt_valid[1]),
     .cmt_commit       (slice_commit[1]),
     .cfg_enable       (slice_cfg_enable[1]),
     .sts_oldest_valid (slice_status[1][33]),
@@ -408,7 +408,7 @@ module umq_top (
     .rsp_src          (slice_rsp[2][75:64]),
     .rsp_handle       (slice_rsp[2][63:40]),
     .rsp_len          (slice_rsp[2][39:24]),
-    .cmt_valid        (near_cmt_valid),
+    .cmt_valid        (near_cmt_valid[2]),
     .cmt_commit       (slice_commit[2]),
     .cfg_enable       (slice_cfg_enable[2]),
     .sts_oldest_valid (slice_status[2][33]),
@@ -437,7 +437,7 @@ module umq_top (
     .rsp_src          (slice_rsp[3][75:64]),
     .rsp_handle       (slice_rsp[3][63:40]),
     .rsp_len          (slice_rsp[3][39:24]),
-    .cmt_valid        (near_cmt_valid),
+    .cmt_valid        (near_cmt_valid[3]),
     .cmt_commit       (slice_commit[3]),
     .cfg_enable       (slice_cfg_enable[3]),
     .sts_oldest_valid (slice_status[3][33]),
@@ -466,7 +466,7 @@ module umq_top (
     .rsp_src          (slice_rsp[4][75:64]),
     .rsp_handle       (slice_rsp[4][63:40]),
     .rsp_len          (slice_rsp[4][39:24]),
-    .cmt_valid        (far_cmt_valid),
+    .cmt_valid        (far_cmt_valid[0]),
     .cmt_commit       (slice_commit[4]),
     .cfg_enable       (slice_cfg_enable[4]),
     .sts_oldest_valid (slice_status[4][33]),
@@ -495,7 +495,7 @@ module umq_top (
     .rsp_src          (slice_rsp[5][75:64]),
     .rsp_handle       (slice_rsp[5][63:40]),
     .rsp_len          (slice_rsp[5][39:24]),
-    .cmt_valid        (far_cmt_valid),
+    .cmt_valid        (far_cmt_valid[1]),
     .cmt_commit       (slice_commit[5]),
     .cfg_enable       (slice_cfg_enable[5]),
     .sts_oldest_valid (slice_status[5][33]),
@@ -524,7 +524,7 @@ module umq_top (
     .rsp_src          (slice_rsp[6][75:64]),
     .rsp_handle       (slice_rsp[6][63:40]),
     .rsp_len          (slice_rsp[6][39:24]),
-    .cmt_valid        (far_cmt_valid),
+    .cmt_valid        (far_cmt_valid[2]),
     .cmt_commit       (slice_commit[6]),
     .cfg_enable       (slice_cfg_enable[6]),
     .sts_oldest_valid (slice_status[6][33]),
@@ -553,7 +553,7 @@ module umq_top (
     .rsp_src          (slice_rsp[7][75:64]),
     .rsp_handle       (slice_rsp[7][63:40]),
     .rsp_len          (slice_rsp[7][39:24]),
-    .cmt_valid        (far_cmt_valid),
+    .cmt_valid        (far_cmt_valid[3]),
     .cmt_commit       (slice_commit[7]),
     .cfg_enable       (slice_cfg_enable[7]),
     .sts_oldest_valid (slice_status[7][33]),
