@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module umq_slice #(
-  parameter int WALKS = 16
+  parameter int WALKS = 12
 ) (
   input  logic        clk,
   input  logic        rst,
