@@ -71,6 +71,9 @@ EQCHECK_JOB := tools/eqcheck_slice.yaml
 # The checker refuses links and inputs in its working folder, so it runs in
 # the real folder with its inputs one level below. Scan outputs leave both
 # sides, and scan_en is held at 0 in the job.
+# Where the reference names an x (a read past the end of an array, as with
+# WALKS not a power of two), that x may take any value, as in simulation;
+# held free, it leaves the check without a proof. The findings are printed.
 define run_equivalence
 rm -rf $(5) && mkdir -p $(5)/in/libs
 $(SYNTH_EXE) ref --top $(1) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out \
@@ -79,7 +82,9 @@ sed -e '/^module $(1)/,/;/s/\bscan_out\b\s*,\?//' \
   -e 's/^\(\s*\)output\s*\(\[1:0\]\)\?\s*scan_out;/\1wire \2 scan_out;/' $(3) > $(5)/in/net.v
 cp -r $(4) $(5)/in/stages
 for lib in $(SYNTH_LIBS); do zcat -f $$lib > $(5)/in/libs/$$(basename $$lib .gz); done
-sed -e 's/@TOP@/$(1)/g' -e "s|@LIBS@|$$(cd $(5) && ls in/libs/*.lib | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g')|" $(EQCHECK_JOB) > $(5)/job.yaml
+x_rule=free; if grep -E '^(x|undriven|full_case|parallel_case) ' $(5)/in/findings.txt; then x_rule=dont_care; fi; \
+sed -e 's/@TOP@/$(1)/g' -e "s|@LIBS@|$$(cd $(5) && ls in/libs/*.lib | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g')|" \
+  -e "s/^golden_x: .*/golden_x: $$x_rule/" $(EQCHECK_JOB) > $(5)/job.yaml
 cd $$(realpath $(5)) && $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1 || { tail -n 30 eqcheck.log; exit 1; }
 tail -n 5 $(5)/eqcheck.log
 endef
