@@ -92,10 +92,10 @@ $(SLICE)/place.inputs: $(SLICE)/floorplan.odb FORCE
 
 $(SLICE)/placed.def: $(SLICE)/place.inputs
 	$(call run_layout,$(SLICE_CONFIG),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
-	  do-3_4_place_resized)
-	cp $(SLICE_FLOW_RESULTS)/3_4_place_resized.odb $(SLICE)/placed.odb
-	cp $(SLICE_FLOW_RESULTS)/3_4_place_resized.v $(SLICE)/placed.v
-	cp $(SLICE_FLOW_RESULTS)/3_4_place_resized.def $@
+	  do-3_4_place_resized do-3_5_place_dp)
+	cp $(SLICE_FLOW_RESULTS)/3_5_place_dp.odb $(SLICE)/placed.odb
+	cp $(SLICE_FLOW_RESULTS)/3_5_place_dp.v $(SLICE)/placed.v
+	cp $(SLICE_FLOW_RESULTS)/3_5_place_dp.def $@
 
 $(SLICE)/placed.png: $(SLICE)/placed.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$@ LEFS="$(SLICE_LEFS)" \

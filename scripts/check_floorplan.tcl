@@ -19,8 +19,9 @@ set utilization_tolerance 0.5
 set top_layer M5
 set pin_edge west
 set least_corridor 9.0
+set least_passage 5.0
 set scan_chains 2
-set planned_orientation {SRC R0 HDR R0 T1A MY T1B R0 T2A MY T2B R0 T3A MY T3B R0 T4A MY T4B R0}
+set planned_orientation {SRC R0 HDR MX T1A MY T1B R0 T2A MY T2B R0 T3A MY T3B R0 T4A MY T4B R0}
 
 # ---------------------------------------------------------------------------
 # Flow settings
@@ -65,6 +66,11 @@ if {[setting SLICE_CORRIDOR] >= $least_corridor} {
   pass "corridor setting [setting SLICE_CORRIDOR] um"
 } else {
   fail "corridor setting [setting SLICE_CORRIDOR] um, at least $least_corridor"
+}
+if {[setting SLICE_PASSAGE] >= $least_passage} {
+  pass "passage setting [setting SLICE_PASSAGE] um"
+} else {
+  fail "passage setting [setting SLICE_PASSAGE] um, at least $least_passage"
 }
 
 # ---------------------------------------------------------------------------
@@ -176,8 +182,15 @@ if {[dict size $level_of] == 10} {
     if {$channel < 39.9} {
       fail [format "rung T%d channel %.2f um" $rung $channel]
     }
-    if {$previous ne "" && [$a yMin] < [$previous yMax]} {
-      fail "rung T$rung is not north of the one before"
+    if {$previous ne ""} {
+      set passage [um [expr {[$a yMin] - [$previous yMax]}]]
+      if {$passage < 0} {
+        fail "rung T$rung is not north of the one before"
+      } elseif {$passage < $least_passage} {
+        fail [format "passage below rung T%d %.2f um, at least %.1f" $rung $passage $least_passage]
+      } else {
+        pass [format "passage below rung T%d %.2f um" $rung $passage]
+      }
     }
     set previous $a
   }

@@ -58,12 +58,14 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M5
 export MIN_CLK_ROUTING_LAYER = M4
 
-# Spine edge strip, macro column gap, least ladder channel and corridors, in
-# um. The channel takes the width that the area gives beyond these.
+# Spine edge strip, macro column gap, least ladder channel, corridors and
+# passages between rungs, in um. The channel takes the width that the area
+# gives beyond these.
 export SLICE_STRIP    = 35
 export SLICE_GAP      = 1.08
 export SLICE_CHANNEL  = 40
 export SLICE_CORRIDOR = 9
+export SLICE_PASSAGE  = 5.4
 
 # Pins on the west edge, groups listed south to north
 export FOOTPRINT_TCL   = $(SLICE_FLOW)/pins.tcl
@@ -98,8 +100,13 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 
-# Scan chains stitched by location after global placement, then the checks
-# and the hand-off files after the electrical repair
+# Scan chains stitched by location after global placement, then setup
+# repair, the checks and the hand-off files on the legal placement
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/global_place.tcl
 export SLICE_SCAN_CHAINS     = 2
-export POST_RESIZE_TCL       = $(SLICE_FLOW)/placed.tcl
+export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/placed.tcl
+
+# Lead of the SRAM clock pins over the register leaves at the slow corner, in
+# ps: about 40 ps at the fast corner, scaled by the clock buffers' slow to
+# fast delay ratio of 1.7.
+export SLICE_SRAM_CLOCK_EARLY = 70

@@ -32,12 +32,14 @@ set total_area [expr {$cell_area + $macro_area}]
 # Height from the ladder
 # ---------------------------------------------------------------------------
 # Four rungs of node macros between a corridor below and one above, each
-# corridor rounded up to whole rows.
+# corridor rounded up to whole rows, with a passage between rungs.
 set node [[ord::get_db] findMaster fakeram7_64x256]
 set rung_height [expr {double([$node getHeight]) / $dbu}]
 set corridor_rows [expr {int(ceil($::env(SLICE_CORRIDOR) / $row_height - 1e-6))}]
+set passage_rows [expr {int(ceil($::env(SLICE_PASSAGE) / $row_height - 1e-6))}]
 set ladder_base [expr {$corridor_rows * $row_height}]
-set core_height [expr {$row_height * ceil(($ladder_base + 4 * $rung_height + $::env(SLICE_CORRIDOR)) / $row_height - 1e-6)}]
+set ladder_height [expr {4 * $rung_height + 3 * $passage_rows * $row_height}]
+set core_height [expr {$row_height * ceil(($ladder_base + $ladder_height + $::env(SLICE_CORRIDOR)) / $row_height - 1e-6)}]
 
 # ---------------------------------------------------------------------------
 # Width from the utilization

@@ -47,9 +47,14 @@ proc macro_size {inst} {
 # mirrored so that its pins face B's across the channel. B stands flush with
 # the east edge of the core. The strip keeps its planned width, and the
 # channel, which holds the level logic, takes whatever the core has beyond.
+# The A column blocks M2 and M4 from the column to the channel, so a passage
+# between rungs lets the engine's wires cross it without a detour to the
+# corridors.
 lassign [macro_size [dict get $level_of T1B]] node_width node_height
 lassign [macro_size [dict get $level_of SRC]] src_width src_height
 set corridor_rows [expr {int(ceil($::env(SLICE_CORRIDOR) / $row_height - 1e-6))}]
+set passage_rows [expr {int(ceil($::env(SLICE_PASSAGE) / $row_height - 1e-6))}]
+set rung_pitch [expr {$node_height + $passage_rows * $row_height}]
 set ladder_base [expr {$core_bottom + $corridor_rows * $row_height}]
 set b_left [expr {$core_right - $node_width}]
 set a_left [expr {$core_left + $::env(SLICE_STRIP) + $src_width + $::env(SLICE_GAP)}]
@@ -59,25 +64,27 @@ if {$b_left - $a_left - $node_width < $::env(SLICE_CHANNEL)} {
 }
 
 foreach rung {1 2 3 4} {
-  set y [expr {$ladder_base + ($rung - 1) * $node_height}]
+  set y [expr {$ladder_base + ($rung - 1) * $rung_pitch}]
   place_macro -macro_name [[dict get $level_of T${rung}A] getName] \
     -location [list $a_left $y] -orientation MY
   place_macro -macro_name [[dict get $level_of T${rung}B] getName] \
     -location [list $b_left $y] -orientation R0
 }
-set ladder_top [expr {$ladder_base + 4 * $node_height}]
+set ladder_top [expr {$ladder_base + 3 * $rung_pitch + $node_height}]
 
 # ---------------------------------------------------------------------------
 # Column
 # ---------------------------------------------------------------------------
 # SRC at the south and HDR at the north, pins west toward the strip, level
-# with the first and the last rung.
+# with the first and the last rung. HDR is flipped north to south, which
+# brings its address pins down toward the engine's logic and its read data
+# up. The SRAM clock is early, so the address paths are the tighter ones.
 lassign [macro_size [dict get $level_of HDR]] hdr_width hdr_height
 set column_left [expr {$a_left - $::env(SLICE_GAP) - $src_width}]
 place_macro -macro_name [[dict get $level_of SRC] getName] \
   -location [list $column_left $ladder_base] -orientation R0
 place_macro -macro_name [[dict get $level_of HDR] getName] \
-  -location [list $column_left [expr {$ladder_top - $hdr_height}]] -orientation R0
+  -location [list $column_left [expr {$ladder_top - $hdr_height}]] -orientation MX
 
 foreach inst $macros {
   $inst setPlacementStatus FIRM

@@ -1,5 +1,5 @@
 # ===========================================================================
-# placed.tcl  Placed checks, timing report and hand-off files
+# placed.tcl  Setup repair on the legal placement, checks and hand-off
 # ===========================================================================
 
 set reports $::env(REPORTS_DIR)
@@ -18,14 +18,27 @@ if {[regexp -nocase {not found|matches nothing|no match} $reread]} {
 }
 
 # ---------------------------------------------------------------------------
+# SRAM clock
+# ---------------------------------------------------------------------------
+# The tree will tap the macros' clock pins above the register leaves, so they
+# are clocked early. The clock is ideal here, so the planned lead is given as
+# a latency: flop-to-SRAM paths lose it and SRAM-to-flop paths gain it.
+set macros [get_cells -filter "ref_name =~ fakeram*"]
+set_clock_latency -$::env(SLICE_SRAM_CLOCK_EARLY) \
+  [get_pins -of_objects $macros -filter "direction == input && name == clk"]
+
+# ---------------------------------------------------------------------------
 # Setup repair
 # ---------------------------------------------------------------------------
-# The walk's SRAM hops and the wide write-data selects are judged here, at
-# placement, so that the floorplan is decided on repaired paths.
+# Repair runs after legalization and is legalized again. Global placement
+# leaves cells over the narrow header macro, and a repair on those places
+# was lost when legalization moved them round it.
 estimate_parasitics -placement
 report_worst_slack -max -digits 1 > $reports/3_placed_slack_before_repair.rpt
 report_tns -digits 1 >> $reports/3_placed_slack_before_repair.rpt
 repair_timing -setup -setup_margin 0 -verbose
+detailed_placement
+check_placement
 
 # ---------------------------------------------------------------------------
 # Timing at the slow corner
@@ -45,5 +58,5 @@ report_checks -path_delay max -to [get_pins */addr_in*] -group_path_count 12 \
 # ---------------------------------------------------------------------------
 # Hand-off
 # ---------------------------------------------------------------------------
-write_def $::env(RESULTS_DIR)/3_4_place_resized.def
-write_verilog $::env(RESULTS_DIR)/3_4_place_resized.v
+write_def $::env(RESULTS_DIR)/3_5_place_dp.def
+write_verilog $::env(RESULTS_DIR)/3_5_place_dp.v
