@@ -40,18 +40,33 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST)
 # Floorplan
 # -----------------------------------------------------------------------------
 # Four slice pairs beside the spine, pair 0 above a south strip that holds
-# the pins and the intake, result and APB logic.
-export DIE_AREA  = 0 0 410.04 860.04
-export CORE_AREA = 1.08 2.16 408.96 857.88
+# the pins and the intake, result and APB logic. The die follows the slice
+# outline in the LEF: x on a 1.08 um step, y on the 2.16 um step on which
+# rows and M4 tracks coincide.
+export SPINE_WIDTH   = 40
+export SLICE_CHANNEL = 2.16
+export SOUTH_STRIP   = 21.6
+
+SLICE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_LEF) 2>/dev/null)
+ifeq ($(words $(SLICE_SIZE)),2)
+DIE_SIZE := $(shell awk -v w=$(word 1,$(SLICE_SIZE)) -v h=$(word 2,$(SLICE_SIZE)) \
+  -v spine=$(SPINE_WIDTH) -v channel=$(SLICE_CHANNEL) -v strip=$(SOUTH_STRIP) \
+  'function up(v, s) { return s * int(v / s + 0.999999) } \
+   BEGIN { pitch = up(h + channel, 2.16); \
+           printf "%.2f %.2f", up(2 * w + spine + 2.16, 1.08), up(strip + 3 * pitch + h + 4.32, 2.16) }')
+export DIE_AREA  = 0 0 $(DIE_SIZE)
+export CORE_AREA = 1.08 2.16 $(shell awk -v size="$(DIE_SIZE)" \
+  'BEGIN { split(size, d, " "); printf "%.2f %.2f", d[1] - 1.08, d[2] - 2.16 }')
+endif
 
 export MACRO_PLACEMENT_TCL = $(UMQ_TOP_DIR)/floorplan.tcl
-export SLICE_CHANNEL       = 4.32
 export SOUTH_END_HEIGHT    = 100
 export SOUTH_END_WIDTH     = 120
 export SOUTH_END_MODULES   = u_intake u_result u_order_queue u_local_queue g_reply_queue \
                              u_apb u_counters u_reset u_load_sync
 export NEAR_STATION_MODULES = u_station_near
 export FAR_STATION_MODULES  = u_station_mid
+export FAR_REPLY_CELLS      = u_station_mid.g_reply* u_station_mid.rsp_valid* u_station_mid.u_control_icg*
 export STATION_LANE_WIDTH   = 20
 export STATION_LANE_HEIGHT  = 200
 export REGION_DEPTH         = 3
@@ -67,6 +82,15 @@ export IO_PLACER_V          = M5
 export PLACE_PINS_ARGS      = -exclude left:* -exclude right:* -exclude top:*
 
 # -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+# Flops become scan flops after the floorplan, and the spine's two chains
+# (16 on clk, 17 on pclk) are stitched by location after the first global
+# placement.
+export POST_FLOORPLAN_TCL             = $(UMQ_TOP_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(UMQ_TOP_DIR)/scan_stitch.tcl
+
+# -----------------------------------------------------------------------------
 # Power grid
 # -----------------------------------------------------------------------------
 export PDN_TCL              = $(UMQ_TOP_DIR)/pdn.tcl
@@ -79,6 +103,17 @@ export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export PLACE_DENSITY          = 0.65
 export GPL_TIMING_DRIVEN      = 1
+# Buffers that timing-driven placement adds while cells still move keep the
+# shape of a tree drawn for places the cells later leave, and some station
+# buses then ran twice along the spine. They are kept virtual, so that the
+# buffers are built once the cells have settled.
+export GPL_KEEP_OVERFLOW      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
+
+# Slice port budgets in ps, held by placement and repair
+export SLICE_INPUT_BUDGET  = 336
+export SLICE_OUTPUT_BUDGET = 504
+export PRE_GLOBAL_PLACE_TCL              = $(UMQ_TOP_DIR)/slice_budget.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(UMQ_TOP_DIR)/slice_budget.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(UMQ_TOP_DIR)/placed_report.tcl

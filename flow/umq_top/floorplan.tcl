@@ -114,8 +114,13 @@ for {set k 0} {$k < 8} {incr k} {
 # -----------------------------------------------------------------------------
 # Intake, reply queues, result stage and APB sit next to the pins, in the
 # foot of the spine and the middle of the south strip. Each station sits in
-# a lane down the middle of the spine beside the two pairs that it serves,
-# which leaves the lane's sides to the buffers of the slice buses. Left
+# a lane down the middle of the spine, which leaves the lane's sides to the
+# buffers of the slice buses. The near station's lane is centred on the
+# boundary of pairs 0 and 1. The far station is split: its request side is
+# centred on the boundary of pairs 2 and 3, so that requests reach the far
+# slices' pins within their input budget, and its reply side and control
+# clock gate are centred at mid-spine, because the gate's enable comes from
+# the intake in one cycle and the replies go on to the south queues. Left
 # free, the placer pulls the south logic up the spine and the stations down.
 set spine_x0  [expr {$west_x + $width + $::env(MACRO_ROWS_HALO_X)}]
 set spine_x1  [expr {$east_x - $::env(MACRO_ROWS_HALO_X)}]
@@ -125,6 +130,7 @@ set lane      [expr {$::env(STATION_LANE_WIDTH) / 2.0}]
 set foot_top  [expr {$south_y + $::env(SOUTH_END_HEIGHT)}]
 set strip_top [expr {$south_y - $::env(MACRO_ROWS_HALO_Y)}]
 set near_y    [expr {$south_y + $pitch_y - $channel / 2.0}]
+set mid_y     [expr {$south_y + 2 * $pitch_y - $channel / 2.0}]
 set far_y     [expr {$south_y + 3 * $pitch_y - $channel / 2.0}]
 set span      [expr {$::env(STATION_LANE_HEIGHT) / 2.0}]
 
@@ -135,12 +141,17 @@ set regions [dict create \
   near_station [list $::env(NEAR_STATION_MODULES) [list \
     [list [expr {$centre - $lane}] [expr {$near_y - $span}] [expr {$centre + $lane}] [expr {$near_y + $span}]]]] \
   far_station [list $::env(FAR_STATION_MODULES) [list \
-    [list [expr {$centre - $lane}] [expr {$far_y - $span}] [expr {$centre + $lane}] [expr {$far_y + $span}]]]]]
+    [list [expr {$centre - $lane}] [expr {$far_y - $span}] [expr {$centre + $lane}] [expr {$far_y + $span}]]]] \
+  far_reply [list {} [list \
+    [list [expr {$centre - $lane}] [expr {$mid_y - $span}] [expr {$centre + $lane}] [expr {$mid_y + $span}]]]]]
 
 # Registers keep their module's name, gates mostly do not. A region is
 # closed to other cells in placement, so the unnamed gates next to a
 # region's named cells join it too, a few levels deep, or they would be
-# pushed out and stretch every path through them.
+# pushed out and stretch every path through them. A gate joins the region
+# that it drives before the one that drives it, because a mux in front of a
+# south register that also takes a station's output would otherwise be
+# held in the station's lane, and the path would cross the spine twice.
 set owner   [dict create]
 set unnamed {}
 foreach inst [$block getInsts] {
@@ -152,6 +163,16 @@ foreach inst [$block getInsts] {
   }
   set top_name [lindex [split $name "."] 0]
   regsub {\[.*} $top_name {} top_name
+  set reply_side 0
+  foreach pattern $::env(FAR_REPLY_CELLS) {
+    if {[string match $pattern $name]} {
+      set reply_side 1
+    }
+  }
+  if {$reply_side} {
+    dict set owner [$inst getId] far_reply
+    continue
+  }
   dict for {region entry} $regions {
     if {$top_name in [lindex $entry 0]} {
       dict set owner [$inst getId] $region
@@ -160,30 +181,34 @@ foreach inst [$block getInsts] {
 }
 set named [dict size $owner]
 
-for {set level 0} {$level < $::env(REGION_DEPTH)} {incr level} {
-  set joined {}
-  foreach inst $unnamed {
-    if {[dict exists $owner [$inst getId]]} continue
-    set found ""
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      if {[llength [$net getITerms]] > 32} continue
-      foreach other [$net getITerms] {
-        set id [[$other getInst] getId]
-        if {[dict exists $owner $id]} {
-          set found [dict get $owner $id]
-          break
+# Fan-out side first, over every level, then the fan-in side. A gate whose
+# neighbours on that side lie in two regions stays free, so that the placer
+# can put it between them.
+foreach side {output input} {
+  for {set level 0} {$level < $::env(REGION_DEPTH)} {incr level} {
+    set joined {}
+    foreach inst $unnamed {
+      if {[dict exists $owner [$inst getId]]} continue
+      set found {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] != ($side eq "output")} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[llength [$net getITerms]] > 32} continue
+        foreach other [$net getITerms] {
+          set id [[$other getInst] getId]
+          if {[dict exists $owner $id] && [dict get $owner $id] ni $found} {
+            lappend found [dict get $owner $id]
+          }
         }
       }
-      if {$found ne ""} break
+      if {[llength $found] == 1} {
+        lappend joined [list [$inst getId] [lindex $found 0]]
+      }
     }
-    if {$found ne ""} {
-      lappend joined [list [$inst getId] $found]
+    foreach pair $joined {
+      dict set owner {*}$pair
     }
-  }
-  foreach pair $joined {
-    dict set owner {*}$pair
   }
 }
 

@@ -28,6 +28,13 @@ puts $out [format "%-24s %.1f %%" "SLVT share" [expr {100.0 * $slvt / $cells}]]
 puts $out [format "%-24s %.1f ps" "worst setup slack" [expr {[sta::worst_slack_cmd max] * 1e12}]]
 puts $out [format "%-24s %.1f ps" "total negative slack" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 puts $out [format "%-24s %.1f ps" "worst hold slack" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+if {[info exists ::slice_budget_pins]} {
+  set budget_slack 1e9
+  foreach pin $::slice_budget_pins {
+    set budget_slack [expr {min($budget_slack, [get_property $pin slack_max])}]
+  }
+  puts $out [format "%-24s %.1f ps" "slice input budget slack" $budget_slack]
+}
 close $out
 
 report_design_area
