@@ -552,6 +552,25 @@ def case_hazards():
         case.drain_all()
         case.drain()
 
+    # The any-source walk must wait for a fixed receive of its own source,
+    # whichever walk context the receive holds, so a burst of appends to
+    # other keys of the slice takes the lower contexts first.
+    case.section("any-source walk behind a fixed receive, every slice and context")
+    for busy in range(6):
+        for slice_index in range(8):
+            oldest = (0x30 << 3) | slice_index
+            others = [((0x31 + n) << 3) | slice_index for n in range(busy)]
+            case.insert(oldest, 0x0101)
+            for src in others:
+                case.insert(src, 0x0202)
+            case.drain()
+            for src in others:
+                case.insert(src, 0x0202)
+            case.receive(oldest, 0x0101)
+            case.receive(0, 0, 1, 1)
+            case.drain_all()
+            case.drain()
+
     case.section("mixed traffic with collisions")
     sources = [0x005, 0x00D, 0x015, 0x006, 0x00E, 0x007]
     case.mixed(800, sources, [0, 1, 0x10, 0x100], insert=45, fixed=30, any_any=10,
@@ -593,6 +612,52 @@ def case_capacity():
     case = Case("capacity", 106)
     case.gaps(0)
     case.ready(0)
+
+    # Each free-list encoder is a tree over 256 entries, so every slice is
+    # filled from empty in entry order and then refilled at scattered holes.
+    case.section("every slice filled to 256 headers")
+    for tag in range(16):
+        for n in range(16):
+            for slice_index in range(8):
+                case.insert((n << 3) | slice_index, tag)
+    for slice_index in range(8):
+        case.insert((40 << 3) | slice_index, 3)
+        case.insert((3 << 3) | slice_index, 3)
+    case.check_occupancy()
+    case.section("holes in every slice")
+    for hole in (255, 128, 200, 64, 1, 100, 37, 160, 230, 12):
+        for slice_index in range(8):
+            victims = [h for h in case.live_in_slice(slice_index) if case.live[h][3] == hole]
+            if victims:
+                case.cancel_handle(victims[0])
+        for slice_index in range(8):
+            case.insert((17 << 3) | slice_index, hole & 0xF)
+        for slice_index in range(8):
+            case.insert((18 << 3) | slice_index, 1)
+    for lowest in range(0, 256, 7):
+        for slice_index in range(8):
+            victims = [h for h in case.live_in_slice(slice_index) if case.live[h][3] >= lowest]
+            if victims:
+                case.cancel_handle(min(victims, key=lambda h: case.live[h][3]))
+    for slice_index in range(8):
+        case.insert((19 << 3) | slice_index, 2)
+    case.check_occupancy()
+    case.drain_all()
+    case.check_occupancy()
+
+    case.section("source level full in every slice")
+    for n in range(64):
+        for slice_index in range(8):
+            case.insert((n << 3) | slice_index, 0x0321)
+    for slice_index in range(8):
+        case.insert((64 << 3) | slice_index, 0x0321)
+        case.insert((5 << 3) | slice_index, 0x0321)
+    for slice_index in range(8):
+        case.receive((9 << 3) | slice_index, 0x0321)
+        case.insert((70 << 3) | slice_index, 0x4321)
+        case.insert((71 << 3) | slice_index, 0x4321)
+    case.check_occupancy()
+    case.drain_all()
 
     case.section("header store full")
     sources = [(n << 3) | 3 for n in range(16)]
@@ -687,14 +752,15 @@ def case_ageing():
     case.drain_all()
     case.check_occupancy()
 
-    case.section("old header in a quiet slice")
-    start = case.model.counters()["ARRIVAL"]
-    case.insert(0x045, 0x55)
-    quiet_stamp = start
-    case.count_load((quiet_stamp + AGE_LIMIT - 40) % STAMP_MOD)
-    sources = [0x010, 0x011, 0x012, 0x013, 0x014, 0x016, 0x017]
-    case.mixed(160, sources, list(range(8)), insert=60, fixed=40, any_any=0, cancel=0)
-    case.drain_all()
+    for quiet in range(8):
+        case.section(f"old header in quiet slice {quiet}")
+        quiet_stamp = case.model.counters()["ARRIVAL"]
+        case.insert(0x040 | quiet, 0x55)
+        case.insert(0x048 | quiet, 0x56)
+        case.count_load((quiet_stamp + AGE_LIMIT - 40) % STAMP_MOD)
+        sources = [0x010 | k for k in range(8) if k != quiet]
+        case.mixed(100, sources, list(range(8)), insert=60, fixed=40, any_any=0, cancel=0)
+        case.drain_all()
     case.check_occupancy()
 
     case.section("spill against a receive of the same header")
@@ -771,104 +837,105 @@ def case_cancel():
     case.gaps(0)
     case.ready(0)
 
-    case.section("positions in a chain")
-    src, tag = 0x0A4, 0x4242
-    handles = []
-    for n in range(10):
-        handles.append(case.new_handle())
-        case.insert(src, tag, handle=handles[-1])
-    case.drain()
-    for index in (6, 0, 9, 4):
-        case.cancel_handle(handles[index])
-    case.drain()
-    case.receive(src, tag)
-    case.receive(src, 0, 0, 1)
-    case.insert(src, tag)
-    case.cancel_handle(handles[8])
-    case.receive(src, tag)
-    case.drain_all()
-    case.drain()
-
-    case.section("neighbours back to back")
-    handles = []
-    for n in range(6):
-        handles.append(case.new_handle())
-        case.insert(0x1A4, 7, handle=handles[-1])
-    case.cancel_handle(handles[2])
-    case.cancel_handle(handles[3])
-    case.cancel_handle(handles[5])
-    case.cancel_handle(handles[0])
-    handle = case.new_handle()
-    case.insert(0x1A4, 7, handle=handle)
-    case.cancel_handle(handle)
-    case.receive(0x1A4, 7)
-    case.receive(0x1A4, 7)
-    case.receive(0x1A4, 7)
-    case.drain()
-
-    case.section("cancel of a matched header")
-    handle = case.new_handle()
-    case.insert(0x2B4, 1, handle=handle)
-    case.insert(0x2B4, 1)
-    case.drain()
-    saved = case.live[handle]
-    case.receive(0x2B4, 1)
-    case.cancel_raw(saved[0], saved[1], handle, saved[3], saved[4])
-    case.drain()
-    case.cancel_raw(saved[0], saved[1], handle, saved[3], saved[4])
-    case.insert(0x2B4, 1)
-    case.cancel_raw(saved[0], saved[1], handle, saved[3], saved[4])
-    case.receive(0x2B4, 1)
-    case.receive(0x2B4, 1)
-    case.receive(0x2B4, 1)
-
-    case.section("cancel and receive of one header")
-    for order in range(4):
-        first = case.new_handle()
-        case.insert(0x3C4, 2, handle=first)
-        case.insert(0x3C4, 2)
+    for slice_index in range(8):
+        case.section(f"positions in a chain, slice {slice_index}")
+        src, tag = (0x0A0 | slice_index), 0x4242
+        handles = []
+        for n in range(10):
+            handles.append(case.new_handle())
+            case.insert(src, tag, handle=handles[-1])
         case.drain()
-        saved = case.live[first]
-        if order == 0:
-            case.cancel_handle(first)
-            case.receive(0x3C4, 2)
-        elif order == 1:
-            case.receive(0x3C4, 2)
-            case.cancel_raw(saved[0], saved[1], first, saved[3], saved[4])
-        elif order == 2:
-            case.receive(0, 0, 1, 1)
-            case.cancel_raw(saved[0], saved[1], first, saved[3], saved[4])
-        else:
-            case.cancel_handle(first)
-            case.receive(0x3C4, 0, 0, 1)
+        for index in (6, 0, 9, 4):
+            case.cancel_handle(handles[index])
+        case.drain()
+        case.receive(src, tag)
+        case.receive(src, 0, 0, 1)
+        case.insert(src, tag)
+        case.cancel_handle(handles[8])
+        case.receive(src, tag)
         case.drain_all()
         case.drain()
 
-    case.section("wrong fields")
-    handle = case.new_handle()
-    case.insert(0x5E4, 0x0F0F, handle=handle)
-    case.drain()
-    case.cancel_handle(handle, check_delta=1)
-    case.cancel_handle(handle, check_delta=0x80)
-    case.cancel_handle(handle, entry_delta=1)
-    case.cancel_handle(handle, handle_delta=1)
-    case.cancel_handle(handle, tag_delta=1)
-    src, tag, _, entry, check = case.live[handle]
-    case.cancel_raw(src ^ 0x008, tag, handle, entry, check)
-    case.cancel_raw(src, tag, handle, 200, check)
-    case.receive(0x5E4, 0x0F0F)
-    case.cancel_raw(src, tag, handle, entry, check)
+        case.section("neighbours back to back")
+        handles = []
+        for n in range(6):
+            handles.append(case.new_handle())
+            case.insert((0x1A0 | slice_index), 7, handle=handles[-1])
+        case.cancel_handle(handles[2])
+        case.cancel_handle(handles[3])
+        case.cancel_handle(handles[5])
+        case.cancel_handle(handles[0])
+        handle = case.new_handle()
+        case.insert((0x1A0 | slice_index), 7, handle=handle)
+        case.cancel_handle(handle)
+        case.receive((0x1A0 | slice_index), 7)
+        case.receive((0x1A0 | slice_index), 7)
+        case.receive((0x1A0 | slice_index), 7)
+        case.drain()
 
-    case.section("cancel of a reused entry")
-    handle = case.new_handle()
-    case.insert(0x6F4, 3, handle=handle)
-    case.drain()
-    saved = case.live[handle]
-    case.receive(0x6F4, 3)
-    case.insert(0x6F4, 3, handle=handle)
-    case.cancel_raw(saved[0], saved[1], handle, saved[3], saved[4])
-    case.drain_all()
-    case.drain()
+        case.section("cancel of a matched header")
+        handle = case.new_handle()
+        case.insert((0x2B0 | slice_index), 1, handle=handle)
+        case.insert((0x2B0 | slice_index), 1)
+        case.drain()
+        saved = case.live[handle]
+        case.receive((0x2B0 | slice_index), 1)
+        case.cancel_raw(saved[0], saved[1], handle, saved[3], saved[4])
+        case.drain()
+        case.cancel_raw(saved[0], saved[1], handle, saved[3], saved[4])
+        case.insert((0x2B0 | slice_index), 1)
+        case.cancel_raw(saved[0], saved[1], handle, saved[3], saved[4])
+        case.receive((0x2B0 | slice_index), 1)
+        case.receive((0x2B0 | slice_index), 1)
+        case.receive((0x2B0 | slice_index), 1)
+
+        case.section("cancel and receive of one header")
+        for order in range(4):
+            first = case.new_handle()
+            case.insert((0x3C0 | slice_index), 2, handle=first)
+            case.insert((0x3C0 | slice_index), 2)
+            case.drain()
+            saved = case.live[first]
+            if order == 0:
+                case.cancel_handle(first)
+                case.receive((0x3C0 | slice_index), 2)
+            elif order == 1:
+                case.receive((0x3C0 | slice_index), 2)
+                case.cancel_raw(saved[0], saved[1], first, saved[3], saved[4])
+            elif order == 2:
+                case.receive(0, 0, 1, 1)
+                case.cancel_raw(saved[0], saved[1], first, saved[3], saved[4])
+            else:
+                case.cancel_handle(first)
+                case.receive((0x3C0 | slice_index), 0, 0, 1)
+            case.drain_all()
+            case.drain()
+
+        case.section("wrong fields")
+        handle = case.new_handle()
+        case.insert((0x5E0 | slice_index), 0x0F0F, handle=handle)
+        case.drain()
+        case.cancel_handle(handle, check_delta=1)
+        case.cancel_handle(handle, check_delta=0x80)
+        case.cancel_handle(handle, entry_delta=1)
+        case.cancel_handle(handle, handle_delta=1)
+        case.cancel_handle(handle, tag_delta=1)
+        src, tag, _, entry, check = case.live[handle]
+        case.cancel_raw(src ^ 0x008, tag, handle, entry, check)
+        case.cancel_raw(src, tag, handle, 200, check)
+        case.receive((0x5E0 | slice_index), 0x0F0F)
+        case.cancel_raw(src, tag, handle, entry, check)
+
+        case.section("cancel of a reused entry")
+        handle = case.new_handle()
+        case.insert((0x6F0 | slice_index), 3, handle=handle)
+        case.drain()
+        saved = case.live[handle]
+        case.receive((0x6F0 | slice_index), 3)
+        case.insert((0x6F0 | slice_index), 3, handle=handle)
+        case.cancel_raw(saved[0], saved[1], handle, saved[3], saved[4])
+        case.drain_all()
+        case.drain()
 
     case.section("cancel-heavy traffic")
     sources = [0x004, 0x00C, 0x014, 0x01C, 0x005, 0x00D]
@@ -930,6 +997,29 @@ def case_resets():
     case.mixed(200, sources, tags)
     case.check_counters()
 
+    # Core resets at many moments after a burst that holds any-source
+    # receives of both kinds and inserts in every slice, then an event in the
+    # first cycle that ev_ready allows.
+    case.section("core resets while any-source receives are in flight")
+    for delay in (0, 1, 2, 3, 4, 5, 6, 8, 10, 12, 14, 17, 20, 24, 30, 40):
+        for slice_index in range(8):
+            case.insert(((delay + 3 * slice_index) << 3 | slice_index) & 0xFFF, 0x0030 + (slice_index & 3))
+        case.drain()
+        case.receive(0, 0x0031, 1, 0)
+        case.insert(0x0A5, 0x0031)
+        case.receive(0, 0, 1, 1)
+        case.insert(0x1A6, 0x0030)
+        case.receive(0, 0x0033, 1, 0)
+        case.receive(0x0A5, 0x0031)
+        case.receive(0, 0, 1, 1)
+        case.core_reset(delay, 12)
+        case.insert(0x0A5, 0x0031)
+        case.receive(0, 0x0031, 1, 0)
+        case.receive(0, 0, 1, 1)
+        if delay % 10 == 0:
+            case.check_occupancy()
+    case.check_counters()
+
     case.section("APB reset with a read of ID first")
     case.apb_reset(10, 3, REG_ID, ID_VALUE, 0xFFFFFFFF)
     case.mixed(300, sources, tags)
@@ -975,6 +1065,21 @@ def case_anysource():
     case.drain_all()
     case.drain()
 
+    # The search steps from one valid SRC node to the next, so each node in
+    # turn holds the oldest match of every slice, behind a valid node 0.
+    case.section("any-source fixed-tag search over every SRC node")
+    for slice_index in range(8):
+        case.insert((2 << 3) | slice_index, 0x0E0E)
+    for node in range(1, 64):
+        child = node % 8
+        for slice_index in range(8):
+            case.insert((node << 6) | (child << 3) | slice_index, 0x0ACE)
+        for slice_index in range(8):
+            case.receive(case.rng.randrange(1 << 12), 0x0ACE, 1, 0)
+    case.receive(0, 0x0ACE, 1, 0)
+    case.drain_all()
+    case.drain()
+
     case.section("loop of any-source receives won by one slice")
     for n in range(48):
         case.insert(0x013 + 8 * (n % 6), n % 4)
@@ -1014,6 +1119,26 @@ def case_errors_apb():
     case.apb_read(REG_ID, ID_VALUE)
     case.apb_read(REG_SLICE_EN, 0xFF)
     case.apb_read(REG_COUNT_LOAD, 0)
+
+    # Aliases of the two writable registers in the upper and lower address
+    # bits, with values that would show in SLICE_EN, COUNT_LOAD and STATUS.
+    case.section("writes beside the writable registers")
+    for addr in (0x104, 0x108, 0x804, 0x808, 0x404, 0x044, 0x048, 0x005, 0x006, 0x009,
+                 0x00B, 0x014, 0x7FC):
+        case.apb_write(addr, 0x00010000 | (addr & 0xFF), 1)
+        case.apb_read(REG_SLICE_EN, 0xFF)
+        case.apb_read(REG_COUNT_LOAD, 0)
+        case.apb_read(REG_STATUS, 0, 0x3)
+    for addr in (REG_ID, REG_STATUS, REG_ARRIVAL, REG_OCC0 + 28, REG_RES_KIND0 + 28):
+        case.apb_write(addr, 0x00000003, 1)
+        case.apb_read(REG_SLICE_EN, 0xFF)
+        case.apb_read(REG_COUNT_LOAD, 0)
+        case.apb_read(REG_STATUS, 0, 0x3)
+    case.apb_read(REG_ID, ID_VALUE)
+    for slice_index in range(8):
+        case.insert(0x0F0 | slice_index, 0x0042)
+    case.drain_all()
+    case.check_counters()
 
     case.section("read and write registers")
     case.apb_write(REG_SLICE_EN, 0x5A)
@@ -1104,10 +1229,14 @@ RUNS = [case_sustained, case_idle, case_latency, case_hazards, case_backpressure
 
 
 def main():
+    global CASES
+    if len(sys.argv) > 1:
+        CASES = Path(sys.argv[1]).resolve()
     for run in RUNS:
         case = run()
         path = case.write()
-        print(f"{path.relative_to(ROOT)}: {case.events} events")
+        shown = path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
+        print(f"{shown}: {case.events} events")
 
 
 if __name__ == "__main__":
