@@ -27,7 +27,20 @@ been declared.
 The targets and the measured results are listed below. Each figure names the
 run that produced it; runs are recorded in [runs/](runs/README.md).
 
-TARGETS_TABLE
+| target | limit | measured | run |
+|---|---|---|---|
+| uncontended latency, any-source any-tag included | at most 20 cycles | 15 cycles (every counted kind) | bench `test=latency`, commit 37f2a0f |
+| sustained throughput | at least 0.9 events per cycle | 0.711: **missed** | bench `test=sustained`, commit 37f2a0f |
+| placed slack at SS, slice | no worse than -42 ps | +28.0 ps | slice run 19, commit 3b137bb |
+| placed slack at SS, top | no worse than -42 ps | -26.7 ps | top run R21, commit 8be376d |
+| idle over full-load standard-cell power | at most 15% | pending: no routed top | none |
+| SLVT share of cells | at most 25% at each level | slice 0%, top 12.7% (placement) | slice run 19, top run R21 |
+| static IR drop | 2% (0.5% slice, 1.5% top) | pending: no routed design | none |
+| slice cells | about 26,000 (locked limit 52,000) | 52,669 at synthesis: **over** | slice run 19 |
+| top's own cells | about 12,000 (locked limit 24,000) | 17,944 at synthesis | top run R21 |
+
+The small picture is the placed top of run R21 (committed as a PNG; no GDS
+exists yet).
 
 ## Build and test
 
@@ -65,4 +78,13 @@ pytest, and rumur for `make model`.
 
 ## Open items
 
-OPEN_ITEMS
+Every miss stands in `signoff/pending` with its figure. The main ones:
+
+- Throughput is 0.711 of 0.9 events per cycle; three attempts are recorded
+  in `runs/throughput.rst`.
+- Mutants: 25 of 30 and 13 of 20 control mutants are caught; the survivors
+  were traced and none changes an output under legal stimulus.
+- The slice synthesizes to about twice its planned cells.
+- Clock trees, routing, GDS, hand-off views, the full sign-off run, flat
+  timing, power, IR drop, the scan shift simulation, the four-state run and
+  the bus plan are not done.
