@@ -403,6 +403,14 @@ module umq_slice_engine #(
   logic [WALKS-1:0]  context_used;
   logic [WALKS-1:0]  context_lock;
   logic [WALKS-1:0]  context_insert;
+
+  // Read through a copy widened to the index range, so that an index past
+  // the last context reads 0 rather than an unknown value
+  logic [2**CW-1:0]  context_insert_wide;
+  logic              finish_insert;
+
+  assign context_insert_wide = (2**CW)'(context_insert);
+  assign finish_insert       = context_insert_wide[s[7].context_index];
   logic [8:0]        context_source [WALKS];
 
   // Passes waiting to issue, in walk order, and the held any-source candidate
@@ -748,6 +756,16 @@ module umq_slice_engine #(
     .bits  (search_mask),
     .found (search_next_found),
     .index (search_next_node)
+  );
+
+  // Lowest node that holds headers, where a fixed-tag search starts
+  logic       search_first_found;
+  logic [5:0] search_first_node;
+
+  umq_slice_first #(.N(64)) u_search_first (
+    .bits  (root_valid),
+    .found (search_first_found),
+    .index (search_first_node)
   );
 
   assign spill_distance = head_stamp - root_oldest_stamp;
@@ -1626,10 +1644,8 @@ module umq_slice_engine #(
         search_state <= SEARCH_PROBE;
         search_child <= '0;
         best_valid   <= 1'b0;
-        for (int i = 63; i >= 0; i--) begin
-          if (root_valid[i]) begin
-            search_node <= 6'(i);
-          end
+        if (search_first_found) begin
+          search_node <= search_first_node;
         end
       end
       if (search_next) begin
@@ -1808,7 +1824,7 @@ module umq_slice_engine #(
       // Oldest report
       insert_count <= insert_count
                     + {{CW{1'b0}}, insert_started}
-                    - {{CW{1'b0}}, (walk_finish | pass_finish) & context_insert[s[7].context_index]};
+                    - {{CW{1'b0}}, (walk_finish | pass_finish) & finish_insert};
       if (insert_started) begin
         if (~pending_valid) begin
           pending_valid <= 1'b1;
