@@ -102,6 +102,42 @@ $(SLICE)/placed.png: $(SLICE)/placed.def scripts/picture.tcl
 	  $(OPENROAD_OPEN) scripts/picture.tcl
 
 # ---------------------------------------------------------------------------
+# Slice clock tree
+# ---------------------------------------------------------------------------
+SLICE_CTS_HOOKS := flow/umq_slice/cts.tcl flow/umq_slice/cts_post.tcl
+
+.PHONY: cts-slice
+cts-slice: $(SLICE)/cts.odb
+
+$(SLICE)/cts.inputs: $(SLICE)/placed.def FORCE
+	$(call signature,$@,$(SLICE)/placed.odb $(SLICE_CTS_HOOKS) $(SLICE_SDC),$(call config_sections,Clock tree))
+
+$(SLICE)/cts.odb: $(SLICE)/cts.inputs
+	$(call run_layout,$(SLICE_CONFIG),do-3_place do-3_place.sdc do-4_1_cts do-4_cts)
+	cp $(SLICE_FLOW_RESULTS)/4_cts.odb $@
+
+# ---------------------------------------------------------------------------
+# Slice routing and finishing
+# ---------------------------------------------------------------------------
+# Global and detailed routing, fill, the final report with its extracted
+# parasitics, and the GDS.
+.PHONY: route-slice final-slice
+route-slice: $(SLICE)/route.odb
+final-slice: $(SLICE)/final.def
+
+$(SLICE)/route.inputs: $(SLICE)/cts.odb FORCE
+	$(call signature,$@,$<,$(call config_sections,Routing))
+
+$(SLICE)/route.odb: $(SLICE)/route.inputs
+	$(call run_layout,$(SLICE_CONFIG),do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	cp $(SLICE_FLOW_RESULTS)/5_route.odb $@
+
+$(SLICE)/final.def: $(SLICE)/route.odb
+	$(call run_layout,$(SLICE_CONFIG),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	for ext in odb v spef gds; do cp $(SLICE_FLOW_RESULTS)/6_final.$$ext $(SLICE)/final.$$ext; done
+	cp $(SLICE_FLOW_RESULTS)/6_final.def $@
+
+# ---------------------------------------------------------------------------
 # Slice timing views
 # ---------------------------------------------------------------------------
 # One session for each corner, each with only its own libraries loaded, from
@@ -113,14 +149,15 @@ SLICE_VIEW_FILES := $(SLICE_VIEWS)/umq_slice.lef \
 .PHONY: abstract-slice
 abstract-slice: $(SLICE_VIEW_FILES)
 
-$(SLICE)/views.inputs: $(SLICE)/placed.def FORCE
-	$(call signature,$@,$(SLICE)/placed.odb $(SLICE_VIEW_SDC) flow/umq_slice/abstract.tcl,true)
+$(SLICE)/views.inputs: $(SLICE)/final.def FORCE
+	$(call signature,$@,$(SLICE)/final.odb $(SLICE)/final.spef $(SLICE_VIEW_SDC) flow/umq_slice/abstract.tcl,true)
 
 $(SLICE_VIEW_FILES) &: $(SLICE)/views.inputs
 	mkdir -p $(SLICE_VIEWS)
 	for corner in slow typical fast; do \
 	  $(call run_layout_script,$(SLICE_CONFIG),flow/umq_slice/abstract.tcl,views_$$corner, \
-	    SLICE_VIEW_CORNER=$$corner SLICE_VIEW_DB=$(abspath $(SLICE)/placed.odb) \
+	    SLICE_VIEW_CORNER=$$corner SLICE_VIEW_DB=$(abspath $(SLICE)/final.odb) \
+	    SLICE_VIEW_SPEF=$(abspath $(SLICE)/final.spef) \
 	    SLICE_VIEW_SDC=$(abspath $(SLICE_VIEW_SDC)) SLICE_VIEWS=$(abspath $(SLICE_VIEWS))); \
 	done
 

@@ -46,6 +46,12 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 against   = "mean"
 
+# The wake opens the root clock gate ahead of the registers' clock.
+[[timing.port]]
+name      = "req_wake"
+modes     = ["func"]
+input_ns  = [0.0, 0.2]
+
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]

@@ -14,9 +14,10 @@ read_db $::env(SLICE_VIEW_DB)
 foreach file [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
   read_liberty $file
 }
+set ::clock_tree_built 1
 read_sdc $::env(SLICE_VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(SLICE_VIEW_SPEF)
 
 # The view holds the block's own insertion delay, not the source latency.
 set_clock_latency -source 0 [all_clocks]

@@ -110,3 +110,25 @@ export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/placed.tcl
 # ps: about 40 ps at the fast corner, scaled by the clock buffers' slow to
 # fast delay ratio of 1.7.
 export SLICE_SRAM_CLOCK_EARLY = 70
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# The SRAM clock pins leave the net before the tree is built and join it
+# SLICE_SRAM_CLOCK_LEVELS above the register leaves after it. Repair follows
+# the constraints read again with the tree built.
+export PRE_CTS_TCL             = $(SLICE_FLOW)/cts.tcl
+export POST_CTS_TCL            = $(SLICE_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING  = 1
+export SLICE_SRAM_CLOCK_LEVELS = 2
+export SLICE_SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
+
+# Hold inside a slice reads a few ps worse in flat timing than alone, so
+# hold is repaired with a margin, in ps.
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 0
+
+# ---------------------------------------------------------------------------
+# Routing and finishing
+# ---------------------------------------------------------------------------
+export SKIP_REPORT_METRICS = 1
