@@ -123,7 +123,7 @@ $(SLICE)/cts.odb: $(SLICE)/cts.inputs
 # parasitics, and the GDS.
 .PHONY: route-slice final-slice
 route-slice: $(SLICE)/route.odb
-final-slice: $(SLICE)/final.def
+final-slice: $(SLICE)/final.def $(SLICE)/final.png
 
 $(SLICE)/route.inputs: $(SLICE)/cts.odb FORCE
 	$(call signature,$@,$<,$(call config_sections,Routing))
@@ -136,6 +136,10 @@ $(SLICE)/final.def: $(SLICE)/route.odb
 	$(call run_layout,$(SLICE_CONFIG),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	for ext in odb v spef gds; do cp $(SLICE_FLOW_RESULTS)/6_final.$$ext $(SLICE)/final.$$ext; done
 	cp $(SLICE_FLOW_RESULTS)/6_final.def $@
+
+$(SLICE)/final.png: $(SLICE)/final.def scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$@ LEFS="$(SLICE_LEFS)" \
+	  $(OPENROAD_OPEN) scripts/picture.tcl
 
 # ---------------------------------------------------------------------------
 # Slice timing views
@@ -160,6 +164,7 @@ $(SLICE_VIEW_FILES) &: $(SLICE)/views.inputs
 	    SLICE_VIEW_SPEF=$(abspath $(SLICE)/final.spef) \
 	    SLICE_VIEW_SDC=$(abspath $(SLICE_VIEW_SDC)) SLICE_VIEWS=$(abspath $(SLICE_VIEWS))); \
 	done
+	cp $(SLICE)/final.gds $(SLICE)/final.v $(SLICE)/final.spef $(SLICE_SDC) $(SLICE_VIEWS)/
 
 # ---------------------------------------------------------------------------
 # Slice checks

@@ -113,7 +113,25 @@ export TNS_END_PERCENT        = 100
 
 # Slice port budgets in ps, held by placement and repair
 export SLICE_INPUT_BUDGET  = 336
+export SLICE_WAKE_BUDGET   = 200
 export SLICE_OUTPUT_BUDGET = 504
 export PRE_GLOBAL_PLACE_TCL              = $(UMQ_TOP_DIR)/slice_budget.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(UMQ_TOP_DIR)/slice_budget.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(UMQ_TOP_DIR)/placed_report.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# Repair follows the constraints read again with the tree built.
+export PRE_CTS_TCL            = $(UMQ_TOP_DIR)/cts.tcl
+export POST_CTS_TCL           = $(UMQ_TOP_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC                = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+
+# -----------------------------------------------------------------------------
+# Routing and finishing
+# -----------------------------------------------------------------------------
+export SKIP_REPORT_METRICS = 1
+export ADDITIONAL_GDS      = $(PROJECT_ROOT)/build/umq_slice/final.gds

@@ -23,8 +23,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 2.16
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.16
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.16  -pitch 21.6 -offset 4.32
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 0.8   -pitch 43.2 -offset 8.64
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 0.8   -pitch 43.2 -offset 8.64
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.08  -pitch 43.2 -offset 8.64
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.08  -pitch 43.2 -offset 8.64
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

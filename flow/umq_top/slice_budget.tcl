@@ -27,6 +27,9 @@ foreach slice [get_cells u_slice_*] {
 }
 set_max_delay $input_budget -to $::slice_budget_pins
 
+# The wake opens each slice's root clock gate, so it has a tighter budget.
+set_max_delay $::env(SLICE_WAKE_BUDGET) -to [get_pins u_slice_*/req_wake]
+
 # An output leaves the slice at its clock-to-output and then has the 504 ps
 # outside budget for wires, logic and the capturing setup. The bound never
 # exceeds the period, so that it can only tighten. Pins share one bound per

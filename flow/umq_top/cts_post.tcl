@@ -1,0 +1,35 @@
+# =============================================================================
+# cts_post.tcl  Constraints again after the tree, and repair
+# =============================================================================
+
+set reports $::env(REPORTS_DIR)
+
+# ---------------------------------------------------------------------------
+# Constraints after the tree
+# ---------------------------------------------------------------------------
+# Port budgets count from the mean arrival of the built tree, and the slices
+# are timed by their own views from here on.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew -digits 1 > $reports/4_cts_skew.rpt
+report_checks -path_delay min_max -through [get_pins u_slice_*/clk] \
+  -format full_clock_expanded -digits 1 > $reports/4_cts_slice_clock.rpt
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+repair_timing_helper
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $reports/4_cts_slack.rpt
+report_tns -digits 1 >> $reports/4_cts_slack.rpt
+report_worst_slack -min -digits 1 >> $reports/4_cts_slack.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -format end -digits 1 >> $reports/4_cts_slack.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+  -format end -digits 1 >> $reports/4_cts_slack.rpt
