@@ -90,3 +90,44 @@ place-top: top-netlist-in
 	PICTURE_DEF=$(TOP_RESULTS)/3_placed.def PICTURE_PNG=$(abspath $(TOP_BUILD))/placed.png \
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/umq_top/picture.tcl \
 	  > $(TOP_BUILD)/picture.log 2>&1 || (tail -20 $(TOP_BUILD)/picture.log; exit 1)
+
+# -----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# -----------------------------------------------------------------------------
+# Each stage starts from the database that the stage before it left.
+.PHONY: cts-top route-top final-top
+cts-top:
+	$(TOP_FLOW) clean_cts
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(TOP_FLOW) do-4_1_cts do-4_cts
+
+route-top:
+	$(TOP_FLOW) clean_route
+	$(TOP_FLOW) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final-top:
+	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	for ext in odb v spef gds def; do cp $(TOP_RESULTS)/6_final.$$ext $(TOP_BUILD)/final.$$ext; done
+	PICTURE_LEFS="$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_LAYOUT_LEFS) $(TOP_SLICE_LEF)" \
+	PICTURE_DEF=$(abspath $(TOP_BUILD))/final.def PICTURE_PNG=$(abspath $(TOP_BUILD))/final.png \
+	QT_QPA_PLATFORM=offscreen openroad -exit flow/umq_top/picture.tcl \
+	  > $(TOP_BUILD)/picture.log 2>&1 || (tail -20 $(TOP_BUILD)/picture.log; exit 1)
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# One session for each corner, each with only its own libraries and slice
+# view loaded, from the constraints without their driving cells.
+TOP_VIEWS := $(abspath $(TOP_BUILD))/views
+
+.PHONY: views-top
+views-top:
+	mkdir -p $(TOP_VIEWS)
+	grep -v '^set_driving_cell' $(TOP_SDC) > $(TOP_VIEWS)/umq_top_view.sdc
+	for corner in slow typical fast; do \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/umq_top/abstract.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+	    TOP_VIEW_CORNER=$$corner TOP_VIEW_DB=$(abspath $(TOP_BUILD))/final.odb \
+	    TOP_VIEW_SPEF=$(abspath $(TOP_BUILD))/final.spef TOP_VIEW_SDC=$(TOP_VIEWS)/umq_top_view.sdc \
+	    TOP_VIEW_SLICE_LIB=$(abspath $(TOP_SLICE_VIEWS))/umq_slice_$$corner.lib TOP_VIEWS=$(TOP_VIEWS); \
+	done
+	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(TOP_VIEWS)/
