@@ -492,6 +492,11 @@ module umq_slice_engine #(
   logic [5:0]   root_write_node;
   logic [7:0]   root_write_valid;
   logic [191:0] root_write_stamp;
+  // Stage 2 results
+  logic         abort;
+  logic [30:0]  source_field;
+  logic         source_trusted;
+
   logic [63:0]  root_valid;
   logic         root_oldest_valid;
   logic [5:0]   root_oldest_node;
@@ -963,11 +968,6 @@ module umq_slice_engine #(
   logic [3:0]  summary_oldest;
   assign summary_valid  = leaf_valid[s[6].node[4]];
   assign summary_oldest = leaf_oldest[s[6].node[4]];
-
-  // Stage 2 results
-  logic        abort;
-  logic [30:0] source_field;
-  logic        source_trusted;
 
   // Stage 6 results
   logic        walk_found;
