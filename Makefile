@@ -203,3 +203,19 @@ clean:
 .PHONY: early-top
 early-top: $(SLICE_VIEW_FILES) $(TOP_BUILD)/synth.v
 	signoff run signoff/umq_top.toml --early $(TOP_BUILD)/synth.v
+
+# ---------------------------------------------------------------------------
+# Bus plan
+# ---------------------------------------------------------------------------
+# The routed top against doc/bus_plan.rst, with the testbench's latency
+# figure from the last sign-off run of the top.
+BUS_PLAN_FIGURE ?= $(BUILD)/signoff/umq_top/report.json
+
+.PHONY: bus-plan
+bus-plan:
+	python3 scripts/check_bus_plan.py --plan doc/bus_plan.rst \
+	  --def $(BUILD)/umq_top/final.def --netlist $(BUILD)/umq_top/final.v \
+	  --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+	        $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	        $(SLICE)/views/umq_slice.lef \
+	  --figure $(BUS_PLAN_FIGURE)
