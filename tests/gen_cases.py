@@ -828,6 +828,35 @@ def case_ageing():
     case.count_load((arrival + AGE_LIMIT - 30) % STAMP_MOD)
     case.mixed(300, sources, list(range(4)), insert=70, fixed=25, any_any=5, cancel=0)
     case.drain_all()
+
+    # The removal empties the slice while an insert of the same source is
+    # still walking, and the next insert meets the stale report of the removed
+    # header, so a spill reaches a slice that holds nothing old.
+    case.section("spill behind a removal and an insert of the same source")
+    variant = 0
+    for removal in ("receive", "any_tag", "cancel"):
+        for follower_tag in (0x55, 0x66):
+            for trigger_here in (0, 1):
+                slice_index = variant % 8
+                source = 0x0A0 | slice_index
+                handle = case.new_handle()
+                arrival = case.model.counters()["ARRIVAL"]
+                case.insert(source, 0x55, handle=handle)
+                case.count_load((arrival + AGE_LIMIT - 1) % STAMP_MOD)
+                if removal == "receive":
+                    case.receive(source, 0x55)
+                elif removal == "any_tag":
+                    case.receive(source, 0, 0, 1)
+                else:
+                    case.cancel_handle(handle)
+                case.insert(source, follower_tag)
+                if trigger_here:
+                    case.insert(0x1A0 | slice_index, 0x77)
+                else:
+                    case.insert(0x010 | ((slice_index + 3) % 8), 0x77)
+                case.drain_all()
+                variant += 1
+    case.check_occupancy()
     case.check_counters()
     return case
 
@@ -1091,6 +1120,17 @@ def case_anysource():
         case.receive(0, 0, 1, 1)
     case.drain()
     case.drain_all(any_source=True)
+
+    # Each slice holds one match, at one SRC node, and the nodes are taken in
+    # falling order, so a search that does not start at the lowest node that
+    # holds headers finds nothing in that slice.
+    case.section("any-source fixed-tag search from the lowest SRC node")
+    for node in [63] + list(range(62, -1, -2)):
+        for slice_index in range(8):
+            case.insert((node << 6) | ((node % 8) << 3) | slice_index, 0x0B0B)
+        for slice_index in range(8):
+            case.receive(case.rng.randrange(1 << 12), 0x0B0B, 1, 0)
+    case.drain()
     case.check_counters()
     return case
 
