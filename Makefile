@@ -190,6 +190,12 @@ ci-flow: $(SLICE)/placed.def check-floorplan eqcheck-slice early-slice
 ci:
 	bash scripts/ci.sh
 
+# Both levels from synthesis to GDS and their views, the sign-off command at
+# each level, and the project's own checks. Outside CI.
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
+
 # ---------------------------------------------------------------------------
 # Housekeeping
 # ---------------------------------------------------------------------------

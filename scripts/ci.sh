@@ -30,7 +30,7 @@ step lock            signoff lock
 step model           python3 -m pytest -q model
 
 # Function at both levels
-step signoff_top     signoff run signoff/umq_top.toml --only lock,design,bench,mutants
+step signoff_top     signoff run signoff/umq_top.toml --only lock,design,bench,coverage,mutants
 step signoff_slice   signoff run signoff/umq_slice.toml --only lock,design
 
 # Slice flow through global placement, equivalence, early sign-off

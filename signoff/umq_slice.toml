@@ -37,6 +37,13 @@ sdc  = ["constraints/umq_slice_shift.sdc"]
 # ---------------------------------------------------------------------------
 # One set for all eight placements, counted from the mean clock arrival at
 # the slice's registers.
+# The wake opens the root clock gate, which is clocked about 300 ps ahead of
+# the registers, so it arrives earlier than the other inputs.
+[[timing.port]]
+name      = "req_wake"
+modes     = ["func"]
+input_ns  = [0.0, 0.2]
+
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
@@ -45,12 +52,6 @@ output_ns = [0.0, 0.504]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 against   = "mean"
-
-# The wake opens the root clock gate ahead of the registers' clock.
-[[timing.port]]
-name      = "req_wake"
-modes     = ["func"]
-input_ns  = [0.0, 0.2]
 
 [[timing.port]]
 name      = "*"
