@@ -71,10 +71,22 @@ set_output_delay {*}$pclk_outside -min 0    $apb_out
 # -----------------------------------------------------------------------------
 # Scan ports
 # -----------------------------------------------------------------------------
-set_input_delay  {*}$clk_outside -max 336 [get_ports {scan_in[*]}]
-set_input_delay  {*}$clk_outside -min 0   [get_ports {scan_in[*]}]
-set_output_delay {*}$clk_outside -max 336 [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_outside -min 0   [get_ports {scan_out[*]}]
+# Chain 17 runs through the APB registers, so its ends are timed on pclk as
+# the shift mode does.
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 17} {incr chain} {
+  lappend core_scan_in  "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay  {*}$clk_outside  -max 336  [get_ports $core_scan_in]
+set_input_delay  {*}$clk_outside  -min 0    [get_ports $core_scan_in]
+set_output_delay {*}$clk_outside  -max 336  [get_ports $core_scan_out]
+set_output_delay {*}$clk_outside  -min 0    [get_ports $core_scan_out]
+set_input_delay  {*}$pclk_outside -max 5000 [get_ports {scan_in[17]}]
+set_input_delay  {*}$pclk_outside -min 0    [get_ports {scan_in[17]}]
+set_output_delay {*}$pclk_outside -max 5000 [get_ports {scan_out[17]}]
+set_output_delay {*}$pclk_outside -min 0    [get_ports {scan_out[17]}]
 
 # The chains are read only while scan_en is high, which this mode holds low,
 # so nothing that enters at scan_in or leaves at scan_out is functional here.
@@ -85,14 +97,19 @@ set_false_path -to   [get_ports {scan_out[*]}]
 # Asynchronous resets
 # -----------------------------------------------------------------------------
 # rst_n is asserted asynchronously and released through umq_reset_sync, so its
-# only timing need is to reach the synchronizer within one core cycle.
-set_input_delay  {*}$clk_outside 0 [get_ports rst_n]
+# only timing need is to reach the synchronizer within one core cycle. Its delay
+# counts from the ideal edge: the bound ignores clock latency, and the mean
+# arrival of the built tree would add the tree's latency to a path that
+# has none.
+set_input_delay  -clock clk 0 [get_ports rst_n]
 set_max_delay 840 -ignore_clock_latency -from [get_ports rst_n]
+# No hold check on the asynchronous reset input
 set_false_path -hold -from [get_ports rst_n]
 
 # presetn is treated the same way against one pclk cycle.
-set_input_delay  {*}$pclk_outside 0 [get_ports presetn]
+set_input_delay  -clock pclk 0 [get_ports presetn]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+# No hold check on the asynchronous APB reset input
 set_false_path -hold -from [get_ports presetn]
 
 # -----------------------------------------------------------------------------
@@ -102,9 +119,11 @@ set_false_path -hold -from [get_ports presetn]
 # a synchronized request. Its delay is bounded to one core cycle so that the
 # held value settles before the synchronized request is seen.
 set_max_delay 840 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# No hold check between the asynchronous clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Counter copies toward pclk are held stable from the request until the
 # acknowledge returns, so the same one-cycle bound applies in this direction.
 set_max_delay 840 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# No hold check between the asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -68,14 +68,19 @@ set_output_delay {*}$pclk_outside -min 0    $apb_out
 # Asynchronous resets
 # -----------------------------------------------------------------------------
 # rst_n is asserted asynchronously and released through umq_reset_sync, so its
-# only timing need is to reach the synchronizer within one shift cycle.
-set_input_delay  {*}$clk_outside 0 [get_ports rst_n]
+# only timing need is to reach the synchronizer within one shift cycle. Its delay
+# counts from the ideal edge: the bound ignores clock latency, and the mean
+# arrival of the built tree would add the tree's latency to a path that
+# has none.
+set_input_delay  -clock clk 0 [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+# No hold check on the asynchronous reset input
 set_false_path -hold -from [get_ports rst_n]
 
 # presetn is treated the same way against one pclk cycle.
-set_input_delay  {*}$pclk_outside 0 [get_ports presetn]
+set_input_delay  -clock pclk 0 [get_ports presetn]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+# No hold check on the asynchronous APB reset input
 set_false_path -hold -from [get_ports presetn]
 
 # -----------------------------------------------------------------------------
@@ -85,9 +90,11 @@ set_false_path -hold -from [get_ports presetn]
 # through umq_sync and the held handshake registers, bounded here to one
 # shift cycle.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# No hold check between the asynchronous clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Counter copies toward pclk are held stable from the request until the
 # acknowledge returns, so the same bound applies in this direction.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# No hold check between the asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
