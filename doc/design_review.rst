@@ -58,8 +58,9 @@ R7   At power-up the closed gates kept free   high     The reset opens every gat
      lists and contexts at their power-up              for each slice's distribution delay, and APB resets alone in
      values, and the first any-source receive          and clears every queue, context and  mid-traffic, first access
      committed a header never inserted. A              credit. ``ev_ready`` stays low until after each). The four-state
-     core reset in mid-traffic left contexts           every slice is out of reset (8.1).   run is not written yet.
-     whose replies paired with new events.
+     core reset in mid-traffic left contexts           every slice is out of reset (8.1).   run (``make four-state``)
+     whose replies paired with new events.                                                  shows no unknown control
+                                                                                            output after reset.
 R8   With ``res_ready`` low for 100 cycles,   high     A credit is a south reply-queue      bench
      slices returned credits as walks                  slot, eight per slice, taken at      ``test=backpressure``.
      started, about 90 events entered, and             issue and returned at pop. The order
@@ -70,11 +71,11 @@ R9   A cancel searched its key's chain. The   high     A cancel names the entry 
      with no other traffic, and a key of 200           result. One HDR read, then an unlink eight, 15 cycles) and
      headers about 214.                                through next and back pointers       ``test=cancel``.
                                                        (4.3).
-R10  Five hold buffers on each of a slice's   medium   The SRAMs' clock pins join the       A routed slice with hold at FF
-     2,514 SRAM inputs would add about 12,600          register tree one or two levels      and the cell count after the
-     cells per slice, and the T4 rung's                above the leaves, about 40 ps early  tree and repair. No such run
-     channel reached about 60% before the              at FF. Hold buffers that remain are  exists yet.
-     tree and repair.                                  counted (11.1).
+R10  Five hold buffers on each of a slice's   medium   The SRAMs' clock pins join the       Slice run 22, routed, under
+     2,514 SRAM inputs would add about 12,600          register tree one or two levels      sign-off: hold +11.7 ps at FF
+     cells per slice, and the T4 rung's                above the leaves, about 40 ps early  and +26.0 ps at SS, with
+     channel reached about 60% before the              at FF. Hold buffers that remain are  1,863 hold buffers in the
+     tree and repair.                                  counted (11.1).                      slice (runs/slice_route.rst).
 S1   One T4 node holds three single headers   high     Operations on one source never       bench ``test=hazards`` (fixed
      (tags 1, 2 and 3, stamps 10, 20, 30).             overlap, because each holds its      receives then any-tag
      Fixed receives of tags 1 and 2 in                 source's lock from walk to rewrite,  receive). Murphi pipeline
