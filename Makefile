@@ -15,6 +15,9 @@ KIT_DIR := $(FLOW_HOME)/platforms/asap7
 include $(wildcard tools/*.mk)
 -include model/murphi/model.mk
 
+# The includes define rules of their own, so the default goal is named here.
+.DEFAULT_GOAL := ci
+
 # ---------------------------------------------------------------------------
 # Slice sources and settings
 # ---------------------------------------------------------------------------

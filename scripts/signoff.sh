@@ -40,6 +40,7 @@ step flat_timing   make flat-timing
 step vt_share      make vt-share
 step utilization   make slice-utilization
 step power_ratio   make power-ratio
+step ir_top        make ir-top
 step bus_plan      make bus-plan
 
 echo

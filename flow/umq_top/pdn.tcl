@@ -15,6 +15,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 feed the spine's cells through M5 straps. M6 and M7
 # straps cross the whole die, over the slices too, and carry the M8 and M9
 # mesh down to both.
+# The M8 and M9 mesh stands at a 21.6 um pitch: at 43.2 um, with each
+# slice's current spread over its M5 pins, the drop read 2.26% on VDD and
+# 2.43% on VSS against the top's 1.5%, most of it in M8 and M7.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -23,8 +26,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 2.16
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.16
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.16  -pitch 21.6 -offset 4.32
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.08  -pitch 43.2 -offset 8.64
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.08  -pitch 43.2 -offset 8.64
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.08  -pitch 21.6 -offset 8.64
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.08  -pitch 21.6 -offset 8.64
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
