@@ -180,6 +180,7 @@ module umq_tb;
   longint window_first_take = -1;
   longint window_last_take = -1;
   int     window_taken = 0;
+  int     window_spacing = -1;
 
   function automatic string describe(input logic [63:0] word);
     return $sformatf("%h (kind %0d src %h handle %h info %h)", word, word[63:61], word[51:40],
@@ -199,6 +200,10 @@ module umq_tb;
     int    index;
     head = expect_q[0];
     if (head.in_window) begin
+      if (window_spacing > 0 && window_last_take >= 0
+          && edge_now - window_last_take != window_spacing)
+        fail($sformatf("results in the measured window taken %0d cycles apart, specified %0d",
+                       edge_now - window_last_take, window_spacing));
       if (window_first_take < 0)
         window_first_take = edge_now;
       window_last_take = edge_now;
@@ -524,6 +529,7 @@ module umq_tb;
   bit     measure_next = 1'b0;
   bit     latency_counted = 1'b0;
   string  latency_name;
+  int     latency_expected = -1;
   int     window_left = 0;
   int     window_events = 0;
   int     window_mode = 0;
@@ -609,6 +615,9 @@ module umq_tb;
       if (last_latency < 0)
         fail("latency not measured");
       $display("FIGURE latency_%s_cycles %0d", latency_name, last_latency);
+      if (latency_expected >= 0 && last_latency != latency_expected)
+        fail($sformatf("latency of %s is %0d cycles, specified %0d", latency_name, last_latency,
+                       latency_expected));
       if (latency_counted && last_latency > max_latency)
         max_latency = last_latency;
     end
@@ -784,7 +793,8 @@ module umq_tb;
           apb_q.push_back(command);
         end
         "K": begin
-          void'($sscanf(line, "K %s %d", latency_name, a));
+          if ($sscanf(line, "K %s %d %d", latency_name, a, latency_expected) < 3)
+            latency_expected = -1;
           drain();
           repeat (QUIET_CYCLES) @(clk_drive);
           measure_next = 1'b1;
@@ -792,8 +802,9 @@ module umq_tb;
           last_latency = -1;
         end
         "M": begin
-          void'($sscanf(line, "M %s %d %d %s", window_name, window_events, window_mode,
-                        window_label));
+          if ($sscanf(line, "M %s %d %d %s %d", window_name, window_events, window_mode,
+                      window_label, window_spacing) < 5)
+            window_spacing = -1;
           window_left = window_events;
           window_first_take = -1;
           window_last_take = -1;

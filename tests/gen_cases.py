@@ -38,6 +38,20 @@ ID_VALUE   = 0x554D5101
 AGE_LIMIT  = 1 << 23
 STAMP_MOD  = 1 << 24
 
+# Latencies in clock edges, from event capture to the first cycle of
+# res_valid. The spine's stations add seven edges to the slice's own count.
+SPINE_EDGES   = 7
+SLICE_EDGES   = 8
+ERROR_EDGES   = 3
+SEARCH_EDGES  = 18
+SEARCH_NODE   = 16
+UNCONTENDED   = SPINE_EDGES + SLICE_EDGES
+
+# Any-source loop in a slice that keeps winning: verdict through the CMT
+# station to the port, verdict to the next reply, RSP to the south reply
+# queue, and the reduction
+ANY_LOOP = 2 + 10 + 2 + 1
+
 # Copies of the counters may be up to 2 us old; the margin covers the
 # synchronizers and the last result leaving.
 COPY_WAIT_NS = 2300
@@ -215,11 +229,30 @@ class Case:
     def apb_reset(self, delay_ns, hold_pclk, addr, data, mask):
         self.lines.append(f"P {delay_ns} {hold_pclk} {addr:03x} {data & mask:08x} {mask:08x}")
 
-    def latency(self, name, counted=1):
-        self.lines.append(f"K {name} {counted}")
+    def latency(self, name, counted=1, expected=None):
+        line = f"K {name} {counted}"
+        if expected is not None:
+            line += f" {expected}"
+        self.lines.append(line)
 
-    def measure(self, name, events, mode, window="-"):
-        self.lines.append(f"M {name} {events} {mode} {window}")
+    def measure(self, name, events, mode, window="-", spacing=None):
+        line = f"M {name} {events} {mode} {window}"
+        if spacing is not None:
+            line += f" {spacing}"
+        self.lines.append(line)
+
+    def search_latency(self):
+        # A fixed-tag search probes every valid SRC node of its slice, and
+        # the slowest slice sets the result.
+        nodes = [set() for _ in range(8)]
+        for header in self.model.live_headers():
+            nodes[header.slice].add(header.src >> 6)
+        most = max(len(used) for used in nodes)
+        assert most > 0
+        return SPINE_EDGES + SEARCH_EDGES + SEARCH_NODE * most
+
+    def stamp_of(self, handle):
+        return next(h.stamp for h in self.model.live_headers() if h.handle == handle)
 
     def idle(self, ns):
         self.lines.append(f"I {ns}")
@@ -393,16 +426,16 @@ def case_latency():
         for n in range(3):
             case.insert(other, 0x40 + n)
         case.drain()
-        case.latency(f"insert_s{slice_index}")
+        case.latency(f"insert_s{slice_index}", 1, UNCONTENDED)
         case.insert(src, 0x1234)
-        case.latency(f"receive_fixed_tag_s{slice_index}")
+        case.latency(f"receive_fixed_tag_s{slice_index}", 1, UNCONTENDED)
         case.receive(src, 0x1234)
         case.insert(src, 0x0777)
         case.insert(src, 0x0778)
         case.drain()
-        case.latency(f"receive_any_tag_s{slice_index}")
+        case.latency(f"receive_any_tag_s{slice_index}", 1, UNCONTENDED)
         case.receive(src, 0, 0, 1)
-        case.latency(f"receive_any_source_s{slice_index}")
+        case.latency(f"receive_any_source_s{slice_index}", 1, UNCONTENDED)
         case.receive(0xFFF, 0, 1, 1)
         case.drain_all()
         case.drain()
@@ -411,27 +444,40 @@ def case_latency():
             handles.append(case.new_handle())
             case.insert(src, 0x0505, handle=handles[-1])
         case.drain()
-        case.latency(f"cancel_seventh_s{slice_index}")
+        case.latency(f"cancel_seventh_s{slice_index}", 1, UNCONTENDED)
         case.cancel_handle(handles[6])
-        case.latency(f"no_match_s{slice_index}")
+        case.latency(f"no_match_s{slice_index}", 1, UNCONTENDED)
         case.receive(src, 0x0999)
-        case.latency(f"error_s{slice_index}")
+        case.latency(f"error_s{slice_index}", 1, ERROR_EDGES)
         case.reserved()
         case.drain_all()
         case.drain()
     case.slice_enable(0x7E)
     for slice_index in (0, 7):
-        case.latency(f"refused_s{slice_index}")
+        case.latency(f"refused_s{slice_index}", 1, UNCONTENDED)
         case.insert(0x350 | slice_index, 0x0001)
     case.slice_enable(0xFF)
     case.section("exempt kinds")
     case.insert(0x018, 0x0042)
     case.insert(0x121, 0x0042)
     case.drain()
-    case.latency("receive_any_source_fixed_tag", 0)
+    case.latency("receive_any_source_fixed_tag", 0, case.search_latency())
     case.receive(0, 0x0042, 1, 0)
     case.drain_all()
     case.drain()
+
+    # Searches whose lowest valid SRC node lies above node 1, and with
+    # several valid nodes in one slice
+    case.section("fixed-tag searches over several SRC nodes")
+    for nodes in ([2], [0, 5], [1, 2, 3], [63], [9, 40]):
+        for node in nodes:
+            case.insert((node << 6) | (3 << 3), 0x0042)
+        case.drain()
+        name = "_".join(str(node) for node in nodes)
+        case.latency(f"search_nodes_{name}", 0, case.search_latency())
+        case.receive(0, 0x0042, 1, 0)
+        case.drain_all()
+        case.drain()
     arrival = case.model.counters()["ARRIVAL"]
     case.insert(0x0F2, 0x0042)
     case.count_load((arrival + AGE_LIMIT) % STAMP_MOD)
@@ -576,6 +622,25 @@ def case_hazards():
     case.mixed(800, sources, [0, 1, 0x10, 0x100], insert=45, fixed=30, any_any=10,
                cancel=10, any_fixed=5)
     case.drain_all()
+
+    # The oldest header of a source is received, so its slice's new oldest
+    # is the runner-up at one child of one tag level. A header of another
+    # source, one insert younger, then decides whether the stamp written up
+    # the path is exact: an any-source receive must still take the
+    # runner-up. Stamp bit 11 is clear throughout, so a set bit shows.
+    case.section("runner-up stamp at every child of every tag level")
+    case.count_load(0x200000)
+    for level in range(1, 5):
+        shift = 16 - 4 * level
+        for child in range(1, 16):
+            src = ((level << 4) | child) << 3
+            case.insert(src, 0)
+            case.insert(src, child << shift)
+            case.insert(src ^ 0x800, 0x1234)
+            case.receive(src, 0)
+            case.receive(0, 0, 1, 1)
+            case.drain_all()
+    case.drain()
     case.check_counters()
     return case
 
@@ -604,6 +669,26 @@ def case_backpressure():
         case.insert(case.rng.choice(sources), case.rng.choice(tags))
     case.ready(0)
     case.drain_all()
+
+    # While res_ready is low, three errors fill the result registers and a
+    # fourth waits at the head of the order queue, so eight any-source
+    # receives are answered by every slice and get no verdict. The first
+    # verdict then arrives with each slice's verdict queue full, and the next
+    # receive, a match in slice 0, reuses that entry. Nine receives a round
+    # move the first one through all eight entries.
+    case.section("verdict queue full while results stall")
+    case.drain()
+    for _ in range(8):
+        case.ready(2, 300, 3000)
+        for _ in range(4):
+            case.reserved()
+        for _ in range(8):
+            case.receive(0, 0, 1, 1)
+        case.insert(0x0C0, 0x0042)
+        case.receive(0, 0, 1, 1)
+        case.receive(0x0C0, 0x0042)
+        case.drain()
+        case.ready(0)
     case.check_counters()
     return case
 
@@ -856,6 +941,41 @@ def case_ageing():
                     case.insert(0x010 | ((slice_index + 3) % 8), 0x77)
                 case.drain_all()
                 variant += 1
+
+    # A fixed-tag candidate is held while results stall, and removals and a
+    # receive of the slice's oldest header start behind it. The insert after
+    # them spills that header's slice, so the spill walk meets the receive's
+    # lock. More removals ahead put the receive in a higher walk context.
+    case.section("spill walk against the lock of a receive in each context")
+    sources = [((0x20 + n) << 6) | ((n % 8) << 3) for n in range(8)]
+    for pattern in ("", "r", "rr", "rrr", "rrrr", "rrrrr", "rrrrrr", "rrrrrrr", "crrr",
+                    "crrc", "mrcrc"):
+        oldest = case.new_handle()
+        case.insert(0x3C0, 0x0052, handle=oldest)
+        case.insert(0x380, 0x00A5)
+        chains = {}
+        for src in sources:
+            chains[src] = []
+            for _ in range(4):
+                chains[src].append(case.new_handle())
+                case.insert(src, 0x0033, handle=chains[src][-1])
+        case.count_load((case.stamp_of(oldest) + AGE_LIMIT) % STAMP_MOD)
+        case.ready(2, 400, 3000)
+        for _ in range(3):
+            case.reserved()
+        case.receive(0, 0x00A5, 1, 0)
+        for step, src in zip(pattern, sources):
+            if step == "r":
+                case.receive(src, 0x0033)
+            elif step == "c":
+                case.cancel_handle(chains[src][1])
+            else:
+                case.receive(src, 0x0099)
+        case.receive(0x3C0, 0x0052)
+        case.insert(0x012, 0x0077)
+        case.drain()
+        case.ready(0)
+        case.drain_all()
     case.check_occupancy()
     case.check_counters()
     return case
@@ -1115,7 +1235,7 @@ def case_anysource():
     for n in range(48):
         case.insert(0x104 + 8 * (n % 5) + (n % 3), n % 4)
     case.drain()
-    case.measure("anysource_loop_cycles", 40, 1)
+    case.measure("anysource_loop_cycles", 40, 1, "-", ANY_LOOP)
     for n in range(40):
         case.receive(0, 0, 1, 1)
     case.drain()
