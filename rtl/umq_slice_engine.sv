@@ -780,10 +780,20 @@ module umq_slice_engine #(
   assign root_walk_checking = s[2].valid & (s[2].pass == PASS_WALK)
                             & ((s[2].op == WALK_ANY) | (s[2].op == WALK_SPILL));
 
+  // A walk on the held candidate's source that was issued before the verdict
+  // reaches its lock check after the lock is released, and may remove the
+  // candidate. The cache is not answered while such a walk is on its way to
+  // the check, and is dropped when it gets there.
+  logic hold_source_walk;
+  logic hold_source_checked;
+  assign hold_source_checked = s[2].valid & (s[2].pass == PASS_WALK) & (s[2].source == hold_source);
+  assign hold_source_walk    = hold_source_checked
+                             | (s[1].valid & (s[1].pass == PASS_WALK) & (s[1].source == hold_source));
+
   // The cached candidate is answered straight into the reply register once
   // every older walk has replied, and takes no issue slot.
   logic cache_reply;
-  assign cache_reply = head_valid & (head_op == REQ_ANY) & head_any_tag & cache_valid
+  assign cache_reply = head_valid & (head_op == REQ_ANY) & head_any_tag & cache_valid & ~hold_source_walk
                      & ~replies_due & context_free_any;
 
   always_comb begin
@@ -1785,7 +1795,9 @@ module umq_slice_engine #(
         hold_context <= context_free;
       end
       // A fixed-tag candidate is not the slice's oldest and is never cached
-      if (verdict_take & verdict_head_candidate & ~verdict_head_commit & hold_oldest) begin
+      if (hold_source_checked) begin
+        cache_valid <= 1'b0;
+      end else if (verdict_take & verdict_head_candidate & ~verdict_head_commit & hold_oldest) begin
         cache_valid <= 1'b1;
       end else if (cache_reply | search_start
                    | (issue.valid & (issue.pass == PASS_WALK) & (issue.source == hold_source))) begin
