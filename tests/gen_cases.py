@@ -978,6 +978,28 @@ def case_ageing():
         case.drain_all()
     case.check_occupancy()
     case.check_counters()
+
+    # The first any-source receive takes the slice-1 header and cancels the
+    # slice-0 candidate, which the insert behind it spills. The slice must not
+    # answer the spilled header again to the second any-source receive. The
+    # gap moves the spill walk across the cancel verdict.
+    case.section("spill of a cancelled any-source candidate after each gap")
+    for gap in range(24):
+        case.insert(0x001, 0x0051)
+        aged = case.new_handle()
+        case.insert(0x0C0, 0x0052, handle=aged)
+        case.insert(0x0A3, 0x0054)
+        case.count_load((case.stamp_of(aged) + AGE_LIMIT) % STAMP_MOD)
+        first = decode_result(case.receive(0, 0, 1, 1))
+        case.gap(gap)
+        case.insert(0x012, 0x0077)
+        second = decode_result(case.receive(0, 0, 1, 1))
+        assert (first["kind"], first["src"]) == (MATCHED, 0x001)
+        assert (second["kind"], second["src"]) == (MATCHED, 0x0A3)
+        case.drain_all()
+        case.drain()
+    case.check_occupancy()
+    case.check_counters()
     return case
 
 
