@@ -66,7 +66,7 @@ export SOUTH_END_MODULES   = u_intake u_result u_order_queue u_local_queue g_rep
                              u_apb u_counters u_reset u_load_sync
 export NEAR_STATION_MODULES = u_station_near
 export FAR_STATION_MODULES  = u_station_mid
-export FAR_REPLY_CELLS      = u_station_mid.g_reply* u_station_mid.rsp_valid* u_station_mid.u_control_icg*
+export FAR_REPLY_CELLS      = u_station_mid.g_reply* u_station_mid.rsp_valid*
 export STATION_LANE_WIDTH   = 20
 export STATION_LANE_HEIGHT  = 200
 export REGION_DEPTH         = 3
@@ -111,6 +111,10 @@ export GPL_KEEP_OVERFLOW      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 
+# Repairs keep slews 10% under Liberty's limits: the scan enable's tree
+# ended 1.5% over the scan flops' limit of 320 ps at SS once extracted.
+export SLEW_MARGIN            = 10
+
 # Slice port budgets in ps, held by placement and repair
 export SLICE_INPUT_BUDGET  = 336
 export SLICE_WAKE_BUDGET   = 200
@@ -119,11 +123,33 @@ export PRE_GLOBAL_PLACE_TCL              = $(UMQ_TOP_DIR)/slice_budget.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(UMQ_TOP_DIR)/slice_budget.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(UMQ_TOP_DIR)/placed_report.tcl
 
+# Ahead of the detailed placement the core reset's synchronizer goes beside
+# the rst_n pin and the regions are released.
+export PRE_DETAIL_PLACE_TCL = $(UMQ_TOP_DIR)/detail_place.tcl
+
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
+# The trunk, its taps and the padding that balances them are built in the
+# hook ahead of the tree step, which then keeps them. A slice's registers
+# lie SLICE_INSERTION ps (SS) behind its clock pin. Pairs 0 and 1 are
+# balanced with the spine; pairs 2 and 3 run later by what the trunk takes
+# beyond pair 1.
+export PRE_CTS_TCL           = $(UMQ_TOP_DIR)/cts.tcl
+export CTS_ARGS              = -keep_tree -apply_ndr none
+export CLOCK_ROOT_CELL       = BUFx16f_ASAP7_75t_R
+export CLOCK_TRUNK_CELL      = INVx13_ASAP7_75t_R
+export CLOCK_TRUNK_STEP      = 150
+export CLOCK_TAP_BUFFER      = BUFx6f_ASAP7_75t_R
+export CLOCK_TAP_INVERTER    = INVx4_ASAP7_75t_R
+export CLOCK_PAD_CELL        = BUFx4f_ASAP7_75t_R
+export CLOCK_PAD_STEP        = 25
+export CLOCK_GATE_DRIVER     = BUFx12f_ASAP7_75t_R
+export CLOCK_GATE_REACH      = 100
+export CLOCK_BALANCED_PAIRS  = 0 1
+export SLICE_INSERTION       = 380
+
 # Repair follows the constraints read again with the tree built.
-export PRE_CTS_TCL            = $(UMQ_TOP_DIR)/cts.tcl
 export POST_CTS_TCL           = $(UMQ_TOP_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC                = $(SDC_FILE)
@@ -133,5 +159,11 @@ export SETUP_SLACK_MARGIN     = 0
 # -----------------------------------------------------------------------------
 # Routing and finishing
 # -----------------------------------------------------------------------------
+# Last repair on the routed wires, with the cuts' resistance in ohms
+export POST_DETAIL_ROUTE_TCL = $(UMQ_TOP_DIR)/eco.tcl
+export ECO_SETUP_MARGIN      = 5
+export ECO_HOLD_MARGIN       = 5
+export ECO_CUT_RESISTANCE    = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+
 export SKIP_REPORT_METRICS = 1
 export ADDITIONAL_GDS      = $(PROJECT_ROOT)/build/umq_slice/final.gds

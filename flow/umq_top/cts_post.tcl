@@ -22,6 +22,21 @@ report_checks -path_delay min_max -through [get_pins u_slice_*/clk] \
 # Repair
 # ---------------------------------------------------------------------------
 repair_timing_helper
+
+# ---------------------------------------------------------------------------
+# Shift paths
+# ---------------------------------------------------------------------------
+# The functional constraints hold scan_en low and leave the scan ports out,
+# so the chains' own hold, from scan_in into a chain's first stage above
+# all, is repaired with scan_en free and those exceptions taken back. The
+# constraints are then read again as they stand.
+unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -from [get_ports {scan_in[*]}]
+unset_path_exceptions -to [get_ports {scan_out[*]}]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
 detailed_placement
 check_placement
 

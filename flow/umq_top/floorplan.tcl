@@ -118,10 +118,12 @@ for {set k 0} {$k < 8} {incr k} {
 # buffers of the slice buses. The near station's lane is centred on the
 # boundary of pairs 0 and 1. The far station is split: its request side is
 # centred on the boundary of pairs 2 and 3, so that requests reach the far
-# slices' pins within their input budget, and its reply side and control
-# clock gate are centred at mid-spine, because the gate's enable comes from
-# the intake in one cycle and the replies go on to the south queues. Left
-# free, the placer pulls the south logic up the spine and the stations down.
+# slices' pins within their input budget, and its reply side is centred at
+# mid-spine, because the replies go on to the south queues. The control
+# clock gate stays with the request side: its enable takes the replies'
+# valid bits from the far pair's top pins as well as the intake's requests,
+# and the request side lies between the two. Left free, the placer pulls
+# the south logic up the spine and the stations down.
 set spine_x0  [expr {$west_x + $width + $::env(MACRO_ROWS_HALO_X)}]
 set spine_x1  [expr {$east_x - $::env(MACRO_ROWS_HALO_X)}]
 set centre    [expr {($spine_x0 + $spine_x1) / 2.0}]

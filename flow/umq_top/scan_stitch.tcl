@@ -35,36 +35,79 @@ proc output_net {block inst} {
 # -----------------------------------------------------------------------------
 # A chain runs north up the west half of the spine and back south down the
 # east half, so that both of its ends lie near the pins on the south edge.
-# Each synchronizer's second stage follows its own first stage, which then
+# The registers behind one clock gate follow one another, and the groups
+# follow in the order of their centres: a stage and the next then share
+# their clock down to the gate, so the chain's hold needs little padding.
+# Registers on the clock port itself take their own places in the order. Each
+# synchronizer's second stage follows its own first stage, which then
 # drives no register that it does not already drive.
 proc chain_order {block members centre} {
-  set west {}
-  set east {}
-  set followers {}
+  set groups    [dict create]
+  set followers [dict create]
   foreach inst $members {
     set name [string map {\\ ""} [$inst getName]]
     if {[regexp {_sync\.stage2} $name]} {
       dict set followers $name $inst
       continue
     }
-    lassign [$inst getLocation] x y
-    if {$x < $centre} {
-      lappend west [list $y $x $inst]
+    set clock [[$inst findITerm CLK] getNet]
+    set driver ""
+    foreach iterm [$clock getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+      dict lappend groups [$clock getName] $inst
     } else {
-      lappend east [list $y $x $inst]
+      dict lappend groups $name $inst
     }
   }
+
+  # Groups by their centres, west half north and east half south
+  set west {}
+  set east {}
+  dict for {key insts} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $insts]}]
+    set y [expr {$sum_y / [llength $insts]}]
+    if {$x < $centre} {
+      lappend west [list $y $key]
+    } else {
+      lappend east [list $y $key]
+    }
+  }
+  set sequence {}
+  foreach entry [lsort -real -index 0 $west] {
+    lappend sequence [lindex $entry 1] increasing
+  }
+  foreach entry [lsort -real -decreasing -index 0 $east] {
+    lappend sequence [lindex $entry 1] decreasing
+  }
+
   set ordered {}
-  foreach entry [concat [lsort -real -index 0 $west] [lsort -real -decreasing -index 0 $east]] {
-    set inst [lindex $entry 2]
-    lappend ordered $inst
-    if {[scan_sync_first_stage $inst]} {
-      regsub {_sync\.stage1} [string map {\\ ""} [$inst getName]] {_sync.stage2} second
-      if {![dict exists $followers $second]} {
-        utl::error FLW 931 "no second stage after [$inst getName]"
+  foreach {key direction} $sequence {
+    set located [lmap inst [dict get $groups $key] {
+      lassign [$inst getLocation] x y
+      list $y $x $inst
+    }]
+    foreach entry [lsort -real -$direction -index 0 $located] {
+      set inst [lindex $entry 2]
+      lappend ordered $inst
+      if {[scan_sync_first_stage $inst]} {
+        regsub {_sync\.stage1} [string map {\\ ""} [$inst getName]] {_sync.stage2} second
+        if {![dict exists $followers $second]} {
+          utl::error FLW 931 "no second stage after [$inst getName]"
+        }
+        lappend ordered [dict get $followers $second]
+        dict unset followers $second
       }
-      lappend ordered [dict get $followers $second]
-      dict unset followers $second
     }
   }
   if {[dict size $followers] > 0} {

@@ -1,0 +1,43 @@
+# =============================================================================
+# eco.tcl  Timing repair on the routed top
+# =============================================================================
+
+# The margins that the repairs before routing kept run out on a few paths
+# once the wires are real, most of all hold into the late slice pairs at
+# FF. These are repaired on extracted parasitics, and every round is routed
+# again and kept only if it gains.
+
+# -----------------------------------------------------------------------------
+# Extraction
+# -----------------------------------------------------------------------------
+# Cuts carry the platform's via resistances, as sign-off's extraction gives
+# them; the technology LEF has none.
+foreach {layer ohms} $::env(ECO_CUT_RESISTANCE) {
+  set cut [[ord::get_db_tech] findLayer $layer]
+  if {$cut eq "NULL" || [$cut getType] ne "CUT"} {
+    utl::error FLW 970 "$layer is no cut layer of the technology"
+  }
+  $cut setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+# Port budgets count from the mean arrival of the routed tree.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+repair_routed_timing \
+  -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -hold_margin  $::env(ECO_HOLD_MARGIN) \
+  -design_args  [list -slew_margin $::env(SLEW_MARGIN)] \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+report_worst_slack -max -digits 1 > $::env(REPORTS_DIR)/5_eco_slack.rpt
+report_worst_slack -min -digits 1 >> $::env(REPORTS_DIR)/5_eco_slack.rpt
+report_tns -digits 1 >> $::env(REPORTS_DIR)/5_eco_slack.rpt
