@@ -68,6 +68,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(TOP_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(TOP_BUILD)/synth.v) \
   SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB_SLOW=$(TOP_SLICE_SLOW) SLICE_LIB_FAST=$(TOP_SLICE_FAST) \
+  LAYOUT_HOOKS=$(abspath tools/layout_hooks.tcl) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: top-netlist-in
