@@ -184,17 +184,21 @@ dict for {tap iterms} $members {
 # wires there are written as taper by the router, since the cuts below them
 # would have to be as wide, so the rule keeps the default width.
 create_ndr -name clock_trunk -spacing {M6:M7 *2}
+source $::env(LAYOUT_HOOKS)
 foreach net $trunk_nets {
-  set_net_routing -layers M6-M7 [$net getName]
+  umq_hold_net_layers M6-M7 [list [$net getName]]
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 # -----------------------------------------------------------------------------
 # Gated trees
 # -----------------------------------------------------------------------------
-# A clock gate whose registers lie far from it drives them through a buffer
-# at its output; otherwise the gate drives a long wire to the first buffer
-# of its tree.
+# A clock gate whose registers lie far from it is moved to the centre of
+# their box, where later placement legalizes it. Its clock then arrives
+# close to their own, and its enable check keeps the period: in run R28 the
+# far station's control gate stood 109 um from its registers behind a
+# driver, its clock came 360 ps before theirs, and its enable missed setup
+# by 119 ps at SS.
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -208,17 +212,13 @@ foreach inst [$block getInsts] {
   set offset [to_um [expr {abs(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - $gate_x)
                          + abs(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 - $gate_y)}]]
   if {$offset > $::env(CLOCK_GATE_REACH)} {
-    set driven [add_clock_cell [$inst getName]_driver $::env(CLOCK_GATE_DRIVER) \
-      [to_um $gate_x] [to_um $gate_y] $net]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $driven
-    }
-    utl::info FLW 961 [format "clock gate %s: driver for registers %.0f um away" [$inst getName] $offset]
-    lappend gated_nets [$driven getName]
-  } else {
-    lappend gated_nets [$net getName]
+    set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    $inst setLocation $centre_x $centre_y
+    $inst setPlacementStatus PLACED
+    utl::info FLW 961 [format "clock gate %s: moved %.0f um to its registers" [$inst getName] $offset]
   }
+  lappend gated_nets [$net getName]
 }
 global_connect
 
@@ -308,7 +308,7 @@ foreach tap [lsort [dict keys $tap_sites]] {
 
 # Later repairs keep the trunk, taps and padding as built
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(root|trunk|tap|pad)} [$inst getName]] || [string match *_driver [$inst getName]]} {
+  if {[regexp {^clk_(root|trunk|tap|pad)} [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }

@@ -7,6 +7,10 @@
 # FF. These are repaired on extracted parasitics, and every round is routed
 # again and kept only if it gains.
 
+# The repair on routed wires is a procedure of the layout tool's hooks
+# (LAYOUT_HOOKS), since OpenROAD has no single command for it.
+source $::env(LAYOUT_HOOKS)
+
 # -----------------------------------------------------------------------------
 # Extraction
 # -----------------------------------------------------------------------------
@@ -32,11 +36,17 @@ set_propagated_clock [all_clocks]
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-repair_routed_timing \
-  -setup_margin $::env(ECO_SETUP_MARGIN) \
-  -hold_margin  $::env(ECO_HOLD_MARGIN) \
-  -design_args  [list -slew_margin $::env(SLEW_MARGIN)] \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+umq_repair_routed $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) \
+  $::env(SLEW_MARGIN) $::env(RCX_RULES)
+
+# Hold of the shift mode, where scan_in reaches each chain's first stage,
+# then the functional constraints again
+read_sdc $::env(TOP_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+umq_repair_routed $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) \
+  $::env(SLEW_MARGIN) $::env(RCX_RULES)
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 
 report_worst_slack -max -digits 1 > $::env(REPORTS_DIR)/5_eco_slack.rpt
 report_worst_slack -min -digits 1 >> $::env(REPORTS_DIR)/5_eco_slack.rpt
