@@ -132,9 +132,9 @@ export PRE_DETAIL_PLACE_TCL = $(UMQ_TOP_DIR)/detail_place.tcl
 # -----------------------------------------------------------------------------
 # The trunk, its taps and the padding that balances them are built in the
 # hook ahead of the tree step, which then keeps them. A slice's registers
-# lie SLICE_INSERTION ps (SS) behind its clock pin. Pairs 0 and 1 are
-# balanced with the spine; pairs 2 and 3 run later by what the trunk takes
-# beyond pair 1.
+# lie SLICE_INSERTION ps (SS) behind its clock pin. Every pair is balanced
+# with the spine: with pairs 2 and 3 left late, the far station's control
+# gate enable from slice 6 missed by 55 ps at SS.
 export PRE_CTS_TCL           = $(UMQ_TOP_DIR)/cts.tcl
 export CTS_ARGS              = -keep_tree -apply_ndr none
 export CLOCK_ROOT_CELL       = BUFx16f_ASAP7_75t_R
@@ -144,15 +144,15 @@ export CLOCK_TAP_BUFFER      = BUFx6f_ASAP7_75t_R
 export CLOCK_TAP_INVERTER    = INVx4_ASAP7_75t_R
 export CLOCK_PAD_CELL        = BUFx4f_ASAP7_75t_R
 export CLOCK_PAD_STEP        = 25
-export CLOCK_GATE_DRIVER     = BUFx12f_ASAP7_75t_R
 export CLOCK_GATE_REACH      = 100
-export CLOCK_BALANCED_PAIRS  = 0 1
+export CLOCK_BALANCED_PAIRS  = 0 1 2 3
 export SLICE_INSERTION       = 380
 
 # Repair follows the constraints read again with the tree built.
 export POST_CTS_TCL           = $(UMQ_TOP_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC                = $(SDC_FILE)
+export TOP_SHIFT_SDC          = $(PROJECT_ROOT)/constraints/umq_top_shift.sdc
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 
