@@ -104,6 +104,7 @@ export TNS_END_PERCENT        = 100
 # repair, the checks and the hand-off files on the legal placement
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/global_place.tcl
 export SLICE_SCAN_CHAINS     = 2
+export SCAN_OUT_BUFFER       = BUFx2_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/placed.tcl
 
 # Lead of the SRAM clock pins over the register leaves at the slow corner, in

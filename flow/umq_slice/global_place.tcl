@@ -2,6 +2,7 @@
 # global_place.tcl  Scan chains stitched by location
 # ===========================================================================
 
+set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -77,6 +78,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $bterm disconnect
     odb::dbNet_destroy $old
   }
-  $bterm connect $previous
+  # The last flop's output also feeds its own logic, so the chain reaches
+  # its port through a buffer of its own, which port buffering would not
+  # give it (sign-off electrical, slice run 24).
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_OUT_BUFFER)] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  set net [odb::dbNet_create $block "scan_out_$chain"]
+  [$buffer findITerm Y] connect $net
+  $bterm connect $net
+  lassign [[lindex $members end] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   puts "Scan chain $chain: [llength $members] flops"
 }
+
+# The new buffers take the supply rules of the grid.
+global_connect

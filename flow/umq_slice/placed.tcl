@@ -28,6 +28,25 @@ set_clock_latency -$::env(SLICE_SRAM_CLOCK_EARLY) \
   [get_pins -of_objects $macros -filter "direction == input && name == clk"]
 
 # ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+# Sign-off asks for a buffer between every switching port and the logic.
+# Setup repair took the one on scan_out[0] out in slice run 23, so the
+# buffers that placement put on the ports are kept from here on.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+utl::info FLW 953 "port buffers kept: $kept"
+
+# ---------------------------------------------------------------------------
 # Setup repair
 # ---------------------------------------------------------------------------
 # Repair runs after legalization and is legalized again. Global placement
