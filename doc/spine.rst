@@ -203,8 +203,10 @@ Bus       Register           Slices    Width   Gated clock enabled by
 REQ       south register     all       96 + 8  an issue
 REQ       mid station        4 to 7    96 + 4  a request to slices 4 to 7
 REQ       equalizing reg.    0 to 3    96 + 4  a request to slices 0 to 3
-REQ wake  south, station     all       8       an event offered or held, any
+REQ wake  south register     all       8       an event offered or held, any
                                                valid or wake bit set
+REQ wake  both stations      all       4 each  none: free-running, with each
+                                               station's valid bits (section 8)
 RSP       mid station        4 to 7    79 + 1  that slice's ``rsp_valid``
 RSP       equalizing reg.    0 to 3    79 + 1  that slice's ``rsp_valid``
 CMT       south register     all       8 + 8   a verdict
@@ -458,7 +460,6 @@ credits, outstanding spills 1     a credit taken or returned, a spill issued or
                                   answered
 arrival count               1     an insert issued, or a load
 station data (REQ, CMT)     4     a request or verdict to that half
-station valid bits          2     any valid bit of the station set or arriving
 RSP stations                8     ``rsp_valid`` of that slice
 CMT south data              1     a verdict
 STS banks                   2     spine awake
@@ -472,10 +473,18 @@ counters                    12    that counter advances
 transfer register           1     load
 =========================== ===== ==============================================
 
+The valid and wake bits of both stations (16 registers each) are on the
+free-running clock. Their gate's enable would come from the valid bits that
+arrive from the south end, over 400 um from the mid station, and had to
+reach the gate ahead of its own early clock: in the top's routed runs R28
+to R30 it missed setup by 119 to 275 ps at SS, while the registers that it
+gated met it. Their power is a small part of the idle spine's.
+
 In the APB domain each copy register has a gate enabled by its transfer, and
 the held count-load value one enabled by its launch. The gates of banks with
 reset registers are also enabled during the reset. When the spine is idle
-only the input, skid and result valid bits, the aged flags, the awake timer,
+only the input, skid and result valid bits, the stations' valid and wake
+bits, the aged flags, the awake timer,
 the reset stretch and the synchronizers stay clocked, with the counter
 transfer, which runs on continuously and loads its register once per
 handshake.

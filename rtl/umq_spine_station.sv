@@ -45,21 +45,12 @@ module umq_spine_station #(
   // Request, wake and verdict
   // --------------------------------------------------------------------------
 
-  // Valid bits, clocked while any is set or arriving
-  logic control_clk;
-  logic control_enable;
-
-  assign control_enable = rst | (|req_valid_in) | (|req_valid) | (|req_wake_in) | (|req_wake)
-                        | (|cmt_valid_in) | (|cmt_valid) | (|rsp_valid_in) | (|rsp_valid);
-
-  umq_icg u_control_icg (
-    .clk         (clk),
-    .enable      (control_enable),
-    .test_enable (scan_en),
-    .gated_clk   (control_clk)
-  );
-
-  always_ff @(posedge control_clk) begin
+  // Valid bits, on the free-running clock. A gate for these 16 registers
+  // would need its enable from the request valid bits that arrive from the
+  // south end, over 400 um away at the mid station, ahead of the gate's own
+  // clock: in the top's routed runs R28 to R30 that enable missed setup by
+  // 119 to 275 ps at SS, while the valid registers themselves met it.
+  always_ff @(posedge clk) begin
     if (rst) begin
       req_valid <= '0;
       req_wake  <= '0;
