@@ -61,8 +61,10 @@ $(TOP_BUILD)/synth.v: $(TOP_SOURCES) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_SLO
 # -----------------------------------------------------------------------------
 # The stock flow runs with the router's own binary. The netlist and its SDC
 # are copied in ahead of it and marked old, so that make does not synthesize
-# again. The flow's make does not follow changes of the settings or hooks,
-# so every layout target starts again from the floorplan.
+# again; the database that the flow reads them into is removed, since a
+# netlist marked old would not renew it. The flow's make does not follow
+# changes of the settings or hooks, so every layout target starts again from
+# the floorplan.
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_ORFS) \
   OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(TOP_THREADS) \
@@ -76,6 +78,7 @@ top-netlist-in: $(TOP_BUILD)/synth.v
 	mkdir -p $(TOP_RESULTS)
 	cp -p $(TOP_BUILD)/synth.v $(TOP_RESULTS)/1_2_yosys.v
 	cp -p $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	rm -f $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc
 
 .PHONY: floorplan-top
 floorplan-top: top-netlist-in
