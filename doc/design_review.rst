@@ -71,11 +71,11 @@ R9   A cancel searched its key's chain. The   high     A cancel names the entry 
      with no other traffic, and a key of 200           result. One HDR read, then an unlink eight, 15 cycles) and
      headers about 214.                                through next and back pointers       ``test=cancel``.
                                                        (4.3).
-R10  Five hold buffers on each of a slice's   medium   The SRAMs' clock pins join the       Slice run 22, routed, under
-     2,514 SRAM inputs would add about 12,600          register tree one or two levels      sign-off: hold +11.7 ps at FF
-     cells per slice, and the T4 rung's                above the leaves, about 40 ps early  and +26.0 ps at SS, with
-     channel reached about 60% before the              at FF. Hold buffers that remain are  1,863 hold buffers in the
-     tree and repair.                                  counted (11.1).                      slice (runs/slice_route.rst).
+R10  Five hold buffers on each of a slice's   medium   The SRAMs' clock pins join the       Slice run 25, routed, under
+     2,514 SRAM inputs would add about 12,600          register tree one or two levels      sign-off (SIGNOFF PASS): hold
+     cells per slice, and the T4 rung's                above the leaves, about 40 ps early  +10.0 ps at FF and +30.7 ps at
+     channel reached about 60% before the              at FF. Hold buffers that remain are  SS, with 1,932 hold buffers in
+     tree and repair.                                  counted (11.1).                      the slice (runs/slice_route.rst).
 S1   One T4 node holds three single headers   high     Operations on one source never       bench ``test=hazards`` (fixed
      (tags 1, 2 and 3, stamps 10, 20, 30).             overlap, because each holds its      receives then any-tag
      Fixed receives of tags 1 and 2 in                 source's lock from walk to rewrite,  receive). Murphi pipeline

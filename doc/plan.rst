@@ -65,8 +65,8 @@ SRAM macros                     80 (ten per slice)             plan
 Walk contexts per slice         16 (WALKS, 12 to 24)           planned
 Uncontended latency             15 cycles (limit 20)           planned
 Sustained throughput            0.9 events per cycle or more   requirement
-Slice outline (core)            about 181 x 205.5 um           estimated
-Top outline                     410.04 x 860.04 um             plan
+Slice outline (core)            193.05 x 221.67 um             RTL freeze
+Top outline                     433.08 x 930.96 um             RTL freeze
 Idle over full-load power       15% or less                    requirement
 SLVT share at each level        25% or less                    requirement
 Static IR drop                  2% per rail (0.5% + 1.5%)      requirement
@@ -895,17 +895,44 @@ The standard cells fill about 21% of the core that the macros leave, before
 the tree, hold buffers and repair. These figures are estimates until the
 first full-size synthesis.
 
-12.2 Top
+12.2 RTL freeze and slice outline
+---------------------------------
+
+The RTL is frozen at commit a8e12e4. The slice's RTL last changed at
+commit 977b3ae and the spine's at a8e12e4, whose change the top's routed
+runs called for (section 8 of the spine design). Changes after the freeze
+need a reason from a sign-off report, a review finding or a failing test.
+The frozen slice synthesizes to 52,705 cells (sign-off of slice run 25),
+and at 54% utilization its floorplan script gives the outline below, which
+every later run of both levels uses.
+
+=========================== ====================
+Dimension                   um
+=========================== ====================
+slice die                   195.21 x 223.83
+slice core                  193.05 x 221.67
+core margins                1.08 on every side
+top die                     433.08 x 930.96
+=========================== ====================
+
+After the tree, hold buffers and repair, the slice's cells and macros fill
+57.4% of its core (``make slice-utilization`` on slice run 25). The slice
+is about twice the 26,000 cells estimated in section 12.1, so its outline is
+195.2 um wide rather than 182.9 um, and the spine and south strip of
+section 12.3 are set from it.
+
+12.3 Top
 --------
 
-The top's outline is fixed at 410.04 x 860.04 um, with its core 1.08 um
+The top's outline was planned at 410.04 x 860.04 um, and the frozen slice
+outline sets it at 433.08 x 930.96 um (section 12.2), with its core 1.08 um
 inside the west and east edges and 2.16 um inside the south and north
 edges. The slices stand flush with the core's west and east edges, and the
 spine takes what lies between them. The pairs are stacked down from the
 core's north edge at a pitch of one slice height and a 4.32 um channel,
 rounded to 2.16 um so that rows and M4 tracks line up, and the south strip
 below pair 0 takes the rest. The result for the estimated slice is given
-below.
+below, as first planned.
 
 =================================================== ==========
 Dimension                                           um

@@ -478,7 +478,9 @@ free-running clock. Their gate's enable would come from the valid bits that
 arrive from the south end, over 400 um from the mid station, and had to
 reach the gate ahead of its own early clock: in the top's routed runs R28
 to R30 it missed setup by 119 to 275 ps at SS, while the registers that it
-gated met it. Their power is a small part of the idle spine's.
+gated met it. With them free-running, the idle spine's standard cells took
+2.51 mW against 228.57 mW at full load (1.10%, ``make power-ratio`` on top
+run R31).
 
 In the APB domain each copy register has a gate enabled by its transfer, and
 the held count-load value one enabled by its launch. The gates of banks with

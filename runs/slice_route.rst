@@ -66,3 +66,40 @@ registers and 1,863 hold buffers at 57.5% utilization of a 193.2 x 221.7 um
 core (die 195.372 x 223.83 um). R10's estimate without early SRAM clocks was
 about 12,600 hold buffers. The whole flow from synthesis to GDS takes under
 two minutes at eight threads.
+
+Runs 23 to 25
+=============
+
+Run 23 took the RTL of commit 977b3ae (the cached any-source candidate is
+dropped when a walk on its source reaches its lock check). Its sign-off
+(``signoff run`` in full, with ``--record``) passed every check but
+electrical: setup +41.5 ps at SS, hold +23.1 ps at SS and +11.6 ps at FF,
+IR drop 0.354%, coverage 99.37% of lines and 99.25% of branches, mutants
+27 of 30 and 15 of 20 control. The electrical miss was the buffer
+between ``scan_out[0]`` and the logic, which setup repair had taken out.
+Run 24 kept the port buffers through repair, and sign-off failed on the
+same port: the chain's last flop drives its own logic as well, so the
+port's net was never buffered.
+
+Run 25 (commit 25a0bd2, on a new machine, from a clean build) gives each
+scan output a buffer of its own when the chains are stitched. Its
+sign-off is the first ``SIGNOFF PASS`` of the slice: 27 checks passed and
+the rest do not apply (frozen, antenna, rebuilt, levels, goals, faults,
+record). Excerpt: ``runs/signoff_umq_slice.txt``.
+
+============================== =================================
+Figure (slice run 25)          Value
+============================== =================================
+setup WNS, func, SS / TT / FF  +22.8 / +181.3 / +260.5 ps
+hold WNS, func, SS / TT / FF   +30.7 / +19.4 / +10.0 ps
+clock port skew, SS            9.1 ps (mean arrival 383.3 ps)
+IR drop VDD / VSS              0.232% / 0.223% (limit 0.5%)
+DRC (kit deck, 92 windows)     0
+coverage, lines / branches     99.37% / 99.25%
+mutants, all / control         27 of 30 / 15 of 20
+power, sustained run at TT     65.51 mW
+cells, placed / registers      59,583 / 11,865
+synthesis cells                52,705 (52,549 without buffers)
+SLVT share                     0% (``make vt-share``)
+utilization                    57.44% cells and macros over the core
+============================== =================================
