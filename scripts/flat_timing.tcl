@@ -27,7 +27,13 @@ proc checked {label command} {
   if {$failed} {
     problem "$label: $message"
   }
-  set lines [lsearch -all -inline -regexp [split $text \n] {^(Warning|Error)}]
+  set lines {}
+  foreach line [split $text \n] {
+    if {[regexp {^(Warning|Error|\[WARNING|\[ERROR)} $line]
+        && ![regexp $::benign $line]} {
+      lappend lines $line
+    }
+  }
   foreach line [lrange $lines 0 4] {
     problem "$label: $line"
   }
@@ -36,6 +42,10 @@ proc checked {label command} {
   }
   return [expr {!$failed && ![llength $lines]}]
 }
+
+# Messages that leave the timing whole. The layout tool warns that a design
+# linked without LEF can only be timed, which is all that is done here.
+set benign {LPN-0068}
 
 proc present {file} {
   if {[file readable $file]} {
@@ -218,8 +228,46 @@ foreach sram {fakeram7_64x256 fakeram_256x128} {
 
 # Every endpoint must be timed. OpenSTA passes no rising edge through a clock
 # gate whose enable or test enable is held at 1, as scan_en holds them in
-# shift mode, and the registers behind such a gate then go untimed.
-checked "endpoints" {check_setup -unconstrained_endpoints}
+# shift mode, and the registers behind such a gate then go untimed. In the
+# func mode, which holds scan_en at 0 and gives the scan_in ports no delay,
+# the scan inputs of the chains' first flops are not timed: those are
+# counted apart, and every other unconstrained endpoint is a problem.
+sta::redirect_string_begin
+set failed [catch {check_setup -verbose -unconstrained_endpoints} message]
+set text [sta::redirect_string_end]
+if {$failed} {
+  problem "endpoints: $message"
+}
+set scan_inputs 0
+set unread_inputs 0
+set unconstrained {}
+set announced none
+foreach line [split $text \n] {
+  if {[regexp {There are (\d+) unconstrained endpoints} $line -> announced]} continue
+  if {[regexp {check_setup: (\d+) unconstrained endpoint} $line -> announced]} continue
+  if {[regexp {^\s+(\S+)\s*$} $line -> name]} {
+    if {$mode eq "func" && [string match */SI $name]} {
+      incr scan_inputs
+    } elseif {[llength [get_ports -quiet $name]] == 1
+              && [get_property [get_ports $name] direction] eq "input"} {
+      # An input port is an endpoint only where it reaches nothing
+      incr unread_inputs
+    } else {
+      lappend unconstrained $name
+    }
+  } elseif {[string trim $line] ne ""} {
+    problem "endpoints: cannot read '$line'"
+  }
+}
+set listed [expr {$scan_inputs + $unread_inputs + [llength $unconstrained]}]
+if {$announced ne "none" && $announced != $listed} {
+  problem "endpoints: $announced announced, $listed listed"
+}
+puts "Unconstrained endpoints: $scan_inputs scan inputs in the func mode,\
+  $unread_inputs inputs that reach nothing, [llength $unconstrained] others"
+if {[llength $unconstrained]} {
+  problem "[llength $unconstrained] unconstrained endpoints, such as [lrange $unconstrained 0 2]"
+}
 
 elapsed "constraints read"
 
@@ -270,9 +318,19 @@ proc boundary_loads {slice_pin slice side} {
   return $loads
 }
 
+# The constraints give each port a budget from the mean clock arrival of the
+# registers, which in the flat design counts the slices' registers too, so
+# port paths are reported with the whole design but judged by sign-off at
+# their own level. Paths between registers and SRAMs are judged here.
+set sequential [all_registers]
+foreach sram {fakeram7_64x256 fakeram_256x128} {
+  lappend sequential {*}[get_cells -hierarchical -quiet -filter "ref_name == $sram" *]
+}
 set selections {}
 dict set selections design setup {-path_delay max}
 dict set selections design hold  {-path_delay min}
+dict set selections inside setup [list -path_delay max -from $sequential -to $sequential]
+dict set selections inside hold  [list -path_delay min -from $sequential -to $sequential]
 set figures [dict map {key columns} $selections {
   dict map {column selection} $columns {worst $selection}
 }]
@@ -339,8 +397,10 @@ elapsed "slack found"
 set columns {setup,in setup,out setup,own hold,in hold,out hold,own}
 set table {}
 lappend table "Flat timing of umq_top, mode $mode, corner $corner ($corner_tag), worst slack in ps"
-lappend table [format "  %-14s setup %s, hold %s" "whole design" \
-  [dict get $figures design setup] [dict get $figures design hold]]
+lappend table [format "  %-14s setup %s, hold %s (ports count from the flat mean arrival; not judged)" \
+  "whole design" [dict get $figures design setup] [dict get $figures design hold]]
+lappend table [format "  %-14s setup %s, hold %s (register and SRAM to register and SRAM)" \
+  "inside" [dict get $figures inside setup] [dict get $figures inside hold]]
 lappend table [format "  %-14s %9s %9s %9s %9s %9s %9s" instance "setup in" "setup out" \
   "setup own" "hold in" "hold out" "hold own"]
 foreach name $slice_names {
@@ -352,7 +412,9 @@ lappend table "  (in: top to slice inputs, out: slice outputs to top, own: from 
 set failing {}
 dict for {key value} $figures {
   dict for {column slack} $value {
-    if {$slack eq "none"} {
+    if {$key eq "design"} {
+      continue
+    } elseif {$slack eq "none"} {
       problem "no $column path for $key"
     } elseif {$slack < 0} {
       problem "$key $column slack $slack ps"
@@ -372,7 +434,7 @@ puts [join $table \n]
 # Worst path of each failing entry, for the log
 foreach {key column} $failing {
   puts "\nWorst path of $key $column"
-  report_checks {*}[dict get $selections $key $column] -format full_clock_expanded \
+  report_checks {*}[dict get $selections $key $column] -sort_by_slack -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1
 }
 
