@@ -58,3 +58,70 @@ inserted scan, a scan chain of pclk timed on clk in the func mode, hold
 false paths without their own comment, unread apb_pwdata bits), which are
 mended for the next run. DRC, LVS, grid, routing, clocks, sdc, coverage,
 bench and gatesim passed in that run where it had reached them.
+
+Runs R25 to R31
+===============
+
+R25 (commit 1ea1efb) built the top's clock as an inverter trunk up the
+spine with a tap for the south end, each station lane and each slice
+pair, padded so that every region and pairs 0 and 1 arrive together with
+380 ps of slice insertion at SS. Setup missed by 55.2 ps at SS, at the
+enable of the mid station's control clock gate, and shift-mode hold by
+28.6 ps at FF. R26 balanced pairs 2 and 3 as well (+15.3 ps at SS; shift
+hold -25.1 ps on scan_in[16]), and R27 added a routed repair of shift-mode
+hold (-3.5 ps at SS on one endpoint; hold +12.7 ps at FF in both modes).
+These three were timed in sessions with one corner loaded on the routed
+database and its SPEF, on an earlier machine.
+
+R28 rebuilt the top on the views of slice run 25 with the same flow. The
+same gate enable now missed by 118.9 ps, with the intake's request valid
+bits (u_intake.req_valid, behind u_intake.u_request_icg) next: -77.7 ps
+at SS. The gate's path shows the cause: its enable is an OR of the
+station's valid and wake bits, the slices' reply valids and the request
+valid bits that come from the south end, and it reached the gate after
+515 ps of wire and repeaters, while the gate's own clock came 360 ps
+before its registers' (the gate stood 109 um from them behind a driver).
+R29 moved the gate to its registers' centre (its clock came 40 ps later,
+-133.1 ps), and R30 split it in three copies along the 226 um over which
+its 16 registers spread: the copies' clock came 64 ps later, but the
+enable's wire grew to 735 ps and the miss to 275.3 ps. The flow of R29 is
+kept (commit 36bd049) and R30's was dropped.
+
+A gate on 16 registers whose enable crosses over 400 um of the spine cannot
+meet its check at the station, while the registers themselves met theirs,
+so commit a8e12e4 clocks the stations' valid and wake bits freely (spine
+design, section 8). R31 is the top on that RTL, and the RTL freeze. Its
+first build read the old netlist, because the flow kept the database
+that it had read the previous netlist into (commit cbd9fcc mends that);
+the figures below are from the rebuilt run.
+
+============================== ==========================================
+Figure (top run R31)           Value
+============================== ==========================================
+setup WNS, flow timer, SS      +10.5 ps after the routed repair (TNS 0)
+hold WNS, flow timer           +13.9 ps
+setup WNS, STA, func SS        +17.0 ps (u_intake.req_wake[0])
+own cells / hold buffers       27,929 / 2,353
+SLVT share                     16.03% (``make vt-share``)
+idle over full power           1.10% (2.51 of 228.57 mW, ``make power-ratio``)
+scan shift                     PASS, 18 chains, 103,399 flops
+four-state reset               PASS, 70 control signals
+top IR drop, own check         0.92% VDD, 0.99% VSS (``make ir-top``)
+flat timing                    inside and across slice boundaries: setup
+                               +14.5 ps (SS), hold +10.8 ps (FF)
+============================== ==========================================
+
+Sign-off of R31 (``signoff run`` in full, with ``--record``; excerpt in
+``runs/signoff_umq_top.txt``) passed 25 checks: slack in every mode and
+corner (setup +9.9 ps at SS on ev_data[68] to u_intake.req_wake[0], hold
++11.7 ps at FF in the shift mode and +14.1 ps in func), electrical, clocks
+(port skew 5.3 ps at SS around a mean arrival of 842.9 ps), sdc,
+constrained, exceptions, corners, parasitics, routing, grid, placement,
+macros, DRC (92 minutes), LVS, equiv, rtl, structure, crossings, bench,
+gatesim, coverage (99.51% of lines, 99.46% of branches), power (531.4 mW
+with the slices, sustained run at TT) and size (18,002 cells). It failed
+ir (6.13% and 6.36%, at the single supply terminal that sign-off gives
+each slice; ``tool:`` rows in ``signoff/pending``) and levels, because
+the slice's sign-off report predated commit a8e12e4, whose file the
+slice's bench also reads. Mutants (25 of 30) and the throughput goal
+(0.711) stand open.

@@ -1,10 +1,14 @@
 # Runs
 
-Every figure below comes from the run named in its row; the layout runs are
+Every figure below comes from the run named in its row. Placement rows are
 at the slow corner (SS, 0.63 V, 100 C) in the func mode, with ideal clocks,
 placement parasitics, 5% derates, 10% on the SRAMs and 25 ps uncertainty.
-No run has reached clock tree synthesis or routing yet, so hold, overflow
-and DRC columns hold placement figures or "not run".
+Routed rows give the flow's timer on the extracted SPEF at SS unless they
+name sign-off (`signoff run`, every mode and corner) or STA (a timing
+session with one corner loaded, on the routed database and its SPEF); hold
+is the worst of SS and FF where those give it. Runs up to slice 24 and top R27 were
+made on an earlier machine, whose databases are gone; slice run 25 and top
+runs R28 to R31 were made from clean builds on this one.
 
 | run | level | stage reached | WNS ps | TNS ns | hold ps | overflow | DRC | area / cells | commit |
 |-----|-------|---------------|--------|--------|---------|----------|-----|--------------|--------|
@@ -15,6 +19,25 @@ and DRC columns hold placement figures or "not run".
 | top R9 | umq_top | placement + repair | -411.2 | -68.2 | not run | - | not run | 31,132 own cells, 28.7% SLVT | real slice views |
 | top R14 | umq_top | placement + repair | +57.9 | 0 | +9.2 | - | not run | 22,734, 8.8% SLVT | slice budgets not held |
 | top R21 | umq_top | placement + repair | -26.7 | -0.053 | +22.5 | - | not run | 24,941, 12.7% SLVT | 8be376d, budgets held |
+| slice 21 | umq_slice | routed, GDS | -69.3 | -3.61 | +27.7 | 0 | 0 (router) | 59.7k placed | b06e7b8, first tree and route |
+| slice 22 | umq_slice | routed, sign-off | +32.0 (sign-off) | 0 | +11.7 FF | 0 | 0 (deck) | 59,697 placed, 1,863 hold buffers | b06e7b8 with 841a564 |
+| slice 23 | umq_slice | routed, sign-off | +41.5 (sign-off) | 0 | +11.6 FF | 0 | 0 (deck) | 59,880 placed | RTL 977b3ae; electrical fails (scan_out[0]) |
+| slice 24 | umq_slice | routed, sign-off | +27.9 | 0 | +29.3 | 0 | not run | port buffers kept | electrical fails again (scan_out[0]) |
+| slice 25 | umq_slice | routed, GDS, full sign-off | +22.8 (sign-off) | 0 | +10.0 FF | 0 | 0 (deck) | 59,583 placed, 1,932 hold buffers, 0% SLVT, 57.44% | 25a0bd2, **SIGNOFF PASS** |
+| top R22 | umq_top | routed, GDS | -99.5 | -4.7 | +9.8 | 0 | 32 (M8/M9) | tree latency 318-1,016 ps | first route |
+| top R24 | umq_top | routed, full sign-off | -108 (sign-off) | - | -1.9 FF | 0 | 0 | - | sign-off fails 8 checks, see top_route.rst |
+| top R25 | umq_top | routed | -55.2 (STA) | - | -28.6 shift FF | - | - | trunk and taps | 1ea1efb, pairs 0 and 1 balanced |
+| top R26 | umq_top | routed | +15.3 (STA) | 0 | -25.1 shift FF | - | - | - | every pair balanced |
+| top R27 | umq_top | routed | -3.5 (STA) | - | +12.7 | - | - | - | shift-mode hold repaired on the routed top |
+| top R28 | umq_top | routed | -120.0 | -0.76 | +15.0 | 0 | 0 | - | slice run 25 views; station control gate enable -118.9 |
+| top R29 | umq_top | routed | -134.2 | -0.71 | +15.0 | 0 | 0 | - | gate moved to its registers: -133.1 |
+| top R30 | umq_top | routed | -275.4 | -1.26 | +13.6 | 0 | 0 | - | gate split in three: -275.3, dropped |
+| top R31 | umq_top | routed, GDS, full sign-off | +10.5 | 0 | +13.9 | 0 | 0 (deck) | 27,929 own cells, 2,353 hold buffers, 16.0% SLVT | RTL a8e12e4 (station valid bits ungated) |
+
 
 Records: [slice placement](slice_placement.rst), [top placement](top_placement.rst),
-[throughput](throughput.rst), [size](size.rst).
+[slice clock tree and route](slice_route.rst), [top clock tree and route](top_route.rst),
+[throughput](throughput.rst), [size](size.rst). Sign-off excerpts, written by
+`scripts/report_excerpt.py` from each run's report: [slice run 25](signoff_umq_slice.txt),
+[top run R31](signoff_umq_top.txt). `signoff.csv` holds the figures that
+`signoff run --record` wrote.
