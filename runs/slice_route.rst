@@ -85,7 +85,10 @@ Run 25 (commit 25a0bd2, on a new machine, from a clean build) gives each
 scan output a buffer of its own when the chains are stitched. Its
 sign-off is the first ``SIGNOFF PASS`` of the slice: 27 checks passed and
 the rest do not apply (frozen, antenna, rebuilt, levels, goals, faults,
-record). Excerpt: ``runs/signoff_umq_slice.txt``.
+record). The spine's last RTL change (commit a8e12e4) touches a file that
+the slice's bench reads as well, so the slice's sign-off was run again in
+full on the same layout at that commit, and passed again with the same
+figures. Excerpt: ``runs/signoff_umq_slice.txt``.
 
 ============================== =================================
 Figure (slice run 25)          Value

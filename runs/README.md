@@ -23,7 +23,7 @@ runs R28 to R31 were made from clean builds on this one.
 | slice 22 | umq_slice | routed, sign-off | +32.0 (sign-off) | 0 | +11.7 FF | 0 | 0 (deck) | 59,697 placed, 1,863 hold buffers | b06e7b8 with 841a564 |
 | slice 23 | umq_slice | routed, sign-off | +41.5 (sign-off) | 0 | +11.6 FF | 0 | 0 (deck) | 59,880 placed | RTL 977b3ae; electrical fails (scan_out[0]) |
 | slice 24 | umq_slice | routed, sign-off | +27.9 | 0 | +29.3 | 0 | not run | port buffers kept | electrical fails again (scan_out[0]) |
-| slice 25 | umq_slice | routed, GDS, full sign-off | +22.8 (sign-off) | 0 | +10.0 FF | 0 | 0 (deck) | 59,583 placed, 1,932 hold buffers, 0% SLVT, 57.44% | 25a0bd2, **SIGNOFF PASS** |
+| slice 25 | umq_slice | routed, GDS, full sign-off | +22.8 (sign-off) | 0 | +10.0 FF | 0 | 0 (deck) | 59,583 placed, 1,932 hold buffers, 0% SLVT, 57.44% | 25a0bd2, **SIGNOFF PASS**, again at a8e12e4 |
 | top R22 | umq_top | routed, GDS | -99.5 | -4.7 | +9.8 | 0 | 32 (M8/M9) | tree latency 318-1,016 ps | first route |
 | top R24 | umq_top | routed, full sign-off | -108 (sign-off) | - | -1.9 FF | 0 | 0 | - | sign-off fails 8 checks, see top_route.rst |
 | top R25 | umq_top | routed | -55.2 (STA) | - | -28.6 shift FF | - | - | trunk and taps | 1ea1efb, pairs 0 and 1 balanced |
