@@ -124,4 +124,6 @@ ir (6.13% and 6.36%, at the single supply terminal that sign-off gives
 each slice; ``tool:`` rows in ``signoff/pending``) and levels, because
 the slice's sign-off report predated commit a8e12e4, whose file the
 slice's bench also reads. Mutants (25 of 30) and the throughput goal
-(0.711) stand open.
+(0.711) stand open. With the slice signed off again at a8e12e4,
+``signoff run --only levels,ir`` on R31 passed levels and showed ir open
+under the two ``tool:`` rows.
