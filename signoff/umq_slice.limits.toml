@@ -30,3 +30,8 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline fixed at RTL freeze by 54% utilization: die 195.21 x 223.83 um
+[[goal]]
+figure = "die_area_um2"
+max    = 43694
