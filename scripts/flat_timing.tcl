@@ -209,14 +209,93 @@ if {![info exists unannotated] || ![info exists partial]
 elapsed "parasitics read"
 
 # ---------------------------------------------------------------------------
+# Port reference
+# ---------------------------------------------------------------------------
+# Port budgets count from the clock's mean arrival at the top's own
+# registers, which is the reference that the top's sign-off uses, with the
+# slices as views. The SDC's helper, run on the flat design, would average
+# the slices' registers in as well. So once the SDC has sourced it, its
+# at_mean_arrival is replaced by the procedure below, which takes the top's
+# own rising-edge registers alone (clock gates and macros left out, as
+# there) and names the one whose arrival is closest to their mean.
+proc top_reference {clock} {
+  foreach other [all_clocks] {
+    if {![$other is_virtual]} {
+      set_propagated_clock $other
+    }
+  }
+  set clock_object [lindex [get_clocks $clock] 0]
+  set head "([get_name $clock_object] ^) r "
+  set rise [sta::time_sta_ui [lindex [$clock_object waveform] 0]]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock_object -edge_triggered -clock_pins] {
+    if {[regexp {^([^/]+)/} [get_full_name $pin] -> instance] && $instance in $::slice_names} {
+      continue
+    }
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    set gates 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $output]} {
+        set gates 1
+      }
+    }
+    if {$gates} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+      problem "port reference: cannot read the arrival at [get_full_name $pin]"
+      continue
+    }
+    dict set arrivals $pin [expr {($early + $late) / 2 - $rise}]
+  }
+  if {![dict size $arrivals]} {
+    problem "port reference: no register of the top's own on $clock"
+    return [list -clock $clock]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set best {}
+  dict for {pin time} $arrivals {
+    set gap [expr {abs($time - $mean)}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $pin
+      set best_gap $gap
+    }
+  }
+  set line [format "Port reference of %s: mean arrival %.1f ps at %d registers of the top's own, at %s (%.1f ps)" \
+    [get_name $clock_object] $mean [dict size $arrivals] [get_full_name $best] [dict get $arrivals $best]]
+  lappend ::references $line
+  puts $line
+  return [list -clock $clock -reference_pin $best]
+}
+
+# Runs after every source command. The SDC sources its helper before it
+# uses it, so the helper's procedure is replaced in time.
+set references {}
+proc take_top_reference {args} {
+  if {[llength [info commands ::at_mean_arrival]]
+      && [info body ::at_mean_arrival] ne {top_reference $clock}} {
+    proc ::at_mean_arrival {clock} {top_reference $clock}
+  }
+}
+trace add execution source leave take_top_reference
+
+# ---------------------------------------------------------------------------
 # Constraints of the mode
 # ---------------------------------------------------------------------------
-# The port budgets count from the mean arrival of the built tree.
 set ::clock_tree_built 1
 if {[present $env(FLAT_SDC)]} {
   checked "SDC $env(FLAT_SDC)" [list read_sdc $env(FLAT_SDC)]
 }
+trace remove execution source leave take_top_reference
 set_propagated_clock [all_clocks]
+if {[llength $references] != [llength [get_clocks -quiet {clk pclk}]]} {
+  problem "port reference: [llength $references] of [llength [get_clocks -quiet {clk pclk}]] clocks found"
+}
 
 # The top's constraints see the slice only through its views, so the SRAMs
 # inside it get the 10% derate of the slice's own constraints here. Their
@@ -318,10 +397,8 @@ proc boundary_loads {slice_pin slice side} {
   return $loads
 }
 
-# The constraints give each port a budget from the mean clock arrival of the
-# registers, which in the flat design counts the slices' registers too, so
-# port paths are reported with the whole design but judged by sign-off at
-# their own level. Paths between registers and SRAMs are judged here.
+# Every path is judged: the whole design, the paths between registers and
+# SRAMs, the port paths, and the paths across each slice's boundary.
 set sequential [all_registers]
 foreach sram {fakeram7_64x256 fakeram_256x128} {
   lappend sequential {*}[get_cells -hierarchical -quiet -filter "ref_name == $sram" *]
@@ -331,6 +408,10 @@ dict set selections design setup {-path_delay max}
 dict set selections design hold  {-path_delay min}
 dict set selections inside setup [list -path_delay max -from $sequential -to $sequential]
 dict set selections inside hold  [list -path_delay min -from $sequential -to $sequential]
+dict set selections ports setup,in  [list -path_delay max -from [all_inputs -no_clocks]]
+dict set selections ports hold,in   [list -path_delay min -from [all_inputs -no_clocks]]
+dict set selections ports setup,out [list -path_delay max -to [all_outputs]]
+dict set selections ports hold,out  [list -path_delay min -to [all_outputs]]
 set figures [dict map {key columns} $selections {
   dict map {column selection} $columns {worst $selection}
 }]
@@ -397,10 +478,16 @@ elapsed "slack found"
 set columns {setup,in setup,out setup,own hold,in hold,out hold,own}
 set table {}
 lappend table "Flat timing of umq_top, mode $mode, corner $corner ($corner_tag), worst slack in ps"
-lappend table [format "  %-14s setup %s, hold %s (ports count from the flat mean arrival; not judged)" \
+foreach line $references {
+  lappend table "  $line"
+}
+lappend table [format "  %-14s setup %s, hold %s (every path)" \
   "whole design" [dict get $figures design setup] [dict get $figures design hold]]
 lappend table [format "  %-14s setup %s, hold %s (register and SRAM to register and SRAM)" \
   "inside" [dict get $figures inside setup] [dict get $figures inside hold]]
+lappend table [format "  %-14s setup %s, hold %s (from inputs); setup %s, hold %s (to outputs)" \
+  "ports" [dict get $figures ports setup,in] [dict get $figures ports hold,in] \
+  [dict get $figures ports setup,out] [dict get $figures ports hold,out]]
 lappend table [format "  %-14s %9s %9s %9s %9s %9s %9s" instance "setup in" "setup out" \
   "setup own" "hold in" "hold out" "hold own"]
 foreach name $slice_names {
@@ -412,9 +499,7 @@ lappend table "  (in: top to slice inputs, out: slice outputs to top, own: from 
 set failing {}
 dict for {key value} $figures {
   dict for {column slack} $value {
-    if {$key eq "design"} {
-      continue
-    } elseif {$slack eq "none"} {
+    if {$slack eq "none"} {
       problem "no $column path for $key"
     } elseif {$slack < 0} {
       problem "$key $column slack $slack ps"
