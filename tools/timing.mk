@@ -7,8 +7,7 @@ FLAT_THREADS  ?= 4
 
 # The layout tool's timer, one session a mode and corner: about a minute and
 # 3 GB each. The script captures its messages and judges them itself, so the
-# tool's own end-of-run checks (--no-guess) are left off: they would fail the
-# run on the port paths that the script reports but leaves to sign-off.
+# tool's own end-of-run checks (--no-guess) are left off.
 # OpenSTA runs the same script (FLAT_TIMER="sta -no_init -no_splash -threads
 # 4 -exit"), but took 40 minutes and 16 GB a session on top run R31 and
 # stopped with a Tcl error ("extra characters after close-quote") once its
