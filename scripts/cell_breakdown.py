@@ -65,9 +65,9 @@ STAGE_CLASSES = {
 
 # Cells that the layout adds, by the names that it gives them
 LAYOUT_NAMES = [
-    (r"(clkbuf|clkload|sram_clock_buffer)", "clock tree"),
+    (r"(clkbuf|clkload|clk_pad|clk_trunk|sram_clock_buffer)", "clock tree"),
     (r"hold\d", "hold buffers"),
-    (r"(rebuffer|split|wire|max_length|fanout|load_slew)\d", "repair buffers"),
+    (r"(rebuffer|split|wire|max_length|max_cap|fanout|load_slew)\d", "repair buffers"),
     (r"(input|output)\d", "port buffers"),
     (r"remap\d", "remapped gates"),
 ]
