@@ -54,15 +54,17 @@ decides ageing. The arrangement is sketched below.
 The main figures are listed below. Figures marked planned or estimated rest
 on this document's derivations, not on any run.
 
-=============================== ============================== ===============
+=============================== ============================== ======================
 Item                            Value                          Basis
-=============================== ============================== ===============
+=============================== ============================== ======================
 Core clock                      840 ps (1.19 GHz)              requirement
 APB clock                       10 ns, asynchronous to core    requirement
-Cells per slice                 26,000                         estimated
-Cells of the top's own logic    12,000                         estimated
+Cells per slice                 26,000                         requirements' estimate
+Cells per slice, corrected      51,680                         planned (section 12.4)
+Cells of the top's own logic    12,000                         requirements' estimate
+Top's own cells, corrected      16,750                         planned (section 12.4)
 SRAM macros                     80 (ten per slice)             plan
-Walk contexts per slice         16 (WALKS, 12 to 24)           planned
+Walk contexts per slice         12 (WALKS, accepted 12 to 24)  set at synthesis (3.3)
 Uncontended latency             15 cycles (limit 20)           planned
 Sustained throughput            0.9 events per cycle or more   requirement
 Slice outline (core)            193.05 x 221.67 um             RTL freeze
@@ -70,7 +72,7 @@ Top outline                     433.08 x 930.96 um             RTL freeze
 Idle over full-load power       15% or less                    requirement
 SLVT share at each level        25% or less                    requirement
 Static IR drop                  2% per rail (0.5% + 1.5%)      requirement
-=============================== ============================== ===============
+=============================== ============================== ======================
 
 2. Operations and results
 =========================
@@ -187,9 +189,14 @@ design description spaces its pipeline passes so that each stage reads its
 macro in one cycle and writes it in the next, and every read then sees every
 earlier write.
 
-WALKS sizes the context table and the hazard comparators and moves the
-slice's cell count most. After the first full-size synthesis it is set to
-bring the slice nearest 26,000 cells.
+WALKS sizes the context table and the hazard comparators. It was expected
+to move the slice's cell count most, and to be set after the first
+full-size synthesis to bring the slice nearest 26,000 cells. Synthesis at
+each accepted value (runs record "Size and WALKS", commit 4aab2e0) shows
+that each context costs about 135 cells, so the count moves by about 1,600
+cells over the accepted range and stays about twice the estimate at every
+value (section 12.4). WALKS is set to 12, the accepted value nearest the
+smallest slice.
 
 3.4 Trust after reset
 ---------------------
@@ -892,8 +899,8 @@ corridors of at least 9 um, each rounded up to whole rows, give a core
 wide, and the slice's 1.08 um margins make its outline about 182.9 x
 207.6 um. The macro arrangement needs 175.8 um of that width (section 13.1).
 The standard cells fill about 21% of the core that the macros leave, before
-the tree, hold buffers and repair. These figures are estimates until the
-first full-size synthesis.
+the tree, hold buffers and repair. These figures were estimates until the
+first full-size synthesis, and section 12.4 corrects the cell count.
 
 12.2 RTL freeze and slice outline
 ---------------------------------
@@ -917,9 +924,9 @@ top die                     433.08 x 930.96
 
 After the tree, hold buffers and repair, the slice's cells and macros fill
 57.4% of its core (``make slice-utilization`` on slice run 25). The slice
-is about twice the 26,000 cells estimated in section 12.1, so its outline is
-195.2 um wide rather than 182.9 um, and the spine and south strip of
-section 12.3 are set from it.
+is about twice the 26,000 cells estimated in section 12.1 (section 12.4
+gives the reasons), so its outline is 195.2 um wide rather than 182.9 um,
+and the spine and south strip of section 12.3 are set from it.
 
 12.3 Top
 --------
@@ -946,11 +953,179 @@ Each um of slice height costs the south strip 4 um. The strip is 21.6 um for
 a slice 205.2 um tall, and it holds the pins and the middle of the south
 end, so the slice's height is the outline figure to watch at RTL freeze.
 
-The top's own logic is about 12,000 cells, of which about 8,500 are flops:
-5,184 in the reply queues (8 x 8 x 79 and their pointers), about 1,400 in
-the stations, about 1,000 in the APB registers, counters and copies, and
-about 900 in the intake, order, local and result logic. That is about
-3,400 um2 (estimate), mostly in the south end.
+The requirements estimate the top's own logic at 12,000 cells, of which
+about 8,500 were planned as flops: 5,184 in the reply queues (8 x 8 x 79
+and their pointers), about 1,400 in the stations, about 1,000 in the APB
+registers, counters and copies, and about 900 in the intake, order, local
+and result logic. That is about 3,400 um2 (estimate), mostly in the south
+end. The flop count holds, but the logic around it was undersized, and
+section 12.4 corrects the count to 16,750 cells.
+
+12.4 Cell counts by structure
+-----------------------------
+
+The requirements estimate 26,000 cells per slice and 12,000 cells of the
+top's own logic, and these remain the requirements' figures. Synthesis of
+the frozen RTL, with every structure at full size, gives 52,705 standard
+cells in the slice and 18,006 in the top's own logic. The plan is corrected
+here structure by structure, from each structure's register bits and its
+logic, to 51,680 cells per slice and 16,750 for the top's own logic.
+
+The measured counts come from synthesis run H1 at commit 7f3e24e, on the
+RTL frozen at a8e12e4. It is the flow's synthesis with the module hierarchy
+kept and the same libraries, rules and effort, and its netlists hold exactly
+the cells of the flow's netlists of slice run 25 and top run R31 (equal
+cell usage reports). A structure's count holds its registers, found by
+name, and every gate whose outputs reach only those registers. A gate that
+reaches several structures is shared out evenly among them. The routed
+counts are taken the same way from the final netlists of slice run 25 and
+top run R31, without taps and fill, so that a buffer added in layout falls
+to the structure that it drives. Counts are rounded, so a column may differ
+from its total by one.
+
+The corrected plan costs each structure with the unit costs below. ASAP7's
+flops have an inverted output only and neither a load enable nor a
+synchronous reset, and registers are kept as written, so a register bit
+with both costs its flop, an AO32 gate and an inverter. A register in a bank
+behind its own clock gate needs neither gate.
+
+============================================== =======
+Unit                                           Cells
+============================================== =======
+register bit with load enable and reset        3
+register bit loaded every cycle, with reset    2
+register bit in a clock-gated bank             1
+compare of two 24-bit stamps                   45
+N-to-1 select, per bit                         N/2
+find-first over N bits                         2N
+set or clear decode, per bit                   1
+merge of a new field into a read word, per bit 1
+============================================== =======
+
+The slice (WALKS = 12) is broken down below. A stage register counts the
+bits of the stage record that a later stage or pass reads, in each of the
+ten stages.
+
+==================================== ======= ========= ======= ==================================================
+Structure                            Planned Synthesis Routed  Basis of the plan
+==================================== ======= ========= ======= ==================================================
+root node flops                      7,100   8,047     8,385   2,040 bits (64 x 28, 8 x 31) at 3, reads of eight
+                                                               nodes (8 x 25 bits, 8 to 1) 800, child reads and
+                                                               decode 180
+root reduction                       6,950   6,302     6,638   872 bits at 3, 87 compares (three steps of 28,
+                                                               three at a commit), selects 420
+T4 summaries                         4,560   4,809     5,023   1,280 bits at 3, 20 bits read 64 to 1, decode 80
+stage registers, key, path and flags 5,100   5,573     6,146   1,822 bits (about 182 a stage) at 2, child field
+                                                               selects 1,000, issue select 455
+stage registers, runner-up           8,190   8,154     8,342   1,450 bits at 2 (pairs 232, halves 58, results
+                                                               up to 116, four stages each), 84 compares,
+                                                               selects 1,510
+stage registers, context copy        2,670   2,805     3,011   1,053 bits at 2 (the 227-bit record in stages 1
+                                                               to 7, less the fields used), issue select 570
+stage registers, removal stamps      1,070   949       1,049   164 bits at 2, 10 compares, selects 290
+stage registers, request fields      310     273       284     52 bits at 2, read 8 to 1 from the intake queue
+walk contexts and locks              810     870       940     155 bits (12 x 12, retry and issue 11) at 3,
+                                                               36 source compares of 9 bits, find-first 24
+pass queue                           2,900   2,297     2,471   4 x 240 bits and pointers (968) at 3
+held candidate and cache             1,160   1,328     1,507   360 bits (record 227, reply 76, taken 37) at 3,
+                                                               reply select 76
+free lists and occupancy             3,090   2,904     3,080   521 bits at 2, find-first over 4 x 64 and 256,
+                                                               set and clear of 512 bits
+intake queue                         2,730   2,688     2,784   8 x 96 bits and pointers (782) at 3, head read
+                                                               8 to 1
+fixed-tag search                     500     496       543     45 bits at 3, two find-first over 64, one
+                                                               compare, node mask 64
+oldest stamp report                  360     423       476     82 bits at 3, two compares, insert count 20
+reply register                       390     401       485     80 bits at 3, 76 bits from two sources
+verdict queue                        150     166       178     37 bits at 3, head reads and count 40
+port registers                       200     204       430     102 bits at 2
+SRAM write data                      2,800   3,045     3,581   2,560 bits merged at 1 (9 x 256, 2 x 128),
+                                                               child decode and field selects 240
+SRAM address and enables             570     901       1,123   10 addresses from five sources 175, pointer
+                                                               field selects 192, enables 200
+output ports, root clock gate        70      68        208     count output, gate and its enable
+scan chains                          0       2         2,552   added in layout
+clock tree                           0       0         348     added in layout
+total                                51,680  52,705    59,583
+==================================== ======= ========= ======= ==================================================
+
+The ten SRAM wrappers hold no logic of their own. The hierarchical
+synthesis groups 2,739 gates into them, which are the write-data merge and
+part of the address selects counted in the two SRAM rows.
+
+The estimate of section 12.1 (9,000 flops and 17,000 other cells) was low
+for these reasons:
+
+* It allowed about two cells per flop for all the logic, where a register
+  bit alone costs two or three cells in this library. The slice's 11,865
+  register bits cost about 30,000 cells before any logic.
+* It undersized the stage registers. Each stage hands its whole record to
+  the next, so the key, path, links and context copy are carried through
+  all ten stages (4,541 bits against about 2,500), and the runner-up side
+  pipeline alone holds 1,450 of them.
+* It left out the pass queue and the held candidate (1,328 bits) and the
+  root's reduction pipeline (872 bits beside the 2,040 of its nodes, where
+  1,606 were planned for the whole root).
+* It left out the stamp compares. The root's reduction steps, the
+  runner-up trees, the removal chain, the search and the reports hold about
+  185 compares of 24-bit stamps, some 8,300 cells.
+* It left out the read-modify-write merge in front of the ten macros
+  (about 3,000 cells) and the free lists' encoders and decoders (about
+  2,000).
+
+The top's own logic is broken down below.
+
+==================================== ======= ========= ======= ==================================================
+Structure                            Planned Synthesis Routed  Basis of the plan
+==================================== ======= ========= ======= ==================================================
+south reply queues                   8,450   8,870     10,653  8 x 8 x 79 bits in banks at 1, 72 clock gates,
+                                                               88 control bits at 3, head refill 7 to 1 and push
+                                                               into the head over 632 bits 2,844, gate enables
+                                                               216
+intake, stamp and steering           1,630   2,217     4,121   536 bits in banks at 1, 7 clock gates, 87
+                                                               control bits at 3, eight credit counters 200,
+                                                               eight ageing compares 360, stamp count 74,
+                                                               steering and request build 120, skid select 72
+reduction and result stage           1,890   1,935     1,950   223 bits and gates, 28 compares, winner select
+                                                               60 bits 8 to 1, result build 100, skid select 64
+stations                             1,140   1,206     4,734   1,039 bits and clock gates, mostly in banks at 1,
+                                                               enables and flags 100
+counters                             1,210   1,156     1,216   442 bits and gates, twelve 32-bit incrementers
+                                                               576, transfer select 12 to 1 of 32 bits 192
+APB registers                        1,070   1,129     1,183   602 bits and gates, read select 24 to 1 of 32
+                                                               bits 384, decode 40, count load 40
+order queue                          750     856       871     405 bits and gates, head refill 63 to 1 of 5 bits
+                                                               160, write decode and gate enables 128, control
+                                                               20 bits at 3
+local result queue                   230     264       269     112 bits and gates, head refill and push 104,
+                                                               control 15
+slice pin drivers                    240     240       856     an inverter on each flop output that drives slice
+                                                               pins, 2 x 96 request bits and 6 bits a slice
+output ports                         100     98        218     result skid select 64, ready 36
+resets and synchronizers             40      33        39      13 bits at 2, gates 10
+scan chains                          0       2         855     added in layout
+clock tree                           0       0         964     added in layout
+total                                16,750  18,006    27,929
+==================================== ======= ========= ======= ==================================================
+
+The top's estimate counted its register bits well (8,682 with the clock
+gates, against about 8,500 planned), but allowed only about 3,500 cells of
+logic, where the logic takes 9,324. Each reply queue refills its head from
+seven entries and takes a push straight into an empty head, which costs
+about 2,800 cells in the eight queues. The intake's eight ageing compares,
+credit counters and steering, and the result stage's 8-way reduction of 28
+compares, take 3,299 more gates between them.
+
+The routed counts add what the layout puts in after synthesis. The scan
+swap replaces each flop one for one and adds no cell. In slice run 25 the
+layout adds 4,842 repair buffers, 1,932 hold buffers, 178 port buffers and
+348 clock-tree cells, and its restructuring removes 422 gates net. Of the
+hold buffers, 1,485 lie on the scan chains, 188 on SRAM write data and 80
+on the port registers. In top run R31 it adds 6,371 repair buffers, 2,353
+hold buffers, 955 clock-tree cells and 243 port buffers. The stations take
+2,230 of the repair buffers on their long bus wires and 1,298 of the hold
+buffers, and the intake takes 887 hold buffers, mostly on the status paths
+from the slices and the event input.
 
 13. Floorplan
 =============
