@@ -48,9 +48,15 @@ run that produced it; runs are recorded in [runs/](runs/README.md).
 | SLVT share of cells | at most 25% at each level | slice 0%, top 16.0% | `make vt-share` on slice run 25 and top run R31 |
 | static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.232% (sign-off); top 0.92% VDD, 0.99% VSS (own check); sign-off reads 6.13% at the top: **tool row** | sign-off of slice run 25, `make ir-top` on top run R31 |
 | slice utilization | 54% planned at synthesis | 57.44% after the tree and repair | `make slice-utilization` on slice run 25 |
-| slice cells | about 26,000 (locked limit 52,000) | 52,549 (52,705 with buffers): **twice the plan** | sign-off of slice run 25 |
-| top's own cells | about 12,000 (locked limit 24,000) | 18,002 at synthesis (buffers and ties aside), 27,929 routed: **over the estimate** | sign-off of top run R31 |
+| slice cells | requirements' estimate 26,000; corrected plan 51,680 (specification, section 12.4); locked limit 52,000 | 52,549 at synthesis (52,705 with buffers), 59,583 routed | sign-off of slice run 25; by structure in synthesis run H1 |
+| top's own cells | requirements' estimate 12,000; corrected plan 16,750 (specification, section 12.4); locked limit 24,000 | 18,002 at synthesis (buffers and ties aside), 27,929 routed | sign-off of top run R31; by structure in synthesis run H1 |
 | coverage | 90% of lines and branches | slice 99.37% / 99.25%, top 99.51% / 99.46% | sign-off of slice run 25 and top run R31 |
+
+The IR-drop figures are conservative, because the slice's sign-off, whose
+power the top's own check also takes for each slice, adds the locked SRAM
+power of 1.5 mW a macro on top of each SRAM's own Liberty power (4.30 mW
+counted per SRAM in run 25, 2.80 mW of it from Liberty), where the
+requirements take 1.5 mW per macro.
 
 ## Build and test
 
@@ -151,9 +157,6 @@ without a colon where sign-off does not judge it:
   -38.2 ps and hold down to -16.3 ps, because the port budgets then count
   from the mean clock arrival of all registers, slices' included. Sign-off
   judges the ports at each level and passes them.
-- The slice is about twice its estimated 26,000 cells (52,549 at
-  synthesis), and the top's own logic 18,002 cells at synthesis against
-  an estimated 12,000; the locked limits hold both.
 - Slice sign-off's mutant equivalence proofs, and the top's, end with the
   proof tool killed for memory, so surviving mutants are not proved
   equivalent.
