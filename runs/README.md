@@ -33,6 +33,7 @@ runs R28 to R31 were made from clean builds on this one.
 | top R29 | umq_top | routed | -134.2 | -0.71 | +15.0 | 0 | 0 | - | gate moved to its registers: -133.1 |
 | top R30 | umq_top | routed | -275.4 | -1.26 | +13.6 | 0 | 0 | - | gate split in three: -275.3, dropped |
 | top R31 | umq_top | routed, GDS, full sign-off | +10.5 | 0 | +13.9 | 0 | 0 (deck) | 27,929 own cells, 2,353 hold buffers, 16.0% SLVT | RTL a8e12e4 (station valid bits ungated) |
+| H1 | both | synthesis, hierarchy kept | -4 slice, +2 top (synthesis estimate) | - | - | - | - | 52,705 slice and 18,006 top cells, counted by structure | 7f3e24e, RTL a8e12e4 |
 
 
 Records: [slice placement](slice_placement.rst), [top placement](top_placement.rst),
