@@ -200,7 +200,6 @@ def breakdown(ports, cells, aliases, level, context_width):
     for left, right in aliases:
         parent[find(left)] = find(right)
 
-    drivers = {}
     loads = defaultdict(list)
     kinds = {}
     structure = {}
@@ -223,7 +222,6 @@ def breakdown(ports, cells, aliases, level, context_width):
             is_output = pin in OUTPUT_PINS or (cell == "umq_slice" and SLICE_OUTPUTS.match(pin))
             if is_output:
                 outputs += 1
-                drivers[net] = index
             else:
                 loads[net].append((index, pin))
         if outputs == 0 and kinds[index] != "slice":
@@ -311,7 +309,7 @@ def breakdown(ports, cells, aliases, level, context_width):
             modules[re.sub(r"\[\d+\]", "[k]", name.rpartition(".")[0]) or "(top)"] += 1
 
     # Counting
-    table = defaultdict(lambda: {"state": 0, "gates": 0.0, "own": 0, "shared": 0.0, "layout": 0.0})
+    table = defaultdict(lambda: {"state": 0, "gates": 0.0, "shared": 0.0, "layout": 0.0})
     added = defaultdict(int)
     placed = defaultdict(float)
     totals = defaultdict(int)
@@ -335,9 +333,7 @@ def breakdown(ports, cells, aliases, level, context_width):
             if layout and layout != "remapped gates":
                 table[label]["layout"] += 1.0 / len(reached)
                 placed[(label, layout)] += 1.0 / len(reached)
-            if len(reached) == 1:
-                table[label]["own"] += 1
-            else:
+            if len(reached) > 1:
                 table[label]["shared"] += 1.0 / len(reached)
     return table, added, placed, totals, modules
 
