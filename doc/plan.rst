@@ -1017,8 +1017,8 @@ root reduction                       6,950   6,302     6,638   872 bits at 3, 87
 T4 summaries                         4,560   4,809     5,023   1,280 bits at 3, 20 bits read 64 to 1, decode 80
 stage registers, key, path and flags 5,100   5,573     6,146   1,822 bits (about 182 a stage) at 2, child field
                                                                selects 1,000, issue select 455
-stage registers, runner-up           8,190   8,154     8,342   1,450 bits at 2 (pairs 232, halves 58, results
-                                                               up to 116, four stages each), 84 compares,
+stage registers, runner-up           8,190   8,154     8,342   1,450 bits at 2 (pairs 232 and halves 58 in
+                                                               four stages each, results 290), 84 compares,
                                                                selects 1,510
 stage registers, context copy        2,670   2,805     3,011   1,053 bits at 2 (the 227-bit record in stages 1
                                                                to 7, less the fields used), issue select 570
