@@ -5,31 +5,31 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
 log_dir=build/signoff_logs
 mkdir -p "$log_dir"
+summary=$log_dir/summary
+: > "$summary"
 
 step() {
   local name=$1
   shift
   local started=$SECONDS
   if "$@" >"$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "pass  $name  ($((SECONDS - started)) s)"
+    echo "pass  $name  ($((SECONDS - started)) s)" | tee -a "$summary"
   else
-    failed=$((failed + 1))
-    echo "FAIL  $name  ($((SECONDS - started)) s)"
+    echo "FAIL  $name  ($((SECONDS - started)) s)" | tee -a "$summary"
     tail -n 20 "$log_dir/$name.log" | sed 's/^/      /'
   fi
 }
 
-# Layout of both levels, slice first
+# Layout of both levels, slice first. The top's layout needs only the
+# slice's views, so it runs beside the slice's sign-off, and the sign-off
+# command itself runs one level at a time.
 step slice_layout  make final-slice abstract-slice
-step top_layout    make place-top cts-top route-top final-top views-top
-
-# Sign-off command, one level at a time
+step top_layout    make place-top cts-top route-top final-top views-top &
+top_layout=$!
 step signoff_slice signoff run signoff/umq_slice.toml
+wait $top_layout
 step signoff_top   signoff run signoff/umq_top.toml
 
 # Own checks
@@ -43,6 +43,8 @@ step power_ratio   make power-ratio
 step ir_top        make ir-top
 step bus_plan      make bus-plan
 
+passed=$(grep -c '^pass' "$summary")
+failed=$(grep -c '^FAIL' "$summary")
 echo
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+[ "$failed" -eq 0 ]
