@@ -107,7 +107,7 @@ $(SLICE)/placed.png: $(SLICE)/placed.def scripts/picture.tcl
 # ---------------------------------------------------------------------------
 # Slice clock tree
 # ---------------------------------------------------------------------------
-SLICE_CTS_HOOKS := flow/umq_slice/cts.tcl flow/umq_slice/cts_post.tcl
+SLICE_CTS_HOOKS := flow/umq_slice/cts.tcl flow/umq_slice/cts_post.tcl flow/umq_slice/scan_reorder.tcl
 
 .PHONY: cts-slice
 cts-slice: $(SLICE)/cts.odb

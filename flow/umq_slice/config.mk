@@ -120,6 +120,7 @@ export SLICE_SRAM_CLOCK_EARLY = 70
 # the constraints read again with the tree built.
 export PRE_CTS_TCL             = $(SLICE_FLOW)/cts.tcl
 export POST_CTS_TCL            = $(SLICE_FLOW)/cts_post.tcl
+export SLICE_SCAN_REORDER      = $(SLICE_FLOW)/scan_reorder.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export SLICE_SRAM_CLOCK_LEVELS = 2
 export SLICE_SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_R

@@ -100,6 +100,8 @@ foreach name $::sram_clock_pins {
 }
 global_connect
 
+source $::env(SLICE_SCAN_REORDER)
+
 # ---------------------------------------------------------------------------
 # Constraints after the tree
 # ---------------------------------------------------------------------------
