@@ -559,13 +559,16 @@ module umq_tb;
   task automatic offer_event(input logic [71:0] word, input logic [63:0] result);
     Expect item;
     int    cycles;
+    bit    counted;
     item = new;
     item.event_word = word;
     item.result = result;
     item.spills = pending_spills;
     item.line = case_line;
     item.measured = measure_next;
-    item.in_window = (window_left > 0 && window_mode == 1);
+    // Mode 2 counts any-source receives alone; other events pass unmeasured
+    counted = (window_left > 0) && (window_mode != 2 || (word[71:70] == 2'd1 && word[69]));
+    item.in_window = counted && window_mode != 0;
     pending_spills.delete();
 
     if (gap_percent > 0 && $urandom_range(99) < gap_percent)
@@ -591,7 +594,7 @@ module umq_tb;
     if (word[69:68] == 2'b00)
       op_clean[word[71:70]]++;
 
-    if (window_left > 0) begin
+    if (counted) begin
       if (window_left == window_events) begin
         window_first_capture = item.capture_edge;
         if (window_label != "-")
@@ -622,7 +625,7 @@ module umq_tb;
         max_latency = last_latency;
     end
 
-    if (window_mode == 1 && window_events > 0 && window_left == 0) begin
+    if (window_mode != 0 && window_events > 0 && window_left == 0) begin
       drain();
       if (window_taken != window_events)
         fail("measured results were not all taken");

@@ -82,6 +82,9 @@ class Case:
         self.name = name
         self.rng = random.Random(seed)
         self.seed = seed
+        # Fields that the event ignores draw from a stream of their own, so
+        # the traffic itself does not change with them
+        self.ignored = random.Random(seed + 5000)
         self.model = UmqModel()
         self.lines = []
         self.next_handle = 1
@@ -149,6 +152,12 @@ class Case:
             length = self.rng.randrange(1 << 16)
         if any_src and src is None:
             src = self.rng.randrange(1 << 12)
+        # The source of an any-source receive and the tag of an any-tag
+        # receive take no part in matching, so any value must do
+        if any_src:
+            src = self.ignored.randrange(1 << 12)
+        if any_tag:
+            tag = self.ignored.randrange(1 << 16)
         return self.event(encode_event(RECEIVE, any_src, any_tag, src, tag, handle, length))
 
     def cancel_handle(self, handle, check_delta=0, entry_delta=0, handle_delta=0, tag_delta=0):
@@ -207,6 +216,13 @@ class Case:
     def count_load(self, value):
         self.drain()
         self.lines.append(f"L {value:06x}")
+        self.model.load_count(value)
+        self.count_load_value = value
+
+    def count_load_now(self, value):
+        # Written with events still outstanding; the intake holds every event
+        # while the load waits, so later inserts take the loaded count
+        self.apb_write(REG_COUNT_LOAD, value)
         self.model.load_count(value)
         self.count_load_value = value
 
@@ -641,6 +657,29 @@ def case_hazards():
             case.receive(0, 0, 1, 1)
             case.drain_all()
     case.drain()
+
+    # The results stall while a slice holds the winning any-source
+    # candidate, and an insert of a new source writes that slice's SRC level
+    # before the commit arrives. The root must then be recomputed after the
+    # removal, so the next any-source receive takes the slice's next oldest
+    # header, in the candidate's SRC node or in another one.
+    case.section("commit after another SRC write during the hold, every slice")
+    for slice_index in range(8):
+        for other_node in (4, 5):
+            candidate = (0x22 << 3) | slice_index
+            case.insert(candidate, 0x0011)
+            case.insert((other_node << 6) | (3 << 3) | slice_index, 0x0012)
+            case.drain()
+            case.ready(2, 400, 3000)
+            for _ in range(3):
+                case.reserved()
+            case.receive(0, 0, 1, 1)
+            case.insert((0x3A << 3) | slice_index, 0x0013)
+            case.receive(0, 0, 1, 1)
+            case.drain()
+            case.ready(0)
+            case.drain_all()
+            case.drain()
     case.check_counters()
     return case
 
@@ -999,6 +1038,32 @@ def case_ageing():
         case.drain_all()
         case.drain()
     case.check_occupancy()
+
+    # An insert of a key whose only header an any-source receive takes waits
+    # for the verdict, which stalled results hold back. A count load written
+    # meanwhile makes that insert old, and the insert offered after the
+    # write must find it reported and spill it first, although its slice has
+    # only just stored it.
+    case.section("insert still in flight when a count load makes it old")
+    for slice_index in range(8):
+        source = (0x2D << 3) | slice_index
+        case.insert(source, 0x0099)
+        case.drain()
+        case.ready(2, 400, 3000)
+        for _ in range(3):
+            case.reserved()
+        case.receive(0, 0, 1, 1)
+        arrival = case.model.counters()["ARRIVAL"]
+        case.insert(source, 0x0099)
+        case.count_load_now((arrival + AGE_LIMIT) % STAMP_MOD)
+        case.wait_ns(100)
+        case.insert((0x2E << 3) | ((slice_index + 1) % 8), 0x0098)
+        case.drain()
+        case.ready(0)
+        case.apb_read(REG_STATUS, 0, 0x1)
+        case.drain_all()
+        case.drain()
+    case.check_occupancy()
     case.check_counters()
     return case
 
@@ -1191,6 +1256,40 @@ def case_resets():
             case.check_occupancy()
     case.check_counters()
 
+    # Every slice holds headers in SRC nodes across the whole range when the
+    # core reset arrives, some events still in flight and the root still
+    # settling from the last inserts. No old key may match afterwards, no old
+    # entry may be cancelled, and each slice refills from entry 0.
+    case.section("core reset with headers in every slice, then the old keys")
+    for delay in (0, 1, 2, 3, 5, 8, 13):
+        keys = []
+        for slice_index in range(8):
+            for node in (0, 17, 41, 57, 63):
+                src = (node << 6) | ((node % 8) << 3) | slice_index
+                tag = 0x0100 | node
+                case.insert(src, tag)
+                keys.append((src, tag))
+        case.drain()
+        saved = [case.live[h] + (h,) for h in case.live_list]
+        for slice_index in range(8):
+            case.insert((0x39 << 6) | (slice_index << 3) | slice_index, 0x0222)
+        case.receive(keys[delay][0], keys[delay][1])
+        case.core_reset(delay, 12)
+        for src, tag in keys[::3]:
+            case.receive(src, tag)
+            case.receive(src, 0, 0, 1)
+        case.receive(0, 0, 1, 1)
+        case.receive(0, 0x0111, 1, 0)
+        for src, tag, _, entry, check, handle in saved[::4]:
+            case.cancel_raw(src, tag, handle, entry, check)
+        case.check_occupancy()
+        for src, tag in keys[:16]:
+            case.insert(src, tag)
+        case.receive(0, 0, 1, 1)
+        case.drain_all()
+        case.drain()
+    case.check_counters()
+
     case.section("APB reset with a read of ID first")
     case.apb_reset(10, 3, REG_ID, ID_VALUE, 0xFFFFFFFF)
     case.mixed(300, sources, tags)
@@ -1272,6 +1371,48 @@ def case_anysource():
             case.insert((node << 6) | ((node % 8) << 3) | slice_index, 0x0B0B)
         for slice_index in range(8):
             case.receive(case.rng.randrange(1 << 12), 0x0B0B, 1, 0)
+    case.drain()
+    case.drain_all()
+    case.drain()
+
+    # The second oldest header loses the first receive and is the oldest for
+    # the second one, which its slice answers as soon as the cancel arrives.
+    case.section("candidate that lost wins the next any-source receive, every slice")
+    for slice_index in range(8):
+        winner = (slice_index + 3) % 8
+        case.insert((0x15 << 3) | winner, 0x0061)
+        case.insert((0x16 << 3) | slice_index, 0x0062)
+        case.insert((0x17 << 3) | slice_index | 0x800, 0x0063)
+        case.insert((0x15 << 3) | winner, 0x0061)
+        case.drain()
+        for _ in range(4):
+            case.receive(0, 0, 1, 1)
+        case.drain()
+
+    # Slice 0 wins every receive. Each loser holds one cancelled candidate,
+    # and in turn gets three inserts of new sources, offered two or three
+    # cycles behind a receive, so their walks are still running when its
+    # cancel arrives. Their write passes and SRC writes then keep the loser
+    # busy, but once the walks have replied it answers the next receive from
+    # the cancelled candidate without a walk of its own. Receives are offered
+    # once per winner's loop, which alone sets their spacing.
+    case.section("losing slices busy with inserts during a loop of any-source receives")
+    for n in range(48):
+        case.insert(0x000 + 8 * (n % 6), n % 4)
+    for slice_index in range(1, 8):
+        case.insert((0x30 << 3) | slice_index, 5)
+    case.drain()
+    case.measure("anysource_busy_loser_cycles", 21, 2, "-", ANY_LOOP)
+    for n in range(21):
+        case.receive(0, 0, 1, 1)
+        behind = 2 + n % 2
+        case.gap(behind)
+        loser = n % 7 + 1
+        for step in range(3):
+            case.insert(((0x40 + 3 * n + step) << 3) | loser, 7)
+        case.gap(ANY_LOOP - 4 - behind)
+    case.drain()
+    case.drain_all()
     case.drain()
     case.check_counters()
     return case
