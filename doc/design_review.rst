@@ -42,14 +42,18 @@ R3   With h (source 8, tag 5, stamp 100), h2  high     A walk that follows the o
 R4   Back-to-back any-source receives looped  high     Runner-ups are computed during the   bench ``test=sustained``
      in 21 to 29 cycles, because the removal           walk, the successor's stamp is read  (FIGURE events_per_cycle) and
      recomputed each level with compare                during the hold, and one pass        ``test=anysource`` (FIGURE
-     trees. At one such receive every 22               rewrites every level from known      anysource_loop_cycles, 15).
-     events this capped the sustained run at           fields (4.3, 10.2).                  The sustained figure is still
-     0.69 to 0.88 events per cycle.                                                         below 0.9: see the README.
+     trees. At one such receive every 22               rewrites every level from known      anysource_loop_cycles, 15,
+     events this capped the sustained run at           fields (4.3, 10.2).                  and, with the losing slices
+     0.69 to 0.88 events per cycle.                                                         busy with inserts,
+                                                                                            anysource_busy_loser_cycles,
+                                                                                            15). The sustained figure is
+                                                                                            still below 0.9: see the
+                                                                                            README.
 R5   After an APB count load, six inserts     high     Each slice reports its oldest stamp  bench ``test=ageing`` (burst
      were stamped before the spill flag                every cycle, and the intake holds    of inserts to the ageing
-     reached the intake. The root then took a          any insert 2^23 or more past a       slice after a count load).
-     burst header as older than the old                report and issues spills ahead of it
-     header B, which was never spilled.                (6.5).
+     reached the intake. The root then took a          any insert 2^23 or more past a       slice after a count load, and
+     burst header as older than the old                report and issues spills ahead of it an insert still in flight when
+     header B, which was never spilled.                (6.5).                               a count load makes it old).
 R6   Slice 5 held H and got no further        high     Ageing is decided at the spine from  bench ``test=ageing`` (old
      requests, so it was never clocked. After          the reports, and the spill request   header in a quiet slice).
      2^24 inserts H looked young and lost to           wakes the slice (6.5).
@@ -57,9 +61,11 @@ R6   Slice 5 held H and got no further        high     Ageing is decided at the 
 R7   At power-up the closed gates kept free   high     The reset opens every gate, is held  bench ``test=resets`` (core
      lists and contexts at their power-up              for each slice's distribution delay, and APB resets alone in
      values, and the first any-source receive          and clears every queue, context and  mid-traffic, first access
-     committed a header never inserted. A              credit. ``ev_ready`` stays low until after each). The four-state
-     core reset in mid-traffic left contexts           every slice is out of reset (8.1).   run (``make four-state``)
-     whose replies paired with new events.                                                  shows no unknown control
+     committed a header never inserted. A              credit. ``ev_ready`` stays low until after each, core reset with
+     core reset in mid-traffic left contexts           every slice is out of reset (8.1).   headers in every slice, then
+     whose replies paired with new events.                                                  the old keys). The four-state
+                                                                                            run (``make four-state``)
+                                                                                            shows no unknown control
                                                                                             output after reset.
 R8   With ``res_ready`` low for 100 cycles,   high     A credit is a south reply-queue      bench
      slices returned credits as walks                  slot, eight per slice, taken at      ``test=backpressure``.

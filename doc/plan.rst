@@ -763,7 +763,11 @@ accepted), so the loop is about 86% used. A loop of L cycles caps the
 accepted rate at 1 / (0.05 L) events per cycle, 1.05 at L = 19, and reaches
 the limit of 0.9 at L = 22. Every register added to the walk, to REQ, RSP or
 CMT, to the reduction, to the rewrite or to the root's settling lengthens the
-loop by one cycle. The bench run ``test=anysource`` measures the loop.
+loop by one cycle. The bench run ``test=anysource`` measures the loop, once
+with idle losing slices and once with each loser busy with inserts. A loser
+answers the next receive from its cancelled candidate without a walk (slice
+design description, section 5.5), so in both the winner's loop alone sets
+the spacing of the results.
 
 10.3 Losses at the result stage
 -------------------------------

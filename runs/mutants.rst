@@ -1,0 +1,145 @@
+.. ===========================================================================
+.. mutants.rst  Mutant survivors of the top's testbench
+.. ===========================================================================
+
+=====================
+umq_top mutant runs
+=====================
+
+The sign-off of top run R31 (commit a8e12e4) caught 25 of the 30 mutants
+drawn over all modules (bar 26) and 14 of the 20 drawn in control logic
+(bar 14). Each survivor was applied by hand to a copy of the RTL outside the
+repository, and to sign-off's own mutated netlist with only that mutant
+switched on, and traced through the RTL to the ports. Two of them change
+what the ports show, and new bench cases now catch them. The other nine
+change nothing that an input sequence can bring to the ports, for the
+reasons given below.
+
+The bench also drives random values into the fields that matching ignores
+(the source of an any-source receive and the tag of an any-tag receive) in
+every run, the sustained and random runs included. Four directed sections
+were added, and every run passes on the RTL.
+
+========== ============================================================ ==========
+Run        Section                                                      Mutant
+========== ============================================================ ==========
+anysource  losing slices busy with inserts during a loop of any-source  92
+           receives (FIGURE anysource_busy_loser_cycles, 15)
+ageing     insert still in flight when a count load makes it old        98
+anysource  candidate that lost wins the next any-source receive, every  none
+           slice
+hazards    commit after another SRC write during the hold, every slice  none
+resets     core reset with headers in every slice, then the old keys    none
+========== ============================================================ ==========
+
+Each caught mutant failed its run, as below, before the sign-off run: once
+applied by hand to every slice, and once in sign-off's netlist in its own
+slice alone.
+
+* 92 (cache of a cancelled candidate dropped one cycle after it is set),
+  run ``test=anysource``: ``BENCH FAIL results in the measured window taken
+  24 cycles apart, specified 15`` by hand, and 25 cycles in ``u_slice_6``
+  alone. A loser whose inserts were still walking when its cancel arrived
+  had lost the cached candidate and walked again behind their passes.
+* 98 (an insert in flight is never reported as a slice's oldest stamp),
+  run ``test=ageing``: ``BENCH FAIL unexpected result 00017100055c0018
+  (kind 0 src 171 handle 00055c info 0018)`` by hand, and ``0001700005710026``
+  in ``u_slice_7`` alone, each while the spill notice of the insert in
+  flight was still expected. The spine issued the next insert before the
+  slice's root reported the header that the count load had made old.
+
+The sign-off of the bench, coverage and mutants
+(``signoff run signoff/umq_top.toml --only bench,coverage,mutants``) with the
+cases of commit 0dc3e6b and the frozen RTL gave the results below. Bench and
+coverage passed, and the bench's twelve runs took 31 s together. The draw
+over all modules stays one below its bar.
+
+============== ==================== ====================
+Draw           top run R31          cases of 0dc3e6b
+============== ==================== ====================
+all (bar 26)   25 of 30             25 of 30
+control (14)   14 of 20             16 of 20
+============== ==================== ====================
+
+In both runs the proofs that would replace a survivor shown to change no
+output were stopped by the operating system for memory (yosys, 32.6 GB
+resident, exited with -9), so no survivor was proved equivalent and no
+replacement was drawn.
+
+Survivors
+=========
+
+The nine survivors and the reason why none can be seen at the ports are
+listed below.
+
+==== ======================= =================================================
+No.  Place and change        Why no port shows it
+==== ======================= =================================================
+3    ``u_slice_1`` root:     ``top_pending`` loads ``group_pending`` at every
+     ``top_pending`` loses   edge, and ``group_pending`` is reset. A slice's
+     its reset               reset lasts more than eight edges, since the
+                             spine stretches it by eight, and holds the
+                             slice's clock gate open, so from the second
+                             reset edge on the register is 0, as in the
+                             design.
+25   ``u_slice_1`` root:     A node's stamp counts in the root's compares only
+     reset writes            while the node's valid bit is set. Every write
+     ``node_stamp[57]``      that sets the bit captures the node, whose stamp
+     in place of             is written at the next edge before any group
+     ``node_stamp[41]``      step reads it, and a silent write follows an
+                             install that wrote the stamp. The reset value is
+                             never read.
+29   ``u_slice_1`` intake:   An intake entry is read at the head only while
+     reset writes entry 4    the queue's waiting count covers it, and in
+     in place of entry 0     stage 6 only for the walk of the request that it
+                             holds, both after the push that wrote it. A pass
+                             reads an entry too but uses none of its fields.
+                             The reset value is never read.
+22   ``u_slice_4``:          The inverted input is the register's own value,
+     ``rsp_src[1]``          taken when neither a walk nor a cached candidate
+     inverted on the hold    loads a reply, so the bit toggles only while
+     input of the reply      ``rsp_valid`` is low. The RSP station's data bank
+     register                is clocked only when that slice's ``rsp_valid``
+                             is high and never samples it. An inverted source
+                             on a cached reply itself fails the existing runs.
+26   ``u_slice_5``: bit 3    The changed source is taken only while probes of
+     of the request's        a fixed-tag search are in flight, when the issue
+     source stuck at 0 in    slot stays empty. It reaches stage 1 of an empty
+     the search's final      pass, where it drives only the SRC macro's
+     issue                   address with its chip enable low.
+94   ``u_slice_3``: the      The root's oldest registers change only at the
+     reported stamp loaded   end of a reduction or at an install, so the
+     while the root          mutant loads, a few cycles early, the stamp of a
+     settles                 state between two SRC writes, never younger than
+                             the truth, and the valid bit still waits for the
+                             root to settle. At most the spine sends a spill
+                             that the slice answers with kind 3 and the spine
+                             drops, which delays a held insert by a few
+                             cycles. No result changes, and the interface
+                             specification gives no cycle count for an insert
+                             held for ageing.
+96   ``u_slice_1``: lock of  The free-context encoder reduces twelve bits to
+     context 11 not          six, three and one, and its last step drops the
+     checked at stage 2      third input, so it hands out contexts 0 to 7
+                             only. Context 11 never takes a lock. The twelve
+                             runs had at most 7 contexts in use at once.
+101  ``u_slice_3``: the      The flag reaches the root only through the
+     held candidate marked   silent write, which also needs
+     installed whenever the  ``install_clean``. That bit is set only by a
+     shadow is ready         real install of the held candidate and cleared
+                             by its rewrite or any other SRC write, so a
+                             rewrite marked installed without an install
+                             still writes the root in full.
+106  APB: ``apb_pslverr``    The error flag is loaded in the setup phase from
+     ignored by the write    the address and direction that the access phase
+     enable                  decodes, and is 0 for SLICE_EN and COUNT_LOAD. It
+                             could only block a write whose address changed
+                             between the two phases, which APB3 forbids.
+==== ======================= =================================================
+
+The hand-applied copies of 3, 22 (as placed by sign-off), 25, 26, 29, 94,
+96, 101 and 106 pass every run, and so do sign-off's own mutants with one of
+them switched on. The encoder of survivor 96 also limits every slice to
+eight walk contexts where WALKS is 12, which the slice design description
+does not state. Eight stay above the seven that the runs used; this was not
+changed, since the RTL is frozen.

@@ -116,10 +116,12 @@ with pytest, and rumur for `make model`.
 Every miss stands in `signoff/pending` with its figure. At the top (run
 R31), `signoff run` fails or leaves open:
 
-- `mutants` (function): 25 of 30 mutants caught, against 26; the same
-  five survivors as at commit 37f2a0f (reset values of state written before
-  use, a field that no walk reads, a cached reply's source field that
-  equals the request's). Control mutants pass (14 of 20). Open in
+- `mutants` (function): 25 of 30 mutants caught, against 26, with the
+  bench cases of commit 0dc3e6b as in run R31. None of the five survivors
+  changes what the ports show (reset values of state written before it is
+  read, a source taken only into an empty issue slot, a reply field that
+  toggles only while its valid bit is low), as `runs/mutants.rst` works
+  out. Control mutants pass (16 of 20, 14 in run R31). Open in
   `signoff/pending`.
 - `ir` (layout): 6.13% on VDD and 6.36% on VSS against 1.5%. Sign-off
   gives each hardened slice one supply terminal at its centre; the
