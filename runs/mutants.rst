@@ -126,10 +126,11 @@ No.  Place and change        Why no port shows it
 101  ``u_slice_3``: the      The flag reaches the root only through the
      held candidate marked   silent write, which also needs
      installed whenever the  ``install_clean``. That bit is set only by a
-     shadow is ready         real install of the held candidate and cleared
-                             by its rewrite or any other SRC write, so a
-                             rewrite marked installed without an install
-                             still writes the root in full.
+     shadow is ready         real install of the held candidate, and cleared
+                             at stage 2 of every pass marked installed and by
+                             every other SRC write, so a rewrite marked
+                             installed without an install still writes the
+                             root in full.
 106  APB: ``apb_pslverr``    The error flag is loaded in the setup phase from
      ignored by the write    the address and direction that the access phase
      enable                  decodes, and is 0 for SLICE_EN and COUNT_LOAD. It
