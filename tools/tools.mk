@@ -57,6 +57,10 @@ define run_layout_script
 $(call run_layout,$(1),run RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(3) $(4))
 endef
 
+# A batch session of the layout tool and its timer, for the project's own
+# scripts that read views and timing.
+LAYOUT_SESSION := $(LAYOUT_EXE) -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
 # Pictures and the project's own checks read DEF in OpenROAD, since the
 # databases of the layout tool are its own.
 OPENROAD_EXE_OPEN := openroad
