@@ -228,3 +228,104 @@ bus-plan:
 	        $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	        $(SLICE)/views/umq_slice.lef \
 	  --figure $(BUS_PLAN_FIGURE)
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# Both levels are built to GDS with their views, then every view is copied
+# into one folder with a manifest and read back once from there.
+HANDOFF_DIR  ?= $(BUILD)/handoff
+HANDOFF_LOGS ?= $(HANDOFF_DIR)_readback
+
+.PHONY: handoff handoff-collect handoff-readback
+# The top's layout targets follow one another without prerequisites, so they
+# run one at a time.
+handoff:
+	$(MAKE) --no-print-directory final-slice abstract-slice
+	$(MAKE) --no-print-directory -j1 place-top cts-top route-top final-top views-top
+	$(MAKE) --no-print-directory handoff-collect handoff-readback
+
+# The Liberty views must come from constraints without a driving cell, whose
+# delay the timing model would otherwise count into every arc.
+HANDOFF_VIEW_SDCS := $(SLICE_VIEW_SDC) $(TOP_VIEWS)/umq_top_view.sdc
+
+# Each entry is SOURCE,NAME,LEVEL,VIEW,CORNER OR MODE.
+HANDOFF_FILES := \
+  $(SLICE_VIEWS)/final.gds,umq_slice.gds,umq_slice,gds,- \
+  $(SLICE_VIEWS)/umq_slice.lef,umq_slice.lef,umq_slice,lef,- \
+  $(foreach corner,slow typical fast, \
+    $(SLICE_VIEWS)/umq_slice_$(corner).lib,umq_slice_$(corner).lib,umq_slice,liberty,$(corner)) \
+  $(SLICE_VIEWS)/final.v,umq_slice.v,umq_slice,netlist,- \
+  $(SLICE_VIEWS)/final.spef,umq_slice.spef,umq_slice,spef,rc-0 \
+  $(foreach mode,func shift,constraints/umq_slice_$(mode).sdc,umq_slice_$(mode).sdc,umq_slice,sdc,$(mode)) \
+  $(SLICE_VIEW_SDC),umq_slice_abstract.sdc,umq_slice,sdc,func-views \
+  $(TOP_VIEWS)/final.gds,umq_top.gds,umq_top,gds,- \
+  $(TOP_VIEWS)/umq_top.lef,umq_top.lef,umq_top,lef,- \
+  $(foreach corner,slow typical fast, \
+    $(TOP_VIEWS)/umq_top_$(corner).lib,umq_top_$(corner).lib,umq_top,liberty,$(corner)) \
+  $(TOP_VIEWS)/final.v,umq_top.v,umq_top,netlist,- \
+  $(TOP_VIEWS)/final.spef,umq_top.spef,umq_top,spef,rc-0 \
+  $(foreach mode,func shift,constraints/umq_top_$(mode).sdc,umq_top_$(mode).sdc,umq_top,sdc,$(mode)) \
+  $(TOP_VIEWS)/umq_top_view.sdc,umq_top_view.sdc,umq_top,sdc,func-views
+
+handoff-collect:
+	for sdc in $(HANDOFF_VIEW_SDCS); do \
+	  if grep -nE '^\s*set_driving_cell' $$sdc; then echo "FAIL  $$sdc sets a driving cell"; exit 1; fi; \
+	done
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	@python3 scripts/handoff_collect.py --folder $(HANDOFF_DIR) \
+	  --note "views copied from $(realpath $(SLICE_VIEWS)) and $(realpath $(TOP_VIEWS))" \
+	  --note "rc-0: the one extraction corner that the kit's rules provide (model 0), used at every timing corner" \
+	  --note "func-views: the func constraints without driving cells, from which the Liberty views were written" \
+	  --note "the SRAM macros' cells in both GDS are empty, since the kit ships no layout for them" \
+	  $(HANDOFF_FILES)
+
+# Every view is read once from the hand-off folder: each LEF into a fresh
+# layout database, each GDS by the layout viewer's Python module against its
+# LEF, and each Liberty view and netlist with its SPEF in a timing session
+# of one corner under the constraints of each mode. The top's netlist takes
+# the slice's Liberty view of the same corner. Every read runs, and the
+# target fails if any of them fails.
+HANDOFF_PYTHON    ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_SRAM_LIBS := $(KIT_DIR)/lib/NLDM/fakeram7_64x256.lib $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib
+HANDOFF_SESSION    = READBACK_WORK=$(abspath $(HANDOFF_LOGS)) READBACK_LIB_DIR=$(KIT_DIR)/lib/NLDM \
+                     READBACK_TECH_LEF=$(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                     $(LAYOUT_SESSION) scripts/handoff_readback.tcl
+
+# The SRAM macros' own views for the slice, the slice's view for the top
+handoff_libs = $(if $(filter umq_slice,$(1)),$(HANDOFF_SRAM_LIBS),$(abspath $(HANDOFF_DIR))/umq_slice_$(2).lib)
+
+# $(call handoff_read,NAME,COMMAND)
+# Prints the read's last PASS or FAIL line, and counts it as failed unless it
+# passed and ended with status 0.
+define handoff_read
+$(2) > $(HANDOFF_LOGS)/$(1).log 2>&1 && status=0 || status=$$?; \
+line=$$(grep -E '^(PASS|FAIL)  ' $(HANDOFF_LOGS)/$(1).log | tail -n 1 || true); \
+if [ $$status -ne 0 ] || [[ $$line != PASS* ]]; then \
+  failed=$$((failed + 1)); line="FAIL  $(1)  exit status $$status: $${line:-no verdict}"; \
+fi; \
+echo "$$line"; reads=$$((reads + 1));
+endef
+
+handoff-readback:
+	rm -rf $(HANDOFF_LOGS) && mkdir -p $(HANDOFF_LOGS)
+	@reads=0; failed=0; \
+	$(foreach level,umq_slice umq_top, \
+	  $(call handoff_read,$(level)_lef, \
+	    READBACK_KIND=lef READBACK_LEVEL=$(level) READBACK_FILE=$(HANDOFF_DIR)/$(level).lef $(HANDOFF_SESSION)) \
+	  $(call handoff_read,$(level)_gds, \
+	    $(HANDOFF_PYTHON) scripts/handoff_gds.py --gds $(HANDOFF_DIR)/$(level).gds \
+	      --lef $(HANDOFF_DIR)/$(level).lef --top $(level) --empty 'fakeram*' \
+	      $(if $(filter umq_top,$(level)),--child umq_slice=8)) \
+	  $(foreach corner,slow typical fast,$(foreach mode,func shift, \
+	    $(call handoff_read,$(level)_liberty_$(corner)_$(mode), \
+	      READBACK_KIND=liberty READBACK_LEVEL=$(level) READBACK_FILE=$(HANDOFF_DIR)/$(level)_$(corner).lib \
+	      READBACK_CORNER=$(corner) READBACK_MODE=$(mode) READBACK_SDC=$(HANDOFF_DIR)/$(level)_$(mode).sdc \
+	      READBACK_EXTRA_LIBS="$(call handoff_libs,$(level),$(corner))" $(HANDOFF_SESSION)) \
+	    $(call handoff_read,$(level)_netlist_$(corner)_$(mode), \
+	      READBACK_KIND=netlist READBACK_LEVEL=$(level) READBACK_FILE=$(HANDOFF_DIR)/$(level).v \
+	      READBACK_SPEF=$(HANDOFF_DIR)/$(level).spef \
+	      READBACK_CORNER=$(corner) READBACK_MODE=$(mode) READBACK_SDC=$(HANDOFF_DIR)/$(level)_$(mode).sdc \
+	      READBACK_EXTRA_LIBS="$(call handoff_libs,$(level),$(corner))" $(HANDOFF_SESSION))))) \
+	echo "$$((reads - failed)) of $$reads reads passed"; \
+	[ $$failed -eq 0 ]
