@@ -127,20 +127,84 @@ current is estimated at 270 mA per rail at TT.
 7. Hand-off views
 =================
 
-The Makefile builds every view from a clean checkout. The views are listed
-below.
+``make handoff`` builds both levels from a clean checkout to GDS with their
+views, copies every view into ``build/handoff/`` and reads each one back.
+The files are listed below, where LEVEL is ``umq_slice`` or ``umq_top``.
 
-==================== =========================================================
-View                 Contents
-==================== =========================================================
-GDS                  the top with its eight slices merged, and the slice
-LEF                  abstract of the top, and of the slice
-Liberty              timing views of the top and of the slice at SS, TT and
-                     FF, each written with one corner loaded
-netlist              final netlists of the top and of the slice
-SPEF                 parasitics of the top and of the slice at each corner
-SDC                  constraints of the top for ``func`` and ``shift``, and
-                     the slice's port budgets
-bus plan             each spine bus's stations, layers, repeaters and
-                     feedthroughs, with the cycles it spends
-==================== =========================================================
+==================== ============================ ===========================================
+View                 File                         Contents
+==================== ============================ ===========================================
+GDS                  ``LEVEL.gds``                the level's layout; the top's has its eight
+                                                  slices merged
+LEF                  ``LEVEL.lef``                abstract of the level
+Liberty              ``LEVEL_slow.lib``,          timing view at SS, TT and FF, each written
+                     ``LEVEL_typical.lib``,       in a session of its own with only that
+                     ``LEVEL_fast.lib``           corner's cells (at the top, and the slice's
+                                                  view of that corner) loaded
+netlist              ``LEVEL.v``                  final netlist
+SPEF                 ``LEVEL.spef``               final parasitics
+SDC                  ``LEVEL_func.sdc``,          constraints of the ``func`` and ``shift``
+                     ``LEVEL_shift.sdc``          modes
+SDC                  ``umq_slice_abstract.sdc``,  the ``func`` constraints without driving
+                     ``umq_top_view.sdc``         cells, from which the Liberty views were
+                                                  written
+manifest             ``manifest.txt``             level, view, corner or mode, size and
+                                                  SHA-256 of every file, with the commit and
+                                                  whether the working tree matched it
+bus plan             not copied                   each spine bus's stations, layers,
+                                                  repeaters and feedthroughs, with the cycles
+                                                  it spends, in the Cantanhede-UMQ spine bus
+                                                  plan
+==================== ============================ ===========================================
+
+The Liberty views are written from constraints without driving cells,
+because the timing model would otherwise count the driving cell's delay into
+every arc. ``make handoff`` stops if either of those files sets one.
+
+The PDK's extraction rules hold a single RC model, so each level has one
+SPEF, extracted with that model and used at every timing corner.
+
+The PDK's SRAM macros (``fakeram7_64x256``, ``fakeram_256x128``) are
+abstracts only, so their cells in both GDS files are empty.
+
+The mode constraints count the port budgets from the mean clock arrival at
+the level's registers through ``at_mean_arrival``, which they source from
+the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``). A flow that
+reads them needs that file. They also name BUFx2_ASAP7_75t_R as the driver
+of every input.
+
+The Liberty views of both levels are written in the ``func`` mode, with
+``scan_en`` held at 0, so ``scan_en`` has no timing arcs in them. Shift-mode
+paths across the slice boundary are timed by flat timing of both levels.
+
+8. Read-back
+============
+
+``make handoff-readback`` reads every file of ``build/handoff/`` once and
+prints one line for each, starting with PASS or FAIL. It fails if any read
+fails, and a read that stops without a verdict counts as failed. The reads
+are listed below.
+
+============ =================================================================
+View         Read
+============ =================================================================
+LEF          into an empty layout database after the PDK's technology LEF,
+             with no warning; the macro is a block with a size, every pin has
+             a shape, VDD and VSS are present, and it has obstructions
+GDS          by KLayout's Python module; the level is the only top cell, its
+             bounding box equals the LEF's SIZE and ORIGIN, no cell but the
+             SRAM macros is empty, and the top places the slice eight times
+Liberty      in a timing session of its corner, instantiated alone in a
+             wrapper whose ports carry its pins' names, under each mode's
+             constraints, with no warning; its nominal voltage equals the
+             PDK's at that corner
+netlist,     in a timing session of each corner under each mode's
+SPEF         constraints, with no warning, every driver with a load
+             annotated; the top's netlist takes the slice's Liberty view of
+             the same corner
+============ =================================================================
+
+Each timing read reports its worst setup and hold slack. Note that a
+Liberty view alone holds no registers for the mean clock arrival, so its
+ports are timed from the ideal ``clk`` pin and its slack is off by the
+level's insertion delay. It is a summary of the read, not a sign-off figure.

@@ -75,6 +75,7 @@ Other targets:
 | `make place-top`    | top synthesis, floorplan, power grid, placement and scan   |
 | `make cts-top route-top final-top views-top` | top clock trunk and trees, routing with its repair on the routed wires, GDS and views |
 | `make early-top`    | early sign-off of the top on its synthesized netlist       |
+| `make handoff`      | both levels from a clean checkout to GDS, every hand-off view into `build/handoff/` with a manifest, and a read-back of each view |
 | `make signoff`      | both levels from a clean checkout to GDS, `signoff run` at each level, then every check below |
 | `make scan-shift-slice`, `make scan-shift-top` | scan shift simulation through every chain |
 | `make four-state`   | four-state reset simulation of the top                     |
