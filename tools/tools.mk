@@ -61,6 +61,9 @@ endef
 # scripts that read views and timing.
 LAYOUT_SESSION := $(LAYOUT_EXE) -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
+# Its warning that a design linked from Liberty alone can be timed only
+LAYOUT_TIMING_ONLY := LPN-0068
+
 # Pictures and the project's own checks read DEF in OpenROAD, since the
 # databases of the layout tool are its own.
 OPENROAD_EXE_OPEN := openroad
