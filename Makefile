@@ -290,6 +290,7 @@ HANDOFF_PYTHON    ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_SRAM_LIBS := $(KIT_DIR)/lib/NLDM/fakeram7_64x256.lib $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib
 HANDOFF_SESSION    = READBACK_WORK=$(abspath $(HANDOFF_LOGS)) READBACK_LIB_DIR=$(KIT_DIR)/lib/NLDM \
                      READBACK_TECH_LEF=$(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                     READBACK_BENIGN="$(LAYOUT_TIMING_ONLY)" \
                      $(LAYOUT_SESSION) scripts/handoff_readback.tcl
 
 # The SRAM macros' own views for the slice, the slice's view for the top

@@ -47,8 +47,7 @@ proc checked {step command} {
   }
   set count 0
   foreach line [split $text \n] {
-    if {[regexp {^(Warning|Error|\[WARNING|\[ERROR|\[CRITICAL)} $line]
-        && ![regexp $::benign $line]} {
+    if {[regexp {^(Warning|Error|\[WARNING|\[ERROR|\[CRITICAL)} $line] && ![benign $line]} {
       if {$count < 3} {
         problem "$step: $line"
       }
@@ -61,9 +60,17 @@ proc checked {step command} {
   return [expr {!$failed && $count == 0}]
 }
 
-# The timer warns that a design linked without LEF can be timed only, which
-# is all that is done here.
-set benign {LPN-0068}
+# Message identifiers that leave a view whole, such as the timer's notice
+# that a design linked without LEF can be timed only, which is all that is
+# done here
+proc benign {line} {
+  foreach id [expr {[info exists ::env(READBACK_BENIGN)] ? $::env(READBACK_BENIGN) : {}}] {
+    if {[string first $id $line] >= 0} {
+      return 1
+    }
+  }
+  return 0
+}
 
 proc present {file} {
   if {[file readable $file] && [file size $file] > 0} {
