@@ -100,7 +100,9 @@ top netlist without the top module; the top's IR drop on top run R24
 SLVT (64.62%) and on a netlist of unknown cells; the utilization on a DEF
 without components; the bus plan on the routed top (39 items fail, listed
 under open items); the report excerpt on a report without checks; flat
-timing on a top netlist without the top module.
+timing on a top netlist without the top module; the hand-off read-back on a
+truncated LEF, Liberty view, SPEF and GDS, and on a mode constraint that
+names a missing port.
 
 ## Tools
 
