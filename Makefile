@@ -296,6 +296,9 @@ HANDOFF_SESSION    = READBACK_WORK=$(abspath $(HANDOFF_LOGS)) READBACK_LIB_DIR=$
 # The SRAM macros' own views for the slice, the slice's view for the top
 handoff_libs = $(if $(filter umq_slice,$(1)),$(HANDOFF_SRAM_LIBS),$(abspath $(HANDOFF_DIR))/umq_slice_$(2).lib)
 
+# The constraints that the Liberty views were written from
+handoff_view_sdc = $(HANDOFF_DIR)/$(if $(filter umq_slice,$(1)),umq_slice_abstract.sdc,umq_top_view.sdc)
+
 # $(call handoff_read,NAME,COMMAND)
 # Prints the read's last PASS or FAIL line, and counts it as failed unless it
 # passed and ended with status 0.
@@ -327,6 +330,11 @@ handoff-readback:
 	      READBACK_KIND=netlist READBACK_LEVEL=$(level) READBACK_FILE=$(HANDOFF_DIR)/$(level).v \
 	      READBACK_SPEF=$(HANDOFF_DIR)/$(level).spef \
 	      READBACK_CORNER=$(corner) READBACK_MODE=$(mode) READBACK_SDC=$(HANDOFF_DIR)/$(level)_$(mode).sdc \
-	      READBACK_EXTRA_LIBS="$(call handoff_libs,$(level),$(corner))" $(HANDOFF_SESSION))))) \
+	      READBACK_EXTRA_LIBS="$(call handoff_libs,$(level),$(corner))" $(HANDOFF_SESSION)))) \
+	  $(call handoff_read,$(level)_netlist_slow_views, \
+	    READBACK_KIND=netlist READBACK_LEVEL=$(level) READBACK_FILE=$(HANDOFF_DIR)/$(level).v \
+	    READBACK_SPEF=$(HANDOFF_DIR)/$(level).spef \
+	    READBACK_CORNER=slow READBACK_MODE=func-views READBACK_SDC=$(call handoff_view_sdc,$(level)) \
+	    READBACK_EXTRA_LIBS="$(call handoff_libs,$(level),slow)" $(HANDOFF_SESSION))) \
 	echo "$$((reads - failed)) of $$reads reads passed"; \
 	[ $$failed -eq 0 ]

@@ -180,8 +180,8 @@ paths across the slice boundary are timed by flat timing of both levels.
 8. Read-back
 ============
 
-``make handoff-readback`` reads every file of ``build/handoff/`` once and
-prints one line for each, starting with PASS or FAIL. It fails if any read
+``make handoff-readback`` reads every view in ``build/handoff/`` and prints
+one line for each read, starting with PASS or FAIL. It fails if any read
 fails, and a read that stops without a verdict counts as failed. The reads
 are listed below.
 
@@ -199,9 +199,10 @@ Liberty      in a timing session of its corner, instantiated alone in a
              constraints, with no warning; its nominal voltage equals the
              PDK's at that corner
 netlist,     in a timing session of each corner under each mode's
-SPEF         constraints, with no warning, every driver with a load
-             annotated; the top's netlist takes the slice's Liberty view of
-             the same corner
+SPEF         constraints, and at SS under the constraints that the Liberty
+             views were written from, with no warning, every driver with a
+             load annotated; the top's netlist takes the slice's Liberty
+             view of the same corner
 ============ =================================================================
 
 Each timing read reports its worst setup and hold slack. Note that a
