@@ -81,6 +81,7 @@ Other targets:
 | `make place-top`    | top synthesis, floorplan, power grid, placement and scan   |
 | `make cts-top route-top final-top views-top` | top clock trunk and trees, routing with its repair on the routed wires, GDS and views |
 | `make early-top`    | early sign-off of the top on its synthesized netlist       |
+| `make handoff`      | both levels from a clean checkout to GDS, every hand-off view into `build/handoff/` with a manifest, and a read-back of each view |
 | `make signoff`      | both levels from a clean checkout to GDS, `signoff run` at each level, then every check below |
 | `make scan-shift-slice`, `make scan-shift-top` | scan shift simulation through every chain |
 | `make four-state`   | four-state reset simulation of the top                     |
@@ -105,7 +106,9 @@ top netlist without the top module; the top's IR drop on top run R24
 SLVT (64.62%) and on a netlist of unknown cells; the utilization on a DEF
 without components; the bus plan on the routed top (39 items fail, listed
 under open items); the report excerpt on a report without checks; flat
-timing on a top netlist without the top module.
+timing on a top netlist without the top module; the hand-off read-back on a
+truncated LEF, Liberty view, SPEF and GDS, and on a mode constraint that
+names a missing port.
 
 ## Tools
 
