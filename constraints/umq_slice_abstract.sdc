@@ -42,5 +42,8 @@ set inputs  [all_inputs -no_clocks]
 
 set_input_delay  {*}$outside -max 336 $inputs
 set_input_delay  {*}$outside -min 0   $inputs
+# The wake opens the root clock gate, whose clock pin lies about 300 ps ahead
+# of the registers at the slow corner, so it has a tighter budget.
+set_input_delay  {*}$outside -max 200 [get_ports req_wake]
 set_output_delay {*}$outside -max 504 [all_outputs]
 set_output_delay {*}$outside -min 0   [all_outputs]
