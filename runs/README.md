@@ -33,6 +33,10 @@ runs R28 to R31 were made from clean builds on this one.
 | top R29 | umq_top | routed | -134.2 | -0.71 | +15.0 | 0 | 0 | - | gate moved to its registers: -133.1 |
 | top R30 | umq_top | routed | -275.4 | -1.26 | +13.6 | 0 | 0 | - | gate split in three: -275.3, dropped |
 | top R31 | umq_top | routed, GDS, full sign-off | +10.5 | 0 | +13.9 | 0 | 0 (deck) | 27,929 own cells, 2,353 hold buffers, 16.0% SLVT | RTL a8e12e4 (station valid bits ungated) |
+| slice 26 | umq_slice | routed, GDS, sign-off timing | +21.6 (sign-off) | 0 | +12.4 FF | 0 | not run | 728 hold buffers | scan chains reordered by clock leaf after the tree, from slice run 25's placement |
+| slice 27 | umq_slice | routed, GDS | - | - | - | 0 | not run | 926 hold buffers | outputs held 30 ps (trial, not kept) |
+| top R32 | umq_top | routed, GDS | +17.5 | 0 | +12.9 | 0 | not run | 2,315 hold buffers | hold margin 0 ps at global routing (trial, not kept) |
+| top R33 | umq_top | routed, GDS | +10.7 | 0 | +11.2 | 0 | not run | 1,012 hold buffers; bus plan 436 of 437 (latency item unread) | spine bus layers and delay-cell removal with slice run 27's views (trial)
 | H1 | both | synthesis, hierarchy kept | -4 slice, +2 top (synthesis estimate) | - | - | - | - | 52,705 slice and 18,006 top cells, counted by structure | 7f3e24e, RTL a8e12e4 |
 
 
