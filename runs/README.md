@@ -42,7 +42,7 @@ runs R28 to R31 were made from clean builds on this one.
 
 Records: [slice placement](slice_placement.rst), [top placement](top_placement.rst),
 [slice clock tree and route](slice_route.rst), [top clock tree and route](top_route.rst),
-[throughput](throughput.rst), [size](size.rst), [mutants](mutants.rst). Sign-off excerpts, written by
+[throughput](throughput.rst), [size](size.rst), [mutants](mutants.rst), [hold buffers](hold_buffers.rst), [top IR drop](top_ir.rst). Sign-off excerpts, written by
 `scripts/report_excerpt.py` from each run's report: [slice run 25](signoff_umq_slice.txt),
 [top run R31](signoff_umq_top.txt). `signoff.csv` holds the figures that
 `signoff run --record` wrote.
