@@ -679,6 +679,29 @@ module umq_tb;
   // Case file
   // -------------------------------------------------------------------------
 
+  // A run may name one more case file (+also=NAME), read after its own
+  string cases_dir;
+  string also_name = "";
+  string also_missing = "";
+
+  function automatic bit open_also(inout int file, output string line);
+    string path;
+    line = "";
+    if (also_name == "")
+      return 1'b0;
+    path = {cases_dir, "/", also_name, ".txt"};
+    also_name = "";
+    $fclose(file);
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      also_missing = path;
+      return 1'b0;
+    end
+    $display("run %s continues from %s", test_name, path);
+    case_line = 0;
+    return $fgets(line, file) > 0;
+  endfunction
+
   initial begin
     int          file;
     string       path;
@@ -700,6 +723,8 @@ module umq_tb;
       test_name = "random";
     if (!$value$plusargs("cases=%s", path))
       path = "tests/cases";
+    cases_dir = path;
+    void'($value$plusargs("also=%s", also_name));
     path = {path, "/", test_name, ".txt"};
     $display("run %s from %s, clk %0.3f ns", test_name, path, period_ns);
     file = $fopen(path, "r");
@@ -714,7 +739,7 @@ module umq_tb;
     rst_n = 1'b1;
     @(clk_drive);
 
-    while (file != 0 && $fgets(line, file) > 0) begin
+    while (file != 0 && ($fgets(line, file) > 0 || open_also(file, line))) begin
       case_line++;
       if (line.len() < 1)
         continue;
@@ -823,6 +848,8 @@ module umq_tb;
     end
     if (file != 0)
       $fclose(file);
+    if (also_missing != "")
+      fail($sformatf("cannot read %s", also_missing));
 
     // end of run
     drain();
