@@ -62,7 +62,7 @@
       "+test=sustained",
       "+test=idle",
       "+test=latency",
-      "+test=hazards",
+      "+test=hazards +also=anyorder",
       "+test=backpressure",
       "+test=capacity",
       "+test=ageing",

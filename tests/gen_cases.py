@@ -1410,6 +1410,403 @@ RUNS = [case_sustained, case_idle, case_latency, case_hazards, case_backpressure
         case_errors_apb, case_random]
 
 
+# -----------------------------------------------------------------------------
+# Any-source order cases
+# -----------------------------------------------------------------------------
+# The hazards run reads this file after its own (+also=anyorder). Sources 0
+# and 8 lie in slice 0, source 1 in slice 1, and every event of a sequence
+# follows the one before in the next cycle.
+
+ORDER_BURST_SOURCE = 7
+ORDER_BURST_TAG    = 0x0077
+ORDER_BURST        = 6
+
+
+def order_handle(result):
+    return decode_result(result)["handle"]
+
+
+def order_expect(result, kind, handle=None, entry=None):
+    fields = decode_result(result)
+    assert fields["kind"] == kind, f"kind {fields['kind']}, expected {kind}"
+    if handle is not None:
+        assert fields["handle"] == handle, f"handle {fields['handle']:x}, expected {handle:x}"
+    if entry is not None:
+        assert fields["info"] >> 8 == entry, f"entry {fields['info'] >> 8}, expected {entry}"
+
+
+def order_live(case):
+    return [header.handle for header in case.model.live_headers()]
+
+
+def order_any(case):
+    return case.receive(0, 0, 1, 1)
+
+
+def order_clean(case):
+    # Fixed receives empty the block, and an any-source receive that finds
+    # nothing frees the entry that the last any-source match still holds.
+    case.drain()
+    case.drain_all()
+    order_expect(order_any(case), NO_MATCH)
+    case.drain()
+    assert not case.model.live_headers()
+
+
+def order_burst_fill(case, burst):
+    # Headers of one key in slice 7, received just ahead of the first
+    # any-source receive. Each receive waits for the one before, so slice 7
+    # replies to the any-source receive late and its verdict reaches the
+    # other slices long after their own replies.
+    if burst:
+        for _ in range(ORDER_BURST):
+            case.insert(ORDER_BURST_SOURCE, ORDER_BURST_TAG)
+        case.drain()
+
+
+def order_burst(case, burst):
+    if burst:
+        for _ in range(ORDER_BURST):
+            order_expect(case.receive(ORDER_BURST_SOURCE, ORDER_BURST_TAG), MATCHED)
+
+
+def order_b8(case, burst):
+    order_burst_fill(case, burst)
+    a = order_handle(case.insert(0, 0))
+    b = order_handle(case.insert(0, 1))
+    order_burst(case, burst)
+    order_expect(order_any(case), MATCHED, a)
+    order_expect(order_any(case), MATCHED, b)
+    c = order_handle(case.insert(0, 1))
+    order_expect(case.receive(0, 0, 0, 1), MATCHED, c)
+
+
+def order_b9(case, burst):
+    order_burst_fill(case, burst)
+    a = order_handle(case.insert(0, 1))
+    order_burst(case, burst)
+    order_expect(order_any(case), MATCHED, a)
+    order_expect(order_any(case), NO_MATCH)
+    order_expect(case.insert(8, 0), STORED, entry=0)
+
+
+def order_b10(case, burst):
+    order_burst_fill(case, burst)
+    a = order_handle(case.insert(0, 0))
+    x = order_handle(case.insert(1, 0))
+    order_expect(case.insert(8, 0), STORED, entry=1)
+    order_burst(case, burst)
+    order_expect(order_any(case), MATCHED, a)
+    order_expect(order_any(case), MATCHED, x)
+    order_expect(case.insert(0, 1), STORED, entry=0)
+
+
+def order_b11(case, burst):
+    order_burst_fill(case, burst)
+    z = order_handle(case.insert(1, 0))
+    a = order_handle(case.insert(0, 0))
+    order_burst(case, burst)
+    order_expect(order_any(case), MATCHED, z)
+    a2 = order_handle(case.insert(0, 0))
+    order_expect(order_any(case), MATCHED, a)
+    order_expect(order_any(case), MATCHED, a2)
+
+
+def order_b12(case, burst):
+    order_burst_fill(case, burst)
+    z = order_handle(case.insert(1, 0))
+    a = order_handle(case.insert(0, 1))
+    order_burst(case, burst)
+    order_expect(order_any(case), MATCHED, z)
+    b = order_handle(case.insert(8, 0))
+    order_expect(order_any(case), MATCHED, a)
+    order_expect(case.receive(8, 0), MATCHED, b)
+
+
+# Two headers in every slice, the second placed where the next oldest can
+# lie: the same key, a tag that leaves the path at each tag level, another
+# source of the same SRC node or of another node, or nothing.
+ORDER_PAIRS = [
+    (0x000, 0x1234, 0x000, 0x1234),
+    (0x009, 0x1234, 0x009, 0x2234),
+    (0x012, 0x1234, 0x012, 0x1334),
+    (0x01B, 0x1234, 0x01B, 0x1244),
+    (0x024, 0x1234, 0x024, 0x1235),
+    (0x02D, 0x0005, 0x03D, 0x0005),
+    (0x036, 0x0006, 0x9F6, 0x0006),
+    (0x03F, 0x0007, None, None),
+]
+
+
+def order_next_oldest(case, burst):
+    rng = case.rng
+    headers = []
+    for src, tag, second_src, second_tag in ORDER_PAIRS:
+        headers.append((src, tag))
+        if second_src is not None:
+            headers.append((second_src, second_tag))
+    # Interleave so that winners move between slices and sometimes stay
+    shuffled = list(range(len(headers)))
+    rng.shuffle(shuffled)
+    for order in (shuffled, list(reversed(range(len(headers))))):
+        order_burst_fill(case, burst)
+        for index in order:
+            case.insert(*headers[index])
+        order_burst(case, burst)
+        for _ in range(len(headers)):
+            order_expect(order_any(case), MATCHED)
+        order_expect(order_any(case), NO_MATCH)
+        case.drain()
+
+
+def order_second_removed(case, burst):
+    # A wins, then B, its successor or the next oldest of its source, wins
+    # the second receive. B is then gone for every later event, and its
+    # entry stays taken until the third receive.
+    for second_tag in (0x0040, 0x0041, 0x1040):
+        order_burst_fill(case, burst)
+        a = order_handle(case.insert(0, 0x0040))
+        b = order_handle(case.insert(0, second_tag))
+        b2 = order_handle(case.insert(0, second_tag))
+        d = order_handle(case.insert(1, 0x0040))
+        b_info = case.stored_info(b)
+        order_burst(case, burst)
+        order_expect(order_any(case), MATCHED, a)
+        order_expect(order_any(case), MATCHED, b)
+        order_expect(case.cancel_raw(0, second_tag, b, b_info[3], b_info[4]), NOT_FOUND)
+        order_expect(case.insert(0, second_tag), STORED, entry=0)
+        order_expect(case.receive(0, second_tag), MATCHED, b2)
+        order_expect(order_any(case), MATCHED, d)
+        order_expect(case.insert(0, 0x0777), STORED, entry=1)
+        order_clean(case)
+    # A loses to an older header of slice 1, so A stays and B does not
+    # leave before it.
+    order_burst_fill(case, burst)
+    c = order_handle(case.insert(1, 0x0040))
+    a = order_handle(case.insert(0, 0x0040))
+    b = order_handle(case.insert(0, 0x0040))
+    order_burst(case, burst)
+    order_expect(order_any(case), MATCHED, c)
+    order_expect(order_any(case), MATCHED, a)
+    order_expect(case.receive(0, 0x0040), MATCHED, b)
+
+
+def order_cancel_held(case, burst):
+    # A is the oldest of slice 0 and B the next. C in slice 1 is older in
+    # the variants where A loses.
+    for variant in range(5):
+        order_burst_fill(case, burst)
+        c = order_handle(case.insert(1, 0x0050)) if variant in (2, 3) else None
+        a = order_handle(case.insert(0, 0x0050))
+        b = order_handle(case.insert(0, 0x0051))
+        b2 = order_handle(case.insert(8, 0x0050))
+        a_info = case.stored_info(a)
+        b_info = case.stored_info(b)
+        order_burst(case, burst)
+        if variant == 0:
+            order_expect(order_any(case), MATCHED, a)
+            order_expect(order_any(case), MATCHED, b)
+            order_expect(case.cancel_raw(0, 0x0050, a, a_info[3], a_info[4]), NOT_FOUND)
+        elif variant == 1:
+            order_expect(order_any(case), MATCHED, a)
+            order_expect(case.cancel_raw(0, 0x0050, a, a_info[3], a_info[4]), NOT_FOUND)
+            order_expect(order_any(case), MATCHED, b)
+        elif variant == 2:
+            order_expect(order_any(case), MATCHED, c)
+            order_expect(case.cancel_raw(0, 0x0050, a, a_info[3], a_info[4]), CANCELLED, a)
+            order_expect(order_any(case), MATCHED, b)
+        elif variant == 3:
+            order_expect(order_any(case), MATCHED, c)
+            order_expect(order_any(case), MATCHED, a)
+            order_expect(case.cancel_raw(0, 0x0050, a, a_info[3], a_info[4]), NOT_FOUND)
+        else:
+            order_expect(order_any(case), MATCHED, a)
+            order_expect(case.cancel_raw(0, 0x0051, b, b_info[3], b_info[4]), CANCELLED, b)
+            order_expect(order_any(case), MATCHED, b2)
+        order_any(case)
+        order_clean(case)
+
+
+def order_insert_between(case, burst):
+    # An insert between two any-source receives: to the held candidate's
+    # key, to a new source of its slice, and into a slice left empty.
+    for target in ((0, 0x0060), (0x048, 0x0060), (0x002, 0x0061)):
+        order_burst_fill(case, burst)
+        a = order_handle(case.insert(0, 0x0060))
+        d = order_handle(case.insert(1, 0x0060))
+        order_burst(case, burst)
+        order_expect(order_any(case), MATCHED, a)
+        order_expect(case.insert(*target), STORED, entry=0 if target[0] & 7 else 1)
+        order_expect(order_any(case), MATCHED, d)
+        order_any(case)
+        order_clean(case)
+    # The held candidate is the only header: the second receive must find
+    # the insert that follows the first.
+    order_burst_fill(case, burst)
+    a = order_handle(case.insert(0, 0x0062))
+    order_burst(case, burst)
+    order_expect(order_any(case), MATCHED, a)
+    x = order_handle(case.insert(0, 0x0062))
+    order_expect(order_any(case), MATCHED, x)
+
+
+def order_spill_between(case, burst):
+    # After a count load, an insert between two any-source receives spills
+    # the headers 2^23 inserts older than its stamp, which may include the
+    # next oldest of the held candidate's slice.
+    for aged in (1, 2):
+        order_burst_fill(case, burst)
+        h1 = order_handle(case.insert(0, 0x0070))
+        h2 = order_handle(case.insert(1, 0x0070))
+        h3 = order_handle(case.insert(8, 0x0070))
+        h4 = order_handle(case.insert(2, 0x0070))
+        case.count_load((case.stamp_of(h1) + aged + AGE_LIMIT) % STAMP_MOD)
+        order_burst(case, burst)
+        order_expect(order_any(case), MATCHED, h1)
+        case.insert(0x0A3, 0x0071)
+        assert h2 not in order_live(case)
+        order_expect(order_any(case), MATCHED, h3 if aged == 1 else h4)
+        order_clean(case)
+
+
+def order_fixed_behind(case, burst):
+    # Fixed-source requests of the held candidate's source, of another
+    # source of its slice and of another slice, just behind the any-source
+    # receives or between them.
+    for variant in range(2):
+        order_burst_fill(case, burst)
+        a = order_handle(case.insert(0, 0x0080))
+        d = order_handle(case.insert(1, 0x0080))
+        b = order_handle(case.insert(0, 0x0080))
+        c = order_handle(case.insert(8, 0x0081))
+        e = order_handle(case.insert(0, 0x0082))
+        f = order_handle(case.insert(0, 0x0080))
+        g = order_handle(case.insert(1, 0x0080))
+        order_burst(case, burst)
+        order_expect(order_any(case), MATCHED, a)
+        if variant == 0:
+            order_expect(order_any(case), MATCHED, d)
+            order_expect(case.receive(0, 0x0080), MATCHED, b)
+        else:
+            order_expect(case.receive(0, 0x0080), MATCHED, b)
+            order_expect(order_any(case), MATCHED, d)
+        order_expect(case.receive(0, 0, 0, 1), MATCHED, e)
+        order_expect(case.receive(8, 0x0081), MATCHED, c)
+        order_expect(case.receive(1, 0x0080), MATCHED, g)
+        order_expect(case.cancel_raw(0, 0x0080, f, *case.stored_info(f)[3:5]), CANCELLED, f)
+        order_expect(order_any(case), NO_MATCH)
+        case.drain()
+
+
+def order_back_to_back(case, burst):
+    # Headers spread over every slice, then as many any-source receives in
+    # a row, and one more that finds nothing.
+    rng = case.rng
+    for count in (12, 24):
+        order_burst_fill(case, burst)
+        for _ in range(count):
+            slice_index = rng.randrange(8)
+            src = (rng.randrange(64) << 3) | slice_index
+            case.insert(src, rng.choice([0x0000, 0x0001, 0x0010, 0x0100, 0x1000]))
+        order_burst(case, burst)
+        for _ in range(count):
+            order_expect(order_any(case), MATCHED)
+        order_expect(order_any(case), NO_MATCH)
+        case.drain()
+
+
+def order_stalled_results(case, burst):
+    # The results stall while older fixed receives and inserts wait ahead of
+    # the any-source receives, so the receives' winners are known long
+    # before their results may leave.
+    order_burst_fill(case, burst)
+    case.ready(2, 80, 4000)
+    case.reserved()
+    for n in range(3):
+        case.insert(0x0C0 + n, 0x0090)
+    a = order_handle(case.insert(0x010, 0x0090))
+    b = order_handle(case.insert(0x018, 0x0090))
+    order_burst(case, burst)
+    for n in range(3):
+        case.receive(0x0C0 + n, 0x0090)
+    order_expect(order_any(case), MATCHED, a)
+    case.insert(0x0D5, 0x0091)
+    order_expect(order_any(case), MATCHED, b)
+    case.receive(0x0D5, 0x0091)
+    order_expect(order_any(case), NO_MATCH)
+    case.drain()
+    case.ready(0)
+
+
+def order_stamp_wrap(case, burst):
+    # Stamps run through 2^24 - 1 to 0 while the headers are stored, with
+    # the younger stamps in the lower slices, so an unsigned compare picks
+    # the wrong one. Then, while the oldest is the held candidate, an insert
+    # exactly 2^23 past the second oldest spills it between two any-source
+    # receives and keeps the third.
+    fill = ORDER_BURST if burst else 0
+    case.count_load(STAMP_MOD - 5 - fill)
+    order_burst_fill(case, burst)
+    handles = []
+    for n in range(10):
+        handles.append(order_handle(case.insert((n << 3) | ((9 - n) % 8), 0x00A0)))
+    order_burst(case, burst)
+    for n in range(4):
+        order_expect(order_any(case), MATCHED, handles[n])
+    order_expect(case.cancel_handle(handles[5]), CANCELLED, handles[5])
+    order_expect(order_any(case), MATCHED, handles[4])
+    order_expect(order_any(case), MATCHED, handles[6])
+    order_clean(case)
+    case.count_load(STAMP_MOD - 3 - fill)
+    order_burst_fill(case, burst)
+    old = order_handle(case.insert(0x003, 0x00A1))
+    young = order_handle(case.insert(0x00B, 0x00A1))
+    keep = order_handle(case.insert(0x004, 0x00A1))
+    case.count_load((case.stamp_of(old) + 1 + AGE_LIMIT) % STAMP_MOD)
+    order_burst(case, burst)
+    order_expect(order_any(case), MATCHED, old)
+    order_expect(case.insert(0x013, 0x00A1), STORED)
+    assert young not in order_live(case)
+    order_expect(order_any(case), MATCHED, keep)
+    order_clean(case)
+
+
+ORDER_CASES = [
+    ("B8", order_b8),
+    ("B9", order_b9),
+    ("B10", order_b10),
+    ("B11", order_b11),
+    ("B12", order_b12),
+    ("held candidate and next oldest in every slice", order_next_oldest),
+    ("commit of the second offer's header", order_second_removed),
+    ("cancel of the held candidate's header", order_cancel_held),
+    ("insert between two any-source receives", order_insert_between),
+    ("spill between two any-source receives", order_spill_between),
+    ("fixed-source requests behind any-source receives", order_fixed_behind),
+    ("any-source receives back to back", order_back_to_back),
+    ("winners known while older results wait", order_stalled_results),
+    ("stamps across the wrap", order_stamp_wrap),
+]
+
+
+def case_anyorder():
+    case = Case("anyorder", 113)
+    case.gaps(0)
+    case.ready(0)
+    case.drain()
+    case.core_reset(2, 12)
+    for name, build in ORDER_CASES:
+        for burst in (False, True):
+            case.section(f"{name}{', slice 7 busy' if burst else ''}")
+            build(case, burst)
+            order_clean(case)
+    case.check_counters()
+    return case
+
+
+RUNS.append(case_anyorder)
+
+
 def main():
     global CASES
     if len(sys.argv) > 1:
