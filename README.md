@@ -81,6 +81,7 @@ Other targets:
 | `make place-top`    | top synthesis, floorplan, power grid, placement and scan   |
 | `make cts-top route-top final-top views-top` | top clock trunk and trees, routing with its repair on the routed wires, GDS and views |
 | `make early-top`    | early sign-off of the top on its synthesized netlist       |
+| `make handoff`      | both levels from a clean checkout to GDS, every hand-off view into `build/handoff/` with a manifest, and a read-back of each view |
 | `make signoff`      | both levels from a clean checkout to GDS, `signoff run` at each level, then every check below |
 | `make scan-shift-slice`, `make scan-shift-top` | scan shift simulation through every chain |
 | `make four-state`   | four-state reset simulation of the top                     |
@@ -105,7 +106,9 @@ top netlist without the top module; the top's IR drop on top run R24
 SLVT (64.62%) and on a netlist of unknown cells; the utilization on a DEF
 without components; the bus plan on the routed top (39 items fail, listed
 under open items); the report excerpt on a report without checks; flat
-timing on a top netlist without the top module.
+timing on a top netlist without the top module; the hand-off read-back on a
+truncated LEF, Liberty view, SPEF and GDS, and on a mode constraint that
+names a missing port.
 
 ## Tools
 
@@ -122,10 +125,12 @@ with pytest, and rumur for `make model`.
 Every miss stands in `signoff/pending` with its figure. At the top (run
 R31), `signoff run` fails or leaves open:
 
-- `mutants` (function): 25 of 30 mutants caught, against 26; the same
-  five survivors as at commit 37f2a0f (reset values of state written before
-  use, a field that no walk reads, a cached reply's source field that
-  equals the request's). Control mutants pass (14 of 20). Open in
+- `mutants` (function): 25 of 30 mutants caught, against 26, with the
+  bench cases of commit 0dc3e6b as in run R31. None of the five survivors
+  changes what the ports show (reset values of state written before it is
+  read, a source taken only into an empty issue slot, a reply field that
+  toggles only while its valid bit is low), as `runs/mutants.rst` works
+  out. Control mutants pass (16 of 20, 14 in run R31). Open in
   `signoff/pending`.
 - `ir` (layout): 6.13% on VDD and 6.36% on VSS against 1.5%. Sign-off
   gives each hardened slice one supply terminal at its centre; the
