@@ -1686,7 +1686,8 @@ def order_next_oldest(case, burst):
         headers.append((src, tag))
         if second_src is not None:
             headers.append((second_src, second_tag))
-    # Interleave so that winners move between slices and sometimes stay
+    # The shuffled order moves winners between slices, and the reversed
+    # list keeps each slice's pair together, so one slice wins twice in a row
     shuffled = list(range(len(headers)))
     rng.shuffle(shuffled)
     for order in (shuffled, list(reversed(range(len(headers))))):
