@@ -157,6 +157,17 @@ export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 
 # -----------------------------------------------------------------------------
+# Spine buses
+# -----------------------------------------------------------------------------
+# Bus nets that can carry a long run are held to the bus plan's long-run
+# layers once the global route stage has repaired, and are routed globally
+# again. Buffers that later repairs add pass the hold on to the nets behind
+# them.
+export POST_GLOBAL_ROUTE_TCL = $(UMQ_TOP_DIR)/bus_layers.tcl
+export BUS_LAYERS            = M4-M7
+export BUS_HOLD_SPAN         = 40
+
+# -----------------------------------------------------------------------------
 # Routing and finishing
 # -----------------------------------------------------------------------------
 # Last repair on the routed wires, with the cuts' resistance in ohms
