@@ -70,7 +70,9 @@ port  ports of the top, on its south edge
 The top routes signals on M2 to M7. Inside the spine every layer from M2 to
 M7 is open, and over a slice only M6 and M7, because the slice routes on M1
 to M5. A long run of a bus between two zones is planned on M4 to M7, with
-its vertical runs on M5 and M7. The rules that the check applies are listed
+its vertical runs on M5 and M7. The layout flow holds every bus net whose
+pins span 40 um or more to M4-M7, and the last short way into a pin may
+leave that range. The rules that the check applies are listed
 below: a wire segment of at least the long-run length is a long run, no
 shape below the over-a-slice layers may lie more than the pin reach inside
 a slice's outline, and vias may reach the pin layer to meet cell pins.
@@ -88,15 +90,83 @@ The length of a hop is the Manhattan distance from the lane centre, or from
 the centre of the south end (on the spine's centre line, 50 um above pair
 0), to the nearest and to the farthest pin or lane that it serves. Ports sit
 on the south edge, 23.76 um below pair 0, at the offsets from the spine's
-centre line that the pin script sets. Repeaters are counted on each path
-from a launching register, pin or port to a capturing one, buffers and
-inverters alike. The planned range runs from one repeater per 300 um of the
-shortest path to one per 100 um of the longest, plus two for the inverter
-after a QN output, a port buffer or hold buffers. The spine reset reaches
-about 190 gates and ``scan_en`` about 8,700 pins, so their hops allow two and
-three more levels for a buffer tree with a fan-out of about 20. A hop inside
-one zone has no length, and its repeaters are not planned. Lengths and
-repeater ranges are estimates from the floorplan.
+centre line that the pin script sets. A hop inside one zone has no length,
+and its repeaters are not planned. Lengths are estimates from the
+floorplan.
+
+Repeaters are counted on each path from a launching register, pin or port to
+a capturing one, buffers and inverters alike. Their number follows from the
+resistance and capacitance of the wire and from the limits that the repairs
+keep. The design repair places them before routing, on one estimated wire
+for every layer. A driver of slew slope k and intrinsic slew t0 into a wire
+of length L, with resistance r and capacitance c per um and a load C of a
+few pins (2 fF), gives a slew at the far end of about
+
+    t0 + k (cL + C) + 2.2 rL (cL/2 + C)
+
+and the repairs keep this at 288 ps, the libraries' 320 ps less their 10%
+margin. The reach of a driver is the length at which it meets that slew.
+The capacitance limits would allow longer wires and never bind. The setup
+repair spaces repeaters at the delay-optimal distance sqrt(2 ti / rc), ti
+being the buffer's intrinsic delay. The values below are taken at SS from
+the platform's wire values and the libraries as the flow reads them.
+
+============================================ ==========================
+Quantity                                     Value
+============================================ ==========================
+wire before routing, every layer             32.3 ohm/um, 0.173 fF/um
+M5 wire                                      19.3 ohm/um, 0.172 fF/um
+M7 wire                                      12.5 ohm/um, 0.147 fF/um
+slew kept by the repairs                     288 ps
+slew slope, intrinsic slew of SDFHx1         14.0 ps/fF, 18 ps
+slew slope, intrinsic slew of BUFx2          7.09 ps/fF, 7 ps
+slew slope, intrinsic slew of BUFx4          3.59 ps/fF, 11 ps
+slew slope, intrinsic slew of BUFx12f        1.28 ps/fF, 7 ps
+intrinsic delay of BUFx2, BUFx4              25 ps, 34 ps
+reach of SDFHx1 before routing               79 um
+reach of BUFx2 before routing                125 um
+reach of BUFx4 before routing, on M5, on M7  156 um, 193 um, 249 um
+reach of BUFx12f on M7                       316 um
+reach of BUFx2 at its 92 fF limit            520 um
+delay-optimal spacing of BUFx2, BUFx4        94 um, 111 um
+delay of a BUFx2 delay cell at FF            14 ps
+hold margin of the repairs                   15 ps
+============================================ ==========================
+
+The fewest repeaters on a path follow from the longest reach, 316 um, so
+the plan allows one per 300 um of the shortest path. The most follow from
+the delay-optimal spacing of 94 to 111 um, so the plan allows one per 100 um
+of the longest path. To these come:
+
+- two for the inverter after a QN output and a port buffer;
+- the levels of a buffer tree with a fan-out of about 20 where a net reaches
+  many loads, two for the spine reset's 190 gates and four for the 8,700
+  pins of ``scan_en``;
+- inverters that synthesis left in a hop's logic, one on CTL.1 and five in
+  the APB decode on APB.1;
+- the delay cells that hold needs.
+
+A hop whose capturing clock comes later than its launching one at FF needs
+delay cells. Their number is found on the placed top with the clock tree
+built, before any routing, at FF with placement parasitics: the worst hold
+slack s0 of a hop's capture points, with the delay of every delay cell taken
+off its path, is closed to the repairs' margin by cells of 14 ps, which
+takes ceil((15 - s0) / 14) of them. The hops that need any are listed below.
+The figures are from the tree of runs B1 to B3.
+
+====== ============================= ===========
+Hop    Hold slack without cells, ps  Delay cells
+====== ============================= ===========
+REQ.1  -42.0                         5
+REQ.3  -19.2                         3
+WAKE.2 -11.3                         2
+RSP.1  -11.8                         2
+RES.4  -11.5                         2
+CMT.2  13.2                          1
+STS.1  -11.1                         2
+STS.2  2.4                           1
+CTL.1  -14.4                         3
+====== ============================= ===========
 
 3. Stations and cycles
 ======================
@@ -149,10 +219,10 @@ register of the intake and is listed with the bus.
 ===== ========= ============= =========== ========= ====== ========= ============ ====== ====
 Hop   From      To            Length (um) Repeaters Layers Long runs Feedthroughs Cycles Path
 ===== ========= ============= =========== ========= ====== ========= ============ ====== ====
-REQ.1 ev_in     input         80-138      0-4       M2-M7  --        none         0      both
+REQ.1 ev_in     input         80-138      0-9       M2-M7  --        none         0      both
 REQ.2 input     req_south     --          --        M2-M7  --        none         1      both
       count
-REQ.3 req_south req_near      175         0-4       M2-M7  M4-M7     none         1      near
+REQ.3 req_south req_near      175         0-7       M2-M7  M4-M7     none         1      near
 REQ.4 req_near  req_pins_near 23-244      0-5       M2-M7  M4-M7     none         1      near
 REQ.5 req_south req_far       629         2-9       M2-M7  M4-M7     none         1      far
 REQ.6 req_far   req_pins_far  23-244      0-5       M2-M7  M4-M7     none         1      far
@@ -187,7 +257,7 @@ Hop    From              To             Length (um) Repeaters Layers Long runs F
 WAKE.1 ev_in input count wake_south     --          --        M2-M7  --        none         0      --
        sts_south_near
        sts_south_far
-WAKE.2 wake_south        wake_near      175         0-4       M2-M7  M4-M7     none         1      --
+WAKE.2 wake_south        wake_near      175         0-6       M2-M7  M4-M7     none         1      --
 WAKE.3 wake_near         wake_pins_near 120-147     0-4       M2-M7  M4-M7     none         1      --
 WAKE.4 wake_south        wake_far       629         2-9       M2-M7  M4-M7     none         1      --
 WAKE.5 wake_far          wake_pins_far  120-147     0-4       M2-M7  M4-M7     none         1      --
@@ -227,8 +297,11 @@ its station, which registers them and passes them to that slice's reply
 queue at the south end. A reply that reaches an empty queue is written
 straight into its head register, so the bus spends 2 cycles. The far
 station's reply lane sits at the boundary of pairs 1 and 2, so the replies of
-pair 3 run the longest hop of any slice output. The stations are listed
-below.
+pair 3 run the longest hop of any slice output. Each reply bit reaches the
+head and the eight entries of its queue, and the queues' 2,532 registers
+fill the south end, so the longest path of the hops into them runs to the
+south end's farthest corner, 130 um beyond its centre. The stations are
+listed below.
 
 ============= ===== ==== ===== ====================
 Station       Zone  Edge Count Registers or pins
@@ -252,10 +325,10 @@ The hops of the reply bus are listed below.
 ===== ============= ========== =========== ========= ====== ========= ============ ====== ====
 Hop   From          To         Length (um) Repeaters Layers Long runs Feedthroughs Cycles Path
 ===== ============= ========== =========== ========= ====== ========= ============ ====== ====
-RSP.1 rsp_pins_near rsp_near   23-244      0-5       M2-M7  M4-M7     none         1      near
-RSP.2 rsp_near      queue_near 175         0-4       M2-M7  M4-M7     none         1      near
+RSP.1 rsp_pins_near rsp_near   23-244      0-7       M2-M7  M4-M7     none         1      near
+RSP.2 rsp_near      queue_near 175-305     0-6       M2-M7  M4-M7     none         1      near
 RSP.3 rsp_pins_far  rsp_far    165-471     0-7       M2-M7  M4-M7     none         1      far
-RSP.4 rsp_far       queue_far  402         1-7       M2-M7  M4-M7     none         1      far
+RSP.4 rsp_far       queue_far  402-532     1-8       M2-M7  M4-M7     none         1      far
 ===== ============= ========== =========== ========= ====== ========= ============ ====== ====
 
 8. Reduction and result (RES)
@@ -292,7 +365,7 @@ RES.1 queue_near      result  --          --        M2-M7  --        none       
       queue_far order
 RES.2 result          output  --          --        M2-M7  --        none         1      both
 RES.3 output          res_out 80-138      0-4       M2-M7  --        none         0      both
-RES.4 res_rdy         out_ctl 80-138      0-4       M2-M7  --        none         --     --
+RES.4 res_rdy         out_ctl 80-138      0-6       M2-M7  --        none         --     --
 ===== =============== ======= =========== ========= ====== ========= ============ ====== ====
 
 9. Verdict bus (CMT)
@@ -324,7 +397,7 @@ Hop   From            To            Length (um) Repeaters Layers Long runs Feedt
 ===== =============== ============= =========== ========= ====== ========= ============ ====== ====
 CMT.1 queue_near      cmt_south     --          --        M2-M7  --        none         1      --
       queue_far order
-CMT.2 cmt_south       cmt_near      175         0-4       M2-M7  M4-M7     none         1      --
+CMT.2 cmt_south       cmt_near      175         0-5       M2-M7  M4-M7     none         1      --
 CMT.3 cmt_near        cmt_pins_near 121-146     0-4       M2-M7  M4-M7     none         1      --
 CMT.4 cmt_south       cmt_far       629         2-9       M2-M7  M4-M7     none         1      --
 CMT.5 cmt_far         cmt_pins_far  121-146     0-4       M2-M7  M4-M7     none         1      --
@@ -356,8 +429,8 @@ The hops of the status bus are listed below.
 ===== ============== ============== =========== ========= ====== ========= ============ ====== ====
 Hop   From           To             Length (um) Repeaters Layers Long runs Feedthroughs Cycles Path
 ===== ============== ============== =========== ========= ====== ========= ============ ====== ====
-STS.1 sts_pins_near  sts_south_near 80-339      0-6       M2-M7  M4-M7     none         1      --
-STS.2 sts_pins_far   sts_far        103-164     0-4       M2-M7  M4-M7     none         1      --
+STS.1 sts_pins_near  sts_south_near 80-339      0-8       M2-M7  M4-M7     none         1      --
+STS.2 sts_pins_far   sts_far        103-164     0-5       M2-M7  M4-M7     none         1      --
 STS.3 sts_far        sts_south_far  629         2-9       M2-M7  M4-M7     none         1      --
 STS.4 sts_south_near flags          --          --        M2-M7  --        none         1      --
       sts_south_far
@@ -417,7 +490,7 @@ RST.6 rst_out_far    rst_pins_far   124-143     0-4       M2-M7  M4-M7     none 
 ===== =========== ============= =========== ========= ====== ========= ============ ====== ====
 Hop   From        To            Length (um) Repeaters Layers Long runs Feedthroughs Cycles Path
 ===== =========== ============= =========== ========= ====== ========= ============ ====== ====
-CTL.1 reset_src   ctl_near      175         0-6       M2-M7  M4-M7     none         1      --
+CTL.1 reset_src   ctl_near      175         0-10      M2-M7  M4-M7     none         1      --
 CTL.2 reset_src   ctl_far_reply 402         1-9       M2-M7  M4-M7     none         1      --
 CTL.3 reset_src   ctl_far       629         2-11      M2-M7  M4-M7     none         1      --
 CTL.4 awake_south awake_gate    629         2-9       M2-M7  M4-M7     none         1      --
@@ -481,7 +554,7 @@ The hops are listed below.
 ===== =========== ============= =========== ========= ====== ========= ============ ====== ====
 Hop   From        To            Length (um) Repeaters Layers Long runs Feedthroughs Cycles Path
 ===== =========== ============= =========== ========= ====== ========= ============ ====== ====
-APB.1 apb_in      apb_write     144-224     0-5       M2-M7  --        none         --     --
+APB.1 apb_in      apb_write     144-224     0-10      M2-M7  --        none         --     --
 APB.2 apb_read    apb_out       144-224     0-5       M2-M7  --        none         --     --
 CFG.1 enable_near sync1_near    175         0-4       M2-M7  M4-M7     none         --     --
 CFG.2 sync1_near  sync2_near    --          --        M2-M7  --        none         1      --
@@ -498,7 +571,7 @@ SCAN.1 scan_in_near       scan_in_pins_near 178-506     0-8       M2-M7  M4-M7  
 SCAN.2 scan_in_far        scan_in_pins_far  632-960     2-12      M2-M7  M4-M7     none         --     --
 SCAN.3 scan_out_pins_near scan_out_near     181-509     0-8       M2-M7  M4-M7     none         --     --
 SCAN.4 scan_out_pins_far  scan_out_far      635-963     2-12      M2-M7  M4-M7     none         --     --
-SCAN.5 scan_enable        scan_en_pins      177-958     0-15      M2-M7  M4-M7     none         --     --
+SCAN.5 scan_enable        scan_en_pins      177-958     0-16      M2-M7  M4-M7     none         --     --
 ====== ================== ================= =========== ========= ====== ========= ============ ====== ====
 
 13. Latency and its check

@@ -25,6 +25,8 @@ TRACE_DEPTH = 48
 
 HEADERS = {
     ("Dimension", "um"): "geometry",
+    ("Quantity", "Value"): "derivation",
+    ("Hop", "Hold slack without cells, ps", "Delay cells"): "derivation",
     ("Rule", "Value"): "rules",
     ("Zone", "Extent"): "zones",
     ("Station", "Zone", "Edge", "Count", "Registers or pins"): "stations",
@@ -159,7 +161,7 @@ def read_plan(path):
             raise ParseError(f"{path}:{table['line']}: table with unknown header {table['header']}")
         for cells, line in table["rows"]:
             where = f"{path}:{line}"
-            if kind == "geometry":
+            if kind in ("geometry", "derivation"):
                 continue
             if kind == "rules":
                 plan["rules"][cells[0]] = cells[1]
