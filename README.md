@@ -97,8 +97,9 @@ removed from the result stage or the slice engine; the power ratio on a
 top netlist without the top module; the top's IR drop on top run R24
 (2.26%, before the M8 and M9 straps were halved in pitch); the threshold share on a netlist with every RVT cell made
 SLVT (64.62%) and on a netlist of unknown cells; the utilization on a DEF
-without components; the bus plan on the routed top (39 items fail, listed
-under open items); the report excerpt on a report without checks; flat
+without components; the bus plan on top run R31 (33 items fail against
+the derived plan: M3 runs where it names upper layers, and rows of delay
+cells beyond the derived count); the report excerpt on a report without checks; flat
 timing on a top netlist without the top module.
 
 ## Tools
@@ -143,9 +144,6 @@ without a colon where sign-off does not judge it:
 
 - Throughput is 0.711 of 0.9 events per cycle (sign-off goal row); three
   attempts are recorded in `runs/throughput.rst`.
-- The bus plan: 39 of 437 items fail on top run R31 (more repeaters than
-  planned on ten buses, runs of 51 to 133 um on M3 where the plan names
-  upper layers); its cycle counts equal the bench's 15-cycle latency.
 - Flat timing judges paths inside the design and across each slice's
   boundary, which all meet; port paths in the flat design read setup
   -38.2 ps and hold down to -16.3 ps, because the port budgets then count
