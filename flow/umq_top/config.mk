@@ -168,7 +168,7 @@ export POST_GLOBAL_ROUTE_TCL = $(UMQ_TOP_DIR)/spine_buses.tcl
 export BUS_DELAY_CELL_SPAN   = 20
 export BUS_HOLD_GUARD        = 2.5
 export BUS_LAYERS            = M4-M7
-export BUS_HOLD_SPAN         = 40
+export BUS_LAYER_SPAN        = 40
 
 # -----------------------------------------------------------------------------
 # Routing and finishing

@@ -153,7 +153,7 @@ utl::info FLW 983 "spine buses: $removed of [llength $delay_cells] delay cells r
 # -----------------------------------------------------------------------------
 # Layers
 # -----------------------------------------------------------------------------
-# A net whose pins lie closer than BUS_HOLD_SPAN in both directions cannot
+# A net whose pins lie closer than BUS_LAYER_SPAN in both directions cannot
 # carry a long run, and is left free for the lower layers. The span is kept
 # under the plan's long run, because the router's detours can reach past
 # the pins' box.
@@ -162,12 +162,12 @@ source $::env(LAYOUT_HOOKS)
 set bus_nets [trace_bus_nets]
 set held {}
 dict for {id net} $bus_nets {
-  if {[pin_span $net] >= $::env(BUS_HOLD_SPAN) * $dbu} {
+  if {[pin_span $net] >= $::env(BUS_LAYER_SPAN) * $dbu} {
     lappend held [$net getName]
   }
 }
 if {[llength $held] == 0} {
-  utl::error FLW 981 "no spine bus net spans $::env(BUS_HOLD_SPAN) um"
+  utl::error FLW 981 "no spine bus net spans $::env(BUS_LAYER_SPAN) um"
 }
 
 umq_hold_net_layers $::env(BUS_LAYERS) $held
