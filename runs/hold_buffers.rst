@@ -150,6 +150,29 @@ the global-route repair set to 0 ps (the routed repair keeps 5 ps). The
 final netlist held 2,315 hold buffers against 2,353, since the padding for
 coupling does not follow the margin. The change was not kept.
 
+3.4 Fix
+-------
+
+The padding is taken off where the routed design shows it is not needed.
+After the global route stage's repairs, the flow removes every delay cell
+between two short spine bus nets whose hold slack exceeds the 15 ps margin
+by 2.5 times the cell's own delay at FF, and routes those nets globally
+again (``flow/umq_top/spine_buses.tcl``, record ``top_bus_plan.rst``). In
+run B3, 1,105 of 1,685 such cells went, the routed repair added three, and
+sign-off's slack check read +4.2 ps setup and +13.5 ps hold at FF. The
+guard for coupling is then thinner on those buses. Sign-off has no
+coupling analysis, so that residual risk is not checked by it.
+
+============================ ========== ==========
+Figure                       R31        B3
+============================ ========== ==========
+top hold buffers             2,353      1,221
+top's own cells, routed      27,929     26,797
+============================ ========== ==========
+
+3.5 Trial of a slice budget
+---------------------------
+
 Slice run 27 and top run R33 tried the other cause: the slice's outputs were
 given a minimum delay of -30 ps (held 30 ps after its mean clock arrival),
 with the reordered chains, and the top was run on those views with the
