@@ -34,3 +34,84 @@ The remaining cause is the slice that wins an any-source receive, which
 cannot answer the next one until its commit, rewrite and new walk, about 15
 cycles, while a slice still waits about 8.5 cycles per any-source request for
 the previous verdict. The target is not met.
+
+Third attempt
+=============
+
+Loss table
+----------
+
+The sustained run at commit 51929f3 was repeated with a monitor bound into
+``umq_top`` (``tb/perf/umq_loss_monitor.sv``, run by
+``scripts/loss_table.sh``; the sign-off bench is unchanged and does not read
+it). In every cycle of the measured window in which the intake issues no
+event, the monitor charges the cycle to one cause: the waiting head of the
+slice whose missing credit stops the intake, or, when that head is not
+waiting, the head of the slice whose reply the result stage waits for
+("behind the result order"), or otherwise the credits held by requests in
+flight. The window held 14,083 cycles for 10,000 events (0.710 events per
+cycle at the intake; the bench printed ``FIGURE events_per_cycle 0.711``),
+so 4,083 cycles were lost, 8.49 per any-source receive (481 in the window).
+The charges are listed below and add up to the 4,083 lost cycles.
+
+============================================== ======= ======= ==============
+Cause of the stall at the intake               Own     Behind  Per any-source
+                                               slice   result  receive
+                                                       order
+============================================== ======= ======= ==============
+verdict wait (any-source head, candidate held) 865     6       1.81
+previous any-source walk in flight             129     123     0.52
+root settling                                  42      27      0.14
+stages 1 and 2 held (lock check of a root      4       0       0.01
+walk)
+root walk waiting to retry behind a lock       19      8       0.06
+source lock of the held candidate              142     0       0.30
+source lock of another walk                    163     15      0.37
+issue slot (a pass issued, or one cycle after  1,452   69      3.16
+an issue)
+pass queue room                                217     20      0.49
+cached reply waiting for older replies         4       0       0.01
+credits held by requests in flight             578     200     1.62
+total                                          3,615   468     8.49
+============================================== ======= ======= ==============
+
+The charge names only the immediate cause. The monitor also counted, in
+every slice, the cycles in which the intake queue's head waited, listed
+below per any-source receive and summed over the eight slices.
+
+============================================== ==================
+Head of a slice waiting for                    Slice-cycles per
+                                               any-source receive
+============================================== ==================
+verdict (any-source head, candidate held)      57.38
+issue slot                                     38.87
+previous any-source walk in flight             6.14
+source lock of the held candidate              4.56
+source lock of another walk                    4.07
+pass queue room                                2.43
+root settling                                  2.13
+root walk retry                                0.83
+cached reply waiting for older replies         0.27
+stages 1 and 2 held                            0.24
+============================================== ==================
+
+Every slice waits about 7.2 cycles per any-source receive for the previous
+verdict, and each such wait holds all younger requests of the slice. They
+then start at one pass every second cycle while the slice also issues its
+write passes, so a slice that has waited drains its backlog slowly, and the
+issue slot is the immediate cause of most stalls. The verdict waits and the
+waits that they leave behind (issue slot, pass queue room, locks of the held
+candidate) together make up 6.42 of the 8.49 cycles. The verdict comes late
+because the result stage reduces an any-source receive only when it reaches
+the head of the order queue. At the intake's limit every event that the credits
+admit stands ahead of it, so the verdict's delay grows with the very backlog
+that the waits create. The time from the eight replies to the verdict was
+not measured in this run. The redesign therefore takes the
+verdict off the order queue and stops the slices from waiting for it
+(specification, section 10.4).
+
+Counterexamples of the pipeline model
+-------------------------------------
+
+The pipeline model with the two-candidate rules is described with the
+models, and its results and counterexamples are listed there.

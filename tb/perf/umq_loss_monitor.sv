@@ -1,0 +1,221 @@
+// ===========================================================================
+// umq_loss_monitor.sv  Lost-cycle causes of the sustained run
+// ===========================================================================
+
+// Bound into umq_top for the loss measurement only; the sign-off bench never
+// reads it. Each cycle of the measured window in which the intake issues no
+// event is charged to one cause, so the causes add up to the lost cycles.
+module umq_loss_monitor #(
+  parameter int FIRST_EVENT = 1601,
+  parameter int LAST_EVENT  = 11600
+) (
+  input logic clk
+);
+
+  // ------------------------------------------------------------------------
+  // Causes
+  // ------------------------------------------------------------------------
+
+  typedef enum int {
+    INTAKE_EMPTY,
+    ORDER_FULL,
+    INTAKE_OTHER,
+    HEAD_VERDICT,
+    HEAD_ANY_WALK,
+    HEAD_SETTLE,
+    HEAD_STAGE2,
+    HEAD_RETRY,
+    HEAD_LOCK_HOLD,
+    HEAD_LOCK,
+    HEAD_SLOT,
+    HEAD_QUEUE,
+    HEAD_CONTEXT,
+    HEAD_CACHE,
+    HEAD_OTHER,
+    CREDITS_FLIGHT,
+    CAUSES
+  } cause_t;
+
+  localparam int ORDER_BASE = CAUSES;
+  localparam int ALL_CAUSES = 2 * CAUSES;
+
+  string cause_name [CAUSES] = '{
+    "intake register empty", "order queue full", "intake other",
+    "verdict wait (any-source head, candidate held)",
+    "previous any-source walk in flight",
+    "root settling",
+    "stages 1 and 2 held (root walk lock check)",
+    "root walk retry behind a lock",
+    "source lock of the held candidate",
+    "source lock of another walk",
+    "issue slot (pass issue or every second cycle)",
+    "pass queue room",
+    "walk contexts",
+    "cached reply waiting for older replies",
+    "slice head other",
+    "credits held by requests in flight"
+  };
+
+  // ------------------------------------------------------------------------
+  // Head state of each slice
+  // ------------------------------------------------------------------------
+
+  int head_cause [8];
+  logic [7:0] head_waiting;
+  int in_queue [8];
+  int in_reply [8];
+
+`define SLICE_HEAD(K) \
+  always_comb begin \
+    head_waiting[K] = u_slice_``K.u_engine.head_valid & ~u_slice_``K.u_engine.head_advance \
+                    & ~u_slice_``K.u_engine.issue_head; \
+    head_cause[K] = HEAD_OTHER; \
+    if (u_slice_``K.u_engine.root_walk_checking) \
+      head_cause[K] = HEAD_STAGE2; \
+    else if (u_slice_``K.u_engine.issued | u_slice_``K.u_engine.pass_any \
+             | (u_slice_``K.u_engine.search_state != 2'd0)) \
+      head_cause[K] = HEAD_SLOT; \
+    else if (~u_slice_``K.u_engine.queue_room) \
+      head_cause[K] = HEAD_QUEUE; \
+    else if (u_slice_``K.u_engine.head_op == 3'd2) begin \
+      if (u_slice_``K.u_engine.cache_valid & ~u_slice_``K.u_engine.hold_source_walk \
+          & u_slice_``K.u_engine.replies_due) \
+        head_cause[K] = HEAD_CACHE; \
+      else if (u_slice_``K.u_engine.hold_valid) \
+        head_cause[K] = HEAD_VERDICT; \
+      else if (u_slice_``K.u_engine.any_in_flight) \
+        head_cause[K] = HEAD_ANY_WALK; \
+      else if (~u_slice_``K.u_engine.root_settled) \
+        head_cause[K] = HEAD_SETTLE; \
+      else if (u_slice_``K.u_engine.retry_wait & u_slice_``K.u_engine.retry_locked) \
+        head_cause[K] = HEAD_RETRY; \
+      else if (~u_slice_``K.u_engine.context_free_any) \
+        head_cause[K] = HEAD_CONTEXT; \
+    end else if (u_slice_``K.u_engine.head_op == 3'd4) begin \
+      if (~u_slice_``K.u_engine.root_settled) \
+        head_cause[K] = HEAD_SETTLE; \
+      else if (u_slice_``K.u_engine.retry_wait & u_slice_``K.u_engine.retry_locked) \
+        head_cause[K] = HEAD_RETRY; \
+    end else if (u_slice_``K.u_engine.head_locked) begin \
+      if (u_slice_``K.u_engine.hold_valid \
+          & (u_slice_``K.u_engine.hold_source == u_slice_``K.u_engine.head_source)) \
+        head_cause[K] = HEAD_LOCK_HOLD; \
+      else \
+        head_cause[K] = HEAD_LOCK; \
+    end else if (~u_slice_``K.u_engine.context_free_any) \
+      head_cause[K] = HEAD_CONTEXT; \
+  end
+
+  `SLICE_HEAD(0)
+  `SLICE_HEAD(1)
+  `SLICE_HEAD(2)
+  `SLICE_HEAD(3)
+  `SLICE_HEAD(4)
+  `SLICE_HEAD(5)
+  `SLICE_HEAD(6)
+  `SLICE_HEAD(7)
+
+  // ------------------------------------------------------------------------
+  // Charge of one cycle
+  // ------------------------------------------------------------------------
+
+  // A slice without credit is charged to its own waiting head. When its head
+  // is not waiting, the credit sits in the south reply queue behind the
+  // result order (charged to what the result stage's head waits for), or in
+  // requests in flight.
+  function automatic int slice_charge(input int k);
+    int j;
+    if (head_waiting[k])
+      return head_cause[k];
+    if (!u_result.fire && u_result.order_ready) begin
+      for (j = 0; j < 8; j++) begin
+        if (((u_result.broadcast && !u_result.reply_ready[j])
+             || (!u_result.broadcast && !u_result.local_head_type
+                 && u_result.head_slice == 3'(j) && !u_result.reply_ready[j]))
+            && head_waiting[j])
+          return ORDER_BASE + head_cause[j];
+      end
+      return ORDER_BASE + CREDITS_FLIGHT;
+    end
+    return CREDITS_FLIGHT;
+  endfunction
+
+  int   accepted;
+  bit   in_window;
+  int   window_cycles;
+  int   window_lost;
+  int   charged [ALL_CAUSES];
+  int   any_events;
+  int   blocker;
+  int   cause;
+  int   head_wait [CAUSES];
+
+  initial begin
+    accepted      = 0;
+    in_window     = 0;
+    window_cycles = 0;
+    window_lost   = 0;
+    any_events    = 0;
+    foreach (charged[i]) charged[i] = 0;
+    foreach (head_wait[i]) head_wait[i] = 0;
+  end
+
+  always @(posedge clk) begin
+    if (u_intake.issue && !u_intake.issue_spill) begin
+      accepted++;
+      if (accepted == FIRST_EVENT)
+        in_window = 1;
+    end
+    if (in_window) begin
+      window_cycles++;
+      if (u_intake.issue && u_intake.is_any)
+        any_events++;
+      for (int k = 0; k < 8; k++)
+        if (head_waiting[k])
+          head_wait[head_cause[k]]++;
+      if (!u_intake.issue) begin
+        window_lost++;
+        if (!u_intake.in_valid)
+          cause = INTAKE_EMPTY;
+        else if (!u_intake.order_room)
+          cause = ORDER_FULL;
+        else if (u_intake.is_any ? !(&u_intake.has_credit) : !u_intake.has_credit[u_intake.target]) begin
+          blocker = u_intake.target;
+          if (u_intake.is_any) begin
+            for (int k = 7; k >= 0; k--)
+              if (!u_intake.has_credit[k])
+                blocker = k;
+          end
+          cause = slice_charge(blocker);
+        end else
+          cause = INTAKE_OTHER;
+        charged[cause]++;
+      end
+      if (accepted == LAST_EVENT && u_intake.issue && !u_intake.issue_spill) begin
+        in_window = 0;
+        report();
+      end
+    end
+  end
+
+  task automatic report();
+    real per_any;
+    $display("LOSS window_cycles %0d events %0d lost %0d any_source %0d events_per_cycle %0.3f",
+             window_cycles, LAST_EVENT - FIRST_EVENT + 1, window_lost, any_events,
+             real'(LAST_EVENT - FIRST_EVENT + 1) / real'(window_cycles));
+    for (int i = 0; i < ALL_CAUSES; i++) begin
+      if (charged[i] != 0)
+        $display("LOSS %-5s %-50s %6d  %6.2f per any-source",
+                 (i >= ORDER_BASE) ? "order" : "own",
+                 cause_name[i % CAUSES], charged[i], real'(charged[i]) / real'(any_events));
+    end
+    for (int i = 0; i < CAUSES; i++) begin
+      if (head_wait[i] != 0)
+        $display("LOSS head  %-50s %6d  %6.2f per any-source, all slices",
+                 cause_name[i], head_wait[i], real'(head_wait[i]) / real'(any_events));
+    end
+  endtask
+
+endmodule
+
+bind umq_top umq_loss_monitor u_loss_monitor (.clk(clk));
