@@ -150,6 +150,22 @@ module umq_loss_monitor #(
   int   cause;
   int   head_wait [CAUSES];
 
+  // Reply-to-verdict time in the slices, and the backlog when a broadcast fires
+  int   reply_time [8][$];
+  longint verdict_delay_sum;
+  int   verdict_delay_count;
+  int   verdict_delay_max;
+  longint backlog_sum;
+  int   backlog_count;
+  int   cycle;
+
+  // Replay of the any-source head waits under the early verdict alone (c)
+  // and with two offers as well (ac), from the measured head arrivals
+  longint replay_now;
+  longint replay_c;
+  longint replay_ac;
+  int     replay_count;
+
   initial begin
     accepted      = 0;
     in_window     = 0;
@@ -158,9 +174,103 @@ module umq_loss_monitor #(
     any_events    = 0;
     foreach (charged[i]) charged[i] = 0;
     foreach (head_wait[i]) head_wait[i] = 0;
+    verdict_delay_sum   = 0;
+    verdict_delay_count = 0;
+    verdict_delay_max   = 0;
+    backlog_sum         = 0;
+    backlog_count       = 0;
+    replay_now          = 0;
+    replay_c            = 0;
+    replay_ac           = 0;
+    replay_count        = 0;
+    cycle               = 0;
   end
 
+`define SLICE_VERDICT(K) \
+  always @(posedge clk) begin \
+    if (u_slice_``K.u_engine.verdict_push | u_slice_``K.u_engine.cache_reply) \
+      reply_time[K].push_back(cycle); \
+    if (u_slice_``K.u_engine.cmt_valid && reply_time[K].size() > 0) begin \
+      int delay; \
+      delay = cycle - reply_time[K].pop_front(); \
+      if (in_window) begin \
+        verdict_delay_sum += delay; \
+        verdict_delay_count++; \
+        if (delay > verdict_delay_max) verdict_delay_max = delay; \
+      end \
+    end \
+  end
+
+  `SLICE_VERDICT(0)
+  `SLICE_VERDICT(1)
+  `SLICE_VERDICT(2)
+  `SLICE_VERDICT(3)
+  `SLICE_VERDICT(4)
+  `SLICE_VERDICT(5)
+  `SLICE_VERDICT(6)
+  `SLICE_VERDICT(7)
+
+`define SLICE_REPLAY(K) \
+  int a_issue_``K = 0, a_reply_``K = 0, last_issue_``K = 0, r_head_``K = -1; \
+  bit a_has_``K = 0, a_commit_``K = 0, a_cached_``K = 0; \
+  always @(posedge clk) begin \
+    int rel_c, rel_ac, done, ready; \
+    if (u_slice_``K.u_engine.head_valid && u_slice_``K.u_engine.head_op == 3'd2 \
+        && u_slice_``K.u_engine.head_any_tag && r_head_``K < 0) \
+      r_head_``K = cycle; \
+    if (u_slice_``K.u_engine.issue.valid && u_slice_``K.u_engine.issue_head \
+        && u_slice_``K.u_engine.issue.op == 3'd2) \
+      last_issue_``K = cycle; \
+    if (u_slice_``K.u_engine.cache_reply) \
+      last_issue_``K = cycle; \
+    if (u_slice_``K.u_engine.verdict_take) \
+      a_commit_``K = u_slice_``K.u_engine.verdict_head_commit; \
+    done = u_slice_``K.u_engine.verdict_push | u_slice_``K.u_engine.cache_reply; \
+    if (done && r_head_``K >= 0) begin \
+      if (!a_has_``K) begin \
+        rel_c  = a_issue_``K + 11; \
+        rel_ac = a_issue_``K + 11; \
+      end else begin \
+        rel_c = a_reply_``K + 5 + (a_commit_``K ? 3 : 2); \
+        ready = a_cached_``K ? a_reply_``K + 1 : a_issue_``K + 11; \
+        if (r_head_``K < a_reply_``K + 5) \
+          rel_ac = (r_head_``K > ready) ? r_head_``K : ready; \
+        else \
+          rel_ac = rel_c; \
+        if (rel_ac > rel_c) \
+          rel_ac = rel_c; \
+      end \
+      if (in_window) begin \
+        replay_now += last_issue_``K - r_head_``K; \
+        replay_c   += (rel_c > r_head_``K) ? rel_c - r_head_``K : 0; \
+        replay_ac  += (rel_ac > r_head_``K) ? rel_ac - r_head_``K : 0; \
+        replay_count++; \
+      end \
+    end \
+    if (done) begin \
+      a_issue_``K = last_issue_``K; \
+      a_reply_``K = cycle; \
+      a_has_``K   = u_slice_``K.u_engine.verdict_push_candidate | u_slice_``K.u_engine.cache_reply; \
+      a_cached_``K = u_slice_``K.u_engine.cache_reply; \
+      r_head_``K  = -1; \
+    end \
+  end
+
+  `SLICE_REPLAY(0)
+  `SLICE_REPLAY(1)
+  `SLICE_REPLAY(2)
+  `SLICE_REPLAY(3)
+  `SLICE_REPLAY(4)
+  `SLICE_REPLAY(5)
+  `SLICE_REPLAY(6)
+  `SLICE_REPLAY(7)
+
   always @(posedge clk) begin
+    cycle++;
+    if (in_window && u_result.fire && u_result.broadcast) begin
+      backlog_sum += u_order_queue.count;
+      backlog_count++;
+    end
     if (u_intake.issue && !u_intake.issue_spill) begin
       accepted++;
       if (accepted == FIRST_EVENT)
@@ -209,6 +319,14 @@ module umq_loss_monitor #(
                  (i >= ORDER_BASE) ? "order" : "own",
                  cause_name[i % CAUSES], charged[i], real'(charged[i]) / real'(any_events));
     end
+    $display("LOSS verdict delay at the slices: mean %0.2f max %0d cycles over %0d verdicts",
+             real'(verdict_delay_sum) / real'(verdict_delay_count), verdict_delay_max,
+             verdict_delay_count);
+    $display("LOSS order queue count when a broadcast fires: mean %0.2f over %0d",
+             real'(backlog_sum) / real'(backlog_count), backlog_count);
+    $display("LOSS replay over %0d any-source requests: head to issue now %0.2f, early verdict %0.2f, early verdict and two offers %0.2f slice-cycles per any-source receive",
+             replay_count, real'(replay_now) / real'(any_events), real'(replay_c) / real'(any_events),
+             real'(replay_ac) / real'(any_events));
     for (int i = 0; i < CAUSES; i++) begin
       if (head_wait[i] != 0)
         $display("LOSS head  %-50s %6d  %6.2f per any-source, all slices",
