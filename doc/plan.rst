@@ -329,9 +329,14 @@ one ``cmt_valid`` for each any-source receive, in request order. On commit
 the slice removes the candidate (section 4.3). On cancel it releases the
 marks and writes nothing. A slice with no candidate ignores the verdict's
 value. A slice keeps its clock gate open from the intake of an any-source
-receive until its verdict has arrived. A slice holds at most one candidate
-at a time, because a later any-source walk waits at the root until the
-earlier verdict has been applied (section 5.3).
+receive until its verdict has arrived.
+
+A slice holds at most two offers at a time. While its held candidate's
+verdict is due, the next any-source any-tag receive is answered with two
+offers, the held candidate and the oldest header without it, and the spine
+picks between them with the earlier verdict (section 10.4). A third
+any-source receive waits at the root until the earliest verdict has been
+applied (section 5.3).
 
 5. Order and hazards in a slice
 ===============================
@@ -454,7 +459,7 @@ REQ     up          ``req_*`` fields, shared; ``req_valid`` and   96 + 2 x 8
                     ``req_wake`` per slice
 CMT     up          ``cmt_valid``, ``cmt_commit`` per slice      2 x 8
 RST     up          ``rst`` per slice                            8
-RSP     down        ``rsp_*`` per slice                          80 x 8
+RSP     down        ``rsp_*`` per slice                          82 x 8
 STS     down        ``sts_*`` per slice                          34 x 8
 ======= =========== ============================================ ===========
 
@@ -564,6 +569,8 @@ rsp_stamp          out  24    stamp of the header returned
 rsp_src            out  12    source
 rsp_handle         out  24    handle
 rsp_len            out  16    length, or entry and check bits (stored)
+rsp_any            out  1     the reply answers an any-source receive
+rsp_second         out  1     the held candidate is offered as well (10.4)
 cmt_valid          in   1     verdict for the held any-source candidate
 cmt_commit         in   1     1 commit (remove), 0 cancel (keep)
 cfg_enable         in   1     0 refuses every insert
@@ -765,6 +772,12 @@ the limit of 0.9 at L = 22. Every register added to the walk, to REQ, RSP or
 CMT, to the reduction, to the rewrite or to the root's settling lengthens the
 loop by one cycle. The bench run ``test=anysource`` measures the loop.
 
+This loop binds only where the next any-source receive reaches the winning
+slice after the verdict. A receive that arrives while the verdict is still
+due is answered with two offers and does not wait for the loop (section
+10.4), and the reduction that starts the loop no longer waits for the order
+queue.
+
 10.3 Losses at the result stage
 -------------------------------
 
@@ -783,6 +796,105 @@ That absorbs most of the delay. Waits of any-source walks behind a settling
 root, and of fixed-source any-tag walks behind their source's lock, add to
 it. This budget has the least margin of all, and the sustained run measures
 it.
+
+10.4 Any-source path
+--------------------
+
+The sustained run at the RTL of the first any-source design accepted 0.711
+events per cycle and lost 8.49 cycles per any-source receive, against the
+2.2 cycles that 0.9 events per cycle allow (loss table in the run record of
+the sustained throughput, third attempt). Two causes make most of it. Every
+slice holds its younger requests while an any-source receive waits at its
+head for the previous verdict, on average 7.2 cycles per slice and
+any-source receive. The verdict itself comes late, because the result stage
+reduces a receive only when it reaches the head of the order queue: the
+verdict reached the slices 17.25 cycles after their reply on average (26.3
+events stood in the order queue when a broadcast fired), against the 5 edges
+that the spine needs.
+
+The any-source path is therefore changed in two parts.
+
+* Early verdict (spine). Every any-source reply is also written into a
+  small candidate queue per slice, and a reduction on the heads of these
+  queues decides each receive as soon as its eight replies are present,
+  whatever stands ahead of it in the order queue. The verdicts then leave
+  5 edges after the last reply. The result stage takes the winner from a
+  verdict queue.
+* Two offers (slice). A slice that holds a candidate whose verdict is
+  still due answers the next any-source any-tag receive at once with two
+  offers: its held candidate, if that loses, and the oldest header without
+  it, if it wins. The second offer is found by a walk from the branch point
+  that the held candidate's runner-ups and successor give. The reply
+  carries the second offer, the spine keeps each slice's previous offer,
+  and the early reduction picks between them with the previous verdict,
+  which it has already taken.
+
+Requests still start in request order, so no younger request passes an
+older any-source receive and the order rules of the interface
+specification are unchanged. A third any-source receive waits at the head
+while two offers are outstanding. The slice design description (sections
+5.5 and 5.7) and the spine design description (sections 4 and 5) give the
+registers and the collision rules.
+
+The estimates per any-source receive are listed below. The head waits of
+the early verdict, alone and with two offers, were replayed on the measured
+run: for every any-source request, from the cycle in which it reached the
+head of its slice's queue, the wait was recomputed with the previous
+receive's verdict arriving 5 edges after its reply, a losing slice answering
+from its cache 2 edges later, the winner starting its walk 3 edges later,
+and two offers available 11 edges after the previous walk issued (1 edge
+after a cached reply). The replay keeps the measured arrival times, so it
+leaves out the shorter backlog that the smaller waits would bring. The lost
+cycles scale the head waits by the measured ratio, 8.49 lost cycles for
+77.7 slice-cycles from head to issue (0.109). The other rows are estimated
+from the arithmetic of section 10.3.
+
+======================== ========== ======== ============ ========== ===============
+Direction                Head to    Lost     Added cells  Added      Timing risk at
+                         issue      cycles                port bits  840 ps
+                         (slice-cy)
+======================== ========== ======== ============ ========== ===============
+first design (measured)  77.7       8.49     --           --         --
+younger fixed requests   --         6.2      about 1,000  none       low
+start past the waiting                       per slice
+receive (b) alone                            (reply
+                                             store)
+two offers (a) alone     --         4 or     about 1,000  1 per      low
+                                    more     per slice    slice
+early verdict alone      20.5       2.2      about 2,300  1 per      low
+(replayed)                                   in the spine slice
+early verdict and two    4.6        0.5      about 1,000  2 per      low in the
+offers (replayed,                            per slice,   slice      slice, moderate
+chosen)                                      about 2,300                 in the spine
+                                             in the spine
+======================== ========== ======== ============ ========== ===============
+
+The rows that were not replayed are derived as follows.
+
+* (b) alone: a younger request may start past the waiting receive, so the
+  slice's backlog goes, but the next receive's reply in the slice that won
+  still follows the verdict through the order queue. The result stage then
+  waits E[max(0, 19 - g)] = 6.2 cycles per receive for a gap g between
+  receives, geometric with a mean of 22.2 cycles at 0.9 events per cycle
+  (section 10.3). The replies of the requests that pass must wait for the
+  older reply, which needs a reply store of eight entries per slice.
+* (a) alone: the verdict still comes about 17 cycles after the reply, so a
+  third receive finds two offers outstanding after about 30% of receives and
+  waits for the late verdict in every slice, as today.
+
+The early verdict alone lands on the budget with no margin. With two
+offers the replayed loss is 0.5 cycles, and the third receive that waits
+while two offers are outstanding, which the replay does not count, is
+estimated at 0.3 cycles more (12% of receives come within the 13 cycles of
+a verdict, and wait about 3 cycles in every slice). The early verdict is
+built and measured first, since it changes the spine alone. The added cells
+are 4% of a slice and about a fifth of the spine's estimate. The slice's
+walk hop (+22.8 ps at SS in the last routed slice) gets no new logic: the
+second offer's walk selects each level's child from a registered per-level
+choice, as a fixed-key walk does. The early reduction keeps the 28
+side-by-side compares of section 6.4 and puts a 2-to-1 select of the
+previous offer ahead of them, but no longer carries the result selection in
+the same cycle.
 
 11. Clocks and clock gating
 ===========================

@@ -160,8 +160,9 @@ A committed any-source candidate is not freed at once. Its entry and the
 nodes that its removal emptied stay taken (out of the free lists, and the
 entry not live) until the next any-source request of the slice reaches
 stage 7, or is answered from the cache (5.5), as the interface specification
-requires. At most one such set is
-taken at a time. ``sts_count`` counts allocated entries less the taken one.
+requires. A candidate whose commit arrives after the next any-source request
+has already passed stage 7 with two offers (5.7) is freed at the commit and
+never taken. At most one such set is taken at a time. ``sts_count`` counts allocated entries less the taken one.
 
 3. Walk pipeline
 ================
@@ -315,8 +316,9 @@ from the latest word, and the root is recomputed from the written word.
 
 An any-source any-tag receive and a spill start from the root's oldest
 node and child, and only when the root has settled. An any-source receive
-also waits while a candidate is held or another any-source walk is in
-flight, so at most one candidate is held. In stage 2 the chosen source is
+also waits while another any-source walk is in flight, and while a
+candidate is held, unless it is answered with two offers (5.7), so at most
+two offers are held. In stage 2 the chosen source is
 checked against the locks. If another context holds it, the walk is dropped
 and the request waits at the head of the queue until that lock is released,
 then starts again from the root. No younger request starts while such a walk
@@ -336,7 +338,8 @@ in order, one per any-source request, and are matched to the requests in an
 eight-entry verdict queue; a verdict for the queue's head is taken in the
 cycle it leaves the port register. A commit makes the candidate's entry and
 emptied nodes taken (2.6) and issues the rewrite at once. A cancel frees the
-context.
+context. When the next any-source request has been answered with two offers,
+the verdict acts as 5.7 gives.
 
 A candidate of an any-source any-tag walk that is cancelled stays cached. It
 is still the slice's oldest header, because a lost verdict removes nothing,
@@ -370,6 +373,155 @@ chosen source reads the head and successor and holds the candidate as in
 5.5; with no match it replies kind 3. Younger requests wait until the final
 walk has started.
 
+5.7 Two offers
+--------------
+
+While the held candidate A waits for its verdict, the next any-source
+any-tag request R does not wait. It is answered with two offers: A, which
+stays the slice's oldest header if A loses, and B, the oldest header other
+than A, which becomes the oldest if A wins. The spine picks between them
+with A's verdict, which it has taken before it reduces R. B is found by a
+walk from the point at which B's path leaves A's, and is held as a second
+candidate. Requests still start in request order, so nothing younger than R
+passes it, and replies leave in request order.
+
+The registers added to the slice are listed below.
+
+=================== ============ ==============================================
+Register            Bits         Contents
+=================== ============ ==============================================
+branch              3            where B lies: 0 another source (the masked
+                                 root), 1 to 4 the tag level at which B's path
+                                 leaves A's, 5 A's successor, 6 none
+branch_valid        1            branch holds for the present hold and masked
+                                 root
+second_valid        1            B is held, in the second hold register
+second_desc         as hold      B's descriptor, filed in stage 10 of its walk
+second_context      CW           context that locks B's source
+second_same         1            B lies in A's source (branch 1 to 5)
+second_drop         1            A's cancel came while B's walk was in flight
+two_offer           1            R has issued and A's verdict is still due
+refresh_due         1            B was promoted and needs a refresh walk
+verdict_second      8            per verdict queue entry: answered with two
+                                 offers
+insert_wait         1            inserts hold (see below)
+=================== ============ ==============================================
+
+Where B lies follows from what A's walk already has: the new oldest of each
+level of A's path without A, found in stage 9 for A's removal (4.1), and the
+masked root, which is the root's result with A's child taken out of its SRC
+word. The shadow write of 5.5 provides the masked root. Unlike the shadow of
+5.5, the masked result is kept current: after every other SRC write the
+root re-reduces A's SRC word with A's child masked, in the first cycle in
+which the root is idle, and branch_valid is clear until that reduction has
+settled. In the cycle after A's descriptor is filed (or after the masked
+root settles), branch is registered as follows:
+
+* 6 when neither the masked root nor A's source holds another header;
+* otherwise 0 when the masked root is older than the new oldest of A's
+  source, or A's source holds no other header;
+* otherwise L, the smallest tag level whose new oldest index is the
+  runner-up's and not A's child;
+* otherwise 5, since every level keeps A's child and A has a successor.
+
+R issues as a second-offer walk when all of these hold, in one cycle: A is
+held and filed, its verdict is due and was not taken in this cycle,
+second_valid and refresh_due are clear, branch_valid is set, the root has
+settled, a context is free, the pass queue has room, no pass issues and
+no other walk from the root is in stages 1 and 2. The walk is issued in the
+usual issue slot and sets two_offer. Its path is chosen per level from a
+registered choice, as a fixed-key walk chooses by tag:
+
+============ ================================================================
+branch       Path of the second-offer walk
+============ ================================================================
+0            the masked root's node and child, then the oldest child at
+             every level, as an any-source walk
+1 to 4       A's source and A's child above level L, the runner-up child at
+             level L, the oldest child below it
+5            A's source and A's children at every level; HDR is read at A's
+             successor instead of the chain head
+6            no walk: the request replies kind 3 with ``rsp_second``, in
+             order, as a walk that misses does
+============ ================================================================
+
+In stage 2 the walk is checked against the locks. A's own lock does not
+count, since B may lie in A's source. Any other lock drops the walk, and R
+waits at the head and retries as in 5.4, after the masked root has settled
+again. If the masked root is empty while an insert is in flight, R waits
+for it, as an empty root does.
+
+The walk takes a context and locks B's source, reads B and its successor,
+and builds B's runner-ups and new oldest stamps as any walk does. In stage
+7 it loads the reply (kind 2 with B's fields, ``rsp_any`` and ``rsp_second``
+set) and pushes a verdict queue entry with verdict_second set. In stage 10
+it files B's descriptor into the second hold register instead of the pass
+queue. B's entry and nodes stay marked under B's lock.
+
+A's verdict is taken as in 5.5, from the head of the verdict queue. When
+the entry behind it has verdict_second set, or two_offer is set, it acts as
+listed below. R's own verdict comes later and acts on the candidate that R
+holds by then, as 5.5 describes.
+
+============= ================================================================
+A's verdict   Action
+============= ================================================================
+commit        A is removed as in 5.5 (rewrite issued at once). B becomes the
+              held candidate of R: the second hold register moves into the
+              hold register when B has been filed, or at B's stage 10, and
+              second_valid clears. A's entry and emptied nodes are freed at
+              the commit when R has passed stage 7, and otherwise taken as in
+              2.6. When second_same is set, B's descriptor was built before
+              A's rewrite and may be stale, so refresh_due is set.
+cancel        A stays held as R's candidate, under its own lock. B is dropped:
+              its context is freed when B is filed, or at B's stage 10 through
+              second_drop, and nothing of B is written. The cache of 5.5 is
+              not set, since A is still held.
+============= ================================================================
+
+Either verdict clears two_offer. With refresh_due set, the next issue slot
+goes to a refresh walk of B's key: a fixed-source, fixed-tag walk that
+issues after A's rewrite, under B's lock, reads B as the chain head and its
+successor again and files a new descriptor into the hold register, with no
+reply. refresh_due clears when that walk files. Until then an any-source
+request waits at the head. B's reply fields do not change: A's rewrite moves
+only pointers and stamps on A's path, and B's header and stamp stay.
+
+A third any-source request that finds two_offer or second_valid set waits
+at the head until A's verdict has been taken, and is then judged again.
+
+Inserts. The interface specification frees a committed candidate's entry
+for every event after the next any-source receive, so an insert younger
+than R must not decide its entry or its refusal before A's verdict when
+that verdict can change them. insert_wait is set in the cycle in which R
+issues its second-offer walk, and cleared when A's verdict is taken. While
+it is set, an insert at the head waits if A's entry is lower than the lowest
+free entry, or HDR has no free entry, or any tag level has no free node.
+Other inserts, and every receive and cancel on another source, go on.
+
+Collisions are resolved as follows.
+
+* A verdict taken in the cycle in which R could start blocks R in that
+  cycle. R is judged in the next cycle on the holds that the verdict left:
+  after a cancel it is answered from the cache or walks as in 5.5, and after
+  a commit it walks once the rewrite and the root allow.
+* A's commit while B's walk is in flight issues A's rewrite at once. When B
+  lies in A's source, the rewrite reads every level after B's walk has read
+  it, so B's reply is right and only B's descriptor goes stale, which the
+  refresh walk replaces. When B is A's successor, the rewrite makes B the
+  chain head, and the refresh walk reads it as such.
+* A's cancel while B's walk is in flight sets second_drop. B's reply still
+  leaves with ``rsp_second`` set, and the spine takes A for R.
+* A fixed receive, cancel or insert of B's source, younger than R, waits on
+  B's lock. One older than R that is still in flight on B's source drops
+  B's walk in stage 2, as above. A spill is an oldest-branch walk and meets
+  A's and B's locks in stage 2 like any other.
+* A commit that empties nodes under A and B's shared source keeps B's nodes,
+  because B's header is still under them. The nodes that A alone used are
+  found in stage 9 of A's walk, when B was still present.
+* A core reset clears both hold registers, every flag above, the verdict
+  queue and its second bits with the rest of the slice (section 8).
+
 6. Spill
 ========
 
@@ -401,6 +553,11 @@ spill          6 or 3    header or header or   header (kind 6)
                          request   request
 other op       7         request   request     --
 ============== ========= ========= =========== ==============================
+
+``rsp_any`` is set in every reply to an any-source request. ``rsp_second``
+is set in a reply with two offers (5.7): the reply's own fields are the
+second offer, kind 2, or kind 3 when the slice has no header besides the held
+candidate, and the held candidate is offered as well.
 
 ``sts_oldest_stamp`` is the root's oldest stamp, copied whenever the root
 has settled, or, when that is older or the root is empty, the stamp of the
@@ -443,6 +600,10 @@ spill, removing or not             8
 any-source fixed-tag receive       18 + 16 per valid SRC node
 ================================== ==========================================
 
+A request answered with two offers replies 8 edges after its walk issues,
+as any walk does. It issues once the held candidate's descriptor is filed
+and branch is registered, 11 edges after the held candidate's walk issued.
+
 In the slice that wins an any-source receive, the next any-source request's
 reply follows 10 edges after the verdict is sampled at the port (rewrite
 issued with the verdict, next walk two cycles later) when the shadow install
@@ -458,6 +619,6 @@ WALKS (default 16, legal 12 to 24) is the number of contexts, that is of
 operations that can hold a source lock at once. It sizes the lock table
 and its comparators. Each context holds a source index and three flags;
 what the passes need is in the pass queue and the hold. The pass-queue rule
-in 4.4 keeps at most nine contexts in use (four walks or queued passes, four
-passes in the pipeline and the hold), so any legal WALKS never stalls a
-request.
+in 4.4 keeps at most ten contexts in use (four walks or queued passes, four
+passes in the pipeline and the two hold registers), so any legal WALKS never
+stalls a request.

@@ -120,7 +120,8 @@ Class           Issued when
 insert          slice src[2:0] has a credit, the order queue has room, no
                 slice is reported aged (2.6) and no load settles
 receive         slice src[2:0] has a credit, the order queue has room
-any receive     every slice has a credit, the order queue has room
+any receive     every slice has a credit, the order queue has room, fewer
+                than four any-source receives wait for their reduction (5.2)
 cancel          slice src[2:0] has a credit, the order queue has room
 error           the local queue has a credit, the order queue has room
 =============== ==============================================================
@@ -207,8 +208,8 @@ REQ wake  south register     all       8       an event offered or held, any
                                                valid or wake bit set
 REQ wake  both stations      all       4 each  none: free-running, with each
                                                station's valid bits (section 8)
-RSP       mid station        4 to 7    79 + 1  that slice's ``rsp_valid``
-RSP       equalizing reg.    0 to 3    79 + 1  that slice's ``rsp_valid``
+RSP       mid station        4 to 7    81 + 1  that slice's ``rsp_valid``
+RSP       equalizing reg.    0 to 3    81 + 1  that slice's ``rsp_valid``
 CMT       south register     all       8 + 8   a verdict
 CMT       mid station        4 to 7    4 + 4   a verdict
 CMT       equalizing reg.    0 to 3    4 + 4   a verdict
@@ -271,6 +272,20 @@ has no full flag. The order queue and the local queue are built the same
 way (a head register and a body of 63 and 1 entries), so the order queue's
 count that the intake checks is a register too.
 
+Beside each reply queue a four-entry candidate queue holds the part of
+every any-source reply that the reduction needs, written in the same edge
+as the reply queue from ``rsp_any``. Its entries are listed below. The
+intake's limit of four unreduced any-source receives keeps it from
+overflowing.
+
+=========== ===== ============================================================
+Field       Bits  Contents
+=========== ===== ============================================================
+offer       1     the reply is kind 2
+second      1     ``rsp_second``: the slice's previous offer stands as well
+stamp       24    the reply's stamp
+=========== ===== ============================================================
+
 5. Result stage
 ===============
 
@@ -289,9 +304,9 @@ single      reply queue k not empty         pop queue k, return credit k,
 spill       reply queue k not empty         pop queue k, return credit k, clear
                                             the outstanding spill; kind 6 is a
                                             result, kind 3 is dropped
-broadcast   all eight queues not empty      pop all eight, return eight credits,
-                                            reduce (5.2), send the verdicts not
-                                            yet sent
+broadcast   all eight queues not empty and  pop all eight and the verdict queue,
+            the verdict queue not empty     return eight credits, result from the
+                                            winner (5.2)
 local       nothing                         pop the local queue, result kind 7
 =========== =============================== =====================================
 
@@ -304,37 +319,62 @@ AND-OR of the nine heads.
 5.2 Reduction
 -------------
 
-Every reply of kind 2 at the head of its queue is a candidate. For each of
-the 28 pairs of slices i < j, one 24-bit subtraction gives bit 23 of
-(stamp[j] - stamp[i]) mod 2^24, which is set when j is older. A candidate is
-beaten when another candidate is older, and wins when it is not beaten. All
-28 comparisons run in parallel from the reply queues' head registers, so the
-reduction is one compare level deep and fits the result stage's cycle with
-the result selection. A three-level tree of seven comparators, with the
-stamp selection between levels, would not fit 840 ps at the slow corner.
+The reduction decides every any-source receive as soon as its eight replies
+are present, from the heads of the eight candidate queues, whatever stands
+ahead of it in the order queue. Its registers are listed below.
+
+================ ======= =====================================================
+Register         Bits    Contents
+================ ======= =====================================================
+previous offer   8 x 25  each slice's offer for the last reduced receive
+                         (valid and stamp)
+won              8       the slice won the last reduced receive
+verdict queue    4 x 12  per reduced receive: winner (3), found (1), and per
+                         slice whether its offer came from its reply (8)
+unreduced        3       any-source receives issued and not yet reduced
+================ ======= =====================================================
+
+A slice's offer for a receive is the candidate of its reply, unless the
+reply has ``second`` set. The slice then still holds the offer that it made
+for the previous receive, so its offer is the reply's candidate if it won
+that receive (``won``) and the previous offer otherwise. Every offer that is
+valid is a candidate.
+
+For each of the 28 pairs of slices i < j, one 24-bit subtraction gives bit
+23 of (stamp[j] - stamp[i]) mod 2^24, which is set when j is older. A
+candidate is beaten when another candidate is older, and wins when it is
+not beaten. All 28 comparisons run in parallel from the offer selects,
+which read only registers. When all eight candidate queues are not empty,
+the reduction pops them, pushes the verdict queue, loads the previous
+offers and ``won``, and sends the verdicts (5.3), all in one edge.
 
 Equal stamps in two slices arise only when a count load lands on a live
 stamp. The spine does not know their arrival order, so the lower slice index
 wins such a tie.
 
-The result is the winner's reply. If there is no candidate, the result is
-slice 0's reply, which is kind 3 with the event's fields.
-
 5.3 Verdicts
 ------------
 
 Every slice gets exactly one verdict for each broadcast, in order, as a
-``cmt_valid`` pulse of its own with a commit bit. While a broadcast waits at
-the order queue's head for replies, every slice whose reply is present and
-is either no candidate or beaten by a candidate already present is sent a
-cancel at once. Such a slice cannot win, because a reply that arrives later
-can only beat the present candidates further. The slice can then go on with
-its next any-source request without waiting for the slowest slice. When the
-broadcast fires, the slices not yet answered are sent their verdicts in the
-same edge, a commit to the winner and cancels to the rest. A register of
-eight sent bits, cleared when the broadcast fires, keeps each slice to one
-verdict. The CMT south register is loaded with the eight valid bits and the
-commit bits whenever a verdict is sent.
+``cmt_valid`` pulse of its own with a commit bit. While the oldest
+unreduced receive waits for some of its replies, every slice whose offer is
+present and is either no candidate or beaten by a candidate already present
+is sent a cancel at once, since an offer that arrives later can only beat
+the present candidates further. When the reduction fires, the slices not
+yet answered are sent their verdicts in the same edge, a commit to the
+winner and cancels to the rest. A register of eight sent bits, cleared when
+the reduction fires, keeps each slice to one verdict. The CMT south
+register is loaded with the eight valid bits and the commit bits whenever a
+verdict is sent. A verdict thus reaches the slices 5 edges after the last
+reply has left its slice, without waiting for the order queue.
+
+The result stage takes a broadcast once its eight replies and its verdict
+queue entry are present. The result is the winner's reply when its offer
+came from the reply, and otherwise the winner's previous offer, whose
+fields the result stage keeps: 8 x 76 bits of previous offer fields, loaded
+for each slice at every broadcast it pops from the offer that the verdict
+queue entry names. With no candidate, the result is slice 0's reply, which
+is kind 3 with the event's fields.
 
 5.4 Result and output registers
 -------------------------------
@@ -519,15 +559,16 @@ issue to the cycle in which the returned credit can be used again, so eight
 credits carry up to 8 / (6 + L) requests per cycle to one slice (0.57 with
 L = 8). The any-source loop spends 5 edges on the spine, from the slice's
 reply register to the slice's port register for the verdict: RSP station,
-reply queue, result stage and CMT south register, CMT station. A slice that loses
-gets its cancel from the first cycle in which a candidate older than its own
-is present, so only the winner's loop waits for the slowest slice.
+reply queue, result stage and CMT south register, CMT station. The reduction no
+longer waits for the order queue (5.2). A slice that loses gets its cancel
+from the first cycle in which a candidate older than its own is present, so
+only the winner's loop waits for the slowest slice.
 
 10. Size
 ========
 
-The register bits of the spine, by unit, are listed below. The reply queues
-hold three fifths of them.
+The register bits of the spine, by unit, are listed below, with the total
+rounded. The reply queues hold half of them.
 
 ======================== =========== ==========================================
 Unit                     Bits        Made up of
@@ -536,16 +577,21 @@ reply queues             5,144       8 x 8 x 79 heads and entries, 8 x 11
                                      pointer, fill and valid bits
 order and local queues   449         64 x 5 and 2 x 52 heads and entries,
                                      pointers, fill and valid bits
-RSP stations             640         8 x (79 + 1)
+RSP stations             656         8 x (81 + 1)
 STS stations, flags      424         4 x 34 mid, 8 x 34 south, 16 flags
 REQ bus                  320         96 + 16 south, 2 x (96 + 8) stations
 input and skid           147         2 x 72, valid bits, ready
 result, output, skid     195         3 x (64 + 1)
 credits, count, spills   76          8 x 4 credits, 24 count, 8 spills, control
 CMT bus                  40          16 + 8 south, 2 x 8 stations
+candidate queues         880         8 x 4 x 26 entries, 8 x 6 pointers and
+                                     fill
+reduction registers      275         8 x 25 previous offers, 8 won, 4 x 12
+                                     verdict queue, 3 unreduced, 8 sent bits
+previous offer fields    608         8 x 76, at the result stage
 counters and transfer    428         12 x 32, transfer 37, handshake
 APB registers, copies    577         480 copy bits, SLICE_EN, COUNT_LOAD, held
                                      value, read data
 resets, synchronizers    about 40
-total                    about 8,500
+total                    10,300
 ======================== =========== ==========================================
