@@ -110,8 +110,64 @@ not measured in this run. The redesign therefore takes the
 verdict off the order queue and stops the slices from waiting for it
 (specification, section 10.4).
 
-Counterexamples of the pipeline model
--------------------------------------
+Replay of the redesign
+----------------------
 
-The pipeline model with the two-candidate rules is described with the
-models, and its results and counterexamples are listed there.
+The monitor also replays, for every any-source request of the window, the
+time from reaching its slice's head to its issue under the two changes of
+the specification (section 10.4), keeping the measured arrival times. The
+lines below are from ``build/loss/sustained.log``.
+
+::
+
+   LOSS verdict delay at the slices: mean 17.25 max 50 cycles over 3846 verdicts
+   LOSS order queue count when a broadcast fires: mean 26.31 over 481
+   LOSS replay over 3851 any-source requests: head to issue now 77.72, early verdict 20.54, early verdict and two offers 4.59 slice-cycles per any-source receive
+
+Scaled by the measured 0.109 lost cycles per slice-cycle, the early verdict
+alone comes to 2.2 lost cycles per any-source receive and the early verdict
+with two offers to 0.5, against the budget of 2.2. The replay is an
+estimate: it does not model the shorter backlogs, nor the third receive that
+waits while two offers are outstanding.
+
+Cases for the bench
+-------------------
+
+The pipeline model (``make model``) was run with the two-offer rules: 2,150,999
+states and 4,955,795 rules in 90 s on two threads, with no error and no
+deadlock (the protocol model, unchanged, passed in 271 s). The specified
+rules gave no counterexample. Four broken copies, kept outside the
+repository, each failed, and each gives a directed case. The sources src 0
+and src 8 lie in slice 0 and src 1 in slice 1; every receive below is an
+any-source any-tag receive unless named otherwise, and events follow in
+consecutive cycles.
+
+=== ======================================== =====================================
+#   Event sequence                           Expected results
+=== ======================================== =====================================
+B8  insert A (src 0, tag 0); insert B (src   the receives return A, B and C; the
+    0, tag 1); receive; receive; insert C    second is answered with two offers,
+    (src 0, tag 1); any-tag receive of src   and B's removal leaves no stamp of A
+    0                                        in slice 0
+B9  insert A (src 0, tag 1); receive;        the second receive answers no match,
+    receive; insert (src 8, tag 0)           and the insert is stored in entry 0
+B10 insert A (src 0, tag 0); insert X (src   the receives return A and X; the last
+    1, tag 0); insert (src 8, tag 0);        insert is stored in entry 0 of slice
+    receive; receive; insert (src 0, tag     0
+    1)
+B11 insert Z (src 1, tag 0); insert A (src   the receives return Z, A and A2
+    0, tag 0); receive; insert A2 (src 0,
+    tag 0); receive; receive
+=== ======================================== =====================================
+
+Each case is also run with a burst of six fixed receives to slice 7 just
+ahead of the first any-source receive, so that slice 7 replies late, the
+first verdict comes after the second receive's reply has left slice 0, and
+the order in which the model found the faults is reached.
+
+What was not done
+-----------------
+
+The RTL was not changed; the redesign is specified only. The protocol model
+still reduces at the head of the order queue and was run unchanged. The
+replay figures rest on the first design's arrival times.

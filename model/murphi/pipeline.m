@@ -10,6 +10,7 @@ const
   CONTEXTS: 3;
   HEADERS:  3;
   REQUESTS: 5;
+  VERDICTS: 5;
   STAMPS:   8;
   HALF:     4;
 
@@ -26,6 +27,8 @@ type
   Slot:         0..CONTEXTS-1;
   SlotCount:    0..CONTEXTS;
   RequestCount: 0..REQUESTS;
+  VerdictCount: 0..VERDICTS;
+  VerdictSlot:  0..VERDICTS-1;
   Stage:        0..4;
 
   Op:   enum {OpInsert, OpReceive, OpReceiveAnyTag, OpAnySource, OpCancel, OpSpill};
@@ -69,6 +72,8 @@ type
     nodeFree:   array [Node] of boolean;
     hdr:        array [Entry] of Header;
     live:       array [Entry] of boolean;
+    takenEntry: EntryOrNone;
+    takenNode:  NodeOrNone;
   end;
 
   Reply: record
@@ -76,6 +81,15 @@ type
     handle: HeaderId;
     entry:  Entry;
   end;
+
+  -- verdict queue entry of an any-source request that has replied
+  Verdict: record
+    win:   boolean;
+    offer: boolean;
+    two:   boolean;
+  end;
+
+  Resolved: enum {Due, Committed, Cancelled};
 
   RootRunner: record
     valid: boolean;
@@ -111,6 +125,10 @@ type
     rootRun:   RootRunner;
     nodeRun:   NodeRunner;
     expect:    Reply;
+    win:       boolean;
+    prevWin:   boolean;
+    two:       boolean;
+    forced:    boolean;
   end;
 
 var
@@ -126,6 +144,18 @@ var
   knownSrc:  array [HeaderId] of Source;
   knownTag:  array [HeaderId] of Tag;
   knownStamp: array [HeaderId] of Stamp;
+  -- any-source holds: A awaits the verdict at the queue head, B is the
+  -- second offer of a request answered with two offers
+  holdA:     Context;
+  holdAValid: boolean;
+  holdB:     Context;
+  holdBValid: boolean;
+  twoInFlight: boolean;
+  aResolved: Resolved;
+  verdict:   array [VerdictSlot] of Verdict;
+  verdicts:  VerdictCount;
+  lastWin:   boolean;
+  aSource:   Source;
 
 -- ===========================================================================
 -- Stamps and table helpers
@@ -189,7 +219,7 @@ end;
 function FreeEntry(t: Tables): EntryOrNone;
 begin
   for e: Entry do
-    if !t.live[e] then
+    if !t.live[e] & t.takenEntry != e then
       return e;
     end;
   end;
@@ -199,7 +229,7 @@ end;
 function FreeNode(t: Tables): NodeOrNone;
 begin
   for n: Node do
-    if t.nodeFree[n] then
+    if t.nodeFree[n] & t.takenNode != n then
       return n;
     end;
   end;
@@ -353,6 +383,10 @@ begin
     r.entry := e;
   case OpReceive, OpReceiveAnyTag, OpAnySource, OpSpill:
     r.kind := KindNoMatch;
+    if c.op = OpAnySource then
+      t.takenEntry := -1;
+      t.takenNode := -1;
+    end;
     if c.op = OpAnySource | c.op = OpSpill then
       if isundefined(t.rootOldest) then
         return r;
@@ -379,7 +413,13 @@ begin
     end;
     r.kind := (c.op = OpSpill) ? KindSpill : KindMatched;
     r.handle := t.hdr[h].handle;
-    ReferenceRemoveHead(t, s, g);
+    if c.op != OpAnySource | c.win then
+      ReferenceRemoveHead(t, s, g);
+      if c.op = OpAnySource then
+        t.takenEntry := h;
+        t.takenNode := t.nodeFree[n] ? n : -1;
+      end;
+    end;
   case OpCancel:
     r.kind := KindNotFound;
     if t.live[c.entry] then
@@ -459,7 +499,7 @@ begin
       end;
     end;
   end;
-  return true;
+  return a.takenEntry = b.takenEntry & a.takenNode = b.takenNode;
 end;
 
 -- ===========================================================================
@@ -480,6 +520,12 @@ end;
 function Writer(i: Slot): boolean;
 begin
   return !context[i].idle;
+end;
+
+-- a held candidate locks its source until its verdict
+function Held(s: Source): boolean;
+begin
+  return (holdAValid & holdA.src = s) | (holdBValid & holdB.src = s);
 end;
 
 -- could the older context change the valid bit or pointer of root child s
@@ -508,6 +554,11 @@ end;
 
 procedure ClearWalk(var c: Context);
 begin
+  if c.two then
+    twoInFlight := false;
+    c.two := false;
+  end;
+  c.forced := false;
   c.stage := 0;
   c.idle := false;
   undefine c.rootSeen;
@@ -528,6 +579,52 @@ begin
   end;
 end;
 
+-- B, the oldest header other than the held candidate A: A's successor, the
+-- runner-up of A's tag node, or the oldest of the other sources (the masked
+-- root). A's source is locked, so A's saved path equals the table.
+function SecondOffer(var c: Context): boolean;
+var found: boolean; best: Stamp; n: Node; y: Tag; rr: RootRunner; nr: NodeRunner;
+begin
+  found := false;
+  if holdA.next != -1 then
+    found := true;
+    best := table.hdr[holdA.next].stamp;
+    c.src := holdA.src;
+    c.node := holdA.node;
+    c.tag := holdA.tag;
+    c.head := holdA.next;
+  end;
+  nr := RunnerAtNode(table, holdA.node, holdA.tag);
+  if nr.valid then
+    if !found | Older(nr.stamp, best) then
+      found := true;
+      best := nr.stamp;
+      c.src := holdA.src;
+      c.node := holdA.node;
+      c.tag := nr.tag;
+      c.head := table.word[holdA.node].child[nr.tag].head;
+    end;
+  end;
+  rr := RunnerAtRoot(table, holdA.src);
+  if rr.valid then
+    if !found | Older(rr.stamp, best) then
+      found := true;
+      n := table.root[rr.src].node;
+      y := table.word[n].oldest;
+      c.src := rr.src;
+      c.node := n;
+      c.tag := y;
+      c.head := table.word[n].child[y].head;
+    end;
+  end;
+  if found then
+    c.rootSeen := true;
+    c.rootRun := RunnerAtRoot(table, c.src);
+    c.forced := true;
+  end;
+  return found;
+end;
+
 -- One read step. Returns false when the context has to wait.
 function Advance(i: Slot): boolean;
 var c: Context; e: Entry;
@@ -535,12 +632,30 @@ begin
   c := context[i];
   switch c.stage
   case 0:
-    if Wildcard(c.op) then
+    if c.op = OpAnySource & holdAValid & aResolved = Due then
+      -- two offers: B is the oldest header other than the held A
       if exists j: Slot do j < i & Writer(j) endexists then
+        return false;
+      end;
+      if holdBValid | twoInFlight | (verdicts > 0 & verdict[verdicts - 1].two) then
+        return false;
+      end;
+      if !SecondOffer(c) then
+        c.idle := true;
+      end;
+      c.two := true;
+      twoInFlight := true;
+    elsif Wildcard(c.op) then
+      if exists j: Slot do j < i & Writer(j) endexists then
+        return false;
+      end;
+      if c.op = OpAnySource & holdAValid then
         return false;
       end;
       if isundefined(table.rootOldest) then
         c.idle := true;
+      elsif Held(table.rootOldest) then
+        return false;
       else
         c.src := table.rootOldest;
         c.rootSeen := true;
@@ -549,6 +664,9 @@ begin
       end;
     else
       if exists j: Slot do j < i & MovesSource(j, c.src) endexists then
+        return false;
+      end;
+      if Held(c.src) then
         return false;
       end;
       c.rootSeen := table.root[c.src].valid;
@@ -573,13 +691,15 @@ begin
           return true;
         end;
       end;
-      if Wildcard(c.op) | c.op = OpReceiveAnyTag then
+      if c.forced then
+        -- the second offer's tag was chosen from the held candidate's path
+      elsif Wildcard(c.op) | c.op = OpReceiveAnyTag then
         c.tag := table.word[c.node].oldest;
       elsif exists j: Slot do j < i & MovesKey(j, c.src, c.tag) endexists then
         return false;
       end;
       c.childSeen := table.word[c.node].child[c.tag].valid;
-      if c.childSeen then
+      if c.childSeen & !(c.forced & !isundefined(c.head)) then
         c.head := table.word[c.node].child[c.tag].head;
       end;
       c.nodeRun := RunnerAtNode(table, c.node, c.tag);
@@ -697,6 +817,182 @@ begin
   Resettle(c);
 end;
 
+-- ===========================================================================
+-- Any-source holds and verdicts
+-- ===========================================================================
+
+-- removal of a held candidate from its saved descriptor; the root is
+-- reduced again from the written word, so only the node runner-up is saved
+procedure RemoveHeld(c: Context; take: boolean);
+var d: Context;
+begin
+  d := c;
+  d.rootRun := RunnerAtRoot(table, d.src);
+  WriteRemoveHead(d);
+  if take then
+    table.takenEntry := d.head;
+    table.takenNode := table.nodeFree[d.node] ? d.node : -1;
+  end;
+  Forward();
+end;
+
+-- a promoted second offer that shares A's source is walked again
+procedure Refresh(var c: Context);
+begin
+  c.node := table.root[c.src].node;
+  assert table.word[c.node].child[c.tag].valid & table.word[c.node].child[c.tag].head = c.head
+    "second offer is no longer its chain's head";
+  c.nodeRun := RunnerAtNode(table, c.node, c.tag);
+  c.next := table.hdr[c.head].next;
+  if c.next != -1 then
+    c.nextStamp := table.hdr[c.next].stamp;
+  else
+    undefine c.nextStamp;
+  end;
+end;
+
+procedure PushVerdict(win: boolean; offer: boolean; two: boolean);
+begin
+  assert verdicts < VERDICTS "verdict queue overflow";
+  verdict[verdicts].win := win;
+  verdict[verdicts].offer := offer;
+  verdict[verdicts].two := two;
+  verdicts := verdicts + 1;
+end;
+
+function AnySourceReply(c: Context): Reply;
+var r: Reply; b: Context;
+begin
+  undefine r;
+  -- the next any-source request releases a taken entry and node
+  table.takenEntry := -1;
+  table.takenNode := -1;
+  if c.two then
+    -- the spine picks A or B with A's verdict
+    if c.prevWin then
+      if c.idle then
+        r.kind := KindNoMatch;
+      else
+        r.kind := KindMatched;
+        r.handle := table.hdr[c.head].handle;
+      end;
+    else
+      assert holdAValid "two offers without a held candidate";
+      r.kind := KindMatched;
+      r.handle := table.hdr[holdA.head].handle;
+    end;
+    switch aResolved
+    case Committed:
+      if !c.idle then
+        b := c;
+        if b.src = aSource then
+          Refresh(b);
+        end;
+        holdA := b;
+        holdAValid := true;
+      end;
+      PushVerdict(c.win, !c.idle, false);
+    case Cancelled:
+      PushVerdict(c.win, true, false);
+    case Due:
+      if !c.idle then
+        holdB := c;
+        holdBValid := true;
+      end;
+      PushVerdict(c.win, false, true);
+    end;
+    aResolved := Due;
+    twoInFlight := false;
+  else
+    if c.idle then
+      r.kind := KindNoMatch;
+    else
+      r.kind := KindMatched;
+      r.handle := table.hdr[c.head].handle;
+      holdA := c;
+      holdAValid := true;
+    end;
+    PushVerdict(c.win, !c.idle, false);
+  end;
+  return r;
+end;
+
+procedure ApplyVerdict();
+var h: Verdict; b: Context;
+begin
+  h := verdict[0];
+  for k: VerdictSlot do
+    if k + 1 < verdicts then
+      verdict[k] := verdict[k + 1];
+    end;
+  end;
+  verdicts := verdicts - 1;
+  undefine verdict[verdicts];
+  if !h.offer then
+    -- no candidate: the verdict's value is ignored
+  elsif verdicts > 0 & verdict[0].two then
+    -- the next request has been answered with two offers
+    assert holdAValid "two offers without a held candidate";
+    if h.win then
+      aSource := holdA.src;
+      RemoveHeld(holdA, false);
+      if holdBValid then
+        b := holdB;
+        if b.src = aSource then
+          Refresh(b);
+        end;
+        holdA := b;
+        holdBValid := false;
+        undefine holdB;
+        verdict[0].offer := true;
+      else
+        holdAValid := false;
+        undefine holdA;
+        verdict[0].offer := false;
+      end;
+    else
+      holdBValid := false;
+      undefine holdB;
+      verdict[0].offer := true;
+    end;
+    verdict[0].two := false;
+  elsif twoInFlight then
+    assert holdAValid "two offers without a held candidate";
+    if h.win then
+      aSource := holdA.src;
+      RemoveHeld(holdA, true);
+      holdAValid := false;
+      undefine holdA;
+      aResolved := Committed;
+    else
+      aResolved := Cancelled;
+    end;
+  else
+    assert holdAValid "verdict for a candidate that is not held";
+    if h.win then
+      RemoveHeld(holdA, true);
+    end;
+    holdAValid := false;
+    undefine holdA;
+  end;
+end;
+
+-- an insert behind two offers waits while A's verdict can change its entry
+function InsertWaits(): boolean;
+var e: EntryOrNone;
+begin
+  if !(verdicts > 0 & verdict[verdicts - 1].two & holdAValid) then
+    return false;
+  end;
+  e := FreeEntry(table);
+  return e = -1 | holdA.head < e | FreeNode(table) = -1;
+end;
+
+function Quiet(): boolean;
+begin
+  return contexts = 0 & verdicts = 0 & !holdAValid & !holdBValid & !twoInFlight;
+end;
+
 function WriteBack(c: Context): Reply;
 var r: Reply; e: EntryOrNone; n: NodeOrNone; h: Entry;
 begin
@@ -755,7 +1051,9 @@ begin
     r.kind := KindStored;
     r.handle := c.handle;
     r.entry := e;
-  case OpReceive, OpReceiveAnyTag, OpAnySource, OpSpill:
+  case OpAnySource:
+    r := AnySourceReply(c);
+  case OpReceive, OpReceiveAnyTag, OpSpill:
     if c.idle then
       r.kind := KindNoMatch;
     else
@@ -795,7 +1093,7 @@ var r: Reply; moved: boolean; stalled: boolean; occupied: array [Stage] of boole
 begin
   -- write-back and reply
   if contexts > 0 then
-    if context[0].stage = 4 then
+    if context[0].stage = 4 & !(context[0].op = OpInsert & InsertWaits()) then
       done := context[0];
       r := WriteBack(done);
       assert r.kind = done.expect.kind "reply kind differs from the sequential result";
@@ -814,7 +1112,7 @@ begin
       end;
       contexts := contexts - 1;
       undefine context[contexts];
-      if contexts = 0 then
+      if Quiet() then
         assert SameTables(table, reference) "tables differ from the sequential reference";
       end;
       Forward();
@@ -862,6 +1160,8 @@ begin
   c.op := op;
   c.stage := 0;
   c.idle := false;
+  c.two := false;
+  c.forced := false;
   return c;
 end;
 
@@ -921,13 +1221,30 @@ ruleset s: Source do
   end;
 endruleset;
 
-rule "any-source receive"
-  contexts < CONTEXTS & requests < REQUESTS
+-- win: the spine commits this slice's offer
+ruleset win: boolean do
+  rule "any-source receive"
+    contexts < CONTEXTS & requests < REQUESTS
+  ==>
+  var c: Context;
+  begin
+    c := NewRequest(OpAnySource);
+    c.win := win;
+    c.prevWin := lastWin;
+    lastWin := win;
+    Cycle(true, c);
+  end;
+endruleset;
+
+-- verdicts arrive in order, after the reply, between cycles
+rule "verdict"
+  verdicts > 0
 ==>
-var c: Context;
 begin
-  c := NewRequest(OpAnySource);
-  Cycle(true, c);
+  ApplyVerdict();
+  if Quiet() then
+    assert SameTables(table, reference) "tables differ from the sequential reference";
+  end;
 end;
 
 ruleset h: HeaderId do
@@ -975,7 +1292,19 @@ begin
   for e: Entry do
     table.live[e] := false;
   end;
+  table.takenEntry := -1;
+  table.takenNode := -1;
   reference := table;
+  undefine holdA;
+  holdAValid := false;
+  undefine holdB;
+  holdBValid := false;
+  twoInFlight := false;
+  aResolved := Due;
+  undefine verdict;
+  verdicts := 0;
+  lastWin := false;
+  undefine aSource;
   undefine context;
   contexts := 0;
   requests := 0;
@@ -1009,5 +1338,5 @@ invariant "an allocated node belongs to exactly one source"
       (exists s: Source do table.root[s].valid & table.root[s].node = n endexists)
   endforall;
 
-liveness "every walk completes"
-  contexts = 0;
+liveness "every walk completes and every verdict is applied"
+  Quiet();
