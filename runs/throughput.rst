@@ -136,7 +136,7 @@ Cases for the bench
 The pipeline model (``make model``) was run with the two-offer rules: 2,150,999
 states and 4,955,795 rules in 90 s on two threads, with no error and no
 deadlock (the protocol model, unchanged, passed in 271 s). The specified
-rules gave no counterexample. Four broken copies, kept outside the
+rules gave no counterexample. Five broken copies, kept outside the
 repository, each failed, and each gives a directed case. The sources src 0
 and src 8 lie in slice 0 and src 1 in slice 1; every receive below is an
 any-source any-tag receive unless named otherwise, and events follow in
@@ -158,6 +158,10 @@ B10 insert A (src 0, tag 0); insert X (src   the receives return A and X; the la
 B11 insert Z (src 1, tag 0); insert A (src   the receives return Z, A and A2
     0, tag 0); receive; insert A2 (src 0,
     tag 0); receive; receive
+B12 insert Z (src 1, tag 0); insert A (src   the receives return Z, A and B
+    0, tag 1); receive; insert B (src 8,
+    tag 0); receive; fixed receive (src 8,
+    tag 0)
 === ======================================== =====================================
 
 Each case is also run with a burst of six fixed receives to slice 7 just
