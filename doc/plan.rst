@@ -887,8 +887,8 @@ offers the replayed loss is 0.5 cycles, and the third receive that waits
 while two offers are outstanding, which the replay does not count, is
 estimated at 0.3 cycles more (12% of receives come within the 13 cycles of
 a verdict, and wait about 3 cycles in every slice). The early verdict is
-built and measured first, since it changes the spine alone. The added cells
-are 4% of a slice and about a fifth of the spine's estimate. The slice's
+built and measured first, since it changes the spine alone. About 1,000 cells
+are added per slice and 2,300 in the spine. The slice's
 walk hop (+22.8 ps at SS in the last routed slice) gets no new logic: the
 second offer's walk selects each level's child from a registered per-level
 choice, as a fixed-key walk does. The early reduction keeps the 28
