@@ -103,12 +103,12 @@ issue slot is the immediate cause of most stalls. The verdict waits and the
 waits that they leave behind (issue slot, pass queue room, locks of the held
 candidate) together make up 6.42 of the 8.49 cycles. The verdict comes late
 because the result stage reduces an any-source receive only when it reaches
-the head of the order queue. At the intake's limit every event that the credits
-admit stands ahead of it, so the verdict's delay grows with the very backlog
-that the waits create. The time from the eight replies to the verdict was
-not measured in this run. The redesign therefore takes the
-verdict off the order queue and stops the slices from waiting for it
-(specification, section 10.4).
+the head of the order queue. At the intake's limit every event that the
+credits admit stands ahead of it, so the verdict's delay grows with the
+backlog that the waits create: it reached the slices 17.25 cycles after
+their reply on average (below), where the spine needs 5 edges. The
+redesign therefore takes the verdict off the order queue and stops the
+slices from waiting for it (specification, section 10.4).
 
 Replay of the redesign
 ----------------------
@@ -164,10 +164,11 @@ B12 insert Z (src 1, tag 0); insert A (src   the receives return Z, A and B
     tag 0)
 === ======================================== =====================================
 
-Each case is also run with a burst of six fixed receives to slice 7 just
-ahead of the first any-source receive, so that slice 7 replies late, the
-first verdict comes after the second receive's reply has left slice 0, and
-the order in which the model found the faults is reached.
+None of these cases is in the bench yet. Each is to be run twice: as
+listed, and with a burst of six fixed receives to slice 7 just ahead of the
+first any-source receive, so that slice 7 replies late, the first verdict
+comes after the second receive's reply has left slice 0, and the order in
+which the model found the faults is reached.
 
 What was not done
 -----------------
