@@ -17,6 +17,7 @@
     "rtl/umq_spine_reset.sv",
     "rtl/umq_spine_intake.sv",
     "rtl/umq_spine_reduce.sv",
+    "rtl/umq_spine_verdict.sv",
     "rtl/umq_spine_result.sv",
     "rtl/umq_spine_counter_group.sv",
     "rtl/umq_spine_counters.sv",

@@ -26,6 +26,7 @@ module umq_slice_engine #(
   output logic [11:0] rsp_src,
   output logic [23:0] rsp_handle,
   output logic [15:0] rsp_len,
+  output logic        rsp_any,
 
   output logic        sts_oldest_valid,
   output logic [23:0] sts_oldest_stamp,
@@ -1626,6 +1627,7 @@ module umq_slice_engine #(
       rsp_src       <= '0;
       rsp_handle    <= '0;
       rsp_len       <= '0;
+      rsp_any       <= 1'b0;
       report_valid  <= 1'b0;
       report_stamp  <= '0;
       pending_valid <= 1'b0;
@@ -1828,9 +1830,11 @@ module umq_slice_engine #(
         rsp_src    <= reply_src;
         rsp_handle <= reply_handle;
         rsp_len    <= reply_len;
+        rsp_any    <= s[7].any_source;
       end else if (cache_reply) begin
         rsp_kind   <= KIND_MATCHED;
         {rsp_stamp, rsp_src, rsp_handle, rsp_len} <= hold_reply;
+        rsp_any    <= 1'b1;
       end
 
       // Oldest report

@@ -35,6 +35,7 @@ module umq_spine_intake (
   // From the result stage
   input  logic [7:0]       credit_return,
   input  logic [7:0]       spill_done,
+  input  logic             reduced,
 
   // Count load
   input  logic             load_request,
@@ -203,6 +204,7 @@ module umq_spine_intake (
   logic [7:0]      has_credit;
   logic [1:0]      local_credit;
   logic [7:0]      spill_out;
+  logic [2:0]      unreduced;
   logic [1:0]      settle;
   logic            order_room;
   logic            load_wait;
@@ -245,7 +247,7 @@ module umq_spine_intake (
   assign issue_insert  = common_ok & is_insert & (settle == 2'd0) & ~any_aged & has_credit[target];
   assign issue_spill   = common_ok & is_insert & (settle == 2'd0) & (|spill_ok);
   assign issue_fixed   = common_ok & (is_receive | is_cancel) & has_credit[target];
-  assign issue_any     = common_ok & is_any & (&has_credit);
+  assign issue_any     = common_ok & is_any & (&has_credit) & ~unreduced[2];
   assign issue_error   = common_ok & is_error & (local_credit != 2'd0);
   assign issue         = issue_insert | issue_fixed | issue_any | issue_error;
   assign issue_request = issue_insert | issue_fixed | issue_any | issue_spill;
@@ -287,7 +289,7 @@ module umq_spine_intake (
 
   umq_icg u_credit_icg (
     .clk         (clk),
-    .enable      (rst | (|req_valid_next) | (|credit_return) | issue_error | local_pop | (|spill_done)),
+    .enable      (rst | (|req_valid_next) | (|credit_return) | issue_error | local_pop | (|spill_done) | reduced),
     .test_enable (scan_en),
     .gated_clk   (credit_clk)
   );
@@ -319,6 +321,18 @@ module umq_spine_intake (
       spill_out <= '0;
     end else begin
       spill_out <= (spill_out & ~spill_done) | (issue_spill ? spill_onehot : 8'h00);
+    end
+  end
+
+  // Any-source receives issued and not yet reduced, at most four, so that
+  // the candidate queues cannot overflow
+  always_ff @(posedge credit_clk) begin
+    if (rst) begin
+      unreduced <= '0;
+    end else if (issue_any & ~reduced) begin
+      unreduced <= unreduced + 1'b1;
+    end else if (~issue_any & reduced) begin
+      unreduced <= unreduced - 1'b1;
     end
   end
 

@@ -1,5 +1,5 @@
 // ===========================================================================
-// umq_spine_result.sv  Result stage, reduction and output registers
+// umq_spine_result.sv  Result stage and output registers
 // ===========================================================================
 
 module umq_spine_result (
@@ -23,9 +23,11 @@ module umq_spine_result (
   input  logic [51:0]      local_head,
   output logic             local_pop,
 
-  // Verdicts, CMT south register
-  output logic [7:0]       cmt_valid,
-  output logic [7:0]       cmt_commit,
+  // Winner of the head broadcast
+  input  logic             verdict_present,
+  input  logic             verdict_found,
+  input  logic [7:0]       verdict_winner,
+  output logic             verdict_pop,
 
   // Result port
   output logic             res_valid,
@@ -66,7 +68,7 @@ module umq_spine_result (
 
   always_comb begin
     if (broadcast) begin
-      replies_present = &reply_ready;
+      replies_present = (&reply_ready) & verdict_present;
     end else if (local_head_type) begin
       replies_present = 1'b1;
     end else begin
@@ -75,29 +77,8 @@ module umq_spine_result (
   end
 
   // --------------------------------------------------------------------------
-  // Reduction
+  // Result word
   // --------------------------------------------------------------------------
-
-  // Only replies at a queue head take part, so a reply that has not yet
-  // arrived can neither win nor beat another.
-  logic [7:0]       candidate;
-  logic [7:0][23:0] candidate_stamp;
-  logic [7:0]       winner;
-  logic [7:0]       beaten;
-  logic             found;
-
-  for (genvar k = 0; k < 8; k++) begin : g_candidate
-    assign candidate[k]       = reply_ready[k] & (reply_head[k][78:76] == 3'd2);
-    assign candidate_stamp[k] = reply_head[k][23:0];
-  end
-
-  umq_spine_reduce u_reduce (
-    .candidate (candidate),
-    .stamp     (candidate_stamp),
-    .winner    (winner),
-    .beaten    (beaten),
-    .found     (found)
-  );
 
   // One select per source, so the result word takes a single AND-OR level.
   // With no candidate slice 0's reply carries the event's fields.
@@ -107,7 +88,7 @@ module umq_spine_result (
   logic [54:0] chosen;
   logic [63:0] word;
 
-  assign winner_select = found ? winner : 8'h01;
+  assign winner_select = verdict_found ? verdict_winner : 8'h01;
   assign pick          = local_head_type ? 8'h00 : (broadcast ? winner_select : slice_onehot);
 
   // kind, src, handle, len
@@ -143,43 +124,7 @@ module umq_spine_result (
   assign local_pop   = fire & local_head_type;
   assign reply_pop   = (fire & ~local_head_type) ? (broadcast ? 8'hFF : slice_onehot) : 8'h00;
   assign spill_done  = (fire & spill) ? slice_onehot : 8'h00;
-
-  // Verdicts. While the head broadcast waits for replies, a slice whose
-  // reply is no candidate, or is beaten by a candidate already present, is
-  // cancelled at once, so that it need not wait for the slowest slice. The
-  // rest get their verdict when the broadcast fires.
-  logic [7:0] verdict_sent;
-  logic [7:0] early_cancel;
-  logic [7:0] verdict_next;
-  logic       broadcast_waiting;
-
-  assign broadcast_waiting = order_ready & broadcast & ~fire;
-  assign early_cancel      = {8{broadcast_waiting}} & reply_ready & ~verdict_sent & (~candidate | beaten);
-  assign verdict_next      = (fire & broadcast) ? ~verdict_sent : early_cancel;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cmt_valid    <= '0;
-      verdict_sent <= '0;
-    end else begin
-      cmt_valid <= verdict_next;
-      if (fire) begin
-        verdict_sent <= '0;
-      end else begin
-        verdict_sent <= verdict_sent | early_cancel;
-      end
-    end
-  end
-
-  umq_spine_bank #(
-    .WIDTH (8)
-  ) u_cmt_bank (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (|verdict_next),
-    .d       (winner & {8{fire & broadcast}}),
-    .q       (cmt_commit)
-  );
+  assign verdict_pop = fire & broadcast;
 
   // --------------------------------------------------------------------------
   // Result register

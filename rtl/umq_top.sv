@@ -67,6 +67,7 @@ module umq_top (
   logic             local_pop;
   logic [7:0]       reply_pop;
   logic [7:0]       spill_done;
+  logic             reduced;
   logic             load_request;
   logic             load_request_async;
   logic [23:0]      load_value;
@@ -105,6 +106,7 @@ module umq_top (
     .local_pop     (local_pop),
     .credit_return (reply_pop),
     .spill_done    (spill_done),
+    .reduced       (reduced),
     .load_request  (load_request),
     .load_value    (load_value),
     .load_ack      (load_ack),
@@ -121,9 +123,9 @@ module umq_top (
   logic [7:0]       cmt_commit;
   logic [7:0]       slice_enable;
   logic [7:0]       slice_rsp_valid;
-  logic [7:0][78:0] slice_rsp;
+  logic [7:0][79:0] slice_rsp;
   logic [7:0]       reply_valid;
-  logic [7:0][78:0] reply;
+  logic [7:0][79:0] reply;
   logic [7:0]       slice_req_valid;
   logic [7:0]       slice_wake;
   logic [95:0]      near_req_data;
@@ -242,13 +244,37 @@ module umq_top (
       .rst       (spine_reset),
       .scan_en   (scan_en),
       .push      (reply_valid[k]),
-      .push_data (reply[k]),
+      .push_data (reply[k][78:0]),
       .pop       (reply_pop[k]),
       .head      (reply_head[k]),
       .not_empty (reply_ready[k]),
       .count     ()
     );
   end
+
+  // --------------------------------------------------------------------------
+  // Early reduction and verdicts
+  // --------------------------------------------------------------------------
+
+  logic       verdict_present;
+  logic       verdict_found;
+  logic [7:0] verdict_winner;
+  logic       verdict_pop;
+
+  umq_spine_verdict u_verdict (
+    .clk             (clk),
+    .rst             (spine_reset),
+    .scan_en         (scan_en),
+    .reply_valid     (reply_valid),
+    .reply           (reply),
+    .verdict_pop     (verdict_pop),
+    .verdict_present (verdict_present),
+    .verdict_found   (verdict_found),
+    .verdict_winner  (verdict_winner),
+    .reduced         (reduced),
+    .cmt_valid       (cmt_valid),
+    .cmt_commit      (cmt_commit)
+  );
 
   // --------------------------------------------------------------------------
   // Result stage
@@ -258,26 +284,28 @@ module umq_top (
   logic       result_taken;
 
   umq_spine_result u_result (
-    .clk          (clk),
-    .rst          (spine_reset),
-    .reset_now    (reset_now),
-    .scan_en      (scan_en),
-    .order_ready  (order_ready),
-    .order_head   (order_head),
-    .order_pop    (order_pop),
-    .reply_ready  (reply_ready),
-    .reply_head   (reply_head),
-    .reply_pop    (reply_pop),
-    .spill_done   (spill_done),
-    .local_head   (local_head),
-    .local_pop    (local_pop),
-    .cmt_valid    (cmt_valid),
-    .cmt_commit   (cmt_commit),
-    .res_valid    (res_valid),
-    .res_ready    (res_ready),
-    .res_data     (res_data),
-    .result_kind  (result_kind),
-    .result_taken (result_taken)
+    .clk             (clk),
+    .rst             (spine_reset),
+    .reset_now       (reset_now),
+    .scan_en         (scan_en),
+    .order_ready     (order_ready),
+    .order_head      (order_head),
+    .order_pop       (order_pop),
+    .reply_ready     (reply_ready),
+    .reply_head      (reply_head),
+    .reply_pop       (reply_pop),
+    .spill_done      (spill_done),
+    .local_head      (local_head),
+    .local_pop       (local_pop),
+    .verdict_present (verdict_present),
+    .verdict_found   (verdict_found),
+    .verdict_winner  (verdict_winner),
+    .verdict_pop     (verdict_pop),
+    .res_valid       (res_valid),
+    .res_ready       (res_ready),
+    .res_data        (res_data),
+    .result_kind     (result_kind),
+    .result_taken    (result_taken)
   );
 
   // --------------------------------------------------------------------------
@@ -350,6 +378,7 @@ module umq_top (
     .rsp_src          (slice_rsp[0][75:64]),
     .rsp_handle       (slice_rsp[0][63:40]),
     .rsp_len          (slice_rsp[0][39:24]),
+    .rsp_any          (slice_rsp[0][79]),
     .cmt_valid        (near_cmt_valid[0]),
     .cmt_commit       (slice_commit[0]),
     .cfg_enable       (slice_cfg_enable[0]),
@@ -379,6 +408,7 @@ module umq_top (
     .rsp_src          (slice_rsp[1][75:64]),
     .rsp_handle       (slice_rsp[1][63:40]),
     .rsp_len          (slice_rsp[1][39:24]),
+    .rsp_any          (slice_rsp[1][79]),
     .cmt_valid        (near_cmt_valid[1]),
     .cmt_commit       (slice_commit[1]),
     .cfg_enable       (slice_cfg_enable[1]),
@@ -408,6 +438,7 @@ module umq_top (
     .rsp_src          (slice_rsp[2][75:64]),
     .rsp_handle       (slice_rsp[2][63:40]),
     .rsp_len          (slice_rsp[2][39:24]),
+    .rsp_any          (slice_rsp[2][79]),
     .cmt_valid        (near_cmt_valid[2]),
     .cmt_commit       (slice_commit[2]),
     .cfg_enable       (slice_cfg_enable[2]),
@@ -437,6 +468,7 @@ module umq_top (
     .rsp_src          (slice_rsp[3][75:64]),
     .rsp_handle       (slice_rsp[3][63:40]),
     .rsp_len          (slice_rsp[3][39:24]),
+    .rsp_any          (slice_rsp[3][79]),
     .cmt_valid        (near_cmt_valid[3]),
     .cmt_commit       (slice_commit[3]),
     .cfg_enable       (slice_cfg_enable[3]),
@@ -466,6 +498,7 @@ module umq_top (
     .rsp_src          (slice_rsp[4][75:64]),
     .rsp_handle       (slice_rsp[4][63:40]),
     .rsp_len          (slice_rsp[4][39:24]),
+    .rsp_any          (slice_rsp[4][79]),
     .cmt_valid        (far_cmt_valid[0]),
     .cmt_commit       (slice_commit[4]),
     .cfg_enable       (slice_cfg_enable[4]),
@@ -495,6 +528,7 @@ module umq_top (
     .rsp_src          (slice_rsp[5][75:64]),
     .rsp_handle       (slice_rsp[5][63:40]),
     .rsp_len          (slice_rsp[5][39:24]),
+    .rsp_any          (slice_rsp[5][79]),
     .cmt_valid        (far_cmt_valid[1]),
     .cmt_commit       (slice_commit[5]),
     .cfg_enable       (slice_cfg_enable[5]),
@@ -524,6 +558,7 @@ module umq_top (
     .rsp_src          (slice_rsp[6][75:64]),
     .rsp_handle       (slice_rsp[6][63:40]),
     .rsp_len          (slice_rsp[6][39:24]),
+    .rsp_any          (slice_rsp[6][79]),
     .cmt_valid        (far_cmt_valid[2]),
     .cmt_commit       (slice_commit[6]),
     .cfg_enable       (slice_cfg_enable[6]),
@@ -553,6 +588,7 @@ module umq_top (
     .rsp_src          (slice_rsp[7][75:64]),
     .rsp_handle       (slice_rsp[7][63:40]),
     .rsp_len          (slice_rsp[7][39:24]),
+    .rsp_any          (slice_rsp[7][79]),
     .cmt_valid        (far_cmt_valid[3]),
     .cmt_commit       (slice_commit[7]),
     .cfg_enable       (slice_cfg_enable[7]),

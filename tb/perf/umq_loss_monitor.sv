@@ -19,6 +19,7 @@ module umq_loss_monitor #(
   typedef enum int {
     INTAKE_EMPTY,
     ORDER_FULL,
+    UNREDUCED_LIMIT,
     INTAKE_OTHER,
     HEAD_VERDICT,
     HEAD_ANY_WALK,
@@ -40,7 +41,8 @@ module umq_loss_monitor #(
   localparam int ALL_CAUSES = 2 * CAUSES;
 
   string cause_name [CAUSES] = '{
-    "intake register empty", "order queue full", "intake other",
+    "intake register empty", "order queue full",
+    "four any-source receives unreduced", "intake other",
     "verdict wait (any-source head, candidate held)",
     "previous any-source walk in flight",
     "root settling",
@@ -297,7 +299,9 @@ module umq_loss_monitor #(
                 blocker = k;
           end
           cause = slice_charge(blocker);
-        end else
+        end else if (u_intake.is_any && u_intake.unreduced[2])
+          cause = UNREDUCED_LIMIT;
+        else
           cause = INTAKE_OTHER;
         charged[cause]++;
       end
