@@ -15,7 +15,7 @@ module umq_spine_result (
 
   // Reply queue heads
   input  logic [7:0]       reply_ready,
-  input  logic [7:0][78:0] reply_head,
+  input  logic [7:0][54:0] reply_head,
   output logic [7:0]       reply_pop,
   output logic [7:0]       spill_done,
 
@@ -24,7 +24,6 @@ module umq_spine_result (
   output logic             local_pop,
 
   // Winner of the head broadcast
-  input  logic             verdict_present,
   input  logic             verdict_found,
   input  logic [7:0]       verdict_winner,
   output logic             verdict_pop,
@@ -68,7 +67,7 @@ module umq_spine_result (
 
   always_comb begin
     if (broadcast) begin
-      replies_present = (&reply_ready) & verdict_present;
+      replies_present = &reply_ready;
     end else if (local_head_type) begin
       replies_present = 1'b1;
     end else begin
@@ -81,7 +80,9 @@ module umq_spine_result (
   // --------------------------------------------------------------------------
 
   // One select per source, so the result word takes a single AND-OR level.
-  // With no candidate slice 0's reply carries the event's fields.
+  // With no candidate slice 0's reply carries the event's fields. Once the
+  // head broadcast's replies are all present, its verdict is at the head of
+  // the verdict queue, or the reduction decides it in this cycle.
   logic [7:0]  winner_select;
   logic [7:0]  pick;
   logic [2:0]  single_kind;
@@ -96,8 +97,8 @@ module umq_spine_result (
     single_kind = '0;
     chosen      = {3'd7, local_head} & {55{local_head_type}};
     for (int k = 0; k < 8; k++) begin
-      single_kind = single_kind | (reply_head[k][78:76] & {3{slice_onehot[k]}});
-      chosen      = chosen | (reply_head[k][78:24] & {55{pick[k]}});
+      single_kind = single_kind | (reply_head[k][54:52] & {3{slice_onehot[k]}});
+      chosen      = chosen | (reply_head[k] & {55{pick[k]}});
     end
   end
 

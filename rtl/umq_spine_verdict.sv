@@ -13,7 +13,6 @@ module umq_spine_verdict (
 
   // Result stage
   input  logic             verdict_pop,
-  output logic             verdict_present,
   output logic             verdict_found,
   output logic [7:0]       verdict_winner,
 
@@ -163,8 +162,7 @@ module umq_spine_verdict (
     queue_winner[queue_head[2:0]] = 1'b1;
   end
 
-  assign verdict_present = queue_ready | fire;
-  assign verdict_found   = queue_ready ? queue_head[3] : found;
-  assign verdict_winner  = queue_ready ? queue_winner : winner;
+  assign verdict_found  = queue_ready ? queue_head[3] : found;
+  assign verdict_winner = queue_ready ? queue_winner : winner;
 
 endmodule

@@ -203,7 +203,7 @@ module umq_top (
   logic             order_pop;
   logic [51:0]      local_head;
   logic [7:0]       reply_ready;
-  logic [7:0][78:0] reply_head;
+  logic [7:0][54:0] reply_head;
 
   umq_spine_fifo #(
     .DEPTH (64),
@@ -235,16 +235,18 @@ module umq_top (
     .count     ()
   );
 
+  // Kind, src, handle and len. Only the reduction reads a reply's stamp,
+  // from the candidate queue.
   for (genvar k = 0; k < 8; k++) begin : g_reply_queue
     umq_spine_fifo #(
       .DEPTH (8),
-      .WIDTH (79)
+      .WIDTH (55)
     ) u_reply_queue (
       .clk       (clk),
       .rst       (spine_reset),
       .scan_en   (scan_en),
       .push      (reply_valid[k]),
-      .push_data (reply[k][78:0]),
+      .push_data (reply[k][78:24]),
       .pop       (reply_pop[k]),
       .head      (reply_head[k]),
       .not_empty (reply_ready[k]),
@@ -256,7 +258,6 @@ module umq_top (
   // Early reduction and verdicts
   // --------------------------------------------------------------------------
 
-  logic       verdict_present;
   logic       verdict_found;
   logic [7:0] verdict_winner;
   logic       verdict_pop;
@@ -268,7 +269,6 @@ module umq_top (
     .reply_valid     (reply_valid),
     .reply           (reply),
     .verdict_pop     (verdict_pop),
-    .verdict_present (verdict_present),
     .verdict_found   (verdict_found),
     .verdict_winner  (verdict_winner),
     .reduced         (reduced),
@@ -297,7 +297,6 @@ module umq_top (
     .spill_done      (spill_done),
     .local_head      (local_head),
     .local_pop       (local_pop),
-    .verdict_present (verdict_present),
     .verdict_found   (verdict_found),
     .verdict_winner  (verdict_winner),
     .verdict_pop     (verdict_pop),
