@@ -10,7 +10,12 @@ The plan was reviewed before any design work, and the slice pipeline as
 specified was reviewed a second time. Each finding was shown by a concrete
 failing case, fixed in the specification, and given a test or run that
 covers it. No finding was waived and no requirement was eased. Findings R1 to
-R10 come from the first review and S1 to S5 from the second.
+R10 come from the first review and S1 to S5 from the second. T1 to T10 come
+from a review of the changed any-source path (the early verdict and the two
+offers of section 10.4). Two of them, T4 and T8, describe behaviour that the
+design already had, and only the text was made clear. The two offers are
+specified and not yet built, so their findings are fixed in the
+specification only.
 
 The findings are listed below. Section numbers in the fix column refer to
 the Cantanhede-UMQ specification. A high finding breaks a function or a
@@ -108,6 +113,85 @@ S5   Slice 3 holds X (stamp 0) and Y          high     A spill carries the held 
      intake issue a spill on the stale                 older, and otherwise replies kind 3,
      report. The spill removed Y, a young              which the spine discards (6.5).
      header.
+T1   Slice 0 holds A (source 0, tag 0, stamp  high     While B's refresh walk is due or in  Not built: the two offers are
+     10) and B (0, 1, 11) on shared T1 to T4           flight, the verdict queue's head is  specified only. Bench case B8
+     nodes. Two any-source any-tag receives            not taken. The verdict is taken in   of the run record of the
+     back to back: the second is answered              the cycle after the refresh walk     sustained throughput, not yet
+     with two offers, B's commit reaches the           files, and a cancel frees B's        in the bench.
+     slice before B's refresh walk has filed,          context only then (10.4; slice
+     and B is removed with the descriptor              design description, 5.7).
+     built while A was present. T4's oldest
+     index names A's empty child, four nodes
+     leak and stamp 10 stays reported, so
+     ageing later holds every insert.
+T2   Slice 0 holds Z (0, 1, stamp 10) and A   high     Two offers are made only when the    Not built. No bench case yet.
+     (8, 5, 20), slice 1 holds W (1, 5, 5).            held candidate came from an any-tag
+     An any-source receive of tag 5 holds A            walk, from the cache or from a
+     in slice 0, and the next any-source               promoted offer. After a fixed-tag
+     any-tag receive is answered with two              candidate the next receive waits for
+     offers. W wins the first, so the spine            the verdict (4.4; slice design
+     takes A, the previous offer, for the              description, 5.7).
+     second, and Z, the oldest header, stays
+     stored.
+T3   With res_ready low, twelve any-source    high     The verdict queue holds eight        bench test=backpressure (eight
+     receives back to back: three results              entries, since the credits allow at  any-source receives reduced
+     stall in the result, output and skid              most eight broadcasts issued and not while results stall), with the
+     registers, the credits let eight more             yet taken by the result stage (6.3;  early verdict built; it fails
+     broadcasts issue, each is reduced as its          spine design description, 5.2).      with a four-entry verdict
+     replies arrive, and the fifth push                                                     queue.
+     overflows a four-entry verdict queue, so
+     a winner is lost.
+T4   A lost candidate A stays cached in slice high     No change of design: a spill's walk  No directed bench case. In the
+     0. After a count load, an insert of               is issued for the root's oldest      RTL the spill's issue drops
+     source 8 is held and a spill removes A,           source, which is A's source whenever the cache (read in the code,
+     and the next any-source receive is                the spill removes A, and a walk      not run).
+     answered from the cache with A, which             issued for the cached source drops
+     was already returned as an aged spill.            the cache (5.5 of the slice design
+                                                       description, which now says so).
+T5   Slice 0 holds A, B and C at SRC nodes 0, medium   The second-offer walk sends no       Not built. No bench case yet.
+     1 and 2. Two any-source any-tag                   shadow write. When B is promoted,
+     receives, with A's commit two cycles              the masked root is computed again
+     late: the second-offer walk's shadow              from B's SRC word, and branch_valid
+     write replaced A's shadow, and A's                stays clear until it has settled
+     install then left the root naming the             (slice design description, 5.7).
+     removed A, or without B.
+T6   An any-source receive has five offers in high     The core reset clears the candidate  bench test=resets (core resets
+     the candidate queues when the core reset          and verdict queues, the unreduced    in mixed traffic with
+     is asserted. The stale offers stay at             count, the sent bits, won and the    any-source receives), with the
+     the heads, the next receive's reduction           previous offers, and in the slice    early verdict built.
+     mixes them with new offers and commits a          the cached candidate (8.1; spine
+     candidate that its slice does not hold,           design description, 7).
+     and an unreduced count left at four
+     stops every later any-source receive.
+T7   Slice 0 holds only A, in entry 0. Two    medium   A branch-6 answer counts as a        Not built. Bench case B9 of
+     any-source any-tag receives and then an           second-offer issue: it sets          the run record, not yet in the
+     insert to slice 0, with another slice's           two_offer and insert_wait, pushes a  bench.
+     first reply late: the second receive is           verdict queue entry with
+     answered with branch 6 and no walk, no            verdict_second, and counts as having
+     insert wait is set, and the insert takes          passed stage 7 (slice design
+     entry 1 although entry 0 is free after            description, 5.7).
+     the second receive.
+T8   Slice 0 holds only A. An any-source      medium   No change of design: a search with   bench test=anysource (a
+     any-tag receive takes A, an any-source            no match, or with no valid SRC node, fixed-tag any-source receive
+     receive of tag 7 matches nothing, and             issues a walk that reads nothing and with no match after an
+     then an insert of (0, 0) follows: if no           replies from stage 7, where the      any-source match, then
+     walk of the second receive reached stage          taken set is released. The slice     inserts).
+     7, entry 0 would stay taken and the               design description (5.6) now says
+     insert would take entry 1.                        so.
+T9   The plan (4.2, 4.3) and the interface    low      Plan 4.2 and 4.3 and the interface   The reference model's tests;
+     specification (3) said that no insert             specification's note now agree with  the ports' behaviour is
+     waits for a verdict and that the taken            the slice design description (2.6,   unchanged.
+     set returns when the next any-source              5.7).
+     request starts, while the slice design
+     description makes an insert behind two
+     offers wait. The results at the ports
+     are the same.
+T10  The spine's reduction registers added up low      Reduction registers 315 bits with    Synthesis of the top's own
+     to 267 bits, not 275, and the plan                the eight-entry verdict queue. Plan  logic with the early verdict:
+     (12.3) gave 5,184 reply queue flops               12.3 counts 5,144 reply queue flops  17,622 cells, 7,865 flops.
+     against 5,144 and left out the new                and the new registers, and the reply
+     registers.                                        queues no longer hold the stamp
+                                                       (spine design description, 10).
 ==== ======================================== ======== ==================================== ==============================
 
 The Murphi models check, at the smallest size at which requests collide,

@@ -135,8 +135,8 @@ exception: the entry of a header matched by an any-source receive stays
 taken until the next any-source receive is accepted, and so do the nodes
 that the header alone used (section 4.3). Such nodes serve no key in the
 meantime, so an insert of the same key needs new ones. A slice learns whether its
-candidate won only after the reduction, and this keeps its inserts from
-waiting for that verdict.
+candidate won only after the reduction, and the rule lets it place most later
+inserts before that verdict arrives.
 
 4. Behaviour
 ============

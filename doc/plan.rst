@@ -288,11 +288,17 @@ While an older any-source receive holds a candidate in the slice, its
 verdict decides whether the candidate is removed. The interface
 specification keeps the entry and the emptied nodes of a committed
 candidate taken until the next any-source receive, so an insert's entry and
-refusal do not depend on the verdict and no insert waits for it. On commit
-the slice clears the entry's live bit and parks the entry and the emptied
-nodes in one held register, which returns them to the free lists when the
-next any-source request starts. An insert of the candidate's own key waits
-for the verdict on the source lock (section 5.2).
+refusal do not depend on the verdict. On commit the slice clears the
+entry's live bit and parks the entry and the emptied nodes in one held
+register, which returns them to the free lists when the next any-source
+request reaches the header stage of its walk, whatever its outcome, or is
+answered from the cache. An insert
+of the candidate's own key waits for the verdict on the source lock
+(section 5.2). When the next any-source request has been answered with two
+offers before the commit arrives (section 4.4), the set is freed at the
+commit instead, and an insert behind that request waits for the verdict
+only where the verdict could change its entry or its refusal (slice design
+description, sections 2.6 and 5.7).
 
 4.3 Removal
 -----------
@@ -317,7 +323,7 @@ root entry of that node is recomputed from the written word. Nodes that
 become empty return to their free lists, and the removed entry returns to
 the HDR free list with its live bit cleared. A committed any-source
 candidate is the exception of section 4.2: its entry and emptied nodes
-return when the next any-source request starts.
+return as that section gives.
 
 A cancel checks that the named entry is live and that its source, tag,
 handle and stamp low byte equal the cancel's. It then unlinks the entry
@@ -341,7 +347,11 @@ receive until its verdict has arrived.
 A slice holds at most two offers at a time. While its held candidate's
 verdict is due, the next any-source any-tag receive is answered with two
 offers, the held candidate and the oldest header without it, and the spine
-picks between them with the earlier verdict (section 10.4). A third
+picks between them with the earlier verdict (section 10.4). This needs the
+held candidate to be the slice's oldest header, so it applies only when
+that candidate came from an any-tag walk, from the cache or from a promoted
+second offer. After a fixed-tag candidate, which need not be the oldest,
+the receive waits for the verdict. A third
 any-source receive waits at the root until the earliest verdict has been
 applied (section 5.3).
 
@@ -485,8 +495,11 @@ A credit is one slot of a slice's south reply queue, eight per slice. It is
 taken at issue, one from every slice for an any-source receive, and returned
 when the result stage pops that reply. Spills take credits like any request.
 The order queue holds 64 entries, one for every issued event, spills and
-errors included, with its target and kind. No reply or order queue can
-overflow, whatever the pattern of ``res_ready``.
+errors included, with its target and kind. No reply, order, candidate or
+verdict queue can overflow, whatever the pattern of ``res_ready``: the
+credits bound the reply queues and the verdict queue (eight entries, one per
+broadcast outstanding), and the intake's limit of four unreduced
+any-source receives bounds the candidate queues.
 
 The result stage takes the head of the order queue once all its replies are
 present, pops them, builds the result word in the result-build register and
@@ -498,14 +511,19 @@ intake.
 6.4 Reduction
 -------------
 
-For an any-source receive the result stage compares the eight replies'
-stamps and picks the oldest candidate. Stamps of live headers lie within
-2^23 of each other, so the order is total except for equal stamps, which
-only a count load back into the live range can create. The lower slice
-index wins such a tie, but the interface specification leaves the order
-free there, and the testbench never loads the count backwards. In the same cycle
-it registers commit for the winner's slice and cancel for every other slice
-on the CMT bus.
+Every any-source reply is also written into a candidate queue of its
+slice. As soon as the eight candidate queues hold a receive's offers, the
+reduction compares their stamps and picks the oldest candidate, whatever
+stands ahead of the receive in the order queue. Stamps of live headers lie
+within 2^23 of each other, so the order is total except for equal stamps,
+which only a count load back into the live range can create. The lower
+slice index wins such a tie, but the interface specification leaves the
+order free there, and the testbench never loads the count backwards. In the
+same cycle the reduction registers commit for the winner's slice and cancel
+for every other slice on the CMT bus, and writes the winner into a verdict
+queue, from which the result stage builds the result. When the verdict
+queue is empty the result stage takes the winner straight from the
+reduction, so the reduction costs an uncontended receive no cycle.
 
 6.5 Ageing
 ----------
@@ -632,10 +650,12 @@ spine. Inside a slice, ``rst`` goes straight to a register on the ungated
 clock, which holds the slice's gate open.
 
 The core reset clears the contexts, intake queues, pipeline, verdict queue,
-root, T4 summaries and free lists (which come out full, so every live bit is
-clear). In the spine it clears the input buffer, credits (which come out at
-eight per slice), reply, order and local queues, station valid bits, result
-stage, ageing hold, arrival count and counters. SRAM contents are kept and
+cached candidate, root, T4 summaries and free lists (which come out full, so
+every live bit is clear). In the spine it clears the input buffer, credits
+(which come out at eight per slice), reply, order, local, candidate and
+verdict queues, the unreduced count, the verdict sent bits, the previous
+offers and their won bits, station valid bits, result stage, ageing hold,
+arrival count and counters. SRAM contents are kept and
 distrusted (section 3.4). Events in flight are lost and get no result.
 
 ``ev_ready`` rises only once every slice is out of reset, planned 12 edges
@@ -900,8 +920,21 @@ walk hop (+22.8 ps at SS in the last routed slice) gets no new logic: the
 second offer's walk selects each level's child from a registered per-level
 choice, as a fixed-key walk does. The early reduction keeps the 28
 side-by-side compares of section 6.4 and puts a 2-to-1 select of the
-previous offer ahead of them, but no longer carries the result selection in
-the same cycle.
+previous offer ahead of them. It carries the result selection in the same
+cycle only when the verdict queue is empty, through a 2-to-1 select of the
+winner, which is the top's latest path after synthesis (1 ps to spare in
+the synthesis estimate, against 2 ps before the change).
+
+The early verdict is built and the two offers are not. The RTL carries
+``rsp_any`` and not yet ``rsp_second``. The sustained run then accepted
+0.765 events per cycle and lost 6.40 cycles per any-source receive (run
+record of the sustained throughput, fourth attempt), against the 2.2 that
+the replay gave. The replay let each slice's verdict arrive 5 edges after
+that slice's own reply, while the reduction waits for the last of the eight
+offers: the verdict reached the slices 10.88 cycles after their reply on
+average. The estimates for the two offers rest on the same premise. The
+result stage takes the reduction's winner directly when the verdict queue
+is empty, so the uncontended latency stays 15 (section 9).
 
 11. Clocks and clock gating
 ===========================
@@ -1066,12 +1099,16 @@ a slice 205.2 um tall, and it holds the pins and the middle of the south
 end, so the slice's height is the outline figure to watch at RTL freeze.
 
 The requirements estimate the top's own logic at 12,000 cells, of which
-about 8,500 were planned as flops: 5,184 in the reply queues (8 x 8 x 79
+about 8,500 were planned as flops: 5,144 in the reply queues (8 x 8 x 79
 and their pointers), about 1,400 in the stations, about 1,000 in the APB
 registers, counters and copies, and about 900 in the intake, order, local
 and result logic. That is about 3,400 um2 (estimate), mostly in the south
 end. The flop count holds, but the logic around it was undersized, and
-section 12.4 corrects the count to 16,750 cells.
+section 12.4 corrects the count to 16,750 cells. The any-source path of
+section 10.4 adds about 1,800 flops to the spine (candidate queues 880,
+reduction registers 315, previous offer fields 608), and the reply queues
+no longer hold the stamp (1,536 flops fewer), about 8,800 in all (spine
+design description, section 10).
 
 12.4 Cell counts by structure
 -----------------------------

@@ -162,7 +162,8 @@ entry not live) until the next any-source request of the slice reaches
 stage 7, or is answered from the cache (5.5), as the interface specification
 requires. A candidate whose commit arrives after the next any-source request
 has already passed stage 7 with two offers (5.7) is freed at the commit and
-never taken. At most one such set is taken at a time. ``sts_count`` counts allocated entries less the taken one.
+never taken. At most one such set is taken at a time. ``sts_count`` counts
+allocated entries less the taken one.
 
 3. Walk pipeline
 ================
@@ -345,13 +346,15 @@ A candidate of an any-source any-tag walk that is cancelled stays cached. It
 is still the slice's oldest header, because a lost verdict removes nothing,
 later inserts are younger and its source was locked until the cancel. The
 cache is dropped when a walk of any kind is issued for that source, when an
-any-source fixed-tag search starts, or when the cache is used. The next
-any-source any-tag request then needs no walk. Once every older walk has
-loaded its reply (no walk in stages 1 to 7) and a context is free, the
-request loads the cached reply into the reply register, pushes its verdict
-queue entry, releases a taken set (2.6), locks the source again and holds
-the candidate as in the paragraph above, all in one cycle and without an
-issue slot. A fixed-tag candidate is never cached, because it need not be
+any-source fixed-tag search starts, or when the cache is used. A spill's
+walk is issued for the root's oldest source, which is the cached header's
+source whenever the spill would remove it, so a spill drops the cache at its
+issue. The next any-source any-tag request then needs no walk. Once every
+older walk has loaded its reply (no walk in stages 1 to 7) and a context is
+free, the request loads the cached reply into the reply register, pushes its
+verdict queue entry, releases a taken set (2.6), locks the source again and
+holds the candidate as in the paragraph above, all in one cycle and without
+an issue slot. A fixed-tag candidate is never cached, because it need not be
 the oldest header.
 
 To spare the next any-source walk the root's settling, the candidate's walk
@@ -370,8 +373,10 @@ This request waits until no context is in use and the root has settled. It
 then issues a probe pass for each child of every valid SRC node, a fixed-tag
 walk down to T4 that keeps the oldest chain head found. A final walk of the
 chosen source reads the head and successor and holds the candidate as in
-5.5; with no match it replies kind 3. Younger requests wait until the final
-walk has started.
+5.5. With no valid SRC node, or no match, a walk that reads nothing is
+issued in its place and replies kind 3 from stage 7, so a taken set (2.6) is
+released there as by any any-source walk. Younger requests wait until the
+final walk has started.
 
 5.7 Two offers
 --------------
@@ -424,8 +429,13 @@ root settles), branch is registered as follows:
   runner-up's and not A's child;
 * otherwise 5, since every level keeps A's child and A has a successor.
 
+Two offers need A to be the slice's oldest header, which holds only when A
+came from an any-tag walk, from the cache or from a promoted second offer.
+After a fixed-tag candidate (5.6), R waits for A's verdict as before.
+
 R issues as a second-offer walk when all of these hold, in one cycle: A is
-held and filed, its verdict is due and was not taken in this cycle,
+held and filed and is not a fixed-tag candidate, its verdict is due and was
+not taken in this cycle,
 second_valid and refresh_due are clear, branch_valid is set, the root has
 settled, a context is free, the pass queue has room, no pass issues and
 no other walk from the root is in stages 1 and 2. The walk is issued in the
@@ -445,8 +455,14 @@ branch       Path of the second-offer walk
              order, as a walk that misses does
 ============ ================================================================
 
-In stage 2 the walk is checked against the locks. A's own lock does not
-count, since B may lie in A's source. Any other lock drops the walk, and R
+A branch-6 answer counts as a second-offer issue in every respect: it sets
+two_offer and insert_wait, pushes a verdict queue entry with verdict_second
+set, and counts as having passed stage 7 for 2.6.
+
+The second-offer walk sends no shadow write, so the shadow and the masked
+root stay those of A until A's verdict. In stage 2 the walk is checked
+against the locks. A's own lock does not count, since B may lie in A's
+source. Any other lock drops the walk, and R
 waits at the head and retries as in 5.4, after the masked root has settled
 again. If the masked root is empty while an insert is in flight, R waits
 for it, as an empty root does.
@@ -484,8 +500,18 @@ goes to a refresh walk of B's key: a fixed-source, fixed-tag walk that
 issues after A's rewrite, under B's lock, reads B as the chain head and its
 successor again and files a new descriptor into the hold register, with no
 reply. refresh_due clears when that walk files. Until then an any-source
-request waits at the head. B's reply fields do not change: A's rewrite moves
-only pointers and stamps on A's path, and B's header and stamp stay.
+request waits at the head, and the verdict queue's head is not taken: R's
+own verdict, which can arrive 5 edges after R's reply and so before the
+refresh walk files, waits in the verdict queue and is taken in the cycle
+after the filing. A commit then removes B with the refreshed descriptor,
+and a cancel frees B's context only after the refresh walk, whose lock it
+is. B's reply fields do not change: A's rewrite moves only pointers and
+stamps on A's path, and B's header and stamp stay.
+
+When B is promoted, the masked root is recomputed for B: once A's rewrite
+has written SRC, B's SRC word is reduced with B's child masked, and
+branch_valid stays clear until that reduction has settled. The masked
+root of A is not used for B, since it still holds B itself.
 
 A third any-source request that finds two_offer or second_valid set waits
 at the head until A's verdict has been taken, and is then judged again.
@@ -576,7 +602,8 @@ settled, plus three cycles after. Its test enable is ``scan_en``.
 
 ``rst`` goes to one register on the ungated clock. That register opens the
 gate and resets every other flop synchronously: queues, contexts, pass queue,
-hold, verdict queue, pipeline, root, T4 summaries and free lists. No SRAM is
+hold, the cached candidate, verdict queue, pipeline, root, T4 summaries and
+free lists. No SRAM is
 cleared. Every other port input is registered before use, and every output
 comes from a register.
 

@@ -257,13 +257,15 @@ SLICE_EN bit, which is placed beside the slice.
 
 Each slice has an eight-entry reply queue at the south end, written from its
 RSP station and read by the result stage. The queue is a head register
-followed by a seven-entry body, each entry holding the 79-bit reply on its
-own gated clock. A reply that reaches an empty queue, or a queue whose only
-entry is popped in the same cycle, is written straight into the head
-register. Otherwise it is written into the body, and the head register is
-refilled from the body when the head is popped. The result stage therefore
-reads only registers, and a reply is at the head in the same edge as it
-would be in a plain queue.
+followed by a seven-entry body, each entry holding the reply without its
+stamp (kind, src, handle and len, 55 bits) on its own gated clock. Only the
+reduction reads a reply's stamp, from the candidate queue, so the reply
+queue does not keep it. A reply that reaches an empty queue, or a queue
+whose only entry is popped in the same cycle, is written straight into the
+head register. Otherwise it is written into the body, and the head register
+is refilled from the body when the head is popped. The result stage
+therefore reads only registers, and a reply is at the head in the same edge
+as it would be in a plain queue.
 
 The head has a valid bit, which is the queue's not-empty flag. A fill
 count (0 to 8) tells whether the body is empty, and 3-bit write and read
@@ -305,7 +307,7 @@ spill       reply queue k not empty         pop queue k, return credit k, clear
                                             the outstanding spill; kind 6 is a
                                             result, kind 3 is dropped
 broadcast   all eight queues not empty and  pop all eight and the verdict queue,
-            the verdict queue not empty     return eight credits, result from the
+            the verdict present (5.3)       return eight credits, result from the
                                             winner (5.2)
 local       nothing                         pop the local queue, result kind 7
 =========== =============================== =====================================
@@ -329,7 +331,7 @@ Register         Bits    Contents
 previous offer   8 x 25  each slice's offer for the last reduced receive
                          (valid and stamp)
 won              8       the slice won the last reduced receive
-verdict queue    4 x 12  per reduced receive: winner (3), found (1), and per
+verdict queue    8 x 12  per reduced receive: winner (3), found (1), and per
                          slice whether its offer came from its reply (8)
 unreduced        3       any-source receives issued and not yet reduced
 ================ ======= =====================================================
@@ -346,7 +348,10 @@ candidate is beaten when another candidate is older, and wins when it is
 not beaten. All 28 comparisons run in parallel from the offer selects,
 which read only registers. When all eight candidate queues are not empty,
 the reduction pops them, pushes the verdict queue, loads the previous
-offers and ``won``, and sends the verdicts (5.3), all in one edge.
+offers and ``won``, and sends the verdicts (5.3), all in one edge. The
+verdict queue holds eight entries, because each broadcast that is issued
+and not yet taken by the result stage holds one credit of every slice, so
+at most eight are outstanding whatever the pattern of ``res_ready``.
 
 Equal stamps in two slices arise only when a count load lands on a live
 stamp. The spine does not know their arrival order, so the lower slice index
@@ -369,12 +374,16 @@ verdict is sent. A verdict thus reaches the slices 5 edges after the last
 reply has left its slice, without waiting for the order queue.
 
 The result stage takes a broadcast once its eight replies and its verdict
-queue entry are present. The result is the winner's reply when its offer
-came from the reply, and otherwise the winner's previous offer, whose
-fields the result stage keeps: 8 x 76 bits of previous offer fields, loaded
-for each slice at every broadcast it pops from the offer that the verdict
-queue entry names. With no candidate, the result is slice 0's reply, which
-is kind 3 with the event's fields.
+queue entry are present. When the verdict queue is empty, the broadcast at
+the head is the one that the reduction decides in that cycle, so the result
+stage takes the reduction's winner directly and the entry is not written. An
+uncontended any-source receive therefore keeps its 15 edges (section 9), at
+the cost of a 2-to-1 select of the winner on the result path. The result is
+the winner's reply when its offer came from the reply, and otherwise the
+winner's previous offer, whose fields the result stage keeps: 8 x 76 bits of
+previous offer fields, loaded for each slice at every broadcast it pops from
+the offer that the verdict queue entry names. With no candidate, the result
+is slice 0's reply, which is kind 3 with the event's fields.
 
 5.4 Result and output registers
 -------------------------------
@@ -475,7 +484,10 @@ rise. ``ev_ready`` and ``res_valid`` are also gated with the synchronizer's
 output, so they fall as soon as ``rst_n`` is asserted. A core reset clears
 the input and skid registers, credits, order, local and reply queues,
 station valid bits, the result, output and skid registers, the arrival
-count, the counters and the transfer handshake. Every gated clock whose
+count, the counters and the transfer handshake. It also clears the
+candidate queues, the verdict queue, the unreduced count, the sent bits,
+``won`` and the valid bits of the previous offers, so that no offer of an
+event lost in the reset takes part in a later reduction. Every gated clock whose
 bank holds reset registers is enabled during the reset.
 
 An APB reset returns SLICE_EN, COUNT_LOAD and the copies to their reset
@@ -497,16 +509,19 @@ input and skid registers    2     load of that register
 REQ south data              1     a request issued
 REQ south valid and wake    1     any valid or wake bit set or arriving
 credits, outstanding spills 1     a credit taken or returned, a spill issued or
-                                  answered
+                                  answered, a receive reduced (the unreduced
+                                  count shares the gate)
 arrival count               1     an insert issued, or a load
 station data (REQ, CMT)     4     a request or verdict to that half
 RSP stations                8     ``rsp_valid`` of that slice
 CMT south data              1     a verdict
 STS banks                   2     spine awake
 reply queue heads, entries  64    write of that register
+candidate queue entries     32    write of that register
+verdict queue head, entries 8     write of that register
 order queue head, entries   64    write of that register
 local queue head, entry     2     write of that register
-queue pointers and fill     10    push or pop of that queue
+queue pointers and fill     19    push or pop of that queue
 result register             1     a result emitted
 output and skid registers   2     load of that register
 counters                    12    that counter advances
@@ -568,12 +583,12 @@ only the winner's loop waits for the slowest slice.
 ========
 
 The register bits of the spine, by unit, are listed below, with the total
-rounded. The reply queues hold half of them.
+rounded. The reply queues hold two fifths of them.
 
 ======================== =========== ==========================================
 Unit                     Bits        Made up of
 ======================== =========== ==========================================
-reply queues             5,144       8 x 8 x 79 heads and entries, 8 x 11
+reply queues             3,608       8 x 8 x 55 heads and entries, 8 x 11
                                      pointer, fill and valid bits
 order and local queues   449         64 x 5 and 2 x 52 heads and entries,
                                      pointers, fill and valid bits
@@ -586,12 +601,12 @@ credits, count, spills   76          8 x 4 credits, 24 count, 8 spills, control
 CMT bus                  40          16 + 8 south, 2 x 8 stations
 candidate queues         880         8 x 4 x 26 entries, 8 x 6 pointers and
                                      fill
-reduction registers      275         8 x 25 previous offers, 8 won, 4 x 12
+reduction registers      315         8 x 25 previous offers, 8 won, 8 x 12
                                      verdict queue, 3 unreduced, 8 sent bits
 previous offer fields    608         8 x 76, at the result stage
 counters and transfer    428         12 x 32, transfer 37, handshake
 APB registers, copies    577         480 copy bits, SLICE_EN, COUNT_LOAD, held
                                      value, read data
 resets, synchronizers    about 40
-total                    10,300
+total                    about 8,800
 ======================== =========== ==========================================
