@@ -222,9 +222,10 @@ SLICE.2 req_pins_far  rsp_pins_far  --          --        --     --        none 
 7. Reply bus (RSP)
 ==================
 
-Each slice drives 80 reply wires (valid, kind, stamp, src, handle, len) to
-its station, which registers them and passes them to that slice's reply
-queue at the south end. A reply that reaches an empty queue is written
+Each slice drives 81 reply wires (valid, kind, stamp, src, handle, len and
+the any-source mark) to its station, which registers them and passes them
+to that slice's reply queue at the south end, and the offer and stamp of an
+any-source reply also to the slice's candidate queue beside it. A reply that reaches an empty queue is written
 straight into its head register, so the bus spends 2 cycles. The far
 station's reply lane sits at the boundary of pairs 1 and 2, so the replies of
 pair 3 run the longest hop of any slice output. The stations are listed
@@ -233,18 +234,24 @@ below.
 ============= ===== ==== ===== ====================
 Station       Zone  Edge Count Registers or pins
 ============= ===== ==== ===== ====================
-rsp_pins_near slice 11   320   ``u_slice_{0..3}/{rsp_valid,rsp_kind[*],rsp_stamp[*],rsp_src[*],rsp_handle[*],rsp_len[*]}``
-rsp_pins_far  slice 11   320   ``u_slice_{4..7}/{rsp_valid,rsp_kind[*],rsp_stamp[*],rsp_src[*],rsp_handle[*],rsp_len[*]}``
-rsp_near      b01   12   320   ``u_station_near.rsp_valid[*]``
+rsp_pins_near slice 11   324   ``u_slice_{0..3}/{rsp_valid,rsp_kind[*],rsp_stamp[*],rsp_src[*],rsp_handle[*],rsp_len[*],rsp_any}``
+rsp_pins_far  slice 11   324   ``u_slice_{4..7}/{rsp_valid,rsp_kind[*],rsp_stamp[*],rsp_src[*],rsp_handle[*],rsp_len[*],rsp_any}``
+rsp_near      b01   12   324   ``u_station_near.rsp_valid[*]``
                                ``u_station_near.g_reply[*].u_rsp_bank.q[*]``
-rsp_far       b12   12   320   ``u_station_mid.rsp_valid[*]``
+rsp_far       b12   12   324   ``u_station_mid.rsp_valid[*]``
                                ``u_station_mid.g_reply[*].u_rsp_bank.q[*]``
-queue_near    south 13   2532  ``g_reply_queue[{0..3}].u_reply_queue.head_valid``
+queue_near    south 13   1764  ``g_reply_queue[{0..3}].u_reply_queue.head_valid``
                                ``g_reply_queue[{0..3}].u_reply_queue.u_head_bank.q[*]``
                                ``g_reply_queue[{0..3}].u_reply_queue.g_entry[*].u_bank.q[*]``
-queue_far     south 13   2532  ``g_reply_queue[{4..7}].u_reply_queue.head_valid``
+queue_far     south 13   1764  ``g_reply_queue[{4..7}].u_reply_queue.head_valid``
                                ``g_reply_queue[{4..7}].u_reply_queue.u_head_bank.q[*]``
                                ``g_reply_queue[{4..7}].u_reply_queue.g_entry[*].u_bank.q[*]``
+cand_near     south 13   404   ``u_verdict.g_candidate_queue[{0..3}].u_candidate_queue.head_valid``
+                               ``u_verdict.g_candidate_queue[{0..3}].u_candidate_queue.u_head_bank.q[*]``
+                               ``u_verdict.g_candidate_queue[{0..3}].u_candidate_queue.g_entry[*].u_bank.q[*]``
+cand_far      south 13   404   ``u_verdict.g_candidate_queue[{4..7}].u_candidate_queue.head_valid``
+                               ``u_verdict.g_candidate_queue[{4..7}].u_candidate_queue.u_head_bank.q[*]``
+                               ``u_verdict.g_candidate_queue[{4..7}].u_candidate_queue.g_entry[*].u_bank.q[*]``
 ============= ===== ==== ===== ====================
 
 The hops of the reply bus are listed below.
@@ -254,16 +261,21 @@ Hop   From          To         Length (um) Repeaters Layers Long runs Feedthroug
 ===== ============= ========== =========== ========= ====== ========= ============ ====== ====
 RSP.1 rsp_pins_near rsp_near   23-244      0-5       M2-M7  M4-M7     none         1      near
 RSP.2 rsp_near      queue_near 175         0-4       M2-M7  M4-M7     none         1      near
+                    cand_near
 RSP.3 rsp_pins_far  rsp_far    165-471     0-7       M2-M7  M4-M7     none         1      far
 RSP.4 rsp_far       queue_far  402         1-7       M2-M7  M4-M7     none         1      far
+                    cand_far
 ===== ============= ========== =========== ========= ====== ========= ============ ====== ====
 
 8. Reduction and result (RES)
 =============================
 
 The result stage reads the heads of the order queue and of the reply
-queues, reduces the eight candidates of an any-source receive to the oldest
-in the same cycle, and loads the result register. The output register
+queues, takes the winner of an any-source receive from the verdict queue
+or, when that queue is empty, from the reduction of the candidate queues'
+heads in the same cycle, and loads the result register. The verdict queue
+holds the winners of receives reduced ahead of their turn and is off the
+uncontended path. The output register
 follows, and ``res_valid`` is high from the edge that loads it. Both stages
 sit at the south end and spend 2 cycles. Bits 60 to 52 of the result word
 are zero, so their result registers are tied and carry nothing from the
@@ -281,6 +293,9 @@ output  south 15   130   ``u_result.out_valid``
 res_out port  15   65    ``res_valid`` ``res_data[*]``
 res_rdy port  --   1     ``res_ready``
 out_ctl south --   2     ``u_result.out_valid`` ``u_result.skid_valid``
+verdict south --   33    ``u_verdict.u_verdict_queue.head_valid``
+                         ``u_verdict.u_verdict_queue.u_head_bank.q[*]``
+                         ``u_verdict.u_verdict_queue.g_entry[*].u_bank.q[*]``
 ======= ===== ==== ===== ====================
 
 The hops of the result path are listed below.
@@ -290,27 +305,33 @@ Hop   From            To      Length (um) Repeaters Layers Long runs Feedthrough
 ===== =============== ======= =========== ========= ====== ========= ============ ====== ====
 RES.1 queue_near      result  --          --        M2-M7  --        none         1      both
       queue_far order
+      cand_near
+      cand_far
+      verdict
 RES.2 result          output  --          --        M2-M7  --        none         1      both
 RES.3 output          res_out 80-138      0-4       M2-M7  --        none         0      both
 RES.4 res_rdy         out_ctl 80-138      0-4       M2-M7  --        none         --     --
+RES.5 cand_near       verdict --          --        M2-M7  --        none         --     --
+      cand_far
 ===== =============== ======= =========== ========= ====== ========= ============ ====== ====
 
 9. Verdict bus (CMT)
 ====================
 
 A verdict (a valid bit and a commit bit per slice) is loaded into the south
-register by the result stage, in the edge that loads the result of an
-any-source receive, and passes the stations to the slice port registers.
-It spends 3 cycles and is not on the path of an event's result. The
+register by the reduction, in the edge after the candidate queues hold all
+eight offers of an any-source receive, or earlier as a cancel to a slice
+that cannot win, and passes the stations to the slice port registers. It
+spends 3 cycles and is not on the path of an event's result. The
 any-source loop of the winning slice spends 5 edges on the spine, from its
-reply register to its verdict port register: RSP station, reply queue
-head, result stage and south verdict register, and verdict station. The
+reply register to its verdict port register: RSP station, candidate queue
+head, reduction and south verdict register, and verdict station. The
 stations are listed below.
 
 ============= ===== ==== ===== ====================
 Station       Zone  Edge Count Registers or pins
 ============= ===== ==== ===== ====================
-cmt_south     south 14   16    ``u_result.cmt_valid[*]`` ``u_result.u_cmt_bank.q[*]``
+cmt_south     south 14   16    ``u_verdict.cmt_valid[*]`` ``u_verdict.u_cmt_bank.q[*]``
 cmt_near      b01   15   8     ``u_station_near.cmt_valid[*]`` ``u_station_near.u_cmt_bank.q[*]``
 cmt_far       b23   15   8     ``u_station_mid.cmt_valid[*]`` ``u_station_mid.u_cmt_bank.q[*]``
 cmt_pins_near slice 16   8     ``u_slice_{0..3}/{cmt_valid,cmt_commit}``
@@ -322,8 +343,8 @@ The hops of the verdict bus are listed below.
 ===== =============== ============= =========== ========= ====== ========= ============ ====== ====
 Hop   From            To            Length (um) Repeaters Layers Long runs Feedthroughs Cycles Path
 ===== =============== ============= =========== ========= ====== ========= ============ ====== ====
-CMT.1 queue_near      cmt_south     --          --        M2-M7  --        none         1      --
-      queue_far order
+CMT.1 cand_near       cmt_south     --          --        M2-M7  --        none         1      --
+      cand_far
 CMT.2 cmt_south       cmt_near      175         0-4       M2-M7  M4-M7     none         1      --
 CMT.3 cmt_near        cmt_pins_near 121-146     0-4       M2-M7  M4-M7     none         1      --
 CMT.4 cmt_south       cmt_far       629         2-9       M2-M7  M4-M7     none         1      --

@@ -62,7 +62,7 @@ endif
 export MACRO_PLACEMENT_TCL = $(UMQ_TOP_DIR)/floorplan.tcl
 export SOUTH_END_HEIGHT    = 100
 export SOUTH_END_WIDTH     = 120
-export SOUTH_END_MODULES   = u_intake u_result u_order_queue u_local_queue g_reply_queue \
+export SOUTH_END_MODULES   = u_intake u_result u_verdict u_order_queue u_local_queue g_reply_queue \
                              u_apb u_counters u_reset u_load_sync
 export NEAR_STATION_MODULES = u_station_near
 export FAR_STATION_MODULES  = u_station_mid
