@@ -288,11 +288,17 @@ While an older any-source receive holds a candidate in the slice, its
 verdict decides whether the candidate is removed. The interface
 specification keeps the entry and the emptied nodes of a committed
 candidate taken until the next any-source receive, so an insert's entry and
-refusal do not depend on the verdict and no insert waits for it. On commit
-the slice clears the entry's live bit and parks the entry and the emptied
-nodes in one held register, which returns them to the free lists when the
-next any-source request starts. An insert of the candidate's own key waits
-for the verdict on the source lock (section 5.2).
+refusal do not depend on the verdict. On commit the slice clears the
+entry's live bit and parks the entry and the emptied nodes in one held
+register, which returns them to the free lists when the next any-source
+request reaches the header stage of its walk, whatever its outcome, or is
+answered from the cache. An insert
+of the candidate's own key waits for the verdict on the source lock
+(section 5.2). When the next any-source request has been answered with two
+offers before the commit arrives (section 4.4), the set is freed at the
+commit instead, and an insert behind that request waits for the verdict
+only where the verdict could change its entry or its refusal (slice design
+description, sections 2.6 and 5.7).
 
 4.3 Removal
 -----------
@@ -317,7 +323,7 @@ root entry of that node is recomputed from the written word. Nodes that
 become empty return to their free lists, and the removed entry returns to
 the HDR free list with its live bit cleared. A committed any-source
 candidate is the exception of section 4.2: its entry and emptied nodes
-return when the next any-source request starts.
+return as that section gives.
 
 A cancel checks that the named entry is live and that its source, tag,
 handle and stamp low byte equal the cancel's. It then unlinks the entry
@@ -336,9 +342,18 @@ one ``cmt_valid`` for each any-source receive, in request order. On commit
 the slice removes the candidate (section 4.3). On cancel it releases the
 marks and writes nothing. A slice with no candidate ignores the verdict's
 value. A slice keeps its clock gate open from the intake of an any-source
-receive until its verdict has arrived. A slice holds at most one candidate
-at a time, because a later any-source walk waits at the root until the
-earlier verdict has been applied (section 5.3).
+receive until its verdict has arrived.
+
+A slice holds at most two offers at a time. While its held candidate's
+verdict is due, the next any-source any-tag receive is answered with two
+offers, the held candidate and the oldest header without it, and the spine
+picks between them with the earlier verdict (section 10.4). This needs the
+held candidate to be the slice's oldest header, so it applies only when
+that candidate came from an any-tag walk, from the cache or from a promoted
+second offer. After a fixed-tag candidate, which need not be the oldest,
+the receive waits for the verdict. A third
+any-source receive waits at the root until the earliest verdict has been
+applied (section 5.3).
 
 5. Order and hazards in a slice
 ===============================
@@ -461,7 +476,7 @@ REQ     up          ``req_*`` fields, shared; ``req_valid`` and   96 + 2 x 8
                     ``req_wake`` per slice
 CMT     up          ``cmt_valid``, ``cmt_commit`` per slice      2 x 8
 RST     up          ``rst`` per slice                            8
-RSP     down        ``rsp_*`` per slice                          80 x 8
+RSP     down        ``rsp_*`` per slice                          82 x 8
 STS     down        ``sts_*`` per slice                          34 x 8
 ======= =========== ============================================ ===========
 
@@ -480,8 +495,11 @@ A credit is one slot of a slice's south reply queue, eight per slice. It is
 taken at issue, one from every slice for an any-source receive, and returned
 when the result stage pops that reply. Spills take credits like any request.
 The order queue holds 64 entries, one for every issued event, spills and
-errors included, with its target and kind. No reply or order queue can
-overflow, whatever the pattern of ``res_ready``.
+errors included, with its target and kind. No reply, order, candidate or
+verdict queue can overflow, whatever the pattern of ``res_ready``: the
+credits bound the reply queues and the verdict queue (eight entries, one per
+broadcast outstanding), and the intake's limit of four unreduced
+any-source receives bounds the candidate queues.
 
 The result stage takes the head of the order queue once all its replies are
 present, pops them, builds the result word in the result-build register and
@@ -493,14 +511,19 @@ intake.
 6.4 Reduction
 -------------
 
-For an any-source receive the result stage compares the eight replies'
-stamps and picks the oldest candidate. Stamps of live headers lie within
-2^23 of each other, so the order is total except for equal stamps, which
-only a count load back into the live range can create. The lower slice
-index wins such a tie, but the interface specification leaves the order
-free there, and the testbench never loads the count backwards. In the same cycle
-it registers commit for the winner's slice and cancel for every other slice
-on the CMT bus.
+Every any-source reply is also written into a candidate queue of its
+slice. As soon as the eight candidate queues hold a receive's offers, the
+reduction compares their stamps and picks the oldest candidate, whatever
+stands ahead of the receive in the order queue. Stamps of live headers lie
+within 2^23 of each other, so the order is total except for equal stamps,
+which only a count load back into the live range can create. The lower
+slice index wins such a tie, but the interface specification leaves the
+order free there, and the testbench never loads the count backwards. In the
+same cycle the reduction registers commit for the winner's slice and cancel
+for every other slice on the CMT bus, and writes the winner into a verdict
+queue, from which the result stage builds the result. When the verdict
+queue is empty the result stage takes the winner straight from the
+reduction, so the reduction costs an uncontended receive no cycle.
 
 6.5 Ageing
 ----------
@@ -571,6 +594,8 @@ rsp_stamp          out  24    stamp of the header returned
 rsp_src            out  12    source
 rsp_handle         out  24    handle
 rsp_len            out  16    length, or entry and check bits (stored)
+rsp_any            out  1     the reply answers an any-source receive
+rsp_second         out  1     the held candidate is offered as well (10.4)
 cmt_valid          in   1     verdict for the held any-source candidate
 cmt_commit         in   1     1 commit (remove), 0 cancel (keep)
 cfg_enable         in   1     0 refuses every insert
@@ -625,10 +650,12 @@ spine. Inside a slice, ``rst`` goes straight to a register on the ungated
 clock, which holds the slice's gate open.
 
 The core reset clears the contexts, intake queues, pipeline, verdict queue,
-root, T4 summaries and free lists (which come out full, so every live bit is
-clear). In the spine it clears the input buffer, credits (which come out at
-eight per slice), reply, order and local queues, station valid bits, result
-stage, ageing hold, arrival count and counters. SRAM contents are kept and
+cached candidate, root, T4 summaries and free lists (which come out full, so
+every live bit is clear). In the spine it clears the input buffer, credits
+(which come out at eight per slice), reply, order, local, candidate and
+verdict queues, the unreduced count, the verdict sent bits, the previous
+offers and their won bits, station valid bits, result stage, ageing hold,
+arrival count and counters. SRAM contents are kept and
 distrusted (section 3.4). Events in flight are lost and get no result.
 
 ``ev_ready`` rises only once every slice is out of reset, planned 12 edges
@@ -776,6 +803,12 @@ answers the next receive from its cancelled candidate without a walk (slice
 design description, section 5.5), so in both the winner's loop alone sets
 the spacing of the results.
 
+This loop binds only where the next any-source receive reaches the winning
+slice after the verdict. A receive that arrives while the verdict is still
+due is answered with two offers and does not wait for the loop (section
+10.4), and the reduction that starts the loop no longer waits for the order
+queue.
+
 10.3 Losses at the result stage
 -------------------------------
 
@@ -794,6 +827,118 @@ That absorbs most of the delay. Waits of any-source walks behind a settling
 root, and of fixed-source any-tag walks behind their source's lock, add to
 it. This budget has the least margin of all, and the sustained run measures
 it.
+
+10.4 Any-source path
+--------------------
+
+The sustained run at the RTL of the first any-source design accepted 0.711
+events per cycle and lost 8.49 cycles per any-source receive, against the
+2.2 cycles that 0.9 events per cycle allow (loss table in the run record of
+the sustained throughput, third attempt). Two causes make most of it. Every
+slice holds its younger requests while an any-source receive waits at its
+head for the previous verdict, on average 7.2 cycles per slice and
+any-source receive. The verdict itself comes late, because the result stage
+reduces a receive only when it reaches the head of the order queue: the
+verdict reached the slices 17.25 cycles after their reply on average (26.3
+events stood in the order queue when a broadcast fired), against the 5 edges
+that the spine needs.
+
+The any-source path is therefore changed in two parts.
+
+* Early verdict (spine). Every any-source reply is also written into a
+  small candidate queue per slice, and a reduction on the heads of these
+  queues decides each receive as soon as its eight replies are present,
+  whatever stands ahead of it in the order queue. The verdicts then leave
+  5 edges after the last reply. The result stage takes the winner from a
+  verdict queue.
+* Two offers (slice). A slice that holds a candidate whose verdict is
+  still due answers the next any-source any-tag receive at once with two
+  offers: its held candidate, if that loses, and the oldest header without
+  it, if it wins. The second offer is found by a walk from the branch point
+  that the held candidate's runner-ups and successor give. The reply
+  carries the second offer, the spine keeps each slice's previous offer,
+  and the early reduction picks between them with the previous verdict,
+  which it has already taken.
+
+Requests still start in request order, so no younger request passes an
+older any-source receive and the order rules of the interface
+specification are unchanged. A third any-source receive waits at the head
+while two offers are outstanding. The slice design description (sections
+5.5 and 5.7) and the spine design description (sections 4 and 5) give the
+registers and the collision rules.
+
+The estimates per any-source receive are listed below. The head waits of
+the early verdict, alone and with two offers, were replayed on the measured
+run: for every any-source request, from the cycle in which it reached the
+head of its slice's queue, the wait was recomputed with the previous
+receive's verdict arriving 5 edges after its reply, a losing slice answering
+from its cache 2 edges later, the winner starting its walk 3 edges later,
+and two offers available 11 edges after the previous walk issued (1 edge
+after a cached reply). The replay keeps the measured arrival times, so it
+leaves out the shorter backlog that the smaller waits would bring. The lost
+cycles scale the head waits by the measured ratio, 8.49 lost cycles for
+77.7 slice-cycles from head to issue (0.109). The other rows are estimated
+from the arithmetic of section 10.3.
+
+======================== ========== ======== ============ ========== ===============
+Direction                Head to    Lost     Added cells  Added      Timing risk at
+                         issue      cycles                port bits  840 ps
+                         (slice-cy)
+======================== ========== ======== ============ ========== ===============
+first design (measured)  77.7       8.49     --           --         --
+younger fixed requests   --         6.2      about 1,000  none       low
+start past the waiting                       per slice
+receive (b) alone                            (reply
+                                             store)
+two offers (a) alone     --         4 or     about 1,000  1 per      low
+                                    more     per slice    slice
+early verdict alone      20.5       2.2      about 2,300  1 per      low
+(replayed)                                   in the spine slice
+early verdict and two    4.6        0.5      about 1,000  2 per      low in the
+offers (replayed,                            per slice,   slice      slice, moderate
+chosen)                                      about 2,300                 in the spine
+                                             in the spine
+======================== ========== ======== ============ ========== ===============
+
+The rows that were not replayed are derived as follows.
+
+* (b) alone: a younger request may start past the waiting receive, so the
+  slice's backlog goes, but the next receive's reply in the slice that won
+  still follows the verdict through the order queue. The result stage then
+  waits E[max(0, 19 - g)] = 6.2 cycles per receive for a gap g between
+  receives, geometric with a mean of 22.2 cycles at 0.9 events per cycle
+  (section 10.3). The replies of the requests that pass must wait for the
+  older reply, which needs a reply store of eight entries per slice.
+* (a) alone: the verdict still comes about 17 cycles after the reply, so a
+  third receive finds two offers outstanding after about 30% of receives and
+  waits for the late verdict in every slice, as today.
+
+The early verdict alone lands on the budget with no margin. With two
+offers the replayed loss is 0.5 cycles, and the third receive that waits
+while two offers are outstanding, which the replay does not count, is
+estimated at 0.3 cycles more (12% of receives come within the 13 cycles of
+a verdict, and wait about 3 cycles in every slice). The early verdict is
+built and measured first, since it changes the spine alone. About 1,000 cells
+are added per slice and 2,300 in the spine. The slice's
+walk hop (+22.8 ps at SS in the last routed slice) gets no new logic: the
+second offer's walk selects each level's child from a registered per-level
+choice, as a fixed-key walk does. The early reduction keeps the 28
+side-by-side compares of section 6.4 and puts a 2-to-1 select of the
+previous offer ahead of them. It carries the result selection in the same
+cycle only when the verdict queue is empty, through a 2-to-1 select of the
+winner, which is the top's latest path after synthesis (1 ps to spare in
+the synthesis estimate, against 2 ps before the change).
+
+The early verdict is built and the two offers are not. The RTL carries
+``rsp_any`` and not yet ``rsp_second``. The sustained run then accepted
+0.765 events per cycle and lost 6.40 cycles per any-source receive (run
+record of the sustained throughput, fourth attempt), against the 2.2 that
+the replay gave. The replay let each slice's verdict arrive 5 edges after
+that slice's own reply, while the reduction waits for the last of the eight
+offers: the verdict reached the slices 10.88 cycles after their reply on
+average. The estimates for the two offers rest on the same premise. The
+result stage takes the reduction's winner directly when the verdict queue
+is empty, so the uncontended latency stays 15 (section 9).
 
 11. Clocks and clock gating
 ===========================
@@ -958,12 +1103,16 @@ a slice 205.2 um tall, and it holds the pins and the middle of the south
 end, so the slice's height is the outline figure to watch at RTL freeze.
 
 The requirements estimate the top's own logic at 12,000 cells, of which
-about 8,500 were planned as flops: 5,184 in the reply queues (8 x 8 x 79
+about 8,500 were planned as flops: 5,144 in the reply queues (8 x 8 x 79
 and their pointers), about 1,400 in the stations, about 1,000 in the APB
 registers, counters and copies, and about 900 in the intake, order, local
 and result logic. That is about 3,400 um2 (estimate), mostly in the south
 end. The flop count holds, but the logic around it was undersized, and
-section 12.4 corrects the count to 16,750 cells.
+section 12.4 corrects the count to 16,750 cells. The any-source path of
+section 10.4 adds about 1,800 flops to the spine (candidate queues 880,
+reduction registers 315, previous offer fields 608), and the reply queues
+no longer hold the stamp (1,536 flops fewer), about 8,800 in all (spine
+design description, section 10).
 
 12.4 Cell counts by structure
 -----------------------------
