@@ -6,12 +6,20 @@
 Cantanhede-UMQ integration notes
 ================================
 
-``umq_top`` is a hard block of 410.04 x 860.04 um with every signal pin on
-its south edge, beside the receive pipeline and the delivery engine. It uses
-every layer from M1 to M9, so nothing of the chip routes over it. Its ports,
-words and registers are specified in the Cantanhede-UMQ interface
-specification, and its organisation and budgets in the Cantanhede-UMQ
-specification. These notes list what the block needs from its surroundings.
+``umq_top`` is a hard block of 433.08 x 930.96 um (top run R31, the LEF's
+SIZE). Its 262 signal pins sit on M5 along the south edge, beside the
+receive pipeline and the delivery engine, and its supply pins are M9
+straps. The block obstructs every layer from M1 to M9 over its whole area,
+so nothing of the chip routes over it. It holds the spine and eight
+hardened slices (``umq_slice``, 195.21 x 223.83 um each) in four pairs, the
+west slice of each pair mirrored. Its ports, words and registers are
+specified in the Cantanhede-UMQ interface specification, and its
+organisation and budgets in the Cantanhede-UMQ specification. These notes
+give what the block needs from the chip and what its views hold.
+
+Every measured figure below names its run. Top run R31 holds the views,
+netlist and parasitics of slice run 25. Section 11 lists the runs and what
+was not run.
 
 1. Clocks
 =========
@@ -27,13 +35,103 @@ clk    10 ns     scan shift
 pclk   10 ns     functional and scan shift     asynchronous to ``clk``
 ====== ========= ============================= ===============================
 
-Port budgets count from the mean arrival of ``clk`` at the block's
-registers. The block's timing views give that arrival as the insertion delay
-from the ``clk`` pin (planned about 550 ps at SS and 300 ps at FF). The
-chip's tree must clock the receive pipeline's and delivery engine's
-registers at that arrival, as it would a sink of that insertion delay.
+Every port budget of section 2 counts from the mean clock arrival at the
+top's own registers, slices excluded. Sign-off takes the arrival of each
+register's active edge midway between early and late, averages it over the
+registers of that clock and times the ports from the register nearest that
+mean. The reference of top run R31 is listed below, with the register that
+sign-off chose and the mean that flat timing of both levels finds.
 
-2. Resets
+===== ====== ============ ========================================================== ===========
+Clock Corner Mean arrival Reference register (sign-off)                              Flat timing
+===== ====== ============ ========================================================== ===========
+clk   SS     842.9 ps     ``g_reply_queue[4].u_reply_queue.u_head_bank.q[18]``       838.6 ps
+clk   TT     601.0 ps     ``g_reply_queue[4].u_reply_queue.g_entry[3].u_bank.q[21]`` not run
+clk   FF     459.1 ps     ``g_reply_queue[5].u_reply_queue.g_entry[4].u_bank.q[9]``  455.2 ps
+pclk  SS     160.8 ps     ``u_apb.g_copy[17].held[3]``                               161.9 ps
+pclk  TT     116.1 ps     ``u_apb.g_copy[11].held[29]``                              not run
+pclk  FF     92.1 ps      ``u_apb.apb_pslverr``                                      92.5 ps
+===== ====== ============ ========================================================== ===========
+
+The sign-off figures come from the report of the full ``signoff run`` on
+top run R31, and the reference pins from its effective constraints of each
+mode and corner, which name the same register in ``func`` and ``shift``.
+The flat figures come from ``make flat-timing`` on the same run (7,903
+registers on ``clk`` and 580 on ``pclk``), which loads the slices'
+netlists and parasitics where sign-off loads their Liberty views. The two
+differ by up to 4.3 ps.
+
+The chip's tree must clock the receive pipeline's and the delivery engine's
+registers at this arrival, as it would a sink of that insertion delay at
+the ``clk`` pin, and the APB bridge's registers at the ``pclk`` arrival. The
+block's Liberty views carry the tree's delay as minimum and maximum clock
+tree path arcs on ``clk`` and ``pclk``. Around the mean, the 222 registers
+at the ``clk`` ports spread by 5.3 ps at SS and 8.8 ps at FF, and the 68 at
+the ``pclk`` ports by 2.4 ps and 2.9 ps (sign-off of top run R31). The
+specification's planned arrivals (550 ps at SS, 300 ps at FF) are
+superseded by these.
+
+2. Ports and budgets
+====================
+
+The ports are listed in the interface specification (section 1), and the
+event and result ports follow its valid/ready rules. ``ev_ready``,
+``res_valid`` and ``res_data`` come from registers, gated only by the core
+reset's synchronizer, and ``ev_valid``, ``ev_data`` and ``res_ready`` go to
+registers, so no path runs through the block from one port to another.
+
+Every input is timed as driven by a BUFx2_ASAP7_75t_R, and every port is
+loaded with 4 fF. An input delay of D means that the input arrives at most
+D after the reference edge of section 1. An output delay of D means that
+the chip needs D after the output changes, so the output is valid by the
+period less D. Minimum delays are 0 at every port. The budgets are listed
+below, with each group's place on the south edge, measured from the die's
+vertical centre line (x = 216.54 um).
+
+=========== ======================================== ===== ========= ========= =======================
+Interface   Ports                                    Clock Input max Output    Pins on M5
+                                                                     max
+=========== ======================================== ===== ========= ========= =======================
+event       ``ev_valid``, ``ev_data[71:0]`` in,      clk   336 ps    336 ps    20.9 to 6.1 um west
+            ``ev_ready`` out
+result      ``res_ready`` in, ``res_valid``,         clk   378 ps    378 ps    6.0 to 17.3 um east
+            ``res_data[63:0]`` out
+APB         ``apb_*`` (81 pins), with ``pclk`` and   pclk  5 ns      5 ns      150.0 to 70.0 um west
+            ``presetn``
+core        ``clk``, ``rst_n``                       clk   section 3 none      4.0 to 3.9 um west
+scan        ``scan_in[16:0]``, ``scan_out[16:0]``    clk   5 ns      5 ns      70.1 to 73.5 um east
+            (shift mode only)
+scan        ``scan_in[17]``, ``scan_out[17]``        pclk  5 ns      5 ns      70.1 to 73.5 um east
+            (shift mode only)
+scan        ``scan_en``                              none  none      none      70.0 um east
+=========== ======================================== ===== ========= ========= =======================
+
+In the ``func`` mode the scan ports are false paths and ``scan_en`` is held
+at 0. In the ``shift`` mode ``scan_en`` is held at 1, and the event, result
+and APB ports take 5 ns each way. Neither mode times a change of
+``scan_en``, so it should change only while both clocks are stopped.
+
+The port paths of top run R31 meet every budget. Their worst slack in the
+flat timing of both levels is listed below.
+
+============ ============ ============ ============ ============
+Session      Setup, from  Hold, from   Setup, to    Hold, to
+             inputs       inputs       outputs      outputs
+============ ============ ============ ============ ============
+func, SS     +10.2 ps     +31.5 ps     +95.3 ps     +91.0 ps
+func, FF     +209.2 ps    +14.0 ps     +232.1 ps    +47.9 ps
+shift, SS    +3,401.1 ps  +25.5 ps     +4,054.5 ps  +91.0 ps
+shift, FF    +4,257.5 ps  +9.9 ps      +4,413.4 ps  +40.0 ps
+============ ============ ============ ============ ============
+
+Sign-off of the same run, with the slices as views, gives the worst port
+paths as follows: setup +9.9 ps at SS (``ev_data[68]`` to
+``u_intake.req_wake[0]``), output setup +126.8 ps at SS (``res_data[1]``),
+output hold +55.5 ps at FF (``res_data[62]``), and in the ``shift`` mode
+setup +3,415.8 ps at SS (``scan_in[15]`` to ``u_slice_7/scan_in[1]``) and
+hold +11.7 ps at FF (``scan_in[16]``).
+
+3. Resets
 =========
 
 ``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous. Each
@@ -44,50 +142,25 @@ block's flops reset synchronously. At power-up, hold both low until both
 clocks are stable and then for four more cycles.
 
 After ``rst_n`` rises, ``ev_ready`` stays low until every slice is out of
-reset, planned 12 core cycles after the core reset synchronizer releases. The
-first event may be offered in the cycle in which ``ev_ready`` rises. After
-``presetn`` rises, ``apb_pready`` rises once the APB synchronizer releases,
-and an access begun earlier completes then. What each reset does alone is
-given in the interface specification (section 6). Both resets are timed as
-asynchronous inputs with a maximum delay to their synchronizers.
+reset, planned 12 core cycles after the core reset synchronizer releases
+(specification, section 8.1). The first event may be offered in the cycle
+in which ``ev_ready`` rises. After ``presetn`` rises, ``apb_pready`` rises
+once the APB synchronizer releases, and an access begun earlier completes
+then. What each reset does alone is given in the interface specification
+(section 6).
 
-3. Event and result ports
-=========================
-
-Both ports follow the valid/ready rules of the interface specification
-(section 1). ``ev_ready``, ``res_valid`` and ``res_data`` come from
-registers, ``ev_ready`` and ``res_valid`` gated only by the core reset, and
-``ev_valid``, ``ev_data`` and ``res_ready`` go to registers, so no path runs
-through the block from one port to another. The budgets are
-listed below.
-
-=========== =================================== ==============================
-Interface   Ports                               Budget (``clk``)
-=========== =================================== ==============================
-event in    ``ev_valid``, ``ev_data``,          inputs arrive at most 336 ps
-            ``ev_ready``                        after the clock; ``ev_ready``
-                                                leaves 336 ps outside
-result out  ``res_valid``, ``res_data``,        ``res_ready`` arrives at most
-            ``res_ready``                       378 ps after the clock;
-                                                outputs leave 378 ps outside
-APB         ``apb_*``                           5 ns each way (``pclk``)
-scan        ``scan_en``, ``scan_in``,           5 ns each way, in shift
-            ``scan_out``
-=========== =================================== ==============================
-
-Minimum delays are 0 at every port. Each port is timed as driven by a
-BUFx2_ASAP7_75t_R and loaded with 4 fF. The delivery engine may hold
-``res_ready`` low for as long as it needs. The block then fills its queues,
-holds ``ev_ready`` low, and loses and reorders nothing.
+Both resets are timed as asynchronous inputs. Each has an input delay of 0
+from the ideal edge of its clock and a maximum delay of one cycle of that
+clock (840 ps for ``rst_n`` in ``func``, 10 ns otherwise) to its
+synchronizer, with the clock tree's latency left out, and no hold check. In
+top run R31 the recovery check of ``rst_n`` at the synchronizer has
++799.6 ps at SS (sign-off).
 
 4. APB
 ======
 
 The APB port is APB3 with no wait states outside reset (interface
-specification, section 5). Counters, ARRIVAL and OCC are copied from the
-core continuously, so a read returns a value at most 2 us old.
-
-The arrival count is loaded as follows:
+specification, section 5). The arrival count is loaded as follows:
 
 1. Stop offering inserts on ``ev_*``. Receives and cancels may go on.
 2. Write the new value to COUNT_LOAD.
@@ -95,15 +168,10 @@ The arrival count is loaded as follows:
 4. Offer inserts again. The first insert accepted is stamped with the
    loaded value.
 
-Headers that the new count makes 2^23 or more old are returned as aged spill
-results ahead of that insert's result. A load written during a core reset
-takes effect after it. An APB reset abandons a load that had not taken
-effect, and it must be written again.
-
 A slice is drained by clearing its bit in SLICE_EN, waiting 2 us, and
-matching or cancelling its headers until its OCC register reads 0. A
-disabled slice refuses inserts but still answers receives and cancels, and
-still ages.
+matching or cancelling its headers until its OCC register reads 0. Ageing
+and the order of a load against inserts in flight are given in the
+interface specification (sections 4.4 and 4.5).
 
 5. Scan
 =======
@@ -111,21 +179,289 @@ still ages.
 The block has 18 chains on ``scan_in[17:0]`` and ``scan_out[17:0]``, with
 ``scan_en`` common to both domains. In shift both clocks run at 10 ns and
 both resets must stay high. ``scan_en`` must be 0 in functional operation.
-Chain 16 is the longest, at about 7,900 flops (estimated). The chains are
-assigned in the interface specification (section 7), and the scan shift test
-states which of them shift the complement of the pattern.
+The chains are assigned in the interface specification (section 7). Their
+lengths, counted by the scan shift simulation of top run R31 from its final
+netlist and that of slice run 25, are listed below.
 
-6. Power
+=========================== ======= ================ =========== ============
+Chains                      Clock   Runs through     Flops each  Shifts
+=========================== ======= ================ =========== ============
+0, 2, 4, ... 14             clk     slice k          5,932       pattern
+1, 3, 5, ... 15             clk     slice k          5,933       complement
+16                          clk     spine, core      7,901       complement
+17                          pclk    spine, APB       578         pattern
+all                                                  103,399
+=========================== ======= ================ =========== ============
+
+Chains 2k and 2k+1 run through slice k. Every scan flop drives the next
+from its QN output, so the chains with an odd number of flops shift the
+complement of the pattern, as the scan shift simulation states. Slice run
+26 reorders each slice's chains after the clock tree (section 6.2) and
+keeps their flops, so the lengths hold for it too (its own scan shift
+simulation gives 5,932 and 5,933). The scan shift simulation passed every
+chain of top run R31 and of slice run 26.
+
+6. Clock structure
+==================
+
+6.1 Top
+-------
+
+``clk`` enters at the south edge and drives a BUFx16f root beside the pin.
+The root feeds the south end's tap and a trunk that climbs the spine on M6
+and M7 at twice the usual spacing. The trunk is a chain of seven INVx13
+inverters, one at the height of each further tap and more where two taps
+lie over 150 um apart. Each tap drives the clock gates and registers of one
+region or the clock pins of one slice pair. A tap's driver
+is a BUFx6f, or an INVx4 where the trunk above it is inverted, and BUFx4f
+padding between the driver and its tree brings every tap to the latest. The
+taps of top run R31 are listed below.
+
+============== =============================== ===== =======
+Tap            Drives                          Sinks Padding
+============== =============================== ===== =======
+south          the south end and every other   233   25
+               sink of the spine
+near           near station lane               35    22
+far_rsp        far station's reply lane        8     17
+far_req        far station's request lane      28    11
+pair0          ``u_slice_0``, ``u_slice_1``    2     15
+pair1          ``u_slice_2``, ``u_slice_3``    2     10
+pair2          ``u_slice_4``, ``u_slice_5``    2     4
+pair3          ``u_slice_6``, ``u_slice_7``    2     0
+============== =============================== ===== =======
+
+The padding is sized at placement, with each slice pin counted as a sink of
+380 ps behind it (the slice's insertion at SS), to the latest tap, which is
+pair 3 at 899.5 ps (layout log of top run R31, estimate). The spine's 199
+clock gates (``umq_icg``, ICGx1) each drive a tree of their own, built
+before the taps' trees so that these balance the delay behind each gate. A
+gate that stands more than 100 um from the centre of its registers is moved
+there. The stations' valid and wake bits run on the ungated clock (spine
+specification, section 8). ``pclk`` has a tree of its own at the south
+end.
+
+6.2 Slice
+---------
+
+Each slice's ``clk`` pin drives its root clock gate (``umq_icg``, ICGx1),
+which opens on ``req_wake`` one cycle ahead of a request and stays open
+while the slice has work or is in reset (umq_slice micro-architecture,
+section 8). The slice's tree of 348 cells (slice run 25) follows the gate.
+The ten SRAM clock pins are taken off the tree before it is built and
+joined after it, each through a BUFx4 of its own, to the net two levels
+above the nearest register leaf, so they are clocked early by a planned
+70 ps at SS (about 40 ps at FF). From slice run 26 on, each scan chain is
+stitched again leaf by leaf once the tree is built, so that a scan hop
+rarely joins two clock leaves. In slice run 26 that cut the hops between
+leaves from 5,344 to 281 and the slice's hold buffers from 1,932 to 728.
+
+6.3 Insertion
+-------------
+
+Every slice is one layout, so all eight meet one insertion delay, and the
+top's tree takes each slice pin as a sink of that delay. The measured
+insertion delays, from a clock pin to the mean arrival at the registers
+behind it, are listed below.
+
+================================== ========= ========= ========= ====================
+Path                               SS        TT        FF        Run (sign-off)
+================================== ========= ========= ========= ====================
+top, ``clk`` pin to own registers  842.9 ps  601.0 ps  459.1 ps  top run R31
+top, ``pclk`` pin to registers     160.8 ps  116.1 ps  92.1 ps   top run R31
+slice, ``clk`` pin to registers    383.3 ps  271.3 ps  208.1 ps  slice run 25
+slice, ``clk`` pin to registers    380.4 ps  269.1 ps  206.4 ps  slice run 26
+================================== ========= ========= ========= ====================
+
+The slice's 220 port registers spread by 9.1 ps around their mean at SS and
+12.1 ps at FF (slice run 25), within sign-off's 42 ps.
+
+7. Slice partition budgets
+==========================
+
+7.1 Budgets
+-----------
+
+One set of budgets holds for all eight placements, mirrored ones included.
+It counts from the mean clock arrival at the slice's own registers, which
+the top's tree balances with the stations' registers, and it is written in
+the slice's mode constraints. The budgets of the ``func`` mode are listed
+below. In the ``shift`` mode every port takes 5 ns each way.
+
+======== ====================================== ====== ==== ======================
+Group    Ports                                  Max    Min  Slice side
+======== ====================================== ====== ==== ======================
+inputs   ``req_*``, ``cmt_*``, ``cfg_enable``,  336 ps 0    straight to a register
+         ``rst``, ``scan_in``
+wake     ``req_wake``                           200 ps 0    to the root gate's
+                                                            enable
+outputs  ``rsp_*``, ``sts_*``, ``scan_out``     504 ps 0    straight from a
+                                                            register
+======== ====================================== ====== ==== ======================
+
+An output must thus be valid 336 ps after the slice's mean clock arrival,
+which leaves 504 ps outside. The wake has the tighter budget because the
+root gate sits at the slice's ``clk`` pin, ahead of the registers by most
+of the slice's insertion delay.
+
+7.2 Derivation
+--------------
+
+Every slice pin faces the spine, and the top is symmetric about the spine,
+so mirroring changes no length. The worst placement sets each bound. The
+stations and the hops between them are those of the spine specification
+(section 3.1) and the Cantanhede-UMQ spine bus plan (sections 4 to 12): one
+register stage between the south end and every slice in each direction,
+each hop from a station lane to a slice pin at most 244 um (REQ.4, REQ.6,
+RSP.1), and the replies of pair 3 running 471 um to the far station's
+reply lane (RSP.3). The derivation at SS is listed below, with repeated M6
+and M7 wire at about 35 ps per 100 um (estimate, as in the specification,
+section 16).
+
+============================================= ========== ==========
+Setup at SS (estimate)                        Inputs     Outputs
+============================================= ========== ==========
+launching register's clock late by            30 ps      30 ps
+clock to output of an SDFHx1                  95 ps      95 ps
+wire to the pin (244 um, REQ.4)               85 ps      none
+pin buffer and slew                           20 ps      30 ps
+arrival at the slice pin                      230 ps     155 ps
+budget                                        336 ps     336 ps
+============================================= ========== ==========
+
+Outside the slice an output then has 504 ps for 471 um of wire (165 ps),
+setup and uncertainty at the station (60 ps) and a station clock up to
+30 ps early, 255 ps in all, which leaves 249 ps. Inside the slice an input
+has 504 ps, less setup, uncertainty and an early register clock, for its
+pin-to-register path. The wake's hop of 120 to 147 um (WAKE.3, WAKE.5)
+takes about 50 ps, so it arrives about 195 ps after the reference, just
+within its 200 ps, and flat timing reads +101.4 ps on it (section 7.3).
+
+For hold at FF, a station launching 30 ps early with 40 ps of clock to
+output and about 14 ps of buffer and shortest wire changes a slice input
+no earlier than 24 ps after the reference, and the budget's minimum of 0
+asks only that it does not change before it. The slice must keep at least
+48 ps from each pin to its register (30 ps of late capture, 10 ps of flop
+hold and 8 ps of uncertainty), and the top must keep the same after each
+slice output. A minimum output delay of -30 ps, which holds each output
+30 ps past the slice's mean clock arrival, was tried in slice run 27 and
+top run R33 and not kept. It added about 200 hold buffers to every slice
+copy for about 200 fewer at the top.
+
+7.3 Measured across the boundary
+--------------------------------
+
+Flat timing of top run R31 with all eight netlists and parasitics of slice
+run 25 confirms the budgets in every placement. The worst slack of the
+paths across each slice's boundary in the ``func`` mode is listed below
+(in: top into the slice's inputs, out: the slice's outputs into the top).
+Even slices are the west, mirrored copies.
+
+============ ======== ======== ======== ======== ======== ======== ======== ========
+Slice        Setup SS Setup SS Setup FF Setup FF Hold SS  Hold SS  Hold FF  Hold FF
+             in       out      in       out      in       out      in       out
+============ ======== ======== ======== ======== ======== ======== ======== ========
+u_slice_0    115.1    168.7    444.0    512.6    96.6     118.4    61.6     40.4
+u_slice_1    118.3    176.1    445.9    512.9    92.1     123.4    52.1     49.1
+u_slice_2    110.7    180.3    450.5    483.7    146.1    104.1    68.5     53.4
+u_slice_3    101.4    123.4    435.0    437.0    142.5    115.8    68.2     60.1
+u_slice_4    191.2    78.2     468.3    415.2    138.5    122.9    68.0     44.0
+u_slice_5    143.4    129.1    447.5    454.7    127.8    104.7    64.7     44.8
+u_slice_6    118.3    82.9     444.0    375.4    195.0    198.5    96.7     105.7
+u_slice_7    164.3    126.3    467.9    422.2    182.3    190.9    80.1     104.0
+============ ======== ======== ======== ======== ======== ======== ======== ========
+
+The same paths in the ``shift`` mode are listed below. Their hold slack
+equals that of the ``func`` mode at each corner.
+
+============ ======== ======== ======== ======== ======== ======== ======== ========
+Slice        Setup SS Setup SS Setup FF Setup FF Hold SS  Hold SS  Hold FF  Hold FF
+             in       out      in       out      in       out      in       out
+============ ======== ======== ======== ======== ======== ======== ======== ========
+u_slice_0    4,368.0  4,442.2  4,672.3  4,704.6  96.6     118.4    61.6     40.4
+u_slice_1    4,436.5  4,476.7  4,691.6  4,720.3  92.1     123.4    52.1     49.1
+u_slice_2    4,147.9  4,320.2  4,559.9  4,616.3  146.1    104.1    68.5     53.4
+u_slice_3    4,034.6  4,282.8  4,530.2  4,598.6  142.5    115.8    68.2     60.1
+u_slice_4    3,947.7  4,153.8  4,469.2  4,471.5  138.5    122.9    68.0     44.0
+u_slice_5    3,797.9  4,242.7  4,413.1  4,523.1  127.8    104.7    64.7     44.8
+u_slice_6    3,700.3  4,054.5  4,358.9  4,430.1  195.0    198.5    96.7     105.7
+u_slice_7    3,401.1  4,064.1  4,257.5  4,413.4  182.3    190.9    80.1     104.0
+============ ======== ======== ======== ======== ======== ======== ======== ========
+
+All figures are in ps. The worst crossing is the reply valid of
+``u_slice_4`` at +78.2 ps (setup, SS), the worst input is ``req_wake`` of
+``u_slice_3`` at +101.4 ps, and the worst hold is +40.4 ps on the reply of
+``u_slice_0`` at FF. These three were read by port in the same sessions,
+since ``make flat-timing`` prints the worst of each slice only. Paths
+inside each slice read +14.5 ps setup at SS and +10.8 ps hold at FF in
+every copy. They include the SRAM paths, so they are estimates
+(section 9.2). The boundary paths start and end at flops, or at the root
+gate's enable, and pass no SRAM.
+
+8. Power
 ========
 
-The supply pins are the M9 straps of ``VDD`` and ``VSS``. Static IR drop is
-held to 2% per rail inside the block, 1.5% from the M9 pins to the slices
-and 0.5% inside each slice, at TT with every SRAM macro at 1.5 mW. The
-chip's own drop down to the M9 pins is outside that share. Full-load
-current is estimated at 270 mA per rail at TT.
+8.1 Supply pins and layers
+--------------------------
 
-7. Hand-off views
+The supply pins are 20 vertical M9 straps of ``VDD`` and 20 of ``VSS``,
+each 1.6 um wide at a 21.6 um pitch, running from 2.15 um to 928.81 um
+above the south edge. The layers are used as below.
+
+====== ===================================== ================================
+Layer  Slice                                 Top
+====== ===================================== ================================
+M1-M2  cells, supply rails on every row      cells, supply rails in the spine
+M3     signals                               signals
+M4     signals, SRAM pins, slice pins        signals
+M5     signals, supply straps and pins       signal pins, signals, supply
+       (5.4 um pitch)                        straps (10.8 um pitch)
+M6     none                                  signals over the slices, straps
+                                             onto the slices' M5 pins
+M7     none                                  signals, clock trunk, straps
+M8-M9  none                                  power mesh (21.6 um pitch),
+                                             supply pins on M9
+====== ===================================== ================================
+
+Each slice brings 36 ``VDD`` and 36 ``VSS`` pins up on M5, and the top's
+M6 straps land on every one of them. In ``u_slice_0`` that takes 756 vias
+per rail (run record "Static IR drop of the top", section 1).
+
+8.2 IR drop
+-----------
+
+The static drop of 2% per rail is shared between the levels, whose drops
+add. A slice may drop 0.5% from its M5 pins to any cell or macro, and the
+top 1.5% from its M9 pins to the slices' M5 pins and its own cells. The
+chip's own drop down to the M9 pins is outside these shares. The figures
+are listed below, at TT and 0.70 V.
+
+====== ================================ ===== ====== ====== ==============================
+Level  From and to                      Share VDD    VSS    Run
+====== ================================ ===== ====== ====== ==============================
+slice  M5 pins to cells and macros      0.5%  0.232% 0.223% sign-off of slice run 25
+top    M9 pins to slice pins and cells  1.5%  0.92%  0.99%  ``make ir-top`` on top run R31
+sum                                     2%    1.15%  1.21%
+====== ================================ ===== ====== ====== ==============================
+
+Sign-off's own check of the top reads 6.13% on ``VDD`` and 6.36% on
+``VSS``, because it draws each slice's whole current at one node at the
+slice's centre. ``make ir-top`` spreads that current over the slice's
+36 pins, and the run record "Static IR drop of the top" (sections 2 and 3)
+gives the evidence. That check stands open as a limitation of the tool.
+
+Both levels take each SRAM at its typical Liberty power plus 1.5 mW (4.30 mW
+per macro in slice run 25), where the requirements take 1.5 mW, so the IR
+figures are conservative estimates. At full load, the block draws 531.4 mW
+at TT on the testbench's sustained run, 65.51 mW in each slice and 7.26 mW
+in the top's own cells (sign-off of top run R31 and slice run 25), which is
+about 760 mA per rail. That figure is an estimate for the same reason.
+
+9. Hand-off views
 =================
+
+9.1 Files
+---------
 
 ``make handoff`` builds both levels from a clean checkout to GDS with their
 views, copies every view into ``build/handoff/`` and reads each one back.
@@ -177,8 +513,41 @@ The Liberty views of both levels are written in the ``func`` mode, with
 ``scan_en`` held at 0, so ``scan_en`` has no timing arcs in them. Shift-mode
 paths across the slice boundary are timed by flat timing of both levels.
 
-8. Read-back
-============
+9.2 What the views leave out
+----------------------------
+
+What each view leaves out is listed below.
+
+========== ===================================================================
+View       Leaves out
+========== ===================================================================
+GDS        the SRAMs' layout (empty cells), so DRC and LVS of the block do
+           not see inside the 80 macros
+LEF        antenna data, and any routing track over the block: the
+           obstruction covers M1 to M9 over the whole top (M1 to M5 over a
+           slice)
+Liberty    the ``shift`` mode, ``scan_en`` arcs and every power figure (no
+           leakage or internal power groups); register-to-register paths
+           inside the level
+netlist    taps, fill and decap cells, which only the GDS holds; the SRAMs
+           are instances of their macros, and the top instantiates
+           ``umq_slice`` from the slice's own netlist
+SPEF       every corner but the one RC model; the top's SPEF stops at the
+           slice pins, and the slice's SPEF is read under each instance
+SDC        the helper that it sources, and any chip-level clock latency:
+           the budgets count from the level's own registers
+========== ===================================================================
+
+The SRAMs have a typical view only, which sign-off derates by 10% at every
+corner (240 ps clock to output, 50 ps setup and hold). Every figure that
+rests on it is an estimate: the slack of paths inside a slice and the
+flat "inside" figures (section 7.3), the SRAMs' share of power and of the
+IR drop (section 8), and the layout checks of the macros, which see
+abstracts only. The port arcs of both Liberty views and the boundary paths
+of section 7.3 start and end at flops and hold no SRAM.
+
+10. Read-back
+=============
 
 ``make handoff-readback`` reads every view in ``build/handoff/`` and prints
 one line for each read, starting with PASS or FAIL. It fails if any read
@@ -209,3 +578,45 @@ Each timing read reports its worst setup and hold slack. Note that a
 Liberty view alone holds no registers for the mean clock arrival, so its
 ports are timed from the ideal ``clk`` pin and its slack is off by the
 level's insertion delay. It is a summary of the read, not a sign-off figure.
+
+11. Runs behind these notes
+===========================
+
+These notes stand as of slice run 26 and top run R31, the latest complete
+runs. A final ``make signoff`` will rebuild both levels from a clean
+checkout and run sign-off and the project's checks at each level, and its
+figures will replace those given here. What was run for each figure is
+listed below.
+
+============ ============================================= ============================
+Run          What was run                                  Figures used here
+============ ============================================= ============================
+slice 25     commit 25a0bd2: full ``signoff run``,         slice insertion, port skew,
+             SIGNOFF PASS, and again at the frozen RTL     IR drop, power, SRAM power
+             (a8e12e4)
+slice 26     commit 3043104: tree, routing and GDS again   slice insertion (run 26
+             with the chains reordered; sign-off's slack,  row), hold buffers, chain
+             electrical, routing and equiv checks, with    lengths
+             clocks, sdc and constrained (all passed);
+             scan shift simulation (PASS)
+top R31      RTL a8e12e4 on slice run 25: full ``signoff   die, pins, port reference,
+             run``, which failed ir (a tool row) and       port slack, recovery,
+             levels (the slice's report predated           supply pins, power
+             a8e12e4) and left mutants and throughput
+             open; ``--only levels,ir`` then passed levels
+top R31      ``make flat-timing`` at commit 3920102 (all   boundary and port slack,
+             four sessions PASS), scan shift simulation    flat reference, chain
+             (PASS), ``make ir-top`` (PASS)                lengths, top IR drop
+hand-off     ``make handoff`` from a clean clone at        view contents
+             commit 3407feb, 30 of 30 reads passed
+============ ============================================= ============================
+
+The following were not run. Slice run 26 has not been placed in a top, so
+every top-level and flat figure rests on slice run 25, and the hand-off
+folder holds the views of slice run 25, not those of run 26. Slice run 26
+has had no DRC, LVS, IR drop, power or testbench check of sign-off. ``make
+signoff`` has not been run end to end as one command. No timing at TT was
+run beyond sign-off's own, and flat timing runs at SS and FF only. The top
+is not signed off. Its sign-off leaves ir open as a tool row, mutants at
+25 of 30 caught and the throughput goal at 0.711 of 0.9 events per cycle,
+and the bus plan check fails 39 of its 437 items.
