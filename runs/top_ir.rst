@@ -81,8 +81,8 @@ length of every M5 pin, so it spreads over all 756 M5 to M6 vias. Drawn at one h
 ``make ir-top`` runs the same solver on the same database, with each slice's
 current spread over small sinks placed along its 36 M5 pins at a fixed
 pitch, and none drawn at the instance. It reads 0.92% on VDD and 0.99% on VSS (run R31), within the top's
-1.5%. The slice's own drop, 0.232% at its sign-off (slice run 25), adds to it
-for 1.15% and 1.22%, within the 2% limit.
+The slice's own drop at its sign-off (slice run 25), 0.232% on VDD and
+0.223% on VSS, adds to it for 1.15% and 1.21%, within the 2% limit.
 
 4. Outcome
 ==========
