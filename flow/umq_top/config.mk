@@ -161,9 +161,9 @@ export SETUP_SLACK_MARGIN     = 0
 # -----------------------------------------------------------------------------
 # Once the global route stage has repaired, delay cells with hold slack to
 # spare are taken off the buses, bus nets that can carry a long run are held
-# to the bus plan's long-run layers, and the design is routed globally
-# again. Buffers that later repairs add pass the hold on to the nets behind
-# them. Spans are in um.
+# to the bus plan's long-run layers, and the nets that changed are routed
+# globally again. Buffers that later repairs add pass the hold on to the
+# nets behind them. Spans are in um.
 export POST_GLOBAL_ROUTE_TCL = $(UMQ_TOP_DIR)/spine_buses.tcl
 export BUS_DELAY_CELL_SPAN   = 20
 export BUS_HOLD_GUARD        = 2.5

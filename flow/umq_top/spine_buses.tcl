@@ -112,6 +112,7 @@ proc pin_span {net} {
 # (run B2), so each is removed where the hold slack behind it exceeds the
 # hold margin by BUS_HOLD_GUARD times its delay at the fast corner, which
 # covers its longer delay at SS. Buffers kept as placed stay.
+global_route -start_incremental
 estimate_parasitics -placement
 set delay_cells {}
 dict for {id net} [trace_bus_nets] {
@@ -178,10 +179,12 @@ utl::info FLW 980 [format "spine buses: %d nets traced, %d held to %s" \
 # Global route again
 # -----------------------------------------------------------------------------
 # The buses are held, and their delay cells removed, after the repairs of
-# the global route stage, and the design is routed globally once more. Held
-# ahead of the first routing, the buses filled M7 in the clock trunk's
-# column, the router put the trunk on M3 there (detailed routing later kept
-# it on M6 and M7), and the repairs padded hold for a clock 51 ps later at
-# FF than the one built: 1,700 more hold buffers in run B1.
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+# the global route stage, and the nets that changed are routed globally
+# again. Held ahead of the first routing, the buses filled M7 in the clock
+# trunk's column, the router put the trunk on M3 there (detailed routing
+# later kept it on M6 and M7), and the repairs padded hold for a clock 51 ps
+# later at FF than the one built: 1,700 more hold buffers in run B1. Routing
+# only the changed nets again left 7,023 tracks over the derated capacity
+# where routing every net left 33,405 (runs B5 and B3).
+global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_bus_layers.rpt
