@@ -17,7 +17,7 @@ layer range passed. The failures were of two kinds:
    FAIL  RSP.1 repeaters          1 to 9 per path, 0 to 5 planned; most before u_station_near.g_reply[0].u_rsp_bank.q[40]$_DFF_P_
    FAIL  STS.1 repeaters          2 to 9 per path, 0 to 6 planned; most before u_intake.u_status_bank.q[0]$_DFF_P_
 
-Runs B1 to B4 were routed from one placement and clock tree, made by the
+Runs B1 to B5 were routed from one placement and clock tree, made by the
 flow of commit 51929f3 on the views of slice run 25 and the netlist of R31.
 Each took about six minutes from the clock tree to GDS with four threads.
 
@@ -38,10 +38,17 @@ in R31. Repeater counts rose to 13 on REQ.3 and 14 on RSP.1.
 Run B2 holds the buses after that stage's repairs and routes the design
 globally once more, so the repairs see the routes of R31. Hold buffers came
 back to 2,328 and every long-run item passed. The second global route ends
-with 33,622 tracks over the derated capacity on 31,890 gcell edges, all on
-M5 and M7 in the spine and none short of real tracks (R31: 5). Detailed
+with 33,622 tracks over the derated capacity on 31,890 gcell edges, on M5
+and M7, and none short of real tracks (R31: 5). Detailed
 routing cleared 16,768 violations of its first pass to none in 2 min 48 s,
 against 2,038 and 29 s in R31. M5 carries 40% of its capacity, against 26%.
+
+Run B5 routes again only the nets that the bus step changed: the 6,275
+held nets and those that a removed delay cell joined. The overflow over the
+derated capacity fell to 7,023 tracks on 6,834 edges. Detailed routing
+began at 46,739 violations and ended with none; with the routed repair it
+took 6 min 16 s in B5 and 3 min 56 s when the committed flow ran again,
+which gave the same netlist.
 
 2. Repeaters
 ============
@@ -54,7 +61,7 @@ FF and 277 ps at SS. The clock tree stage had added three cells to it and
 the global route stage six. Run B3 removes, after those
 repairs, every buffer between two short bus nets whose hold slack exceeds
 the 15 ps margin by 2.5 times its own delay at FF: 1,105 of 1,685 such
-cells went, and the eco added three.
+cells went, and the routed repair added three.
 
 The plan's repeater rule was then derived from the wire's resistance and
 capacitance, the libraries' slew limits and the repairs' margins (bus plan,
@@ -64,7 +71,7 @@ two extra repeaters could not also hold the delay cells that the clock
 tree's hold window needs, up to five on REQ.1, and that the buffer tree of
 ``scan_en`` has four levels, not three. It adds the inverters that
 synthesis left in CTL.1 and the APB decode, and the spread of the reply
-queues over the south end. B3 fails six items against the old plan
+queues over the south end. B3 and B5 fail six items against the old plan
 (REQ.1, REQ.3, RSP.2, CTL.1, APB.1 and SCAN.5) and none against the new
 one. R31 fails 33 against the new plan: the 29 long-run items and RSP.1,
 STS.1, STS.2 and CTL.1, whose rows of delay cells exceed the derived count.
@@ -75,38 +82,38 @@ STS.1, STS.2 and CTL.1, whose rows of delay cells exceed the derived count.
 The figures of the runs are compared below. Setup and hold are those of the
 routed repair's report, of a timing session with one corner loaded on the
 routed netlist and SPEF in the func mode (STA), and of ``signoff run --only
-slack,electrical`` in every mode and corner, which passed both checks on
-B3.
+slack,electrical`` in every mode and corner, which passed both checks on B3
+and B5.
 
-===================================== ======== ======== ======== ========
-Figure                                R31      B1       B2       B3
-===================================== ======== ======== ======== ========
-bus plan items failed, R31's plan     39       12       10       6
-bus plan items failed, derived plan   33       --       --       0
-global route overflow, tracks         5        31,522   33,622   33,405
-detailed route, first pass violations 2,038    18,489   16,768   16,199
-detailed route and repair, minutes    0.5      2.9      2.8      3.6
-router violations at the end          0        0        0        0
-setup WNS, routed repair, ps          +10.5    +5.4     +6.2     +5.8
-hold WNS, routed repair, ps           +13.9    +10.7    +10.5    +10.2
-setup WNS, STA, SS, ps                +17.0    --       --       +5.7
-hold WNS, STA, FF, ps                 +13.4    --       +5.4     +5.3
-setup WNS, sign-off, ps               +9.9     --       --       +4.2
-hold WNS, sign-off, ps                +11.7    --       --       +13.5
-own cells                             27,929   29,543   27,904   26,797
-hold buffers                          2,353    4,020    2,328    1,221
-===================================== ======== ======== ======== ========
+===================================== ======== ======== ======== ======== ========
+Figure                                R31      B1       B2       B3       B5
+===================================== ======== ======== ======== ======== ========
+bus plan items failed, R31's plan     39       12       10       6        6
+bus plan items failed, derived plan   33       --       --       0        0
+global route overflow, tracks         5        31,522   33,622   33,405   7,023
+detailed route, first pass violations 2,038    18,489   16,768   16,199   46,739
+detailed route and repair, minutes    0.5      2.9      2.8      3.6      3.9-6.3
+router violations at the end          0        0        0        0        0
+setup WNS, routed repair, ps          +10.5    +5.4     +6.2     +5.8     +5.5
+hold WNS, routed repair, ps           +13.9    +10.7    +10.5    +10.2    +10.4
+setup WNS, STA, SS, ps                +17.0    --       --       +5.7     +8.2
+hold WNS, STA, FF, ps                 +13.4    --       +5.4     +5.3     +5.1
+setup WNS, sign-off, ps               +9.9     --       --       +4.2     +6.6
+hold WNS, sign-off, ps                +11.7    --       --       +13.5    +13.5
+own cells                             27,929   29,543   27,904   26,797   26,796
+hold buffers                          2,353    4,020    2,328    1,221    1,220
+===================================== ======== ======== ======== ======== ========
 
-Setup lost about 6 ps at sign-off and 11 ps in the timing session. In the
-session the worst path is now REQ.5, from ``u_intake.u_req_bank.q[48]`` to
-the far station, whose 629 um run more on M5 than on M7 among the dense bus
-wires of the spine, where R31 had run partly on M7 and partly on M3.
-Sign-off's worst path is ``ev_valid`` into ``u_intake.req_wake[7]``, as in
-R31. Hold at FF read +5.3 ps in the session on ``ev_data`` into the
-intake's skid bank, whose nets are no bus nets but were routed anew by the
-second global route (the routed repair aims at 5 ps); sign-off reads that
-path at +22.8 ps at SS and its worst hold at +13.5 ps, on a scan input of
-the order queue.
+Setup at sign-off lost 5.7 ps in B3 and 3.3 ps in B5 against R31, on the
+same path, ``ev_valid`` into ``u_intake.req_wake[7]`` (R31: ``ev_data[68]``
+into ``u_intake.req_wake[0]``), whose nets are no bus nets. In the timing
+session of B3 the worst path was REQ.5, from ``u_intake.u_req_bank.q[48]``
+to the far station, whose 629 um ran more on M5 than on M7 among the dense
+bus wires of the spine, where R31 had run partly on M7 and partly on M3.
+Hold at FF read about +5 ps in the sessions on ``ev_data`` into the intake's
+skid bank (the routed repair aims at 5 ps); sign-off reads the worst hold
+at +13.5 ps, on a scan input of the order queue, and that path at +13.9 ps
+in B5.
 
 Run B4 tried to free M5 in the spine by holding the bus nets that span
 100 um or more to M6-M7, so that their vertical runs go on M7, over the
@@ -115,5 +122,8 @@ and took 11 minutes with the routed repair, which ended at setup +4.7 ps
 with five pins near their slew or capacitance limits (B3: one). The bus
 plan passed as on B3. B4's setting was dropped.
 
-Not run on B3: the rest of sign-off (DRC deck, LVS, IR drop, equivalence,
-the bench on the netlist), flat timing and the power ratio.
+Sign-off's routing and clocks checks also passed on B3 and B5, and its
+placement check on B3. Not run on either: the rest of sign-off (DRC deck,
+LVS, IR drop, equivalence, the bench on the netlist), flat timing and the
+power ratio. The bench's latency figure that ``make bus-plan`` compares is
+that of R31's sign-off, whose RTL these runs share.

@@ -8,7 +8,7 @@ name sign-off (`signoff run`, every mode and corner) or STA (a timing
 session with one corner loaded, on the routed database and its SPEF); hold
 is the worst of SS and FF where those give it. Runs up to slice 24 and top R27 were
 made on an earlier machine, whose databases are gone; slice run 25 and top
-runs R28 to R31 were made from clean builds on this one. Top runs B1 to B4
+runs R28 to R31 were made from clean builds on this one. Top runs B1 to B5
 were routed from one placement and clock tree of the flow of R31.
 
 | run | level | stage reached | WNS ps | TNS ns | hold ps | overflow | DRC | area / cells | commit |
@@ -36,8 +36,9 @@ were routed from one placement and clock tree of the flow of R31.
 | top R31 | umq_top | routed, GDS, full sign-off | +10.5 | 0 | +13.9 | 0 | 0 (deck) | 27,929 own cells, 2,353 hold buffers, 16.0% SLVT | RTL a8e12e4 (station valid bits ungated) |
 | top B1 | umq_top | routed, GDS | +5.4 | 0 | +10.7 | 31,522 over derated capacity, none short | 0 (router) | 29,543 own cells, 4,020 hold buffers | buses held to M4-M7 before global route; bus plan 12 fail; dropped |
 | top B2 | umq_top | routed, GDS | +6.2 | 0 | +10.5 | 33,622 over derated capacity, none short | 0 (router) | 27,904 own cells, 2,328 hold buffers | ea13604, buses held after the global route repairs; bus plan 10 fail |
-| top B3 | umq_top | routed, GDS, sign-off slack and electrical | +4.2 (sign-off) | 0 | +13.5 FF (sign-off) | 33,405 over derated capacity, none short | 0 (router) | 26,797 own cells, 1,221 hold buffers | a5d62ec, surplus delay cells off the buses; bus plan 0 fail (derived plan) |
+| top B3 | umq_top | routed, GDS, sign-off slack, electrical, routing and clocks | +4.2 (sign-off) | 0 | +13.5 FF (sign-off) | 33,405 over derated capacity, none short | 0 (router) | 26,797 own cells, 1,221 hold buffers | a5d62ec, surplus delay cells off the buses; bus plan 0 fail (derived plan) |
 | top B4 | umq_top | routed, GDS | +4.7 | 0 | +10.3 | 34,905 over derated capacity, none short | 0 (router) | 26,806 own cells, 1,226 hold buffers | B3 with nets over 100 um held to M6-M7; detailed route 11 min; dropped |
+| top B5 | umq_top | routed, GDS, sign-off slack, electrical, routing and clocks | +6.6 (sign-off) | 0 | +13.5 FF (sign-off) | 7,023 over derated capacity, none short | 0 (router) | 26,796 own cells, 1,220 hold buffers | 039a0f0, only the changed nets routed again; bus plan 0 fail (derived plan) |
 
 
 Records: [slice placement](slice_placement.rst), [top placement](top_placement.rst),
