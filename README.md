@@ -99,8 +99,8 @@ top netlist without the top module; the top's IR drop on top run R24
 SLVT (64.62%) and on a netlist of unknown cells; the utilization on a DEF
 without components; the bus plan on top run R31 (33 items fail against
 the derived plan: M3 runs where it names upper layers, and rows of delay
-cells beyond the derived count); the report excerpt on a report without checks; flat
-timing on a top netlist without the top module.
+cells beyond the derived count); the report excerpt on a report without
+checks; flat timing on a top netlist without the top module.
 
 ## Tools
 
