@@ -118,8 +118,8 @@ T1   Slice 0 holds A (source 0, tag 0, stamp  high     While B's refresh walk is
      nodes. Two any-source any-tag receives            not taken. The verdict is taken in   of the run record of the
      back to back: the second is answered              the cycle after the refresh walk     sustained throughput, not yet
      with two offers, B's commit reaches the           files, and a cancel frees B's        in the bench.
-     slice before B's refresh walk has filed,          context only then (10.4; slice
-     and B is removed with the descriptor              design description, 5.7).
+     slice before B's refresh walk has filed,          context only then (slice design
+     and B is removed with the descriptor              description, 5.7).
      built while A was present. T4's oldest
      index names A's empty child, four nodes
      leak and stamp 10 stays reported, so
