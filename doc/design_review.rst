@@ -133,12 +133,12 @@ T2   Slice 0 holds Z (0, 1, stamp 10) and A   high     Two offers are made only 
      takes A, the previous offer, for the              description, 5.7).
      second, and Z, the oldest header, stays
      stored.
-T3   With res_ready low, twelve any-source    high     The verdict queue holds eight        bench test=backpressure (eight
-     receives back to back: three results              entries, since the credits allow at  any-source receives reduced
-     stall in the result, output and skid              most eight broadcasts issued and not while results stall), with the
-     registers, the credits let eight more             yet taken by the result stage (6.3;  early verdict built; it fails
-     broadcasts issue, each is reduced as its          spine design description, 5.2).      with a four-entry verdict
-     replies arrive, and the fifth push                                                     queue.
+T3   With res_ready low, twelve any-source    high     The verdict queue holds eight        bench test=backpressure (stall
+     receives back to back: three results              entries, since the credits allow at  during any-source receives)
+     stall in the result, output and skid              most eight broadcasts issued and not passes with the early verdict
+     registers, the credits let eight more             yet taken by the result stage (6.3;  built, and fails with a
+     broadcasts issue, each is reduced as its          spine design description, 5.2).      four-entry verdict queue.
+     replies arrive, and the fifth push
      overflows a four-entry verdict queue, so
      a winner is lost.
 T4   A lost candidate A stays cached in slice high     No change of design: a spill's walk  No directed bench case. In the

@@ -28,6 +28,7 @@ Attempt                        ev/cycle  loop
 in-order slice, first RTL      0.688    15
 early cancel, loser cache      0.711    15
 winner walk from shadow root   0.712    16.95
+early verdict (fourth attempt) 0.765    15
 ============================== ======== =======
 
 The remaining cause is the slice that wins an any-source receive, which
@@ -176,3 +177,110 @@ What was not done
 The RTL was not changed; the redesign is specified only. The protocol model
 still reduces at the head of the order queue and was run unchanged. The
 replay figures rest on the first design's arrival times.
+
+Fourth attempt: early verdict
+=============================
+
+The early verdict of the specification (section 10.4) was built alone, as
+the specification orders, and the two offers were not. Each slice marks its
+replies to any-source requests (``rsp_any``). The spine writes the offer and
+stamp of such a reply into a four-entry candidate queue per slice
+(``umq_spine_verdict``), reduces a receive as soon as all eight queues hold
+its offers, sends the verdicts from there and keeps the winner in an
+eight-entry verdict queue for the result stage, which takes the reduction's
+winner directly when that queue is empty. The intake holds an any-source
+receive while four are unreduced. The reply queues no longer keep the
+stamp, which only the reduction reads. The slice's walk pipeline is
+unchanged. Commits 1e443eb and 5dec212.
+
+Every bench run passed (``signoff run signoff/umq_top.toml --only bench``,
+16 of 16 items). The figures before and after are listed below; the loss
+figures are from ``scripts/loss_table.sh``.
+
+=========================================== =========== =============
+Figure                                      Third       Early verdict
+                                            attempt
+=========================================== =========== =============
+``FIGURE events_per_cycle``                 0.711       0.765
+lost cycles per any-source receive          8.49        6.40
+verdict delay at the slices, mean (max)     17.25 (50)  10.88 (54)
+order queue entries when a broadcast fires  26.31       25.28
+head to issue, slice-cycles per receive     77.72       45.56
+``FIGURE uncontended_latency_cycles``       15          15
+``FIGURE anysource_loop_cycles``            15          15
+=========================================== =========== =============
+
+The loss table of the sustained run after the change is listed below, in
+the form of the third attempt's. The window held 13,076 cycles for 10,000
+events, and 3,076 were lost over 481 any-source receives.
+
+============================================== ======= ======= ==============
+Cause of the stall at the intake               Own     Behind  Per any-source
+                                               slice   result  receive
+                                                       order
+============================================== ======= ======= ==============
+four any-source receives unreduced             55      0       0.11
+verdict wait (any-source head, candidate held) 400     7       0.85
+previous any-source walk in flight             146     79      0.47
+root settling                                  28      20      0.10
+stages 1 and 2 held (lock check of a root      4       1       0.01
+walk)
+root walk waiting to retry behind a lock       17      9       0.05
+source lock of the held candidate              84      0       0.17
+source lock of another walk                    120     17      0.28
+issue slot (a pass issued, or one cycle after  1,094   74      2.43
+an issue)
+pass queue room                                131     23      0.32
+cached reply waiting for older replies         11      1       0.02
+credits held by requests in flight             609     146     1.57
+total                                          2,699   377     6.40
+============================================== ======= ======= ==============
+
+The verdict waits fell from 1.81 to 0.85 cycles per receive, and the waits
+of all slices' heads for a verdict from 57.38 to 28.71 slice-cycles per
+receive. The issue slot is now the largest cause, 2.43 cycles, with the
+credits that wait behind it: a slice that has waited drains its backlog at
+one pass every second cycle.
+
+The gain is well short of the 2.2 lost cycles that the replay estimated.
+The replay let the verdict reach a slice 5 edges after that slice's own
+reply, but the reduction waits for the last of the eight offers, and a
+slice whose head still waits for its own previous verdict answers late.
+The verdict reached the slices 10.88 cycles after their reply on average,
+not 5. The monitor now also measures how long each offer waits in its
+candidate queue for the last offer of its receive, and replays the two
+offers on the measured verdicts: a request that reached its slice's head
+before the previous candidate's verdict was taken issues once the second
+offer could be made (11 edges after the previous walk issued, or 1 after a
+cached reply), and every other request keeps its measured issue. The lines
+are from ``build/loss4/sustained.log``.
+
+::
+
+   LOSS offer wait in the candidate queue for the last offer: mean 15.73 max 50 cycles over 3848 offers
+   LOSS replay of two offers on the measured verdicts: head to issue 10.57 slice-cycles per any-source receive
+
+The offers wait 15.73 cycles on average for the slowest slice, which is
+what the verdict waits for. With two offers the any-source requests would
+spend 10.57 slice-cycles from head to issue instead of 45.56. Scaled by the
+present ratio of 6.40 lost cycles to 45.56 slice-cycles, that is about 1.5
+lost cycles per any-source receive. The estimate leaves out the pass issue
+slot and the credits behind it, now 4.0 of the 6.40 cycles, which two
+offers shorten only through the shorter backlog, so it is a lower bound of
+the loss and not a forecast of 0.9.
+
+What was not done
+-----------------
+
+The two offers (slice design description, section 5.7) were not built, so
+``rsp_second``, the previous offers and the second hold are not in the RTL,
+and the review's findings on them (T1, T2, T5 and T7) are fixed in the
+specification only. Cases B8 to B12 are still not in the bench. The
+protocol model was not changed and still reduces at the head of the order
+queue. Neither level was laid out again: the slice synthesizes to 53,132
+cells (52,715 for the previous RTL with the same synthesis settings, and
+1 register more), and the top's own logic to 17,622 cells and 7,865 flops
+(18,006 and 8,483 before), against a copy of slice run 25's views to which
+the ``rsp_any`` pin was added by hand. The result path now carries a 2-to-1
+select of the winner, and the synthesis estimate leaves it 1 ps to spare.
+

@@ -161,11 +161,18 @@ module umq_loss_monitor #(
   int   backlog_count;
   int   cycle;
 
+  // Wait of each offer in its candidate queue for the last of the eight
+  int     offer_time [8][$];
+  longint offer_wait_sum;
+  int     offer_wait_count;
+  int     offer_wait_max;
+
   // Replay of the any-source head waits under the early verdict alone (c)
   // and with two offers as well (ac), from the measured head arrivals
   longint replay_now;
   longint replay_c;
   longint replay_ac;
+  longint replay_measured;
   int     replay_count;
 
   initial begin
@@ -181,9 +188,13 @@ module umq_loss_monitor #(
     verdict_delay_max   = 0;
     backlog_sum         = 0;
     backlog_count       = 0;
+    offer_wait_sum      = 0;
+    offer_wait_count    = 0;
+    offer_wait_max      = 0;
     replay_now          = 0;
     replay_c            = 0;
     replay_ac           = 0;
+    replay_measured     = 0;
     replay_count        = 0;
     cycle               = 0;
   end
@@ -213,10 +224,10 @@ module umq_loss_monitor #(
   `SLICE_VERDICT(7)
 
 `define SLICE_REPLAY(K) \
-  int a_issue_``K = 0, a_reply_``K = 0, last_issue_``K = 0, r_head_``K = -1; \
+  int a_issue_``K = 0, a_reply_``K = 0, a_verdict_``K = 0, last_issue_``K = 0, r_head_``K = -1; \
   bit a_has_``K = 0, a_commit_``K = 0, a_cached_``K = 0; \
   always @(posedge clk) begin \
-    int rel_c, rel_ac, done, ready; \
+    int rel_c, rel_ac, rel_m, done, ready; \
     if (u_slice_``K.u_engine.head_valid && u_slice_``K.u_engine.head_op == 3'd2 \
         && u_slice_``K.u_engine.head_any_tag && r_head_``K < 0) \
       r_head_``K = cycle; \
@@ -225,8 +236,10 @@ module umq_loss_monitor #(
       last_issue_``K = cycle; \
     if (u_slice_``K.u_engine.cache_reply) \
       last_issue_``K = cycle; \
-    if (u_slice_``K.u_engine.verdict_take) \
+    if (u_slice_``K.u_engine.verdict_take) begin \
       a_commit_``K = u_slice_``K.u_engine.verdict_head_commit; \
+      a_verdict_``K = cycle; \
+    end \
     done = u_slice_``K.u_engine.verdict_push | u_slice_``K.u_engine.cache_reply; \
     if (done && r_head_``K >= 0) begin \
       if (!a_has_``K) begin \
@@ -242,10 +255,18 @@ module umq_loss_monitor #(
         if (rel_ac > rel_c) \
           rel_ac = rel_c; \
       end \
+      rel_m = last_issue_``K; \
+      if (a_has_``K && r_head_``K < a_verdict_``K) begin \
+        ready = a_cached_``K ? a_reply_``K + 1 : a_issue_``K + 11; \
+        ready = (r_head_``K > ready) ? r_head_``K : ready; \
+        if (ready < rel_m) \
+          rel_m = ready; \
+      end \
       if (in_window) begin \
         replay_now += last_issue_``K - r_head_``K; \
         replay_c   += (rel_c > r_head_``K) ? rel_c - r_head_``K : 0; \
         replay_ac  += (rel_ac > r_head_``K) ? rel_ac - r_head_``K : 0; \
+        replay_measured += (rel_m > r_head_``K) ? rel_m - r_head_``K : 0; \
         replay_count++; \
       end \
     end \
@@ -268,6 +289,20 @@ module umq_loss_monitor #(
   `SLICE_REPLAY(7)
 
   always @(posedge clk) begin
+    for (int k = 0; k < 8; k++)
+      if (u_verdict.reply_valid[k] && u_verdict.reply[k][79])
+        offer_time[k].push_back(cycle);
+    if (u_verdict.fire) begin
+      for (int k = 0; k < 8; k++) begin
+        int queued;
+        queued = cycle - offer_time[k].pop_front();
+        if (in_window) begin
+          offer_wait_sum += queued;
+          offer_wait_count++;
+          if (queued > offer_wait_max) offer_wait_max = queued;
+        end
+      end
+    end
     cycle++;
     if (in_window && u_result.fire && u_result.broadcast) begin
       backlog_sum += u_order_queue.count;
@@ -328,9 +363,13 @@ module umq_loss_monitor #(
              verdict_delay_count);
     $display("LOSS order queue count when a broadcast fires: mean %0.2f over %0d",
              real'(backlog_sum) / real'(backlog_count), backlog_count);
+    $display("LOSS offer wait in the candidate queue for the last offer: mean %0.2f max %0d cycles over %0d offers",
+             real'(offer_wait_sum) / real'(offer_wait_count), offer_wait_max, offer_wait_count);
     $display("LOSS replay over %0d any-source requests: head to issue now %0.2f, early verdict %0.2f, early verdict and two offers %0.2f slice-cycles per any-source receive",
              replay_count, real'(replay_now) / real'(any_events), real'(replay_c) / real'(any_events),
              real'(replay_ac) / real'(any_events));
+    $display("LOSS replay of two offers on the measured verdicts: head to issue %0.2f slice-cycles per any-source receive",
+             real'(replay_measured) / real'(any_events));
     for (int i = 0; i < CAUSES; i++) begin
       if (head_wait[i] != 0)
         $display("LOSS head  %-50s %6d  %6.2f per any-source, all slices",
