@@ -31,9 +31,10 @@ slice walks its trie from the root through the source level, four tag levels
 and the header store, one SRAM read per level, and returns a reply down the
 reply bus (RSP) through one station into its reply queue at the south end.
 The result stage takes the head of the order queue, pops its reply (or all
-eight replies of an any-source receive, reduced to the oldest), builds the
-result word and presents it on ``res_*``. The verdict on an any-source
-receive goes up the commit bus (CMT). Each slice reports its oldest live
+eight replies of an any-source receive), builds the result word and
+presents it on ``res_*``. The replies of an any-source receive are also
+reduced to the oldest as soon as all eight have arrived, and the verdict
+goes up the commit bus (CMT). Each slice reports its oldest live
 stamp and its occupancy on its status bus (STS), from which the intake
 decides ageing. The arrangement is sketched below.
 
@@ -110,9 +111,9 @@ Error events never reach a slice. The intake puts their result word (kind
 and the result stage presents it when its turn comes in the order queue.
 
 An any-source receive goes to all eight slices. Each replies with its
-candidate (kind 2, with the header's stamp) or with kind 3. The result stage
-takes the oldest candidate, returns it as matched, and sends commit to its
-slice and cancel to the rest. When every slice replies kind 3, the result is
+candidate (kind 2, with the header's stamp) or with kind 3. The reduction
+takes the oldest candidate and sends commit to its slice and cancel to the
+rest, and the result stage returns it as matched. When every slice replies kind 3, the result is
 no match with the event's source.
 
 A spill is an event that the spine issues on its own (section 6.5). Its

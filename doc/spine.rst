@@ -36,8 +36,10 @@ slice port register   3            inside the slice
 slice reply register  3 + L        inside the slice
 RSP station           4 + L        mid station or equalizing register
 reply queue head      5 + L        reply, straight into an empty queue's
-                                   head register
-result register       6 + L        result word and commit verdicts
+                                   head register; an any-source reply's
+                                   offer into its candidate queue
+result register       6 + L        result word; the CMT south register
+                                   takes the verdicts in the same edge
 output register       7 + L        ``res_valid``, ``res_data``
 ===================== ============ ==========================================
 
@@ -574,8 +576,8 @@ issue to the cycle in which the returned credit can be used again, so eight
 credits carry up to 8 / (6 + L) requests per cycle to one slice (0.57 with
 L = 8). The any-source loop spends 5 edges on the spine, from the slice's
 reply register to the slice's port register for the verdict: RSP station,
-reply queue, result stage and CMT south register, CMT station. The reduction no
-longer waits for the order queue (5.2). A slice that loses gets its cancel
+candidate queue, reduction and CMT south register, CMT station. The
+reduction does not wait for the order queue (5.2). A slice that loses gets its cancel
 from the first cycle in which a candidate older than its own is present, so
 only the winner's loop waits for the slowest slice.
 
