@@ -40,7 +40,7 @@ run that produced it; runs are recorded in [runs/](runs/README.md).
 | target | limit | measured | run |
 |---|---|---|---|
 | uncontended latency, any-source any-tag included | at most 20 cycles | 15 cycles (every counted kind) | bench `test=latency`, sign-off of top run R31, commit a8e12e4 |
-| sustained throughput | at least 0.9 events per cycle | 0.711: **missed** | bench `test=sustained`, sign-off of top run R31 |
+| sustained throughput | at least 0.9 events per cycle | 0.765: **missed** | bench `test=sustained` at RTL 5dec212 (early verdict, not yet laid out); 0.711 in the sign-off of top run R31 |
 | clock, 1.19 GHz (840 ps), slice | setup and hold met in every mode and corner | setup +22.8 ps (SS), hold +10.0 ps (FF) | sign-off of slice run 25, commit 25a0bd2 |
 | clock, 1.19 GHz (840 ps), top | setup and hold met in every mode and corner | setup +9.9 ps (func, SS), hold +11.7 ps (shift, FF), +14.1 ps (func, FF) | sign-off of top run R31, commit a8e12e4 |
 | flat timing across both levels | met in func and shift, SS and FF | inside the design and across every slice boundary, func and shift: setup +14.5 ps (SS), hold +10.8 ps (FF); port paths not judged (see open items) | `make flat-timing` on top run R31 |
@@ -147,8 +147,8 @@ crossings, bench, gatesim, coverage, power and size. Excerpt:
 Targets that are missed or open, each in `signoff/pending` under a key
 without a colon where sign-off does not judge it:
 
-- Throughput is 0.711 of 0.9 events per cycle (sign-off goal row); three
-  attempts are recorded in `runs/throughput.rst`.
+- Throughput is 0.765 of 0.9 events per cycle with the early verdict
+  (sign-off goal row); four attempts are recorded in `runs/throughput.rst`.
 - The bus plan: 39 of 437 items fail on top run R31 (more repeaters than
   planned on ten buses, runs of 51 to 133 um on M3 where the plan names
   upper layers); its cycle counts equal the bench's 15-cycle latency.
