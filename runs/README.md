@@ -35,6 +35,7 @@ runs R28 to R31 were made from clean builds on this one.
 | top R31 | umq_top | routed, GDS, full sign-off | +10.5 | 0 | +13.9 | 0 | 0 (deck) | 27,929 own cells, 2,353 hold buffers, 16.0% SLVT | RTL a8e12e4 (station valid bits ungated) |
 | H1 | both | synthesis, hierarchy kept | -4 slice, +2 top (synthesis estimate) | - | - | - | - | 52,705 slice and 18,006 top cells, counted by structure | 7f3e24e, RTL a8e12e4 |
 | E1 | both | synthesis | -4 slice, +1 top (synthesis estimate) | - | - | - | - | 53,132 slice and 17,622 top own cells (52,715 and 18,006 for RTL 85920c6 in the same session) | RTL 5dec212, early verdict; top against slice run 25's views with the rsp_any pin added by hand; see throughput.rst |
+| slice 26 | umq_slice | detailed placement + repair (`make ci-flow`) | +25.5 | 0 | +13.1 | - | not run | 57,480 placed cells; floorplan check held, netlist proved equal to the RTL | RTL 5dec212, the early verdict's rsp_any pin |
 
 
 Records: [slice placement](slice_placement.rst), [top placement](top_placement.rst),
