@@ -32,7 +32,7 @@ module umq_spine_intake (
   output logic [51:0]      local_data,
   input  logic             local_pop,
 
-  // From the result stage
+  // From the result stage and the reduction
   input  logic [7:0]       credit_return,
   input  logic [7:0]       spill_done,
   input  logic             reduced,
