@@ -923,8 +923,10 @@ choice, as a fixed-key walk does. The early reduction keeps the 28
 side-by-side compares of section 6.4 and puts a 2-to-1 select of the
 previous offer ahead of them. It carries the result selection in the same
 cycle only when the verdict queue is empty, through a 2-to-1 select of the
-winner, which is the top's latest path after synthesis (1 ps to spare in
-the synthesis estimate, against 2 ps before the change).
+winner. That path, from the candidate queues' heads to the result
+register, is the top's latest after synthesis, with 1 ps to spare in the
+synthesis estimate (before the change the latest path had 2 ps and lay
+elsewhere).
 
 The early verdict is built and the two offers are not. The RTL carries
 ``rsp_any`` and not yet ``rsp_second``. The sustained run then accepted
