@@ -31,9 +31,10 @@ slice walks its trie from the root through the source level, four tag levels
 and the header store, one SRAM read per level, and returns a reply down the
 reply bus (RSP) through one station into its reply queue at the south end.
 The result stage takes the head of the order queue, pops its reply (or all
-eight replies of an any-source receive, reduced to the oldest), builds the
-result word and presents it on ``res_*``. The verdict on an any-source
-receive goes up the commit bus (CMT). Each slice reports its oldest live
+eight replies of an any-source receive), builds the result word and
+presents it on ``res_*``. The replies of an any-source receive are also
+reduced to the oldest as soon as all eight have arrived, and the verdict
+goes up the commit bus (CMT). Each slice reports its oldest live
 stamp and its occupancy on its status bus (STS), from which the intake
 decides ageing. The arrangement is sketched below.
 
@@ -110,9 +111,9 @@ Error events never reach a slice. The intake puts their result word (kind
 and the result stage presents it when its turn comes in the order queue.
 
 An any-source receive goes to all eight slices. Each replies with its
-candidate (kind 2, with the header's stamp) or with kind 3. The result stage
-takes the oldest candidate, returns it as matched, and sends commit to its
-slice and cancel to the rest. When every slice replies kind 3, the result is
+candidate (kind 2, with the header's stamp) or with kind 3. The reduction
+takes the oldest candidate and sends commit to its slice and cancel to the
+rest, and the result stage returns it as matched. When every slice replies kind 3, the result is
 no match with the event's source.
 
 A spill is an event that the spine issues on its own (section 6.5). Its
@@ -926,8 +927,10 @@ choice, as a fixed-key walk does. The early reduction keeps the 28
 side-by-side compares of section 6.4 and puts a 2-to-1 select of the
 previous offer ahead of them. It carries the result selection in the same
 cycle only when the verdict queue is empty, through a 2-to-1 select of the
-winner, which is the top's latest path after synthesis (1 ps to spare in
-the synthesis estimate, against 2 ps before the change).
+winner. That path, from the candidate queues' heads to the result
+register, is the top's latest after synthesis, with 1 ps to spare in the
+synthesis estimate (before the change the latest path had 2 ps and lay
+elsewhere).
 
 The early verdict is built and the two offers are not. The RTL carries
 ``rsp_any`` and not yet ``rsp_second``. The sustained run then accepted

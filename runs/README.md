@@ -44,6 +44,8 @@ were routed from one placement and clock tree of the flow of R31.
 | top B3 | umq_top | routed, GDS, sign-off slack, electrical, routing and clocks | +4.2 (sign-off) | 0 | +13.5 FF (sign-off) | 33,405 over derated capacity, none short | 0 (router) | 26,797 own cells, 1,221 hold buffers | a5d62ec, surplus delay cells off the buses; bus plan 0 fail (derived plan) |
 | top B4 | umq_top | routed, GDS | +4.7 | 0 | +10.3 | 34,905 over derated capacity, none short | 0 (router) | 26,806 own cells, 1,226 hold buffers | B3 with nets over 100 um held to M6-M7; detailed route 11 min; dropped |
 | top B5 | umq_top | routed, GDS, sign-off slack, electrical, routing and clocks | +6.6 (sign-off) | 0 | +13.5 FF (sign-off) | 7,023 over derated capacity, none short | 0 (router) | 26,796 own cells, 1,220 hold buffers | 039a0f0, only the changed nets routed again; bus plan 0 fail (derived plan) |
+| E1 | both | synthesis | -4 slice, +1 top (synthesis estimate) | - | - | - | - | 53,132 slice and 17,622 top own cells (52,715 and 18,006 for RTL 85920c6 in the same session) | RTL 5dec212, early verdict; top against slice run 25's views with the rsp_any pin added by hand; see throughput.rst |
+| slice E1 | umq_slice | detailed placement + repair (`make ci-flow`) | +25.5 | 0 | +13.1 | - | not run | 57,480 placed cells; floorplan check held, netlist proved equal to the RTL | RTL 5dec212, the early verdict's rsp_any pin |
 
 
 Records: [slice placement](slice_placement.rst), [top placement](top_placement.rst),
