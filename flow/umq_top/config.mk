@@ -176,8 +176,8 @@ export BUS_LAYER_SPAN        = 40
 # Last repair on the routed wires, with the cuts' resistance in ohms
 export POST_DETAIL_ROUTE_TCL = $(UMQ_TOP_DIR)/eco.tcl
 # Sign-off reads the event inputs' paths about 11 ps worse than this repair
-# does (run tx1: -4.5 ps against +7.0 ps), since it loads one corner at a time
-# and picks its port reference register for that corner alone.
+# does (top run R34: -4.5 ps against +7.0 ps), since it loads one corner at a
+# time and picks its port reference register for that corner alone.
 export ECO_SETUP_MARGIN      = 15
 export ECO_HOLD_MARGIN       = 5
 export ECO_CUT_RESISTANCE    = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
