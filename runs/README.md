@@ -45,7 +45,7 @@ were routed from one placement and clock tree of the flow of R31.
 | top B4 | umq_top | routed, GDS | +4.7 | 0 | +10.3 | 34,905 over derated capacity, none short | 0 (router) | 26,806 own cells, 1,226 hold buffers | B3 with nets over 100 um held to M6-M7; detailed route 11 min; dropped |
 | top B5 | umq_top | routed, GDS, sign-off slack, electrical, routing and clocks | +6.6 (sign-off) | 0 | +13.5 FF (sign-off) | 7,023 over derated capacity, none short | 0 (router) | 26,796 own cells, 1,220 hold buffers | 039a0f0, only the changed nets routed again; bus plan 0 fail (derived plan) |
 | slice 28 | umq_slice | routed, GDS, sign-off slack | +10.5 (sign-off) | 0 | +11.6 | 0 | not run | 53,132 synth cells, 674 hold buffers | early verdict (rsp_any), chains reordered; built from synthesis |
-| top R34 | umq_top | routed, GDS, sign-off slack | -4.5 (sign-off) | -0.007 | +4.7 | 7,023-like, none short | 0 (router) | 969 hold buffers; bus plan 445 of 447 (REQ.5 repeaters 4 to 11, 2 to 9 planned) | early verdict on slice run 28's views; ev_data[69] to u_intake.req_wake[1] |
+| top R34 | umq_top | routed, GDS, sign-off slack | -4.5 (sign-off) | -0.007 | +4.7 | not read | 0 (router) | 969 hold buffers; bus plan 445 of 447 (REQ.5 repeaters 4 to 11, 2 to 9 planned) | early verdict on slice run 28's views; ev_data[69] to u_intake.req_wake[1] |
 | top R35 | umq_top | routed, GDS, sign-off slack and electrical | +1.8 (sign-off) | 0 | +11.4 (sign-off) | - | 0 (router) | 970 hold buffers; bus plan as R34 | R34's tree, routed repair aiming at 15 ps of setup |
 | E1 | both | synthesis | -4 slice, +1 top (synthesis estimate) | - | - | - | - | 53,132 slice and 17,622 top own cells (52,715 and 18,006 for RTL 85920c6 in the same session) | RTL 5dec212, early verdict; top against slice run 25's views with the rsp_any pin added by hand; see throughput.rst |
 | slice E1 | umq_slice | detailed placement + repair (`make ci-flow`) | +25.5 | 0 | +13.1 | - | not run | 57,480 placed cells; floorplan check held, netlist proved equal to the RTL | RTL 5dec212, the early verdict's rsp_any pin |
