@@ -172,14 +172,14 @@ $(SLICE_VIEW_FILES) &: $(SLICE)/views.inputs
 # ---------------------------------------------------------------------------
 # Slice checks
 # ---------------------------------------------------------------------------
-.PHONY: check-floorplan eqcheck-slice early-slice ci-flow
+.PHONY: check-floorplan equivalence-slice early-slice ci-flow
 
 check-floorplan: $(SLICE)/placed.def
 	DEF=$< NETLIST=$(SLICE)/synth.v CONFIG=$(SLICE_CONFIG) LEFS="$(SLICE_LEFS)" \
 	  $(OPENROAD_OPEN) scripts/check_floorplan.tcl
 
-eqcheck-slice: $(SLICE)/placed.def
-	$(call run_equivalence,umq_slice,$(wildcard $(SLICE)/sources/*.sv),$(SLICE)/placed.v,$(SLICE)/stages,$(SLICE)/eqcheck)
+equivalence-slice: $(SLICE)/placed.def
+	$(call run_equivalence,umq_slice,$(wildcard $(SLICE)/sources/*.sv),$(SLICE)/placed.v,$(SLICE)/stages,$(SLICE)/equivalence)
 
 early-slice: $(SLICE)/placed.def
 	signoff run $(SLICE_SIGNOFF) --early $<
@@ -187,7 +187,7 @@ early-slice: $(SLICE)/placed.def
 # Synthesis through global placement, then the checks that CI holds it to,
 # one after the other on the same database.
 .NOTPARALLEL: ci-flow
-ci-flow: $(SLICE)/placed.def check-floorplan eqcheck-slice early-slice
+ci-flow: $(SLICE)/placed.def check-floorplan equivalence-slice early-slice
 
 .PHONY: ci
 ci:
