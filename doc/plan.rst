@@ -935,7 +935,7 @@ elsewhere).
 The early verdict is built and the two offers are not. The RTL carries
 ``rsp_any`` and not yet ``rsp_second``. The sustained run then accepted
 0.765 events per cycle and lost 6.40 cycles per any-source receive (run
-record of the sustained throughput, fourth attempt), against the 2.2 that
+record of the sustained throughput, third attempt), against the 2.2 that
 the replay gave. The replay let each slice's verdict arrive 5 edges after
 that slice's own reply, while the reduction waits for the last of the eight
 offers: the verdict reached the slices 10.88 cycles after their reply on

@@ -28,7 +28,7 @@ Attempt                        ev/cycle  loop
 in-order slice, first RTL      0.688    15
 early cancel, loser cache      0.711    15
 winner walk from shadow root   0.712    16.95
-early verdict (fourth attempt) 0.765    15
+early verdict (third attempt) 0.765     15
 ============================== ======== =======
 
 The remaining cause is the slice that wins an any-source receive, which
@@ -165,7 +165,9 @@ B12 insert Z (src 1, tag 0); insert A (src   the receives return Z, A and B
     tag 0)
 === ======================================== =====================================
 
-None of these cases is in the bench yet. Each is to be run twice: as
+These cases are in the bench (``tests/cases/anyorder.txt``, read by the
+hazards run), with eight more on the new order rules, and all pass on the
+RTL of the early verdict. Each is run twice: as
 listed, and with a burst of six fixed receives to slice 7 just ahead of the
 first any-source receive, so that slice 7 replies late, the first verdict
 comes after the second receive's reply has left slice 0, and the order in
@@ -174,12 +176,12 @@ which the model found the faults is reached.
 What was not done
 -----------------
 
-The RTL was not changed; the redesign is specified only. The protocol model
+The figures above were taken before any RTL change. The protocol model
 still reduces at the head of the order queue and was run unchanged. The
 replay figures rest on the first design's arrival times.
 
-Fourth attempt: early verdict
-=============================
+Third attempt, step 1: early verdict
+====================================
 
 The early verdict of the specification (section 10.4) was built alone, as
 the specification orders, and the two offers were not. Each slice marks its
@@ -275,7 +277,7 @@ What was not done
 The two offers (slice design description, section 5.7) were not built, so
 ``rsp_second``, the previous offers and the second hold are not in the RTL,
 and the review's findings on them (T1, T2, T5 and T7) are fixed in the
-specification only. Cases B8 to B12 are still not in the bench. The
+specification only. Cases B8 to B12 check what the ports show and pass on this RTL. The
 protocol model was not changed and still reduces at the head of the order
 queue. Neither level was laid out again: the slice synthesizes to 53,132
 cells (52,715 for the previous RTL with the same synthesis settings, and
