@@ -28,11 +28,11 @@ step() {
 step slice_layout  make final-slice abstract-slice
 step top_layout    make place-top cts-top route-top final-top views-top &
 top_layout=$!
-step signoff_slice signoff run signoff/umq_slice.toml
+step signoff_slice signoff run signoff/umq_slice.toml --record
 wait $top_layout
-step signoff_top   signoff run signoff/umq_top.toml
 
-# Own checks
+# Own checks on the routed levels. The bus plan reads the bench's latency
+# from the top's sign-off report, so it comes after that.
 step scan_slice    make scan-shift-slice
 step scan_top      make scan-shift-top
 step four_state    make four-state
@@ -41,6 +41,8 @@ step vt_share      make vt-share
 step utilization   make slice-utilization
 step power_ratio   make power-ratio
 step ir_top        make ir-top
+
+step signoff_top   signoff run signoff/umq_top.toml --record
 step bus_plan      make bus-plan
 
 passed=$(grep -c '^pass' "$summary")

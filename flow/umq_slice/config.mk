@@ -47,10 +47,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-# The core is sized from the synthesized area (cells and macros). Its height
-# is set by the ladder of four rungs and its two corridors.
+# The core was sized at RTL freeze from the synthesized area (cells and
+# macros) at 54% utilization, and its height is set by the ladder of four
+# rungs and its two corridors. Since the freeze the core keeps that width,
+# 193.05 um (die 195.21 x 223.83 um), whatever the netlist's area.
 export PRE_FLOORPLAN_TCL = $(SLICE_FLOW)/floorplan.tcl
 export SLICE_UTILIZATION = 54
+export SLICE_CORE_WIDTH  = 193.05
 export SLICE_MARGIN      = 1.08
 
 # The slice routes on M1 to M5 and leaves M6 and M7 to the top.

@@ -44,9 +44,18 @@ set core_height [expr {$row_height * ceil(($ladder_base + $ladder_height + $::en
 # ---------------------------------------------------------------------------
 # Width from the utilization
 # ---------------------------------------------------------------------------
+# The frozen outline keeps its width once it is set; the width that the
+# utilization gives is then only reported.
 set utilization [expr {$::env(SLICE_UTILIZATION) / 100.0}]
-set core_width [expr {$total_area / $utilization / $core_height}]
-set core_width [expr {$site_width * ceil($core_width / $site_width - 1e-6)}]
+set sized_width [expr {$total_area / $utilization / $core_height}]
+set sized_width [expr {$site_width * ceil($sized_width / $site_width - 1e-6)}]
+if {[info exists ::env(SLICE_CORE_WIDTH)] && $::env(SLICE_CORE_WIDTH) ne ""} {
+  set core_width $::env(SLICE_CORE_WIDTH)
+  puts [format "Slice core width %.2f um (frozen); %.0f%% utilization would give %.2f um" \
+    $core_width $::env(SLICE_UTILIZATION) $sized_width]
+} else {
+  set core_width $sized_width
+}
 
 set header [[ord::get_db] findMaster fakeram_256x128]
 set node_width [expr {double([$node getWidth]) / $dbu}]
