@@ -31,8 +31,9 @@ top_layout=$!
 step signoff_slice signoff run signoff/umq_slice.toml --record
 wait $top_layout
 
-# Own checks on the routed levels. The bus plan reads the bench's latency
-# from the top's sign-off report, so it comes after that.
+# Own checks on the routed levels. The top's drop takes the cells' power, and
+# the bus plan the bench's latency, from the top's sign-off report, so those
+# two come after it.
 step scan_slice    make scan-shift-slice
 step scan_top      make scan-shift-top
 step four_state    make four-state
@@ -40,9 +41,9 @@ step flat_timing   make flat-timing
 step vt_share      make vt-share
 step utilization   make slice-utilization
 step power_ratio   make power-ratio
-step ir_top        make ir-top
 
 step signoff_top   signoff run signoff/umq_top.toml --record
+step ir_top        make ir-top
 step bus_plan      make bus-plan
 
 passed=$(grep -c '^pass' "$summary")
