@@ -6,7 +6,7 @@
 Cantanhede-UMQ integration notes
 ================================
 
-``umq_top`` is a hard block of 433.08 x 930.96 um (top run R31, the LEF's
+``umq_top`` is a hard block of 433.08 x 930.96 um (top run R36, the LEF's
 SIZE). Its 262 signal pins sit on M5 along the south edge, beside the
 receive pipeline and the delivery engine, and its supply pins are M9
 straps. The block obstructs every layer from M1 to M9 over its whole area,
@@ -17,9 +17,10 @@ specified in the Cantanhede-UMQ interface specification, and its
 organisation and budgets in the Cantanhede-UMQ specification. These notes
 give what the block needs from the chip and what its views hold.
 
-Every measured figure below names its run. Top run R31 holds the views,
-netlist and parasitics of slice run 25. Section 11 lists the runs and what
-was not run.
+Every measured figure below names its run. Slice run 29 and top run R36
+were built together by one ``make signoff`` from a clean checkout, and top
+run R36 holds the views, netlist and parasitics of slice run 29. Section 11
+lists the runs and what was not run.
 
 1. Clocks
 =========
@@ -39,35 +40,35 @@ Every port budget of section 2 counts from the mean clock arrival at the
 top's own registers, slices excluded. Sign-off takes the arrival of each
 register's active edge midway between early and late, averages it over the
 registers of that clock and times the ports from the register nearest that
-mean. The reference of top run R31 is listed below, with the register that
+mean. The reference of top run R36 is listed below, with the register that
 sign-off chose and the mean that flat timing of both levels finds.
 
 ===== ====== ============ ========================================================== ===========
 Clock Corner Mean arrival Reference register (sign-off)                              Flat timing
 ===== ====== ============ ========================================================== ===========
-clk   SS     842.9 ps     ``g_reply_queue[4].u_reply_queue.u_head_bank.q[18]``       838.6 ps
-clk   TT     601.0 ps     ``g_reply_queue[4].u_reply_queue.g_entry[3].u_bank.q[21]`` not run
-clk   FF     459.1 ps     ``g_reply_queue[5].u_reply_queue.g_entry[4].u_bank.q[9]``  455.2 ps
-pclk  SS     160.8 ps     ``u_apb.g_copy[17].held[3]``                               161.9 ps
-pclk  TT     116.1 ps     ``u_apb.g_copy[11].held[29]``                              not run
-pclk  FF     92.1 ps      ``u_apb.apb_pslverr``                                      92.5 ps
+clk   SS     831.0 ps     ``u_intake.u_req_bank.q[73]``                              828.9 ps
+clk   TT     592.9 ps     ``g_reply_queue[4].u_reply_queue.g_entry[4].u_bank.q[49]`` not run
+clk   FF     452.7 ps     ``u_intake.u_req_bank.q[29]``                              449.7 ps
+pclk  SS     164.0 ps     ``u_apb.g_copy[9].held[21]``                               163.8 ps
+pclk  TT     119.1 ps     ``u_apb.g_copy[1].held[19]``                               not run
+pclk  FF     94.8 ps      ``u_apb.g_copy[19].held[4]``                               94.4 ps
 ===== ====== ============ ========================================================== ===========
 
 The sign-off figures come from the report of the full ``signoff run`` on
-top run R31, and the reference pins from its effective constraints of each
+top run R36, and the reference pins from its effective constraints of each
 mode and corner, which name the same register in ``func`` and ``shift``.
-The flat figures come from ``make flat-timing`` on the same run (7,903
+The flat figures come from ``make flat-timing`` on the same run (7,285
 registers on ``clk`` and 580 on ``pclk``), which loads the slices'
 netlists and parasitics where sign-off loads their Liberty views. The two
-differ by up to 4.3 ps.
+differ by up to 3.0 ps.
 
 The chip's tree must clock the receive pipeline's and the delivery engine's
 registers at this arrival, as it would a sink of that insertion delay at
 the ``clk`` pin, and the APB bridge's registers at the ``pclk`` arrival. The
 block's Liberty views carry the tree's delay as minimum and maximum clock
 tree path arcs on ``clk`` and ``pclk``. Around the mean, the 222 registers
-at the ``clk`` ports spread by 5.3 ps at SS and 8.8 ps at FF, and the 68 at
-the ``pclk`` ports by 2.4 ps and 2.9 ps (sign-off of top run R31). The
+at the ``clk`` ports spread by 8.8 ps at SS and 10.5 ps at FF, and the 68 at
+the ``pclk`` ports by 6.2 ps and 9.7 ps (sign-off of top run R36). The
 specification's planned arrivals (550 ps at SS, 300 ps at FF) are
 superseded by these.
 
@@ -92,16 +93,16 @@ vertical centre line (x = 216.54 um).
 Interface   Ports                                    Clock Input max Output    Pins on M5
                                                                      max
 =========== ======================================== ===== ========= ========= =======================
-event       ``ev_valid``, ``ev_data[71:0]`` in,      clk   336 ps    336 ps    20.9 to 6.1 um west
+event       ``ev_valid``, ``ev_data[71:0]`` in,      clk   336 ps    336 ps    13.1 to 6.1 um west
             ``ev_ready`` out
-result      ``res_ready`` in, ``res_valid``,         clk   378 ps    378 ps    6.0 to 17.3 um east
+result      ``res_ready`` in, ``res_valid``,         clk   378 ps    378 ps    6.0 to 25.8 um east
             ``res_data[63:0]`` out
 APB         ``apb_*`` (81 pins), with ``pclk`` and   pclk  5 ns      5 ns      150.0 to 70.0 um west
             ``presetn``
-core        ``clk``, ``rst_n``                       clk   section 3 none      4.0 to 3.9 um west
-scan        ``scan_in[16:0]``, ``scan_out[16:0]``    clk   5 ns      5 ns      70.1 to 73.5 um east
+core        ``clk``, ``rst_n``                       clk   section 3 none      4.0 west to 3.8 um east
+scan        ``scan_in[16:0]``, ``scan_out[16:0]``    clk   5 ns      5 ns      70.1 to 129.9 um east
             (shift mode only)
-scan        ``scan_in[17]``, ``scan_out[17]``        pclk  5 ns      5 ns      70.1 to 73.5 um east
+scan        ``scan_in[17]``, ``scan_out[17]``        pclk  5 ns      5 ns      70.9 to 129.8 um east
             (shift mode only)
 scan        ``scan_en``                              none  none      none      70.0 um east
 =========== ======================================== ===== ========= ========= =======================
@@ -111,25 +112,28 @@ at 0. In the ``shift`` mode ``scan_en`` is held at 1, and the event, result
 and APB ports take 5 ns each way. Neither mode times a change of
 ``scan_en``, so it should change only while both clocks are stopped.
 
-The port paths of top run R31 meet every budget. Their worst slack in the
+The port paths of top run R36 meet every budget. Their worst slack in the
 flat timing of both levels is listed below.
 
 ============ ============ ============ ============ ============
 Session      Setup, from  Hold, from   Setup, to    Hold, to
              inputs       inputs       outputs      outputs
 ============ ============ ============ ============ ============
-func, SS     +10.2 ps     +31.5 ps     +95.3 ps     +91.0 ps
-func, FF     +209.2 ps    +14.0 ps     +232.1 ps    +47.9 ps
-shift, SS    +3,401.1 ps  +25.5 ps     +4,054.5 ps  +91.0 ps
-shift, FF    +4,257.5 ps  +9.9 ps      +4,413.4 ps  +40.0 ps
+func, SS     +23.9 ps     +14.7 ps     +185.2 ps    +105.4 ps
+func, FF     +212.8 ps    +13.2 ps     +307.4 ps    +46.8 ps
+shift, SS    +3,407.2 ps  +14.7 ps     +3,914.2 ps  +105.4 ps
+shift, FF    +4,273.0 ps  +13.2 ps     +4,352.7 ps  +46.8 ps
 ============ ============ ============ ============ ============
 
 Sign-off of the same run, with the slices as views, gives the worst port
-paths as follows: setup +9.9 ps at SS (``ev_data[68]`` to
-``u_intake.req_wake[0]``), output setup +126.8 ps at SS (``res_data[1]``),
-output hold +55.5 ps at FF (``res_data[62]``), and in the ``shift`` mode
-setup +3,415.8 ps at SS (``scan_in[15]`` to ``u_slice_7/scan_in[1]``) and
-hold +11.7 ps at FF (``scan_in[16]``).
+paths as follows: setup +17.8 ps at SS (``ev_data[69]`` to
+``u_intake.req_wake[3]``), hold +12.7 ps at SS (``ev_data[15]`` to
+``u_intake.u_skid_bank.q[15]``), output setup +210.1 ps at SS
+(``res_data[27]``), output hold +55.4 ps at FF (``res_data[18]``), and in
+the ``shift`` mode setup +3,399.6 ps at SS (``scan_in[14]`` to
+``u_slice_7/scan_in[0]``) and output hold +55.2 ps at FF
+(``scan_out[16]``). Its worst hold at FF, +6.6 ps in both modes, lies
+inside the spine (``u_station_mid``).
 
 3. Resets
 =========
@@ -153,8 +157,8 @@ Both resets are timed as asynchronous inputs. Each has an input delay of 0
 from the ideal edge of its clock and a maximum delay of one cycle of that
 clock (840 ps for ``rst_n`` in ``func``, 10 ns otherwise) to its
 synchronizer, with the clock tree's latency left out, and no hold check. In
-top run R31 the recovery check of ``rst_n`` at the synchronizer has
-+799.6 ps at SS (sign-off).
+top run R36 the recovery check of ``rst_n`` at the synchronizer has
++796.2 ps at SS (sign-off).
 
 4. APB
 ======
@@ -180,26 +184,27 @@ The block has 18 chains on ``scan_in[17:0]`` and ``scan_out[17:0]``, with
 ``scan_en`` common to both domains. In shift both clocks run at 10 ns and
 both resets must stay high. ``scan_en`` must be 0 in functional operation.
 The chains are assigned in the interface specification (section 7). Their
-lengths, counted by the scan shift simulation of top run R31 from its final
-netlist and that of slice run 25, are listed below.
+lengths, counted by the scan shift simulation of top run R36 from its final
+netlist and that of slice run 29, are listed below.
 
 =========================== ======= ================ =========== ============
 Chains                      Clock   Runs through     Flops each  Shifts
 =========================== ======= ================ =========== ============
-0, 2, 4, ... 14             clk     slice k          5,932       pattern
+0, 2, 4, ... 14             clk     slice k          5,933       complement
 1, 3, 5, ... 15             clk     slice k          5,933       complement
-16                          clk     spine, core      7,901       complement
+16                          clk     spine, core      7,283       complement
 17                          pclk    spine, APB       578         pattern
-all                                                  103,399
+all                                                  102,789
 =========================== ======= ================ =========== ============
 
 Chains 2k and 2k+1 run through slice k. Every scan flop drives the next
-from its QN output, so the chains with an odd number of flops shift the
-complement of the pattern, as the scan shift simulation states. Slice run
-26 reorders each slice's chains after the clock tree (section 6.2) and
-keeps their flops, so the lengths hold for it too (its own scan shift
-simulation gives 5,932 and 5,933). The scan shift simulation passed every
-chain of top run R31 and of slice run 26.
+from its QN output, and a slice's chains also pass inverters, so a chain
+with an odd number of inversions shifts the complement of the pattern, as
+the scan shift simulation states. It counts 6,179 and 6,023 inversions on
+a slice's two chains, 7,283 on chain 16 and 578 on chain 17. The slice's
+own scan shift simulation gives the same two chains of 5,933 flops (11,866
+in all). The scan shift simulation passed every chain of top run R36 and
+of slice run 29.
 
 6. Clock structure
 ==================
@@ -215,16 +220,17 @@ lie over 150 um apart. Each tap drives the clock gates and registers of one
 region or the clock pins of one slice pair. A tap's driver
 is a BUFx6f, or an INVx4 where the trunk above it is inverted, and BUFx4f
 padding between the driver and its tree brings every tap to the latest. The
-taps of top run R31 are listed below.
+taps of top run R36 are listed below, with the sinks from its layout log
+and the padding counted in its final netlist.
 
 ============== =============================== ===== =======
 Tap            Drives                          Sinks Padding
 ============== =============================== ===== =======
-south          the south end and every other   233   25
+south          the south end and every other   282   25
                sink of the spine
-near           near station lane               35    22
-far_rsp        far station's reply lane        8     17
-far_req        far station's request lane      28    11
+near           near station lane               35    21
+far_rsp        far station's reply lane        8     16
+far_req        far station's request lane      28    10
 pair0          ``u_slice_0``, ``u_slice_1``    2     15
 pair1          ``u_slice_2``, ``u_slice_3``    2     10
 pair2          ``u_slice_4``, ``u_slice_5``    2     4
@@ -233,11 +239,11 @@ pair3          ``u_slice_6``, ``u_slice_7``    2     0
 
 The padding is sized at placement, with each slice pin counted as a sink of
 380 ps behind it (the slice's insertion at SS), to the latest tap, which is
-pair 3 at 899.5 ps (layout log of top run R31, estimate). The spine's 199
-clock gates (``umq_icg``, ICGx1) each drive a tree of their own, built
-before the taps' trees so that these balance the delay behind each gate. A
-gate that stands more than 100 um from the centre of its registers is moved
-there. The stations' valid and wake bits run on the ungated clock (spine
+pair 3 at 891.5 ps (layout log of top run R36, estimate). The spine's
+clock gates (``umq_icg``, ICGx1, 248 in top run R36) each drive a tree of
+their own, built before the taps' trees so that these balance the delay
+behind each gate. A gate that stands more than 100 um from the centre of
+its registers is moved there. The stations' valid and wake bits run on the ungated clock (spine
 specification, section 8). ``pclk`` has a tree of its own at the south
 end.
 
@@ -247,7 +253,7 @@ end.
 Each slice's ``clk`` pin drives its root clock gate (``umq_icg``, ICGx1),
 which opens on ``req_wake`` one cycle ahead of a request and stays open
 while the slice has work or is in reset (umq_slice micro-architecture,
-section 8). The slice's tree of 348 cells (slice run 25) follows the gate.
+section 8). The slice's tree of 500 cells (slice run 29) follows the gate.
 The ten SRAM clock pins are taken off the tree before it is built and
 joined after it, each through a BUFx4 of its own, to the net two levels
 above the nearest register leaf, so they are clocked early by a planned
@@ -255,6 +261,7 @@ above the nearest register leaf, so they are clocked early by a planned
 stitched again leaf by leaf once the tree is built, so that a scan hop
 rarely joins two clock leaves. In slice run 26 that cut the hops between
 leaves from 5,344 to 281 and the slice's hold buffers from 1,932 to 728.
+Slice run 29 holds 685 hold buffers.
 
 6.3 Insertion
 -------------
@@ -267,14 +274,13 @@ behind it, are listed below.
 ================================== ========= ========= ========= ====================
 Path                               SS        TT        FF        Run (sign-off)
 ================================== ========= ========= ========= ====================
-top, ``clk`` pin to own registers  842.9 ps  601.0 ps  459.1 ps  top run R31
-top, ``pclk`` pin to registers     160.8 ps  116.1 ps  92.1 ps   top run R31
-slice, ``clk`` pin to registers    383.3 ps  271.3 ps  208.1 ps  slice run 25
-slice, ``clk`` pin to registers    380.4 ps  269.1 ps  206.4 ps  slice run 26
+top, ``clk`` pin to own registers  831.0 ps  592.9 ps  452.7 ps  top run R36
+top, ``pclk`` pin to registers     164.0 ps  119.1 ps  94.8 ps   top run R36
+slice, ``clk`` pin to registers    384.4 ps  273.8 ps  211.0 ps  slice run 29
 ================================== ========= ========= ========= ====================
 
-The slice's 220 port registers spread by 9.1 ps around their mean at SS and
-12.1 ps at FF (slice run 25), within sign-off's 42 ps.
+The slice's 221 port registers spread by 9.0 ps around their mean at SS and
+7.8 ps at FF (slice run 29), within sign-off's 42 ps.
 
 7. Slice partition budgets
 ==========================
@@ -335,7 +341,8 @@ setup and uncertainty at the station (60 ps) and a station clock up to
 has 504 ps, less setup, uncertainty and an early register clock, for its
 pin-to-register path. The wake's hop of 120 to 147 um (WAKE.3, WAKE.5)
 takes about 50 ps, so it arrives about 195 ps after the reference, just
-within its 200 ps, and flat timing reads +101.4 ps on it (section 7.3).
+within its 200 ps. Flat timing of top run R36 reads at least +80.3 ps on
+every slice input at SS, the wake included (section 7.3).
 
 For hold at FF, a station launching 30 ps early with 40 ps of clock to
 output and about 14 ps of buffer and shortest wire changes a slice input
@@ -351,8 +358,8 @@ copy for about 200 fewer at the top.
 7.3 Measured across the boundary
 --------------------------------
 
-Flat timing of top run R31 with all eight netlists and parasitics of slice
-run 25 confirms the budgets in every placement. The worst slack of the
+Flat timing of top run R36 with all eight netlists and parasitics of slice
+run 29 confirms the budgets in every placement. The worst slack of the
 paths across each slice's boundary in the ``func`` mode is listed below
 (in: top into the slice's inputs, out: the slice's outputs into the top).
 Even slices are the west, mirrored copies.
@@ -361,14 +368,14 @@ Even slices are the west, mirrored copies.
 Slice        Setup SS Setup SS Setup FF Setup FF Hold SS  Hold SS  Hold FF  Hold FF
              in       out      in       out      in       out      in       out
 ============ ======== ======== ======== ======== ======== ======== ======== ========
-u_slice_0    115.1    168.7    444.0    512.6    96.6     118.4    61.6     40.4
-u_slice_1    118.3    176.1    445.9    512.9    92.1     123.4    52.1     49.1
-u_slice_2    110.7    180.3    450.5    483.7    146.1    104.1    68.5     53.4
-u_slice_3    101.4    123.4    435.0    437.0    142.5    115.8    68.2     60.1
-u_slice_4    191.2    78.2     468.3    415.2    138.5    122.9    68.0     44.0
-u_slice_5    143.4    129.1    447.5    454.7    127.8    104.7    64.7     44.8
-u_slice_6    118.3    82.9     444.0    375.4    195.0    198.5    96.7     105.7
-u_slice_7    164.3    126.3    467.9    422.2    182.3    190.9    80.1     104.0
+u_slice_0    98.4     196.1    420.6    509.2    96.8     75.4     66.9     25.6
+u_slice_1    100.2    224.2    432.4    519.8    91.8     71.7     59.4     27.3
+u_slice_2    87.7     128.9    418.1    460.3    158.2    86.0     78.6     43.6
+u_slice_3    80.3     109.5    410.3    452.1    101.3    80.9     51.5     40.5
+u_slice_4    140.3    138.7    443.6    476.7    111.6    121.8    67.9     44.4
+u_slice_5    151.5    139.2    447.2    412.3    147.1    123.3    71.2     44.7
+u_slice_6    121.6    115.1    437.3    369.6    190.8    211.7    92.7     110.4
+u_slice_7    114.4    65.0     436.4    403.6    195.0    151.0    94.2     81.9
 ============ ======== ======== ======== ======== ======== ======== ======== ========
 
 The same paths in the ``shift`` mode are listed below. Their hold slack
@@ -378,22 +385,22 @@ equals that of the ``func`` mode at each corner.
 Slice        Setup SS Setup SS Setup FF Setup FF Hold SS  Hold SS  Hold FF  Hold FF
              in       out      in       out      in       out      in       out
 ============ ======== ======== ======== ======== ======== ======== ======== ========
-u_slice_0    4,368.0  4,442.2  4,672.3  4,704.6  96.6     118.4    61.6     40.4
-u_slice_1    4,436.5  4,476.7  4,691.6  4,720.3  92.1     123.4    52.1     49.1
-u_slice_2    4,147.9  4,320.2  4,559.9  4,616.3  146.1    104.1    68.5     53.4
-u_slice_3    4,034.6  4,282.8  4,530.2  4,598.6  142.5    115.8    68.2     60.1
-u_slice_4    3,947.7  4,153.8  4,469.2  4,471.5  138.5    122.9    68.0     44.0
-u_slice_5    3,797.9  4,242.7  4,413.1  4,523.1  127.8    104.7    64.7     44.8
-u_slice_6    3,700.3  4,054.5  4,358.9  4,430.1  195.0    198.5    96.7     105.7
-u_slice_7    3,401.1  4,064.1  4,257.5  4,413.4  182.3    190.9    80.1     104.0
+u_slice_0    4,396.3  4,355.7  4,692.2  4,645.4  96.8     75.4     66.9     25.6
+u_slice_1    4,473.8  4,412.3  4,717.7  4,671.9  91.8     71.7     59.4     27.3
+u_slice_2    4,188.5  4,203.2  4,601.6  4,543.6  158.2    86.0     78.6     43.6
+u_slice_3    4,149.3  4,261.0  4,587.3  4,554.1  101.3    80.9     51.5     40.5
+u_slice_4    3,952.7  3,956.3  4,496.9  4,392.8  111.6    121.8    67.9     44.4
+u_slice_5    3,923.3  4,118.5  4,477.1  4,471.8  147.1    123.3    71.2     44.7
+u_slice_6    3,674.2  3,943.5  4,387.9  4,365.9  190.8    211.7    92.7     110.4
+u_slice_7    3,407.2  3,914.2  4,273.0  4,352.7  195.0    151.0    94.2     81.9
 ============ ======== ======== ======== ======== ======== ======== ======== ========
 
-All figures are in ps. The worst crossing is the reply valid of
-``u_slice_4`` at +78.2 ps (setup, SS), the worst input is ``req_wake`` of
-``u_slice_3`` at +101.4 ps, and the worst hold is +40.4 ps on the reply of
-``u_slice_0`` at FF. These three were read by port in the same sessions,
-since ``make flat-timing`` prints the worst of each slice only. Paths
-inside each slice read +14.5 ps setup at SS and +10.8 ps hold at FF in
+All figures are in ps. The worst crossing is an output of ``u_slice_7``
+at +65.0 ps (setup, SS), the worst input one of ``u_slice_3`` at
++80.3 ps (setup, SS), and the worst hold an output of ``u_slice_0`` at
++25.6 ps (FF). ``make flat-timing`` prints the worst path of each slice and
+group only, and these paths were not read by port in top run R36. Paths
+inside each slice read +12.3 ps setup at SS and +12.9 ps hold at FF in
 every copy. They include the SRAM paths, so they are estimates
 (section 9.2). The boundary paths start and end at flops, or at the root
 gate's enable, and pass no SRAM.
@@ -404,9 +411,9 @@ gate's enable, and pass no SRAM.
 8.1 Supply pins and layers
 --------------------------
 
-The supply pins are 20 vertical M9 straps of ``VDD`` and 20 of ``VSS``,
-each 1.6 um wide at a 21.6 um pitch, running from 2.15 um to 928.81 um
-above the south edge. The layers are used as below.
+The supply pins of top run R36 are 20 vertical M9 straps of ``VDD`` and
+20 of ``VSS``, each 1.6 um wide at a 21.6 um pitch, running from 2.15 um to
+928.81 um above the south edge. The layers are used as below.
 
 ====== ===================================== ================================
 Layer  Slice                                 Top
@@ -425,7 +432,8 @@ M8-M9  none                                  power mesh (21.6 um pitch),
 
 Each slice brings 36 ``VDD`` and 36 ``VSS`` pins up on M5, and the top's
 M6 straps land on every one of them. In ``u_slice_0`` that takes 756 vias
-per rail (run record "Static IR drop of the top", section 1).
+per rail, as the routed DEF of top run R36 holds and the run record "Static
+IR drop of the top" (section 1) gives for top run R31.
 
 8.2 IR drop
 -----------
@@ -439,23 +447,30 @@ are listed below, at TT and 0.70 V.
 ====== ================================ ===== ====== ====== ==============================
 Level  From and to                      Share VDD    VSS    Run
 ====== ================================ ===== ====== ====== ==============================
-slice  M5 pins to cells and macros      0.5%  0.232% 0.223% sign-off of slice run 25
+slice  M5 pins to cells and macros      0.5%  0.302% 0.274% sign-off of slice run 29
 top    M9 pins to slice pins and cells  1.5%  0.92%  0.99%  ``make ir-top`` on top run R31
-sum                                     2%    1.15%  1.21%
+sum                                     2%    1.22%  1.26%
 ====== ================================ ===== ====== ====== ==============================
 
-Sign-off's own check of the top reads 6.13% on ``VDD`` and 6.36% on
-``VSS``, because it draws each slice's whole current at one node at the
-slice's centre. ``make ir-top`` spreads that current over the slice's
-36 pins, and the run record "Static IR drop of the top" (sections 2 and 3)
-gives the evidence. That check stands open as a limitation of the tool.
+The top's figure is that of top run R31, because ``make ir-top`` could not
+run in the ``make signoff`` of top run R36. It ran before the top's
+sign-off, whose cell power it reads, and stopped with ``FAIL: cannot read
+build/signoff/umq_top/power/instances.tsv``. The sum therefore adds the
+slice of run 29 to the top of run R31.
 
-Both levels take each SRAM at its typical Liberty power plus 1.5 mW (4.30 mW
-per macro in slice run 25), where the requirements take 1.5 mW, so the IR
-figures are conservative estimates. At full load, the block draws 531.4 mW
-at TT on the testbench's sustained run, 65.51 mW in each slice and 7.26 mW
-in the top's own cells (sign-off of top run R31 and slice run 25), which is
-about 760 mA per rail. That figure is an estimate for the same reason.
+Sign-off's own check of top run R36 reads 6.09% on ``VDD`` and 6.32% on
+``VSS`` (6.13% and 6.36% in top run R31), because it draws each slice's
+whole current at one node at the slice's centre. ``make ir-top`` spreads
+that current over the slice's 36 pins, and the run record "Static IR drop
+of the top" (sections 2 and 3) gives the evidence. That check stands open
+as a limitation of the tool.
+
+Both levels take each SRAM at its typical Liberty power plus 1.5 mW (4.26 mW
+per macro in slice run 29), where the requirements take 1.5 mW, so the IR
+figures are conservative estimates. At full load, the block draws 528.3 mW
+at TT on the testbench's sustained run, 65.02 mW in each slice and 8.16 mW
+in the top's own cells (sign-off of top run R36 and slice run 29), which is
+about 755 mA per rail. That figure is an estimate for the same reason.
 
 9. Hand-off views
 =================
@@ -579,44 +594,54 @@ Liberty view alone holds no registers for the mean clock arrival, so its
 ports are timed from the ideal ``clk`` pin and its slack is off by the
 level's insertion delay. It is a summary of the read, not a sign-off figure.
 
+On the views of slice run 29 and top run R36, all 30 reads passed. Under
+the constraints that the Liberty views were written from, which name no
+driving cell, the top's netlist reads a worst hold slack of -36.2 ps at SS.
+That path was not traced. Under the ``func`` constraints, with the driving
+cell, the same netlist reads +14.7 ps at SS and +10.6 ps at FF.
+
 11. Runs behind these notes
 ===========================
 
-These notes stand as of slice run 26 and top run R31, the latest complete
-runs. A final ``make signoff`` will rebuild both levels from a clean
-checkout and run sign-off and the project's checks at each level, and its
-figures will replace those given here. What was run for each figure is
-listed below.
+These notes stand as of slice run 29 and top run R36. Both were built by
+one ``make signoff`` on a fresh clone of commit f7cc748 with an empty
+``build/``, which took each level from synthesis to GDS and its views, ran
+``signoff run --record`` at each level and then the project's own checks.
+The hand-off views of that build were then collected and read back. What
+was run for each figure is listed below.
 
 ============ ============================================= ============================
 Run          What was run                                  Figures used here
 ============ ============================================= ============================
-slice 25     commit 25a0bd2: full ``signoff run``,         slice insertion, port skew,
-             SIGNOFF PASS, and again at the frozen RTL     IR drop, power, SRAM power
-             (a8e12e4)
-slice 26     commit 3043104: tree, routing and GDS again   slice insertion (run 26
-             with the chains reordered; sign-off's slack,  row), hold buffers, chain
-             electrical, routing and equiv checks, with    lengths
-             clocks, sdc and constrained (all passed);
-             scan shift simulation (PASS)
-top R31      RTL a8e12e4 on slice run 25: full ``signoff   die, pins, port reference,
-             run``, which failed ir (a tool row) and       port slack, recovery,
-             levels (the slice's report predated           supply pins, power
-             a8e12e4) and left mutants and throughput
-             open; ``--only levels,ir`` then passed levels
-top R31      ``make flat-timing`` at commit 3920102 (all   boundary and port slack,
-             four sessions PASS), scan shift simulation    flat reference, chain
-             (PASS), ``make ir-top`` (PASS)                lengths, top IR drop
-hand-off     ``make handoff`` from a clean clone at        view contents
-             commit 3407feb, 30 of 30 reads passed
+slice 29     ``make signoff`` at f7cc748: layout from      slice die, tree, insertion,
+             synthesis (685 hold buffers), full ``signoff  port skew, hold buffers, IR
+             run --record``, SIGNOFF OPEN with mutants     drop, power, SRAM power,
+             its only open check; scan shift simulation    chain lengths
+             (PASS)
+top R36      the same run: layout on slice run 29's        die, pins, supply pins, taps,
+             views (1,173 hold buffers), full ``signoff    clock gates, port reference,
+             run --record``, SIGNOFF OPEN with mutants,    port skew, sign-off port
+             ir (a tool row), levels and goals open        slack, recovery, power,
+                                                           sign-off IR drop
+top R36      the same run: ``make flat-timing`` (all four  boundary, port and inside
+             sessions PASS), scan shift simulation         slack, flat reference, chain
+             (PASS), ``make ir-top`` (FAIL, see below)     lengths
+hand-off     ``make handoff-collect handoff-readback`` on  view contents, read-back
+             the same build, 30 of 30 reads passed
+top R31      ``make ir-top`` at commit 3920102 on RTL      top IR drop
+             a8e12e4 and slice run 25 (PASS)
 ============ ============================================= ============================
 
-The following were not run. Slice run 26 has not been placed in a top, so
-every top-level and flat figure rests on slice run 25, and the hand-off
-folder holds the views of slice run 25, not those of run 26. Slice run 26
-has had no DRC, LVS, IR drop, power or testbench check of sign-off. ``make
-signoff`` has not been run end to end as one command. No timing at TT was
-run beyond sign-off's own, and flat timing runs at SS and FF only. The top
-is not signed off. Its sign-off leaves ir open as a tool row, mutants at
-25 of 30 caught and the throughput goal at 0.711 of 0.9 events per cycle,
-and the bus plan check fails 39 of its 437 items.
+The following were not run. ``signoff run --release`` was not run at
+either level, so no release is declared. ``make ir-top`` ran before the
+top's sign-off had written the cell power that it reads, and failed
+without a figure, so the top's IR drop is that of top run R31
+(section 8.2). The bus plan check runs after the top's sign-off and had not
+run when these notes were written. No timing at TT was run beyond
+sign-off's own, flat timing runs at SS and FF only, and its worst boundary
+paths were not read by port. Neither level is signed off. The slice's
+sign-off leaves mutants open (24 of 30 caught, bar 85%). The top's ends
+SIGNOFF OPEN with 25 checks passed. It leaves mutants open (25 of 30
+caught, bar 85%), ir open as a tool row (section 8.2), levels open because
+the slice's report is OPEN, and the throughput goal at 0.765 of 0.9 events
+per cycle. Its DRC passed on the 828 of 4,136 windows that the deck ran.
