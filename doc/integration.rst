@@ -625,23 +625,28 @@ top R36      the same run: layout on slice run 29's        die, pins, supply pin
                                                            sign-off IR drop
 top R36      the same run: ``make flat-timing`` (all four  boundary, port and inside
              sessions PASS), scan shift simulation         slack, flat reference, chain
-             (PASS), ``make ir-top`` (FAIL, see below)     lengths
+             (PASS), ``make ir-top`` (FAIL, see below),    lengths
+             ``make bus-plan`` (FAIL, 445 of 447 items)
 hand-off     ``make handoff-collect handoff-readback`` on  view contents, read-back
              the same build, 30 of 30 reads passed
 top R31      ``make ir-top`` at commit 3920102 on RTL      top IR drop
              a8e12e4 and slice run 25 (PASS)
 ============ ============================================= ============================
 
-The following were not run. ``signoff run --release`` was not run at
-either level, so no release is declared. ``make ir-top`` ran before the
-top's sign-off had written the cell power that it reads, and failed
-without a figure, so the top's IR drop is that of top run R31
-(section 8.2). The bus plan check runs after the top's sign-off and had not
-run when these notes were written. No timing at TT was run beyond
-sign-off's own, flat timing runs at SS and FF only, and its worst boundary
-paths were not read by port. Neither level is signed off. The slice's
-sign-off leaves mutants open (24 of 30 caught, bar 85%). The top's ends
-SIGNOFF OPEN with 25 checks passed. It leaves mutants open (25 of 30
-caught, bar 85%), ir open as a tool row (section 8.2), levels open because
-the slice's report is OPEN, and the throughput goal at 0.765 of 0.9 events
-per cycle. Its DRC passed on the 828 of 4,136 windows that the deck ran.
+The following were not run or gave no figure. ``signoff run --release``
+was not run at either level, so no release is declared. ``make ir-top`` ran
+before the top's sign-off had written the cell power that it reads, and
+failed without a figure, so the top's IR drop is that of top run R31
+(section 8.2). No timing at TT was run beyond sign-off's own, flat timing
+runs at SS and FF only, and its worst boundary paths were not read by
+port. DRC ran on a sample of windows at each level (92 of 460 in the
+slice, 828 of 4,136 in the top) and passed on them.
+
+Neither level is signed off. The slice's sign-off leaves mutants open
+(24 of 30 caught, bar 85%). The top's ends SIGNOFF OPEN with 25 checks
+passed. It leaves mutants open (25 of 30 caught, bar 85%), ir open as a
+tool row (section 8.2), levels open because the slice's report is OPEN, and
+the throughput goal at 0.765 of 0.9 events per cycle. The bus plan check of
+the same run, which follows the top's sign-off, fails 2 of its 447 items
+(the repeater counts of REQ.5 and RST.1), and its cycle count of 15
+equals the testbench's latency.
