@@ -448,15 +448,14 @@ are listed below, at TT and 0.70 V.
 Level  From and to                      Share VDD    VSS    Run
 ====== ================================ ===== ====== ====== ==============================
 slice  M5 pins to cells and macros      0.5%  0.302% 0.274% sign-off of slice run 29
-top    M9 pins to slice pins and cells  1.5%  0.92%  0.99%  ``make ir-top`` on top run R31
-sum                                     2%    1.22%  1.26%
+top    M9 pins to slice pins and cells  1.5%  0.92%  0.98%  ``make ir-top`` on top run R36
+sum                                     2%    1.22%  1.25%
 ====== ================================ ===== ====== ====== ==============================
 
-The top's figure is that of top run R31, because ``make ir-top`` could not
-run in the ``make signoff`` of top run R36. It ran before the top's
+In the ``make signoff`` run, ``make ir-top`` came before the top's
 sign-off, whose cell power it reads, and stopped with ``FAIL: cannot read
-build/signoff/umq_top/power/instances.tsv``. The sum therefore adds the
-slice of run 29 to the top of run R31.
+build/signoff/umq_top/power/instances.tsv``. It was run again on the same
+build once the sign-off had ended, and gave the figures above.
 
 Sign-off's own check of top run R36 reads 6.09% on ``VDD`` and 6.32% on
 ``VSS`` (6.13% and 6.36% in top run R31), because it draws each slice's
@@ -625,18 +624,17 @@ top R36      the same run: layout on slice run 29's        die, pins, supply pin
                                                            sign-off IR drop
 top R36      the same run: ``make flat-timing`` (all four  boundary, port and inside
              sessions PASS), scan shift simulation         slack, flat reference, chain
-             (PASS), ``make ir-top`` (FAIL, see below),    lengths
+             (PASS), ``make ir-top`` (FAIL in the run,     lengths, top IR drop
+             PASS when run again after the sign-off),
              ``make bus-plan`` (FAIL, 445 of 447 items)
 hand-off     ``make handoff-collect handoff-readback`` on  view contents, read-back
              the same build, 30 of 30 reads passed
-top R31      ``make ir-top`` at commit 3920102 on RTL      top IR drop
-             a8e12e4 and slice run 25 (PASS)
 ============ ============================================= ============================
 
 The following were not run or gave no figure. ``signoff run --release``
 was not run at either level, so no release is declared. ``make ir-top`` ran
 before the top's sign-off had written the cell power that it reads, and
-failed without a figure, so the top's IR drop is that of top run R31
+failed without a figure; it was run again on the same build afterwards
 (section 8.2). No timing at TT was run beyond sign-off's own, flat timing
 runs at SS and FF only, and its worst boundary paths were not read by
 port. DRC ran on a sample of windows at each level (92 of 460 in the

@@ -1,8 +1,9 @@
 name,figure,value
+umq_slice,bench_anysource_busy_loser_cycles,15
 umq_slice,bench_anysource_loop_cycles,15
-umq_slice,bench_events_per_cycle,0.711
-umq_slice,bench_idle_end_ns,9010.1
-umq_slice,bench_idle_start_ns,4010.1
+umq_slice,bench_events_per_cycle,0.765
+umq_slice,bench_idle_end_ns,8939.6
+umq_slice,bench_idle_start_ns,3939.6
 umq_slice,bench_latency_cancel_seventh_s0_cycles,15
 umq_slice,bench_latency_cancel_seventh_s7_cycles,15
 umq_slice,bench_latency_error_s0_cycles,3
@@ -26,25 +27,26 @@ umq_slice,bench_latency_search_nodes_1_2_3_cycles,73
 umq_slice,bench_latency_search_nodes_2_cycles,41
 umq_slice,bench_latency_search_nodes_63_cycles,41
 umq_slice,bench_latency_search_nodes_9_40_cycles,57
-umq_slice,bench_sustained_end_ns,13585.1
-umq_slice,bench_sustained_start_ns,1765.5
+umq_slice,bench_sustained_end_ns,12638.4
+umq_slice,bench_sustained_start_ns,1661.3
 umq_slice,bench_uncontended_latency_cycles,15
-umq_slice,cell_area_um2,9016.69
+umq_slice,cell_area_um2,9012.2
 umq_slice,core_area_um2,42793.4
 umq_slice,die_area_um2,43693.9
 umq_slice,excepted_endpoints,0
 umq_slice,exceptions,2
-umq_slice,hold_slack_ns,0.009986
+umq_slice,hold_slack_ns,0.012848
 umq_slice,period_ns,0.84
-umq_slice,power_mw,65.5111
-umq_slice,setup_slack_ns,0.022755
-umq_slice,synth_cells,52705
-umq_slice,timed_endpoints,52422
-umq_slice,wire_length_um,470645
+umq_slice,power_mw,65.0204
+umq_slice,setup_slack_ns,0.019617
+umq_slice,synth_cells,53122
+umq_slice,timed_endpoints,52428
+umq_slice,wire_length_um,466654
+umq_top,bench_anysource_busy_loser_cycles,15
 umq_top,bench_anysource_loop_cycles,15
-umq_top,bench_events_per_cycle,0.711
-umq_top,bench_idle_end_ns,9010.1
-umq_top,bench_idle_start_ns,4010.1
+umq_top,bench_events_per_cycle,0.765
+umq_top,bench_idle_end_ns,8939.6
+umq_top,bench_idle_start_ns,3939.6
 umq_top,bench_latency_cancel_seventh_s0_cycles,15
 umq_top,bench_latency_cancel_seventh_s7_cycles,15
 umq_top,bench_latency_error_s0_cycles,3
@@ -68,19 +70,19 @@ umq_top,bench_latency_search_nodes_1_2_3_cycles,73
 umq_top,bench_latency_search_nodes_2_cycles,41
 umq_top,bench_latency_search_nodes_63_cycles,41
 umq_top,bench_latency_search_nodes_9_40_cycles,57
-umq_top,bench_sustained_end_ns,13585.1
-umq_top,bench_sustained_start_ns,1765.5
+umq_top,bench_sustained_end_ns,12638.4
+umq_top,bench_sustained_start_ns,1661.3
 umq_top,bench_uncontended_latency_cycles,15
-umq_top,cell_area_um2,5135.31
+umq_top,cell_area_um2,4814.91
 umq_top,core_area_um2,399308
 umq_top,die_area_um2,403180
 umq_top,excepted_endpoints,2204
 umq_top,exceptions,20
-umq_top,hold_slack_ns,0.011737
+umq_top,hold_slack_ns,0.006615
 umq_top,max_delays_ns,10.84
 umq_top,period_ns,0.84
-umq_top,power_mw,531.352
-umq_top,setup_slack_ns,0.009898
-umq_top,synth_cells,18006
-umq_top,timed_endpoints,36172
-umq_top,wire_length_um,744790
+umq_top,power_mw,528.322
+umq_top,setup_slack_ns,0.017826
+umq_top,synth_cells,17671
+umq_top,timed_endpoints,33798
+umq_top,wire_length_um,739671

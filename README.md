@@ -18,45 +18,50 @@ designs are described in [doc/slice.rst](doc/slice.rst) and
 [doc/integration.rst](doc/integration.rst), and the spine's bus plan in
 [doc/bus_plan.rst](doc/bus_plan.rst).
 
-## Status
+## Targets and results
 
-**RTL freeze is declared at commit a8e12e4.** The slice's RTL last changed
-at 977b3ae and the spine's at a8e12e4; later RTL changes need a reason from
-a sign-off report, a review finding or a failing test. The slice outline
-that 54% utilization sets from the frozen netlist is a die of
-195.21 x 223.83 um with a core of 193.05 x 221.67 um (doc/plan.rst,
-section 12.2), and the top's die is 433.08 x 930.96 um.
-
-Both levels reach GDS with their hand-off views (LEF, Liberty for each
-corner written in a session of its own, netlist, SPEF, SDC). The slice
-(run 25) is signed off: `signoff run` in full gives **SIGNOFF PASS**, at
-commit 25a0bd2 and again at the frozen RTL. The
-top (run R31) is not: `signoff run` in full fails the checks listed under
-open items. The picture above is the routed top of run R31.
-
-The targets and the measured results are listed below. Each figure names the
-run that produced it; runs are recorded in [runs/](runs/README.md).
+Every figure below comes from one `make signoff` run from a clean checkout
+of commit f7cc748 (slice run 29, top run R36), unless the row names another
+run. Runs are recorded in [runs/](runs/README.md), this one in
+[runs/final_signoff.rst](runs/final_signoff.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| uncontended latency, any-source any-tag included | at most 20 cycles | 15 cycles (every counted kind) | bench `test=latency`, sign-off of top run R31, commit a8e12e4 |
-| sustained throughput | at least 0.9 events per cycle | 0.765: **missed** | bench `test=sustained` at RTL 5dec212 (early verdict, not yet laid out); 0.711 in the sign-off of top run R31 |
-| clock, 1.19 GHz (840 ps), slice | setup and hold met in every mode and corner | setup +22.8 ps (SS), hold +10.0 ps (FF) | sign-off of slice run 25, commit 25a0bd2 |
-| clock, 1.19 GHz (840 ps), top | setup and hold met in every mode and corner | setup +9.9 ps (func, SS), hold +11.7 ps (shift, FF), +14.1 ps (func, FF) | sign-off of top run R31, commit a8e12e4 |
-| flat timing across both levels | met in func and shift, SS and FF | inside the design and across every slice boundary, func and shift: setup +14.5 ps (SS), hold +10.8 ps (FF); port paths not judged (see open items) | `make flat-timing` on top run R31 |
-| idle over full-load standard-cell power | at most 15% | 1.10% (2.51 of 228.57 mW) | `make power-ratio` on top run R31 |
-| SLVT share of cells | at most 25% at each level | slice 0%, top 16.0% | `make vt-share` on slice run 25 and top run R31 |
-| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.232% (sign-off); top 0.92% VDD, 0.99% VSS (own check); sign-off reads 6.13% at the top: **tool row** | sign-off of slice run 25, `make ir-top` on top run R31 |
-| slice utilization | 54% planned at synthesis | 57.44% after the tree and repair | `make slice-utilization` on slice run 25 |
-| slice cells | requirements' estimate 26,000; corrected plan 51,680 (specification, section 12.4); locked limit 52,000 | 52,549 at synthesis (52,705 with buffers), 59,583 routed | sign-off of slice run 25; by structure in synthesis run H1 |
-| top's own cells | requirements' estimate 12,000; corrected plan 16,750 (specification, section 12.4); locked limit 24,000 | 18,002 at synthesis (buffers and ties aside), 27,929 routed | sign-off of top run R31; by structure in synthesis run H1 |
-| coverage | 90% of lines and branches | slice 99.37% / 99.25%, top 99.51% / 99.46% | sign-off of slice run 25 and top run R31 |
+| uncontended latency, any-source any-tag included | at most 20 cycles | 15 cycles (every counted kind) | bench `test=latency` under sign-off |
+| sustained throughput | at least 0.9 events per cycle | 0.765: **missed** (0.711 before the early verdict) | bench `test=sustained` under sign-off |
+| clock, 1.19 GHz (840 ps), slice | setup and hold met in every mode and corner | setup +19.6 ps (SS), hold +12.8 ps (FF) | sign-off of slice run 29 |
+| clock, 1.19 GHz (840 ps), top | setup and hold met in every mode and corner | setup +17.8 ps (func, SS), hold +6.6 ps (FF, func and shift) | sign-off of top run R36 |
+| flat timing across both levels, ports included | met in func and shift, SS and FF | setup +12.3 ps (func, SS), hold +10.6 ps (FF); ports: setup +23.9 ps, hold +13.2 ps | `make flat-timing` |
+| idle over full-load standard-cell power | at most 15% | 1.22% | `make power-ratio` |
+| SLVT share of cells | at most 25% at each level | slice 0%, top 19.06% | `make vt-share` |
+| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.30% (sign-off); top 0.92% VDD, 0.98% VSS (own check); sign-off reads 6.09% on VDD and 6.32% on VSS at the top: **tool row** | sign-off of slice run 29, `make ir-top` |
+| slice outline | die at most 43,694 um2 (locked at RTL freeze) | 195.21 x 223.83 um, 43,693.9 um2 | sign-off of slice run 29 |
+| slice utilization | 54% planned at synthesis | 57.43% after the tree and repair | `make slice-utilization` |
+| slice cells | requirements' estimate 26,000; corrected plan 51,680 (specification, section 12.4); locked limit 52,000 | 53,122 at synthesis (52,922 logic), 59,242 placed, 685 hold buffers | sign-off of slice run 29 |
+| top's own cells | requirements' estimate 12,000; corrected plan 16,750 (specification, section 12.4); locked limit 24,000 | 17,671 at synthesis (17,667 logic), 26,226 routed, 1,173 hold buffers | sign-off of top run R36 |
+| coverage | 90% of lines and branches | slice 99.37% / 99.25%, top 99.51% / 99.47% | sign-off of slice run 29 and top run R36 |
+| bus plan against the routed top | every item, cycle count equal to the bench's latency | 445 of 447 items; REQ.5 and RST.1 have more repeaters than planned: **open**; cycle count 15 = bench | `make bus-plan` |
 
 The IR-drop figures are conservative, because the slice's sign-off, whose
 power the top's own check also takes for each slice, adds the locked SRAM
-power of 1.5 mW a macro on top of each SRAM's own Liberty power (4.30 mW
-counted per SRAM in run 25, 2.80 mW of it from Liberty), where the
+power of 1.5 mW a macro on top of each SRAM's own Liberty power, where the
 requirements take 1.5 mW per macro.
+
+## Status
+
+**The design is not signed off.** The slice's sign-off ends SIGNOFF OPEN
+with mutants its only open check, and the top's ends SIGNOFF OPEN with mutants, ir (its `tool:` rows), levels (the slice is OPEN) and goals (throughput) open; DRC, LVS, slack in every mode and corner and the other checks pass; the
+open items are listed below and in `signoff/pending`. Release 1.0 is not
+declared: `signoff run --release` was not run at either level in this
+session.
+
+RTL freeze was declared at commit a8e12e4. Since then the spine and slice
+RTL changed once, for the sustained throughput goal (the early verdict,
+commit 1e443eb and its follow-ups, third attempt in
+`runs/throughput.rst`), after an independent review of the changed plan
+(findings T1 to T10). The slice keeps the outline fixed at the freeze, a
+die of 195.21 x 223.83 um with a core of 193.05 x 221.67 um; the top's die
+is 433.08 x 930.96 um.
 
 ## Build and test
 
@@ -110,7 +115,8 @@ cells beyond the derived count); the report excerpt on a report without
 checks; flat timing on a top netlist without the top module, and on an
 event budget of 400 ps (port setup -53.8 ps); the hand-off read-back on a
 truncated LEF, Liberty view, SPEF and GDS, and on a mode constraint that
-names a missing port.
+names a missing port; the cell breakdown on a renamed register, a netlist
+of another WALKS and an empty file.
 
 ## Tools
 
@@ -124,46 +130,31 @@ with pytest, and rumur for `make model`.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. At the top (run
-R31), `signoff run` fails or leaves open:
+Every miss stands in `signoff/pending` with its figure and cause.
 
-- `mutants` (function): 25 of 30 mutants caught, against 26, with the
-  bench cases of commit 0dc3e6b as in run R31. None of the five survivors
-  changes what the ports show (reset values of state written before it is
-  read, a source taken only into an empty issue slot, a reply field that
-  toggles only while its valid bit is low), as `runs/mutants.rst` works
-  out. Control mutants pass (16 of 20, 14 in run R31). Open in
-  `signoff/pending`.
-- `ir` (layout): 6.13% on VDD and 6.36% on VSS against 1.5%. Sign-off
-  gives each hardened slice one supply terminal at its centre; the
-  project's own check (`make ir-top`), which spreads each slice's current
-  over its 36 supply pins, reads 0.92% and 0.99%. A `tool:` row in
-  `signoff/pending`; the own check stands in for it.
-- `levels` (project) failed in that run, because the slice's sign-off
-  report predated commit a8e12e4, a file of which the slice's bench also
-  reads. The slice's sign-off was run again in full at a8e12e4 (SIGNOFF
-  PASS), and `signoff run --only levels,ir` on the top then passed levels
-  and showed ir open under its two `tool:` rows.
-
-Every other sign-off check of the top passes: slack (every mode and
-corner), electrical, clocks, sdc, constrained, exceptions, corners,
-parasitics, routing, grid, placement, macros, drc, lvs, equiv, rtl, structure,
-crossings, bench, gatesim, coverage, power and size. Excerpt:
-[runs/signoff_umq_top.txt](runs/signoff_umq_top.txt).
-
-Targets that are missed or open, each in `signoff/pending` under a key
-without a colon where sign-off does not judge it:
-
-- Throughput is 0.765 of 0.9 events per cycle with the early verdict
-  (sign-off goal row); four attempts are recorded in `runs/throughput.rst`.
-- Flat timing judges paths inside the design and across each slice's
-  boundary, which all meet; port paths in the flat design read setup
-  -38.2 ps and hold down to -16.3 ps, because the port budgets then count
-  from the mean clock arrival of all registers, slices' included. Sign-off
-  judges the ports at each level and passes them.
-- Slice sign-off's mutant equivalence proofs, and the top's, end with the
-  proof tool killed for memory, so surviving mutants are not proved
-  equivalent.
-- `make signoff` has not been run end to end as one command; each of its
-  steps was run on its own for slice run 25 and top run R31, as the runs
-  record says.
+- Sustained throughput (top, goal row): 0.765 events per cycle against
+  0.9. The early verdict cut the cycles lost per any-source receive from
+  8.49 to 6.40; of those, 4.0 are the slices' pass issue slot and the
+  credits behind it. The two offers of the changed plan (slice design,
+  section 5.7) are specified and reviewed but not built; a replay of them on
+  the measured verdicts gives about 1.5 lost cycles more to gain, so they
+  alone may not reach 0.9. See `runs/throughput.rst`.
+- Mutants (function), both levels: the top catches 25 of 30 (bar 26) and
+  the slice 24 of 30 (bar 85%); control mutants pass at both. The proofs
+  that would settle survivors as equivalent are stopped for memory (the
+  proof tool is killed at about 32 GB). `runs/mutants.rst` works out why
+  the top's survivors of the earlier draw cannot be seen at the ports; the
+  slice's survivors 0, 15, 17 and 29 of the new draw were not traced.
+- Static IR drop at the top (`tool:` rows): sign-off reads 6.09% on VDD and 6.32% on VSS because
+  its solver joins each slice's whole current to the slice's pins at one
+  height; the grid meets every pin through 756 vias a slice, and
+  `make ir-top`, which spreads the current along the pins, reads
+  0.92% VDD, 0.98% VSS. See `runs/top_ir.rst`.
+- Bus plan (own row): 445 of 447 items pass on top run R36. REQ.5 (the request hop to the far station) has 3 to 10 repeaters against 2 to 9 planned, the timing repair having buffered that 629 um hop more densely than the delay-optimal spacing the plan derives from, and RST.1 (the spine reset into the near station) has 5 against 0 to 4. The cycle count, 15, equals the bench's latency.
+- Hold buffers: the slice's fell from 1,932 to 685 by stitching the scan
+  chains by clock leaf, and the top's from 2,353 to 1,173 by taking the
+  spine buses' surplus delay cells off; the rest of the top's are the
+  router's padding for coupling on the long spine buses and the port
+  paths' unshared clock latency. See `runs/hold_buffers.rst`.
+- Release 1.0 is not declared: `signoff run --release` was not run, and the
+  items above are open.

@@ -47,6 +47,8 @@ were routed from one placement and clock tree of the flow of R31.
 | slice 28 | umq_slice | routed, GDS, sign-off slack | +10.5 (sign-off) | 0 | +11.6 | 0 | not run | 53,132 synth cells, 674 hold buffers | early verdict (rsp_any), chains reordered; built from synthesis |
 | top R34 | umq_top | routed, GDS, sign-off slack | -4.5 (sign-off) | -0.007 | +4.7 | not read | 0 (router) | 969 hold buffers; bus plan 445 of 447 (REQ.5 repeaters 4 to 11, 2 to 9 planned) | early verdict on slice run 28's views; ev_data[69] to u_intake.req_wake[1] |
 | top R35 | umq_top | routed, GDS, sign-off slack and electrical | +1.8 (sign-off) | 0 | +11.4 (sign-off) | - | 0 (router) | 970 hold buffers; bus plan as R34 | R34's tree, routed repair aiming at 15 ps of setup |
+| slice 29 | umq_slice | routed, GDS, full sign-off (`make signoff`) | +19.6 (sign-off) | 0 | +12.8 FF | 0 | 0 (deck) | 53,122 synth cells, 59,242 placed, 685 hold buffers, 0% SLVT, 57.43% | f7cc748, frozen core width; SIGNOFF OPEN (mutants) |
+| top R36 | umq_top | routed, GDS, full sign-off (`make signoff`) | +17.8 (sign-off) | 0 | +6.6 FF | - | 0 (deck) | 1,173 hold buffers, 19.06% SLVT | f7cc748, on slice run 29; SIGNOFF OPEN (mutants, ir tool rows, levels, goals) |
 | E1 | both | synthesis | -4 slice, +1 top (synthesis estimate) | - | - | - | - | 53,132 slice and 17,622 top own cells (52,715 and 18,006 for RTL 85920c6 in the same session) | RTL 5dec212, early verdict; top against slice run 25's views with the rsp_any pin added by hand; see throughput.rst |
 | slice E1 | umq_slice | detailed placement + repair (`make ci-flow`) | +25.5 | 0 | +13.1 | - | not run | 57,480 placed cells; floorplan check held, netlist proved equal to the RTL | RTL 5dec212, the early verdict's rsp_any pin |
 
@@ -54,7 +56,7 @@ were routed from one placement and clock tree of the flow of R31.
 Records: [slice placement](slice_placement.rst), [top placement](top_placement.rst),
 [slice clock tree and route](slice_route.rst), [top clock tree and route](top_route.rst),
 [top against the bus plan](top_bus_plan.rst),
-[throughput](throughput.rst), [size](size.rst), [mutants](mutants.rst), [hold buffers](hold_buffers.rst), [top IR drop](top_ir.rst). Sign-off excerpts, written by
-`scripts/report_excerpt.py` from each run's report: [slice run 25](signoff_umq_slice.txt),
-[top run R31](signoff_umq_top.txt). `signoff.csv` holds the figures that
+[throughput](throughput.rst), [size](size.rst), [mutants](mutants.rst), [hold buffers](hold_buffers.rst), [top IR drop](top_ir.rst), [make signoff](final_signoff.rst). Sign-off excerpts, written by
+`scripts/report_excerpt.py` from each run's report: [slice run 29](signoff_umq_slice.txt),
+[top run R36](signoff_umq_top.txt), from the `make signoff` run recorded in [final_signoff.rst](final_signoff.rst). `signoff.csv` holds the figures that
 `signoff run --record` wrote.
