@@ -135,8 +135,12 @@ hold margin of the repairs                   15 ps
 
 The fewest repeaters on a path follow from the longest reach, 316 um, so
 the plan allows one per 300 um of the shortest path. The most follow from
-the delay-optimal spacing of 94 to 111 um, so the plan allows one per 100 um
-of the longest path. To these come:
+both repairs, because the setup repair adds its buffers to those that the
+design repair has already placed and removes none of them. The design
+repair needs one per 125 um, the reach of BUFx2 before routing, and the
+setup repair one per 100 um, from the delay-optimal spacing of 94 to
+111 um, so the plan allows one per 125 um plus one per 100 um of the
+longest path. To these come:
 
 - two for the inverter after a QN output and a port buffer;
 - the levels of a buffer tree with a fan-out of about 20 where a net reaches
@@ -219,14 +223,14 @@ register of the intake and is listed with the bus.
 ===== ========= ============= =========== ========= ====== ========= ============ ====== ====
 Hop   From      To            Length (um) Repeaters Layers Long runs Feedthroughs Cycles Path
 ===== ========= ============= =========== ========= ====== ========= ============ ====== ====
-REQ.1 ev_in     input         80-138      0-9       M2-M7  --        none         0      both
+REQ.1 ev_in     input         80-138      0-11      M2-M7  --        none         0      both
 REQ.2 input     req_south     --          --        M2-M7  --        none         1      both
       count
-REQ.3 req_south req_near      175         0-7       M2-M7  M4-M7     none         1      near
-REQ.4 req_near  req_pins_near 23-244      0-5       M2-M7  M4-M7     none         1      near
-REQ.5 req_south req_far       629         2-9       M2-M7  M4-M7     none         1      far
-REQ.6 req_far   req_pins_far  23-244      0-5       M2-M7  M4-M7     none         1      far
-REQ.7 ready     ev_rdy        80-138      0-4       M2-M7  --        none         --     --
+REQ.3 req_south req_near      175         0-9       M2-M7  M4-M7     none         1      near
+REQ.4 req_near  req_pins_near 23-244      0-7       M2-M7  M4-M7     none         1      near
+REQ.5 req_south req_far       629         2-15      M2-M7  M4-M7     none         1      far
+REQ.6 req_far   req_pins_far  23-244      0-7       M2-M7  M4-M7     none         1      far
+REQ.7 ready     ev_rdy        80-138      0-6       M2-M7  --        none         --     --
 ===== ========= ============= =========== ========= ====== ========= ============ ====== ====
 
 5. Wake (WAKE)
@@ -257,10 +261,10 @@ Hop    From              To             Length (um) Repeaters Layers Long runs F
 WAKE.1 ev_in input count wake_south     --          --        M2-M7  --        none         0      --
        sts_south_near
        sts_south_far
-WAKE.2 wake_south        wake_near      175         0-6       M2-M7  M4-M7     none         1      --
-WAKE.3 wake_near         wake_pins_near 120-147     0-4       M2-M7  M4-M7     none         1      --
-WAKE.4 wake_south        wake_far       629         2-9       M2-M7  M4-M7     none         1      --
-WAKE.5 wake_far          wake_pins_far  120-147     0-4       M2-M7  M4-M7     none         1      --
+WAKE.2 wake_south        wake_near      175         0-8       M2-M7  M4-M7     none         1      --
+WAKE.3 wake_near         wake_pins_near 120-147     0-6       M2-M7  M4-M7     none         1      --
+WAKE.4 wake_south        wake_far       629         2-15      M2-M7  M4-M7     none         1      --
+WAKE.5 wake_far          wake_pins_far  120-147     0-6       M2-M7  M4-M7     none         1      --
 ====== ================= ============== =========== ========= ====== ========= ============ ====== ====
 
 6. Slice walk (SLICE)
@@ -332,11 +336,11 @@ The hops of the reply bus are listed below.
 ===== ============= ========== =========== ========= ====== ========= ============ ====== ====
 Hop   From          To         Length (um) Repeaters Layers Long runs Feedthroughs Cycles Path
 ===== ============= ========== =========== ========= ====== ========= ============ ====== ====
-RSP.1 rsp_pins_near rsp_near   23-244      0-7       M2-M7  M4-M7     none         1      near
-RSP.2 rsp_near      queue_near 175-305     0-6       M2-M7  M4-M7     none         1      near
+RSP.1 rsp_pins_near rsp_near   23-244      0-9       M2-M7  M4-M7     none         1      near
+RSP.2 rsp_near      queue_near 175-305     0-9       M2-M7  M4-M7     none         1      near
                     cand_near
-RSP.3 rsp_pins_far  rsp_far    165-471     0-7       M2-M7  M4-M7     none         1      far
-RSP.4 rsp_far       queue_far  402-532     1-8       M2-M7  M4-M7     none         1      far
+RSP.3 rsp_pins_far  rsp_far    165-471     0-11      M2-M7  M4-M7     none         1      far
+RSP.4 rsp_far       queue_far  402-532     1-13      M2-M7  M4-M7     none         1      far
                     cand_far
 ===== ============= ========== =========== ========= ====== ========= ============ ====== ====
 
@@ -382,8 +386,8 @@ RES.1 queue_near      result  --          --        M2-M7  --        none       
       cand_far
       verdict
 RES.2 result          output  --          --        M2-M7  --        none         1      both
-RES.3 output          res_out 80-138      0-4       M2-M7  --        none         0      both
-RES.4 res_rdy         out_ctl 80-138      0-6       M2-M7  --        none         --     --
+RES.3 output          res_out 80-138      0-6       M2-M7  --        none         0      both
+RES.4 res_rdy         out_ctl 80-138      0-8       M2-M7  --        none         --     --
 RES.5 cand_near       verdict --          --        M2-M7  --        none         --     --
       cand_far
 ===== =============== ======= =========== ========= ====== ========= ============ ====== ====
@@ -418,10 +422,10 @@ Hop   From            To            Length (um) Repeaters Layers Long runs Feedt
 ===== =============== ============= =========== ========= ====== ========= ============ ====== ====
 CMT.1 cand_near       cmt_south     --          --        M2-M7  --        none         1      --
       cand_far
-CMT.2 cmt_south       cmt_near      175         0-5       M2-M7  M4-M7     none         1      --
-CMT.3 cmt_near        cmt_pins_near 121-146     0-4       M2-M7  M4-M7     none         1      --
-CMT.4 cmt_south       cmt_far       629         2-9       M2-M7  M4-M7     none         1      --
-CMT.5 cmt_far         cmt_pins_far  121-146     0-4       M2-M7  M4-M7     none         1      --
+CMT.2 cmt_south       cmt_near      175         0-7       M2-M7  M4-M7     none         1      --
+CMT.3 cmt_near        cmt_pins_near 121-146     0-6       M2-M7  M4-M7     none         1      --
+CMT.4 cmt_south       cmt_far       629         2-15      M2-M7  M4-M7     none         1      --
+CMT.5 cmt_far         cmt_pins_far  121-146     0-6       M2-M7  M4-M7     none         1      --
 ===== =============== ============= =========== ========= ====== ========= ============ ====== ====
 
 10. Status bus (STS)
@@ -450,9 +454,9 @@ The hops of the status bus are listed below.
 ===== ============== ============== =========== ========= ====== ========= ============ ====== ====
 Hop   From           To             Length (um) Repeaters Layers Long runs Feedthroughs Cycles Path
 ===== ============== ============== =========== ========= ====== ========= ============ ====== ====
-STS.1 sts_pins_near  sts_south_near 80-339      0-8       M2-M7  M4-M7     none         1      --
-STS.2 sts_pins_far   sts_far        103-164     0-5       M2-M7  M4-M7     none         1      --
-STS.3 sts_far        sts_south_far  629         2-9       M2-M7  M4-M7     none         1      --
+STS.1 sts_pins_near  sts_south_near 80-339      0-11      M2-M7  M4-M7     none         1      --
+STS.2 sts_pins_far   sts_far        103-164     0-7       M2-M7  M4-M7     none         1      --
+STS.3 sts_far        sts_south_far  629         2-15      M2-M7  M4-M7     none         1      --
 STS.4 sts_south_near flags          --          --        M2-M7  --        none         1      --
       sts_south_far
       count
@@ -500,21 +504,21 @@ The hops of the resets and the spine control nets are listed below.
 ===== ============== ============== =========== ========= ====== ========= ============ ====== ====
 Hop   From           To             Length (um) Repeaters Layers Long runs Feedthroughs Cycles Path
 ===== ============== ============== =========== ========= ====== ========= ============ ====== ====
-RST.1 rst_south      rst_stage_near 175         0-4       M2-M7  M4-M7     none         1      --
+RST.1 rst_south      rst_stage_near 175         0-6       M2-M7  M4-M7     none         1      --
 RST.2 rst_stage_near rst_out_near   --          --        M2-M7  --        none         1      --
-RST.3 rst_out_near   rst_pins_near  124-143     0-4       M2-M7  M4-M7     none         1      --
-RST.4 rst_south      rst_stage_far  629         2-9       M2-M7  M4-M7     none         1      --
+RST.3 rst_out_near   rst_pins_near  124-143     0-6       M2-M7  M4-M7     none         1      --
+RST.4 rst_south      rst_stage_far  629         2-15      M2-M7  M4-M7     none         1      --
 RST.5 rst_stage_far  rst_out_far    --          --        M2-M7  --        none         1      --
-RST.6 rst_out_far    rst_pins_far   124-143     0-4       M2-M7  M4-M7     none         1      --
+RST.6 rst_out_far    rst_pins_far   124-143     0-6       M2-M7  M4-M7     none         1      --
 ===== ============== ============== =========== ========= ====== ========= ============ ====== ====
 
 ===== =========== ============= =========== ========= ====== ========= ============ ====== ====
 Hop   From        To            Length (um) Repeaters Layers Long runs Feedthroughs Cycles Path
 ===== =========== ============= =========== ========= ====== ========= ============ ====== ====
-CTL.1 reset_src   ctl_near      175         0-10      M2-M7  M4-M7     none         1      --
-CTL.2 reset_src   ctl_far_reply 402         1-9       M2-M7  M4-M7     none         1      --
-CTL.3 reset_src   ctl_far       629         2-11      M2-M7  M4-M7     none         1      --
-CTL.4 awake_south awake_gate    629         2-9       M2-M7  M4-M7     none         1      --
+CTL.1 reset_src   ctl_near      175         0-12      M2-M7  M4-M7     none         1      --
+CTL.2 reset_src   ctl_far_reply 402         1-13      M2-M7  M4-M7     none         1      --
+CTL.3 reset_src   ctl_far       629         2-17      M2-M7  M4-M7     none         1      --
+CTL.4 awake_south awake_gate    629         2-15      M2-M7  M4-M7     none         1      --
 ===== =========== ============= =========== ========= ====== ========= ============ ====== ====
 
 12. Configuration, APB and scan (CFG, APB, SCAN)
@@ -575,24 +579,24 @@ The hops are listed below.
 ===== =========== ============= =========== ========= ====== ========= ============ ====== ====
 Hop   From        To            Length (um) Repeaters Layers Long runs Feedthroughs Cycles Path
 ===== =========== ============= =========== ========= ====== ========= ============ ====== ====
-APB.1 apb_in      apb_write     144-224     0-10      M2-M7  --        none         --     --
-APB.2 apb_read    apb_out       144-224     0-5       M2-M7  --        none         --     --
-CFG.1 enable_near sync1_near    175         0-4       M2-M7  M4-M7     none         --     --
+APB.1 apb_in      apb_write     144-224     0-12      M2-M7  --        none         --     --
+APB.2 apb_read    apb_out       144-224     0-7       M2-M7  --        none         --     --
+CFG.1 enable_near sync1_near    175         0-6       M2-M7  M4-M7     none         --     --
 CFG.2 sync1_near  sync2_near    --          --        M2-M7  --        none         1      --
-CFG.3 sync2_near  cfg_pins_near 123-144     0-4       M2-M7  M4-M7     none         1      --
-CFG.4 enable_far  sync1_far     629         2-9       M2-M7  M4-M7     none         --     --
+CFG.3 sync2_near  cfg_pins_near 123-144     0-6       M2-M7  M4-M7     none         1      --
+CFG.4 enable_far  sync1_far     629         2-15      M2-M7  M4-M7     none         --     --
 CFG.5 sync1_far   sync2_far     --          --        M2-M7  --        none         1      --
-CFG.6 sync2_far   cfg_pins_far  123-144     0-4       M2-M7  M4-M7     none         1      --
+CFG.6 sync2_far   cfg_pins_far  123-144     0-6       M2-M7  M4-M7     none         1      --
 ===== =========== ============= =========== ========= ====== ========= ============ ====== ====
 
 ====== ================== ================= =========== ========= ====== ========= ============ ====== ====
 Hop    From               To                Length (um) Repeaters Layers Long runs Feedthroughs Cycles Path
 ====== ================== ================= =========== ========= ====== ========= ============ ====== ====
-SCAN.1 scan_in_near       scan_in_pins_near 178-506     0-8       M2-M7  M4-M7     none         --     --
-SCAN.2 scan_in_far        scan_in_pins_far  632-960     2-12      M2-M7  M4-M7     none         --     --
-SCAN.3 scan_out_pins_near scan_out_near     181-509     0-8       M2-M7  M4-M7     none         --     --
-SCAN.4 scan_out_pins_far  scan_out_far      635-963     2-12      M2-M7  M4-M7     none         --     --
-SCAN.5 scan_enable        scan_en_pins      177-958     0-16      M2-M7  M4-M7     none         --     --
+SCAN.1 scan_in_near       scan_in_pins_near 178-506     0-13      M2-M7  M4-M7     none         --     --
+SCAN.2 scan_in_far        scan_in_pins_far  632-960     2-20      M2-M7  M4-M7     none         --     --
+SCAN.3 scan_out_pins_near scan_out_near     181-509     0-13      M2-M7  M4-M7     none         --     --
+SCAN.4 scan_out_pins_far  scan_out_far      635-963     2-20      M2-M7  M4-M7     none         --     --
+SCAN.5 scan_enable        scan_en_pins      177-958     0-24      M2-M7  M4-M7     none         --     --
 ====== ================== ================= =========== ========= ====== ========= ============ ====== ====
 
 13. Latency and its check

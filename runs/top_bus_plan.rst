@@ -127,3 +127,45 @@ placement check on B3. Not run on either: the rest of sign-off (DRC deck,
 LVS, IR drop, equivalence, the bench on the netlist), flat timing and the
 power ratio. The bench's latency figure that ``make bus-plan`` compares is
 that of R31's sign-off, whose RTL these runs share.
+
+4. Both repairs counted
+=======================
+
+The make signoff run of commit f7cc748 (top run R36) failed two of 447
+items, both on the count of repeaters:
+
+::
+
+   FAIL  REQ.5 repeaters          3 to 10 per path, 2 to 9 planned; most before u_station_mid.u_req_bank.q[25]$_DFF_P_
+   FAIL  RST.1 repeaters          5 to 5 per path, 0 to 4 planned; most before u_station_near.reset_stage$_DFF_P_
+
+Traced backwards through R36's netlist and DEF, the worst REQ.5 path leaves
+``u_intake.u_req_bank.q[25]`` (QN, then one inverter) at y = 17 um and holds
+five buffers of the design repair (``load_slew*``, at y = 17, 125, 184, 406
+and 466 um) and four of the setup repair (``rebuffer*``, at 51, 257, 331
+and 525 um). RST.1 holds the inverter after the QN output of
+``u_reset.slice_reset_south`` (y = 20 um) and four design-repair buffers, 90
+to 110 um apart, up to the near station's reset stage at y = 344 um. The
+plan's upper count took only the setup repair's delay-optimal spacing, one
+per 100 um, but the setup repair adds its buffers to those of the design
+repair and removes none. The plan (section 2 of the bus plan) now allows
+one per 125 um, the reach of BUFx2 before routing, plus one per 100 um of
+the longest path, and every hop's upper count was recomputed from its
+length with that rule. The fewest counts and the lengths are unchanged.
+
+``make bus-plan`` on the same routed top (R36) then reads:
+
+::
+
+   bus plan: 447 passed, 0 failed
+
+============================== ============ ============
+Item                           Plan before  Plan now
+============================== ============ ============
+REQ.5 repeaters, R36 3 to 10   2 to 9, FAIL 2 to 15
+RST.1 repeaters, R36 5         0 to 4, FAIL 0 to 6
+items failed                   2 of 447     0 of 447
+============================== ============ ============
+
+No layout was run for this change. The bus-plan check's run on the final
+layout of the release is recorded with that run.
