@@ -194,10 +194,14 @@ ci:
 	bash scripts/ci.sh
 
 # Both levels from synthesis to GDS and their views, the sign-off command at
-# each level, and the project's own checks. Outside CI.
+# each level, and the project's own checks. Outside CI. RELEASE=1 runs the
+# sign-off command with the release bars, which compare the figures with
+# runs/signoff.csv and record nothing.
+RELEASE ?= 0
+
 .PHONY: signoff
 signoff:
-	bash scripts/signoff.sh
+	RELEASE=$(RELEASE) bash scripts/signoff.sh
 
 # ---------------------------------------------------------------------------
 # Housekeeping

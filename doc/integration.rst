@@ -595,9 +595,15 @@ level's insertion delay. It is a summary of the read, not a sign-off figure.
 
 On the views of slice run 29 and top run R36, all 30 reads passed. Under
 the constraints that the Liberty views were written from, which name no
-driving cell, the top's netlist reads a worst hold slack of -36.2 ps at SS.
-That path was not traced. Under the ``func`` constraints, with the driving
-cell, the same netlist reads +14.7 ps at SS and +10.6 ps at FF.
+driving cell, the top's netlist reads a worst hold slack of -36.2 ps at SS,
+from ``ev_data[9]`` into ``u_intake.u_skid_bank.q[9]``. The input's minimum
+delay is the mean clock arrival at the top's registers (730.7 ps at SS) and
+its data reaches the flop 91.5 ps later with an ideal input edge, while that
+flop's clock arrives at 855.8 ps. The stated driver (section 2) adds its own
+delay and slew to that path, and under the ``func`` constraints, with the
+driving cell, the same netlist reads +14.7 ps at SS and +10.6 ps at FF. A
+driver faster than the stated one must hold ``ev_data`` and ``ev_valid`` to
+the minimum budget at the pin itself.
 
 11. Runs behind these notes
 ===========================

@@ -22,13 +22,19 @@ step() {
   fi
 }
 
+# A release run judges against the release bars and the committed record.
+verdict_args=(--record)
+if [ "${RELEASE:-0}" = 1 ]; then
+  verdict_args=(--release)
+fi
+
 # Layout of both levels, slice first. The top's layout needs only the
 # slice's views, so it runs beside the slice's sign-off, and the sign-off
 # command itself runs one level at a time.
 step slice_layout  make final-slice abstract-slice
 step top_layout    make place-top cts-top route-top final-top views-top &
 top_layout=$!
-step signoff_slice signoff run signoff/umq_slice.toml --record
+step signoff_slice signoff run signoff/umq_slice.toml "${verdict_args[@]}"
 wait $top_layout
 
 # Own checks on the routed levels. The top's drop takes the cells' power, and
@@ -42,7 +48,7 @@ step vt_share      make vt-share
 step utilization   make slice-utilization
 step power_ratio   make power-ratio
 
-step signoff_top   signoff run signoff/umq_top.toml --record
+step signoff_top   signoff run signoff/umq_top.toml "${verdict_args[@]}"
 step ir_top        make ir-top
 step bus_plan      make bus-plan
 
