@@ -71,8 +71,8 @@ pair 3), at 6.4 mA each:
    M6,416.5040,814.7040,M7,416.5040,814.7040,6.434e-03
 
 The slice draws its current through its rails and via stacks along the full
-length of every M5 pin, so it spreads over all 756 M5 to M6 vias. Drawn at one height, the same current passes one or two M6 straps in
-21, and the drop reads 42.9 mV (6.13%) at ``u_slice_0``'s node and 44.5 mV
+length of every M5 pin, so it spreads over all 756 M5 to M6 vias. Drawn
+at one height, the same current passes one or two M6 straps in 21, and the drop reads 42.9 mV (6.13%) at ``u_slice_0``'s node and 44.5 mV
 (6.36%) at ``u_slice_1``'s on VSS.
 
 3. Own analysis
@@ -81,7 +81,7 @@ length of every M5 pin, so it spreads over all 756 M5 to M6 vias. Drawn at one h
 ``make ir-top`` runs the same solver on the same database, with each slice's
 current spread over small sinks placed along its 36 M5 pins at a fixed
 pitch, and none drawn at the instance. It reads 0.92% on VDD and 0.99% on VSS (run R31), within the top's
-The slice's own drop at its sign-off (slice run 25), 0.232% on VDD and
+share of 1.5%. The slice's own drop at its sign-off (slice run 25), 0.232% on VDD and
 0.223% on VSS, adds to it for 1.15% and 1.21%, within the 2% limit.
 
 4. Outcome
@@ -98,3 +98,21 @@ Rail       Sign-off (1.6d)    make ir-top
 VDD        6.13%              0.92%
 VSS        6.36%              0.99%
 ========== ================== =================
+
+5. Tried again
+==============
+
+The check was run again with the same sign-off version (1.6d) on top run
+R36 (make signoff of commit f7cc748), by
+``signoff run signoff/umq_top.toml --only ir`` in a folder of its own. The
+solver again gives each slice one node at its centre, and the figures are
+those of R36's own sign-off:
+
+::
+
+   fail drop/VDD: 6.0874 % (at most 1.5), 42.6 mV at u_slice_0 (100.218, 135.682)
+   fail drop/VSS: 6.3156 % (at most 1.5), 44.2 mV at u_slice_1 (332.67, 135.668)
+   u_slice_0,VDD,M1,100.2180,135.6820,0.657388
+
+The ``tool:`` rows stay. ``make ir-top`` read 0.92% on VDD and 0.98% on VSS
+on the same database.
