@@ -26,6 +26,7 @@ SYNTH_CELL_LEFS := $(foreach vt,$(SYNTH_VT),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_
 SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 SYNTH_EFFORT    := high
 SYNTH_SCRIPT    := tools/synth_slice.tcl
+SYNTH_SCRIPTS   := $(SYNTH_SCRIPT) tools/synth_setup.tcl
 SYNTH_SETTINGS   = $(SYNTH_EXE) $(SYNTH_LIBS) $(SYNTH_CELL_LEFS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT)
 
 # $(call run_synthesis,TOP,SOURCES,SDC,FOLDER)

@@ -43,7 +43,7 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 .PHONY: synth-top
 synth-top: $(TOP_BUILD)/synth.v
 
-$(TOP_BUILD)/synth.v: $(TOP_SOURCES) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW) tools/synth_slice.tcl
+$(TOP_BUILD)/synth.v: $(TOP_SOURCES) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW) tools/synth_slice.tcl tools/synth_setup.tcl
 	mkdir -p $(TOP_BUILD)/stages $(TOP_BUILD)/reports
 	SYNTH_THREADS=$(TOP_THREADS) \
 	SYNTH_LIBS="$(TOP_LIBS) $(TOP_SLICE_SLOW)" \
