@@ -62,7 +62,7 @@ config_sections = awk '/^\# -{20}/ {ruled = 1; next} ruled && /^\# [A-Z]/ {keep 
 synth-slice: $(SLICE)/synth.v
 
 $(SLICE)/synth.inputs: FORCE
-	$(call signature,$@,$(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT),echo '$(SYNTH_SETTINGS)')
+	$(call signature,$@,$(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPTS),echo '$(SYNTH_SETTINGS)')
 
 $(SLICE)/synth.v: $(SLICE)/synth.inputs
 	$(call run_synthesis,umq_slice,$(SLICE_RTL),$(SLICE_SDC),$(SLICE))
