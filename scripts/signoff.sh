@@ -28,14 +28,11 @@ if [ "${RELEASE:-0}" = 1 ]; then
   verdict_args=(--release)
 fi
 
-# Layout of both levels, slice first. The top's layout needs only the
-# slice's views, so it runs beside the slice's sign-off, and the sign-off
-# command itself runs one level at a time.
+# Layout of both levels, slice first. The slice's sign-off runs alone,
+# since its mutant proofs were stopped for memory beside the top's layout.
 step slice_layout  make final-slice abstract-slice
-step top_layout    make place-top cts-top route-top final-top views-top &
-top_layout=$!
+step top_layout    make place-top cts-top route-top final-top views-top
 step signoff_slice signoff run signoff/umq_slice.toml "${verdict_args[@]}"
-wait $top_layout
 
 # Own checks on the routed levels. The top's drop takes the cells' power, and
 # the bus plan the bench's latency, from the top's sign-off report, so those
