@@ -9,6 +9,8 @@ import re
 import sys
 from pathlib import Path
 
+from sim_run import read_run
+
 ICG_CELL = "ICGx1_ASAP7_75t_R"
 
 
@@ -87,15 +89,7 @@ def check(args):
         return 1
     setup = json.loads(setup_path.read_text())
 
-    status_path = out / "sim.status"
-    status, seconds = (status_path.read_text().split() + ["missing", "?"])[:2] \
-        if status_path.is_file() else ("missing", "?")
-    if status != "0":
-        failures.append(f"simulation exit status {status} (124 is the time-out)")
-    log_path = out / "sim.log"
-    log = log_path.read_text(errors="replace") if log_path.is_file() else ""
-    if "RESET END" not in log:
-        failures.append("simulation did not reach its end")
+    seconds, log = read_run(out, "RESET END", failures)
     signals = SIGNAL.findall(log)
     if not signals and "RESET END" in log:
         failures.append("no signal was checked")
