@@ -66,7 +66,7 @@
       "+test=hazards +also=anyorder",
       "+test=backpressure",
       "+test=capacity",
-      "+test=ageing",
+      "+test=ageing +also=ageing_inflight",
       "+test=cancel",
       "+test=resets",
       "+test=anysource",

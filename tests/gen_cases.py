@@ -1949,6 +1949,58 @@ def case_anyorder():
 RUNS.append(case_anyorder)
 
 
+# -----------------------------------------------------------------------------
+# Inserts in flight at a count load
+# -----------------------------------------------------------------------------
+# The ageing run reads this file after its own (+also=ageing_inflight).
+
+INFLIGHT_RECEIVES = 7
+
+# The load request reaches the core about 10 ns after its write ends, and
+# the first insert's result leaves some 50 ns later.
+INFLIGHT_WAIT_NS = 30
+
+
+def case_ageing_inflight():
+    case = Case("ageing_inflight", 114)
+    case.gaps(0)
+    case.ready(0)
+    case.drain()
+    case.core_reset(2, 12)
+
+    # Receives of one key, each waiting for the lock of the one before, hold
+    # back an insert of the same source, which is then a new source again.
+    # With the insert they take the slice's eight credits, so all of them
+    # are issued before the load request reaches the core. The count load, written behind the insert, waits for the insert's
+    # result and takes effect as soon as it leaves, while the slice is still
+    # writing the new source into its root. The next insert is offered once
+    # the load is waiting, and must find the first one reported and spill it.
+    case.section("insert of a new source behind its receives when a count load makes it old")
+    for slice_index in range(8):
+        source = (0x35 << 3) | slice_index
+        for _ in range(INFLIGHT_RECEIVES):
+            case.insert(source, 0x0044)
+        case.drain()
+        for _ in range(INFLIGHT_RECEIVES):
+            case.receive(source, 0x0044)
+        handle = case.new_handle()
+        case.insert(source, 0x0044, handle=handle)
+        case.count_load_now((case.stamp_of(handle) + AGE_LIMIT) % STAMP_MOD)
+        case.wait_ns(INFLIGHT_WAIT_NS)
+        case.insert((0x36 << 3) | ((slice_index + 1) % 8), 0x0045)
+        assert handle not in order_live(case)
+        case.drain()
+        case.apb_read(REG_STATUS, 0, 0x1)
+        case.drain_all()
+        case.drain()
+    case.check_occupancy()
+    case.check_counters()
+    return case
+
+
+RUNS.append(case_ageing_inflight)
+
+
 def main():
     global CASES
     if len(sys.argv) > 1:
