@@ -144,3 +144,152 @@ them switched on. The encoder of survivor 96 also limits every slice to
 eight walk contexts where WALKS is 12, which the slice design description
 does not state. Eight stay above the seven that the runs used; this was not
 changed, since the RTL is frozen.
+
+Sign-off of commit f7cc748
+==========================
+
+The ``make signoff`` run of commit f7cc748 (top run R36) drew the mutants
+anew from the RTL of the early verdict. Its mutants check caught 25 of the
+30 drawn over all modules (bar 26) and 15 of the 20 drawn in control logic
+(bar 14). The proofs that would replace a survivor shown to change no
+output were again stopped for memory (yosys exited with -9), so no survivor
+was replaced.
+
+Each survivor was traced through the RTL to the ports, and the exact bit
+or index that it hits was read from sign-off's mutated design. One
+survivor, 98, changes what the ports show, and a new case catches it in
+that design, built as sign-off builds it and run with mutant 98 alone
+switched on. The other nine change nothing that an input sequence can bring
+to the ports, for the reasons given below.
+
+The new case is listed below. Its file, generated with the others, is read
+by the ageing run after its own (``+test=ageing +also=ageing_inflight``).
+
+========================= ========================================================= ======
+Run                       Section                                                   Mutant
+========================= ========================================================= ======
+ageing, ageing_inflight   insert of a new source behind its receives when a count   98
+                          load makes it old, every slice
+========================= ========================================================= ======
+
+Mutant 98 never sets ``pending_valid`` in ``u_slice_7``, so an insert in
+flight is reported as the slice's oldest stamp only once the root has
+settled with it. The older section "insert still in flight when a count
+load makes it old" no longer reaches that window: since the early verdict
+the insert's verdict no longer waits for the stalled results, and the
+insert is written into the root long before the load takes effect. In the
+new section seven receives of one key each wait for the lock of the one
+before, and an insert of the same source, a new source again by then,
+waits behind them. With the insert they take the slice's eight credits,
+so every one is issued before the count load, written next, reaches the
+core. The load then takes effect as the insert's result leaves, while the
+slice is still writing the new source into its root, and the insert
+offered 30 ns after the write must be preceded by the first one's spill
+notice. Without the pending report the spine issues it at once:
+
+* 98, run ``test=ageing,also=ageing_inflight``: ``BENCH FAIL unexpected
+  result 0001b0000048003f (kind 0 src 1b0 handle 000048 info 003f)``, while
+  the spill notice ``c001af00004723e6`` of the insert in slice 7 was still
+  expected.
+
+The run passes on the RTL, also in sign-off's mutated design with no
+mutant switched on. Offered 10 to 60 ns after the write, the second
+insert fails the mutant and passes the RTL. At 0 and 5 ns it is issued
+before the load request reaches the core, and the expected results do not
+hold. From 70 ns on it waits until the root reports the first insert, and
+the mutant passes. Like the older section, the case relies on the spine
+holding every event while a count load waits and loading only once its
+order queue is empty (spine design description, section 2.7), since the
+interface specification (section 4.5) leaves the order of a count load and
+inserts in flight free.
+
+The survivors of this draw and the reason why none can be seen at the
+ports are listed below.
+
+==== ======================= =================================================
+No.  Place and change        Why no port shows it
+==== ======================= =================================================
+4    ``u_slice_1`` root:     As 3 of the earlier draw. ``top_pending`` loads
+     ``top_pending`` loses   ``group_pending`` at every edge, and
+     its reset               ``group_pending`` is reset, so from the second
+                             of the slice's reset edges on the register is
+                             0, as in the design.
+10   Result stage: bit 2 of  ``single_kind`` only decides whether the reply
+     slice 4's reply kind    to a spill is dropped (kind 3). A slice answers
+     stuck at 0 in           a spill with kind 6 or kind 3 only (slice design
+     ``single_kind``         description, section 6). The mutant turns 6 into
+                             2, which is still emitted, and leaves 3 as it
+                             is. Only a kind 7 reply to a spill, which no
+                             slice sends, would be treated differently. The
+                             result word is built from the chosen reply,
+                             which the mutant does not touch.
+23   ``u_slice_4``:          As 22 of the earlier draw. The bit toggles only
+     ``rsp_src[1]``          while neither a walk nor a cached candidate
+     inverted on the hold    loads the reply register, that is while
+     input of the reply      ``rsp_valid`` is low, and the mid station's RSP
+     register                bank of slice 4 is clocked only in cycles with
+                             ``rsp_valid`` high.
+26   ``u_slice_1`` root:     As 25 of the earlier draw (bit 4 of the index
+     reset writes            41). The stamp of node 41 counts only while its
+     ``node_stamp[57]`` in   valid bit is set, and every write that sets the
+     place of                bit writes the stamp in the next edge, before
+     ``node_stamp[41]``      any group step reads it. A silent write
+                             follows an install that wrote the stamp.
+27   ``u_slice_5``: bit 3 of As 26 of the earlier draw. In the final issue
+     the head request's      of a fixed-tag search the changed value is
+     source                  taken only while probes are in flight, when no
+     (``head_data[86]``,     pass is issued. It reaches stage 1 of an empty
+     source bit 6) stuck at  pass, where it drives only the SRC macro's
+     0 while probes are in   address with its chip enable low, and every use
+     flight                  in stage 2 is gated by the pass's valid bit.
+94   ``u_slice_3``: the      As 94 of the earlier draw. For count loads
+     reported stamp loaded   forward of every stored stamp, as the interface
+     while the root settles  specification asks, the early stamp is never
+                             younger than the truth, so at most a spill is
+                             answered with kind 3 and dropped.
+95   ``u_slice_1``: lock     As 96 of the earlier draw. With WALKS at 12 the
+     compare of context 11   free-context encoder drops its third input in
+     in stage 2 stuck at 0   its last step and hands out contexts 0 to 7
+                             only, and every lock is set at the encoder's
+                             index. Context 11 never holds a lock, so the
+                             compare is 0 in the design as well.
+101  ``u_slice_3``:          The flags are now set whenever the shadow is
+     ``hold_installed`` and  live, the root idle and no SRC write in stage 2.
+     ``install_clean`` set   The shadow is cleared by every other SRC write
+     without a commit        and by the install, so a commit in that state
+                             installs as in the design. A commit that meets
+                             an SRC write in stage 2 does not install, but
+                             that write clears ``install_clean`` and the
+                             shadow in the same edge, so the rewrite marked
+                             installed still writes the root in full. Only
+                             the committed candidate's rewrite reads the
+                             flags.
+106  APB: ``apb_pslverr``    As 106 of the earlier draw. The error flag is
+     ignored by the write    loaded in the setup phase from the address and
+     enable                  direction that the access phase decodes, and is
+                             0 for SLICE_EN and COUNT_LOAD.
+==== ======================= =================================================
+
+None of the five survivors of the draw over all modules can be reached, so
+no case can bring that draw to its bar. It stays one below the bar until
+sign-off's proofs replace them.
+
+The design, bench and coverage checks
+(``signoff run signoff/umq_top.toml --only design,bench,coverage``) passed
+with the new case, and every run passed. Their figures are compared below
+with those of the sign-off of f7cc748. The mutants check was not run again,
+so the control draw's 16 of 20 with 98 caught is expected, not measured.
+
+============================== ==================== ====================
+Figure                         sign-off of f7cc748  with ageing_inflight
+============================== ==================== ====================
+twelve bench runs together     30.8 s               36.0 s
+ageing run                     2.0 s                2.9 s
+line coverage                  99.51%               99.51%
+branch coverage                99.47%               99.47%
+mutants, all (bar 26)          25 of 30             not run
+mutants, control (bar 14)      15 of 20             not run
+============================== ==================== ====================
+
+The ageing run gains 8 us of simulated time. The rest of the difference in
+seconds is spread over runs whose cases did not change.
