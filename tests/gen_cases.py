@@ -1956,8 +1956,9 @@ RUNS.append(case_anyorder)
 
 INFLIGHT_RECEIVES = 7
 
-# The load request reaches the core about 10 ns after its write ends, and
-# the first insert's result leaves some 50 ns later.
+# The second insert must come after the load request has reached the core
+# and before the first insert's result leaves, between about 10 and 60 ns
+# after the write ends.
 INFLIGHT_WAIT_NS = 30
 
 
@@ -1971,10 +1972,11 @@ def case_ageing_inflight():
     # Receives of one key, each waiting for the lock of the one before, hold
     # back an insert of the same source, which is then a new source again.
     # With the insert they take the slice's eight credits, so all of them
-    # are issued before the load request reaches the core. The count load, written behind the insert, waits for the insert's
-    # result and takes effect as soon as it leaves, while the slice is still
-    # writing the new source into its root. The next insert is offered once
-    # the load is waiting, and must find the first one reported and spill it.
+    # are issued before the load request reaches the core. The count load,
+    # written behind the insert, waits for the insert's result and takes
+    # effect as soon as it leaves, while the slice is still writing the new
+    # source into its root. The next insert, offered while the load waits,
+    # must find the first one reported and spill it.
     case.section("insert of a new source behind its receives when a count load makes it old")
     for slice_index in range(8):
         source = (0x35 << 3) | slice_index
