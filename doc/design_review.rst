@@ -58,7 +58,11 @@ R5   After an APB count load, six inserts     high     Each slice reports its ol
      were stamped before the spill flag                every cycle, and the intake holds    of inserts to the ageing
      reached the intake. The root then took a          any insert 2^23 or more past a       slice after a count load, and
      burst header as older than the old                report and issues spills ahead of it an insert still in flight when
-     header B, which was never spilled.                (6.5).                               a count load makes it old).
+     header B, which was never spilled.                (6.5).                               a count load makes it old,
+                                                                                            with ``+also=ageing_inflight``
+                                                                                            an insert still being written
+                                                                                            into the root when the load
+                                                                                            takes effect).
 R6   Slice 5 held H and got no further        high     Ageing is decided at the spine from  bench ``test=ageing`` (old
      requests, so it was never clocked. After          the reports, and the spill request   header in a quiet slice).
      2^24 inserts H looked young and lost to           wakes the slice (6.5).
