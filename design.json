@@ -67,7 +67,7 @@
       "+test=backpressure",
       "+test=capacity",
       "+test=ageing",
-      "+test=cancel",
+      "+test=cancel +also=contexts",
       "+test=resets",
       "+test=anysource",
       "+test=errors_apb",

@@ -53,7 +53,7 @@
       "+test=backpressure",
       "+test=capacity",
       "+test=ageing",
-      "+test=cancel",
+      "+test=cancel +also=contexts",
       "+test=resets",
       "+test=anysource",
       "+test=errors_apb",

@@ -1949,6 +1949,69 @@ def case_anyorder():
 RUNS.append(case_anyorder)
 
 
+
+# -----------------------------------------------------------------------------
+# Walk context cases
+# -----------------------------------------------------------------------------
+# The cancel run reads this file after its own (+also=contexts). Every
+# sequence runs in slice 0 (sources 0x008 to 0x060), with slice 7 given a
+# few inserts just ahead, so that its reply, and with it slice 0's verdict,
+# arrives a few cycles later.
+
+CONTEXT_OLDEST = (0x030, 0x0044)
+CONTEXT_KEY    = (0x008, 0x0011)
+CONTEXT_OTHERS = [0x010, 0x018, 0x020, 0x028, 0x038, 0x040]
+CONTEXT_TAG    = 0x0022
+
+
+def context_lock_sequence(case, busy, cancels, pause):
+    # An any-source receive wins with the oldest header and waits for its
+    # verdict, cancels of other sources take the next walk contexts, and a
+    # fixed receive of the next oldest header takes the sixth. The second
+    # any-source receive starts behind that receive, after the commit, and
+    # must not find the header again.
+    held = order_handle(case.insert(*CONTEXT_OLDEST))
+    first = order_handle(case.insert(*CONTEXT_KEY))
+    second = order_handle(case.insert(*CONTEXT_KEY))
+    for src in CONTEXT_OTHERS:
+        case.insert(src, CONTEXT_TAG)
+        case.insert(src, CONTEXT_TAG)
+    loser = order_handle(case.insert(0x007, 0x0077))
+    case.drain()
+    for n in range(busy):
+        case.insert(0x007 + 8 * n, 0x0078)
+    order_expect(order_any(case), MATCHED, held)
+    if pause:
+        case.gap(pause)
+    for src in CONTEXT_OTHERS[:cancels]:
+        tail = [h for h in case.live_list if case.live[h][0] == src][-1]
+        order_expect(case.cancel_handle(tail), CANCELLED, tail)
+    order_expect(case.receive(*CONTEXT_KEY), MATCHED, first)
+    order_expect(order_any(case), MATCHED, second)
+    order_expect(case.receive(0x007, 0x0077), MATCHED, loser)
+    order_clean(case)
+
+
+def case_contexts():
+    case = Case("contexts", 114)
+    case.gaps(0)
+    case.ready(0)
+    case.drain()
+    case.core_reset(2, 12)
+    case.section("any-source receive behind a fixed receive on the sixth walk context")
+    # The verdict must arrive while the fixed receive holds its lock, so
+    # the slice 7 inserts and a pause before the cancels move it across
+    # that window
+    for busy in range(3):
+        for pause in range(8):
+            context_lock_sequence(case, busy, 4, pause)
+    case.check_counters()
+    return case
+
+
+RUNS.append(case_contexts)
+
+
 def main():
     global CASES
     if len(sys.argv) > 1:
