@@ -330,6 +330,13 @@ oldest header. If the root is empty while an insert is in flight, the walk
 waits for it. A fixed-source any-tag receive starts at its SRC node under its
 own lock.
 
+The testbench's cancel run reaches this check with six contexts in use. An
+any-source receive is held in slice 0 for its verdict, four cancels of other
+sources and a fixed receive of the slice's next oldest header follow, and a
+second any-source receive, which starts after the commit and while the fixed
+receive still holds its lock, must not find that header again. The sequence
+is repeated at 24 timings so that the commit falls inside that lock.
+
 5.5 Any-source hold and verdicts
 --------------------------------
 

@@ -144,3 +144,138 @@ them switched on. The encoder of survivor 96 also limits every slice to
 eight walk contexts where WALKS is 12, which the slice design description
 does not state. Eight stay above the seven that the runs used; this was not
 changed, since the RTL is frozen.
+
+Slice draw
+==========
+
+The sign-off of slice run 29 (``make signoff`` of commit f7cc748) caught 24
+of the 30 mutants drawn over all modules (bar 26) and 15 of the 20 drawn in
+control logic (bar 14). The slice's bench is the top's, with the design
+under test at ``dut.u_slice_0``, so every mutant sits in slice 0 alone. Each
+survivor was traced through the RTL to the ports and tried in sign-off's
+mutated netlist, built with the new bench and switched on by
+``+signoff_mutant=N``. Two of them are one change, the lock of context 5
+that the stage-2 check no longer sees, and a new case catches both. The
+other nine change nothing that an input sequence can bring to the ports.
+
+The new case is listed below with the line on which each mutant failed. It
+passes on the RTL.
+
+======== ============================================================= ==========
+Mutant   Case (run ``test=cancel``, ``+also=contexts``)                Failing line
+======== ============================================================= ==========
+13, 109  an any-source receive wins in slice 0 and waits for its       case line
+         verdict, four cancels of other sources take the next walk     329
+         contexts, a fixed receive of the next oldest header takes
+         the sixth, and a second any-source receive follows; 24
+         timings (slice 7 busy with 0 to 2 inserts, 0 to 7 idle
+         cycles before the cancels)
+======== ============================================================= ==========
+
+Both mutants fail on the same event, the second any-source receive, which
+finds the header that the fixed receive had just taken::
+
+    event 79ab407073a4cc3f1f (case line 329)
+      expected 4000080000835b68 (kind 2 src 008 handle 000083 info 5b68)
+      got      4000080000827c7e (kind 2 src 008 handle 000082 info 7c7e)
+    BENCH FAIL result mismatch for the event of case line 329
+
+The free-context encoder hands out contexts 0 to 7, so context 5 does lock
+sources, and it is the sixth context in use only while an any-source
+candidate is held. Of the 24 timings, the four with one slice 7 insert and
+up to three idle cycles put the commit inside the fixed receive's lock, and
+the others keep the sequence covered if the timing moves by a few cycles.
+
+The survivors that no sequence reaches, and why, are listed below. "Edge"
+counts from the edge that loads the named register.
+
+==== ============================== ============================================
+No.  Place and change               Why no port shows it
+==== ============================== ============================================
+0    ``s[8].pass`` bit 2 inverted   The count gates only the start of a request,
+     in the count of walks in       and a request starts only while the pass
+     flight: a walk in stage 8 is   queue is empty and no commit is due. At most
+     missed, a fix pass in stage 8  five walks are then in flight when the first
+     counted                        files at stage 10. They file at edges t+10
+                                    to t+18, two apart, and from t+11 a pass
+                                    issues every second cycle. With two passes
+                                    per descriptor and the one commit pass first,
+                                    the four-entry queue holds four at t+19 and
+                                    never five. A fix pass counted as a walk only
+                                    delays a request by one issue slot.
+8    case match of ``WALK_INSERT``  The node bits are used only under
+     stuck at 1 for                 ``allocate``, which still decodes the insert
+     ``allocate_node``              without the mutant. In the mutated netlist
+                                    the level masks are 0 unless that unmutated
+                                    term is 1, so the change is logically
+                                    equivalent.
+15   reset writes bit 2 of          A T4 summary is read only for a walk whose
+     ``leaf_valid[41]``             T3 child is valid (every use is gated by the
+                                    miss or found bit). A T4 node is reached
+                                    only after the insert pass that allocated it
+                                    has written its summary whole in stage 6,
+                                    one edge after it wrote the T3 parent, and
+                                    a walk behind it reads T3 two edges later.
+                                    The reset value is never read.
+17   bit 6 of the clear mask of     A push to another entry also clears
+     ``verdict_decided`` inverted   ``decided[6]``, which matters only for a
+                                    verdict that arrived and waits. Verdicts
+                                    arrive in entry order and are taken in the
+                                    cycle they arrive: a candidate's hold is
+                                    filed three edges after its reply loads, and
+                                    its verdict comes six or more edges after
+                                    it. A push to entry 6 keeps ``decided[6]``,
+                                    which matters only if entry 6's previous
+                                    verdict came after the seven pushes that
+                                    follow it, with eight verdicts due. The
+                                    spine holds at most four any-source
+                                    receives unreduced.
+29   reset writes bit 2 of          ``node_child[n]`` is read only by the group
+     ``u_root.node_child[61]``      step, for a member whose valid bit a node
+                                    step sampled set. That bit is set only by a
+                                    non-silent SRC write, which captures the
+                                    node, whose node step writes
+                                    ``node_child`` one edge later, and the
+                                    group step reads it one edge after that.
+                                    Captures are at least two edges apart.
+                                    A silent write follows an install on a node
+                                    already valid.
+91   stored commit bit of the       The stored bit is selected only for a
+     verdict queue's head inverted  verdict taken after the cycle it arrived,
+                                    which never happens (see 17).
+93   ``top_pending`` stuck at 1 for ``top_shadow`` and ``top_pending`` follow
+     ``post_stamp``                 ``write_shadow`` and ``capture_valid`` by
+                                    the same three edges, and
+                                    ``capture_valid`` includes
+                                    ``write_shadow``, so ``top_shadow`` implies
+                                    ``top_pending``. Logically equivalent.
+104  ``retry_source`` loaded in     It only decides when a root walk dropped at
+     every cycle                    a lock tries again. The new walk is checked
+                                    against the locks in stage 2 as before, and
+                                    every lock is released once its passes
+                                    issue or its verdict arrives, so only the
+                                    cycle of the retry moves. The interface
+                                    specification gives no cycle count under
+                                    contention.
+107  a probe in stage 5 missed by   A search issues at least eight probes, one
+     ``probes_in_flight``           every second cycle, so a probe in stage 5
+                                    always has the one before it in stage 7,
+                                    and the count is zero exactly when it is
+                                    zero without the mutant.
+==== ============================== ============================================
+
+For 17 and 91, a monitor in a copy of the bench outside the repository,
+run on the RTL over the twelve runs, saw no verdict taken after its arrival
+cycle, at least six edges from a candidate's reply to its verdict, and at
+most three verdicts due in slice 0 at once. Sign-off's mutated netlist with
+0, 17, 91, 104 or 107 switched on also passed 180 generated variants of the
+lock sequence above (slice 7 busy with 0 to 11 inserts, and 2 to 6 inserts,
+receives or cancels of other sources ahead of the fixed receive).
+
+The sign-off of the design, bench and coverage
+(``signoff run signoff/umq_slice.toml --only design,bench,coverage``) with
+the new case and the frozen RTL passed. Every run passed, the twelve runs
+took 26.8 s together (27.5 s in slice run 29), and coverage reached 99.37%
+of lines and 99.25% of branches, as before. The mutants check was not run
+here. If it repeats the results above, the draw over all modules reaches 25
+of 30, one below its bar, and the draw in control logic 16 of 20.

@@ -1954,7 +1954,7 @@ RUNS.append(case_anyorder)
 # Walk context cases
 # -----------------------------------------------------------------------------
 # The cancel run reads this file after its own (+also=contexts). Every
-# sequence runs in slice 0 (sources 0x008 to 0x060), with slice 7 given a
+# sequence runs in slice 0 (sources 0x008 to 0x040), with slice 7 given a
 # few inserts just ahead, so that its reply, and with it slice 0's verdict,
 # arrives a few cycles later.
 
