@@ -181,8 +181,8 @@ finds the header that the fixed receive had just taken::
     BENCH FAIL result mismatch for the event of case line 329
 
 The free-context encoder hands out contexts 0 to 7, so context 5 does lock
-sources, and it is the sixth context in use only while an any-source
-candidate is held. Of the 24 timings, the four with one slice 7 insert and
+sources. In this sequence the fixed receive gets it because the held
+candidate and the four cancels still hold contexts 0 to 4. Of the 24 timings, the four with one slice 7 insert and
 up to three idle cycles put the commit inside the fixed receive's lock, and
 the others keep the sequence covered if the timing moves by a few cycles.
 
