@@ -182,12 +182,12 @@ finds the header that the fixed receive had just taken::
 
 The free-context encoder hands out contexts 0 to 7, so context 5 does lock
 sources. In this sequence the fixed receive gets it because the held
-candidate and the four cancels still hold contexts 0 to 4. Of the 24 timings, the four with one slice 7 insert and
-up to three idle cycles put the commit inside the fixed receive's lock, and
-the others keep the sequence covered if the timing moves by a few cycles.
+candidate and the four cancels still hold contexts 0 to 4. Of the 24
+timings, the four with one slice 7 insert and up to three idle cycles put
+the commit inside the fixed receive's lock, and the others keep the
+sequence covered if the timing moves by a few cycles.
 
-The survivors that no sequence reaches, and why, are listed below. "Edge"
-counts from the edge that loads the named register.
+The survivors that no sequence reaches, and why, are listed below.
 
 ==== ============================== ============================================
 No.  Place and change               Why no port shows it
