@@ -52,8 +52,8 @@
       "+test=hazards +also=anyorder",
       "+test=backpressure",
       "+test=capacity",
-      "+test=ageing",
-      "+test=cancel",
+      "+test=ageing +also=ageing_inflight",
+      "+test=cancel +also=contexts",
       "+test=resets",
       "+test=anysource",
       "+test=errors_apb",
