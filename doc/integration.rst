@@ -19,7 +19,9 @@ give what the block needs from the chip and what its views hold.
 
 Every measured figure below names its run. Slice run 29 and top run R36
 were built together by one ``make signoff`` from a clean checkout, and top
-run R36 holds the views, netlist and parasitics of slice run 29. Section 11
+run R36 holds the views, netlist and parasitics of slice run 29. The
+release build (slice run 30, top run R37) repeated both databases exactly,
+so every figure of runs 29 and R36 is also that of the release. Section 11
 lists the runs and what was not run.
 
 1. Clocks
@@ -608,49 +610,44 @@ the minimum budget at the pin itself.
 11. Runs behind these notes
 ===========================
 
-These notes stand as of slice run 29 and top run R36. Both were built by
-one ``make signoff`` on a fresh clone of commit f7cc748 with an empty
-``build/``, which took each level from synthesis to GDS and its views, ran
-``signoff run --record`` at each level and then the project's own checks.
-The hand-off views of that build were then collected and read back. What
-was run for each figure is listed below.
+These notes stand as of slice run 30 and top run R37, release 1.0. Both
+were built by one ``make signoff RELEASE=1`` on a fresh clone of commit
+afabe90 with an empty ``build/``, which took each level from synthesis to
+GDS and its views, ran ``signoff run --release`` at each level and then
+the project's own checks. Their routed databases are identical to those of
+slice run 29 and top run R36 (commit f7cc748), from which the figures of
+sections 1 to 10 were first taken. The hand-off views of the release build
+were then collected and read back. What was run for each figure is listed
+below.
 
 ============ ============================================= ============================
 Run          What was run                                  Figures used here
 ============ ============================================= ============================
-slice 29     ``make signoff`` at f7cc748: layout from      slice die, tree, insertion,
-             synthesis (685 hold buffers), full ``signoff  port skew, hold buffers, IR
-             run --record``, SIGNOFF OPEN with mutants     drop, power, SRAM power,
-             its only open check; scan shift simulation    chain lengths
-             (PASS)
-top R36      the same run: layout on slice run 29's        die, pins, supply pins, taps,
-             views (1,173 hold buffers), full ``signoff    clock gates, port reference,
-             run --record``, SIGNOFF OPEN with mutants,    port skew, sign-off port
-             ir (a tool row), levels and goals open        slack, recovery, power,
+slice 30     ``make signoff RELEASE=1`` at afabe90: layout slice die, tree, insertion,
+             from synthesis (685 hold buffers), ``signoff  port skew, hold buffers, IR
+             run --release``, SIGNOFF PASS; scan shift     drop, power, SRAM power,
+             simulation (PASS)                             chain lengths
+top R37      the same run: layout on slice run 30's        die, pins, supply pins, taps,
+             views (1,173 hold buffers), ``signoff run     clock gates, port reference,
+             --release``, FAIL on mutants, ir (a tool row) port skew, sign-off port
+             and goals, each item under its pending row    slack, recovery, power,
                                                            sign-off IR drop
-top R36      the same run: ``make flat-timing`` (all four  boundary, port and inside
+top R37      the same run: ``make flat-timing`` (all four  boundary, port and inside
              sessions PASS), scan shift simulation         slack, flat reference, chain
-             (PASS), ``make ir-top`` (FAIL in the run,     lengths, top IR drop
-             PASS when run again after the sign-off),
-             ``make bus-plan`` (FAIL, 445 of 447 items)
+             (PASS), ``make ir-top`` (PASS), ``make        lengths, top IR drop
+             bus-plan`` (PASS, 447 of 447 items)
 hand-off     ``make handoff-collect handoff-readback`` on  view contents, read-back
              the same build, 30 of 30 reads passed
 ============ ============================================= ============================
 
-The following were not run or gave no figure. ``signoff run --release``
-was not run at either level, so no release is declared. ``make ir-top`` ran
-before the top's sign-off had written the cell power that it reads, and
-failed without a figure; it was run again on the same build afterwards
-(section 8.2). No timing at TT was run beyond sign-off's own, flat timing
-runs at SS and FF only, and its worst boundary paths were not read by
-port. DRC ran on a sample of windows at each level (92 of 460 in the
-slice, 828 of 4,136 in the top) and passed on them.
+The following were not run or gave no figure. No normal sign-off run
+(``signoff run --record``) was made on the release build, whose record
+check agreed with the figures of commit f7cc748. No timing at TT was run
+beyond sign-off's own, flat timing runs at SS and FF only, and its worst
+boundary paths were not read by port. DRC ran on a sample of windows at
+each level (92 of 460 in the slice, 828 of 4,136 in the top) and passed on
+them.
 
-Neither level is signed off. The slice's sign-off leaves mutants open
-(24 of 30 caught, bar 85%). The top's ends SIGNOFF OPEN with 25 checks
-passed. It leaves mutants open (25 of 30 caught, bar 85%), ir open as a
-tool row (section 8.2), levels open because the slice's report is OPEN, and
-the throughput goal at 0.765 of 0.9 events per cycle. The bus plan check of
-the same run, which follows the top's sign-off, fails 2 of its 447 items
-(the repeater counts of REQ.5 and RST.1), and its cycle count of 15
-equals the testbench's latency.
+The slice is signed off. The top is not: its release sign-off passes 27
+checks and fails mutants (25 of 30 caught, bar 26), ir as a tool row
+(section 8.2) and the throughput goal at 0.765 of 0.9 events per cycle.

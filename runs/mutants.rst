@@ -439,3 +439,8 @@ with survivors 0, 13, 15, 17 and 29. ``make signoff`` now runs the slice's
 sign-off after the top's layout. With the contexts case catching 13, the
 draw over all modules is expected at 26 of 30, its bar, once the proofs
 finish again.
+
+The release sign-off of slice run 30 (commit afabe90), run after the top's
+layout, then measured 26 of 30 over all modules, with 8 and 30 proved
+equivalent, and 16 of 20 in control logic, and the top's release sign-off
+of run R37 25 of 30 and 16 of 20, its proofs again stopped by the kernel.

@@ -18,42 +18,47 @@ designs are described in [doc/slice.rst](doc/slice.rst) and
 [doc/integration.rst](doc/integration.rst), and the spine's bus plan in
 [doc/bus_plan.rst](doc/bus_plan.rst).
 
+## Release 1.0
+
+Release 1.0 is commit afabe90. One `make signoff RELEASE=1` ran on a fresh
+clone of it with an empty `build/`, built both levels from synthesis to GDS
+(slice run 30, top run R37), ran `signoff run --release` at each level and
+every own check. It is recorded in
+[runs/final_signoff.rst](runs/final_signoff.rst). **The design is not
+signed off.** The slice is signed off at the release bars (SIGNOFF PASS).
+The top's release sign-off fails on three checks, mutants, ir and goals,
+whose items all stand in `signoff/pending` and are listed under Open items
+below. Every other check at the top passes, DRC, LVS, slack in every mode
+and corner and the slice's level among them. The release goes on from that
+routed database.
+
 ## Targets and results
 
-Every figure below comes from one `make signoff` run from a clean checkout
-of commit f7cc748 (slice run 29, top run R36), unless the row names another
-run. Runs are recorded in [runs/](runs/README.md), this one in
-[runs/final_signoff.rst](runs/final_signoff.rst).
+Every figure below comes from that run unless the row names another.
+Runs are recorded in [runs/](runs/README.md).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | uncontended latency, any-source any-tag included | at most 20 cycles | 15 cycles (every counted kind) | bench `test=latency` under sign-off |
 | sustained throughput | at least 0.9 events per cycle | 0.765: **missed** (0.711 before the early verdict) | bench `test=sustained` under sign-off |
-| clock, 1.19 GHz (840 ps), slice | setup and hold met in every mode and corner | setup +19.6 ps (SS), hold +12.8 ps (FF) | sign-off of slice run 29 |
-| clock, 1.19 GHz (840 ps), top | setup and hold met in every mode and corner | setup +17.8 ps (func, SS), hold +6.6 ps (FF, func and shift) | sign-off of top run R36 |
+| clock, 1.19 GHz (840 ps), slice | setup and hold met in every mode and corner | setup +19.6 ps (SS), hold +12.8 ps (FF) | sign-off of slice run 30 |
+| clock, 1.19 GHz (840 ps), top | setup and hold met in every mode and corner | setup +17.8 ps (func, SS), hold +6.6 ps (FF, func and shift) | sign-off of top run R37 |
 | flat timing across both levels, ports included | met in func and shift, SS and FF | setup +12.3 ps (func, SS), hold +10.6 ps (FF); ports: setup +23.9 ps, hold +13.2 ps | `make flat-timing` |
 | idle over full-load standard-cell power | at most 15% | 1.22% | `make power-ratio` |
 | SLVT share of cells | at most 25% at each level | slice 0%, top 19.06% | `make vt-share` |
-| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.30% (sign-off); top 0.92% VDD, 0.98% VSS (own check); sign-off reads 6.09% on VDD and 6.32% on VSS at the top: **tool row** | sign-off of slice run 29, `make ir-top` |
-| slice outline | die at most 43,694 um2 (locked at RTL freeze) | 195.21 x 223.83 um, 43,693.9 um2 | sign-off of slice run 29 |
+| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.30% (sign-off); top 0.92% VDD, 0.98% VSS (own check); sign-off reads 6.09% on VDD and 6.32% on VSS at the top: **tool row** | sign-off of slice run 30, `make ir-top` |
+| slice outline | die at most 43,694 um2 (locked at RTL freeze) | 195.21 x 223.83 um, 43,693.9 um2 | sign-off of slice run 30 |
 | slice utilization | 54% planned at synthesis | 57.43% after the tree and repair | `make slice-utilization` |
-| slice cells | requirements' estimate 26,000; corrected plan 51,680 (specification, section 12.4); locked limit 52,000 | 53,122 at synthesis (52,922 logic), 59,242 placed, 685 hold buffers | sign-off of slice run 29 |
-| top's own cells | requirements' estimate 12,000; corrected plan 16,750 (specification, section 12.4); locked limit 24,000 | 17,671 at synthesis (17,667 logic), 26,226 routed, 1,173 hold buffers | sign-off of top run R36 |
-| coverage | 90% of lines and branches | slice 99.37% / 99.25%, top 99.51% / 99.47% | sign-off of slice run 29 and top run R36 |
-| bus plan against the routed top | every item, cycle count equal to the bench's latency | 445 of 447 items; REQ.5 and RST.1 have more repeaters than planned: **open**; cycle count 15 = bench | `make bus-plan` |
+| slice cells | requirements' estimate 26,000; corrected plan 51,680 (specification, section 12.4); locked limit 52,000 | 53,122 at synthesis (52,922 logic), 59,242 placed, 685 hold buffers | sign-off of slice run 30 |
+| top's own cells | requirements' estimate 12,000; corrected plan 16,750 (specification, section 12.4); locked limit 24,000 | 17,671 at synthesis (17,667 logic), 26,226 routed, 1,173 hold buffers | sign-off of top run R37 |
+| coverage | 90% of lines and branches | slice 99.37% / 99.25%, top 99.51% / 99.47% | sign-off of slice run 30 and top run R37 |
+| mutants | over all modules and in control logic: top 26 of 30 and 14 of 20, slice 85% and 70% | slice 26 of 30 and 16 of 20; top 25 of 30: **open**, and 16 of 20 | sign-off of slice run 30 and top run R37 |
+| bus plan against the routed top | every item, cycle count equal to the bench's latency | 447 of 447 items; cycle count 15 = bench | `make bus-plan` |
 
 The IR-drop figures are conservative, because the slice's sign-off, whose
 power the top's own check also takes for each slice, adds the locked SRAM
 power of 1.5 mW a macro on top of each SRAM's own Liberty power, where the
 requirements take 1.5 mW per macro.
-
-## Status
-
-**The design is not signed off.** The slice's sign-off ends SIGNOFF OPEN
-with mutants its only open check, and the top's ends SIGNOFF OPEN with mutants, ir (its `tool:` rows), levels (the slice is OPEN) and goals (throughput) open; DRC, LVS, slack in every mode and corner and the other checks pass; the
-open items are listed below and in `signoff/pending`. Release 1.0 is not
-declared: `signoff run --release` was not run at either level in this
-session.
 
 RTL freeze was declared at commit a8e12e4. Since then the spine and slice
 RTL changed once, for the sustained throughput goal (the early verdict,
@@ -87,7 +92,7 @@ Other targets:
 | `make cts-top route-top final-top views-top` | top clock trunk and trees, routing with its repair on the routed wires, GDS and views |
 | `make early-top`    | early sign-off of the top on its synthesized netlist       |
 | `make handoff`      | both levels from a clean checkout to GDS, every hand-off view into `build/handoff/` with a manifest, and a read-back of each view |
-| `make signoff`      | both levels from a clean checkout to GDS, `signoff run` at each level, then every check below |
+| `make signoff`      | both levels from a clean checkout to GDS, `signoff run --record` at each level (with `RELEASE=1`, `signoff run --release`), then every check below |
 | `make scan-shift-slice`, `make scan-shift-top` | scan shift simulation through every chain |
 | `make four-state`   | four-state reset simulation of the top                     |
 | `make flat-timing`  | flat timing of the top with all eight slice netlists and their SPEF, func and shift, SS and FF |
@@ -109,9 +114,9 @@ removed from the result stage or the slice engine; the power ratio on a
 top netlist without the top module; the top's IR drop on top run R24
 (2.26%, before the M8 and M9 straps were halved in pitch); the threshold share on a netlist with every RVT cell made
 SLVT (64.62%) and on a netlist of unknown cells; the utilization on a DEF
-without components; the bus plan on top run R31 (33 items fail against
-the derived plan: M3 runs where it names upper layers, and rows of delay
-cells beyond the derived count); the report excerpt on a report without
+without components; the bus plan on top run R31, built before the
+early verdict and before the buses were held to their layers (46 items
+fail: M3 long runs, and the stations that the early verdict added); the report excerpt on a report without
 checks; flat timing on a top netlist without the top module, and on an
 event budget of 400 ps (port setup -53.8 ps); the hand-off read-back on a
 truncated LEF, Liberty view, SPEF and GDS, and on a mode constraint that
@@ -139,22 +144,24 @@ Every miss stands in `signoff/pending` with its figure and cause.
   section 5.7) are specified and reviewed but not built; a replay of them on
   the measured verdicts gives about 1.5 lost cycles more to gain, so they
   alone may not reach 0.9. See `runs/throughput.rst`.
-- Mutants (function), both levels: the top catches 25 of 30 (bar 26) and
-  the slice 24 of 30 (bar 85%); control mutants pass at both. The proofs
-  that would settle survivors as equivalent are stopped for memory (the
-  proof tool is killed at about 32 GB). `runs/mutants.rst` works out why
-  the top's survivors of the earlier draw cannot be seen at the ports; the
-  slice's survivors 0, 15, 17 and 29 of the new draw were not traced.
-- Static IR drop at the top (`tool:` rows): sign-off reads 6.09% on VDD and 6.32% on VSS because
-  its solver joins each slice's whole current to the slice's pins at one
-  height; the grid meets every pin through 756 vias a slice, and
-  `make ir-top`, which spreads the current along the pins, reads
-  0.92% VDD, 0.98% VSS. See `runs/top_ir.rst`.
-- Bus plan (own row): 445 of 447 items pass on top run R36. REQ.5 (the request hop to the far station) has 3 to 10 repeaters against 2 to 9 planned, the timing repair having buffered that 629 um hop more densely than the delay-optimal spacing the plan derives from, and RST.1 (the spine reset into the near station) has 5 against 0 to 4. The cycle count, 15, equals the bench's latency.
+- Mutants at the top (function): 25 of 30 over all modules (bar 26). The
+  five survivors cannot be seen at the ports, as `runs/mutants.rst` works
+  out for each bit. The sign-off's proofs that would replace them run two
+  at a time and need more than 23 GB each, and the kernel stopped both on
+  this machine's 47 GB, also with the check run alone.
+- Static IR drop at the top (`tool:` rows): sign-off reads 6.09% on VDD
+  and 6.32% on VSS because its solver joins each slice's whole current to
+  the slice's pins at one height; the grid meets every pin through 756 vias
+  a slice, and `make ir-top`, which spreads the current along the pins,
+  reads 0.92% VDD, 0.98% VSS. Tried again with sign-off 1.6d on R36, with
+  the same figures. See `runs/top_ir.rst`.
+- Weaknesses found and left as they are: the slice's free-context encoder
+  hands out contexts 0 to 7 of the 12 (`runs/mutants.rst`), which costs
+  performance only; under the views' constraints, with no driving cell,
+  the top reads hold -36.2 ps at SS on `ev_data` with an ideal input edge
+  (integration notes, section 10).
 - Hold buffers: the slice's fell from 1,932 to 685 by stitching the scan
   chains by clock leaf, and the top's from 2,353 to 1,173 by taking the
   spine buses' surplus delay cells off; the rest of the top's are the
   router's padding for coupling on the long spine buses and the port
   paths' unshared clock latency. See `runs/hold_buffers.rst`.
-- Release 1.0 is not declared: `signoff run --release` was not run, and the
-  items above are open.
