@@ -444,3 +444,39 @@ The release sign-off of slice run 30 (commit afabe90), run after the top's
 layout, then measured 26 of 30 over all modules, with 8 and 30 proved
 equivalent, and 16 of 20 in control logic, and the top's release sign-off
 of run R37 25 of 30 and 16 of 20, its proofs again stopped by the kernel.
+
+Top, proofs out of memory
+=========================
+
+In the release sign-off of top run R37 the mutants check noted, for both of
+its proof runs, that the survivors were not tried: ``yosys exited with -9``,
+the kernel's stop for memory. The proof's input
+(``mutants/proofs/proof.json`` of that run, 77 MB) is one flattened module
+of 53,282 cells, 3,760 of them memory read ports. 3,248 of those read the
+slice engine's stage array (``stage_t s [1:10]``, ten entries of 1,031 bits)
+at fixed indices, 406 in each slice. The proof's command line
+(``proofs/proof.log.cmd``) maps the memories and then every cell to gates
+before the first pass that folds constants, and R37's proof log ends in the
+mapping to gates.
+
+That command line was run by hand, alone on the otherwise idle machine, on
+R37's proof input in a folder of its own, with its resident memory read
+every 5 s:
+
+============ ==================
+Time         Resident memory
+============ ==================
+0 min 30 s   2.5 GB
+5 min 10 s   29.0 GB
+8 min 15 s   42.2 GB, stopped
+============ ==================
+
+It was still growing at about 3.6 GB a minute when it was stopped at 42 GB
+(the machine has 47 GB), and had written no output. The proofs cannot run
+on this machine even alone, so sign-off cannot replace a survivor that
+changes no output, and the row ``umq_top:mutants:all`` is a ``tool:`` row
+with this evidence. The slice's proofs read one slice's 406 ports and finish
+at about 9.4 GB.
+
+The RTL was not changed for this: the stage array is the design's pipeline
+register, and recoding it would move the draw.

@@ -116,3 +116,15 @@ those of R36's own sign-off:
 
 The ``tool:`` rows stay. ``make ir-top`` read 0.92% on VDD and 0.98% on VSS
 on the same database.
+
+The check was run once more with sign-off 1.6d on the layout of the
+release run R37 (commit afabe90, DEF identical to R36's), again by
+``signoff run signoff/umq_top.toml --only ir`` in a folder of its own
+(590 s). The lines are unchanged:
+
+::
+
+   fail drop/VDD: 6.0874 % (at most 1.5), 42.6 mV at u_slice_0 (100.218, 135.682)
+   fail drop/VSS: 6.3156 % (at most 1.5), 44.2 mV at u_slice_1 (332.67, 135.668)
+
+The ``tool:`` rows stay.
