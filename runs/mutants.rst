@@ -479,4 +479,4 @@ with this evidence. The slice's proofs read one slice's 406 ports and finish
 at about 9.4 GB.
 
 The RTL was not changed for this: the stage array is the design's pipeline
-register, and recoding it would move the draw.
+register, and the design is not changed to remove a survivor.
