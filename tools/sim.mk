@@ -70,3 +70,16 @@ four-state:
 	  $(addprefix --replace ,$(FOUR_STATE_REPLACE)) --out $(FOUR_STATE_OUT)
 	$(call run_simulation,$(SIM_RTL),$(FOUR_STATE_OUT),four_state_tb,--seed $(FOUR_STATE_SEED))
 	python3 scripts/four_state.py check --out $(FOUR_STATE_OUT)
+
+# ---------------------------------------------------------------------------
+# Mutant comparison: every output of the top, with and without each mutant
+# ---------------------------------------------------------------------------
+MUTANT_DIFF_OUT  ?= $(BUILD)/mutant_diff
+MUTANT_DIFF_LIST ?= tests/mutants/top_survivors.toml
+MUTANT_DIFF_ONLY ?=
+SIM_VERILATE     := $(SIM_EXE) verilate
+
+.PHONY: mutant-diff
+mutant-diff:
+	python3 scripts/mutant_diff.py --design design.json --list $(MUTANT_DIFF_LIST) \
+	  --out $(MUTANT_DIFF_OUT) --verilate "$(SIM_VERILATE)" $(addprefix --only ,$(MUTANT_DIFF_ONLY))
