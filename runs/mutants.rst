@@ -480,3 +480,44 @@ at about 9.4 GB.
 
 The RTL was not changed for this: the stage array is the design's pipeline
 register, and the design is not changed to remove a survivor.
+
+Own comparison standing in
+--------------------------
+
+``make mutant-diff`` stands in for the proofs at the top
+(``scripts/mutant_diff.py``, with ``tests/mutants/top_survivors.toml``). Each
+of the five survivors is written as one edit of a copy of the RTL, read from
+the place and change in sign-off's ``mutants.csv`` and from the mutated
+design that sign-off wrote. Where the survivor sits in one slice, the
+slice's modules are copied under new names and only that instance takes the
+copy. The bench is built for the design and for each mutant with a monitor
+(``tb/perf/umq_port_trace.sv``) bound into ``umq_top``, which writes every
+output of the top, sampled at the falling edge of its clock, whenever it
+changes. Every run of the bench is repeated from two start states (all ones,
+as sign-off's mutant runs start, and random), and each mutant's trace is
+compared with the design's, valid or not. A sixth entry, mutant 1 of the
+same draw (caught by the bench), must differ, so that a comparison that sees
+nothing fails.
+
+The run at commit 76caea3, on the RTL of release 1.0, took 12 minutes:
+
+=========== ======================================= ====================
+Mutant      Outputs that differ                     Bench
+=========== ======================================= ====================
+4           in none of 24 runs                      every run passes
+10          in none of 24 runs                      every run passes
+23          in none of 24 runs                      every run passes
+26          in none of 24 runs                      every run passes
+27          in none of 24 runs                      every run passes
+1 (caught)  in 14 of 24 runs, first in the          fails in the same 14
+            sustained run at cycle 718 (res_data)
+=========== ======================================= ====================
+
+The check ends ``MUTANT DIFF PASS``. With mutant 1 listed as ``same`` it
+ends ``MUTANT DIFF FAIL`` (``outputs differs, expected same``). The
+comparison is a simulation over the bench's stimulus, not a proof: it shows
+that no run brings a survivor's change to any output in any cycle, and it
+cannot show that no input sequence does. The edit for 27 is the traced form
+of the mutant (the source bit forced to 0 where the final issue waits for
+probes in flight); the other four edits are the mutants as sign-off states
+them.

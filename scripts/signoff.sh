@@ -44,6 +44,7 @@ step flat_timing   make flat-timing
 step vt_share      make vt-share
 step utilization   make slice-utilization
 step power_ratio   make power-ratio
+step mutant_diff   make mutant-diff
 
 step signoff_top   signoff run signoff/umq_top.toml "${verdict_args[@]}"
 step ir_top        make ir-top

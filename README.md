@@ -52,7 +52,7 @@ Runs are recorded in [runs/](runs/README.md).
 | slice cells | requirements' estimate 26,000; corrected plan 51,680 (specification, section 12.4); locked limit 52,000 | 53,122 at synthesis (52,922 logic), 59,242 placed, 685 hold buffers | sign-off of slice run 30 |
 | top's own cells | requirements' estimate 12,000; corrected plan 16,750 (specification, section 12.4); locked limit 24,000 | 17,671 at synthesis (17,667 logic), 26,226 routed, 1,173 hold buffers | sign-off of top run R37 |
 | coverage | 90% of lines and branches | slice 99.37% / 99.25%, top 99.51% / 99.47% | sign-off of slice run 30 and top run R37 |
-| mutants | over all modules and in control logic: top 26 of 30 and 14 of 20, slice 85% and 70% | slice 26 of 30 and 16 of 20; top 25 of 30: **open**, and 16 of 20 | sign-off of slice run 30 and top run R37 |
+| mutants | over all modules and in control logic: top 26 of 30 and 14 of 20, slice 85% and 70% | slice 26 of 30 and 16 of 20; top 25 of 30: **tool row** (proofs out of memory; `make mutant-diff` stands in), and 16 of 20 | sign-off of slice run 30 and top run R37 |
 | bus plan against the routed top | every item, cycle count equal to the bench's latency | 447 of 447 items; cycle count 15 = bench | `make bus-plan` |
 
 The IR-drop figures are conservative, because the slice's sign-off, whose
@@ -101,6 +101,7 @@ Other targets:
 | `make slice-utilization` | utilization of the routed slice                       |
 | `make ir-top`       | static IR drop of the top, each slice's current spread over its supply pins |
 | `make bus-plan`     | the routed top against the bus plan, and its cycle count against the bench |
+| `make mutant-diff`  | every output of the top in every cycle of every bench run, with each of the top's surviving mutants against the design |
 | `make model`        | the two Murphi models (outside CI; installs rumur)         |
 
 Each slice layout stage reruns only when the content of its inputs
@@ -121,7 +122,8 @@ checks; flat timing on a top netlist without the top module, and on an
 event budget of 400 ps (port setup -53.8 ps); the hand-off read-back on a
 truncated LEF, Liberty view, SPEF and GDS, and on a mode constraint that
 names a missing port; the cell breakdown on a renamed register, a netlist
-of another WALKS and an empty file.
+of another WALKS and an empty file; the mutant comparison on a caught
+mutant listed as unchanged.
 
 ## Tools
 
@@ -144,11 +146,15 @@ Every miss stands in `signoff/pending` with its figure and cause.
   section 5.7) are specified and reviewed but not built; a replay of them on
   the measured verdicts gives about 1.5 lost cycles more to gain, so they
   alone may not reach 0.9. See `runs/throughput.rst`.
-- Mutants at the top (function): 25 of 30 over all modules (bar 26). The
-  five survivors cannot be seen at the ports, as `runs/mutants.rst` works
-  out for each bit. The sign-off's proofs that would replace them run two
-  at a time and need more than 23 GB each, and the kernel stopped both on
-  this machine's 47 GB, also with the check run alone.
+- Mutants at the top (function, `tool:` row): 25 of 30 over all modules
+  (bar 26). The five survivors cannot be seen at the ports, as
+  `runs/mutants.rst` works out for each bit. Sign-off cannot run the proofs
+  that would replace them on this machine: its proof conversion, run alone
+  by hand on the release run's input, passed 42 GB in 8 minutes, still
+  growing (the machine has 47 GB), and in sign-off the kernel stops both
+  proof runs. `make mutant-diff` stands in: with each survivor, no output
+  of the top differs in any cycle of the 24 bench runs, while a caught
+  mutant differs in 14. It is a simulation, not a proof.
 - Static IR drop at the top (`tool:` rows): sign-off reads 6.09% on VDD
   and 6.32% on VSS because its solver joins each slice's whole current to
   the slice's pins at one height; the grid meets every pin through 756 vias
