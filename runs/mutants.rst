@@ -499,7 +499,8 @@ compared with the design's, valid or not. A sixth entry, mutant 1 of the
 same draw (caught by the bench), must differ, so that a comparison that sees
 nothing fails.
 
-The run at commit 76caea3, on the RTL of release 1.0, took 12 minutes:
+The run at commit 3ed63dc, whose RTL is that of release 1.0, took 17
+minutes beside the top's sign-off (12 minutes alone):
 
 =========== ======================================= ====================
 Mutant      Outputs that differ                     Bench
