@@ -90,13 +90,49 @@ written from, with no driving cell, the top's netlist reads a hold slack
 of -36.2 ps at SS, from ``ev_data[9]`` with an ideal input edge, as traced
 in the integration notes (section 10).
 
-4. Not run
-==========
+4. Normal sign-off of the release's design
+==========================================
 
-No normal sign-off (``signoff run --record``) was run on this build. The
-record check compared its figures with those of the run of commit
-f7cc748, and every one agreed. The release report marks each failing item
-of the top with its pending row, so a normal run would end SIGNOFF OPEN.
+``make signoff`` (normal bars, ``signoff run --record``) was then run once
+as one command on a fresh clone of commit 76caea3, with ``build/`` empty.
+That commit differs from afabe90 only in records and in the pending text of
+the top's mutants row. It built slice run 31 and top run R38 in 157
+minutes and ended 13 passed, 0 failed. Both DEF files are identical (md5)
+to those of slice run 30 and top run R37, and the record check wrote the
+same figures into ``runs/signoff.csv``, which did not change.
+
+==================== ========= ==========================================
+Step                 Outcome   Figures
+==================== ========= ==========================================
+slice layout         pass      306 s
+top layout           pass      518 s
+slice sign-off       PASS      28 checks pass; setup +19.6 ps SS, hold +12.8 ps FF; IR 0.30%; mutants 26 of 30 (2 proved equivalent) and 16 of 20
+scan shift, slice    pass      2 chains, 11,866 flops
+scan shift, top      pass      18 chains, 102,789 flops
+four-state reset     pass
+flat timing          pass      setup +12.3 ps (func SS), hold +10.6 ps (FF); ports setup +23.9 ps, hold +13.2 ps
+SLVT share           pass      slice 0%, top 19.06%
+slice utilization    pass      57.43%
+power ratio          pass      1.22%
+top sign-off         OPEN      26 checks pass; mutants (25 of 30), ir (6.09% / 6.32%) and goals (0.765) open, each under its row in signoff/pending; 528.3 mW
+top IR drop (own)    pass      0.92% VDD, 0.98% VSS
+bus plan             pass      447 of 447 items
+==================== ========= ==========================================
+
+The slice ends ``SIGNOFF PASS umq_slice`` and the top ``SIGNOFF OPEN
+umq_top``: every item that fails at the top stands in signoff/pending.
+Setup at the top is +17.8 ps (func SS) and hold +6.6 ps (FF). In this run
+the slice's proof run was stopped for memory (the kernel killed it at
+8.7 GB resident while the other proof run of the slice stood beside it,
+with nothing of the project's running), and the check noted that the
+survivors were not tried for equivalence. It still reported 2 others
+proved equivalent and 26 of 30 over all modules, as in the release run.
+How it reached those two after the stop was not traced. The
+top's proofs were stopped as before (runs/mutants.rst).
+
+The own mutant comparison (``make mutant-diff``) was added to
+``make signoff`` after this run and was run on its own at commit 3ed63dc
+(runs/mutants.rst): MUTANT DIFF PASS.
 
 5. Earlier run
 ==============

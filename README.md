@@ -34,7 +34,12 @@ routed database.
 
 ## Targets and results
 
-Every figure below comes from that run unless the row names another.
+Every figure below comes from that run unless the row names another. A
+normal `make signoff` of commit 76caea3 (slice run 31, top run R38, DEFs
+identical) gave the same figures, 13 of 13 steps passing, with SIGNOFF PASS
+at the slice and SIGNOFF OPEN at the top, where every open item stands in
+`signoff/pending` ([runs/final_signoff.rst](runs/final_signoff.rst),
+section 4).
 Runs are recorded in [runs/](runs/README.md).
 
 | target | limit | measured | run |
@@ -159,8 +164,8 @@ Every miss stands in `signoff/pending` with its figure and cause.
   and 6.32% on VSS because its solver joins each slice's whole current to
   the slice's pins at one height; the grid meets every pin through 756 vias
   a slice, and `make ir-top`, which spreads the current along the pins,
-  reads 0.92% VDD, 0.98% VSS. Tried again with sign-off 1.6d on R36, with
-  the same figures. See `runs/top_ir.rst`.
+  reads 0.92% VDD, 0.98% VSS. Tried again with sign-off 1.6d on R36 and on
+  R37, with the same figures. See `runs/top_ir.rst`.
 - Weaknesses found and left as they are: the slice's free-context encoder
   hands out contexts 0 to 7 of the 12 (`runs/mutants.rst`), which costs
   performance only; under the views' constraints, with no driving cell,

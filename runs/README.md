@@ -51,6 +51,8 @@ were routed from one placement and clock tree of the flow of R31.
 | top R36 | umq_top | routed, GDS, full sign-off (`make signoff`) | +17.8 (sign-off) | 0 | +6.6 FF | - | 0 (deck) | 1,173 hold buffers, 19.06% SLVT | f7cc748, on slice run 29; SIGNOFF OPEN (mutants, ir tool rows, levels, goals) |
 | slice 30 | umq_slice | routed, GDS, full release sign-off (`make signoff RELEASE=1`) | +19.6 (sign-off) | 0 | +12.8 FF | - | 0 (deck) | 59,242 placed, 685 hold buffers, 0% SLVT, 57.43% | afabe90, release 1.0, DEF identical to slice run 29; **SIGNOFF PASS** at the release bars |
 | top R37 | umq_top | routed, GDS, full release sign-off (`make signoff RELEASE=1`) | +17.8 (sign-off) | 0 | +6.6 FF | - | 0 (deck) | 1,173 hold buffers, 19.06% SLVT | afabe90, release 1.0, DEF identical to R36, on slice run 30; release FAIL on mutants, ir (tool rows) and goals, each item pending; bus plan 447 of 447 |
+| slice 31 | umq_slice | routed, GDS, full sign-off (`make signoff`) | +19.6 (sign-off) | 0 | +12.8 FF | - | 0 (deck) | 59,242 placed, 685 hold buffers | 76caea3, DEF identical to slice run 30; **SIGNOFF PASS** |
+| top R38 | umq_top | routed, GDS, full sign-off (`make signoff`) | +17.8 (sign-off) | 0 | +6.6 FF | - | 0 (deck) | 1,173 hold buffers, 19.06% SLVT | 76caea3, DEF identical to R37, on slice run 31; SIGNOFF OPEN on mutants (tool row), ir (tool rows) and goals, each item pending; 13 of 13 steps pass |
 | E1 | both | synthesis | -4 slice, +1 top (synthesis estimate) | - | - | - | - | 53,132 slice and 17,622 top own cells (52,715 and 18,006 for RTL 85920c6 in the same session) | RTL 5dec212, early verdict; top against slice run 25's views with the rsp_any pin added by hand; see throughput.rst |
 | slice E1 | umq_slice | detailed placement + repair (`make ci-flow`) | +25.5 | 0 | +13.1 | - | not run | 57,480 placed cells; floorplan check held, netlist proved equal to the RTL | RTL 5dec212, the early verdict's rsp_any pin |
 
