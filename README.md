@@ -170,7 +170,11 @@ Every miss stands in `signoff/pending` with its figure and cause.
   hands out contexts 0 to 7 of the 12 (`runs/mutants.rst`), which costs
   performance only; under the views' constraints, with no driving cell,
   the top reads hold -36.2 ps at SS on `ev_data` with an ideal input edge
-  (integration notes, section 10).
+  (integration notes, section 10); the slice's mutants row (26 of 30, at
+  its bar) rests on sign-off's equivalence proofs, and in the run of slice
+  run 31 the kernel stopped one of its proof runs for memory, although the
+  check still reported the two proved mutants (runs/final_signoff.rst,
+  section 4).
 - Hold buffers: the slice's fell from 1,932 to 685 by stitching the scan
   chains by clock leaf, and the top's from 2,353 to 1,173 by taking the
   spine buses' surplus delay cells off; the rest of the top's are the
