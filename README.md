@@ -85,6 +85,15 @@ through global placement with its floorplan check, equivalence and early
 sign-off, and the top's early sign-off on its synthesized netlist. It ends
 with a line `N passed, N failed`.
 
+Resources, as measured on the 15-core, 47 GB build machine: `make ci`
+took 29.5 minutes and left 3.5 GB in `build/` (a clean clone of commit
+e519108 with an empty HOME). `make signoff` took 157 minutes and left
+16 GB in `build/` (slice run 31, top run R38; the release run, 139
+minutes and 17 GB); its mutant proofs took the machine's memory to about
+45 GB. A disk that fills stops a layout stage part way: one CI run
+failed so, at the copy of the slice's routed database with 2.2 GB left on
+the disk, and the same commit passed once old build folders were removed.
+
 Other targets:
 
 | target              | what it does                                              |
