@@ -11,15 +11,22 @@ module umq_slice_first #(
   output logic [IW-1:0] index
 );
 
-  logic [N-1:0]  level_found;
-  logic [IW-1:0] level_index [N];
+  // The tree halves a power of two, so a shorter vector is padded with
+  // clear bits; halving an odd width would drop its last input.
+  localparam int WIDTH = 2 ** IW;
+
+  logic [WIDTH-1:0]  padded;
+  logic [WIDTH-1:0]  level_found;
+  logic [IW-1:0]     level_index [WIDTH];
+
+  assign padded = WIDTH'(bits);
 
   always_comb begin
-    for (int i = 0; i < N; i++) begin
-      level_found[i] = bits[i];
+    for (int i = 0; i < WIDTH; i++) begin
+      level_found[i] = padded[i];
       level_index[i] = IW'(i);
     end
-    for (int width = N; width > 1; width = width / 2) begin
+    for (int width = WIDTH; width > 1; width = width / 2) begin
       for (int i = 0; i < width / 2; i++) begin
         level_index[i] = level_found[2*i] ? level_index[2*i] : level_index[2*i+1];
         level_found[i] = level_found[2*i] | level_found[2*i+1];
