@@ -398,8 +398,10 @@ module umq_slice_engine #(
   // State
   // ------------------------------------------------------------------------
 
-  stage_t s [1:10];
-  stage_t n [1:10];
+  // Packed, so that the stages are plain registers to every tool, not a
+  // ten-entry memory read at fixed indices.
+  stage_t [10:1] s;
+  stage_t [10:1] n;
 
   logic [WALKS-1:0]  context_used;
   logic [WALKS-1:0]  context_lock;
@@ -412,13 +414,13 @@ module umq_slice_engine #(
 
   assign context_insert_wide = (2**CW)'(context_insert);
   assign finish_insert       = context_insert_wide[s[7].context_index];
-  logic [8:0]        context_source [WALKS];
+  logic [WALKS-1:0][8:0] context_source;
 
   // Passes waiting to issue, in walk order, and the held any-source candidate
   localparam int QUEUE = 4;
-  context_t          queue_desc [QUEUE];
-  logic [CW-1:0]     queue_context [QUEUE];
-  logic [8:0]        queue_source [QUEUE];
+  context_t [QUEUE-1:0]       queue_desc;
+  logic [QUEUE-1:0][CW-1:0]   queue_context;
+  logic [QUEUE-1:0][8:0]      queue_source;
   logic [1:0]        queue_write;
   logic [1:0]        queue_read;
   logic [2:0]        queue_count;
@@ -447,8 +449,8 @@ module umq_slice_engine #(
   logic              hold_oldest;
   logic [75:0]       hold_reply;
 
-  logic [15:0]  leaf_valid [64];
-  logic [3:0]   leaf_oldest [64];
+  logic [63:0][15:0] leaf_valid;
+  logic [63:0][3:0]  leaf_oldest;
 
   logic [4:1][63:0] level_free;
   logic [255:0]     header_free;

@@ -19,7 +19,7 @@ module umq_slice_intake #(
   output logic             occupied
 );
 
-  logic [WIDTH-1:0] entry [8];
+  logic [7:0][WIDTH-1:0] entry;
   logic [2:0]       write_pointer;
   logic [2:0]       issue_pointer;
   logic [3:0]       held;

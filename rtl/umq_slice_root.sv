@@ -77,10 +77,10 @@ module umq_slice_root (
     return result;
   endfunction
 
-  logic [23:0]  node_stamp [64];
-  logic [2:0]   node_child [64];
+  logic [63:0][23:0] node_stamp;
+  logic [63:0][2:0]  node_child;
   pick_t [7:0]  group_best;
-  logic [2:0]   group_child [8];
+  logic [7:0][2:0]   group_child;
 
   logic         capture_valid;
   logic         capture_shadow;
@@ -96,8 +96,8 @@ module umq_slice_root (
   logic         top_pending;
   logic         top_shadow;
   pick_t [7:0]  top_input;
-  logic [2:0]   top_members [8];
-  logic [2:0]   top_children [8];
+  logic [7:0][2:0]   top_members;
+  logic [7:0][2:0]   top_children;
 
   logic         shadow_live;
   logic [5:0]   shadow_node;
