@@ -24,10 +24,11 @@ that finish the stamp chain and file the result. Each stage reads its macro
 in one cycle, and the read data selects the next macro's address in the
 following cycle. The same pipeline carries the passes that write the trie
 after a walk: a rewrite pass for a removal, a write pass for an insert and
-fix passes that change chain pointers in HDR. A pass is issued at most every
-second cycle, so each stage owns its macro for two consecutive cycles, the
-first to read and the second to write. A read-modify-write therefore always
-reads the latest word and needs no forwarding.
+fix passes that change chain pointers in HDR. Each stage owns its macro for
+two consecutive cycles, the first to read and the second to write (or, in
+HDR, for a second access). A pass may issue in the cycle after another only
+where it reads no macro that the other uses in its second cycle (4.4), so a
+read-modify-write always reads the latest word and needs no forwarding.
 
 The blocks of the slice are listed below.
 
@@ -284,6 +285,33 @@ issue slot goes, in this order, to the rewrite of a committed candidate, to
 the pass at the head of the queue, and to the next request. A request starts
 only while the queue has room for every walk in flight.
 
+A pass issued in cycle t uses SRC in stages 1 and 2, tag level n in stages
+n+1 and n+2, and HDR in stages 6 and 7, so a pass issued in cycle t+1 reaches
+each macro's first stage in the cycle in which the earlier pass is in that
+macro's second stage. The two collide only if the earlier pass uses a macro
+in its second stage that the later one reads in its first. The uses of each
+pass are listed below.
+
+============== ============================== ==================================
+Pass           First stage (read)             Second stage (write, or HDR read)
+============== ============================== ==================================
+walk           every macro                    HDR
+probe          every macro                    every macro
+rewrite        each level it rewrites; HDR    the same
+               when the successor exists
+insert write   the parent of the first new    the parent and every new level;
+               level; T4 for a new chain      T4 unless the chain exists; HDR
+               under an existing T4 node;     when the chain exists
+               HDR when the chain exists
+fix            HDR                            HDR
+============== ============================== ==================================
+
+The next pass issues in the cycle after a pass whenever the two do not
+collide. A walk, which reads every macro, therefore follows only an issue
+whose second stage is idle, and a probe blocks the next cycle, so a search
+keeps its pace of 16 cycles per SRC node. A rewrite or insert write pass
+without HDR can follow a walk at once.
+
 5. Hazards
 ==========
 
@@ -320,9 +348,12 @@ node and child, and only when the root has settled. An any-source receive
 also waits while another any-source walk is in flight, and while a
 candidate is held, unless it is answered with two offers (5.7), so at most
 two offers are held. In stage 2 the chosen source is
-checked against the locks. If another context holds it, the walk is dropped
-and the request waits at the head of the queue until that lock is released,
-then starts again from the root. No younger request starts while such a walk
+checked against the locks, and against a pass in stage 1 on the same
+source: a last pass that issued in the cycle after the walk has released
+its lock and not yet written anything. If another context holds the source,
+or such a pass is in stage 1, the walk is dropped and the request waits at
+the head of the queue until that lock is released, then starts again from
+the root. No younger request starts while such a walk
 is in stages 1 and 2. Locked sources may show stamps older than the truth,
 never younger, and an insert in flight only adds a stamp younger than every
 stored header, so a walk that reaches an unlocked source has found the

@@ -456,7 +456,9 @@ module umq_slice_engine #(
   logic [255:0]     header_free;
   logic [8:0]       live_count;
 
-  logic         issued;
+  // Macros that the pass issued in the last cycle uses in its second cycle
+  // (bit 0 SRC, 1 to 4 T1 to T4, 5 HDR)
+  logic [5:0]   issued_second;
   logic         retry_wait;
   logic [8:0]   retry_source;
 
@@ -682,6 +684,11 @@ module umq_slice_engine #(
         check_locked = 1'b1;
       end
     end
+    // A last pass issued in the cycle after the walk has released its lock
+    // but not yet written anything.
+    if (s[1].valid & (s[1].pass != PASS_WALK) & (s[1].pass != PASS_PROBE) & (s[1].source == s[2].source)) begin
+      check_locked = 1'b1;
+    end
 
     pipeline_empty   = 1'b1;
     probes_in_flight = 1'b0;
@@ -740,6 +747,51 @@ module umq_slice_engine #(
   assign pass_desc    = pass_urgent ? hold_desc : queue_desc[queue_read];
   assign pass_source  = pass_urgent ? hold_source : queue_source[queue_read];
   assign pass_second  = ~pass_urgent & queue_second;
+
+  // Macro use of the next pass. A stage reads its macro in one cycle and
+  // writes it in the next, so a pass may follow the last one by a single
+  // cycle only where it reads no macro that the last one is writing.
+  localparam logic [5:0] USE_HDR = 6'b100000;
+  localparam logic [5:0] USE_ALL = 6'b111111;
+
+  logic [5:0] pass_first_use;
+  logic [5:0] pass_second_use;
+  logic       pass_blocked;
+
+  always_comb begin
+    fix_t fix;
+    fix             = fix_of(pass_desc, pass_second);
+    pass_first_use  = '0;
+    pass_second_use = '0;
+    if (pass_second | (pass_desc.mode == MODE_FIX)) begin
+      pass_first_use[5]  = fix.active;
+      pass_second_use[5] = fix.active;
+    end else if (pass_desc.mode == MODE_REMOVE) begin
+      pass_first_use[0]  = pass_desc.changes[0];
+      pass_second_use[0] = pass_desc.changes[0];
+      for (int level = 1; level <= 4; level++) begin
+        pass_first_use[level]  = pass_desc.renewed[level].valid & pass_desc.changes[level];
+        pass_second_use[level] = pass_desc.renewed[level].valid & pass_desc.changes[level];
+      end
+      pass_first_use[5]  = fix.active;
+      pass_second_use[5] = fix.active;
+    end else begin
+      // Insert: the parent of the first new level is read and written, new
+      // nodes are written whole, and the chain's tail is read and written.
+      pass_first_use[0]  = (pass_desc.new_from == 3'd1);
+      pass_second_use[0] = (pass_desc.new_from == 3'd1);
+      for (int level = 1; level <= 3; level++) begin
+        pass_first_use[level]  = (pass_desc.new_from == 3'(level + 1));
+        pass_second_use[level] = (pass_desc.new_from <= 3'(level + 1));
+      end
+      pass_first_use[4]  = (pass_desc.new_from == 3'd5);
+      pass_second_use[4] = (pass_desc.new_from <= 3'd4) | ~pass_desc.chain;
+      pass_first_use[5]  = fix.active;
+      pass_second_use[5] = fix.active;
+    end
+  end
+
+  assign pass_blocked = |(pass_first_use & issued_second);
 
   // Walks in flight may each need a queue entry at stage 10, so a walk
   // starts only while the queue has room for all of them.
@@ -819,29 +871,33 @@ module umq_slice_engine #(
       issue.child[level] = head_tag[4*(4-level) +: 4];
     end
 
-    if (!issued) begin
-      if (search_state == SEARCH_PROBE) begin
+    // A walk reads every macro and a probe keeps the search's pace of one
+    // every second cycle, so neither follows a pass that is still writing.
+    if (search_state == SEARCH_PROBE) begin
+      if (issued_second == '0) begin
         issue.valid  = 1'b1;
         issue.pass   = PASS_PROBE;
         issue.source = {search_node, search_child};
         search_next  = 1'b1;
-      end else if (search_state == SEARCH_DRAIN) begin
-        if (!probes_in_flight) begin
-          issue.valid      = 1'b1;
-          issue.any_source = 1'b1;
-          if (best_valid) begin
-            issue.op     = WALK_FINAL;
-            issue.source = best_source;
-          end else begin
-            issue.op        = WALK_NONE;
-            issue.none_kind = KIND_NO_MATCH;
-            issue.miss      = 1'b1;
-          end
-          issue_head   = 1'b1;
-          head_advance = 1'b1;
-          search_done  = 1'b1;
+      end
+    end else if (search_state == SEARCH_DRAIN) begin
+      if ((issued_second == '0) & ~probes_in_flight) begin
+        issue.valid      = 1'b1;
+        issue.any_source = 1'b1;
+        if (best_valid) begin
+          issue.op     = WALK_FINAL;
+          issue.source = best_source;
+        end else begin
+          issue.op        = WALK_NONE;
+          issue.none_kind = KIND_NO_MATCH;
+          issue.miss      = 1'b1;
         end
-      end else if (pass_any) begin
+        issue_head   = 1'b1;
+        head_advance = 1'b1;
+        search_done  = 1'b1;
+      end
+    end else if (pass_any) begin
+      if (~pass_blocked) begin
         issue.valid         = 1'b1;
         issue.context_index = pass_context;
         issue.source        = pass_source;
@@ -859,89 +915,89 @@ module umq_slice_engine #(
           endcase
         end
         issue_pass = 1'b1;
-      end else if (head_valid & ~root_walk_checking & queue_room & ~cache_reply) begin
-        case (head_op)
-          REQ_INSERT: begin
-            if (~head_locked & context_free_any) begin
-              issue.valid  = 1'b1;
-              issue.op     = WALK_INSERT;
-              issue_head   = 1'b1;
-              head_advance = 1'b1;
-            end
-          end
-          REQ_RECEIVE, REQ_CANCEL: begin
-            if (~head_locked & context_free_any) begin
-              issue.valid  = 1'b1;
-              issue.op     = (head_op == REQ_RECEIVE) ? WALK_RECEIVE : WALK_CANCEL;
-              issue.wild   = (head_op == REQ_RECEIVE) & head_any_tag;
-              issue_head   = 1'b1;
-              head_advance = 1'b1;
-            end
-          end
-          REQ_ANY: begin
-            if (head_any_tag) begin
-              if (root_settled & ~(retry_wait & retry_locked) & context_free_any & ~hold_valid & ~any_in_flight) begin
-                if (root_oldest_valid) begin
-                  issue.valid      = 1'b1;
-                  issue.op         = WALK_ANY;
-                  issue.wild       = 1'b1;
-                  issue.any_source = 1'b1;
-                  issue.source     = {root_oldest_node, root_oldest_child};
-                  issue_head       = 1'b1;
-                end else if (insert_count == '0) begin
-                  issue.valid      = 1'b1;
-                  issue.op         = WALK_NONE;
-                  issue.none_kind  = KIND_NO_MATCH;
-                  issue.any_source = 1'b1;
-                  issue.miss       = 1'b1;
-                  issue_head       = 1'b1;
-                  head_advance     = 1'b1;
-                end
-              end
-            end else if (search_state == SEARCH_IDLE) begin
-              if (~|context_used & root_settled & pipeline_empty) begin
-                if (root_valid != '0) begin
-                  search_start = 1'b1;
-                end else begin
-                  issue.valid      = 1'b1;
-                  issue.op         = WALK_NONE;
-                  issue.none_kind  = KIND_NO_MATCH;
-                  issue.any_source = 1'b1;
-                  issue.miss       = 1'b1;
-                  issue_head       = 1'b1;
-                  head_advance     = 1'b1;
-                end
-              end
-            end
-          end
-          REQ_SPILL: begin
-            if (root_settled & ~(retry_wait & retry_locked) & context_free_any) begin
-              if (root_oldest_valid & spill_old) begin
-                issue.valid  = 1'b1;
-                issue.op     = WALK_SPILL;
-                issue.wild   = 1'b1;
-                issue.source = {root_oldest_node, root_oldest_child};
-                issue_head   = 1'b1;
-              end else if (root_oldest_valid | (insert_count == '0)) begin
-                issue.valid     = 1'b1;
-                issue.op        = WALK_NONE;
-                issue.none_kind = KIND_NO_MATCH;
-                issue.miss      = 1'b1;
-                issue_head      = 1'b1;
-                head_advance    = 1'b1;
-              end
-            end
-          end
-          default: begin
-            issue.valid     = 1'b1;
-            issue.op        = WALK_NONE;
-            issue.none_kind = KIND_ERROR;
-            issue.miss      = 1'b1;
-            issue_head      = 1'b1;
-            head_advance    = 1'b1;
-          end
-        endcase
       end
+    end else if ((issued_second == '0) & head_valid & ~root_walk_checking & queue_room & ~cache_reply) begin
+      case (head_op)
+        REQ_INSERT: begin
+          if (~head_locked & context_free_any) begin
+            issue.valid  = 1'b1;
+            issue.op     = WALK_INSERT;
+            issue_head   = 1'b1;
+            head_advance = 1'b1;
+          end
+        end
+        REQ_RECEIVE, REQ_CANCEL: begin
+          if (~head_locked & context_free_any) begin
+            issue.valid  = 1'b1;
+            issue.op     = (head_op == REQ_RECEIVE) ? WALK_RECEIVE : WALK_CANCEL;
+            issue.wild   = (head_op == REQ_RECEIVE) & head_any_tag;
+            issue_head   = 1'b1;
+            head_advance = 1'b1;
+          end
+        end
+        REQ_ANY: begin
+          if (head_any_tag) begin
+            if (root_settled & ~(retry_wait & retry_locked) & context_free_any & ~hold_valid & ~any_in_flight) begin
+              if (root_oldest_valid) begin
+                issue.valid      = 1'b1;
+                issue.op         = WALK_ANY;
+                issue.wild       = 1'b1;
+                issue.any_source = 1'b1;
+                issue.source     = {root_oldest_node, root_oldest_child};
+                issue_head       = 1'b1;
+              end else if (insert_count == '0) begin
+                issue.valid      = 1'b1;
+                issue.op         = WALK_NONE;
+                issue.none_kind  = KIND_NO_MATCH;
+                issue.any_source = 1'b1;
+                issue.miss       = 1'b1;
+                issue_head       = 1'b1;
+                head_advance     = 1'b1;
+              end
+            end
+          end else if (search_state == SEARCH_IDLE) begin
+            if (~|context_used & root_settled & pipeline_empty) begin
+              if (root_valid != '0) begin
+                search_start = 1'b1;
+              end else begin
+                issue.valid      = 1'b1;
+                issue.op         = WALK_NONE;
+                issue.none_kind  = KIND_NO_MATCH;
+                issue.any_source = 1'b1;
+                issue.miss       = 1'b1;
+                issue_head       = 1'b1;
+                head_advance     = 1'b1;
+              end
+            end
+          end
+        end
+        REQ_SPILL: begin
+          if (root_settled & ~(retry_wait & retry_locked) & context_free_any) begin
+            if (root_oldest_valid & spill_old) begin
+              issue.valid  = 1'b1;
+              issue.op     = WALK_SPILL;
+              issue.wild   = 1'b1;
+              issue.source = {root_oldest_node, root_oldest_child};
+              issue_head   = 1'b1;
+            end else if (root_oldest_valid | (insert_count == '0)) begin
+              issue.valid     = 1'b1;
+              issue.op        = WALK_NONE;
+              issue.none_kind = KIND_NO_MATCH;
+              issue.miss      = 1'b1;
+              issue_head      = 1'b1;
+              head_advance    = 1'b1;
+            end
+          end
+        end
+        default: begin
+          issue.valid     = 1'b1;
+          issue.op        = WALK_NONE;
+          issue.none_kind = KIND_ERROR;
+          issue.miss      = 1'b1;
+          issue_head      = 1'b1;
+          head_advance    = 1'b1;
+        end
+      endcase
     end
 
     // A walk from the root leaves the queue only once stage 2 has found
@@ -1570,7 +1626,7 @@ module umq_slice_engine #(
       for (int i = 1; i <= 10; i++) begin
         s[i] <= '0;
       end
-      issued         <= 1'b0;
+      issued_second  <= '0;
       retry_wait     <= 1'b0;
       retry_source   <= '0;
       search_state   <= SEARCH_IDLE;
@@ -1643,7 +1699,15 @@ module umq_slice_engine #(
       for (int i = 1; i <= 10; i++) begin
         s[i] <= n[i];
       end
-      issued <= issue.valid;
+      if (~issue.valid) begin
+        issued_second <= '0;
+      end else if (issue.pass == PASS_PROBE) begin
+        issued_second <= USE_ALL;
+      end else if (issue.pass == PASS_WALK) begin
+        issued_second <= USE_HDR;
+      end else begin
+        issued_second <= pass_second_use;
+      end
 
       // Retry after a locked source
       if (s[2].valid & abort) begin
