@@ -286,3 +286,271 @@ cells (52,715 for the previous RTL with the same synthesis settings, and
 the ``rsp_any`` pin was added by hand. The result path now carries a 2-to-1
 select of the winner, and the synthesis estimate leaves it 1 ps to spare.
 
+
+Release 1.1 budget
+==================
+
+Release 1.0 holds 0.765 events per cycle in the sustained run and loses
+6.40 cycles per any-source receive, where 0.9 events per cycle allow 2.2
+(10,000 events and 481 any-source receives in the window). The budget below
+shares the 2.2 cycles among the causes of the loss table and names the
+change that brings each cause within its share. Every estimate is a replay
+of the sustained run of commit 295d7ee (``scripts/loss_table.sh``, output
+in ``build/perf_final``), described under Method.
+
+Budget
+------
+
+The shares and the estimates of the chosen set of changes (two offers, the
+insert written by its walk, walk-first issue order and 12 credits per
+slice) are listed below, in lost cycles per any-source receive. The column
+for 10 credits shows the smallest set whose total meets the target.
+
+=================================== ======= ====== ====================== ========= =========
+Cause of the stall at the intake    1.0     Share  Change                 Estimate  Estimate,
+                                    (meas.)                                         10 credits
+=================================== ======= ====== ====================== ========= =========
+issue slot                          2.43    0.60   insert written by its  0.38      0.68
+                                                   walk, walk-first order
+credits held by requests in flight  1.57    0.50   12 credits per slice   0.34      0.58
+four any-source receives unreduced  0.11    0.40   none (see below)       0.31      0.18
+verdict wait                        0.85    0.15   two offers             0.07      0.20
+previous any-source walk in flight  0.47    0.10   two offers             0.04      0.09
+source locks (held candidate and    0.46    0.20   shorter queues from    0.11      0.16
+another walk)                                      the changes above
+pass queue room                     0.32    0.10   insert written by its  0.06      0.09
+                                                   walk
+root settling, retries, stages 1    0.19    0.15   none                   0.03      0.07
+and 2, cached reply, insert wait
+total                               6.40    2.20                          1.34      2.05
+events per cycle                    0.765   0.9                           0.939     0.910
+=================================== ======= ====== ====================== ========= =========
+
+The unreduced limit grows with the credits, because more any-source
+receives are admitted before the first is reduced. In the replay of C, A
+and B with 12 credits, raising the limit to eight (eight-entry candidate
+queues) left the total at 1.33 and moved the cycles to other causes, so the limit keeps its share and no
+change is planned for it. Pass after pass (rule A below) is left out of
+the chosen set. It gains 0.01 cycles on top of the others, and it needs
+the hazards listed under What the estimates leave out.
+
+Estimates of each change
+------------------------
+
+The changes were replayed alone and together. A is the issue of a pass in
+the cycle after another one wherever the two do not collide (a pass P
+issued in cycle t collides with the pass issued in t+1 exactly when P uses
+a macro in its second cycle that the next pass reads in its first cycle).
+B is an insert that writes its nodes in its own walk, so that a new chain
+needs no insert write pass. C is the two offers of the slice design
+description, section 5.7. Walk-first order gives the issue slot to the
+head request ahead of the pass queue, after a committed candidate's
+rewrite. The results are listed below. The scaled column is the earlier
+method, kept for comparison: measured arrivals, and each cause's lost
+cycles scaled with its head waits.
+
+=================================== ========= ============ ===============
+Changes replayed                    Events    Lost cycles  Lost cycles,
+                                    per cycle per receive  scaled
+=================================== ========= ============ ===============
+none (release 1.0, replayed)        0.765     6.40         6.40
+A, pass queue order                 0.766     6.35         6.29
+A, any queued pass that fits        0.766     6.35         --
+walk-first order alone              0.783     5.75         --
+A, walk-first order                 0.785     5.70         5.23
+B                                   0.791     5.51         4.98
+B, walk-first order                 0.799     5.21         --
+A (walk first) and B                0.800     5.20         4.51
+C                                   0.825     4.41         4.71
+C, walk-first order                 0.847     3.74         --
+C and A (walk first)                0.850     3.68         3.78
+C and B                             0.859     3.42         3.62
+C, B, walk-first order              0.869     3.13         --
+C, A (walk first) and B             0.869     3.14         3.25
+10 credits                          0.799     5.24         --
+12 credits                          0.818     4.62         --
+C, 12 credits                       0.895     2.43         --
+C, B, walk first, 10 credits        0.910     2.05         --
+C, A, B, 10 credits                 0.911     2.04         --
+C, B, walk first, 12 credits        0.939     1.34         --
+C, A, B, 12 credits                 0.940     1.33         --
+=================================== ========= ============ ===============
+
+Rule A gains little because every walk uses HDR in its second cycle and
+reads it in its first, so a walk never follows a walk, and a walk never
+follows a pass that writes. After a backlog the slot goes mostly to walks.
+Among the issue orders under A, the pass queue's order and any queued pass
+that fits give the same result, and walk first is best. Walk first gives
+the same gain under the present every-second-cycle rule, so the gain comes
+from the order and not from A. A bound in which walks never collide on HDR
+(C, A and B) reaches only 0.872 with 8 credits, so a second HDR port is
+not worth its cost before the credits are raised.
+
+B removes 5,246 of the 6,221 insert write passes of the run (every new
+chain and new source), a fifth of all passes. C issues 1,824 second-offer
+walks in the replayed run, most of them in slices whose held candidate
+loses, which answered from their cache before without a walk. Its any-source head wait falls from
+50.21 to 25.86 slice-cycles per receive (22.76 with measured arrivals).
+The earlier replay of two offers gave 10.57 on the monitor's own measure,
+which restarts at the previous receive's reply and so misses up to five
+cycles of a receive that follows another closely. The replay now counts
+from the first cycle at the head (50.21 for release 1.0 against the
+monitor's 45.56).
+
+With 8 credits no set of A, B and C reaches 0.9 (best 0.869). The credits
+then hold 1.17 cycles per receive, because a slice that has drained a
+backlog still holds its credits until the result stage takes its replies
+in order. More credits need a deeper slice intake queue (10 or 12 entries
+of 96 bits, and a 4-bit queue index in the pass descriptor) and deeper
+reply queues in the spine (10 or 12 entries of 55 bits, 8 queues), whose
+cost has not been estimated.
+
+Measurements
+------------
+
+The figures below come from the sustained bench run of commit 295d7ee
+with the loss monitor bound in, over the window of 10,000 events (13,076
+cycles). The bench printed ``FIGURE events_per_cycle 0.765``.
+
+The passes issued per request in all slices are listed below, by request
+kind and outcome. The run has no spills and no any-source fixed-tag
+receives, so no probes, and every cancel found its entry.
+
+================================= ======== ===== ======= ====== ===== =====
+Request                           Requests Walk  Rewrite Insert Fix   All
+================================= ======== ===== ======= ====== ===== =====
+insert, new source                244      1.000 --      1.000  --    2.000
+insert, new chain                 3,917    1.000 --      1.000  --    2.000
+insert, existing chain            861      1.000 --      1.000  0.098 2.098
+fixed receive, matched            3,739    1.000 1.000   --     --    2.000
+fixed receive, no match           266      1.000 --      --     --    1.000
+any-source, walk, won             176      1.080 1.000   --     --    2.080
+any-source, walk, lost            1,507    1.060 --      --     --    1.060
+any-source, cached reply, won     305      --    1.000   --     --    1.000
+any-source, cached reply, lost    1,860    --    --      --     --    0
+cancel, found                     492      1.000 0.907   --     0.098 2.004
+all requests                      13,367   0.846 0.349   0.376  0.010 1.580
+================================= ======== ===== ======= ====== ===== =====
+
+Walks above 1.0 are walks from the root that were dropped at their lock
+check and started again. The use of each slice is listed below: passes per
+request, the share of cycles that issue a pass, the share in which a
+queued pass or the head request could issue but for the every-second-cycle
+rule, and the walk contexts in use. The passes per request of each kind
+differ between slices by at most 0.08, the most in the smallest groups.
+
+===== ======== ========= ======== ========== =========== ========== ========
+Slice Requests Passes    Issue    Walks per  Held by the Contexts   Contexts
+               per       share    cycle      rule (pass, mean       max
+               request                       head)
+===== ======== ========= ======== ========== =========== ========== ========
+0     1,732    1.599     0.212    0.113      0.014 0.070 2.25       6
+1     1,650    1.567     0.198    0.105      0.012 0.058 2.16       6
+2     1,646    1.578     0.198    0.106      0.012 0.065 2.12       6
+3     1,627    1.591     0.198    0.106      0.010 0.060 2.13       6
+4     1,627    1.565     0.194    0.104      0.010 0.056 2.11       6
+5     1,706    1.581     0.206    0.111      0.009 0.069 2.19       6
+6     1,714    1.586     0.208    0.111      0.013 0.066 2.22       6
+7     1,665    1.576     0.201    0.107      0.010 0.063 2.17       6
+all   13,367   1.580     0.202    0.108      0.011 0.063 2.17       6
+===== ======== ========= ======== ========== =========== ========== ========
+
+A slice issues a pass in one cycle of five on average (0.108 walks, 0.045
+rewrites, 0.048 insert passes and 0.001 fix passes per cycle), well below
+its capacity of one every second cycle, and the rule holds back a ready
+pass or request in 7.4% of its cycles. The loss comes from bursts, in
+which the backlog after a verdict wait drains at one walk every second
+cycle.
+
+The contexts in use, summed over all slices and cycles of the window, are
+listed below. No slice ever held more than six contexts, so the release
+1.0 encoder (commit d59b383, which could not pick contexts 8 to 11) and
+the fixed one of commit 295d7ee give the same histogram, cycle for cycle,
+and the same ``FIGURE events_per_cycle 0.765``.
+
+============================ ====== ====== ====== ====== ====== ===== ===
+Contexts in use              0      1      2      3      4      5     6
+============================ ====== ====== ====== ====== ====== ===== ===
+slice-cycles, both commits   6,891  28,314 29,513 23,014 13,832 2,954 82
+============================ ====== ====== ====== ====== ====== ===== ===
+
+The passes of the window are split below by the macros that they read in
+the first cycle and use in the second, with a walk counted as reading
+every macro. HDR is read in the first cycle by 61.8% of all passes.
+
+========== ============================= ============================= =====
+Pass       First cycle                   Second cycle                  Share
+========== ============================= ============================= =====
+walk       SRC, T1 to T4, HDR            HDR                           53.5%
+insert     T4                            T4                            18.5%
+rewrite    SRC, T1 to T4                 SRC, T1 to T4                 8.8%
+rewrite    T4                            T4                            8.6%
+insert     HDR                           HDR                           4.1%
+rewrite    SRC, T1 to T4, HDR            SRC, T1 to T4, HDR            2.3%
+rewrite    T4, HDR                       T4, HDR                       1.3%
+insert     SRC                           SRC, T1 to T4                 1.2%
+rewrite    SRC                           SRC                           1.1%
+fix        HDR                           HDR                           0.6%
+========== ============================= ============================= =====
+
+Method
+------
+
+The monitor writes an event trace when the bench is given
+``+loss_trace``: every request's arrival at its slice, every pass issued
+with its macro sets, head advances, cached replies, lock-check drops,
+filings, replies, verdicts, root writes, offers at the spine, intake
+issues, reply pushes and result pops. ``scripts/loss_replay.py`` reads it
+and replays, cycle by cycle, the issue logic of every slice (in-order
+start, pass priority, locks, contexts, pass queue room, root settling,
+holds, the cache and the verdict queue), the spine's candidate queues with
+early cancels and the reduction, and the intake with its credits, order
+queue and unreduced limit, and the result stage. Each request keeps the
+outcome, the passes and the macro sets that it had in the run. Replayed
+with the present rules, it issues all 11,800 events in their measured
+cycles, starts all 15,622 slice requests in their measured cycles and
+gives the loss table of release 1.0 cause for cause, so the estimates
+differ from the run only by the changes replayed. The lines below are from
+``build/perf_final/replay.log``.
+
+::
+
+   LOSS replay check, measured arrivals: 15622 of 15622 requests start in their measured cycle
+   LOSS replay check, closed loop: 11800 of 11800 events issue in their measured cycle
+   LOSS replay C, B, walk first, 12 credits   closed loop: window 10644 cycles, 0.939 events per cycle, 1.34 lost cycles, any-source head to issue 29.71 slice-cycles per any-source receive
+
+The earlier method, with arrivals held at their measured cycles and each
+cause scaled by its head waits, differs from the closed replay by up to
+0.7 cycles. It favours B and understates C (A and B ahead of C, where the
+closed replay has the reverse), so the budget uses the closed replay.
+
+What the estimates leave out
+----------------------------
+
+* No RTL was changed and no change was run on the bench. The estimates
+  rest on one seed of the sustained run.
+* The outcome of every walk, its passes and the entries and nodes it takes
+  are those of the run. A changed timing can change what an any-source
+  walk finds, the free entry an insert takes and whether a walk is
+  dropped at its lock check. A dropped walk retries on the source that the
+  run's attempt of the same number read.
+* Whether a committed rewrite's SRC write was installed from the shadow
+  is taken from the run.
+* A: only the macro collisions are modelled. Issue in consecutive cycles
+  also lets a release in stage 7 and an allocation in stage 6 fall in one
+  cycle (so the lowest free entry of the interface specification would
+  need a bypass), lets a walk issue in the cycle before the insert count
+  sees an insert, and needs the collision check on the previous pass's
+  descriptor at issue. None of this is built or timed.
+* B: the insert walk is taken to use every macro in its second cycle. The
+  earlier refusal check (before the first write, not in stage 6) and the
+  allocation order it needs are not modelled.
+* C: where the held candidate loses, the second offer's source is not
+  known, so its lock is left out, and every second offer is taken to need
+  a walk (the branch without a second header needs none). The masked
+  root's settling is taken as the root's own, and the insert wait uses
+  the lowest free entry that the insert saw in the run.
+* Credits: the deeper slice intake and spine reply queues are assumed.
+  Their area, the wider queue index and the timing of the credit path are
+  not estimated.
+* The replays charge no cycle for the changes' own timing risks at 840 ps.

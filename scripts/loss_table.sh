@@ -25,5 +25,8 @@ verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOP
   "$out/cells.sv" tb/models/*.sv $rtl tb/umq_tb.sv tb/perf/umq_loss_monitor.sv > "$out/build.log" 2>&1
 make -s -C "$out/obj" -f Vumq_tb.mk -j 4 OPT_FAST=-O1 >> "$out/build.log" 2>&1
 
-"$out/obj/bench" +verilator+seed+1 +test=sustained +period_ns=0.84 > "$out/sustained.log"
+"$out/obj/bench" +verilator+seed+1 +test=sustained +period_ns=0.84 +loss_trace="$out/trace.txt" > "$out/sustained.log"
 grep -E '^LOSS|FIGURE events_per_cycle|BENCH' "$out/sustained.log"
+
+# Pass counts and replays from the event trace
+python3 scripts/loss_replay.py "$out/trace.txt" "$out/sustained.log" | tee "$out/replay.log"

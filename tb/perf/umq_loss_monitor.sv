@@ -161,6 +161,10 @@ module umq_loss_monitor #(
   int   backlog_count;
   int   cycle;
 
+  // Event trace for the replays, written when +loss_trace names a file
+  int     trace_file;
+  longint trace_cycle;
+
   // Wait of each offer in its candidate queue for the last of the eight
   int     offer_time [8][$];
   longint offer_wait_sum;
@@ -310,8 +314,11 @@ module umq_loss_monitor #(
     end
     if (u_intake.issue && !u_intake.issue_spill) begin
       accepted++;
-      if (accepted == FIRST_EVENT)
+      if (accepted == FIRST_EVENT) begin
         in_window = 1;
+        if (trace_file != 0)
+          $fwrite(trace_file, "W %0d start\n", trace_cycle);
+      end
     end
     if (in_window) begin
       window_cycles++;
@@ -342,6 +349,8 @@ module umq_loss_monitor #(
       end
       if (accepted == LAST_EVENT && u_intake.issue && !u_intake.issue_spill) begin
         in_window = 0;
+        if (trace_file != 0)
+          $fwrite(trace_file, "W %0d end\n", trace_cycle);
         report();
       end
     end
@@ -374,6 +383,265 @@ module umq_loss_monitor #(
       if (head_wait[i] != 0)
         $display("LOSS head  %-50s %6d  %6.2f per any-source, all slices",
                  cause_name[i], head_wait[i], real'(head_wait[i]) / real'(any_events));
+    end
+    report_slots();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Issue slot, contexts and pass trace
+  // ------------------------------------------------------------------------
+
+  // Macro sets as bits: 0 SRC, 1 to 4 T1 to T4, 5 HDR. The first set is
+  // what a pass reads in the first cycle of each macro's stage, the second
+  // what it uses in the cycle after (a write, or the second HDR access).
+  localparam logic [5:0] SET_ALL    = 6'b111111;
+  localparam logic [5:0] SET_HEADER = 6'b100000;
+  localparam logic [5:0] SET_TRIE   = 6'b011111;
+
+  function automatic logic [11:0] pass_sets(
+    input logic [2:0] pass, input logic [2:0] op, input logic [4:0] changes,
+    input logic [4:1] renewed_valid, input logic link1_valid,
+    input logic [2:0] new_from, input logic chain);
+    logic [5:0] first;
+    logic [5:0] second;
+    first  = '0;
+    second = '0;
+    case (pass)
+      3'd1: begin
+        if (op != 3'd6) begin
+          first  = SET_ALL;
+          second = SET_HEADER;
+        end
+      end
+      3'd2: first = SET_TRIE;
+      3'd3: begin
+        first[0] = changes[0];
+        for (int level = 1; level <= 4; level++)
+          first[level] = renewed_valid[level] & changes[level];
+        first[5] = link1_valid;
+        second   = first;
+      end
+      3'd4: begin
+        if (chain) begin
+          first[5]  = 1'b1;
+          second[5] = 1'b1;
+        end else begin
+          first[new_from - 3'd1] = 1'b1;
+          for (int level = 0; level <= 4; level++)
+            if (3'(level) >= new_from - 3'd1)
+              second[level] = 1'b1;
+        end
+      end
+      default: begin
+        first  = SET_HEADER;
+        second = SET_HEADER;
+      end
+    endcase
+    return {second, first};
+  endfunction
+
+  int     slot_issue [8][8];
+  int     slot_blocked_pass [8];
+  int     slot_blocked_head [8];
+  int     context_histogram [8][33];
+  longint context_sum [8];
+  int     context_max [8];
+
+  initial begin
+    string path;
+    trace_file  = 0;
+    trace_cycle = 0;
+    if ($value$plusargs("loss_trace=%s", path))
+      trace_file = $fopen(path, "w");
+    foreach (slot_issue[k, i]) slot_issue[k][i] = 0;
+    foreach (slot_blocked_pass[k]) slot_blocked_pass[k] = 0;
+    foreach (slot_blocked_head[k]) slot_blocked_head[k] = 0;
+    foreach (context_histogram[k, i]) context_histogram[k][i] = 0;
+    foreach (context_sum[k]) context_sum[k] = 0;
+    foreach (context_max[k]) context_max[k] = 0;
+  end
+
+  always @(posedge clk) trace_cycle <= trace_cycle + 1;
+
+  // A head that the issue logic would start but for the every-second-cycle
+  // rule, with the conditions of the engine's issue block.
+`define SLICE_SLOT(K) \
+  always @(posedge clk) begin \
+    logic head_could; \
+    logic pass_could; \
+    logic [11:0] sets; \
+    int used; \
+    head_could = 1'b0; \
+    if (u_slice_``K.u_engine.head_valid & ~u_slice_``K.u_engine.root_walk_checking \
+        & u_slice_``K.u_engine.queue_room & ~u_slice_``K.u_engine.cache_reply) begin \
+      case (u_slice_``K.u_engine.head_op) \
+        3'd0, 3'd1, 3'd3: \
+          head_could = ~u_slice_``K.u_engine.head_locked & u_slice_``K.u_engine.context_free_any; \
+        3'd2: \
+          if (u_slice_``K.u_engine.head_any_tag) \
+            head_could = u_slice_``K.u_engine.root_settled & u_slice_``K.u_engine.context_free_any \
+                       & ~(u_slice_``K.u_engine.retry_wait & u_slice_``K.u_engine.retry_locked) \
+                       & ~u_slice_``K.u_engine.hold_valid & ~u_slice_``K.u_engine.any_in_flight \
+                       & (u_slice_``K.u_engine.root_oldest_valid | (u_slice_``K.u_engine.insert_count == '0)); \
+          else \
+            head_could = (u_slice_``K.u_engine.search_state == 2'd0) & ~|u_slice_``K.u_engine.context_used \
+                       & u_slice_``K.u_engine.root_settled & u_slice_``K.u_engine.pipeline_empty; \
+        3'd4: \
+          head_could = u_slice_``K.u_engine.root_settled & u_slice_``K.u_engine.context_free_any \
+                     & ~(u_slice_``K.u_engine.retry_wait & u_slice_``K.u_engine.retry_locked) \
+                     & (u_slice_``K.u_engine.root_oldest_valid | (u_slice_``K.u_engine.insert_count == '0)); \
+        default: head_could = 1'b1; \
+      endcase \
+    end \
+    pass_could = u_slice_``K.u_engine.pass_any | (u_slice_``K.u_engine.search_state == 2'd1) \
+               | ((u_slice_``K.u_engine.search_state == 2'd2) & ~u_slice_``K.u_engine.probes_in_flight); \
+    used = $countones(u_slice_``K.u_engine.context_used); \
+    if (in_window) begin \
+      if (u_slice_``K.u_engine.issue.valid) \
+        slot_issue[K][u_slice_``K.u_engine.issue.pass]++; \
+      if (u_slice_``K.u_engine.issued & pass_could) \
+        slot_blocked_pass[K]++; \
+      else if (u_slice_``K.u_engine.issued & head_could) \
+        slot_blocked_head[K]++; \
+      context_histogram[K][used]++; \
+      context_sum[K] += used; \
+      if (used > context_max[K]) context_max[K] = used; \
+    end \
+    if (trace_file != 0) begin \
+      if (u_slice_``K.u_intake.push) \
+        $fwrite(trace_file, "A %0d %0d %0d %0d %0d\n", trace_cycle, K, \
+                u_slice_``K.u_intake.push_data[95:93], u_slice_``K.u_intake.push_data[92], \
+                u_slice_``K.u_intake.push_data[91:80]); \
+      if (u_slice_``K.u_engine.issue.valid) begin \
+        sets = pass_sets(u_slice_``K.u_engine.issue.pass, u_slice_``K.u_engine.issue.op, \
+                         u_slice_``K.u_engine.issue.desc.changes, \
+                         {u_slice_``K.u_engine.issue.desc.renewed[4].valid, \
+                          u_slice_``K.u_engine.issue.desc.renewed[3].valid, \
+                          u_slice_``K.u_engine.issue.desc.renewed[2].valid, \
+                          u_slice_``K.u_engine.issue.desc.renewed[1].valid}, \
+                         u_slice_``K.u_engine.issue.desc.link1_valid, \
+                         u_slice_``K.u_engine.issue.desc.new_from, u_slice_``K.u_engine.issue.desc.chain); \
+        $fwrite(trace_file, "I %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", trace_cycle, K, \
+                u_slice_``K.u_engine.issue.pass, u_slice_``K.u_engine.issue.op, \
+                u_slice_``K.u_engine.issue.context_index, u_slice_``K.u_engine.issue.source, \
+                u_slice_``K.u_engine.issue_head, sets[5:0], sets[11:6], \
+                ((u_slice_``K.u_engine.issue.pass == 3'd3) & u_slice_``K.u_engine.issue.desc.changes[0]) \
+                | ((u_slice_``K.u_engine.issue.pass == 3'd4) & (u_slice_``K.u_engine.issue.desc.new_from == 3'd1)), \
+                u_slice_``K.u_engine.issue.last, u_slice_``K.u_engine.issue.desc.new_from, \
+                u_slice_``K.u_engine.issue.desc.chain, u_slice_``K.u_engine.pass_urgent); \
+        if ((u_slice_``K.u_engine.issue.pass == 3'd1) & (u_slice_``K.u_engine.issue.op == 3'd0)) \
+          $fwrite(trace_file, "N %0d %0d %0d %0d %0d\n", trace_cycle, K, \
+                  u_slice_``K.u_engine.header_first, u_slice_``K.u_engine.header_any, \
+                  &u_slice_``K.u_engine.level_any); \
+      end \
+      if (u_slice_``K.u_engine.head_advance) \
+        $fwrite(trace_file, "D %0d %0d\n", trace_cycle, K); \
+      if (u_slice_``K.u_engine.cache_reply) \
+        $fwrite(trace_file, "C %0d %0d %0d\n", trace_cycle, K, u_slice_``K.u_engine.context_free); \
+      if (u_slice_``K.u_engine.s[2].valid & u_slice_``K.u_engine.abort) \
+        $fwrite(trace_file, "X %0d %0d %0d\n", trace_cycle, K, u_slice_``K.u_engine.s[2].context_index); \
+      if (u_slice_``K.u_engine.reply_load | u_slice_``K.u_engine.cache_reply) \
+        $fwrite(trace_file, "R %0d %0d %0d %0d %0d %0d\n", trace_cycle, K, \
+                u_slice_``K.u_engine.reply_load ? u_slice_``K.u_engine.reply_kind : 3'd2, \
+                u_slice_``K.u_engine.walk_hold | u_slice_``K.u_engine.cache_reply, \
+                u_slice_``K.u_engine.reply_load ? u_slice_``K.u_engine.s[7].any_source : 1'b1, \
+                u_slice_``K.u_engine.cache_reply); \
+      if (u_slice_``K.u_engine.write_context) \
+        $fwrite(trace_file, "H %0d %0d %0d %0d %0d %0d\n", trace_cycle, K, \
+                u_slice_``K.u_engine.s[10].context_index, u_slice_``K.u_engine.s[10].hold, \
+                u_slice_``K.u_engine.written.head, u_slice_``K.u_engine.written.mode); \
+      if (u_slice_``K.u_engine.verdict_take) \
+        $fwrite(trace_file, "V %0d %0d %0d %0d\n", trace_cycle, K, \
+                u_slice_``K.u_engine.verdict_head_candidate, u_slice_``K.u_engine.verdict_head_commit); \
+      if (u_slice_``K.u_engine.cmt_valid) \
+        $fwrite(trace_file, "M %0d %0d %0d\n", trace_cycle, K, u_slice_``K.u_engine.cmt_commit); \
+      if (u_slice_``K.u_engine.root_write) \
+        $fwrite(trace_file, "S %0d %0d %0d\n", trace_cycle, K, u_slice_``K.u_engine.root_silent); \
+      if (u_verdict.reply_valid[K] & u_verdict.reply[K][79]) \
+        $fwrite(trace_file, "O %0d %0d %0d %0d\n", trace_cycle, K, \
+                u_verdict.reply[K][78:76] == 3'd2, u_verdict.reply[K][23:0]); \
+      if (u_verdict.cmt_valid[K]) \
+        $fwrite(trace_file, "T %0d %0d %0d\n", trace_cycle, K, u_verdict.cmt_commit[K]); \
+    end \
+  end
+
+  `SLICE_SLOT(0)
+  `SLICE_SLOT(1)
+  `SLICE_SLOT(2)
+  `SLICE_SLOT(3)
+  `SLICE_SLOT(4)
+  `SLICE_SLOT(5)
+  `SLICE_SLOT(6)
+  `SLICE_SLOT(7)
+
+  always @(posedge clk) begin
+    if (trace_file != 0) begin
+      if (u_verdict.fire)
+        $fwrite(trace_file, "F %0d\n", trace_cycle);
+      if (u_intake.issue | u_intake.issue_spill)
+        $fwrite(trace_file, "E %0d %0d %0d %0d %0d\n", trace_cycle, u_intake.target,
+                u_intake.is_insert, u_intake.is_any, u_intake.issue_spill);
+      for (int k = 0; k < 8; k++)
+        if (u_verdict.reply_valid[k])
+          $fwrite(trace_file, "U %0d %0d\n", trace_cycle, k);
+      if (u_result.order_pop)
+        $fwrite(trace_file, "G %0d %0d\n", trace_cycle, u_result.reply_pop);
+    end
+  end
+
+  final begin
+    if (trace_file != 0)
+      $fclose(trace_file);
+  end
+
+  task automatic report_slots();
+    string pass_name [8] = '{"none", "walk", "probe", "rewrite", "insert", "fix", "six", "seven"};
+    for (int k = 0; k <= 8; k++) begin
+      int    total [8];
+      int    blocked_pass;
+      int    blocked_head;
+      real   cycles;
+      string line;
+      foreach (total[i]) total[i] = 0;
+      blocked_pass = 0;
+      blocked_head = 0;
+      for (int j = 0; j < 8; j++) begin
+        if (k == 8 || j == k) begin
+          for (int i = 0; i < 8; i++) total[i] += slot_issue[j][i];
+          blocked_pass += slot_blocked_pass[j];
+          blocked_head += slot_blocked_head[j];
+        end
+      end
+      cycles = real'(window_cycles) * ((k == 8) ? 8.0 : 1.0);
+      line = $sformatf("LOSS slot %-5s issue %0.3f", (k == 8) ? "all" : $sformatf("%0d", k),
+                       real'(total[1] + total[2] + total[3] + total[4] + total[5]) / cycles);
+      for (int i = 1; i <= 5; i++)
+        line = {line, $sformatf(" %s %0.3f", pass_name[i], real'(total[i]) / cycles)};
+      line = {line, $sformatf(" blocked by the issue rule %0.3f (pass %0.3f head %0.3f) of cycles",
+                              real'(blocked_pass + blocked_head) / cycles,
+                              real'(blocked_pass) / cycles, real'(blocked_head) / cycles)};
+      $display("%s", line);
+    end
+    for (int k = 0; k <= 8; k++) begin
+      longint sum;
+      int     most;
+      int     histogram [33];
+      string  line;
+      sum  = 0;
+      most = 0;
+      foreach (histogram[i]) histogram[i] = 0;
+      for (int j = 0; j < 8; j++) begin
+        if (k == 8 || j == k) begin
+          sum += context_sum[j];
+          if (context_max[j] > most) most = context_max[j];
+          for (int i = 0; i < 33; i++) histogram[i] += context_histogram[j][i];
+        end
+      end
+      line = $sformatf("LOSS contexts %-5s mean %0.2f max %0d histogram", (k == 8) ? "all" : $sformatf("%0d", k),
+                       real'(sum) / (real'(window_cycles) * ((k == 8) ? 8.0 : 1.0)), most);
+      for (int i = 0; i <= most; i++)
+        line = {line, $sformatf(" %0d", histogram[i])};
+      $display("%s", line);
     end
   endtask
 
