@@ -27,6 +27,7 @@ module umq_slice_engine #(
   output logic [23:0] rsp_handle,
   output logic [15:0] rsp_len,
   output logic        rsp_any,
+  output logic        rsp_second,
 
   output logic        sts_oldest_valid,
   output logic [23:0] sts_oldest_stamp,
@@ -60,6 +61,7 @@ module umq_slice_engine #(
   localparam logic [2:0] WALK_SPILL   = 3'd4;
   localparam logic [2:0] WALK_FINAL   = 3'd5;
   localparam logic [2:0] WALK_NONE    = 3'd6;
+  localparam logic [2:0] WALK_SECOND  = 3'd7;
 
   localparam logic [1:0] MODE_INSERT  = 2'd1;
   localparam logic [1:0] MODE_REMOVE  = 2'd2;
@@ -122,6 +124,11 @@ module umq_slice_engine #(
     logic [2:0]        pass;
     logic [2:0]        op;
     logic              wild;
+    logic [4:1]        level_wild;
+    logic              offer;
+    logic              refresh;
+    logic              at_successor;
+    logic [7:0]        successor;
     logic              any_source;
     logic [2:0]        none_kind;
     logic              second;
@@ -449,6 +456,25 @@ module umq_slice_engine #(
   logic              hold_oldest;
   logic [75:0]       hold_reply;
 
+  // Two offers. While A, the held candidate, waits for its verdict, the
+  // next any-source any-tag request R is answered with B, the oldest header
+  // other than A, and B is held in the second hold register.
+  logic              branch_valid;
+  logic [2:0]        branch;
+  logic              two_offer;
+  logic              offer_passed;
+  logic              offer_decided;
+  logic              offer_commit;
+  logic              second_valid;
+  logic              second_drop;
+  context_t          second_desc;
+  logic [CW-1:0]     second_context;
+  logic [8:0]        second_source;
+  logic              promote_due;
+  logic              refresh_due;
+  logic              insert_wait;
+  logic              verdict_take;
+
   logic [63:0][15:0] leaf_valid;
   logic [63:0][3:0]  leaf_oldest;
 
@@ -512,6 +538,10 @@ module umq_slice_engine #(
   logic         root_shadow;
   logic         root_install;
   logic         root_shadow_ready;
+  logic         root_masked_valid;
+  logic [5:0]   root_masked_node;
+  logic [2:0]   root_masked_child;
+  logic [23:0]  root_masked_stamp;
 
   umq_slice_root u_root (
     .clk               (clk),
@@ -519,6 +549,7 @@ module umq_slice_engine #(
     .write_valid       (root_write),
     .write_silent      (root_silent),
     .write_shadow      (root_shadow),
+    .mask_keep         ((hold_valid & hold_oldest) | cache_valid),
     .write_node        (root_write_node),
     .write_child       (s[2].source[2:0]),
     .write_child_valid (root_write_valid),
@@ -532,7 +563,11 @@ module umq_slice_engine #(
     .install           (root_install),
     .install_valid     (hold_desc.renewed[1].valid),
     .install_stamp     (hold_desc.renewed[1].stamp),
-    .shadow_ready      (root_shadow_ready)
+    .shadow_ready      (root_shadow_ready),
+    .masked_valid      (root_masked_valid),
+    .masked_node       (root_masked_node),
+    .masked_child      (root_masked_child),
+    .masked_stamp      (root_masked_stamp)
   );
 
   always_comb begin
@@ -597,7 +632,8 @@ module umq_slice_engine #(
     runner_stamp = '0;
     for (int level = 1; level <= 3; level++) begin
       logic [3:0] child;
-      child = s[level + 2].wild ? level_rdata[level][507:504] : s[level + 2].tag[4*(4-level) +: 4];
+      child = (s[level + 2].wild | s[level + 2].level_wild[level]) ? level_rdata[level][507:504]
+                                                              : s[level + 2].tag[4*(4-level) +: 4];
       if (s[level + 2].valid & ~s[level + 2].miss) begin
         runner_valid[level] = node_valids(level_rdata[level]) & ~(16'd1 << child);
       end
@@ -607,7 +643,7 @@ module umq_slice_engine #(
     end
     if (s[6].valid & ~s[6].miss) begin
       runner_valid[4] = leaf_valid[s[6].node[4]]
-                      & ~(16'd1 << (s[6].wild ? leaf_oldest[s[6].node[4]] : s[6].tag[3:0]));
+                      & ~(16'd1 << ((s[6].wild | s[6].level_wild[4]) ? leaf_oldest[s[6].node[4]] : s[6].tag[3:0]));
     end
     for (int i = 0; i < 16; i++) begin
       runner_stamp[4][24*i +: 24] = level_rdata[4][32*i +: 24];
@@ -680,7 +716,9 @@ module umq_slice_engine #(
       if (context_lock[i] & (context_source[i] == retry_source)) begin
         retry_locked = 1'b1;
       end
-      if (context_lock[i] & (context_source[i] == s[2].source) & (CW'(i) != s[2].context_index)) begin
+      // The second offer may lie in the held candidate's own source.
+      if (context_lock[i] & (context_source[i] == s[2].source) & (CW'(i) != s[2].context_index)
+          & ~(s[2].offer & hold_valid & (CW'(i) == hold_context))) begin
         check_locked = 1'b1;
       end
     end
@@ -833,7 +871,7 @@ module umq_slice_engine #(
 
   logic root_walk_checking;
   assign root_walk_checking = s[2].valid & (s[2].pass == PASS_WALK)
-                            & ((s[2].op == WALK_ANY) | (s[2].op == WALK_SPILL));
+                            & ((s[2].op == WALK_ANY) | (s[2].op == WALK_SPILL) | (s[2].op == WALK_SECOND));
 
   // A walk on the held candidate's source that was issued before the verdict
   // reaches its lock check after the lock is released, and may remove the
@@ -850,6 +888,64 @@ module umq_slice_engine #(
   logic cache_reply;
   assign cache_reply = head_valid & (head_op == REQ_ANY) & head_any_tag & cache_valid & ~hold_source_walk
                      & ~replies_due & context_free_any;
+
+  // Two offers (5.7). R is answered with B while A waits for its verdict,
+  // once A's descriptor is filed and the masked root has settled.
+  logic [2:0] branch_next;
+  logic       offer_ready;
+  logic       offer_pending;
+  logic       offer_checking;
+  logic       insert_held;
+
+  always_comb begin
+    branch_next = 3'd5;
+    for (int level = 4; level >= 1; level--) begin
+      if (hold_desc.renewed[level].valid & (hold_desc.renewed[level].index != hold_desc.child[level])) begin
+        branch_next = 3'(level);
+      end
+    end
+    if (root_masked_valid & (~hold_desc.renewed[1].valid | older(root_masked_stamp, hold_desc.renewed[1].stamp))) begin
+      branch_next = 3'd0;
+    end
+    if (~root_masked_valid & ~hold_desc.renewed[1].valid) begin
+      branch_next = 3'd6;
+    end
+
+    offer_pending  = 1'b0;
+    offer_checking = 1'b0;
+    for (int i = 1; i <= 10; i++) begin
+      if (s[i].valid & (s[i].pass == PASS_WALK) & (s[i].op == WALK_SECOND)) begin
+        offer_pending = 1'b1;
+      end
+    end
+    for (int i = 1; i <= 2; i++) begin
+      if (s[i].valid & (s[i].pass == PASS_WALK) & s[i].offer) begin
+        offer_checking = 1'b1;
+      end
+    end
+  end
+
+  assign offer_ready = hold_valid & hold_ready & hold_oldest & ~hold_commit & ~verdict_take
+                     & ~two_offer & ~offer_decided & ~second_valid & ~promote_due & ~refresh_due
+                     & ~offer_pending & ~second_drop
+                     & branch_valid & root_shadow_ready & root_settled & ~(retry_wait & retry_locked)
+                     & ((branch == 3'd6) | context_free_any);
+
+  // An insert behind two offers must not take an entry or be refused
+  // before A's verdict when that verdict can change the outcome. Only one
+  // insert at a time goes from issue to its allocation in stage 6, so the
+  // free lists it is judged on are those it will find there.
+  logic insert_early;
+  always_comb begin
+    insert_early = 1'b0;
+    for (int i = 1; i <= 6; i++) begin
+      if (s[i].valid & (s[i].pass == PASS_WALK) & (s[i].op == WALK_INSERT)) begin
+        insert_early = 1'b1;
+      end
+    end
+  end
+  assign insert_held = insert_wait
+                     & (insert_early | (hold_desc.head < header_first) | ~header_any | ~(&level_any));
 
   always_comb begin
     issue          = '0;
@@ -896,6 +992,18 @@ module umq_slice_engine #(
         head_advance = 1'b1;
         search_done  = 1'b1;
       end
+    end else if (refresh_due & ~pass_urgent) begin
+      // A promoted offer is read again after A's rewrite, under its lock.
+      if (issued_second == '0) begin
+        issue.valid         = 1'b1;
+        issue.op            = WALK_FINAL;
+        issue.refresh       = 1'b1;
+        issue.source        = hold_source;
+        issue.context_index = hold_context;
+        for (int level = 1; level <= 4; level++) begin
+          issue.tag[4*(4-level) +: 4] = hold_desc.child[level];
+        end
+      end
     end else if (pass_any) begin
       if (~pass_blocked) begin
         issue.valid         = 1'b1;
@@ -919,7 +1027,7 @@ module umq_slice_engine #(
     end else if ((issued_second == '0) & head_valid & ~root_walk_checking & queue_room & ~cache_reply) begin
       case (head_op)
         REQ_INSERT: begin
-          if (~head_locked & context_free_any) begin
+          if (~head_locked & context_free_any & ~insert_held) begin
             issue.valid  = 1'b1;
             issue.op     = WALK_INSERT;
             issue_head   = 1'b1;
@@ -936,8 +1044,45 @@ module umq_slice_engine #(
           end
         end
         REQ_ANY: begin
-          if (head_any_tag) begin
-            if (root_settled & ~(retry_wait & retry_locked) & context_free_any & ~hold_valid & ~any_in_flight) begin
+          if (head_any_tag & offer_ready) begin
+            issue.valid      = 1'b1;
+            issue.any_source = 1'b1;
+            issue.offer      = 1'b1;
+            issue_head       = 1'b1;
+            case (branch)
+              3'd0: begin
+                issue.op     = WALK_SECOND;
+                issue.wild   = 1'b1;
+                issue.source = {root_masked_node, root_masked_child};
+              end
+              3'd1, 3'd2, 3'd3, 3'd4: begin
+                issue.op     = WALK_SECOND;
+                issue.source = hold_source;
+                for (int level = 1; level <= 4; level++) begin
+                  issue.tag[4*(4-level) +: 4] = (3'(level) == branch) ? hold_desc.renewed[level].index
+                                                                       : hold_desc.child[level];
+                  issue.level_wild[level]     = (3'(level) > branch);
+                end
+              end
+              3'd5: begin
+                issue.op           = WALK_SECOND;
+                issue.source       = hold_source;
+                issue.at_successor = 1'b1;
+                issue.successor    = hold_desc.link1;
+                for (int level = 1; level <= 4; level++) begin
+                  issue.tag[4*(4-level) +: 4] = hold_desc.child[level];
+                end
+              end
+              default: begin
+                issue.op        = WALK_NONE;
+                issue.none_kind = KIND_NO_MATCH;
+                issue.miss      = 1'b1;
+                head_advance    = 1'b1;
+              end
+            endcase
+          end else if (head_any_tag) begin
+            if (root_settled & ~(retry_wait & retry_locked) & context_free_any & ~hold_valid & ~any_in_flight
+                & ~two_offer & ~offer_decided & ~second_valid & ~promote_due) begin
               if (root_oldest_valid) begin
                 issue.valid      = 1'b1;
                 issue.op         = WALK_ANY;
@@ -1013,7 +1158,7 @@ module umq_slice_engine #(
   assign insert_started = s[1].valid & (s[1].pass == PASS_WALK) & (s[1].op == WALK_INSERT);
 
   logic issue_takes_context;
-  assign issue_takes_context = issue.valid & (issue.pass == PASS_WALK) & (issue.op != WALK_NONE);
+  assign issue_takes_context = issue.valid & (issue.pass == PASS_WALK) & (issue.op != WALK_NONE) & ~issue.refresh;
 
   // ------------------------------------------------------------------------
   // Pipeline
@@ -1134,7 +1279,7 @@ module umq_slice_engine #(
         PASS_WALK, PASS_PROBE: begin
           if (~s[2].miss) begin
             n[3].node[1] = source_field[29:24];
-            if ((s[2].op == WALK_ANY) | (s[2].op == WALK_SPILL)) begin
+            if ((s[2].op == WALK_ANY) | (s[2].op == WALK_SPILL) | (s[2].op == WALK_SECOND)) begin
               abort = check_locked & (s[2].pass == PASS_WALK);
             end
             if (abort) begin
@@ -1198,7 +1343,7 @@ module umq_slice_engine #(
         case (st.pass)
           PASS_WALK, PASS_PROBE: begin
             if (~st.miss) begin
-              child  = st.wild ? word[507:504] : st.tag[4*(4-level) +: 4];
+              child  = (st.wild | st.level_wild[level]) ? word[507:504] : st.tag[4*(4-level) +: 4];
               field  = node_field(word, child);
               valids = node_valids(word);
               others = valids & ~(16'd1 << child);
@@ -1264,7 +1409,7 @@ module umq_slice_engine #(
       logic [511:0] word;
       logic [15:0]  others;
       word            = level_rdata[4];
-      walk_leaf_child = s[6].wild ? summary_oldest : s[6].tag[3:0];
+      walk_leaf_child = (s[6].wild | s[6].level_wild[4]) ? summary_oldest : s[6].tag[3:0];
       leaf_field      = word[32*int'(walk_leaf_child) +: 32];
       walk_found      = ~s[6].miss & summary_valid[walk_leaf_child];
       others          = summary_valid & ~(16'd1 << walk_leaf_child);
@@ -1279,10 +1424,10 @@ module umq_slice_engine #(
 
       if (s[6].valid & (s[6].pass == PASS_WALK)) begin
         case (s[6].op)
-          WALK_RECEIVE, WALK_ANY, WALK_FINAL, WALK_SPILL: begin
+          WALK_RECEIVE, WALK_ANY, WALK_FINAL, WALK_SPILL, WALK_SECOND: begin
             if (walk_found) begin
               header_ce   = 1'b1;
-              header_addr = leaf_field[31:24];
+              header_addr = s[6].at_successor ? s[6].successor : leaf_field[31:24];
             end
           end
           WALK_CANCEL: begin
@@ -1364,9 +1509,9 @@ module umq_slice_engine #(
       logic head_removal;
       removes      = 1'b0;
       head_removal = 1'b0;
-      reply_load   = 1'b1;
+      reply_load   = ~s[7].refresh;
       case (s[7].op)
-        WALK_RECEIVE, WALK_ANY, WALK_FINAL, WALK_SPILL: begin
+        WALK_RECEIVE, WALK_ANY, WALK_FINAL, WALK_SPILL, WALK_SECOND: begin
           if (s[7].found) begin
             reply_kind   = (s[7].op == WALK_SPILL) ? KIND_SPILLED : KIND_MATCHED;
             reply_stamp  = header_rdata[91:68];
@@ -1415,7 +1560,7 @@ module umq_slice_engine #(
 
       // Successor of a head about to leave
       n[8].remove = head_removal;
-      n[8].hold   = head_removal & ((s[7].op == WALK_ANY) | (s[7].op == WALK_FINAL));
+      n[8].hold   = head_removal & ((s[7].op == WALK_ANY) | (s[7].op == WALK_FINAL) | (s[7].op == WALK_SECOND));
       n[8].middle = cancel_ok & ~head_removal;
       if (head_removal & header_rdata[100]) begin
         header_ce   = 1'b1;
@@ -1451,9 +1596,11 @@ module umq_slice_engine #(
       walk_hold = n[8].hold;
       walk_keep = (s[7].op == WALK_INSERT) ? ~s[7].refused : (removes | walk_hold);
       walk_finish = (s[7].op != WALK_NONE) & ~walk_keep;
+      // A request answered with two offers holds A instead of B once A has
+      // lost.
       if (s[7].any_source) begin
         verdict_push           = 1'b1;
-        verdict_push_candidate = walk_hold;
+        verdict_push_candidate = walk_hold | (s[7].offer & offer_decided & ~offer_commit);
       end
     end
 
@@ -1563,7 +1710,6 @@ module umq_slice_engine #(
   // ------------------------------------------------------------------------
 
   // A verdict for the head of the queue is taken in the cycle it arrives.
-  logic          verdict_take;
   logic          verdict_now;
   logic          verdict_head_candidate;
   logic          verdict_head_commit;
@@ -1572,7 +1718,8 @@ module umq_slice_engine #(
   assign verdict_head_candidate = verdict_candidate[verdict_read];
   assign verdict_head_commit    = verdict_decided[verdict_read] ? verdict_commit[verdict_read] : cmt_commit;
   assign verdict_take = (verdict_count != 4'd0) & (verdict_decided[verdict_read] | verdict_now)
-                      & (~verdict_head_candidate | hold_ready);
+                      & (~verdict_head_candidate | hold_ready) & ~offer_checking
+                      & ~promote_due & ~refresh_due & ~(hold_valid & hold_commit);
 
   logic          commit_release;
   logic          taken_release;
@@ -1580,6 +1727,12 @@ module umq_slice_engine #(
   assign commit_now     = commit_release;
   assign root_install   = commit_now & hold_desc.changes[0] & ~root_write;
   assign taken_release  = taken_valid & ((s[7].valid & (s[7].pass == PASS_WALK) & s[7].any_source) | cache_reply);
+
+  // R has reached stage 7, or does so now
+  logic offer_reached;
+  logic commit_frees;
+  assign offer_reached = offer_passed | (s[7].valid & (s[7].pass == PASS_WALK) & s[7].offer);
+  assign commit_frees  = two_offer & offer_reached;
 
   // ------------------------------------------------------------------------
   // Registers
@@ -1608,6 +1761,14 @@ module umq_slice_engine #(
       for (int level = 1; level <= 4; level++) begin
         if (release_node[level]) begin
           level_release_mask[level][s[7].node[level]] = 1'b1;
+        end
+      end
+    end
+    if (commit_release & commit_frees) begin
+      header_release_mask[hold_desc.head] = 1'b1;
+      for (int level = 1; level <= 4; level++) begin
+        if (~hold_desc.renewed[level].valid) begin
+          level_release_mask[level][hold_desc.node[level]] = 1'b1;
         end
       end
     end
@@ -1672,6 +1833,21 @@ module umq_slice_engine #(
       cache_valid  <= 1'b0;
       hold_oldest  <= 1'b0;
       hold_reply   <= '0;
+      branch_valid   <= 1'b0;
+      branch         <= '0;
+      two_offer      <= 1'b0;
+      offer_passed   <= 1'b0;
+      offer_decided  <= 1'b0;
+      offer_commit   <= 1'b0;
+      second_valid   <= 1'b0;
+      second_drop    <= 1'b0;
+      second_desc    <= '0;
+      second_context <= '0;
+      second_source  <= '0;
+      promote_due    <= 1'b0;
+      refresh_due    <= 1'b0;
+      insert_wait    <= 1'b0;
+      rsp_second     <= 1'b0;
       verdict_candidate <= '0;
       verdict_decided   <= '0;
       verdict_commit    <= '0;
@@ -1804,7 +1980,7 @@ module umq_slice_engine #(
       end
       queue_count <= queue_count + {2'd0, write_context & ~s[10].hold}
                    - {2'd0, issue_pass & ~pass_urgent & issue.last};
-      if (write_context & s[10].hold) begin
+      if (write_context & s[10].hold & ~s[10].offer) begin
         hold_valid   <= 1'b1;
         hold_ready   <= 1'b1;
         hold_commit  <= 1'b0;
@@ -1812,7 +1988,24 @@ module umq_slice_engine #(
         hold_desc    <= written;
         hold_context <= s[10].context_index;
         hold_source  <= s[10].source;
-        hold_oldest  <= (s[10].op == WALK_ANY);
+        hold_oldest  <= (s[10].op == WALK_ANY) | s[10].refresh;
+      end
+
+      // Second offer: filed into the second hold, or dropped after A's
+      // cancel, in which case its context is freed here.
+      if (s[10].valid & (s[10].pass == PASS_WALK) & s[10].offer) begin
+        second_drop <= 1'b0;
+      end
+      if (write_context & s[10].hold & s[10].offer) begin
+        if (second_drop | (verdict_take & verdict_head_candidate & two_offer & ~verdict_head_commit)) begin
+          context_used[s[10].context_index] <= 1'b0;
+          context_lock[s[10].context_index] <= 1'b0;
+        end else begin
+          second_valid   <= 1'b1;
+          second_desc    <= written;
+          second_context <= s[10].context_index;
+          second_source  <= s[10].source;
+        end
       end
       if (root_install & root_shadow_ready & ~root_write) begin
         hold_installed <= 1'b1;
@@ -1838,13 +2031,16 @@ module umq_slice_engine #(
       if (verdict_take & verdict_head_candidate) begin
         if (verdict_head_commit) begin
           hold_commit <= 1'b1;
-          taken_valid <= 1'b1;
+          // Once R has passed stage 7 the entry and nodes are freed at once
+          if (~commit_frees) begin
+            taken_valid <= 1'b1;
+          end
           taken_entry <= hold_desc.head;
           taken_node  <= hold_desc.node;
           for (int level = 1; level <= 4; level++) begin
             taken_level[level] <= ~hold_desc.renewed[level].valid;
           end
-        end else begin
+        end else if (~two_offer) begin
           hold_valid <= 1'b0;
           hold_ready <= 1'b0;
           context_used[hold_context] <= 1'b0;
@@ -1852,8 +2048,62 @@ module umq_slice_engine #(
         end
       end
 
+      // A's verdict after R was answered with two offers
+      if (s[7].valid & (s[7].pass == PASS_WALK) & s[7].offer) begin
+        offer_passed  <= two_offer & ~verdict_take;
+        offer_decided <= 1'b0;
+      end
+      if (issue.valid & issue.offer) begin
+        two_offer   <= 1'b1;
+        insert_wait <= 1'b1;
+      end
+      if (s[2].valid & s[2].offer & abort) begin
+        two_offer   <= 1'b0;
+        insert_wait <= 1'b0;
+      end
+      if (verdict_take & verdict_head_candidate & two_offer) begin
+        two_offer     <= 1'b0;
+        insert_wait   <= 1'b0;
+        offer_passed  <= 1'b0;
+        offer_decided <= ~offer_reached;
+        offer_commit  <= verdict_head_commit;
+        if (verdict_head_commit) begin
+          promote_due <= 1'b1;
+        end else if (second_valid) begin
+          second_valid <= 1'b0;
+          context_used[second_context] <= 1'b0;
+          context_lock[second_context] <= 1'b0;
+        end else begin
+          second_drop <= offer_pending & ~(s[10].valid & (s[10].pass == PASS_WALK) & s[10].offer);
+        end
+      end
+
+      // B becomes the held candidate once A's rewrite has left the hold,
+      // and is read again before its own verdict is taken.
+      if (promote_due & second_valid & ~hold_valid) begin
+        promote_due    <= 1'b0;
+        second_valid   <= 1'b0;
+        hold_valid     <= 1'b1;
+        hold_ready     <= 1'b0;
+        hold_commit    <= 1'b0;
+        hold_installed <= 1'b0;
+        hold_desc      <= second_desc;
+        hold_context   <= second_context;
+        hold_source    <= second_source;
+        hold_oldest    <= 1'b1;
+        refresh_due    <= 1'b1;
+      end else if (promote_due & ~second_valid & ~offer_pending) begin
+        promote_due <= 1'b0;
+      end
+      if (issue.valid & issue.refresh) begin
+        refresh_due <= 1'b0;
+      end
+
+      branch_valid <= hold_valid & hold_ready & hold_oldest & root_shadow_ready;
+      branch       <= branch_next;
+
       // Cached candidate
-      if (s[7].valid & (s[7].pass == PASS_WALK) & walk_hold) begin
+      if (s[7].valid & (s[7].pass == PASS_WALK) & walk_hold & ~s[7].offer) begin
         hold_reply <= {reply_stamp, reply_src, reply_handle, reply_len};
       end
       if (cache_reply) begin
@@ -1865,7 +2115,7 @@ module umq_slice_engine #(
       // A fixed-tag candidate is not the slice's oldest and is never cached
       if (hold_source_checked) begin
         cache_valid <= 1'b0;
-      end else if (verdict_take & verdict_head_candidate & ~verdict_head_commit & hold_oldest) begin
+      end else if (verdict_take & verdict_head_candidate & ~verdict_head_commit & hold_oldest & ~two_offer) begin
         cache_valid <= 1'b1;
       end else if (cache_reply | search_start
                    | (issue.valid & (issue.pass == PASS_WALK) & (issue.source == hold_source))) begin
@@ -1883,6 +2133,9 @@ module umq_slice_engine #(
         verdict_commit[verdict_mark]  <= cmt_commit;
         verdict_mark                  <= verdict_mark + 3'd1;
       end
+      if (verdict_take & verdict_head_candidate & two_offer & ~verdict_head_commit & offer_reached) begin
+        verdict_candidate[verdict_read + 3'd1] <= 1'b1;
+      end
       if (verdict_take) begin
         verdict_read <= verdict_read + 3'd1;
       end
@@ -1897,10 +2150,12 @@ module umq_slice_engine #(
         rsp_handle <= reply_handle;
         rsp_len    <= reply_len;
         rsp_any    <= s[7].any_source;
+        rsp_second <= s[7].offer;
       end else if (cache_reply) begin
         rsp_kind   <= KIND_MATCHED;
         {rsp_stamp, rsp_src, rsp_handle, rsp_len} <= hold_reply;
         rsp_any    <= 1'b1;
+        rsp_second <= 1'b0;
       end
 
       // Oldest report
@@ -1934,6 +2189,7 @@ module umq_slice_engine #(
   assign head_retire  = reply_load | cache_reply;
 
   assign busy_now = head_valid | |context_used | ~pipeline_empty | (verdict_count != 4'd0)
+                  | second_valid | promote_due | refresh_due
                   | ~root_idle | rsp_valid | (search_state != SEARCH_IDLE) | pending_valid;
   assign busy = busy_now | (linger != 2'd0);
 

@@ -8,6 +8,7 @@ module umq_slice_root (
   input  logic         write_valid,
   input  logic         write_silent,
   input  logic         write_shadow,
+  input  logic         mask_keep,
   input  logic [5:0]   write_node,
   input  logic [2:0]   write_child,
   input  logic [7:0]   write_child_valid,
@@ -21,7 +22,11 @@ module umq_slice_root (
   input  logic         install,
   input  logic         install_valid,
   input  logic [23:0]  install_stamp,
-  output logic         shadow_ready
+  output logic         shadow_ready,
+  output logic         masked_valid,
+  output logic [5:0]   masked_node,
+  output logic [2:0]   masked_child,
+  output logic [23:0]  masked_stamp
 );
 
   // The written node, then its group of eight nodes, then the eight groups
@@ -104,6 +109,14 @@ module umq_slice_root (
   pick_t        shadow_best;
   pick_t        shadow_group;
   logic [2:0]   shadow_group_child;
+  // The shadow's word, kept current by every write of its node, so that
+  // the shadow can be reduced again once a write has made it stale.
+  logic         mask_valid;
+  logic [5:0]   mask_node;
+  logic [2:0]   mask_child;
+  pick_t [7:0]  mask_word;
+  logic         mask_rerun;
+
   logic         post_valid;
   logic [5:0]   post_node;
   logic [2:0]   post_child;
@@ -180,6 +193,14 @@ module umq_slice_root (
 
   assign idle         = ~capture_valid & ~group_pending & ~top_pending;
   assign shadow_ready = shadow_live & idle;
+  assign mask_rerun   = mask_valid & mask_keep & ~shadow_live & idle & ~write_valid & ~write_shadow & ~install;
+
+  // The shadow's root result is the root without the candidate's child,
+  // where the second offer of two is looked for.
+  assign masked_valid = post_valid;
+  assign masked_node  = post_node;
+  assign masked_child = post_child;
+  assign masked_stamp = post_stamp;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -202,6 +223,10 @@ module umq_slice_root (
         top_children[i] <= '0;
       end
       shadow_live         <= 1'b0;
+      mask_valid          <= 1'b0;
+      mask_node           <= '0;
+      mask_child          <= '0;
+      mask_word           <= '0;
       shadow_node         <= '0;
       shadow_best         <= '0;
       shadow_group        <= '0;
@@ -224,8 +249,8 @@ module umq_slice_root (
     end else begin
       // Capture. The valid bit follows the write at once, so the next pass
       // that reads this node trusts the word it has just written.
-      capture_valid  <= (write_valid & ~write_silent) | write_shadow;
-      capture_shadow <= write_shadow;
+      capture_valid  <= (write_valid & ~write_silent) | write_shadow | mask_rerun;
+      capture_shadow <= write_shadow | mask_rerun;
       if (write_valid) begin
         node_valid[write_node] <= |write_child_valid;
       end
@@ -238,6 +263,24 @@ module umq_slice_root (
           capture_child[i].valid <= write_child_valid[i];
           capture_child[i].index <= 3'(i);
           capture_child[i].stamp <= write_child_stamp[24*i +: 24];
+        end
+      end else if (mask_rerun) begin
+        capture_node        <= mask_node;
+        capture_child       <= mask_word;
+        capture_child_index <= mask_child;
+      end
+
+      // Masked word
+      if (write_shadow) begin
+        mask_valid <= 1'b1;
+        mask_node  <= write_node;
+        mask_child <= write_child;
+      end
+      if (write_shadow | (write_valid & (write_node == mask_node))) begin
+        for (int i = 0; i < 8; i++) begin
+          mask_word[i].valid <= write_child_valid[i] & ~(3'(i) == (write_shadow ? write_child : mask_child));
+          mask_word[i].index <= 3'(i);
+          mask_word[i].stamp <= write_child_stamp[24*i +: 24];
         end
       end
 
@@ -295,7 +338,7 @@ module umq_slice_root (
       end
 
       // Shadow outcome
-      if (write_shadow) begin
+      if (write_shadow | mask_rerun) begin
         shadow_live <= 1'b1;
       end else if ((write_valid & ~write_silent) | install) begin
         shadow_live <= 1'b0;

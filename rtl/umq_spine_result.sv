@@ -26,6 +26,7 @@ module umq_spine_result (
   // Winner of the head broadcast
   input  logic             verdict_found,
   input  logic [7:0]       verdict_winner,
+  input  logic [7:0]       verdict_from_reply,
   output logic             verdict_pop,
 
   // Result port
@@ -92,13 +93,24 @@ module umq_spine_result (
   assign winner_select = verdict_found ? verdict_winner : 8'h01;
   assign pick          = local_head_type ? 8'h00 : (broadcast ? winner_select : slice_onehot);
 
+  // A winner whose offer was its previous one (two offers) gives the fields
+  // kept from its offer for the previous broadcast.
+  logic [7:0][54:0] previous_fields;
+  logic [7:0][54:0] offer_fields;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      offer_fields[k] = (broadcast & ~verdict_from_reply[k]) ? previous_fields[k] : reply_head[k];
+    end
+  end
+
   // kind, src, handle, len
   always_comb begin
     single_kind = '0;
     chosen      = {3'd7, local_head} & {55{local_head_type}};
     for (int k = 0; k < 8; k++) begin
       single_kind = single_kind | (reply_head[k][54:52] & {3{slice_onehot[k]}});
-      chosen      = chosen | (reply_head[k] & {55{pick[k]}});
+      chosen      = chosen | (offer_fields[k] & {55{pick[k]}});
     end
   end
 
@@ -126,6 +138,19 @@ module umq_spine_result (
   assign reply_pop   = (fire & ~local_head_type) ? (broadcast ? 8'hFF : slice_onehot) : 8'h00;
   assign spill_done  = (fire & spill) ? slice_onehot : 8'h00;
   assign verdict_pop = fire & broadcast;
+
+  // Fields of each slice's offer for the last broadcast taken
+  for (genvar k = 0; k < 8; k++) begin : g_previous
+    umq_spine_bank #(
+      .WIDTH (55)
+    ) u_previous_bank (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (fire & broadcast & verdict_from_reply[k]),
+      .d       (reply_head[k]),
+      .q       (previous_fields[k])
+    );
+  end
 
   // --------------------------------------------------------------------------
   // Result register

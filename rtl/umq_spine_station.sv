@@ -25,9 +25,9 @@ module umq_spine_station #(
 
   // Replies
   input  logic [3:0]       rsp_valid_in,
-  input  logic [3:0][79:0] rsp_data_in,
+  input  logic [3:0][80:0] rsp_data_in,
   output logic [3:0]       rsp_valid,
-  output logic [3:0][79:0] rsp_data,
+  output logic [3:0][80:0] rsp_data,
 
   // Status
   input  logic             awake,
@@ -90,7 +90,7 @@ module umq_spine_station #(
 
   for (genvar k = 0; k < 4; k++) begin : g_reply
     umq_spine_bank #(
-      .WIDTH (80)
+      .WIDTH (81)
     ) u_rsp_bank (
       .clk     (clk),
       .scan_en (scan_en),

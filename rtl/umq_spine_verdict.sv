@@ -9,12 +9,13 @@ module umq_spine_verdict (
 
   // Replies as they enter the reply queues
   input  logic [7:0]       reply_valid,
-  input  logic [7:0][79:0] reply,
+  input  logic [7:0][80:0] reply,
 
   // Result stage
   input  logic             verdict_pop,
   output logic             verdict_found,
   output logic [7:0]       verdict_winner,
+  output logic [7:0]       verdict_from_reply,
 
   // Intake
   output logic             reduced,
@@ -28,22 +29,23 @@ module umq_spine_verdict (
   // Candidate queues
   // --------------------------------------------------------------------------
 
-  // One entry per any-source reply: offer (kind 2) and stamp. The intake's
-  // limit on unreduced receives keeps four entries from overflowing.
+  // One entry per any-source reply: offer (kind 2), second and stamp. The
+  // intake's limit on unreduced receives keeps four entries from
+  // overflowing.
   logic [7:0]       candidate_ready;
-  logic [7:0][24:0] candidate_head;
+  logic [7:0][25:0] candidate_head;
   logic             fire;
 
   for (genvar k = 0; k < 8; k++) begin : g_candidate_queue
     umq_spine_fifo #(
       .DEPTH (4),
-      .WIDTH (25)
+      .WIDTH (26)
     ) u_candidate_queue (
       .clk       (clk),
       .rst       (rst),
       .scan_en   (scan_en),
       .push      (reply_valid[k] & reply[k][79]),
-      .push_data ({reply[k][78:76] == 3'd2, reply[k][23:0]}),
+      .push_data ({reply[k][78:76] == 3'd2, reply[k][80], reply[k][23:0]}),
       .pop       (fire),
       .head      (candidate_head[k]),
       .not_empty (candidate_ready[k]),
@@ -56,18 +58,26 @@ module umq_spine_verdict (
   // --------------------------------------------------------------------------
 
   // The heads belong to the oldest unreduced receive. Only offers present
-  // take part, so an offer still on its way can neither win nor beat.
+  // take part, so an offer still on its way can neither win nor beat. A
+  // reply with two offers stands for B if the slice won the last reduced
+  // receive, and for its previous offer, A, otherwise.
   logic [7:0]       offer;
+  logic [7:0]       from_reply;
   logic [7:0]       candidate;
   logic [7:0][23:0] candidate_stamp;
   logic [7:0]       winner;
   logic [7:0]       beaten;
   logic             found;
 
+  logic [7:0]       previous_valid;
+  logic [7:0][23:0] previous_stamp;
+  logic [7:0]       won;
+
   for (genvar k = 0; k < 8; k++) begin : g_offer
-    assign offer[k]           = candidate_head[k][24];
+    assign from_reply[k]      = ~candidate_head[k][24] | won[k];
+    assign offer[k]           = from_reply[k] ? candidate_head[k][25] : previous_valid[k];
     assign candidate[k]       = candidate_ready[k] & offer[k];
-    assign candidate_stamp[k] = candidate_head[k][23:0];
+    assign candidate_stamp[k] = from_reply[k] ? candidate_head[k][23:0] : previous_stamp[k];
   end
 
   umq_spine_reduce u_reduce (
@@ -97,9 +107,17 @@ module umq_spine_verdict (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cmt_valid    <= '0;
-      verdict_sent <= '0;
+      cmt_valid      <= '0;
+      verdict_sent   <= '0;
+      previous_valid <= '0;
+      previous_stamp <= '0;
+      won            <= '0;
     end else begin
+      if (fire) begin
+        previous_valid <= offer;
+        previous_stamp <= candidate_stamp;
+        won            <= winner;
+      end
       cmt_valid <= verdict_next;
       if (fire) begin
         verdict_sent <= '0;
@@ -127,7 +145,7 @@ module umq_spine_verdict (
   // built. Credits keep at most eight broadcasts outstanding.
   logic [2:0] winner_index;
   logic       queue_ready;
-  logic [3:0] queue_head;
+  logic [11:0] queue_head;
   logic       bypass;
   logic [7:0] queue_winner;
 
@@ -144,13 +162,13 @@ module umq_spine_verdict (
 
   umq_spine_fifo #(
     .DEPTH (8),
-    .WIDTH (4)
+    .WIDTH (12)
   ) u_verdict_queue (
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),
     .push      (fire & ~bypass),
-    .push_data ({found, winner_index}),
+    .push_data ({from_reply, found, winner_index}),
     .pop       (verdict_pop & queue_ready),
     .head      (queue_head),
     .not_empty (queue_ready),
@@ -162,7 +180,8 @@ module umq_spine_verdict (
     queue_winner[queue_head[2:0]] = 1'b1;
   end
 
-  assign verdict_found  = queue_ready ? queue_head[3] : found;
-  assign verdict_winner = queue_ready ? queue_winner : winner;
+  assign verdict_found      = queue_ready ? queue_head[3] : found;
+  assign verdict_winner     = queue_ready ? queue_winner : winner;
+  assign verdict_from_reply = queue_ready ? queue_head[11:4] : from_reply;
 
 endmodule

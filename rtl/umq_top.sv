@@ -123,9 +123,9 @@ module umq_top (
   logic [7:0]       cmt_commit;
   logic [7:0]       slice_enable;
   logic [7:0]       slice_rsp_valid;
-  logic [7:0][79:0] slice_rsp;
+  logic [7:0][80:0] slice_rsp;
   logic [7:0]       reply_valid;
-  logic [7:0][79:0] reply;
+  logic [7:0][80:0] reply;
   logic [7:0]       slice_req_valid;
   logic [7:0]       slice_wake;
   logic [95:0]      near_req_data;
@@ -260,6 +260,7 @@ module umq_top (
 
   logic       verdict_found;
   logic [7:0] verdict_winner;
+  logic [7:0] verdict_from_reply;
   logic       verdict_pop;
 
   umq_spine_verdict u_verdict (
@@ -271,6 +272,7 @@ module umq_top (
     .verdict_pop     (verdict_pop),
     .verdict_found   (verdict_found),
     .verdict_winner  (verdict_winner),
+    .verdict_from_reply (verdict_from_reply),
     .reduced         (reduced),
     .cmt_valid       (cmt_valid),
     .cmt_commit      (cmt_commit)
@@ -299,6 +301,7 @@ module umq_top (
     .local_pop       (local_pop),
     .verdict_found   (verdict_found),
     .verdict_winner  (verdict_winner),
+    .verdict_from_reply (verdict_from_reply),
     .verdict_pop     (verdict_pop),
     .res_valid       (res_valid),
     .res_ready       (res_ready),
@@ -378,6 +381,7 @@ module umq_top (
     .rsp_handle       (slice_rsp[0][63:40]),
     .rsp_len          (slice_rsp[0][39:24]),
     .rsp_any          (slice_rsp[0][79]),
+    .rsp_second       (slice_rsp[0][80]),
     .cmt_valid        (near_cmt_valid[0]),
     .cmt_commit       (slice_commit[0]),
     .cfg_enable       (slice_cfg_enable[0]),
@@ -408,6 +412,7 @@ module umq_top (
     .rsp_handle       (slice_rsp[1][63:40]),
     .rsp_len          (slice_rsp[1][39:24]),
     .rsp_any          (slice_rsp[1][79]),
+    .rsp_second       (slice_rsp[1][80]),
     .cmt_valid        (near_cmt_valid[1]),
     .cmt_commit       (slice_commit[1]),
     .cfg_enable       (slice_cfg_enable[1]),
@@ -438,6 +443,7 @@ module umq_top (
     .rsp_handle       (slice_rsp[2][63:40]),
     .rsp_len          (slice_rsp[2][39:24]),
     .rsp_any          (slice_rsp[2][79]),
+    .rsp_second       (slice_rsp[2][80]),
     .cmt_valid        (near_cmt_valid[2]),
     .cmt_commit       (slice_commit[2]),
     .cfg_enable       (slice_cfg_enable[2]),
@@ -468,6 +474,7 @@ module umq_top (
     .rsp_handle       (slice_rsp[3][63:40]),
     .rsp_len          (slice_rsp[3][39:24]),
     .rsp_any          (slice_rsp[3][79]),
+    .rsp_second       (slice_rsp[3][80]),
     .cmt_valid        (near_cmt_valid[3]),
     .cmt_commit       (slice_commit[3]),
     .cfg_enable       (slice_cfg_enable[3]),
@@ -498,6 +505,7 @@ module umq_top (
     .rsp_handle       (slice_rsp[4][63:40]),
     .rsp_len          (slice_rsp[4][39:24]),
     .rsp_any          (slice_rsp[4][79]),
+    .rsp_second       (slice_rsp[4][80]),
     .cmt_valid        (far_cmt_valid[0]),
     .cmt_commit       (slice_commit[4]),
     .cfg_enable       (slice_cfg_enable[4]),
@@ -528,6 +536,7 @@ module umq_top (
     .rsp_handle       (slice_rsp[5][63:40]),
     .rsp_len          (slice_rsp[5][39:24]),
     .rsp_any          (slice_rsp[5][79]),
+    .rsp_second       (slice_rsp[5][80]),
     .cmt_valid        (far_cmt_valid[1]),
     .cmt_commit       (slice_commit[5]),
     .cfg_enable       (slice_cfg_enable[5]),
@@ -558,6 +567,7 @@ module umq_top (
     .rsp_handle       (slice_rsp[6][63:40]),
     .rsp_len          (slice_rsp[6][39:24]),
     .rsp_any          (slice_rsp[6][79]),
+    .rsp_second       (slice_rsp[6][80]),
     .cmt_valid        (far_cmt_valid[2]),
     .cmt_commit       (slice_commit[6]),
     .cfg_enable       (slice_cfg_enable[6]),
@@ -588,6 +598,7 @@ module umq_top (
     .rsp_handle       (slice_rsp[7][63:40]),
     .rsp_len          (slice_rsp[7][39:24]),
     .rsp_any          (slice_rsp[7][79]),
+    .rsp_second       (slice_rsp[7][80]),
     .cmt_valid        (far_cmt_valid[3]),
     .cmt_commit       (slice_commit[7]),
     .cfg_enable       (slice_cfg_enable[7]),
