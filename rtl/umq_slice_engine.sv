@@ -947,6 +947,154 @@ module umq_slice_engine #(
   assign insert_held = insert_wait
                      & (insert_early | (hold_desc.head < header_first) | ~header_any | ~(&level_any));
 
+  // Next request, as it would issue in a free slot. Requests take the slot
+  // ahead of the queued passes, which the queue room rule lets drain.
+  stage_t head_issue;
+  logic   head_issue_head;
+  logic   head_issue_advance;
+  logic   head_search_start;
+  logic   head_go;
+
+  always_comb begin
+    head_issue         = '0;
+    head_issue_head    = 1'b0;
+    head_issue_advance = 1'b0;
+    head_search_start  = 1'b0;
+
+    head_issue.queue_index   = head_index;
+    head_issue.source        = head_source;
+    head_issue.tag           = head_tag;
+    head_issue.len           = head_len;
+    head_issue.stamp         = head_stamp;
+    head_issue.context_index = context_free;
+    head_issue.pass          = PASS_WALK;
+    for (int level = 1; level <= 4; level++) begin
+      head_issue.child[level] = head_tag[4*(4-level) +: 4];
+    end
+
+    if ((issued_second == '0) & head_valid & ~root_walk_checking & queue_room & ~cache_reply) begin
+      case (head_op)
+        REQ_INSERT: begin
+          if (~head_locked & context_free_any & ~insert_held) begin
+            head_issue.valid  = 1'b1;
+            head_issue.op     = WALK_INSERT;
+            head_issue_head   = 1'b1;
+            head_issue_advance = 1'b1;
+          end
+        end
+        REQ_RECEIVE, REQ_CANCEL: begin
+          if (~head_locked & context_free_any) begin
+            head_issue.valid  = 1'b1;
+            head_issue.op     = (head_op == REQ_RECEIVE) ? WALK_RECEIVE : WALK_CANCEL;
+            head_issue.wild   = (head_op == REQ_RECEIVE) & head_any_tag;
+            head_issue_head   = 1'b1;
+            head_issue_advance = 1'b1;
+          end
+        end
+        REQ_ANY: begin
+          if (head_any_tag & offer_ready) begin
+            head_issue.valid      = 1'b1;
+            head_issue.any_source = 1'b1;
+            head_issue.offer      = 1'b1;
+            head_issue_head       = 1'b1;
+            case (branch)
+              3'd0: begin
+                head_issue.op     = WALK_SECOND;
+                head_issue.wild   = 1'b1;
+                head_issue.source = {root_masked_node, root_masked_child};
+              end
+              3'd1, 3'd2, 3'd3, 3'd4: begin
+                head_issue.op     = WALK_SECOND;
+                head_issue.source = hold_source;
+                for (int level = 1; level <= 4; level++) begin
+                  head_issue.tag[4*(4-level) +: 4] = (3'(level) == branch) ? hold_desc.renewed[level].index
+                                                                       : hold_desc.child[level];
+                  head_issue.level_wild[level]     = (3'(level) > branch);
+                end
+              end
+              3'd5: begin
+                head_issue.op           = WALK_SECOND;
+                head_issue.source       = hold_source;
+                head_issue.at_successor = 1'b1;
+                head_issue.successor    = hold_desc.link1;
+                for (int level = 1; level <= 4; level++) begin
+                  head_issue.tag[4*(4-level) +: 4] = hold_desc.child[level];
+                end
+              end
+              default: begin
+                head_issue.op        = WALK_NONE;
+                head_issue.none_kind = KIND_NO_MATCH;
+                head_issue.miss      = 1'b1;
+                head_issue_advance    = 1'b1;
+              end
+            endcase
+          end else if (head_any_tag) begin
+            if (root_settled & ~(retry_wait & retry_locked) & context_free_any & ~hold_valid & ~any_in_flight
+                & ~two_offer & ~offer_decided & ~second_valid & ~promote_due) begin
+              if (root_oldest_valid) begin
+                head_issue.valid      = 1'b1;
+                head_issue.op         = WALK_ANY;
+                head_issue.wild       = 1'b1;
+                head_issue.any_source = 1'b1;
+                head_issue.source     = {root_oldest_node, root_oldest_child};
+                head_issue_head       = 1'b1;
+              end else if (insert_count == '0) begin
+                head_issue.valid      = 1'b1;
+                head_issue.op         = WALK_NONE;
+                head_issue.none_kind  = KIND_NO_MATCH;
+                head_issue.any_source = 1'b1;
+                head_issue.miss       = 1'b1;
+                head_issue_head       = 1'b1;
+                head_issue_advance     = 1'b1;
+              end
+            end
+          end else if (search_state == SEARCH_IDLE) begin
+            if (~|context_used & root_settled & pipeline_empty) begin
+              if (root_valid != '0) begin
+                head_search_start = 1'b1;
+              end else begin
+                head_issue.valid      = 1'b1;
+                head_issue.op         = WALK_NONE;
+                head_issue.none_kind  = KIND_NO_MATCH;
+                head_issue.any_source = 1'b1;
+                head_issue.miss       = 1'b1;
+                head_issue_head       = 1'b1;
+                head_issue_advance     = 1'b1;
+              end
+            end
+          end
+        end
+        REQ_SPILL: begin
+          if (root_settled & ~(retry_wait & retry_locked) & context_free_any) begin
+            if (root_oldest_valid & spill_old) begin
+              head_issue.valid  = 1'b1;
+              head_issue.op     = WALK_SPILL;
+              head_issue.wild   = 1'b1;
+              head_issue.source = {root_oldest_node, root_oldest_child};
+              head_issue_head   = 1'b1;
+            end else if (root_oldest_valid | (insert_count == '0)) begin
+              head_issue.valid     = 1'b1;
+              head_issue.op        = WALK_NONE;
+              head_issue.none_kind = KIND_NO_MATCH;
+              head_issue.miss      = 1'b1;
+              head_issue_head      = 1'b1;
+              head_issue_advance    = 1'b1;
+            end
+          end
+        end
+        default: begin
+          head_issue.valid     = 1'b1;
+          head_issue.op        = WALK_NONE;
+          head_issue.none_kind = KIND_ERROR;
+          head_issue.miss      = 1'b1;
+          head_issue_head      = 1'b1;
+          head_issue_advance    = 1'b1;
+        end
+      endcase
+        end
+    head_go = head_issue.valid | head_search_start;
+  end
+
   always_comb begin
     issue          = '0;
     issue_head     = 1'b0;
@@ -1004,8 +1152,23 @@ module umq_slice_engine #(
           issue.tag[4*(4-level) +: 4] = hold_desc.child[level];
         end
       end
+    end else if (pass_urgent) begin
+      if (~pass_blocked) begin
+        issue_pass = 1'b1;
+      end
+    end else if (head_go) begin
+      issue        = head_issue;
+      issue_head   = head_issue_head;
+      head_advance = head_issue_advance;
+      search_start = head_search_start;
     end else if (pass_any) begin
       if (~pass_blocked) begin
+        issue_pass = 1'b1;
+      end
+    end
+
+    // Pass fields
+    if (issue_pass) begin
         issue.valid         = 1'b1;
         issue.context_index = pass_context;
         issue.source        = pass_source;
@@ -1022,127 +1185,6 @@ module umq_slice_engine #(
             default:     issue.pass = PASS_FIX;
           endcase
         end
-        issue_pass = 1'b1;
-      end
-    end else if ((issued_second == '0) & head_valid & ~root_walk_checking & queue_room & ~cache_reply) begin
-      case (head_op)
-        REQ_INSERT: begin
-          if (~head_locked & context_free_any & ~insert_held) begin
-            issue.valid  = 1'b1;
-            issue.op     = WALK_INSERT;
-            issue_head   = 1'b1;
-            head_advance = 1'b1;
-          end
-        end
-        REQ_RECEIVE, REQ_CANCEL: begin
-          if (~head_locked & context_free_any) begin
-            issue.valid  = 1'b1;
-            issue.op     = (head_op == REQ_RECEIVE) ? WALK_RECEIVE : WALK_CANCEL;
-            issue.wild   = (head_op == REQ_RECEIVE) & head_any_tag;
-            issue_head   = 1'b1;
-            head_advance = 1'b1;
-          end
-        end
-        REQ_ANY: begin
-          if (head_any_tag & offer_ready) begin
-            issue.valid      = 1'b1;
-            issue.any_source = 1'b1;
-            issue.offer      = 1'b1;
-            issue_head       = 1'b1;
-            case (branch)
-              3'd0: begin
-                issue.op     = WALK_SECOND;
-                issue.wild   = 1'b1;
-                issue.source = {root_masked_node, root_masked_child};
-              end
-              3'd1, 3'd2, 3'd3, 3'd4: begin
-                issue.op     = WALK_SECOND;
-                issue.source = hold_source;
-                for (int level = 1; level <= 4; level++) begin
-                  issue.tag[4*(4-level) +: 4] = (3'(level) == branch) ? hold_desc.renewed[level].index
-                                                                       : hold_desc.child[level];
-                  issue.level_wild[level]     = (3'(level) > branch);
-                end
-              end
-              3'd5: begin
-                issue.op           = WALK_SECOND;
-                issue.source       = hold_source;
-                issue.at_successor = 1'b1;
-                issue.successor    = hold_desc.link1;
-                for (int level = 1; level <= 4; level++) begin
-                  issue.tag[4*(4-level) +: 4] = hold_desc.child[level];
-                end
-              end
-              default: begin
-                issue.op        = WALK_NONE;
-                issue.none_kind = KIND_NO_MATCH;
-                issue.miss      = 1'b1;
-                head_advance    = 1'b1;
-              end
-            endcase
-          end else if (head_any_tag) begin
-            if (root_settled & ~(retry_wait & retry_locked) & context_free_any & ~hold_valid & ~any_in_flight
-                & ~two_offer & ~offer_decided & ~second_valid & ~promote_due) begin
-              if (root_oldest_valid) begin
-                issue.valid      = 1'b1;
-                issue.op         = WALK_ANY;
-                issue.wild       = 1'b1;
-                issue.any_source = 1'b1;
-                issue.source     = {root_oldest_node, root_oldest_child};
-                issue_head       = 1'b1;
-              end else if (insert_count == '0) begin
-                issue.valid      = 1'b1;
-                issue.op         = WALK_NONE;
-                issue.none_kind  = KIND_NO_MATCH;
-                issue.any_source = 1'b1;
-                issue.miss       = 1'b1;
-                issue_head       = 1'b1;
-                head_advance     = 1'b1;
-              end
-            end
-          end else if (search_state == SEARCH_IDLE) begin
-            if (~|context_used & root_settled & pipeline_empty) begin
-              if (root_valid != '0) begin
-                search_start = 1'b1;
-              end else begin
-                issue.valid      = 1'b1;
-                issue.op         = WALK_NONE;
-                issue.none_kind  = KIND_NO_MATCH;
-                issue.any_source = 1'b1;
-                issue.miss       = 1'b1;
-                issue_head       = 1'b1;
-                head_advance     = 1'b1;
-              end
-            end
-          end
-        end
-        REQ_SPILL: begin
-          if (root_settled & ~(retry_wait & retry_locked) & context_free_any) begin
-            if (root_oldest_valid & spill_old) begin
-              issue.valid  = 1'b1;
-              issue.op     = WALK_SPILL;
-              issue.wild   = 1'b1;
-              issue.source = {root_oldest_node, root_oldest_child};
-              issue_head   = 1'b1;
-            end else if (root_oldest_valid | (insert_count == '0)) begin
-              issue.valid     = 1'b1;
-              issue.op        = WALK_NONE;
-              issue.none_kind = KIND_NO_MATCH;
-              issue.miss      = 1'b1;
-              issue_head      = 1'b1;
-              head_advance    = 1'b1;
-            end
-          end
-        end
-        default: begin
-          issue.valid     = 1'b1;
-          issue.op        = WALK_NONE;
-          issue.none_kind = KIND_ERROR;
-          issue.miss      = 1'b1;
-          issue_head      = 1'b1;
-          head_advance    = 1'b1;
-        end
-      endcase
     end
 
     // A walk from the root leaves the queue only once stage 2 has found
