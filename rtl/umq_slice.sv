@@ -96,10 +96,10 @@ module umq_slice #(
 
   logic        head_valid;
   logic [95:0] head_data;
-  logic [2:0]  head_index;
+  logic [3:0]  head_index;
   logic        head_advance;
   logic        head_retire;
-  logic [2:0]  read_index;
+  logic [3:0]  read_index;
   logic [95:0] read_data;
   logic        intake_occupied;
 

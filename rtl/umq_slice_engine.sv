@@ -10,10 +10,10 @@ module umq_slice_engine #(
 
   input  logic        head_valid,
   input  logic [95:0] head_data,
-  input  logic [2:0]  head_index,
+  input  logic [3:0]  head_index,
   output logic        head_advance,
   output logic        head_retire,
-  output logic [2:0]  read_index,
+  output logic [3:0]  read_index,
   input  logic [95:0] read_data,
 
   input  logic        cmt_valid,
@@ -135,7 +135,7 @@ module umq_slice_engine #(
     logic              last;
     logic              installed;
     logic [CW-1:0]     context_index;
-    logic [2:0]        queue_index;
+    logic [3:0]        queue_index;
     logic [8:0]        source;
     logic [15:0]       tag;
     logic [15:0]       len;
@@ -499,13 +499,15 @@ module umq_slice_engine #(
   localparam logic [1:0] SEARCH_PROBE = 2'd1;
   localparam logic [1:0] SEARCH_DRAIN = 2'd2;
 
-  logic [7:0]         verdict_candidate;
-  logic [7:0]         verdict_decided;
-  logic [7:0]         verdict_commit;
-  logic [2:0]         verdict_write;
-  logic [2:0]         verdict_read;
-  logic [2:0]         verdict_mark;
-  logic [3:0]         verdict_count;
+  // One entry per any-source request awaiting its verdict, at most one
+  // for each of the spine's twelve credits
+  logic [15:0]        verdict_candidate;
+  logic [15:0]        verdict_decided;
+  logic [15:0]        verdict_commit;
+  logic [3:0]         verdict_write;
+  logic [3:0]         verdict_read;
+  logic [3:0]         verdict_mark;
+  logic [4:0]         verdict_count;
 
   logic         report_valid;
   logic [23:0]  report_stamp;
@@ -1759,7 +1761,7 @@ module umq_slice_engine #(
   assign verdict_now            = cmt_valid & (verdict_mark == verdict_read) & ~verdict_decided[verdict_read];
   assign verdict_head_candidate = verdict_candidate[verdict_read];
   assign verdict_head_commit    = verdict_decided[verdict_read] ? verdict_commit[verdict_read] : cmt_commit;
-  assign verdict_take = (verdict_count != 4'd0) & (verdict_decided[verdict_read] | verdict_now)
+  assign verdict_take = (verdict_count != 5'd0) & (verdict_decided[verdict_read] | verdict_now)
                       & (~verdict_head_candidate | hold_ready) & ~offer_checking
                       & ~promote_due & ~refresh_due & ~(hold_valid & hold_commit);
 
@@ -2092,7 +2094,7 @@ module umq_slice_engine #(
 
       // A's verdict after R was answered with two offers
       if (s[7].valid & (s[7].pass == PASS_WALK) & s[7].offer) begin
-        offer_passed  <= two_offer & ~verdict_take;
+        offer_passed  <= two_offer & ~(verdict_take & verdict_head_candidate);
         offer_decided <= 1'b0;
       end
       if (issue.valid & issue.offer) begin
@@ -2168,20 +2170,20 @@ module umq_slice_engine #(
       if (verdict_push | cache_reply) begin
         verdict_candidate[verdict_write] <= verdict_push_candidate | cache_reply;
         verdict_decided[verdict_write]   <= 1'b0;
-        verdict_write                    <= verdict_write + 3'd1;
+        verdict_write                    <= verdict_write + 4'd1;
       end
       if (cmt_valid) begin
         verdict_decided[verdict_mark] <= 1'b1;
         verdict_commit[verdict_mark]  <= cmt_commit;
-        verdict_mark                  <= verdict_mark + 3'd1;
+        verdict_mark                  <= verdict_mark + 4'd1;
       end
       if (verdict_take & verdict_head_candidate & two_offer & ~verdict_head_commit & offer_reached) begin
-        verdict_candidate[verdict_read + 3'd1] <= 1'b1;
+        verdict_candidate[verdict_read + 4'd1] <= 1'b1;
       end
       if (verdict_take) begin
-        verdict_read <= verdict_read + 3'd1;
+        verdict_read <= verdict_read + 4'd1;
       end
-      verdict_count <= verdict_count + {3'd0, verdict_push | cache_reply} - {3'd0, verdict_take};
+      verdict_count <= verdict_count + {4'd0, verdict_push | cache_reply} - {4'd0, verdict_take};
 
       // Reply
       rsp_valid <= reply_load | cache_reply;
@@ -2230,7 +2232,7 @@ module umq_slice_engine #(
   assign sts_count    = live_count;
   assign head_retire  = reply_load | cache_reply;
 
-  assign busy_now = head_valid | |context_used | ~pipeline_empty | (verdict_count != 4'd0)
+  assign busy_now = head_valid | |context_used | ~pipeline_empty | (verdict_count != 5'd0)
                   | second_valid | promote_due | refresh_due
                   | ~root_idle | rsp_valid | (search_state != SEARCH_IDLE) | pending_valid;
   assign busy = busy_now | (linger != 2'd0);

@@ -13,20 +13,22 @@ module umq_slice_intake #(
   input  logic             retire,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
-  output logic [2:0]       head_index,
-  input  logic [2:0]       read_index,
+  output logic [3:0]       head_index,
+  input  logic [3:0]       read_index,
   output logic [WIDTH-1:0] read_data,
   output logic             occupied
 );
 
-  logic [7:0][WIDTH-1:0] entry;
-  logic [2:0]       write_pointer;
-  logic [2:0]       issue_pointer;
+  localparam int DEPTH = 12;
+
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [3:0]       write_pointer;
+  logic [3:0]       issue_pointer;
   logic [3:0]       held;
   logic [3:0]       waiting;
 
   // An entry stays from its arrival until its reply; the spine's credits
-  // keep at most eight outstanding, so the queue cannot overflow.
+  // keep at most twelve outstanding, so the queue cannot overflow.
   assign head_valid = (waiting != 4'd0) | push;
   assign head_data  = (waiting != 4'd0) ? entry[issue_pointer] : push_data;
   assign head_index = issue_pointer;
@@ -39,16 +41,16 @@ module umq_slice_intake #(
       issue_pointer <= '0;
       held          <= '0;
       waiting       <= '0;
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < DEPTH; i++) begin
         entry[i] <= '0;
       end
     end else begin
       if (push) begin
         entry[write_pointer] <= push_data;
-        write_pointer        <= write_pointer + 3'd1;
+        write_pointer        <= (write_pointer == 4'(DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
       end
       if (advance) begin
-        issue_pointer <= issue_pointer + 3'd1;
+        issue_pointer <= (issue_pointer == 4'(DEPTH - 1)) ? 4'd0 : issue_pointer + 4'd1;
       end
       held    <= held + {3'd0, push} - {3'd0, retire};
       waiting <= waiting + {3'd0, push} - {3'd0, advance};

@@ -297,7 +297,7 @@ module umq_spine_intake (
   always_ff @(posedge credit_clk) begin
     for (int k = 0; k < 8; k++) begin
       if (rst) begin
-        credit[k] <= 4'd8;
+        credit[k] <= 4'd12;
       end else if (req_valid_next[k] & ~credit_return[k]) begin
         credit[k] <= credit[k] - 1'b1;
       end else if (~req_valid_next[k] & credit_return[k]) begin

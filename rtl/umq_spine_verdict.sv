@@ -161,7 +161,7 @@ module umq_spine_verdict (
   assign bypass = verdict_pop & ~queue_ready;
 
   umq_spine_fifo #(
-    .DEPTH (8),
+    .DEPTH (12),
     .WIDTH (12)
   ) u_verdict_queue (
     .clk       (clk),
