@@ -424,13 +424,13 @@ module umq_slice_engine #(
   logic [WALKS-1:0][8:0] context_source;
 
   // Passes waiting to issue, in walk order, and the held any-source candidate
-  localparam int QUEUE = 4;
+  localparam int QUEUE = 8;
   context_t [QUEUE-1:0]       queue_desc;
   logic [QUEUE-1:0][CW-1:0]   queue_context;
   logic [QUEUE-1:0][8:0]      queue_source;
-  logic [1:0]        queue_write;
-  logic [1:0]        queue_read;
-  logic [2:0]        queue_count;
+  logic [2:0]        queue_write;
+  logic [2:0]        queue_read;
+  logic [3:0]        queue_count;
   logic              queue_second;
 
   // A committed candidate's entry and emptied nodes stay taken until the
@@ -782,7 +782,7 @@ module umq_slice_engine #(
   logic       pass_second;
 
   assign pass_urgent  = hold_valid & (hold_commit | commit_now);
-  assign pass_any     = pass_urgent | (queue_count != 3'd0);
+  assign pass_any     = pass_urgent | (queue_count != 4'd0);
   assign pass_context = pass_urgent ? hold_context : queue_context[queue_read];
   assign pass_desc    = pass_urgent ? hold_desc : queue_desc[queue_read];
   assign pass_source  = pass_urgent ? hold_source : queue_source[queue_read];
@@ -843,7 +843,7 @@ module umq_slice_engine #(
       walks_in_flight = walks_in_flight + {3'd0, s[i].valid & (s[i].pass == PASS_WALK)};
     end
   end
-  assign queue_room = ({1'b0, queue_count} + walks_in_flight) < 4'(QUEUE);
+  assign queue_room = ({1'b0, queue_count} + {1'b0, walks_in_flight}) < 5'(QUEUE);
 
   logic [63:0] search_mask;
   always_comb begin
@@ -2012,18 +2012,18 @@ module umq_slice_engine #(
         queue_desc[queue_write]    <= written;
         queue_context[queue_write] <= s[10].context_index;
         queue_source[queue_write]  <= s[10].source;
-        queue_write                <= queue_write + 2'd1;
+        queue_write                <= queue_write + 3'd1;
       end
       if (issue_pass & ~pass_urgent) begin
         if (issue.last) begin
-          queue_read   <= queue_read + 2'd1;
+          queue_read   <= queue_read + 3'd1;
           queue_second <= 1'b0;
         end else begin
           queue_second <= 1'b1;
         end
       end
-      queue_count <= queue_count + {2'd0, write_context & ~s[10].hold}
-                   - {2'd0, issue_pass & ~pass_urgent & issue.last};
+      queue_count <= queue_count + {3'd0, write_context & ~s[10].hold}
+                   - {3'd0, issue_pass & ~pass_urgent & issue.last};
       if (write_context & s[10].hold & ~s[10].offer) begin
         hold_valid   <= 1'b1;
         hold_ready   <= 1'b1;
