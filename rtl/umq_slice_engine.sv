@@ -474,6 +474,7 @@ module umq_slice_engine #(
   logic              refresh_due;
   logic              insert_wait;
   logic              verdict_take;
+  logic [3:0]        hold_age;
 
   logic [63:0][15:0] leaf_valid;
   logic [63:0][3:0]  leaf_oldest;
@@ -893,6 +894,12 @@ module umq_slice_engine #(
 
   // Two offers (5.7). R is answered with B while A waits for its verdict,
   // once A's descriptor is filed and the masked root has settled.
+  // When A's reply is the last of the eight, A's verdict is taken two
+  // cycles after A is filed. R waits until then before it takes two offers,
+  // since an answer with two offers costs a walk for B and, when A wins, a
+  // refresh walk that lengthens the winner's loop.
+  localparam logic [3:0] OFFER_DELAY = 4'd2;
+
   logic [2:0] branch_next;
   logic       offer_ready;
   logic       offer_pending;
@@ -930,7 +937,7 @@ module umq_slice_engine #(
   assign offer_ready = hold_valid & hold_ready & hold_oldest & ~hold_commit & ~verdict_take
                      & ~two_offer & ~offer_decided & ~second_valid & ~promote_due & ~refresh_due
                      & ~offer_pending & ~second_drop
-                     & branch_valid & root_shadow_ready & root_settled & ~(retry_wait & retry_locked)
+                     & (hold_age >= OFFER_DELAY) & branch_valid & root_shadow_ready & root_settled & ~(retry_wait & retry_locked)
                      & ((branch == 3'd6) | context_free_any);
 
   // An insert behind two offers must not take an entry or be refused
@@ -1891,6 +1898,7 @@ module umq_slice_engine #(
       promote_due    <= 1'b0;
       refresh_due    <= 1'b0;
       insert_wait    <= 1'b0;
+      hold_age       <= '0;
       rsp_second     <= 1'b0;
       verdict_candidate <= '0;
       verdict_decided   <= '0;
@@ -2144,6 +2152,11 @@ module umq_slice_engine #(
       end
 
       branch_valid <= hold_valid & hold_ready & hold_oldest & root_shadow_ready;
+      if (~hold_valid | ~hold_ready) begin
+        hold_age <= '0;
+      end else if (hold_age != 4'hf) begin
+        hold_age <= hold_age + 4'd1;
+      end
       branch       <= branch_next;
 
       // Cached candidate
