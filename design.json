@@ -70,8 +70,8 @@
       "+test=cancel +also=contexts",
       "+test=resets",
       "+test=anysource",
-      "+test=errors_apb",
-      "+test=random"
+      "+test=errors_apb +also=offers",
+      "+test=random +also=passes"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2065,6 +2065,384 @@ def case_contexts():
 RUNS.append(case_contexts)
 
 
+# -----------------------------------------------------------------------------
+# Pass issue cases
+# -----------------------------------------------------------------------------
+# The random run reads this file after its own (+also=passes). Every
+# sequence runs in slice 0. An event offered PASS_FILE cycles after another
+# of the same slice issues its walk in the cycle in which the first walk
+# files its pass descriptor, so that pass can issue in the next cycle.
+
+PASS_KEY   = 0x0010
+PASS_OTHER = 0x0020
+PASS_MISS  = 0x0999
+PASS_FILE  = 10
+
+# Walk of the first request, then two walks that find nothing. A pass that
+# reads no HDR issues in the cycle after the second walk, so the third walk
+# issues in the second cycle after that pass (3 apart). A pass that reads
+# HDR cannot follow the walk, and the third walk, which takes the slot
+# ahead of queued passes, issues two cycles after the second (2 apart).
+PASS_AFTER_WALK = [
+    ("new chain under a stored T4 node", "new_chain", 3),
+    ("new source", "new_source", 3),
+    ("new T4 node", "new_node", 3),
+    ("removal without successor", "removal", 3),
+    ("insert into a stored chain", "chain_insert", 2),
+    ("removal with a successor", "successor_removal", 2),
+    ("cancel of a chain's tail", "tail_cancel", 2),
+]
+
+
+def pass_fill(case, sources):
+    # Per source one header of PASS_KEY and a chain of two of PASS_OTHER
+    for src in sources:
+        case.insert(src, PASS_KEY)
+    for src in sources:
+        case.insert(src, PASS_OTHER)
+        case.insert(src, PASS_OTHER)
+    case.drain()
+
+
+def pass_first(case, name, src):
+    if name == "new chain under a stored T4 node":
+        case.insert(src, PASS_KEY + 1)
+    elif name == "new source":
+        case.insert(src | 0x800, PASS_KEY)
+    elif name == "new T4 node":
+        case.insert(src, PASS_KEY + 0x0100)
+    elif name == "removal without successor":
+        order_expect(case.receive(src, PASS_KEY), MATCHED)
+    elif name == "insert into a stored chain":
+        case.insert(src, PASS_KEY)
+    elif name == "removal with a successor":
+        order_expect(case.receive(src, PASS_OTHER), MATCHED)
+    else:
+        tail = [h for h in case.live_list if case.live[h][:2] == (src, PASS_OTHER)][-1]
+        order_expect(case.cancel_handle(tail), CANCELLED, tail)
+
+
+def pass_after_walk(case):
+    sources = [0x008 * n for n in range(1, 5)]
+    for name, label, spacing in PASS_AFTER_WALK:
+        case.comment(name)
+        pass_fill(case, sources)
+        pass_first(case, name, sources[0])
+        case.gap(PASS_FILE - 1)
+        case.measure(f"walk_after_{label}_cycles", 2, 1, "-", spacing)
+        order_expect(case.receive(sources[1], PASS_MISS), NO_MATCH)
+        order_expect(case.receive(sources[2], PASS_MISS), NO_MATCH)
+        order_expect(case.receive(sources[3], PASS_MISS), NO_MATCH)
+        order_clean(case)
+
+
+def pass_root_check(case):
+    # H, the oldest header of slice 0, is alone in its chain, so the rewrite
+    # of its removal reads no HDR and issues in the cycle after the walk of
+    # the any-source receive that follows. That walk starts from the root,
+    # which still names H's source, and reaches its lock check while the
+    # rewrite, which has released the lock, is in stage 1. The next oldest
+    # lies in another source, or in H's source, which may also hold a
+    # younger header, and in the last variant an insert of a new key to H's
+    # source takes the place of the removal. An insert behind the receive
+    # must wait for the retried walk.
+    for variant in range(4):
+        for lag in range(PASS_FILE - 1, PASS_FILE + 2):
+            case.comment(f"variant {variant}, lag {lag}")
+            held = order_handle(case.insert(0x008, 0x0031))
+            if variant == 1:
+                next_oldest = order_handle(case.insert(0x008, 0x0032))
+            younger = order_handle(case.insert(0x010, 0x0031))
+            if variant != 1:
+                next_oldest = younger
+            if variant == 2:
+                case.insert(0x008, 0x0032)
+            case.insert(0x001, 0x0031)
+            case.insert(0x018, 0x0031)
+            case.drain()
+            if variant == 3:
+                # An insert of a new key to H's source in place of the removal
+                case.insert(0x008, 0x0033)
+                expected = held
+            else:
+                order_expect(case.receive(0x008, 0x0031), MATCHED, held)
+                expected = next_oldest
+            case.gap(lag - 1)
+            order_expect(order_any(case), MATCHED, expected)
+            case.insert(0x020, 0x0031)
+            order_clean(case)
+
+
+def pass_spill_check(case):
+    # The same against a spill. The count is loaded 2^23 past H, and the
+    # insert behind the removal of H finds slice 0 still reporting H, so a
+    # spill is sent that must find H gone and remove nothing.
+    for lag in range(PASS_FILE - 2, PASS_FILE + 3):
+        case.comment(f"lag {lag}")
+        held = order_handle(case.insert(0x008, 0x0041))
+        second = order_handle(case.insert(0x010, 0x0041))
+        case.insert(0x018, 0x0042)
+        case.count_load((case.stamp_of(held) + AGE_LIMIT) % STAMP_MOD)
+        order_expect(case.receive(0x008, 0x0041), MATCHED, held)
+        case.gap(lag - 1)
+        order_expect(case.insert(0x001, 0x0041), STORED)
+        assert second in order_live(case)
+        order_clean(case)
+
+
+# Requests on a filled source, by the passes that they leave: tail (two
+# HDR passes), head (HDR), leaf (T4), node4 (T3, then T3 and T4), node3 (T2,
+# then T2 to T4), source (SRC, then SRC to T4), single and chain (removals
+# without and with a successor) and middle (a cancel inside a chain, two HDR
+# passes).
+def pass_request(case, kind, src):
+    if kind == "tail":
+        case.insert(src, PASS_OTHER)
+    elif kind == "head":
+        case.insert(src, PASS_KEY)
+    elif kind == "leaf":
+        case.insert(src, PASS_KEY + 1)
+    elif kind == "node4":
+        case.insert(src, 0x0030)
+    elif kind == "node3":
+        case.insert(src, 0x0100)
+    elif kind == "source":
+        case.insert(src | 0x800, PASS_KEY)
+    elif kind == "single":
+        order_expect(case.receive(src, PASS_KEY), MATCHED)
+    elif kind == "chain":
+        order_expect(case.receive(src, PASS_OTHER), MATCHED)
+    else:
+        chain = [h for h in case.live_list if case.live[h][:2] == (src, PASS_OTHER)]
+        order_expect(case.cancel_handle(chain[1]), CANCELLED, chain[1])
+
+
+# Groups of requests in consecutive cycles. The first has two passes and
+# holds the queue, and each pair that follows shares a macro (T4, HDR, T3,
+# T2 or SRC) or shares none.
+PASS_GROUPS = [
+    ["tail", "leaf", "leaf", "head", "head"],
+    ["middle", "node4", "node4", "source", "source"],
+    ["tail", "node3", "node3", "single", "single"],
+    ["middle", "head", "leaf", "chain", "node3"],
+    ["tail", "chain", "chain", "node4", "head"],
+    ["middle", "source", "leaf", "single", "node4"],
+]
+
+
+def pass_collisions(case):
+    # Passes behind the first issue back to back where they use no common
+    # macro, and a cycle apart where they do. The any-source receives that
+    # empty the slice then read every rewritten stamp and chain.
+    sources = [0x008 * n for n in range(1, 7)]
+    for kinds in PASS_GROUPS:
+        case.comment(" ".join(kinds))
+        pass_fill(case, sources)
+        case.insert(sources[0], PASS_OTHER)
+        for kind, src in zip(kinds, sources):
+            pass_request(case, kind, src)
+        case.drain()
+        while case.live_list:
+            order_expect(order_any(case), MATCHED)
+        order_expect(order_any(case), NO_MATCH)
+        case.drain()
+
+
+# -----------------------------------------------------------------------------
+# Contexts in use
+# -----------------------------------------------------------------------------
+# An any-source receive holds its candidate in slice 0 while slice 7 answers
+# late, and seven requests of other sources follow at the offsets listed,
+# counted from the receive. A miss is a receive that finds nothing, and the
+# other kinds are those of pass_request. Each list keeps seven contexts in
+# use at its peak, the held one included, which it reaches only because a
+# pass can issue in the cycle after a walk. The eight credits of slice 0 are
+# all taken then, since no result passes the held receive's.
+
+CONTEXT_PEAKS = [
+    (["miss", "leaf", "source", "leaf", "leaf", "leaf", "leaf"], [1, 2, 8, 9, 10, 11, 12]),
+    (["leaf", "leaf", "head", "leaf", "leaf", "head", "miss"], [3, 6, 9, 10, 11, 12, 13]),
+    (["single", "head", "single", "leaf", "leaf", "head", "leaf"], [3, 6, 7, 8, 9, 10, 11]),
+]
+
+
+def context_peak(case, kinds, offsets):
+    held = order_handle(case.insert(0x100, 0x0001))
+    sources = [0x008 * n for n in range(1, 8)]
+    for src in sources:
+        case.insert(src, PASS_KEY)
+    order_burst_fill(case, True)
+    order_burst(case, True)
+    order_expect(order_any(case), MATCHED, held)
+    offered = 0
+    for kind, offset, src in zip(kinds, offsets, sources):
+        if offset - offered > 1:
+            case.gap(offset - offered - 1)
+        offered = offset
+        if kind == "miss":
+            order_expect(case.receive(src, PASS_MISS), NO_MATCH)
+        else:
+            pass_request(case, kind, src)
+    order_clean(case)
+
+
+def context_room(case):
+    # Five walks in a row, each finding nothing or leaving a pass. With the
+    # eight-entry pass queue none of them waits for room, so only the results
+    # are checked here; no case shows the bound of eight walks at the ports.
+    sources = [0x008 * n for n in range(1, 6)]
+    for kind in ("miss", "single"):
+        case.comment(kind)
+        for src in sources:
+            case.insert(src, PASS_KEY)
+        case.drain()
+        for src in sources:
+            if kind == "miss":
+                order_expect(case.receive(src, PASS_MISS), NO_MATCH)
+            else:
+                order_expect(case.receive(src, PASS_KEY), MATCHED)
+        order_clean(case)
+
+
+def case_passes():
+    case = Case("passes", 115)
+    case.gaps(0)
+    case.ready(0)
+    case.drain()
+    case.core_reset(2, 12)
+    case.section("pass in the cycle after a walk")
+    pass_after_walk(case)
+    case.section("any-source walk against the last pass of its source")
+    pass_root_check(case)
+    case.section("spill against the last pass of its source")
+    pass_spill_check(case)
+    case.section("passes that share a macro")
+    pass_collisions(case)
+    case.section("most contexts in use")
+    for kinds, offsets in CONTEXT_PEAKS:
+        case.comment(" ".join(kinds))
+        context_peak(case, kinds, offsets)
+    case.section("walks in flight")
+    context_room(case)
+    return case
+
+
+RUNS.append(case_passes)
+
+
+# -----------------------------------------------------------------------------
+# Two-offer cases
+# -----------------------------------------------------------------------------
+# The anysource run reads this file after its own (+also=offers). Each
+# sequence of slices 0 and 1 runs with slice 7 idle, with a few inserts to
+# slice 7 just ahead of the first any-source receive, so that its verdict
+# comes a few cycles later, and behind the six serialized receives of the
+# order cases, so that it comes after the next receive has been answered.
+
+OFFER_DELAYS = [(0, False), (1, False), (2, False), (3, False), (0, True)]
+
+
+def offer_fill(case, delay):
+    order_burst_fill(case, delay[1])
+
+
+def offer_ahead(case, delay):
+    inserts, burst = delay
+    for n in range(inserts):
+        case.insert(0x007 + 8 * n, 0x0078)
+    order_burst(case, burst)
+
+
+def offer_fixed_tag(case, delay, gap):
+    # A comes from a fixed-tag search, so Z, older and of another tag, is
+    # still the oldest of slice 0 whatever A's verdict is.
+    for variant in range(3):
+        offer_fill(case, delay)
+        w = order_handle(case.insert(1, 5)) if variant == 0 else None
+        z = order_handle(case.insert(0, 1))
+        a = order_handle(case.insert(8, 5))
+        w = order_handle(case.insert(1, 5)) if variant == 2 else w
+        offer_ahead(case, delay)
+        order_expect(case.receive(0, 5, 1, 0), MATCHED, w if variant == 0 else a)
+        if gap:
+            case.gap(gap)
+        order_expect(order_any(case), MATCHED, z)
+        if variant != 1:
+            order_expect(order_any(case), MATCHED, a if variant == 0 else w)
+        order_clean(case)
+
+
+def offer_masked_root(case, delay, gap):
+    # A, B and C lie at SRC nodes 0, 1 and 2 of slice 0, and X in slice 1
+    # lies after A, after B or nowhere. The second receive's offer for A's
+    # commit is B, and the root must name B, or C once B is gone.
+    for variant in range(3):
+        offer_fill(case, delay)
+        order = [(0x000, 0x0005), (0x040, 0x0005), (0x080, 0x0005)]
+        if variant:
+            order.insert(variant, (0x001, 0x0005))
+        handles = [order_handle(case.insert(*key)) for key in order]
+        offer_ahead(case, delay)
+        order_expect(order_any(case), MATCHED, handles[0])
+        if gap:
+            case.gap(gap)
+        for handle in handles[1:]:
+            order_expect(order_any(case), MATCHED, handle)
+        case.insert(0x0C0, 0x0005)
+        order_clean(case)
+
+
+def offer_branch_six(case, delay, gap):
+    # A in entry 0 is the only header of slice 0, so the second receive
+    # finds nothing more there, and A's entry and nodes are free for every
+    # event after it: an insert of another key, of A's key, behind a
+    # second receive that a header of slice 1 wins, or two inserts in a row.
+    for variant in range(4):
+        offer_fill(case, delay)
+        a = order_handle(case.insert(0, 0x0001))
+        x = order_handle(case.insert(1, 0x0001)) if variant == 2 else None
+        offer_ahead(case, delay)
+        order_expect(order_any(case), MATCHED, a)
+        second = decode_result(order_any(case))
+        if x is not None:
+            assert second["kind"] == MATCHED and second["handle"] == x
+        assert second["kind"] == NO_MATCH or key_slice(second["src"]) != 0
+        if gap:
+            case.gap(gap)
+        key = (0, 0x0001) if variant == 1 else (8, 0x0000)
+        order_expect(case.insert(*key), STORED, entry=0)
+        if variant == 3:
+            order_expect(case.insert(0x010, 0x0000), STORED, entry=1)
+        order_clean(case)
+
+
+# Each sequence runs at every delay with no gap between the any-source
+# receives, and with slice 7 idle at the gaps listed.
+OFFER_CASES = [
+    ("any-tag receive after a fixed-tag candidate", offer_fixed_tag, (3,)),
+    ("second offer at another SRC node", offer_masked_root, (1, 2)),
+    ("second receive with no other header in the slice", offer_branch_six, (1,)),
+]
+
+
+def case_offers():
+    case = Case("offers", 116)
+    case.gaps(0)
+    case.ready(0)
+    case.drain()
+    case.core_reset(2, 12)
+    for name, build, gaps in OFFER_CASES:
+        case.section(name)
+        runs = [(delay, 0) for delay in OFFER_DELAYS] + [(OFFER_DELAYS[0], gap) for gap in gaps]
+        for delay, gap in runs:
+            case.comment(f"slice 7 inserts {delay[0]}, burst {int(delay[1])}, gap {gap}")
+            build(case, delay, gap)
+    return case
+
+
+RUNS.append(case_offers)
+
+
 def main():
     global CASES
     if len(sys.argv) > 1:
