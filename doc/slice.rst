@@ -17,7 +17,7 @@ in request order, and learns nothing of its own index except through
 1. Organisation
 ===============
 
-Every request enters an eight-entry intake queue and starts its walk in
+Every request enters a twelve-entry intake queue and starts its walk in
 request order. A walk is one pass through a fixed pipeline of ten stages:
 one per memory (SRC, T1, T2, T3, T4, HDR and a second HDR cycle) and three
 that finish the stamp chain and file the result. Each stage reads its macro
@@ -37,7 +37,7 @@ Module             Contents
 ================== =========================================================
 umq_slice          port registers, reset register, root clock gate, scan
                    tie-off
-umq_slice_intake   eight-entry request queue with bypass, held until reply
+umq_slice_intake   twelve-entry request queue with bypass, held until reply
 umq_slice_engine   issue control, pipeline, macros, T4 summaries, free
                    lists, contexts, pass queue, hold, replies and status
 umq_slice_root     root flops, SRC node and root reductions, commit shadow
@@ -279,11 +279,16 @@ A fix pass reads one HDR entry in stage 6 and writes it in stage 7.
 ------------------------------
 
 A walk that leaves passes files their descriptor in stage 10: in a
-four-entry pass queue, or in the hold register for an any-source candidate.
+eight-entry pass queue, or in a hold register for an any-source candidate.
 A pass copies its descriptor at issue and carries it down the stages. Each
 issue slot goes, in this order, to the rewrite of a committed candidate, to
-the pass at the head of the queue, and to the next request. A request starts
-only while the queue has room for every walk in flight.
+the refresh walk of a promoted offer (5.7), to the next request, and to the
+pass at the head of the queue. A request starts only while the queue has
+room for every walk in flight, so when requests arrive faster than the
+passes drain, the queue fills and the passes take the slot. A younger walk
+that issues ahead of an older operation's pass never shares its source,
+which is locked (5.2), and changes only its own child of a shared SRC word
+(5.3).
 
 A pass issued in cycle t uses SRC in stages 1 and 2, tag level n in stages
 n+1 and n+2, and HDR in stages 6 and 7, so a pass issued in cycle t+1 reaches
@@ -307,10 +312,13 @@ fix            HDR                            HDR
 ============== ============================== ==================================
 
 The next pass issues in the cycle after a pass whenever the two do not
-collide. A walk, which reads every macro, therefore follows only an issue
-whose second stage is idle, and a probe blocks the next cycle, so a search
-keeps its pace of 16 cycles per SRC node. A rewrite or insert write pass
-without HDR can follow a walk at once.
+collide. A walk, which reads every macro, therefore issues only in a cycle
+after no issue (or after a pass that uses no macro in its second stage), and
+a probe blocks the next cycle, so a search keeps its pace of 16 cycles per
+SRC node. A rewrite or insert write pass without HDR can follow a walk at
+once. The root counts as settling from the cycle in which a pass in stage 2
+writes SRC, so a walk from the root never issues on a result that such a
+write is about to change.
 
 5. Hazards
 ==========
@@ -374,7 +382,8 @@ is repeated at 24 timings so that the commit falls inside that lock.
 An any-source receive replies with its candidate (kind 2 and the header's
 stamp) or with kind 3, and keeps its lock until its verdict. Verdicts arrive
 in order, one per any-source request, and are matched to the requests in an
-eight-entry verdict queue; a verdict for the queue's head is taken in the
+sixteen-entry verdict queue (one entry for each of the spine's twelve
+credits at most); a verdict for the queue's head is taken in the
 cycle it leaves the port register. A commit makes the candidate's entry and
 emptied nodes taken (2.6) and issues the rewrite at once. A cancel frees the
 context. When the next any-source request has been answered with two offers,
@@ -400,9 +409,10 @@ sends its SRC word, without the candidate's child, to the root as a shadow
 write in stage 2. The root reduces it without changing itself and keeps the
 node, group and root results. At a commit the child's new stamp is picked
 against each of them and installed in the same edge, and the rewrite's own
-SRC write then changes only the root bit. Any other SRC write between the
-shadow and the rewrite's write cancels the install, and the root is then
-recomputed as usual.
+SRC write then changes only the root bit. Any other SRC write makes the
+shadow stale. The install then waits for the reduction of the kept word
+(5.7) and is lost if the commit comes first, and the root is recomputed as
+usual.
 
 5.6 Any-source fixed-tag receive
 --------------------------------
@@ -441,22 +451,28 @@ branch_valid        1            branch holds for the present hold and masked
 second_valid        1            B is held, in the second hold register
 second_desc         as hold      B's descriptor, filed in stage 10 of its walk
 second_context      CW           context that locks B's source
-second_same         1            B lies in A's source (branch 1 to 5)
+second_source       9            B's source
 second_drop         1            A's cancel came while B's walk was in flight
-two_offer           1            R has issued and A's verdict is still due
+two_offer           1            R has passed its stage-2 check and A's verdict
+                                 is still due
+offer_passed        1            R has reached stage 7 while A's verdict is due
+offer_decided       1            A's verdict came before R reached stage 7
+offer_commit        1            that verdict was a commit
+promote_due         1            A was committed and B waits to be promoted
 refresh_due         1            B was promoted and needs a refresh walk
-verdict_second      8            per verdict queue entry: answered with two
-                                 offers
 insert_wait         1            inserts hold (see below)
+hold_age            4            cycles since the held candidate was filed,
+                                 saturating at 15
 =================== ============ ==============================================
 
 Where B lies follows from what A's walk already has: the new oldest of each
 level of A's path without A, found in stage 9 for A's removal (4.1), and the
 masked root, which is the root's result with A's child taken out of its SRC
-word. The shadow write of 5.5 provides the masked root. Unlike the shadow of
-5.5, the masked result is kept current: after every other SRC write the
-root re-reduces A's SRC word with A's child masked, in the first cycle in
-which the root is idle, and branch_valid is clear until that reduction has
+word. The shadow write of 5.5 provides the masked root. The root keeps the
+shadow's word, with A's child masked, current through every later write of
+that SRC node, and while a candidate is held or cached it reduces that word
+again in the first cycle in which the root is idle after another SRC write
+has made the shadow stale. branch_valid is clear until that reduction has
 settled. In the cycle after A's descriptor is filed (or after the masked
 root settles), branch is registered as follows:
 
@@ -472,12 +488,20 @@ came from an any-tag walk, from the cache or from a promoted second offer.
 After a fixed-tag candidate (5.6), R waits for A's verdict as before.
 
 R issues as a second-offer walk when all of these hold, in one cycle: A is
-held and filed and is not a fixed-tag candidate, its verdict is due and was
-not taken in this cycle,
-second_valid and refresh_due are clear, branch_valid is set, the root has
-settled, a context is free, the pass queue has room, no pass issues and
-no other walk from the root is in stages 1 and 2. The walk is issued in the
-usual issue slot and sets two_offer. Its path is chosen per level from a
+held and filed and is not a fixed-tag candidate, at least two cycles have
+passed since A was filed, its verdict is due and was not taken in this
+cycle, two_offer, offer_decided, second_valid,
+second_drop, promote_due and refresh_due are clear, no second-offer walk is
+in flight, branch_valid is set, the root has settled, a context is free, the
+pass queue has room, the slot is free (4.4) and no other walk from the root
+is in stages 1 and 2. The walk is issued in the usual issue slot and sets
+two_offer and insert_wait. The two cycles are those after which the
+verdict comes when A's reply is the last of the eight (5 edges from the
+reply at the spine): a verdict that comes that early answers R as in 5.5,
+and only a later one makes R take two offers, which cost a walk for B and,
+when A wins, a refresh walk. With the wait the loop of any-source receives
+won by one slice keeps its 15 cycles (section 9), and the sustained run
+gains (runs/throughput.rst). Its path is chosen per level from a
 registered choice, as a fixed-key walk chooses by tag:
 
 ============ ================================================================
@@ -494,74 +518,87 @@ branch       Path of the second-offer walk
 ============ ================================================================
 
 A branch-6 answer counts as a second-offer issue in every respect: it sets
-two_offer and insert_wait, pushes a verdict queue entry with verdict_second
-set, and counts as having passed stage 7 for 2.6.
+two_offer and insert_wait, pushes a verdict queue entry in stage 7, and
+counts as having passed stage 7 for 2.6.
 
 The second-offer walk sends no shadow write, so the shadow and the masked
-root stay those of A until A's verdict. In stage 2 the walk is checked
-against the locks. A's own lock does not count, since B may lie in A's
-source. Any other lock drops the walk, and R
-waits at the head and retries as in 5.4, after the masked root has settled
-again. If the masked root is empty while an insert is in flight, R waits
-for it, as an empty root does.
+root stay those of A until A's verdict. In stage 2 the walk is checked as a
+walk from the root is (5.4): against the locks, of which A's own does not
+count since B may lie in A's source, and against a pass in stage 1 on B's
+source. No younger request starts while it is in stages 1 and 2, and no
+verdict is taken then. A dropped walk clears two_offer and insert_wait, and
+R waits at the head and retries as in 5.4, after the masked root has
+settled again. If the masked root is empty while an insert is in flight, R
+waits for it, as an empty root does.
 
 The walk takes a context and locks B's source, reads B and its successor,
 and builds B's runner-ups and new oldest stamps as any walk does. In stage
 7 it loads the reply (kind 2 with B's fields, ``rsp_any`` and ``rsp_second``
-set) and pushes a verdict queue entry with verdict_second set. In stage 10
-it files B's descriptor into the second hold register instead of the pass
-queue. B's entry and nodes stay marked under B's lock.
+set) and pushes a verdict queue entry, with a candidate when B was found or
+when A has already lost. In stage 10 it files B's descriptor into the
+second hold register instead of the pass queue. B's entry and nodes stay
+marked under B's lock.
 
-A's verdict is taken as in 5.5, from the head of the verdict queue. When
-the entry behind it has verdict_second set, or two_offer is set, it acts as
-listed below. R's own verdict comes later and acts on the candidate that R
+A's verdict is taken as in 5.5, from the head of the verdict queue, as the
+first entry with a candidate. While two_offer is set it acts as listed
+below. R's own verdict comes later and acts on the candidate that R
 holds by then, as 5.5 describes.
 
 ============= ================================================================
 A's verdict   Action
 ============= ================================================================
-commit        A is removed as in 5.5 (rewrite issued at once). B becomes the
-              held candidate of R: the second hold register moves into the
-              hold register when B has been filed, or at B's stage 10, and
-              second_valid clears. A's entry and emptied nodes are freed at
-              the commit when R has passed stage 7, and otherwise taken as in
-              2.6. When second_same is set, B's descriptor was built before
-              A's rewrite and may be stale, so refresh_due is set.
-cancel        A stays held as R's candidate, under its own lock. B is dropped:
-              its context is freed when B is filed, or at B's stage 10 through
-              second_drop, and nothing of B is written. The cache of 5.5 is
-              not set, since A is still held.
+commit        A is removed as in 5.5, by its rewrite, which is the next pass
+              to issue. B becomes the held candidate of R once the rewrite has
+              issued and left the hold register and B has been filed: the
+              second hold register moves into the hold register, second_valid
+              clears and refresh_due is set. A's entry and emptied nodes are
+              freed at the commit when R has passed stage 7, and otherwise
+              taken as in 2.6.
+cancel        A stays held as R's candidate, under its own lock, and R's
+              verdict queue entry gets a candidate. B is dropped: its context
+              is freed at once when B has been filed, or at B's stage 10
+              through second_drop, and nothing of B is written. The cache of
+              5.5 is not set, since A is still held.
 ============= ================================================================
 
-Either verdict clears two_offer. With refresh_due set, the next issue slot
-goes to a refresh walk of B's key: a fixed-source, fixed-tag walk that
-issues after A's rewrite, under B's lock, reads B as the chain head and its
-successor again and files a new descriptor into the hold register, with no
-reply. refresh_due clears when that walk files. Until then an any-source
-request waits at the head, and the verdict queue's head is not taken: R's
-own verdict, which can arrive 5 edges after R's reply and so before the
-refresh walk files, waits in the verdict queue and is taken in the cycle
-after the filing. A commit then removes B with the refreshed descriptor,
+Either verdict clears two_offer and insert_wait. Every promoted offer is
+read again, since its descriptor was built before A's rewrite. With
+refresh_due set, the next issue slot goes to a refresh walk of B's key: a
+fixed-source, fixed-tag walk that issues after A's rewrite, under B's lock,
+reads B as the chain head and its successor again, sends its SRC word to
+the root as the shadow write of a candidate's walk does, and files a new
+descriptor into the hold register, with no reply. refresh_due clears when
+that walk issues, and the hold is filed when it reaches stage 10. Until
+then an any-source request waits at the head, and no verdict is taken while
+a promotion or refresh is due or a committed candidate has not left the
+hold register: R's own verdict, which can arrive 5 edges after R's reply and
+so before the refresh walk files, waits in the verdict queue (whose entries
+keep each verdict and its commit bit) and is taken after the filing. A commit then removes B with the refreshed descriptor,
 and a cancel frees B's context only after the refresh walk, whose lock it
 is. B's reply fields do not change: A's rewrite moves only pointers and
 stamps on A's path, and B's header and stamp stay.
 
-When B is promoted, the masked root is recomputed for B: once A's rewrite
-has written SRC, B's SRC word is reduced with B's child masked, and
-branch_valid stays clear until that reduction has settled. The masked
-root of A is not used for B, since it still holds B itself.
+The refresh walk's shadow write gives the masked root for B, read after A's
+rewrite has written SRC, and branch_valid stays clear until that reduction
+has settled. The masked root of A is not used for B, since it still holds B
+itself.
 
-A third any-source request that finds two_offer or second_valid set waits
-at the head until A's verdict has been taken, and is then judged again.
+A third any-source request that finds two_offer, offer_decided,
+second_valid or promote_due set, or a second-offer walk in flight, waits at
+the head until A's verdict has been taken and R's walk has passed, and is
+then judged again.
 
 Inserts. The interface specification frees a committed candidate's entry
 for every event after the next any-source receive, so an insert younger
 than R must not decide its entry or its refusal before A's verdict when
 that verdict can change them. insert_wait is set in the cycle in which R
-issues its second-offer walk, and cleared when A's verdict is taken. While
-it is set, an insert at the head waits if A's entry is lower than the lowest
-free entry, or HDR has no free entry, or any tag level has no free node.
-Other inserts, and every receive and cancel on another source, go on.
+issues its second-offer walk, and cleared when A's verdict is taken or R's
+walk is dropped. While it is set, an insert at the head waits if another
+insert is between its issue and its allocation in stage 6, or A's entry is
+lower than the lowest free entry, or HDR has no free entry, or any tag level
+has no free node. The first condition lets the free lists that the insert is
+judged on be those that it finds in stage 6. Other inserts, and every
+receive and cancel on another source, go on.
 
 Collisions are resolved as follows.
 
@@ -583,8 +620,8 @@ Collisions are resolved as follows.
 * A commit that empties nodes under A and B's shared source keeps B's nodes,
   because B's header is still under them. The nodes that A alone used are
   found in stage 9 of A's walk, when B was still present.
-* A core reset clears both hold registers, every flag above, the verdict
-  queue and its second bits with the rest of the slice (section 8).
+* A core reset clears both hold registers, every flag above and the verdict
+  queue with the rest of the slice (section 8).
 
 6. Spill
 ========
@@ -668,6 +705,13 @@ any-source fixed-tag receive       18 + 16 per valid SRC node
 A request answered with two offers replies 8 edges after its walk issues,
 as any walk does. It issues once the held candidate's descriptor is filed
 and branch is registered, 11 edges after the held candidate's walk issued.
+When a slice wins one any-source receive after another with no other slice
+replying late, each verdict comes within the two cycles that R waits
+(5.7), so no request takes two offers and the loop keeps the 15 edges
+below. Without that wait the first result of the bench's loop came 12
+cycles after the one before and the loop averaged 18.33 cycles, because
+each promoted offer is read again by its refresh walk before its verdict
+(runs/throughput.rst).
 
 In the slice that wins an any-source receive, the next any-source request's
 reply follows 10 edges after the verdict is sampled at the port (rewrite
@@ -680,10 +724,15 @@ at the port.
 10. Walk contexts
 =================
 
-WALKS (default 16, legal 12 to 24) is the number of contexts, that is of
-operations that can hold a source lock at once. It sizes the lock table
-and its comparators. Each context holds a source index and three flags;
-what the passes need is in the pass queue and the hold. The pass-queue rule
-in 4.4 keeps at most ten contexts in use (four walks or queued passes, four
-passes in the pipeline and the two hold registers), so any legal WALKS never
-stalls a request.
+WALKS (12 in this design, legal 12 to 24) is the number of contexts, that
+is of operations that can hold a source lock at once. It sizes the lock
+table and its comparators. Each context holds a source index and three
+flags; what the passes need is in the pass queue and the holds. A context is
+taken when a walk issues and freed when its last pass reaches stage 7, or
+at the verdict of a held candidate. The walks in flight are bounded by the
+pass-queue rule of 4.4: walks and queued passes together stay below eight.
+Passes issued from the queue keep their contexts for up to seven more
+cycles, and the two hold registers keep theirs until their verdicts, so
+more than eight contexts can be in use (8 to 10 in the sustained run of
+release 1.1), and a request whose slot is free waits only when all twelve
+are.

@@ -108,8 +108,8 @@ refuse. Error events do not advance it. A load from COUNT_LOAD replaces it
 2.4 Credits and issue
 ---------------------
 
-Each slice has eight credits, one for each entry of its south reply queue.
-A credit counter per slice starts at 8, is decremented when a request is
+Each slice has twelve credits, one for each entry of its south reply queue.
+A credit counter per slice starts at 12, is decremented when a request is
 issued to that slice and incremented when the result stage pops that
 slice's reply. An any-source receive takes one credit of every slice. The
 order queue and the local queue are checked the same way. The conditions
@@ -257,9 +257,9 @@ SLICE_EN bit, which is placed beside the slice.
 4. Reply queues
 ===============
 
-Each slice has an eight-entry reply queue at the south end, written from its
+Each slice has a twelve-entry reply queue at the south end, written from its
 RSP station and read by the result stage. The queue is a head register
-followed by a seven-entry body, each entry holding the reply without its
+followed by an eleven-entry body, each entry holding the reply without its
 stamp (kind, src, handle and len, 55 bits) on its own gated clock. Only the
 reduction reads a reply's stamp, from the candidate queue, so the reply
 queue does not keep it. A reply that reaches an empty queue, or a queue
@@ -270,7 +270,7 @@ therefore reads only registers, and a reply is at the head in the same edge
 as it would be in a plain queue.
 
 The head has a valid bit, which is the queue's not-empty flag. A fill
-count (0 to 8) tells whether the body is empty, and 3-bit write and read
+count (0 to 12) tells whether the body is empty, and 4-bit write and read
 pointers address the body. Credits keep the queue from overflowing, so it
 has no full flag. The order queue and the local queue are built the same
 way (a head register and a body of 63 and 1 entries), so the order queue's
@@ -333,7 +333,7 @@ Register         Bits    Contents
 previous offer   8 x 25  each slice's offer for the last reduced receive
                          (valid and stamp)
 won              8       the slice won the last reduced receive
-verdict queue    8 x 12  per reduced receive: winner (3), found (1), and per
+verdict queue    12 x 12 per reduced receive: winner (3), found (1), and per
                          slice whether its offer came from its reply (8)
 unreduced        3       any-source receives issued and not yet reduced
 ================ ======= =====================================================
@@ -351,9 +351,9 @@ not beaten. All 28 comparisons run in parallel from the offer selects,
 which read only registers. When all eight candidate queues are not empty,
 the reduction pops them, pushes the verdict queue, loads the previous
 offers and ``won``, and sends the verdicts (5.3), all in one edge. The
-verdict queue holds eight entries, because each broadcast that is issued
+verdict queue holds twelve entries, because each broadcast that is issued
 and not yet taken by the result stage holds one credit of every slice, so
-at most eight are outstanding whatever the pattern of ``res_ready``.
+at most twelve are outstanding whatever the pattern of ``res_ready``.
 
 Equal stamps in two slices arise only when a count load lands on a live
 stamp. The spine does not know their arrival order, so the lower slice index
@@ -382,7 +382,7 @@ stage takes the reduction's winner directly and the entry is not written. An
 uncontended any-source receive therefore keeps its 15 edges (section 9), at
 the cost of a 2-to-1 select of the winner on the result path. The result is
 the winner's reply when its offer came from the reply, and otherwise the
-winner's previous offer, whose fields the result stage keeps: 8 x 76 bits of
+winner's previous offer, whose fields the result stage keeps: 8 x 55 bits of
 previous offer fields, loaded for each slice at every broadcast it pops from
 the offer that the verdict queue entry names. With no candidate, the result
 is slice 0's reply, which is kind 3 with the event's fields.
@@ -572,9 +572,11 @@ held for a spill is issued only after the slice's report of the removal has
 reached the spine, so such an insert is outside the uncontended latency.
 
 Two loops pass the spine. The credit loop of a slice takes 6 + L edges from
-issue to the cycle in which the returned credit can be used again, so eight
-credits carry up to 8 / (6 + L) requests per cycle to one slice (0.57 with
-L = 8). The any-source loop spends 5 edges on the spine, from the slice's
+issue to the cycle in which the returned credit can be used again, so twelve
+credits carry up to 12 / (6 + L) requests per cycle to one slice (0.86 with
+L = 8). Twelve rather than eight credits let a slice that has fallen behind
+keep taking requests while the result stage waits for its replies in order
+(runs/throughput.rst, release 1.1 budget). The any-source loop spends 5 edges on the spine, from the slice's
 reply register to the slice's port register for the verdict: RSP station,
 candidate queue, reduction and CMT south register, CMT station. The
 reduction does not wait for the order queue (5.2). A slice that loses gets its cancel
@@ -585,12 +587,12 @@ only the winner's loop waits for the slowest slice.
 ========
 
 The register bits of the spine, by unit, are listed below, with the total
-rounded. The reply queues hold two fifths of them.
+rounded. The reply queues hold half of them.
 
 ======================== =========== ==========================================
 Unit                     Bits        Made up of
 ======================== =========== ==========================================
-reply queues             3,608       8 x 8 x 55 heads and entries, 8 x 11
+reply queues             5,376       8 x 12 x 55 heads and entries, 8 x 12
                                      pointer, fill and valid bits
 order and local queues   449         64 x 5 and 2 x 52 heads and entries,
                                      pointers, fill and valid bits
@@ -603,12 +605,12 @@ credits, count, spills   76          8 x 4 credits, 24 count, 8 spills, control
 CMT bus                  40          16 + 8 south, 2 x 8 stations
 candidate queues         880         8 x 4 x 26 entries, 8 x 6 pointers and
                                      fill
-reduction registers      315         8 x 25 previous offers, 8 won, 8 x 12
+reduction registers      363         8 x 25 previous offers, 8 won, 12 x 12
                                      verdict queue, 3 unreduced, 8 sent bits
-previous offer fields    608         8 x 76, at the result stage
+previous offer fields    440         8 x 55, at the result stage
 counters and transfer    428         12 x 32, transfer 37, handshake
 APB registers, copies    577         480 copy bits, SLICE_EN, COUNT_LOAD, held
                                      value, read data
 resets, synchronizers    about 40
-total                    about 8,800
+total                    about 10,400
 ======================== =========== ==========================================
