@@ -753,8 +753,10 @@ receives aimed at present keys nine times in ten. It must accept at least
 
 At 0.9 events per cycle each slice gets 0.107 requests per cycle of its own
 (0.9 x 0.95 / 8) and 0.045 any-source receives, about 0.15 in all. A slice
-enters a pass into its pipeline at most every second cycle (slice design
-description), and every macro, HDR included, is used only by the passes.
+enters a pass into its pipeline in any cycle in which it collides with no
+macro that the previous pass still uses, so a walk issues at most every
+second cycle (slice design description, 4.4), and every macro, HDR
+included, is used only by the passes.
 The use of its resources is estimated below.
 
 =================================== ============ ========

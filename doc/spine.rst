@@ -612,5 +612,5 @@ counters and transfer    428         12 x 32, transfer 37, handshake
 APB registers, copies    577         480 copy bits, SLICE_EN, COUNT_LOAD, held
                                      value, read data
 resets, synchronizers    about 40
-total                    about 10,400
+total                    10,400
 ======================== =========== ==========================================
