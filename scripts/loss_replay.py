@@ -6,8 +6,9 @@
 import argparse
 import collections
 
-WALK, PROBE, REWRITE, INSERT, FIX = 1, 2, 3, 4, 5
-PASS_NAMES = {WALK: "walk", PROBE: "probe", REWRITE: "rewrite", INSERT: "insert", FIX: "fix"}
+WALK, PROBE, REWRITE, INSERT, FIX, REFRESH = 1, 2, 3, 4, 5, 6
+PASS_NAMES = {WALK: "walk", PROBE: "probe", REWRITE: "rewrite", INSERT: "insert", FIX: "fix",
+              REFRESH: "refresh"}
 OP_INSERT, OP_RECEIVE, OP_ANY, OP_CANCEL, OP_SPILL = 0, 1, 2, 3, 4
 
 SET_ALL = 0b111111
@@ -53,6 +54,12 @@ class Request:
         self.lowest_free = None
         self.hold_entry = None
         self.event = None
+        self.advance = None
+        self.kept = False
+
+    def offered(self):
+        """Answered with two offers (release 1.1 traces only)."""
+        return self.cached is None and bool(self.walks) and self.walks[-1]["offer"] == 1
 
 
 class Trace:
@@ -63,7 +70,8 @@ class Trace:
         self.offers = [[] for _ in range(SLICES)]
         self.events = []
         events = [[] for _ in range(SLICES)]
-        order = {"A": 0, "N": 1, "I": 2, "C": 3, "D": 4, "X": 5, "H": 6, "R": 7, "V": 8, "S": 9, "O": 10}
+        order = {"A": 0, "N": 1, "I": 2, "C": 3, "D": 4, "X": 5, "H": 6, "R": 7, "V": 8, "S": 9, "O": 10,
+                 "K": 11}
         with open(path) as stream:
             for line in stream:
                 fields = line.split()
@@ -111,10 +119,12 @@ class Trace:
             elif tag == "N":
                 requests[advanced].lowest_free = values[0] if values[1] else -1
             elif tag == "I":
-                kind, op, context, source, head, first, second, source_write, last, new_from, chain, urgent = values
+                kind, op, context, source, head, first, second, source_write, last, new_from, chain, urgent = \
+                    values[:12]
                 record = {"cycle": cycle, "pass": kind, "op": op, "context": context, "source": source,
                           "first": first, "second": second, "source_write": source_write, "last": last,
-                          "new_from": new_from, "chain": chain, "urgent": urgent, "silent": 0}
+                          "new_from": new_from, "chain": chain, "urgent": urgent, "silent": 0,
+                          "offer": values[12] if len(values) > 12 else 0}
                 issued_at[cycle] = record
                 if kind == WALK and head:
                     request = requests[advanced]
@@ -130,6 +140,7 @@ class Trace:
                 request.candidate_source = last_candidate
                 owner[values[0]] = request
             elif tag == "D":
+                requests[advanced].advance = cycle
                 advanced += 1
             elif tag == "H":
                 request = owner[values[0]]
@@ -152,6 +163,12 @@ class Trace:
                     record["silent"] = values[0]
             elif tag == "O":
                 self.offers[k].append((cycle, values[0], values[1]))
+            elif tag == "K":
+                # The held candidate lost while the next receive had two
+                # offers, and now stands for that receive
+                request = self.any_requests[k][verdicts]
+                request.kept = True
+                owner[values[0]] = request
 
     def in_window(self, request):
         return FIRST_EVENT <= request.event + 1 <= LAST_EVENT
@@ -228,11 +245,15 @@ KINDS = [
     ("insert refused", lambda r: r.op == OP_INSERT and r.kind == 1),
     ("fixed receive matched", lambda r: r.op == OP_RECEIVE and r.kind == 2),
     ("fixed receive no match", lambda r: r.op == OP_RECEIVE and r.kind == 3),
-    ("any-source walk won", lambda r: r.op == OP_ANY and r.cached is None and r.commit == 1),
-    ("any-source walk lost", lambda r: r.op == OP_ANY and r.cached is None and r.commit == 0),
+    ("any-source walk won", lambda r: r.op == OP_ANY and r.cached is None and not r.offered() and r.commit == 1),
+    ("any-source walk lost", lambda r: r.op == OP_ANY and r.cached is None and not r.offered() and r.commit == 0),
+    ("any-source two offers, B won", lambda r: r.op == OP_ANY and r.offered() and not r.kept and r.commit == 1),
+    ("any-source two offers, B lost", lambda r: r.op == OP_ANY and r.offered() and not r.kept and r.commit == 0),
+    ("any-source two offers, A won", lambda r: r.op == OP_ANY and r.offered() and r.kept and r.commit == 1),
+    ("any-source two offers, A lost", lambda r: r.op == OP_ANY and r.offered() and r.kept and r.commit == 0),
     ("any-source cache won", lambda r: r.op == OP_ANY and r.cached is not None and r.commit == 1),
     ("any-source cache lost", lambda r: r.op == OP_ANY and r.cached is not None and r.commit == 0),
-    ("any-source no match", lambda r: r.op == OP_ANY and r.kind == 3),
+    ("any-source no match", lambda r: r.op == OP_ANY and r.kind == 3 and not r.kept),
     ("cancel found", lambda r: r.op == OP_CANCEL and r.kind == 4),
     ("cancel not found", lambda r: r.op == OP_CANCEL and r.kind == 5),
     ("spill removed", lambda r: r.op == OP_SPILL and r.kind == 6),
@@ -246,7 +267,9 @@ def pass_counts(requests):
         for record in request.walks:
             counts[WALK] += 1
         for record in request.passes:
-            counts[record["pass"]] += 1
+            # A walk issued for a context's later pass is the refresh walk
+            # of a promoted second offer
+            counts[REFRESH if record["pass"] == WALK else record["pass"]] += 1
     return counts
 
 
@@ -259,7 +282,7 @@ def report_passes(trace):
                 continue
             counts = pass_counts(chosen)
             line = "LOSS passes %-24s slice %-3s requests %5d" % (name, k, len(chosen))
-            for kind in (WALK, PROBE, REWRITE, INSERT, FIX):
+            for kind in (WALK, PROBE, REWRITE, INSERT, FIX, REFRESH):
                 line += " %s %.3f" % (PASS_NAMES[kind], counts[kind] / len(chosen))
             line += " all %.3f" % (sum(counts.values()) / len(chosen))
             print(line)
@@ -300,8 +323,9 @@ def report_macros(trace):
 
 class Options:
     def __init__(self, name, rule="now", priority="fifo", insert_in_walk=False, two_offers=False,
-                 credits=CREDITS, header_free=False, unreduced=UNREDUCED):
+                 credits=CREDITS, header_free=False, unreduced=UNREDUCED, queue=QUEUE):
         self.name = name
+        self.queue = queue
         self.unreduced = unreduced
         self.credits = credits
         self.header_free = header_free
@@ -698,7 +722,7 @@ class SliceReplay:
             self.head_time[request] = cycle
 
         walks_in_flight = len(self.walks_between(cycle - 10, cycle - 1))
-        queue_room = len(self.queue) + walks_in_flight < QUEUE
+        queue_room = len(self.queue) + walks_in_flight < self.options.queue
         root_checking = any(walk.root for walk in self.walks_between(cycle - 2, cycle - 2))
         context_free = len(self.contexts) < WALKS
         replies_due = bool(self.walks_between(cycle - 7, cycle - 1))
@@ -1051,6 +1075,10 @@ VARIANTS = [
              credits=12), False),
     (Options("C, A, B, 12 credits", rule="A", priority="walk", insert_in_walk=True, two_offers=True,
              credits=12), False),
+    (Options("C, A, queue order", rule="A", two_offers=True), False),
+    (Options("C, A, walk first, 12 credits", rule="A", priority="walk", two_offers=True, credits=12), False),
+    (Options("C, A, walk first, 12 credits, queue 8", rule="A", priority="walk", two_offers=True, credits=12,
+             queue=8), False),
 ]
 
 
@@ -1110,6 +1138,23 @@ def run(trace, log):
                  seconds, refreshes))
 
 
+def report_heads(trace):
+    """Measured wait of the any-source requests from their first cycle at
+    the head to their issue, counted as the replay counts it."""
+    wait = 0
+    for k in range(SLICES):
+        previous = None
+        for request in trace.requests[k]:
+            head = request.arrival
+            if previous is not None and previous.advance is not None:
+                head = max(head, previous.advance + 1)
+            if request.op == OP_ANY and trace.in_window(request):
+                wait += measured_start(request) - head
+            previous = request
+    print("LOSS measured any-source head to issue %.2f slice-cycles per any-source receive"
+          % (wait / trace.any_in_window()))
+
+
 def measured_start(request):
     if request.cached is not None:
         return request.cached
@@ -1121,5 +1166,13 @@ if __name__ == "__main__":
     parser = argparse.ArgumentParser()
     parser.add_argument("trace")
     parser.add_argument("log", nargs="?")
+    parser.add_argument("--measure", action="store_true",
+                        help="pass counts and head waits of the trace only, without the replays")
     arguments = parser.parse_args()
-    run(Trace(arguments.trace), arguments.log)
+    trace = Trace(arguments.trace)
+    if arguments.measure:
+        report_passes(trace)
+        report_macros(trace)
+        report_heads(trace)
+    else:
+        run(trace, arguments.log)

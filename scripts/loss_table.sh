@@ -28,5 +28,6 @@ make -s -C "$out/obj" -f Vumq_tb.mk -j 4 OPT_FAST=-O1 >> "$out/build.log" 2>&1
 "$out/obj/bench" +verilator+seed+1 +test=sustained +period_ns=0.84 +loss_trace="$out/trace.txt" > "$out/sustained.log"
 grep -E '^LOSS|FIGURE events_per_cycle|BENCH' "$out/sustained.log"
 
-# Pass counts and replays from the event trace
-python3 scripts/loss_replay.py "$out/trace.txt" "$out/sustained.log" | tee "$out/replay.log"
+# Pass counts and head waits from the event trace. The replays model the
+# release 1.0 pipeline and are run on that release's trace.
+python3 scripts/loss_replay.py --measure "$out/trace.txt" | tee "$out/passes.log"

@@ -32,6 +32,11 @@ module umq_loss_monitor #(
     HEAD_QUEUE,
     HEAD_CONTEXT,
     HEAD_CACHE,
+    HEAD_THIRD,
+    HEAD_PROMOTE,
+    HEAD_REFRESH,
+    HEAD_MASKED,
+    HEAD_INSERT_WAIT,
     HEAD_OTHER,
     CREDITS_FLIGHT,
     CAUSES
@@ -50,10 +55,15 @@ module umq_loss_monitor #(
     "root walk retry behind a lock",
     "source lock of the held candidate",
     "source lock of another walk",
-    "issue slot (pass issue or every second cycle)",
+    "issue slot (pass issue or macro in use)",
     "pass queue room",
     "walk contexts",
     "cached reply waiting for older replies",
+    "third any-source request, two offers out",
+    "second offer waiting for promotion",
+    "refresh walk of a promoted offer",
+    "masked root or branch not ready",
+    "insert wait behind two offers",
     "slice head other",
     "credits held by requests in flight"
   };
@@ -74,21 +84,34 @@ module umq_loss_monitor #(
     head_cause[K] = HEAD_OTHER; \
     if (u_slice_``K.u_engine.root_walk_checking) \
       head_cause[K] = HEAD_STAGE2; \
-    else if (u_slice_``K.u_engine.issued | u_slice_``K.u_engine.pass_any \
+    else if ((u_slice_``K.u_engine.issued_second != '0) | u_slice_``K.u_engine.pass_urgent \
              | (u_slice_``K.u_engine.search_state != 2'd0)) \
       head_cause[K] = HEAD_SLOT; \
+    else if (u_slice_``K.u_engine.refresh_due) \
+      head_cause[K] = HEAD_REFRESH; \
     else if (~u_slice_``K.u_engine.queue_room) \
       head_cause[K] = HEAD_QUEUE; \
     else if (u_slice_``K.u_engine.head_op == 3'd2) begin \
       if (u_slice_``K.u_engine.cache_valid & ~u_slice_``K.u_engine.hold_source_walk \
           & u_slice_``K.u_engine.replies_due) \
         head_cause[K] = HEAD_CACHE; \
-      else if (u_slice_``K.u_engine.hold_valid) \
+      else if (u_slice_``K.u_engine.two_offer | u_slice_``K.u_engine.offer_pending) \
+        head_cause[K] = HEAD_THIRD; \
+      else if (u_slice_``K.u_engine.offer_decided | u_slice_``K.u_engine.second_valid \
+               | u_slice_``K.u_engine.promote_due | u_slice_``K.u_engine.second_drop) \
+        head_cause[K] = HEAD_PROMOTE; \
+      else if (u_slice_``K.u_engine.hold_valid & ~u_slice_``K.u_engine.hold_ready) \
+        head_cause[K] = HEAD_REFRESH; \
+      else if (u_slice_``K.u_engine.hold_valid \
+               & (u_slice_``K.u_engine.verdict_take | ~u_slice_``K.u_engine.hold_oldest)) \
         head_cause[K] = HEAD_VERDICT; \
-      else if (u_slice_``K.u_engine.any_in_flight) \
+      else if (~u_slice_``K.u_engine.hold_valid & u_slice_``K.u_engine.any_in_flight) \
         head_cause[K] = HEAD_ANY_WALK; \
       else if (~u_slice_``K.u_engine.root_settled) \
         head_cause[K] = HEAD_SETTLE; \
+      else if (u_slice_``K.u_engine.hold_valid \
+               & (~u_slice_``K.u_engine.root_shadow_ready | ~u_slice_``K.u_engine.branch_valid)) \
+        head_cause[K] = HEAD_MASKED; \
       else if (u_slice_``K.u_engine.retry_wait & u_slice_``K.u_engine.retry_locked) \
         head_cause[K] = HEAD_RETRY; \
       else if (~u_slice_``K.u_engine.context_free_any) \
@@ -99,13 +122,17 @@ module umq_loss_monitor #(
       else if (u_slice_``K.u_engine.retry_wait & u_slice_``K.u_engine.retry_locked) \
         head_cause[K] = HEAD_RETRY; \
     end else if (u_slice_``K.u_engine.head_locked) begin \
-      if (u_slice_``K.u_engine.hold_valid \
-          & (u_slice_``K.u_engine.hold_source == u_slice_``K.u_engine.head_source)) \
+      if ((u_slice_``K.u_engine.hold_valid \
+           & (u_slice_``K.u_engine.hold_source == u_slice_``K.u_engine.head_source)) \
+          | (u_slice_``K.u_engine.second_valid \
+             & (u_slice_``K.u_engine.second_source == u_slice_``K.u_engine.head_source))) \
         head_cause[K] = HEAD_LOCK_HOLD; \
       else \
         head_cause[K] = HEAD_LOCK; \
     end else if (~u_slice_``K.u_engine.context_free_any) \
       head_cause[K] = HEAD_CONTEXT; \
+    else if ((u_slice_``K.u_engine.head_op == 3'd0) & u_slice_``K.u_engine.insert_held) \
+      head_cause[K] = HEAD_INSERT_WAIT; \
   end
 
   `SLICE_HEAD(0)
@@ -171,14 +198,6 @@ module umq_loss_monitor #(
   int     offer_wait_count;
   int     offer_wait_max;
 
-  // Replay of the any-source head waits under the early verdict alone (c)
-  // and with two offers as well (ac), from the measured head arrivals
-  longint replay_now;
-  longint replay_c;
-  longint replay_ac;
-  longint replay_measured;
-  int     replay_count;
-
   initial begin
     accepted      = 0;
     in_window     = 0;
@@ -195,11 +214,6 @@ module umq_loss_monitor #(
     offer_wait_sum      = 0;
     offer_wait_count    = 0;
     offer_wait_max      = 0;
-    replay_now          = 0;
-    replay_c            = 0;
-    replay_ac           = 0;
-    replay_measured     = 0;
-    replay_count        = 0;
     cycle               = 0;
   end
 
@@ -226,71 +240,6 @@ module umq_loss_monitor #(
   `SLICE_VERDICT(5)
   `SLICE_VERDICT(6)
   `SLICE_VERDICT(7)
-
-`define SLICE_REPLAY(K) \
-  int a_issue_``K = 0, a_reply_``K = 0, a_verdict_``K = 0, last_issue_``K = 0, r_head_``K = -1; \
-  bit a_has_``K = 0, a_commit_``K = 0, a_cached_``K = 0; \
-  always @(posedge clk) begin \
-    int rel_c, rel_ac, rel_m, done, ready; \
-    if (u_slice_``K.u_engine.head_valid && u_slice_``K.u_engine.head_op == 3'd2 \
-        && u_slice_``K.u_engine.head_any_tag && r_head_``K < 0) \
-      r_head_``K = cycle; \
-    if (u_slice_``K.u_engine.issue.valid && u_slice_``K.u_engine.issue_head \
-        && u_slice_``K.u_engine.issue.op == 3'd2) \
-      last_issue_``K = cycle; \
-    if (u_slice_``K.u_engine.cache_reply) \
-      last_issue_``K = cycle; \
-    if (u_slice_``K.u_engine.verdict_take) begin \
-      a_commit_``K = u_slice_``K.u_engine.verdict_head_commit; \
-      a_verdict_``K = cycle; \
-    end \
-    done = u_slice_``K.u_engine.verdict_push | u_slice_``K.u_engine.cache_reply; \
-    if (done && r_head_``K >= 0) begin \
-      if (!a_has_``K) begin \
-        rel_c  = a_issue_``K + 11; \
-        rel_ac = a_issue_``K + 11; \
-      end else begin \
-        rel_c = a_reply_``K + 5 + (a_commit_``K ? 3 : 2); \
-        ready = a_cached_``K ? a_reply_``K + 1 : a_issue_``K + 11; \
-        if (r_head_``K < a_reply_``K + 5) \
-          rel_ac = (r_head_``K > ready) ? r_head_``K : ready; \
-        else \
-          rel_ac = rel_c; \
-        if (rel_ac > rel_c) \
-          rel_ac = rel_c; \
-      end \
-      rel_m = last_issue_``K; \
-      if (a_has_``K && r_head_``K < a_verdict_``K) begin \
-        ready = a_cached_``K ? a_reply_``K + 1 : a_issue_``K + 11; \
-        ready = (r_head_``K > ready) ? r_head_``K : ready; \
-        if (ready < rel_m) \
-          rel_m = ready; \
-      end \
-      if (in_window) begin \
-        replay_now += last_issue_``K - r_head_``K; \
-        replay_c   += (rel_c > r_head_``K) ? rel_c - r_head_``K : 0; \
-        replay_ac  += (rel_ac > r_head_``K) ? rel_ac - r_head_``K : 0; \
-        replay_measured += (rel_m > r_head_``K) ? rel_m - r_head_``K : 0; \
-        replay_count++; \
-      end \
-    end \
-    if (done) begin \
-      a_issue_``K = last_issue_``K; \
-      a_reply_``K = cycle; \
-      a_has_``K   = u_slice_``K.u_engine.verdict_push_candidate | u_slice_``K.u_engine.cache_reply; \
-      a_cached_``K = u_slice_``K.u_engine.cache_reply; \
-      r_head_``K  = -1; \
-    end \
-  end
-
-  `SLICE_REPLAY(0)
-  `SLICE_REPLAY(1)
-  `SLICE_REPLAY(2)
-  `SLICE_REPLAY(3)
-  `SLICE_REPLAY(4)
-  `SLICE_REPLAY(5)
-  `SLICE_REPLAY(6)
-  `SLICE_REPLAY(7)
 
   always @(posedge clk) begin
     for (int k = 0; k < 8; k++)
@@ -374,11 +323,6 @@ module umq_loss_monitor #(
              real'(backlog_sum) / real'(backlog_count), backlog_count);
     $display("LOSS offer wait in the candidate queue for the last offer: mean %0.2f max %0d cycles over %0d offers",
              real'(offer_wait_sum) / real'(offer_wait_count), offer_wait_max, offer_wait_count);
-    $display("LOSS replay over %0d any-source requests: head to issue now %0.2f, early verdict %0.2f, early verdict and two offers %0.2f slice-cycles per any-source receive",
-             replay_count, real'(replay_now) / real'(any_events), real'(replay_c) / real'(any_events),
-             real'(replay_ac) / real'(any_events));
-    $display("LOSS replay of two offers on the measured verdicts: head to issue %0.2f slice-cycles per any-source receive",
-             real'(replay_measured) / real'(any_events));
     for (int i = 0; i < CAUSES; i++) begin
       if (head_wait[i] != 0)
         $display("LOSS head  %-50s %6d  %6.2f per any-source, all slices",
@@ -393,54 +337,14 @@ module umq_loss_monitor #(
 
   // Macro sets as bits: 0 SRC, 1 to 4 T1 to T4, 5 HDR. The first set is
   // what a pass reads in the first cycle of each macro's stage, the second
-  // what it uses in the cycle after (a write, or the second HDR access).
+  // what it uses in the cycle after. Passes give the engine's own sets.
   localparam logic [5:0] SET_ALL    = 6'b111111;
   localparam logic [5:0] SET_HEADER = 6'b100000;
   localparam logic [5:0] SET_TRIE   = 6'b011111;
 
-  function automatic logic [11:0] pass_sets(
-    input logic [2:0] pass, input logic [2:0] op, input logic [4:0] changes,
-    input logic [4:1] renewed_valid, input logic link1_valid,
-    input logic [2:0] new_from, input logic chain);
-    logic [5:0] first;
-    logic [5:0] second;
-    first  = '0;
-    second = '0;
-    case (pass)
-      3'd1: begin
-        if (op != 3'd6) begin
-          first  = SET_ALL;
-          second = SET_HEADER;
-        end
-      end
-      3'd2: first = SET_TRIE;
-      3'd3: begin
-        first[0] = changes[0];
-        for (int level = 1; level <= 4; level++)
-          first[level] = renewed_valid[level] & changes[level];
-        first[5] = link1_valid;
-        second   = first;
-      end
-      3'd4: begin
-        if (chain) begin
-          first[5]  = 1'b1;
-          second[5] = 1'b1;
-        end else begin
-          first[new_from - 3'd1] = 1'b1;
-          for (int level = 0; level <= 4; level++)
-            if (3'(level) >= new_from - 3'd1)
-              second[level] = 1'b1;
-        end
-      end
-      default: begin
-        first  = SET_HEADER;
-        second = SET_HEADER;
-      end
-    endcase
-    return {second, first};
-  endfunction
-
   int     slot_issue [8][8];
+  int     slot_second [8];
+  int     slot_refresh [8];
   int     slot_blocked_pass [8];
   int     slot_blocked_head [8];
   int     context_histogram [8][33];
@@ -454,6 +358,8 @@ module umq_loss_monitor #(
     if ($value$plusargs("loss_trace=%s", path))
       trace_file = $fopen(path, "w");
     foreach (slot_issue[k, i]) slot_issue[k][i] = 0;
+    foreach (slot_second[k]) slot_second[k] = 0;
+    foreach (slot_refresh[k]) slot_refresh[k] = 0;
     foreach (slot_blocked_pass[k]) slot_blocked_pass[k] = 0;
     foreach (slot_blocked_head[k]) slot_blocked_head[k] = 0;
     foreach (context_histogram[k, i]) context_histogram[k][i] = 0;
@@ -463,26 +369,32 @@ module umq_loss_monitor #(
 
   always @(posedge clk) trace_cycle <= trace_cycle + 1;
 
-  // A head that the issue logic would start but for the every-second-cycle
-  // rule, with the conditions of the engine's issue block.
+  // A head or pass that the issue logic would start but for the macros
+  // that the last pass still uses, with the conditions of the engine's
+  // issue block and its order (refresh, committed rewrite, head, queue).
 `define SLICE_SLOT(K) \
   always @(posedge clk) begin \
     logic head_could; \
-    logic pass_could; \
+    logic held; \
+    logic held_pass; \
+    logic held_head; \
     logic [11:0] sets; \
     int used; \
     head_could = 1'b0; \
-    if (u_slice_``K.u_engine.head_valid & ~u_slice_``K.u_engine.root_walk_checking \
-        & u_slice_``K.u_engine.queue_room & ~u_slice_``K.u_engine.cache_reply) begin \
+    if (u_slice_``K.u_engine.head_valid & ~u_slice_``K.u_engine.root_walk_checking & u_slice_``K.u_engine.queue_room & ~u_slice_``K.u_engine.cache_reply) begin \
       case (u_slice_``K.u_engine.head_op) \
-        3'd0, 3'd1, 3'd3: \
+        3'd0: \
+          head_could = ~u_slice_``K.u_engine.head_locked & u_slice_``K.u_engine.context_free_any & ~u_slice_``K.u_engine.insert_held; \
+        3'd1, 3'd3: \
           head_could = ~u_slice_``K.u_engine.head_locked & u_slice_``K.u_engine.context_free_any; \
         3'd2: \
           if (u_slice_``K.u_engine.head_any_tag) \
-            head_could = u_slice_``K.u_engine.root_settled & u_slice_``K.u_engine.context_free_any \
-                       & ~(u_slice_``K.u_engine.retry_wait & u_slice_``K.u_engine.retry_locked) \
-                       & ~u_slice_``K.u_engine.hold_valid & ~u_slice_``K.u_engine.any_in_flight \
-                       & (u_slice_``K.u_engine.root_oldest_valid | (u_slice_``K.u_engine.insert_count == '0)); \
+            head_could = u_slice_``K.u_engine.offer_ready \
+                       | (u_slice_``K.u_engine.root_settled & u_slice_``K.u_engine.context_free_any \
+                          & ~(u_slice_``K.u_engine.retry_wait & u_slice_``K.u_engine.retry_locked) \
+                          & ~u_slice_``K.u_engine.hold_valid & ~u_slice_``K.u_engine.any_in_flight & ~u_slice_``K.u_engine.two_offer & ~u_slice_``K.u_engine.offer_decided \
+                          & ~u_slice_``K.u_engine.second_valid & ~u_slice_``K.u_engine.promote_due \
+                          & (u_slice_``K.u_engine.root_oldest_valid | (u_slice_``K.u_engine.insert_count == '0))); \
           else \
             head_could = (u_slice_``K.u_engine.search_state == 2'd0) & ~|u_slice_``K.u_engine.context_used \
                        & u_slice_``K.u_engine.root_settled & u_slice_``K.u_engine.pipeline_empty; \
@@ -493,15 +405,24 @@ module umq_loss_monitor #(
         default: head_could = 1'b1; \
       endcase \
     end \
-    pass_could = u_slice_``K.u_engine.pass_any | (u_slice_``K.u_engine.search_state == 2'd1) \
-               | ((u_slice_``K.u_engine.search_state == 2'd2) & ~u_slice_``K.u_engine.probes_in_flight); \
+    held      = (u_slice_``K.u_engine.issued_second != '0); \
+    held_pass = held & ((u_slice_``K.u_engine.search_state == 2'd1) \
+                        | ((u_slice_``K.u_engine.search_state == 2'd2) & ~u_slice_``K.u_engine.probes_in_flight) \
+                        | (u_slice_``K.u_engine.refresh_due & ~u_slice_``K.u_engine.pass_urgent) \
+                        | (u_slice_``K.u_engine.pass_urgent & u_slice_``K.u_engine.pass_blocked)); \
+    held_head = held & ~held_pass & ~u_slice_``K.u_engine.pass_urgent & head_could; \
+    held_pass = held_pass | (held & ~held_head & ~u_slice_``K.u_engine.pass_urgent & u_slice_``K.u_engine.pass_any & u_slice_``K.u_engine.pass_blocked); \
     used = $countones(u_slice_``K.u_engine.context_used); \
     if (in_window) begin \
       if (u_slice_``K.u_engine.issue.valid) \
         slot_issue[K][u_slice_``K.u_engine.issue.pass]++; \
-      if (u_slice_``K.u_engine.issued & pass_could) \
+      if (u_slice_``K.u_engine.issue.valid & u_slice_``K.u_engine.issue.offer) \
+        slot_second[K]++; \
+      if (u_slice_``K.u_engine.issue.valid & u_slice_``K.u_engine.issue.refresh) \
+        slot_refresh[K]++; \
+      if (held_pass) \
         slot_blocked_pass[K]++; \
-      else if (u_slice_``K.u_engine.issued & head_could) \
+      else if (held_head) \
         slot_blocked_head[K]++; \
       context_histogram[K][used]++; \
       context_sum[K] += used; \
@@ -513,26 +434,24 @@ module umq_loss_monitor #(
                 u_slice_``K.u_intake.push_data[95:93], u_slice_``K.u_intake.push_data[92], \
                 u_slice_``K.u_intake.push_data[91:80]); \
       if (u_slice_``K.u_engine.issue.valid) begin \
-        sets = pass_sets(u_slice_``K.u_engine.issue.pass, u_slice_``K.u_engine.issue.op, \
-                         u_slice_``K.u_engine.issue.desc.changes, \
-                         {u_slice_``K.u_engine.issue.desc.renewed[4].valid, \
-                          u_slice_``K.u_engine.issue.desc.renewed[3].valid, \
-                          u_slice_``K.u_engine.issue.desc.renewed[2].valid, \
-                          u_slice_``K.u_engine.issue.desc.renewed[1].valid}, \
-                         u_slice_``K.u_engine.issue.desc.link1_valid, \
-                         u_slice_``K.u_engine.issue.desc.new_from, u_slice_``K.u_engine.issue.desc.chain); \
-        $fwrite(trace_file, "I %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", trace_cycle, K, \
-                u_slice_``K.u_engine.issue.pass, u_slice_``K.u_engine.issue.op, \
-                u_slice_``K.u_engine.issue.context_index, u_slice_``K.u_engine.issue.source, \
+        if (u_slice_``K.u_engine.issue.pass == 3'd2) \
+          sets = {6'd0, SET_TRIE}; \
+        else if (u_slice_``K.u_engine.issue.pass != 3'd1) \
+          sets = {u_slice_``K.u_engine.pass_second_use, u_slice_``K.u_engine.pass_first_use}; \
+        else if (u_slice_``K.u_engine.issue.op == 3'd6) \
+          sets = '0; \
+        else \
+          sets = {SET_HEADER, SET_ALL}; \
+        $fwrite(trace_file, "I %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", trace_cycle, K, \
+                u_slice_``K.u_engine.issue.pass, u_slice_``K.u_engine.issue.op, u_slice_``K.u_engine.issue.context_index, u_slice_``K.u_engine.issue.source, \
                 u_slice_``K.u_engine.issue_head, sets[5:0], sets[11:6], \
                 ((u_slice_``K.u_engine.issue.pass == 3'd3) & u_slice_``K.u_engine.issue.desc.changes[0]) \
                 | ((u_slice_``K.u_engine.issue.pass == 3'd4) & (u_slice_``K.u_engine.issue.desc.new_from == 3'd1)), \
                 u_slice_``K.u_engine.issue.last, u_slice_``K.u_engine.issue.desc.new_from, \
-                u_slice_``K.u_engine.issue.desc.chain, u_slice_``K.u_engine.pass_urgent); \
+                u_slice_``K.u_engine.issue.desc.chain, u_slice_``K.u_engine.pass_urgent, u_slice_``K.u_engine.issue.offer); \
         if ((u_slice_``K.u_engine.issue.pass == 3'd1) & (u_slice_``K.u_engine.issue.op == 3'd0)) \
           $fwrite(trace_file, "N %0d %0d %0d %0d %0d\n", trace_cycle, K, \
-                  u_slice_``K.u_engine.header_first, u_slice_``K.u_engine.header_any, \
-                  &u_slice_``K.u_engine.level_any); \
+                  u_slice_``K.u_engine.header_first, u_slice_``K.u_engine.header_any, &u_slice_``K.u_engine.level_any); \
       end \
       if (u_slice_``K.u_engine.head_advance) \
         $fwrite(trace_file, "D %0d %0d\n", trace_cycle, K); \
@@ -553,6 +472,8 @@ module umq_loss_monitor #(
       if (u_slice_``K.u_engine.verdict_take) \
         $fwrite(trace_file, "V %0d %0d %0d %0d\n", trace_cycle, K, \
                 u_slice_``K.u_engine.verdict_head_candidate, u_slice_``K.u_engine.verdict_head_commit); \
+      if (u_slice_``K.u_engine.verdict_take & u_slice_``K.u_engine.verdict_head_candidate & u_slice_``K.u_engine.two_offer & ~u_slice_``K.u_engine.verdict_head_commit) \
+        $fwrite(trace_file, "K %0d %0d %0d\n", trace_cycle, K, u_slice_``K.u_engine.hold_context); \
       if (u_slice_``K.u_engine.cmt_valid) \
         $fwrite(trace_file, "M %0d %0d %0d\n", trace_cycle, K, u_slice_``K.u_engine.cmt_commit); \
       if (u_slice_``K.u_engine.root_write) \
@@ -600,16 +521,22 @@ module umq_loss_monitor #(
       int    total [8];
       int    blocked_pass;
       int    blocked_head;
+      int    second;
+      int    refresh;
       real   cycles;
       string line;
       foreach (total[i]) total[i] = 0;
       blocked_pass = 0;
       blocked_head = 0;
+      second       = 0;
+      refresh      = 0;
       for (int j = 0; j < 8; j++) begin
         if (k == 8 || j == k) begin
           for (int i = 0; i < 8; i++) total[i] += slot_issue[j][i];
           blocked_pass += slot_blocked_pass[j];
           blocked_head += slot_blocked_head[j];
+          second       += slot_second[j];
+          refresh      += slot_refresh[j];
         end
       end
       cycles = real'(window_cycles) * ((k == 8) ? 8.0 : 1.0);
@@ -617,6 +544,8 @@ module umq_loss_monitor #(
                        real'(total[1] + total[2] + total[3] + total[4] + total[5]) / cycles);
       for (int i = 1; i <= 5; i++)
         line = {line, $sformatf(" %s %0.3f", pass_name[i], real'(total[i]) / cycles)};
+      line = {line, $sformatf(" (second offer %0.3f refresh %0.3f)", real'(second) / cycles,
+                              real'(refresh) / cycles)};
       line = {line, $sformatf(" blocked by the issue rule %0.3f (pass %0.3f head %0.3f) of cycles",
                               real'(blocked_pass + blocked_head) / cycles,
                               real'(blocked_pass) / cycles, real'(blocked_head) / cycles)};
