@@ -62,7 +62,7 @@
     "plusargs": [
       "+test=sustained",
       "+test=idle",
-      "+test=latency",
+      "+test=latency +also=walks",
       "+test=hazards +also=anyorder",
       "+test=backpressure",
       "+test=capacity",

@@ -736,3 +736,10 @@ cycles, and the two hold registers keep theirs until their verdicts, so
 more than eight contexts can be in use (8 to 10 in the sustained run of
 release 1.1), and a request whose slot is free waits only when all twelve
 are.
+
+The testbench's latency run reaches ten contexts in one slice: ten requests
+on ten sources in consecutive cycles, each leaving a pass that uses HDR, so
+that eight walks and queued passes fill the queue rule's bound and the
+ninth and tenth walks take contexts 8 and 9 before the first pass reaches
+stage 7. Their results leave exactly 4 cycles apart; with only eight
+contexts the ninth walk would wait, and the results would leave 10 apart.

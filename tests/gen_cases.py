@@ -2289,7 +2289,7 @@ def context_peak(case, kinds, offsets):
 def context_room(case):
     # Five walks in a row, each finding nothing or leaving a pass. With the
     # eight-entry pass queue none of them waits for room, so only the results
-    # are checked here; no case shows the bound of eight walks at the ports.
+    # are checked here; the walks case shows the bound at the ports.
     sources = [0x008 * n for n in range(1, 6)]
     for kind in ("miss", "single"):
         case.comment(kind)
@@ -2441,6 +2441,79 @@ def case_offers():
 
 
 RUNS.append(case_offers)
+
+
+# -----------------------------------------------------------------------------
+# Walk contexts beyond eight
+# -----------------------------------------------------------------------------
+# The latency run reads this file after its own (+also=walks). Ten requests
+# of one kind reach a slice in consecutive cycles, each on a source of its
+# own, and each leaves one pass that reads and writes HDR. No issue can then
+# follow another in the next cycle, so the walks issue every second cycle,
+# in cycles 0 to 14 counted from the first. In cycle 16 five walks in flight
+# and three queued descriptors reach the bound of eight, so the first pass
+# issues, then the ninth walk in cycle 18, the second pass in cycle 20 and
+# the tenth walk in cycle 22. The first pass reaches stage 7 in cycle 23, so
+# the ninth and tenth walks take contexts 8 and 9 and ten are in use. The
+# results of the eighth to tenth requests leave four cycles apart, and a
+# slice that could not hand out contexts 8 to 11 would hold the ninth walk
+# until cycle 24.
+
+WALK_TAG     = 0x0050
+WALK_STREAM  = 10
+WALK_FIRST   = 8
+WALK_SPACING = 4
+
+
+def walk_sources(slice_index):
+    return [(n << 3) | slice_index for n in range(1, WALK_STREAM + 1)]
+
+
+def walk_stream(case, name, sources, request):
+    for count, src in enumerate(sources, 1):
+        if count == WALK_FIRST:
+            case.measure(name, WALK_STREAM - WALK_FIRST + 1, 1, "-", WALK_SPACING)
+        request(src)
+    order_clean(case)
+
+
+def walk_inserts(case, slice_index):
+    # Each source holds one header of the key, so an insert writes only
+    # the chain's head
+    sources = walk_sources(slice_index)
+    for src in sources:
+        case.insert(src, WALK_TAG)
+    case.drain()
+    walk_stream(case, f"walk_inserts_s{slice_index}_cycles", sources,
+                lambda src: order_expect(case.insert(src, WALK_TAG), STORED))
+
+
+def walk_removals(case, slice_index):
+    # Each source holds two headers of the key, so a receive's rewrite
+    # reads the successor in HDR
+    sources = walk_sources(slice_index)
+    for src in sources:
+        case.insert(src, WALK_TAG)
+        case.insert(src, WALK_TAG)
+    case.drain()
+    walk_stream(case, f"walk_removals_s{slice_index}_cycles", sources,
+                lambda src: order_expect(case.receive(src, WALK_TAG), MATCHED))
+
+
+def case_walks():
+    case = Case("walks", 117)
+    case.gaps(0)
+    case.ready(0)
+    case.drain()
+    case.core_reset(2, 12)
+    for slice_index in (0, 7):
+        case.section(f"ten walks with a pass each, slice {slice_index}")
+        walk_inserts(case, slice_index)
+        walk_removals(case, slice_index)
+    return case
+
+
+RUNS.append(case_walks)
 
 
 def main():
