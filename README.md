@@ -32,6 +32,35 @@ below. Every other check at the top passes, DRC, LVS, slack in every mode
 and corner and the slice's level among them. The release goes on from that
 routed database.
 
+## Release 1.1, in progress
+
+The RTL of release 1.1 removes the two shortfalls of release 1.0 at their
+cause: the sustained run's throughput and the slice's free-context encoder,
+which handed out only contexts 0 to 7 of 12. Its changes are listed below;
+the cycles they gained are recorded in `runs/throughput.rst` (release 1.1
+budget, then measured).
+
+- The slice's find-first encoder pads its input to a power of two
+  (contexts 8 to 11 are handed out; 8 to 10 are in use at once in the
+  sustained run).
+- The pipeline stages and every table in flops are packed arrays, so
+  that proof and mutant tools see registers, not memories with hundreds of
+  read ports.
+- A pass may issue in the cycle after another where the two share no macro
+  in one cycle, and the next request takes the slot ahead of queued passes.
+- The two offers of the slice design (section 5.7) are built in the slice
+  and the spine, with a wait of two cycles for an early verdict.
+- Twelve credits per slice, with twelve-entry reply, intake and verdict
+  queues, and an eight-entry pass queue.
+
+At commit bded724 every bench run passes, the sustained run holds **0.919
+events per cycle** (0.765 at release 1.0) and the uncontended latency stays
+15 cycles. Neither level has been laid out again with this RTL, so the
+layout, timing, power, IR and bus-plan figures below are still those of
+release 1.0, and the mutants of the changed RTL have not been drawn under
+a full sign-off. The slice keeps its frozen outline; its start utilization
+on it is now 56.89% (54% at the freeze).
+
 ## Targets and results
 
 Every figure below comes from that run unless the row names another. A
@@ -45,7 +74,7 @@ Runs are recorded in [runs/](runs/README.md).
 | target | limit | measured | run |
 |---|---|---|---|
 | uncontended latency, any-source any-tag included | at most 20 cycles | 15 cycles (every counted kind) | bench `test=latency` under sign-off |
-| sustained throughput | at least 0.9 events per cycle | 0.765: **missed** (0.711 before the early verdict) | bench `test=sustained` under sign-off |
+| sustained throughput | at least 0.9 events per cycle | release 1.1 RTL: 0.919 (release 1.0: 0.765, missed) | bench `test=sustained`, commit bded724; release 1.0 under sign-off |
 | clock, 1.19 GHz (840 ps), slice | setup and hold met in every mode and corner | setup +19.6 ps (SS), hold +12.8 ps (FF) | sign-off of slice run 30 |
 | clock, 1.19 GHz (840 ps), top | setup and hold met in every mode and corner | setup +17.8 ps (func, SS), hold +6.6 ps (FF, func and shift) | sign-off of top run R37 |
 | flat timing across both levels, ports included | met in func and shift, SS and FF | setup +12.3 ps (func, SS), hold +10.6 ps (FF); ports: setup +23.9 ps, hold +13.2 ps | `make flat-timing` |
@@ -56,7 +85,7 @@ Runs are recorded in [runs/](runs/README.md).
 | slice utilization | 54% planned at synthesis | 57.43% after the tree and repair | `make slice-utilization` |
 | slice cells | requirements' estimate 26,000; corrected plan 51,680 (specification, section 12.4); locked limit 52,000 | 53,122 at synthesis (52,922 logic), 59,242 placed, 685 hold buffers | sign-off of slice run 30 |
 | top's own cells | requirements' estimate 12,000; corrected plan 16,750 (specification, section 12.4); locked limit 24,000 | 17,671 at synthesis (17,667 logic), 26,226 routed, 1,173 hold buffers | sign-off of top run R37 |
-| coverage | 90% of lines and branches | slice 99.37% / 99.25%, top 99.51% / 99.47% | sign-off of slice run 30 and top run R37 |
+| coverage | 90% of lines and branches | release 1.1 RTL, top: 99.58% / 99.70%; release 1.0: slice 99.37% / 99.25%, top 99.51% / 99.47% | CI dry run of commit bded724; sign-off of slice run 30 and top run R37 |
 | mutants | over all modules and in control logic: top 26 of 30 and 14 of 20, slice 85% and 70% | slice 26 of 30 and 16 of 20; top 25 of 30: **tool row** (proofs out of memory; `make mutant-diff` stands in), and 16 of 20 | sign-off of slice run 30 and top run R37 |
 | bus plan against the routed top | every item, cycle count equal to the bench's latency | 447 of 447 items; cycle count 15 = bench | `make bus-plan` |
 
@@ -153,31 +182,24 @@ with pytest, and rumur for `make model`.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
-- Sustained throughput (top, goal row): 0.765 events per cycle against
-  0.9. The early verdict cut the cycles lost per any-source receive from
-  8.49 to 6.40; of those, 4.0 are the slices' pass issue slot and the
-  credits behind it. The two offers of the changed plan (slice design,
-  section 5.7) are specified and reviewed but not built; a replay of them on
-  the measured verdicts gives about 1.5 lost cycles more to gain, so they
-  alone may not reach 0.9. See `runs/throughput.rst`.
-- Mutants at the top (function, `tool:` row): 25 of 30 over all modules
-  (bar 26). The five survivors cannot be seen at the ports, as
-  `runs/mutants.rst` works out for each bit. Sign-off cannot run the proofs
-  that would replace them on this machine: its proof conversion, run alone
-  by hand on the release run's input, passed 42 GB in 8 minutes, still
-  growing (the machine has 47 GB), and in sign-off the kernel stops both
-  proof runs. `make mutant-diff` stands in: with each survivor, no output
-  of the top differs in any cycle of the 24 bench runs, while a caught
-  mutant differs in 14. It is a simulation, not a proof.
+- Release 1.1 layout and sign-off: both levels must be laid out again
+  with the release 1.1 RTL, in the frozen slice outline, and signed off.
+  Until then the layout figures are those of release 1.0, whose RTL
+  missed the throughput goal (0.765).
+- Mutants at the top (function): 24 of 30 over all modules (bar 26) in
+  the CI dry run of commit bded724, with the control-logic draw passing.
+  With the stage arrays packed, sign-off's proof conversion now completes
+  (202 s, 5.5 GB peak; at release 1.0 it passed 42 GB and was stopped), so
+  this is no longer a `tool:` row: the six survivors' proofs end undecided
+  at sign-off's time limit, and the survivors must be traced and answered
+  with cases. `make mutant-diff` covers only the survivors of release 1.0.
 - Static IR drop at the top (`tool:` rows): sign-off reads 6.09% on VDD
   and 6.32% on VSS because its solver joins each slice's whole current to
   the slice's pins at one height; the grid meets every pin through 756 vias
   a slice, and `make ir-top`, which spreads the current along the pins,
   reads 0.92% VDD, 0.98% VSS. Tried again with sign-off 1.6d on R36 and on
   R37, with the same figures. See `runs/top_ir.rst`.
-- Weaknesses found and left as they are: the slice's free-context encoder
-  hands out contexts 0 to 7 of the 12 (`runs/mutants.rst`), which costs
-  performance only; under the views' constraints, with no driving cell,
+- Weaknesses found and left as they are: under the views' constraints, with no driving cell,
   the top reads hold -36.2 ps at SS on `ev_data` with an ideal input edge
   (integration notes, section 10); the slice's mutants row (26 of 30, at
   its bar) rests on sign-off's equivalence proofs, and in the run of slice
