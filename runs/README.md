@@ -52,6 +52,7 @@ were routed from one placement and clock tree of the flow of R31.
 | slice 30 | umq_slice | routed, GDS, full release sign-off (`make signoff RELEASE=1`) | +19.6 (sign-off) | 0 | +12.8 FF | - | 0 (deck) | 59,242 placed, 685 hold buffers, 0% SLVT, 57.43% | afabe90, release 1.0, DEF identical to slice run 29; **SIGNOFF PASS** at the release bars |
 | top R37 | umq_top | routed, GDS, full release sign-off (`make signoff RELEASE=1`) | +17.8 (sign-off) | 0 | +6.6 FF | - | 0 (deck) | 1,173 hold buffers, 19.06% SLVT | afabe90, release 1.0, DEF identical to R36, on slice run 30; release FAIL on mutants, ir (tool rows) and goals, each item pending; bus plan 447 of 447 |
 | slice 31 | umq_slice | routed, GDS, full sign-off (`make signoff`) | +19.6 (sign-off) | 0 | +12.8 FF | - | 0 (deck) | 59,242 placed, 685 hold buffers | 76caea3, DEF identical to slice run 30; **SIGNOFF PASS** |
+| slice 32 | umq_slice | routed, GDS, sign-off slack and electrical | -139.5 (sign-off) | -69.2 | +9.1 | 0 | 0 (router) | 61,935 synth cells, 675 hold buffers, start utilization 56.9% | bded724 (release 1.1 RTL, first layout): setup fails, see release11.rst |
 | top R38 | umq_top | routed, GDS, full sign-off (`make signoff`) | +17.8 (sign-off) | 0 | +6.6 FF | - | 0 (deck) | 1,173 hold buffers, 19.06% SLVT | 76caea3, DEF identical to R37, on slice run 31; SIGNOFF OPEN on mutants (tool row), ir (tool rows) and goals, each item pending; 13 of 13 steps pass |
 | E1 | both | synthesis | -4 slice, +1 top (synthesis estimate) | - | - | - | - | 53,132 slice and 17,622 top own cells (52,715 and 18,006 for RTL 85920c6 in the same session) | RTL 5dec212, early verdict; top against slice run 25's views with the rsp_any pin added by hand; see throughput.rst |
 | slice E1 | umq_slice | detailed placement + repair (`make ci-flow`) | +25.5 | 0 | +13.1 | - | not run | 57,480 placed cells; floorplan check held, netlist proved equal to the RTL | RTL 5dec212, the early verdict's rsp_any pin |
@@ -60,7 +61,7 @@ were routed from one placement and clock tree of the flow of R31.
 Records: [slice placement](slice_placement.rst), [top placement](top_placement.rst),
 [slice clock tree and route](slice_route.rst), [top clock tree and route](top_route.rst),
 [top against the bus plan](top_bus_plan.rst),
-[throughput](throughput.rst), [size](size.rst), [mutants](mutants.rst), [hold buffers](hold_buffers.rst), [top IR drop](top_ir.rst), [make signoff](final_signoff.rst). Sign-off excerpts, written by
+[throughput](throughput.rst), [release 1.1](release11.rst), [size](size.rst), [mutants](mutants.rst), [hold buffers](hold_buffers.rst), [top IR drop](top_ir.rst), [make signoff](final_signoff.rst). Sign-off excerpts, written by
 `scripts/report_excerpt.py` from each run's report: [slice run 30](signoff_umq_slice.txt),
 [top run R37](signoff_umq_top.txt), from the release run recorded in [final_signoff.rst](final_signoff.rst). `signoff.csv` holds the figures that
 `signoff run --record` wrote.
