@@ -55,9 +55,10 @@ budget, then measured).
 
 At commit bded724 every bench run passes, the sustained run holds **0.919
 events per cycle** (0.765 at release 1.0) and the uncontended latency stays
-15 cycles. Neither level has been laid out again with this RTL, so the
-layout, timing, power, IR and bus-plan figures below are still those of
-release 1.0, and the mutants of the changed RTL have not been drawn under
+15 cycles. The slice's first layout with this RTL (slice run 32,
+`runs/release11.rst`) routes cleanly but misses setup by 139.5 ps at SS,
+and the top has not been laid out again, so the layout, timing, power, IR
+and bus-plan figures below are still those of release 1.0, and the mutants of the changed RTL have not been drawn under
 a full sign-off. The slice keeps its frozen outline; its start utilization
 on it is now 56.89% (54% at the freeze).
 
