@@ -9,6 +9,11 @@ MODEL_THREADS ?= 2
 MODEL_SECONDS ?= 300
 MODEL_BINS    := $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
 
+# The pipeline model idles between requests, so a deadlock there is a state
+# whose every move leads back to itself.
+MODEL_DEADLOCK_protocol := stuck
+MODEL_DEADLOCK_pipeline := stuttering
+
 .PHONY: model model-checker
 
 # -----------------------------------------------------------------------------
@@ -24,7 +29,7 @@ model-checker:
 
 $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m | model-checker
 	mkdir -p $(MODEL_BUILD)
-	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
+	rumur --threads $(MODEL_THREADS) --deadlock-detection $(MODEL_DEADLOCK_$*) --output $@ $<
 
 $(MODEL_BINS): $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread

@@ -1,5 +1,5 @@
 -- ===========================================================================
--- pipeline.m  Slice walk, insert and removal pipeline
+-- pipeline.m  Slice walks and passes, cycle by cycle
 -- ===========================================================================
 
 const
@@ -10,13 +10,16 @@ const
   CONTEXTS: 3;
   HEADERS:  3;
   REQUESTS: 5;
+  INTAKE:   3;
+  QUEUE:    2;
   VERDICTS: 5;
   STAMPS:   8;
   HALF:     4;
+  STAGES:   4;
 
 type
-  Source:       0..SOURCES-1;
-  Tag:          0..TAGS-1;
+  Source:       scalarset(SOURCES);
+  Tag:          scalarset(TAGS);
   Node:         0..NODES-1;
   NodeOrNone:   -1..NODES-1;
   Entry:        0..ENTRIES-1;
@@ -25,17 +28,33 @@ type
   HeaderCount:  0..HEADERS;
   Stamp:        0..STAMPS-1;
   Slot:         0..CONTEXTS-1;
-  SlotCount:    0..CONTEXTS;
+  SlotOrNone:   -1..CONTEXTS-1;
   RequestCount: 0..REQUESTS;
+  IntakeSlot:   0..INTAKE-1;
+  IntakeCount:  0..INTAKE;
+  QueueSlot:    0..QUEUE-1;
+  QueueCount:   0..QUEUE;
   VerdictCount: 0..VERDICTS;
   VerdictSlot:  0..VERDICTS-1;
-  Stage:        0..4;
+  Stage:        1..STAGES;
+  StageCount:   0..STAGES;
+  Step:         0..1;
 
-  Op:   enum {OpInsert, OpReceive, OpReceiveAnyTag, OpAnySource, OpCancel, OpSpill};
-  Kind: enum {KindStored, KindRefused, KindMatched, KindNoMatch,
-              KindCancelled, KindNotFound, KindSpill};
+  Op:     enum {OpInsert, OpReceive, OpReceiveAnyTag, OpAnySource, OpCancel, OpSpill,
+                OpRefresh};
+  Kind:   enum {KindStored, KindRefused, KindMatched, KindNoMatch,
+                KindCancelled, KindNotFound, KindSpill};
+  Macro:  enum {MacroSrc, MacroTag, MacroHdr};
+  Uses:   array [Macro] of boolean;
 
-  -- root flops
+  -- walk, removal rewrite, insert write, fix
+  PassKind: enum {PassWalk, PassRewrite, PassWrite, PassFix};
+
+  -- path of a second-offer walk: another source, the runner-up at the tag
+  -- level, A's successor
+  Branch: enum {BranchSource, BranchLevel, BranchSuccessor};
+
+  -- SRC word child; the root flops keep only the reduction
   RootChild: record
     valid: boolean;
     node:  Node;
@@ -103,59 +122,98 @@ type
     stamp: Stamp;
   end;
 
-  -- walk context
-  Context: record
+  -- request, walk and pass descriptor
+  Walk: record
     op:        Op;
+    slot:      SlotOrNone;
+    exempt:    SlotOrNone;
     src:       Source;
     tag:       Tag;
     handle:    HeaderId;
     entry:     Entry;
     check:     Stamp;
     stamp:     Stamp;
-    stage:     Stage;
+    fromRoot:  boolean;
+    branch:    Branch;
     idle:      boolean;
+    refused:   boolean;
     rootSeen:  boolean;
     node:      Node;
+    fresh:     Node;
     childSeen: boolean;
+    followed:  boolean;
     head:      Entry;
     next:      EntryOrNone;
     back:      EntryOrNone;
     tail:      Entry;
     nextStamp: Stamp;
-    rootRun:   RootRunner;
     nodeRun:   NodeRunner;
     expect:    Reply;
     win:       boolean;
     prevWin:   boolean;
     two:       boolean;
-    forced:    boolean;
+  end;
+
+  -- a pass in the pipeline, with the words of its read-modify-write
+  Pass: record
+    kind:    PassKind;
+    step:    Step;
+    last:    boolean;
+    walk:    Walk;
+    srcWord: array [Source] of RootChild;
+    tagWord: Word;
+    hdrWord: Header;
+  end;
+
+  IssueKind: enum {IssueNone, IssueCommit, IssueRefresh, IssuePass, IssueRequest};
+
+  Issue: record
+    what: IssueKind;
+    pass: Pass;
   end;
 
 var
-  table:     Tables;
-  reference: Tables;
-  context:   array [Slot] of Context;
-  contexts:  SlotCount;
-  requests:  RequestCount;
-  count:     Stamp;
-  headers:   HeaderCount;
-  known:     array [HeaderId] of boolean;
-  knownAt:   array [HeaderId] of Entry;
-  knownSrc:  array [HeaderId] of Source;
-  knownTag:  array [HeaderId] of Tag;
-  knownStamp: array [HeaderId] of Stamp;
+  table:       Tables;
+  reference:   Tables;
+  pipe:        array [Stage] of Pass;
+  busy:        array [Stage] of boolean;
+  intake:      array [IntakeSlot] of Walk;
+  intakeCount: IntakeCount;
+  headIssued:  boolean;
+  retryWait:   boolean;
+  retrySource: Source;
+  used:        array [Slot] of boolean;
+  locked:      array [Slot] of boolean;
+  inserting:   array [Slot] of boolean;
+  slotSource:  array [Slot] of Source;
+  queue:       array [QueueSlot] of Walk;
+  queueCount:  QueueCount;
+  queueStep:   Step;
+  commit:      Walk;
+  commitValid: boolean;
+  requests:    RequestCount;
+  count:       Stamp;
+  headers:     HeaderCount;
+  known:       array [HeaderId] of boolean;
+  knownAt:     array [HeaderId] of Entry;
+  knownSrc:    array [HeaderId] of Source;
+  knownTag:    array [HeaderId] of Tag;
+  knownStamp:  array [HeaderId] of Stamp;
   -- any-source holds: A awaits the verdict at the queue head, B is the
   -- second offer of a request answered with two offers
-  holdA:     Context;
-  holdAValid: boolean;
-  holdB:     Context;
-  holdBValid: boolean;
+  holdA:       Walk;
+  holdAValid:  boolean;
+  holdB:       Walk;
+  holdBValid:  boolean;
   twoInFlight: boolean;
-  aResolved: Resolved;
-  verdict:   array [VerdictSlot] of Verdict;
-  verdicts:  VerdictCount;
-  lastWin:   boolean;
-  aSource:   Source;
+  insertWait:  boolean;
+  refreshDue:  boolean;
+  refreshing:  boolean;
+  aResolved:   Resolved;
+  aSource:     Source;
+  verdict:     array [VerdictSlot] of Verdict;
+  verdicts:    VerdictCount;
+  lastWin:     boolean;
 
 -- ===========================================================================
 -- Stamps and table helpers
@@ -241,42 +299,44 @@ end;
 -- ===========================================================================
 
 procedure FixNode(var t: Tables; n: Node);
-var best: -1..TAGS-1;
+var found: boolean; best: Tag;
 begin
-  best := -1;
+  found := false;
   for x: Tag do
     if t.word[n].child[x].valid then
-      if best = -1 then
+      if !found then
+        found := true;
         best := x;
       elsif Older(t.word[n].child[x].stamp, t.word[n].child[best].stamp) then
         best := x;
       end;
     end;
   end;
-  if best = -1 then
-    undefine t.word[n].oldest;
-  else
+  if found then
     t.word[n].oldest := best;
+  else
+    undefine t.word[n].oldest;
   end;
 end;
 
 procedure FixRoot(var t: Tables);
-var best: -1..SOURCES-1;
+var found: boolean; best: Source;
 begin
-  best := -1;
+  found := false;
   for x: Source do
     if t.root[x].valid then
-      if best = -1 then
+      if !found then
+        found := true;
         best := x;
       elsif Older(t.root[x].stamp, t.root[best].stamp) then
         best := x;
       end;
     end;
   end;
-  if best = -1 then
-    undefine t.rootOldest;
-  else
+  if found then
     t.rootOldest := best;
+  else
+    undefine t.rootOldest;
   end;
 end;
 
@@ -333,7 +393,7 @@ begin
   end;
 end;
 
-function ReferenceStep(var t: Tables; c: Context): Reply;
+function ReferenceStep(var t: Tables; c: Walk): Reply;
 var r: Reply; e: EntryOrNone; n: NodeOrNone; s: Source; g: Tag; h: Entry; x: Entry;
 begin
   undefine r;
@@ -503,96 +563,292 @@ begin
 end;
 
 -- ===========================================================================
--- Pipeline
+-- Contexts and locks
 -- ===========================================================================
 
-function Wildcard(op: Op): boolean;
+function SpareSlot(): SlotOrNone;
 begin
-  return op = OpAnySource | op = OpSpill;
+  for i: Slot do
+    if !used[i] then
+      return i;
+    end;
+  end;
+  return -1;
 end;
 
-function Removal(op: Op): boolean;
+procedure TakeSlot(w: Walk);
 begin
-  return op != OpInsert;
+  used[w.slot] := true;
+  locked[w.slot] := true;
+  slotSource[w.slot] := w.src;
+  inserting[w.slot] := w.op = OpInsert;
 end;
 
--- an older context that may still write
-function Writer(i: Slot): boolean;
+procedure FreeSlot(i: SlotOrNone);
 begin
-  return !context[i].idle;
+  if i >= 0 then
+    used[i] := false;
+    locked[i] := false;
+    inserting[i] := false;
+    undefine slotSource[i];
+  end;
 end;
 
--- a held candidate locks its source until its verdict
-function Held(s: Source): boolean;
+function Locked(s: Source): boolean;
 begin
-  return (holdAValid & holdA.src = s) | (holdBValid & holdB.src = s);
+  return exists i: Slot do locked[i] & slotSource[i] = s endexists;
 end;
 
--- could the older context change the valid bit or pointer of root child s
-function MovesSource(i: Slot; s: Source): boolean;
+function InsertInFlight(): boolean;
 begin
-  if !Writer(i) | context[i].stage = 0 then
-    return false;
-  end;
-  if context[i].src != s then
-    return false;
-  end;
-  if context[i].op = OpInsert then
-    return !context[i].rootSeen;
-  end;
-  return true;
+  return exists i: Slot do used[i] & inserting[i] endexists;
 end;
 
--- could the older context change child g of source s
-function MovesKey(i: Slot; s: Source; g: Tag): boolean;
+-- ===========================================================================
+-- Macro use of each pass
+-- ===========================================================================
+
+function Idle(u: Uses): boolean;
 begin
-  if !Writer(i) | context[i].stage < 2 then
-    return false;
-  end;
-  return context[i].src = s & context[i].tag = g;
+  return !(exists m: Macro do u[m] endexists);
 end;
 
-procedure ClearWalk(var c: Context);
+function NoUses(): Uses;
+var u: Uses;
 begin
-  if c.two then
-    twoInFlight := false;
-    c.two := false;
+  for m: Macro do
+    u[m] := false;
   end;
-  c.forced := false;
-  c.stage := 0;
-  c.idle := false;
-  undefine c.rootSeen;
-  undefine c.node;
-  undefine c.childSeen;
-  undefine c.head;
-  undefine c.next;
-  undefine c.back;
-  undefine c.tail;
-  undefine c.nextStamp;
-  undefine c.rootRun;
-  undefine c.nodeRun;
-  if Wildcard(c.op) then
-    undefine c.src;
+  return u;
+end;
+
+function Collide(a: Uses; b: Uses): boolean;
+begin
+  return exists m: Macro do a[m] & b[m] endexists;
+end;
+
+function Empties(d: Walk): boolean;
+begin
+  return d.next = -1 & !d.nodeRun.valid;
+end;
+
+function SourceChanges(d: Walk): boolean;
+begin
+  return Empties(d) | d.followed;
+end;
+
+-- second: the macros of the pass's second stage, else of its first
+function PassUses(p: Pass; second: boolean): Uses;
+var u: Uses; d: Walk;
+begin
+  u := NoUses();
+  d := p.walk;
+  switch p.kind
+  case PassWalk:
+    u[MacroHdr] := true;
+    if !second then
+      u[MacroSrc] := true;
+      u[MacroTag] := true;
+    end;
+  case PassRewrite:
+    u[MacroSrc] := SourceChanges(d);
+    u[MacroTag] := !Empties(d);
+    u[MacroHdr] := d.next != -1;
+  case PassWrite:
+    if !d.rootSeen then
+      u[MacroSrc] := true;
+      u[MacroTag] := second;
+    elsif !d.childSeen then
+      u[MacroTag] := true;
+    else
+      u[MacroHdr] := true;
+    end;
+  case PassFix:
+    u[MacroHdr] := true;
   end;
-  if Wildcard(c.op) | c.op = OpReceiveAnyTag then
-    undefine c.tag;
+  return u;
+end;
+
+-- macros that the pass issued in the last cycle uses in this cycle's
+-- second stage
+function IssuedSecond(): Uses;
+begin
+  if busy[1] then
+    return PassUses(pipe[1], true);
+  end;
+  return NoUses();
+end;
+
+function PassCount(d: Walk): Step;
+begin
+  switch d.op
+  case OpInsert:
+    return (d.rootSeen & d.childSeen & d.tail != d.head) ? 1 : 0;
+  case OpCancel:
+    if d.back = -1 | (d.next = -1 & d.back = d.head) then
+      return 0;
+    end;
+    return 1;
+  else
+    return 0;
   end;
 end;
+
+function NewPass(d: Walk; step: Step): Pass;
+var p: Pass;
+begin
+  undefine p;
+  p.walk := d;
+  p.step := step;
+  p.last := step = PassCount(d);
+  if d.op = OpInsert then
+    p.kind := (step = 0) ? PassWrite : PassFix;
+  elsif d.op = OpCancel & d.back != -1 then
+    p.kind := PassFix;
+  else
+    p.kind := PassRewrite;
+  end;
+  return p;
+end;
+
+function NewWalk(w: Walk): Pass;
+var p: Pass;
+begin
+  undefine p;
+  p.kind := PassWalk;
+  p.step := 0;
+  p.last := true;
+  p.walk := w;
+  return p;
+end;
+
+-- ===========================================================================
+-- Ports and table access
+-- ===========================================================================
+
+procedure Use(var port: Uses; m: Macro);
+begin
+  assert !port[m] "two uses of one macro in a cycle";
+  port[m] := true;
+end;
+
+function RootSettled(): boolean;
+var u: Uses;
+begin
+  if !busy[2] | pipe[2].kind = PassWalk then
+    return true;
+  end;
+  u := PassUses(pipe[2], true);
+  return !u[MacroSrc];
+end;
+
+function WalksInFlight(): StageCount;
+var n: 0..STAGES;
+begin
+  n := 0;
+  for k: Stage do
+    if busy[k] & pipe[k].kind = PassWalk then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function RootWalkChecking(): boolean;
+begin
+  return busy[2] & pipe[2].kind = PassWalk & pipe[2].walk.fromRoot;
+end;
+
+function AnyInFlight(): boolean;
+begin
+  return exists k: Stage do
+    busy[k] & pipe[k].kind = PassWalk & pipe[k].walk.op = OpAnySource
+  endexists;
+end;
+
+-- removal of a chain head from the free lists and the live bits; the
+-- rewrite pass writes the trie later
+procedure Release(d: Walk; take: boolean);
+var e: Entry;
+begin
+  e := d.head;
+  assert table.live[e] "removal of an entry that is not live";
+  assert !table.nodeFree[d.node] "removal through a free node";
+  table.live[e] := false;
+  undefine table.hdr[e];
+  if Empties(d) then
+    table.nodeFree[d.node] := true;
+    undefine table.word[d.node];
+  end;
+  if take then
+    table.takenEntry := e;
+    table.takenNode := Empties(d) ? d.node : -1;
+  end;
+end;
+
+-- a filed descriptor keeps only what its passes and the holds read
+function Descriptor(w: Walk): Walk;
+var d: Walk;
+begin
+  d := w;
+  undefine d.expect;
+  undefine d.win;
+  undefine d.prevWin;
+  undefine d.exempt;
+  undefine d.fromRoot;
+  undefine d.branch;
+  undefine d.check;
+  undefine d.idle;
+  undefine d.refused;
+  if w.op != OpAnySource then
+    undefine d.handle;
+  end;
+  if w.op = OpInsert then
+    undefine d.followed;
+    undefine d.nodeRun;
+  end;
+  d.two := false;
+  return d;
+end;
+
+procedure File(d: Walk);
+begin
+  assert queueCount < QUEUE "pass queue overflow";
+  queue[queueCount] := Descriptor(d);
+  queueCount := queueCount + 1;
+end;
+
+procedure Answer(w: Walk; r: Reply);
+begin
+  assert r.kind = w.expect.kind "reply kind differs from the sequential result";
+  if !isundefined(w.expect.handle) then
+    assert r.handle = w.expect.handle "reply names another header";
+  end;
+  if r.kind = KindStored then
+    assert r.entry = w.expect.entry "insert took another entry";
+    known[r.handle] := true;
+    knownAt[r.handle] := r.entry;
+  end;
+end;
+
+-- ===========================================================================
+-- Any-source holds and verdicts
+-- ===========================================================================
 
 -- B, the oldest header other than the held candidate A: A's successor, the
 -- runner-up of A's tag node, or the oldest of the other sources (the masked
 -- root). A's source is locked, so A's saved path equals the table.
-function SecondOffer(var c: Context): boolean;
-var found: boolean; best: Stamp; n: Node; y: Tag; rr: RootRunner; nr: NodeRunner;
+function SecondOffer(var c: Walk): boolean;
+var found: boolean; best: Stamp; nr: NodeRunner; rr: RootRunner;
 begin
   found := false;
   if holdA.next != -1 then
     found := true;
-    best := table.hdr[holdA.next].stamp;
+    best := holdA.nextStamp;
     c.src := holdA.src;
-    c.node := holdA.node;
     c.tag := holdA.tag;
     c.head := holdA.next;
+    c.branch := BranchSuccessor;
   end;
   nr := RunnerAtNode(table, holdA.node, holdA.tag);
   if nr.valid then
@@ -600,255 +856,25 @@ begin
       found := true;
       best := nr.stamp;
       c.src := holdA.src;
-      c.node := holdA.node;
       c.tag := nr.tag;
-      c.head := table.word[holdA.node].child[nr.tag].head;
+      c.branch := BranchLevel;
     end;
   end;
   rr := RunnerAtRoot(table, holdA.src);
   if rr.valid then
     if !found | Older(rr.stamp, best) then
       found := true;
-      n := table.root[rr.src].node;
-      y := table.word[n].oldest;
       c.src := rr.src;
-      c.node := n;
-      c.tag := y;
-      c.head := table.word[n].child[y].head;
+      c.branch := BranchSource;
     end;
   end;
-  if found then
-    c.rootSeen := true;
-    c.rootRun := RunnerAtRoot(table, c.src);
-    c.forced := true;
+  if found & c.branch != BranchSuccessor then
+    undefine c.head;
+  end;
+  if found & c.branch = BranchSource then
+    undefine c.tag;
   end;
   return found;
-end;
-
--- One read step. Returns false when the context has to wait.
-function Advance(i: Slot): boolean;
-var c: Context; e: Entry;
-begin
-  c := context[i];
-  switch c.stage
-  case 0:
-    if c.op = OpAnySource & holdAValid & aResolved = Due then
-      -- two offers: B is the oldest header other than the held A
-      if exists j: Slot do j < i & Writer(j) endexists then
-        return false;
-      end;
-      if holdBValid | twoInFlight | (verdicts > 0 & verdict[verdicts - 1].two) then
-        return false;
-      end;
-      if !SecondOffer(c) then
-        c.idle := true;
-      end;
-      c.two := true;
-      twoInFlight := true;
-    elsif Wildcard(c.op) then
-      if exists j: Slot do j < i & Writer(j) endexists then
-        return false;
-      end;
-      if c.op = OpAnySource & holdAValid then
-        return false;
-      end;
-      if isundefined(table.rootOldest) then
-        c.idle := true;
-      elsif Held(table.rootOldest) then
-        return false;
-      else
-        c.src := table.rootOldest;
-        c.rootSeen := true;
-        c.node := table.root[c.src].node;
-        c.rootRun := RunnerAtRoot(table, c.src);
-      end;
-    else
-      if exists j: Slot do j < i & MovesSource(j, c.src) endexists then
-        return false;
-      end;
-      if Held(c.src) then
-        return false;
-      end;
-      c.rootSeen := table.root[c.src].valid;
-      if c.rootSeen then
-        c.node := table.root[c.src].node;
-      end;
-      c.rootRun := RunnerAtRoot(table, c.src);
-      if !c.rootSeen & Removal(c.op) then
-        c.idle := true;
-      end;
-    end;
-  case 1:
-    if !c.idle & c.rootSeen then
-      if c.op = OpReceiveAnyTag then
-        if exists j: Slot do j < i & Writer(j) & context[j].src = c.src endexists then
-          -- restart from the source, squashing every younger walk
-          for k: Slot do
-            if k >= i & k < contexts then
-              ClearWalk(context[k]);
-            end;
-          end;
-          return true;
-        end;
-      end;
-      if c.forced then
-        -- the second offer's tag was chosen from the held candidate's path
-      elsif Wildcard(c.op) | c.op = OpReceiveAnyTag then
-        c.tag := table.word[c.node].oldest;
-      elsif exists j: Slot do j < i & MovesKey(j, c.src, c.tag) endexists then
-        return false;
-      end;
-      c.childSeen := table.word[c.node].child[c.tag].valid;
-      if c.childSeen & !(c.forced & !isundefined(c.head)) then
-        c.head := table.word[c.node].child[c.tag].head;
-      end;
-      c.nodeRun := RunnerAtNode(table, c.node, c.tag);
-      if !c.childSeen & Removal(c.op) then
-        c.idle := true;
-      end;
-    end;
-  case 2:
-    if !c.idle & c.rootSeen & c.childSeen then
-      switch c.op
-      case OpInsert:
-        c.tail := table.hdr[c.head].tail;
-      case OpCancel:
-        e := c.entry;
-        if table.live[e] & table.hdr[e].handle = c.handle & table.hdr[e].src = c.src
-         & table.hdr[e].tag = c.tag & table.hdr[e].stamp = c.check then
-          c.back := table.hdr[e].back;
-          c.next := table.hdr[e].next;
-          if c.back = -1 then
-            c.head := e;
-          end;
-        else
-          c.idle := true;
-        end;
-      else
-        c.next := table.hdr[c.head].next;
-        if c.op = OpSpill & !Aged(c.stamp, table.hdr[c.head].stamp) then
-          c.idle := true;
-        end;
-      end;
-    end;
-  case 3:
-    if !c.idle & Removal(c.op) & !isundefined(c.next) then
-      if c.next != -1 & (c.op != OpCancel | c.back = -1) then
-        c.nextStamp := table.hdr[c.next].stamp;
-      end;
-    end;
-  else
-    error "advance past the last read";
-  end;
-  c.stage := c.stage + 1;
-  context[i] := c;
-  return true;
-end;
-
--- later walks see every rewrite through the write buffer, runner-ups included
-procedure Forward();
-begin
-  for k: Slot do
-    if k < contexts then
-      if context[k].stage >= 1 & !isundefined(context[k].rootRun.valid) then
-        context[k].rootRun := RunnerAtRoot(table, context[k].src);
-      end;
-      if context[k].stage >= 2 & !isundefined(context[k].nodeRun.valid) then
-        if !table.nodeFree[context[k].node] then
-          context[k].nodeRun := RunnerAtNode(table, context[k].node, context[k].tag);
-        end;
-      end;
-    end;
-  end;
-end;
-
--- new oldest at the node and the root, from the own child and the runner-ups
-procedure Resettle(c: Context);
-var n: Node; s: Source; g: Tag;
-begin
-  s := c.src;
-  n := c.node;
-  g := c.tag;
-  if table.word[n].child[g].valid
-   & (!c.nodeRun.valid | Older(table.word[n].child[g].stamp, c.nodeRun.stamp)) then
-    table.word[n].oldest := g;
-  elsif c.nodeRun.valid then
-    table.word[n].oldest := c.nodeRun.tag;
-  else
-    table.nodeFree[n] := true;
-    undefine table.word[n];
-    table.root[s].valid := false;
-    undefine table.root[s].node;
-    undefine table.root[s].stamp;
-  end;
-  if table.root[s].valid then
-    table.root[s].stamp := table.word[n].child[table.word[n].oldest].stamp;
-  end;
-  if table.root[s].valid
-   & (!c.rootRun.valid | Older(table.root[s].stamp, c.rootRun.stamp)) then
-    table.rootOldest := s;
-  elsif c.rootRun.valid then
-    table.rootOldest := c.rootRun.src;
-  else
-    undefine table.rootOldest;
-  end;
-end;
-
-procedure WriteRemoveHead(c: Context);
-var n: Node; g: Tag; e: Entry;
-begin
-  n := c.node;
-  g := c.tag;
-  e := c.head;
-  assert table.live[e] "removal of an entry that is not live";
-  assert !table.nodeFree[n] "removal through a free node";
-  if c.next != -1 then
-    table.word[n].child[g].head := c.next;
-    table.word[n].child[g].stamp := c.nextStamp;
-    table.hdr[c.next].tail := table.hdr[e].tail;
-    table.hdr[c.next].back := -1;
-  else
-    table.word[n].child[g].valid := false;
-    undefine table.word[n].child[g].head;
-    undefine table.word[n].child[g].stamp;
-  end;
-  table.live[e] := false;
-  undefine table.hdr[e];
-  Resettle(c);
-end;
-
--- ===========================================================================
--- Any-source holds and verdicts
--- ===========================================================================
-
--- removal of a held candidate from its saved descriptor; the root is
--- reduced again from the written word, so only the node runner-up is saved
-procedure RemoveHeld(c: Context; take: boolean);
-var d: Context;
-begin
-  d := c;
-  d.rootRun := RunnerAtRoot(table, d.src);
-  WriteRemoveHead(d);
-  if take then
-    table.takenEntry := d.head;
-    table.takenNode := table.nodeFree[d.node] ? d.node : -1;
-  end;
-  Forward();
-end;
-
--- a promoted second offer that shares A's source is walked again
-procedure Refresh(var c: Context);
-begin
-  c.node := table.root[c.src].node;
-  assert table.word[c.node].child[c.tag].valid & table.word[c.node].child[c.tag].head = c.head
-    "second offer is no longer its chain's head";
-  c.nodeRun := RunnerAtNode(table, c.node, c.tag);
-  c.next := table.hdr[c.head].next;
-  if c.next != -1 then
-    c.nextStamp := table.hdr[c.next].stamp;
-  else
-    undefine c.nextStamp;
-  end;
 end;
 
 procedure PushVerdict(win: boolean; offer: boolean; two: boolean);
@@ -860,65 +886,73 @@ begin
   verdicts := verdicts + 1;
 end;
 
-function AnySourceReply(c: Context): Reply;
-var r: Reply; b: Context;
+function AnySourceReply(w: Walk): Reply;
+var r: Reply;
 begin
   undefine r;
   -- the next any-source request releases a taken entry and node
   table.takenEntry := -1;
   table.takenNode := -1;
-  if c.two then
+  if w.two then
     -- the spine picks A or B with A's verdict
-    if c.prevWin then
-      if c.idle then
+    if w.prevWin then
+      if w.idle then
         r.kind := KindNoMatch;
       else
         r.kind := KindMatched;
-        r.handle := table.hdr[c.head].handle;
+        r.handle := w.handle;
       end;
     else
       assert holdAValid "two offers without a held candidate";
       r.kind := KindMatched;
-      r.handle := table.hdr[holdA.head].handle;
+      r.handle := holdA.handle;
     end;
     switch aResolved
     case Committed:
-      if !c.idle then
-        b := c;
-        if b.src = aSource then
-          Refresh(b);
-        end;
-        holdA := b;
+      if !w.idle then
+        holdA := Descriptor(w);
         holdAValid := true;
+        refreshDue := w.src = aSource;
       end;
-      PushVerdict(c.win, !c.idle, false);
+      PushVerdict(w.win, !w.idle, false);
     case Cancelled:
-      PushVerdict(c.win, true, false);
+      FreeSlot(w.slot);
+      PushVerdict(w.win, true, false);
     case Due:
-      if !c.idle then
-        holdB := c;
+      if !w.idle then
+        holdB := Descriptor(w);
         holdBValid := true;
       end;
-      PushVerdict(c.win, false, true);
+      PushVerdict(w.win, false, true);
     end;
     aResolved := Due;
+    undefine aSource;
     twoInFlight := false;
   else
-    if c.idle then
+    if w.idle then
       r.kind := KindNoMatch;
     else
       r.kind := KindMatched;
-      r.handle := table.hdr[c.head].handle;
-      holdA := c;
+      r.handle := w.handle;
+      holdA := Descriptor(w);
       holdAValid := true;
     end;
-    PushVerdict(c.win, !c.idle, false);
+    PushVerdict(w.win, !w.idle, false);
   end;
   return r;
 end;
 
+-- a commit frees the candidate's entry and emptied node, or keeps them
+-- taken, and issues the rewrite with the next slot
+procedure Commit(a: Walk; take: boolean);
+begin
+  Release(a, take);
+  commit := a;
+  commitValid := true;
+end;
+
 procedure ApplyVerdict();
-var h: Verdict; b: Context;
+var h: Verdict;
 begin
   h := verdict[0];
   for k: VerdictSlot do
@@ -933,15 +967,12 @@ begin
   elsif verdicts > 0 & verdict[0].two then
     -- the next request has been answered with two offers
     assert holdAValid "two offers without a held candidate";
+    insertWait := false;
     if h.win then
-      aSource := holdA.src;
-      RemoveHeld(holdA, false);
+      Commit(holdA, false);
       if holdBValid then
-        b := holdB;
-        if b.src = aSource then
-          Refresh(b);
-        end;
-        holdA := b;
+        refreshDue := holdB.src = holdA.src;
+        holdA := holdB;
         holdBValid := false;
         undefine holdB;
         verdict[0].offer := true;
@@ -951,6 +982,9 @@ begin
         verdict[0].offer := false;
       end;
     else
+      if holdBValid then
+        FreeSlot(holdB.slot);
+      end;
       holdBValid := false;
       undefine holdB;
       verdict[0].offer := true;
@@ -958,9 +992,10 @@ begin
     verdict[0].two := false;
   elsif twoInFlight then
     assert holdAValid "two offers without a held candidate";
+    insertWait := false;
     if h.win then
       aSource := holdA.src;
-      RemoveHeld(holdA, true);
+      Commit(holdA, true);
       holdAValid := false;
       undefine holdA;
       aResolved := Committed;
@@ -970,7 +1005,9 @@ begin
   else
     assert holdAValid "verdict for a candidate that is not held";
     if h.win then
-      RemoveHeld(holdA, true);
+      Commit(holdA, true);
+    else
+      FreeSlot(holdA.slot);
     end;
     holdAValid := false;
     undefine holdA;
@@ -981,7 +1018,7 @@ end;
 function InsertWaits(): boolean;
 var e: EntryOrNone;
 begin
-  if !(verdicts > 0 & verdict[verdicts - 1].two & holdAValid) then
+  if !(insertWait & holdAValid) then
     return false;
   end;
   e := FreeEntry(table);
@@ -990,178 +1027,671 @@ end;
 
 function Quiet(): boolean;
 begin
-  return contexts = 0 & verdicts = 0 & !holdAValid & !holdBValid & !twoInFlight;
+  return intakeCount = 0 & queueCount = 0 & verdicts = 0 & !commitValid
+       & !holdAValid & !holdBValid & !twoInFlight
+       & !(exists k: Stage do busy[k] endexists)
+       & !(exists i: Slot do used[i] endexists);
 end;
 
-function WriteBack(c: Context): Reply;
-var r: Reply; e: EntryOrNone; n: NodeOrNone; h: Entry;
+procedure QuietCheck();
 begin
-  undefine r;
-  switch c.op
-  case OpInsert:
-    e := FreeEntry(table);
-    n := FreeNode(table);
-    if e = -1 | (!c.rootSeen & n = -1) then
-      r.kind := KindRefused;
-      r.handle := c.handle;
-      return r;
+  if Quiet() then
+    assert SameTables(table, reference) "tables differ from the sequential reference";
+  end;
+end;
+
+-- ===========================================================================
+-- Issue
+-- ===========================================================================
+
+-- One pass a cycle: the committed rewrite, the refresh walk, the pass at
+-- the queue head, then the next request. A pass that collides with the
+-- last one waits, and nothing issues in its place.
+function NextIssue(): Issue;
+var x: Issue; last: Uses; p: Pass; w: Walk; free: SlotOrNone;
+begin
+  undefine x;
+  x.what := IssueNone;
+  last := IssuedSecond();
+
+  if commitValid then
+    p := NewPass(commit, 0);
+    if !Collide(PassUses(p, false), last) then
+      x.what := IssueCommit;
+      x.pass := p;
     end;
-    table.hdr[e].src := c.src;
-    table.hdr[e].tag := c.tag;
-    table.hdr[e].stamp := c.stamp;
-    table.hdr[e].handle := c.handle;
-    table.hdr[e].next := -1;
-    table.live[e] := true;
-    if !c.rootSeen then
-      assert !table.root[c.src].valid "second node allocated under one source";
-      table.nodeFree[n] := false;
-      for y: Tag do
-        table.word[n].child[y].valid := false;
-      end;
-      table.root[c.src].valid := true;
-      table.root[c.src].node := n;
-      table.root[c.src].stamp := c.stamp;
-      if c.rootRun.valid & Older(c.rootRun.stamp, c.stamp) then
-        table.rootOldest := c.rootRun.src;
-      else
-        table.rootOldest := c.src;
-      end;
-    else
-      n := c.node;
-      assert !table.nodeFree[n] "insert through a free node";
+    return x;
+  end;
+
+  if refreshDue & !refreshing then
+    if Idle(last) then
+      undefine w;
+      w.op := OpRefresh;
+      w.slot := holdA.slot;
+      w.exempt := -1;
+      w.src := holdA.src;
+      w.tag := holdA.tag;
+      w.fromRoot := false;
+      w.idle := false;
+      w.two := false;
+      x.what := IssueRefresh;
+      x.pass := NewWalk(w);
     end;
-    if !c.rootSeen | !c.childSeen then
-      assert !table.word[n].child[c.tag].valid "second chain started for one key";
-      table.word[n].child[c.tag].valid := true;
-      table.word[n].child[c.tag].head := e;
-      table.word[n].child[c.tag].stamp := c.stamp;
-      table.hdr[e].back := -1;
-      table.hdr[e].tail := e;
-      if c.rootSeen & c.nodeRun.valid & Older(c.nodeRun.stamp, c.stamp) then
-        table.word[n].oldest := c.nodeRun.tag;
-      else
-        table.word[n].oldest := c.tag;
-      end;
-    else
-      h := c.head;
-      table.hdr[c.tail].next := e;
-      table.hdr[h].tail := e;
-      table.hdr[e].back := c.tail;
+    return x;
+  end;
+
+  if queueCount > 0 then
+    p := NewPass(queue[0], queueStep);
+    if !Collide(PassUses(p, false), last) then
+      x.what := IssuePass;
+      x.pass := p;
     end;
-    r.kind := KindStored;
-    r.handle := c.handle;
-    r.entry := e;
+    return x;
+  end;
+
+  -- a walk reads every macro
+  if !Idle(last) | intakeCount = 0 | headIssued | RootWalkChecking()
+   | queueCount + WalksInFlight() >= QUEUE then
+    return x;
+  end;
+  w := intake[0];
+  free := SpareSlot();
+  switch w.op
+  case OpInsert, OpReceive, OpReceiveAnyTag, OpCancel:
+    if Locked(w.src) | free = -1 then
+      return x;
+    end;
+    if w.op = OpInsert & InsertWaits() then
+      return x;
+    end;
+    w.slot := free;
   case OpAnySource:
-    r := AnySourceReply(c);
-  case OpReceive, OpReceiveAnyTag, OpSpill:
-    if c.idle then
-      r.kind := KindNoMatch;
-    else
-      r.kind := (c.op = OpSpill) ? KindSpill : KindMatched;
-      r.handle := table.hdr[c.head].handle;
-      WriteRemoveHead(c);
-    end;
-  case OpCancel:
-    if c.idle then
-      r.kind := KindNotFound;
-    else
-      r.kind := KindCancelled;
-      r.handle := c.handle;
-      if c.back = -1 then
-        WriteRemoveHead(c);
-      else
-        e := c.entry;
-        assert table.live[e] "cancel of an entry that is not live";
-        table.hdr[c.back].next := c.next;
-        if c.next = -1 then
-          table.hdr[table.word[c.node].child[c.tag].head].tail := c.back;
-        else
-          table.hdr[c.next].back := c.back;
+    if holdAValid & !refreshDue then
+      -- two offers: B is the oldest header other than the held A
+      if holdBValid | twoInFlight | (verdicts > 0 & verdict[verdicts - 1].two)
+       | !RootSettled() | (retryWait & Locked(retrySource)) then
+        return x;
+      end;
+      w.two := true;
+      w.exempt := holdA.slot;
+      if SecondOffer(w) then
+        if free = -1 then
+          return x;
         end;
-        table.live[e] := false;
-        undefine table.hdr[e];
+        w.slot := free;
+        w.fromRoot := true;
+      elsif InsertInFlight() then
+        return x;
+      else
+        w.idle := true;
+      end;
+    else
+      if holdAValid | holdBValid | twoInFlight | AnyInFlight() | !RootSettled()
+       | (retryWait & Locked(retrySource)) then
+        return x;
+      end;
+      if !isundefined(table.rootOldest) then
+        if free = -1 then
+          return x;
+        end;
+        w.src := table.rootOldest;
+        w.slot := free;
+        w.fromRoot := true;
+      elsif InsertInFlight() then
+        return x;
+      else
+        w.idle := true;
       end;
     end;
+  case OpSpill:
+    if !RootSettled() | (retryWait & Locked(retrySource)) then
+      return x;
+    end;
+    if !isundefined(table.rootOldest) then
+      if free = -1 then
+        return x;
+      end;
+      w.src := table.rootOldest;
+      w.slot := free;
+      w.fromRoot := true;
+    elsif InsertInFlight() then
+      return x;
+    else
+      w.idle := true;
+    end;
   end;
-  return r;
+  x.what := IssueRequest;
+  x.pass := NewWalk(w);
+  return x;
 end;
 
--- one clock cycle: write-back of the oldest, reads in order, then intake
-procedure Cycle(arrive: boolean; request: Context);
-var r: Reply; moved: boolean; stalled: boolean; occupied: array [Stage] of boolean;
-    done: Context; incoming: Context;
+procedure PopIntake();
 begin
-  -- write-back and reply
-  if contexts > 0 then
-    if context[0].stage = 4 & !(context[0].op = OpInsert & InsertWaits()) then
-      done := context[0];
-      r := WriteBack(done);
-      assert r.kind = done.expect.kind "reply kind differs from the sequential result";
-      if !isundefined(done.expect.handle) then
-        assert r.handle = done.expect.handle "reply names another header";
-      end;
-      if r.kind = KindStored then
-        assert r.entry = done.expect.entry "insert took another entry";
-        known[r.handle] := true;
-        knownAt[r.handle] := r.entry;
-      end;
-      for k: Slot do
-        if k + 1 < contexts then
-          context[k] := context[k + 1];
+  for k: IntakeSlot do
+    if k + 1 < intakeCount then
+      intake[k] := intake[k + 1];
+    end;
+  end;
+  intakeCount := intakeCount - 1;
+  undefine intake[intakeCount];
+  headIssued := false;
+end;
+
+procedure ApplyIssue(x: Issue);
+var w: Walk;
+begin
+  if x.what != IssueNone then
+    w := x.pass.walk;
+  end;
+  switch x.what
+  case IssueNone:
+  case IssueCommit:
+    commitValid := false;
+    undefine commit;
+    locked[w.slot] := false;
+  case IssueRefresh:
+    refreshing := true;
+  case IssuePass:
+    if x.pass.last then
+      for k: QueueSlot do
+        if k + 1 < queueCount then
+          queue[k] := queue[k + 1];
         end;
       end;
-      contexts := contexts - 1;
-      undefine context[contexts];
-      if Quiet() then
-        assert SameTables(table, reference) "tables differ from the sequential reference";
-      end;
-      Forward();
+      queueCount := queueCount - 1;
+      undefine queue[queueCount];
+      queueStep := 0;
+      locked[w.slot] := false;
+    else
+      queueStep := 1;
+    end;
+  case IssueRequest:
+    if w.slot >= 0 then
+      TakeSlot(w);
+    end;
+    retryWait := false;
+    undefine retrySource;
+    if w.two then
+      twoInFlight := true;
+      insertWait := true;
+    end;
+    if w.fromRoot then
+      headIssued := true;
+    else
+      PopIntake();
     end;
   end;
 
-  -- reads, oldest first; a waiting walk holds up the younger ones
-  for x: Stage do
-    occupied[x] := false;
+  for j := 0 to STAGES - 2 do
+    pipe[STAGES - j] := pipe[STAGES - j - 1];
+    busy[STAGES - j] := busy[STAGES - j - 1];
   end;
-  stalled := false;
-  for k: Slot do
-    if k < contexts & !stalled then
-      if context[k].stage < 4 & !occupied[context[k].stage + 1] then
-        moved := Advance(k);
-        if !moved then
-          stalled := true;
+  if x.what = IssueNone then
+    undefine pipe[1];
+    busy[1] := false;
+  else
+    pipe[1] := x.pass;
+    busy[1] := true;
+  end;
+end;
+
+-- ===========================================================================
+-- Walk stages
+-- ===========================================================================
+
+-- a walk from the root meets the locks in stage 2, and a last pass in stage
+-- 1 on the same source, which has released its lock and written nothing
+function CheckFails(w: Walk): boolean;
+begin
+  for i: Slot do
+    if locked[i] & slotSource[i] = w.src & i != w.slot & i != w.exempt then
+      return true;
+    end;
+  end;
+  return busy[1] & pipe[1].kind != PassWalk & pipe[1].walk.src = w.src
+       & pipe[1].walk.slot != w.exempt;
+end;
+
+-- the request waits at the head and starts again from the root
+procedure Drop(w: Walk);
+begin
+  FreeSlot(w.slot);
+  if w.two then
+    twoInFlight := false;
+    if aResolved = Cancelled then
+      FreeSlot(holdA.slot);
+      holdAValid := false;
+      undefine holdA;
+    end;
+    aResolved := Due;
+    undefine aSource;
+  end;
+  retryWait := true;
+  retrySource := w.src;
+  headIssued := false;
+  undefine pipe[2];
+  busy[2] := false;
+end;
+
+procedure WalkStage(k: Stage; var port: Uses);
+var w: Walk; r: Reply; e: EntryOrNone; n: NodeOrNone; x: Header;
+begin
+  w := pipe[k].walk;
+  undefine r;
+  switch k
+  case 1:
+    if !w.idle then
+      Use(port, MacroSrc);
+      w.rootSeen := table.root[w.src].valid;
+      if w.rootSeen then
+        w.node := table.root[w.src].node;
+      elsif w.op != OpInsert then
+        w.idle := true;
+      end;
+    end;
+
+  case 2:
+    if w.fromRoot then
+      if CheckFails(w) then
+        Drop(w);
+        return;
+      end;
+      PopIntake();
+    end;
+    if !w.idle & w.rootSeen then
+      Use(port, MacroTag);
+      assert !table.nodeFree[w.node] "walk read a free node";
+      if w.op = OpReceiveAnyTag | w.op = OpSpill
+       | (w.op = OpAnySource & !(w.two & w.branch != BranchSource)) then
+        w.tag := table.word[w.node].oldest;
+      end;
+      w.childSeen := table.word[w.node].child[w.tag].valid;
+      if w.childSeen then
+        w.followed := table.word[w.node].oldest = w.tag;
+        if !(w.two & w.branch = BranchSuccessor) then
+          w.head := table.word[w.node].child[w.tag].head;
         end;
-      elsif context[k].stage < 4 then
-        stalled := true;
       end;
-      if !stalled then
-        occupied[context[k].stage] := true;
+      if w.op != OpInsert then
+        w.nodeRun := RunnerAtNode(table, w.node, w.tag);
       end;
-      if context[k].stage = 0 then
-        stalled := true;
+      if !w.childSeen & w.op != OpInsert then
+        w.idle := true;
+      end;
+    end;
+
+  case 3:
+    if w.op = OpInsert then
+      if w.rootSeen & w.childSeen then
+        Use(port, MacroHdr);
+        assert table.live[w.head] "walk read a header entry that is not live";
+        w.tail := table.hdr[w.head].tail;
+      end;
+      e := FreeEntry(table);
+      n := FreeNode(table);
+      w.refused := e = -1 | (!w.rootSeen & n = -1);
+      if !w.refused then
+        w.entry := e;
+        if !w.rootSeen then
+          w.fresh := n;
+          table.nodeFree[n] := false;
+        end;
+      end;
+    elsif !w.idle & w.childSeen then
+      Use(port, MacroHdr);
+      if w.op = OpCancel then
+        e := w.entry;
+        if table.live[e] then
+          x := table.hdr[e];
+          if x.handle = w.handle & x.src = w.src & x.tag = w.tag & x.stamp = w.check then
+            w.back := x.back;
+            w.next := x.next;
+            if x.back = -1 then
+              assert e = w.head "chain head differs from the tag level";
+              w.tail := x.tail;
+            end;
+          else
+            w.idle := true;
+          end;
+        else
+          w.idle := true;
+        end;
+      else
+        assert table.live[w.head] "walk read a header entry that is not live";
+        x := table.hdr[w.head];
+        w.next := x.next;
+        w.handle := x.handle;
+        -- a second offer at A's successor is not a chain head
+        if isundefined(x.tail) then
+          undefine w.tail;
+        else
+          w.tail := x.tail;
+        end;
+        if w.op = OpSpill & !Aged(w.stamp, x.stamp) then
+          w.idle := true;
+        end;
+      end;
+    end;
+
+  case 4:
+    switch w.op
+    case OpInsert:
+      r.handle := w.handle;
+      if w.refused then
+        r.kind := KindRefused;
+        FreeSlot(w.slot);
+      else
+        Use(port, MacroHdr);
+        undefine x;
+        x.src := w.src;
+        x.tag := w.tag;
+        x.stamp := w.stamp;
+        x.handle := w.handle;
+        x.next := -1;
+        if w.rootSeen & w.childSeen then
+          x.back := w.tail;
+        else
+          x.back := -1;
+          x.tail := w.entry;
+        end;
+        table.hdr[w.entry] := x;
+        table.live[w.entry] := true;
+        r.kind := KindStored;
+        r.entry := w.entry;
+        File(w);
+      end;
+      Answer(w, r);
+
+    case OpReceive, OpReceiveAnyTag, OpSpill, OpCancel:
+      if w.idle then
+        r.kind := (w.op = OpCancel) ? KindNotFound : KindNoMatch;
+        FreeSlot(w.slot);
+      else
+        if w.op = OpSpill then
+          r.kind := KindSpill;
+        elsif w.op = OpCancel then
+          r.kind := KindCancelled;
+        else
+          r.kind := KindMatched;
+        end;
+        r.handle := w.handle;
+        if w.op = OpCancel & w.back != -1 then
+          assert table.live[w.entry] "cancel of an entry that is not live";
+          table.live[w.entry] := false;
+          undefine table.hdr[w.entry];
+        else
+          if w.next != -1 then
+            Use(port, MacroHdr);
+            w.nextStamp := table.hdr[w.next].stamp;
+          end;
+          Release(w, false);
+        end;
+        File(w);
+      end;
+      Answer(w, r);
+
+    case OpAnySource:
+      if !w.idle & w.next != -1 then
+        Use(port, MacroHdr);
+        w.nextStamp := table.hdr[w.next].stamp;
+      end;
+      r := AnySourceReply(w);
+      Answer(w, r);
+
+    case OpRefresh:
+      assert holdAValid & w.childSeen & w.head = holdA.head
+        "second offer is no longer its chain's head";
+      if w.next != -1 then
+        Use(port, MacroHdr);
+        w.nextStamp := table.hdr[w.next].stamp;
+      end;
+      holdA.node := w.node;
+      holdA.followed := w.followed;
+      holdA.nodeRun := w.nodeRun;
+      holdA.next := w.next;
+      holdA.tail := w.tail;
+      if w.next != -1 then
+        holdA.nextStamp := w.nextStamp;
+      else
+        undefine holdA.nextStamp;
+      end;
+      refreshDue := false;
+      refreshing := false;
+    end;
+  end;
+  pipe[k].walk := w;
+end;
+
+-- ===========================================================================
+-- Pass stages
+-- ===========================================================================
+
+function NewOldest(d: Walk): NodeRunner;
+var r: NodeRunner;
+begin
+  if d.next != -1 & (!d.nodeRun.valid | Older(d.nextStamp, d.nodeRun.stamp)) then
+    r.valid := true;
+    r.tag := d.tag;
+    r.stamp := d.nextStamp;
+    return r;
+  end;
+  return d.nodeRun;
+end;
+
+-- the HDR entry that a fix pass reads and writes
+function FixEntry(p: Pass): Entry;
+var d: Walk;
+begin
+  d := p.walk;
+  if d.op = OpInsert then
+    return d.head;
+  elsif p.step = 0 then
+    return d.back;
+  elsif d.next != -1 then
+    return d.next;
+  end;
+  return d.head;
+end;
+
+procedure FixWord(p: Pass; var x: Header);
+var d: Walk;
+begin
+  d := p.walk;
+  if d.op = OpInsert then
+    x.tail := d.entry;
+  elsif p.step = 0 then
+    x.next := d.next;
+    if d.next = -1 & d.back = d.head then
+      x.tail := d.back;
+    end;
+  elsif d.next != -1 then
+    x.back := d.back;
+  else
+    x.tail := d.back;
+  end;
+end;
+
+procedure PassStage(k: Stage; var port: Uses);
+var p: Pass; d: Walk; u: Uses; o: NodeRunner; e: Entry;
+begin
+  p := pipe[k];
+  d := p.walk;
+  u := PassUses(p, false);
+  switch p.kind
+  case PassRewrite:
+    if k = 1 & u[MacroSrc] then
+      Use(port, MacroSrc);
+      p.srcWord := table.root;
+    end;
+    if k = 2 & u[MacroSrc] then
+      Use(port, MacroSrc);
+      if Empties(d) then
+        p.srcWord[d.src].valid := false;
+        undefine p.srcWord[d.src].node;
+        undefine p.srcWord[d.src].stamp;
+      else
+        o := NewOldest(d);
+        p.srcWord[d.src].stamp := o.stamp;
+      end;
+      table.root := p.srcWord;
+      FixRoot(table);
+      undefine p.srcWord;
+    end;
+    if k = 2 & u[MacroTag] then
+      Use(port, MacroTag);
+      p.tagWord := table.word[d.node];
+    end;
+    if k = 3 & u[MacroTag] then
+      Use(port, MacroTag);
+      if d.next != -1 then
+        p.tagWord.child[d.tag].head := d.next;
+        p.tagWord.child[d.tag].stamp := d.nextStamp;
+      else
+        p.tagWord.child[d.tag].valid := false;
+        undefine p.tagWord.child[d.tag].head;
+        undefine p.tagWord.child[d.tag].stamp;
+      end;
+      o := NewOldest(d);
+      p.tagWord.oldest := o.tag;
+      table.word[d.node] := p.tagWord;
+      undefine p.tagWord;
+    end;
+    if k = 3 & u[MacroHdr] then
+      Use(port, MacroHdr);
+      p.hdrWord := table.hdr[d.next];
+    end;
+    if k = 4 & u[MacroHdr] then
+      Use(port, MacroHdr);
+      p.hdrWord.back := -1;
+      p.hdrWord.tail := d.tail;
+      table.hdr[d.next] := p.hdrWord;
+      undefine p.hdrWord;
+    end;
+
+  case PassWrite:
+    if !d.rootSeen then
+      if k = 1 then
+        Use(port, MacroSrc);
+        p.srcWord := table.root;
+      end;
+      if k = 2 then
+        Use(port, MacroSrc);
+        assert !p.srcWord[d.src].valid "second node allocated under one source";
+        p.srcWord[d.src].valid := true;
+        p.srcWord[d.src].node := d.fresh;
+        p.srcWord[d.src].stamp := d.stamp;
+        table.root := p.srcWord;
+        FixRoot(table);
+        undefine p.srcWord;
+      end;
+      if k = 3 then
+        Use(port, MacroTag);
+        for y: Tag do
+          table.word[d.fresh].child[y].valid := false;
+          undefine table.word[d.fresh].child[y].head;
+          undefine table.word[d.fresh].child[y].stamp;
+        end;
+        table.word[d.fresh].child[d.tag].valid := true;
+        table.word[d.fresh].child[d.tag].head := d.entry;
+        table.word[d.fresh].child[d.tag].stamp := d.stamp;
+        table.word[d.fresh].oldest := d.tag;
+      end;
+    elsif !d.childSeen then
+      if k = 2 then
+        Use(port, MacroTag);
+        p.tagWord := table.word[d.node];
+      end;
+      if k = 3 then
+        Use(port, MacroTag);
+        assert !p.tagWord.child[d.tag].valid "second chain started for one key";
+        p.tagWord.child[d.tag].valid := true;
+        p.tagWord.child[d.tag].head := d.entry;
+        p.tagWord.child[d.tag].stamp := d.stamp;
+        table.word[d.node] := p.tagWord;
+        undefine p.tagWord;
+      end;
+    else
+      if k = 3 then
+        Use(port, MacroHdr);
+        p.hdrWord := table.hdr[d.tail];
+      end;
+      if k = 4 then
+        Use(port, MacroHdr);
+        p.hdrWord.next := d.entry;
+        if d.tail = d.head then
+          p.hdrWord.tail := d.entry;
+        end;
+        table.hdr[d.tail] := p.hdrWord;
+        undefine p.hdrWord;
+      end;
+    end;
+
+  case PassFix:
+    e := FixEntry(p);
+    if k = 3 then
+      Use(port, MacroHdr);
+      assert table.live[e] "fix of an entry that is not live";
+      p.hdrWord := table.hdr[e];
+    end;
+    if k = 4 then
+      Use(port, MacroHdr);
+      FixWord(p, p.hdrWord);
+      table.hdr[e] := p.hdrWord;
+      undefine p.hdrWord;
+    end;
+  end;
+
+  -- the context is free once the last pass has written
+  if k = STAGES & p.last then
+    FreeSlot(d.slot);
+  end;
+  pipe[k] := p;
+end;
+
+-- ===========================================================================
+-- Cycle
+-- ===========================================================================
+
+-- Issue is decided on the registers at the start of the cycle, then every
+-- stage does its reads and writes, then the issued pass enters stage 1.
+procedure Cycle(arrive: boolean; request: Walk);
+var x: Issue; port: Uses; incoming: Walk;
+begin
+  x := NextIssue();
+  port := NoUses();
+
+  for k: Stage do
+    if busy[k] then
+      if pipe[k].kind = PassWalk then
+        WalkStage(k, port);
+      else
+        PassStage(k, port);
       end;
     end;
   end;
 
-  -- intake
+  ApplyIssue(x);
+
   if arrive then
     incoming := request;
     incoming.expect := ReferenceStep(reference, incoming);
-    context[contexts] := incoming;
-    contexts := contexts + 1;
+    intake[intakeCount] := incoming;
+    intakeCount := intakeCount + 1;
     requests := requests + 1;
   end;
+  QuietCheck();
 end;
 
-function NewRequest(op: Op): Context;
-var c: Context;
+function NewRequest(op: Op): Walk;
+var c: Walk;
 begin
   undefine c;
   c.op := op;
-  c.stage := 0;
+  c.slot := -1;
+  c.exempt := -1;
+  c.fromRoot := false;
   c.idle := false;
   c.two := false;
-  c.forced := false;
   return c;
 end;
 
@@ -1172,7 +1702,7 @@ end;
 rule "idle cycle"
   true
 ==>
-var c: Context;
+var c: Walk;
 begin
   undefine c;
   Cycle(false, c);
@@ -1180,9 +1710,9 @@ end;
 
 ruleset s: Source; g: Tag do
   rule "insert"
-    contexts < CONTEXTS & requests < REQUESTS & headers < HEADERS
+    intakeCount < INTAKE & requests < REQUESTS & headers < HEADERS
   ==>
-  var c: Context;
+  var c: Walk;
   begin
     c := NewRequest(OpInsert);
     c.src := s;
@@ -1198,9 +1728,9 @@ ruleset s: Source; g: Tag do
   end;
 
   rule "fixed receive"
-    contexts < CONTEXTS & requests < REQUESTS
+    intakeCount < INTAKE & requests < REQUESTS
   ==>
-  var c: Context;
+  var c: Walk;
   begin
     c := NewRequest(OpReceive);
     c.src := s;
@@ -1211,9 +1741,9 @@ endruleset;
 
 ruleset s: Source do
   rule "any-tag receive"
-    contexts < CONTEXTS & requests < REQUESTS
+    intakeCount < INTAKE & requests < REQUESTS
   ==>
-  var c: Context;
+  var c: Walk;
   begin
     c := NewRequest(OpReceiveAnyTag);
     c.src := s;
@@ -1224,9 +1754,9 @@ endruleset;
 -- win: the spine commits this slice's offer
 ruleset win: boolean do
   rule "any-source receive"
-    contexts < CONTEXTS & requests < REQUESTS
+    intakeCount < INTAKE & requests < REQUESTS
   ==>
-  var c: Context;
+  var c: Walk;
   begin
     c := NewRequest(OpAnySource);
     c.win := win;
@@ -1236,22 +1766,21 @@ ruleset win: boolean do
   end;
 endruleset;
 
--- verdicts arrive in order, after the reply, between cycles
+-- verdicts arrive in order, after the reply, between cycles; the head
+-- waits while a promoted offer is refreshed or a commit's rewrite waits
 rule "verdict"
-  verdicts > 0
+  verdicts > 0 & !refreshDue & !commitValid
 ==>
 begin
   ApplyVerdict();
-  if Quiet() then
-    assert SameTables(table, reference) "tables differ from the sequential reference";
-  end;
+  QuietCheck();
 end;
 
 ruleset h: HeaderId do
   rule "cancel"
-    contexts < CONTEXTS & requests < REQUESTS & known[h]
+    intakeCount < INTAKE & requests < REQUESTS & known[h]
   ==>
-  var c: Context;
+  var c: Walk;
   begin
     c := NewRequest(OpCancel);
     c.src := knownSrc[h];
@@ -1266,9 +1795,9 @@ endruleset;
 -- the held insert's stamp either ages every live header or none
 ruleset aged: boolean do
   rule "spill"
-    contexts < CONTEXTS & requests < REQUESTS
+    intakeCount < INTAKE & requests < REQUESTS
   ==>
-  var c: Context;
+  var c: Walk;
   begin
     c := NewRequest(OpSpill);
     c.stamp := aged ? (count + HALF - 1) % STAMPS : count;
@@ -1280,7 +1809,7 @@ endruleset;
 -- Reset
 -- ===========================================================================
 
-startstate "reset"
+procedure Reset();
 begin
   undefine table;
   for s: Source do
@@ -1295,18 +1824,39 @@ begin
   table.takenEntry := -1;
   table.takenNode := -1;
   reference := table;
+  undefine pipe;
+  for k: Stage do
+    busy[k] := false;
+  end;
+  undefine intake;
+  intakeCount := 0;
+  headIssued := false;
+  retryWait := false;
+  undefine retrySource;
+  for i: Slot do
+    used[i] := false;
+    locked[i] := false;
+    inserting[i] := false;
+  end;
+  undefine slotSource;
+  undefine queue;
+  queueCount := 0;
+  queueStep := 0;
+  undefine commit;
+  commitValid := false;
   undefine holdA;
   holdAValid := false;
   undefine holdB;
   holdBValid := false;
   twoInFlight := false;
+  insertWait := false;
+  refreshDue := false;
+  refreshing := false;
   aResolved := Due;
+  undefine aSource;
   undefine verdict;
   verdicts := 0;
   lastWin := false;
-  undefine aSource;
-  undefine context;
-  contexts := 0;
   requests := 0;
   count := 0;
   headers := 0;
@@ -1319,13 +1869,29 @@ begin
   undefine knownStamp;
 end;
 
+startstate "reset"
+begin
+  Reset();
+end;
+
+-- A finished run starts the next one, so that only a slice that can no
+-- longer move is left with idle cycles alone and counts as a deadlock.
+rule "next run"
+  Quiet() & requests = REQUESTS
+==>
+begin
+  Reset();
+end;
+
 -- ===========================================================================
 -- Invariants
 -- ===========================================================================
 
+-- Passes in flight leave the trie between states, so the checks skip a
+-- source that a context still uses.
 invariant "a live entry has a chain for its key"
   forall e: Entry do
-    table.live[e] ->
+    (table.live[e] & !(exists i: Slot do used[i] & slotSource[i] = table.hdr[e].src endexists)) ->
       (exists s: Source do exists g: Tag do
          table.root[s].valid & table.hdr[e].src = s & table.hdr[e].tag = g
          & table.word[table.root[s].node].child[g].valid
@@ -1334,9 +1900,6 @@ invariant "a live entry has a chain for its key"
 
 invariant "an allocated node belongs to exactly one source"
   forall n: Node do
-    !table.nodeFree[n] ->
+    (!table.nodeFree[n] & !InsertInFlight()) ->
       (exists s: Source do table.root[s].valid & table.root[s].node = n endexists)
   endforall;
-
-liveness "every walk completes and every verdict is applied"
-  Quiet();
