@@ -943,18 +943,38 @@ module umq_slice_engine #(
   // An insert behind two offers must not take an entry or be refused
   // before A's verdict when that verdict can change the outcome. Only one
   // insert at a time goes from issue to its allocation in stage 6, so the
-  // free lists it is judged on are those it will find there.
-  logic insert_early;
+  // free lists it is judged on are those it will find there. They are
+  // judged as they stood in the last cycle, which keeps the 256-entry
+  // encoder off the issue path. Releases since then only make the wait
+  // longer, and an insert that allocated in that cycle is still in stage
+  // 7, so the wait covers stages 1 to 7.
+  logic       insert_early;
+  logic [7:0] header_first_last;
+  logic       header_any_last;
+  logic       level_any_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      header_first_last <= '0;
+      header_any_last   <= 1'b0;
+      level_any_last    <= 1'b0;
+    end else begin
+      header_first_last <= header_first;
+      header_any_last   <= header_any;
+      level_any_last    <= &level_any;
+    end
+  end
+
   always_comb begin
     insert_early = 1'b0;
-    for (int i = 1; i <= 6; i++) begin
+    for (int i = 1; i <= 7; i++) begin
       if (s[i].valid & (s[i].pass == PASS_WALK) & (s[i].op == WALK_INSERT)) begin
         insert_early = 1'b1;
       end
     end
   end
   assign insert_held = insert_wait
-                     & (insert_early | (hold_desc.head < header_first) | ~header_any | ~(&level_any));
+                     & (insert_early | (hold_desc.head < header_first_last) | ~header_any_last | ~level_any_last);
 
   // Next request, as it would issue in a free slot. Requests take the slot
   // ahead of the queued passes, which the queue room rule lets drain.
@@ -1761,14 +1781,58 @@ module umq_slice_engine #(
   // ------------------------------------------------------------------------
 
   // A verdict for the head of the queue is taken in the cycle it arrives.
+  // The head entry is copied into flops of its own, so that the take does
+  // not wait for a 16-way select on the read pointer. The copy is loaded
+  // with the entry at the pointer's next value, written or not this cycle.
+  logic          offer_reached;
+  logic          commit_frees;
   logic          verdict_now;
   logic          verdict_head_candidate;
   logic          verdict_head_commit;
+  logic          head_decided;
+  logic          head_candidate;
+  logic          head_commit;
+  logic [1:0]    next_decided;
+  logic [1:0]    next_candidate;
+  logic [1:0]    next_commit;
 
-  assign verdict_now            = cmt_valid & (verdict_mark == verdict_read) & ~verdict_decided[verdict_read];
-  assign verdict_head_candidate = verdict_candidate[verdict_read];
-  assign verdict_head_commit    = verdict_decided[verdict_read] ? verdict_commit[verdict_read] : cmt_commit;
-  assign verdict_take = (verdict_count != 5'd0) & (verdict_decided[verdict_read] | verdict_now)
+  always_comb begin
+    for (int step = 0; step <= 1; step++) begin
+      logic [3:0] index;
+      index                = verdict_read + 4'(step);
+      next_decided[step]   = verdict_decided[index];
+      next_candidate[step] = verdict_candidate[index];
+      next_commit[step]    = verdict_commit[index];
+      if ((verdict_push | cache_reply) & (verdict_write == index)) begin
+        next_candidate[step] = verdict_push_candidate | cache_reply;
+        next_decided[step]   = 1'b0;
+      end
+      if (cmt_valid & (verdict_mark == index)) begin
+        next_decided[step] = 1'b1;
+        next_commit[step]  = cmt_commit;
+      end
+    end
+    if (verdict_take & verdict_head_candidate & two_offer & ~verdict_head_commit & offer_reached) begin
+      next_candidate[1] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_decided   <= 1'b0;
+      head_candidate <= 1'b0;
+      head_commit    <= 1'b0;
+    end else begin
+      head_decided   <= next_decided[verdict_take];
+      head_candidate <= next_candidate[verdict_take];
+      head_commit    <= next_commit[verdict_take];
+    end
+  end
+
+  assign verdict_now            = cmt_valid & (verdict_mark == verdict_read) & ~head_decided;
+  assign verdict_head_candidate = head_candidate;
+  assign verdict_head_commit    = head_decided ? head_commit : cmt_commit;
+  assign verdict_take = (verdict_count != 5'd0) & (head_decided | verdict_now)
                       & (~verdict_head_candidate | hold_ready) & ~offer_checking
                       & ~promote_due & ~refresh_due & ~(hold_valid & hold_commit);
 
@@ -1780,8 +1844,6 @@ module umq_slice_engine #(
   assign taken_release  = taken_valid & ((s[7].valid & (s[7].pass == PASS_WALK) & s[7].any_source) | cache_reply);
 
   // R has reached stage 7, or does so now
-  logic offer_reached;
-  logic commit_frees;
   assign offer_reached = offer_passed | (s[7].valid & (s[7].pass == PASS_WALK) & s[7].offer);
   assign commit_frees  = two_offer & offer_reached;
 
