@@ -51,7 +51,7 @@
       "+test=latency +also=walks",
       "+test=hazards +also=anyorder",
       "+test=backpressure",
-      "+test=capacity",
+      "+test=capacity +also=model_cases",
       "+test=ageing +also=ageing_inflight",
       "+test=cancel +also=contexts",
       "+test=resets",

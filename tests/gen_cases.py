@@ -2516,6 +2516,108 @@ def case_walks():
 RUNS.append(case_walks)
 
 
+# -----------------------------------------------------------------------------
+# Pipeline model counterexamples
+# -----------------------------------------------------------------------------
+# The capacity run reads this file after its own (+also=model_cases). Sources
+# 0 and 8 lie in slice 0 and source 1 in slice 1, and a gap counts the cycles
+# from one event's capture to the next. A walk issued in cycle I files its
+# descriptor in I+10, and its last pass issues in I+11.
+
+MODEL_KEY = (0x008, 0x0001)
+
+# A receive offered 14 cycles after the insert of its key issues on arrival,
+# three cycles after the insert's write pass, so it waits on no lock.
+MODEL_RECEIVE_GAP = 14
+
+
+def model_settle(case):
+    order_clean(case)
+    case.gap(20)
+
+
+def model_b13(case):
+    # The any-source walk issues in I+10 of the receive's walk, and the
+    # rewrite follows it in I+11 with the lock released. In the walk's stage
+    # 2 the rewrite is in stage 1 on the same source, and only that check
+    # keeps the walk from taking A a second time.
+    a = order_handle(case.insert(*MODEL_KEY))
+    case.gap(MODEL_RECEIVE_GAP - 1)
+    order_expect(case.receive(*MODEL_KEY), MATCHED, a)
+    case.gap(9)
+    order_expect(order_any(case), NO_MATCH)
+    model_settle(case)
+
+
+def model_b14(case):
+    # B waits on A's lock, which clears as A's write pass issues. In the
+    # next cycle that pass writes every level of the new source, so B's
+    # walk must wait one more cycle to find A's chain.
+    a = order_handle(case.insert(*MODEL_KEY))
+    case.gap(5)
+    b = case.new_handle()
+    order_expect(case.insert(*MODEL_KEY, handle=b), STORED, b, entry=1)
+    case.drain()
+    order_expect(case.receive(*MODEL_KEY), MATCHED, a)
+    order_expect(case.receive(*MODEL_KEY), MATCHED, b)
+    model_settle(case)
+
+
+def model_b15(case, delay):
+    # C is a new source in the SRC word of A and W. X in slice 1, inserted
+    # DELAY cycles after A, replies last and so sets the cycle of A's
+    # commit. With a delay of 3 the commit comes in the cycle after C's walk
+    # files, A's rewrite issues and C's write pass waits a cycle; with 4 the
+    # write pass issues first and the rewrite waits. W must survive both
+    # writes of the shared word.
+    a = order_handle(case.insert(*MODEL_KEY))
+    w = order_handle(case.insert(0x010, 0x0001))
+    case.gap(delay - 2)
+    x = order_handle(case.insert(0x001, 0x0001))
+    case.gap(7 - delay)
+    order_expect(order_any(case), MATCHED, a)
+    case.gap(2)
+    c = case.new_handle()
+    order_expect(case.insert(0x000, 0x0001, handle=c), STORED, c, entry=2)
+    case.drain()
+    for handle in (w, x, c):
+        order_expect(order_any(case), MATCHED, handle)
+    model_settle(case)
+
+
+def model_b16(case):
+    # The any-source walk issues in I+9 of the receive's walk, so its stage
+    # 2 falls in the cycle in which the rewrite issues, while the receive
+    # still holds the lock.
+    a = order_handle(case.insert(*MODEL_KEY))
+    case.gap(MODEL_RECEIVE_GAP - 1)
+    order_expect(case.receive(*MODEL_KEY), MATCHED, a)
+    case.gap(8)
+    order_expect(order_any(case), NO_MATCH)
+    model_settle(case)
+
+
+def case_model_cases():
+    case = Case("model_cases", 118)
+    case.gaps(0)
+    case.ready(0)
+    case.drain()
+    case.core_reset(2, 12)
+    case.section("B13 any-source walk against a rewrite in stage 1")
+    model_b13(case)
+    case.section("B14 walk behind a write pass of a new source")
+    model_b14(case)
+    for delay in (3, 4):
+        case.section(f"B15 rewrite and insert write on one SRC word, X {delay} after A")
+        model_b15(case, delay)
+    case.section("B16 any-source walk in the cycle of the last pass's issue")
+    model_b16(case)
+    return case
+
+
+RUNS.append(case_model_cases)
+
+
 def main():
     global CASES
     if len(sys.argv) > 1:
