@@ -129,7 +129,7 @@ route-slice: $(SLICE)/route.odb
 final-slice: $(SLICE)/final.def $(SLICE)/final.png
 
 $(SLICE)/route.inputs: $(SLICE)/cts.odb FORCE
-	$(call signature,$@,$<,$(call config_sections,Routing))
+	$(call signature,$@,$< flow/umq_slice/global_route.tcl,$(call config_sections,Routing))
 
 $(SLICE)/route.odb: $(SLICE)/route.inputs
 	$(call run_layout,$(SLICE_CONFIG),do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)

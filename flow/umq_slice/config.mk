@@ -22,10 +22,9 @@ export NUM_CORES = 4
 # ---------------------------------------------------------------------------
 # Libraries and corners
 # ---------------------------------------------------------------------------
-# LVT and RVT only: no SLVT cell can be chosen, which keeps the SLVT share of
-# the slice at 0% against the 25% limit. SLVT is admitted only where placed
-# timing shows a path that needs it.
-export ASAP7_USE_VT = LVT RVT
+# Synthesis maps to LVT and RVT. Timing repair may swap cells to SLVT, which
+# the release 1.1 engine needs at SS (runs/release11.rst, run 33).
+export ASAP7_USE_VT = LVT RVT SLVT
 
 # Plain flops must map to DFFHQN, whose scan twin is SDFH. The platform sets
 # this list after the design, so it is overridden here.
@@ -137,3 +136,8 @@ export SETUP_SLACK_MARGIN = 0
 # Routing and finishing
 # ---------------------------------------------------------------------------
 export SKIP_REPORT_METRICS = 1
+
+# Slew and capacitance margin of the design repair after timing repair at
+# global routing, in percent
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
+export SLICE_SLEW_MARGIN     = 15
