@@ -53,6 +53,9 @@ were routed from one placement and clock tree of the flow of R31.
 | top R37 | umq_top | routed, GDS, full release sign-off (`make signoff RELEASE=1`) | +17.8 (sign-off) | 0 | +6.6 FF | - | 0 (deck) | 1,173 hold buffers, 19.06% SLVT | afabe90, release 1.0, DEF identical to R36, on slice run 30; release FAIL on mutants, ir (tool rows) and goals, each item pending; bus plan 447 of 447 |
 | slice 31 | umq_slice | routed, GDS, full sign-off (`make signoff`) | +19.6 (sign-off) | 0 | +12.8 FF | - | 0 (deck) | 59,242 placed, 685 hold buffers | 76caea3, DEF identical to slice run 30; **SIGNOFF PASS** |
 | slice 32 | umq_slice | routed, GDS, sign-off slack and electrical | -139.5 (sign-off) | -69.2 | +9.1 | 0 | 0 (router) | 61,935 synth cells, 675 hold buffers, start utilization 56.9% | bded724 (release 1.1 RTL, first layout): setup fails, see release11.rst |
+| slice 33 | umq_slice | routed, GDS, sign-off slack and electrical | +10.2 (sign-off) | 0 | +8.9 | 0 | 0 (router) | 68,344 placed, 13.9% SLVT | bded724 with SLVT admitted to repair (trial); electrical fails, 15 pins over the slew limit |
+| slice 34 | umq_slice | routed, GDS, sign-off slack and electrical | +16.2 (sign-off) | 0 | +12.9 | 0 | 0 (router) | 64,130 synth cells | e678412 (verdict head in flops, insert wait on last cycle's free lists) with SLVT; electrical fails, 24 pins of the scan enable tree over the slew limit |
+| slice 35 | umq_slice | routed, GDS, sign-off slack and electrical | +9.8 (sign-off) | 0 | +13.1 | 0 | 0 (router) | 64,130 synth cells, 70,928 placed, 887 hold buffers, 12.71% SLVT, 60.87% | 8a1c8d7, design repair after timing repair at global routing; slack and electrical pass |
 | top R38 | umq_top | routed, GDS, full sign-off (`make signoff`) | +17.8 (sign-off) | 0 | +6.6 FF | - | 0 (deck) | 1,173 hold buffers, 19.06% SLVT | 76caea3, DEF identical to R37, on slice run 31; SIGNOFF OPEN on mutants (tool row), ir (tool rows) and goals, each item pending; 13 of 13 steps pass |
 | E1 | both | synthesis | -4 slice, +1 top (synthesis estimate) | - | - | - | - | 53,132 slice and 17,622 top own cells (52,715 and 18,006 for RTL 85920c6 in the same session) | RTL 5dec212, early verdict; top against slice run 25's views with the rsp_any pin added by hand; see throughput.rst |
 | slice E1 | umq_slice | detailed placement + repair (`make ci-flow`) | +25.5 | 0 | +13.1 | - | not run | 57,480 placed cells; floorplan check held, netlist proved equal to the RTL | RTL 5dec212, the early verdict's rsp_any pin |
