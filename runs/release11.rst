@@ -91,7 +91,7 @@ capacitance margin, legalizes, routes the changed nets and writes the
 guides again. It found 25 violations and inserted 20 buffers.
 
 ========================= ========= ========= ========= =========
-Run 35, sign-off          Run 32    Run 33    Run 34    Run 35
+Sign-off figure           Run 32    Run 33    Run 34    Run 35
 ========================= ========= ========= ========= =========
 setup, SS                 -139.5 ps +10.2 ps  +16.2 ps  +9.8 ps
 hold                      +9.1 ps   +8.9 ps   +12.9 ps  +13.1 ps
