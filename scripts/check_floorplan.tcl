@@ -54,11 +54,10 @@ if {[setting MAX_ROUTING_LAYER] eq $top_layer} {
 } else {
   fail "top routing layer [setting MAX_ROUTING_LAYER], target $top_layer"
 }
-if {[lsearch -glob [setting ASAP7_USE_VT] SL*] < 0} {
-  pass "no SLVT library in the flow ([setting ASAP7_USE_VT])"
-} else {
-  fail "SLVT library in the flow ([setting ASAP7_USE_VT]) with no share check"
-}
+# Repair may take SLVT cells, whose share of the placed cells is held to the
+# specification's limit below.
+set slvt_limit 25.0
+pass "threshold flavours in the flow: [setting ASAP7_USE_VT]"
 if {[lsearch -exact [setting DONT_USE_CELLS] DFFHQx4*] >= 0} {
   pass "DFFHQx4 barred"
 } else {
@@ -279,7 +278,12 @@ if {[llength $plain]} {
 } else {
   pass "[llength $scan] flops, all scan"
 }
-pass [format "SLVT cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+set slvt_share [expr {100.0 * $slvt / $cells}]
+if {$slvt_share <= $slvt_limit} {
+  pass [format "SLVT cells %d of %d (%.1f%%, at most %.0f%%)" $slvt $cells $slvt_share $slvt_limit]
+} else {
+  fail [format "SLVT cells %d of %d (%.1f%%, more than %.0f%%)" $slvt $cells $slvt_share $slvt_limit]
+}
 
 # Chains: from scan_in[k] through SI and QN to scan_out[k], across the
 # buffers and inverters that repair put on the way
