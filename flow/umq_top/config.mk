@@ -156,6 +156,10 @@ export TOP_SHIFT_SDC          = $(PROJECT_ROOT)/constraints/umq_top_shift.sdc
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 
+# Delay of the stated driving cell on an event input at SS, in ps, by which
+# the event inputs' hold is repaired beyond the constraints
+export TOP_EVENT_DRIVER_DELAY = 55
+
 # -----------------------------------------------------------------------------
 # Spine buses
 # -----------------------------------------------------------------------------
