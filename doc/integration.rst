@@ -595,17 +595,32 @@ Liberty view alone holds no registers for the mean clock arrival, so its
 ports are timed from the ideal ``clk`` pin and its slack is off by the
 level's insertion delay. It is a summary of the read, not a sign-off figure.
 
-On the views of slice run 29 and top run R36, all 30 reads passed. Under
+On the views of slice run 35 and top run R39, all 30 reads passed. Under
 the constraints that the Liberty views were written from, which name no
-driving cell, the top's netlist reads a worst hold slack of -36.2 ps at SS,
-from ``ev_data[9]`` into ``u_intake.u_skid_bank.q[9]``. The input's minimum
-delay is the mean clock arrival at the top's registers (730.7 ps at SS) and
-its data reaches the flop 91.5 ps later with an ideal input edge, while that
-flop's clock arrives at 855.8 ps. The stated driver (section 2) adds its own
-delay and slew to that path, and under the ``func`` constraints, with the
-driving cell, the same netlist reads +14.7 ps at SS and +10.6 ps at FF. A
-driver faster than the stated one must hold ``ev_data`` and ``ev_valid`` to
-the minimum budget at the pin itself.
+driving cell, the top's netlist reads a worst hold slack of -5.5 ps at SS.
+A timing session with the same netlist, SPEF, slice view and constraints
+lists three endpoints below zero, each fed by a core input with an ideal
+edge. They are shown in the table below.
+
+=========== ============================== ===========
+Input       Register                       Hold at SS
+=========== ============================== ===========
+res_ready   ``u_result.skid_valid``        -7.4 ps
+res_ready   ``u_result.out_valid``         -5.1 ps
+ev_data[56] ``u_intake.u_in_bank.q[56]``   -3.5 ps
+=========== ============================== ===========
+
+The input's minimum delay is the mean clock arrival at the top's registers,
+and the stated driver (section 2) adds about 50 ps at SS to that path.
+Under the ``func`` constraints, with the driving cell, the same paths hold
+by more than 25 ps. The layout repairs the event inputs' hold for an edge
+55 ps ahead of the minimum budget, which took the worst of them from
+-36.2 ps (release 1.0) to -3.5 ps. The repair stops where the same gates
+carry a path that needs its setup slack, as at ``res_ready``, whose
+registers also take paths from the result stage. An integrator whose
+driver is faster than the stated one must hold ``ev_valid``, ``ev_data``
+and ``res_ready`` at the pin for at least 10 ps after the mean clock
+arrival at the top's registers, at SS.
 
 11. Runs behind these notes
 ===========================
