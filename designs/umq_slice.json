@@ -54,7 +54,7 @@
       "+test=capacity +also=model_cases",
       "+test=ageing +also=ageing_inflight",
       "+test=cancel +also=contexts",
-      "+test=resets",
+      "+test=resets +also=mutant_cases",
       "+test=anysource",
       "+test=errors_apb +also=offers",
       "+test=random +also=passes"

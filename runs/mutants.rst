@@ -522,3 +522,236 @@ cannot show that no input sequence does. The edit for 27 is the traced form
 of the mutant (the source bit forced to 0 where the final issue waits for
 probes in flight); the other four edits are the mutants as sign-off states
 them.
+
+Release 1.1 draws
+=================
+
+The mutants check was run on the release 1.1 RTL (commit e678412) at each
+level alone, one level at a time and with no layout beside it, each into an
+output folder of its own outside the repository:
+
+* ``signoff run signoff/umq_slice.toml --only mutants -j 4 --out DIR``
+* ``signoff run signoff/umq_top.toml --only mutants -j 4 --out DIR``
+
+With the stage arrays packed, both proof conversions completed. The slice's
+run took 713 s at 0.9 GB peak and proved 8, 11 and 22 of the draw over all
+modules and 95 of the control draw equivalent, so their replacements were
+drawn. The top's run took 911 s at 5.6 GB peak. Each of its survivors' proofs
+ended undecided, and sign-off noted that it did not try survivors for
+differences that no output uses, the design being too large.
+
+Every survivor was traced through the RTL, and the bit that it hits was
+read from the mutated design that sign-off wrote. Where the bit is one
+element of a loop or of a packed stage register, the element was found by
+running sign-off's mutated design (``+signoff_mutant=N``) on the new cases,
+whose sections each name one element. Five survivors change what the
+ports show, and a new case file catches them. Ten change nothing that an
+input sequence can bring to an output, and one is left open.
+
+Both runs were repeated with the new cases (602 s at the slice, 947 s at
+the top), and the draws did not move. The counts are listed below.
+
+============================ ============== ============== ==============
+Draw                         Bar            Release 1.1    With the cases
+============================ ============== ============== ==============
+slice, all modules           26 of 30       28 of 30       28 of 30
+slice, control logic         14 of 20       17 of 20       19 of 20
+top, all modules             26 of 30       24 of 30       25 of 30
+top, control logic           14 of 20       15 of 20       17 of 20
+============================ ============== ============== ==============
+
+The top's draw over all modules stays one below its bar. Its five remaining
+survivors (4, 10, 22, 25 and 27) cannot be reached, so no case can bring it
+to the bar. It reaches the bar only if sign-off's proofs replace one of
+them, which they did not do within their time limit.
+
+Every survivor of the two draws and its verdict are listed below. The
+sections that follow give the failing lines and the reasons.
+
+===== ==== ======= ======================= ================================ ===========================
+Level No.  Draw    Place                   Change                           Verdict
+===== ==== ======= ======================= ================================ ===========================
+slice 15   all     engine, issue           op bit 2 stuck at 0 in a match   no port shows it
+slice 23   all     engine, verdict queue   clear-mask bit 10 inverted       no port shows it
+slice 91   control level-3 free list       found stuck at 1                 no port shows it
+slice 98   control engine, runner-up       ``b.valid`` stuck at 0           caught, runner-up section
+slice 107  control engine, contexts        ``cache_reply`` inverted         caught, cache section
+top   4    all     ``u_slice_1`` root      reset of ``top_pending`` lost    no port shows it
+top   7    all     slice 3's reply queue   body write enable stuck at 1     caught, reply queue section
+top   10   all     result stage            reply kind bit stuck at 0        no port shows it
+top   22   all     ``u_slice_4`` reply     ``rsp_src[1]`` hold inverted     no port shows it
+top   25   all     ``u_slice_5`` issue     op constant bit inverted         no port shows it
+top   27   all     ``u_slice_5`` issue     op bit 1 stuck at 0 in a match   no port shows it
+top   93   control ``u_slice_7`` runner-up ``older(a, d)`` stuck at 0       caught, runner-up section
+top   96   control ``u_slice_3`` report    stamp loaded while settling      no port shows it
+top   97   control ``u_slice_7`` runner-up ``older(b, d)`` inverted         caught, runner-up section
+top   102  control ``u_slice_1`` locks     context 11 not checked           open
+top   108  control ``u_slice_0`` offers    ``offer_passed`` term stuck at 0 no port shows it
+===== ==== ======= ======================= ================================ ===========================
+
+New cases
+---------
+
+The new case file ``mutant_cases.txt`` is read by the resets run after its
+own (``+test=resets +also=mutant_cases``), in the top's and the slice's
+configurations alike. It begins with a core reset and has three sections,
+listed below.
+
+=================================== ============================================ ===========
+Section                             Sequence                                     Mutants
+=================================== ============================================ ===========
+runner-up of every tag level and    In each slice, one source per tag level,     slice 98;
+half, every slice                   half of the node and triple of children:     top 93, 97
+                                    three headers, a fixed receive of the
+                                    oldest, then two any-tag receives of the
+                                    source, which must follow the runner-up
+cached candidate answered as a      X loses an any-source receive and is         slice 107
+walk frees its context, every       cached; a fixed receive of an empty key
+slice                               takes the lowest context, the next
+                                    any-source receive comes 6 to 8 cycles
+                                    later and is answered from the cache as
+                                    that walk frees its context, and a receive
+                                    of X's key follows at once
+reply queue of slice 3 full with    res_ready held low, nine receives set the    top 7
+its body pointers at entry 5        queue's pointers to entry 5, then fifteen
+                                    fill it, and all are released
+=================================== ============================================ ===========
+
+The triples of the first section put the second oldest child where one
+compare of the runner-up's four-way pick alone decides it (pair b against
+a, a against d, and b against d). The cache section's timing is exact:
+only the any-source receive offered 7 idle cycles after the fixed receive
+is answered from the cache in the cycle after the walk released the lowest
+context, and the sequences at 6 and 8 keep it covered if the pipeline
+moves by a cycle.
+
+Each caught mutant was applied by hand to a copy of the RTL outside the
+repository, in its own slice instance, and each failed the resets run on
+the line below. Sign-off's mutated design with that mutant alone switched
+on failed on the same line, and with no mutant it passed. Lines are those
+of ``mutant_cases.txt``.
+
+======= ======= ================================== ===== =====================================
+Level   Mutant  Place and change                   Line  Failure
+======= ======= ================================== ===== =====================================
+slice   98      ``u_slice_0``, level-3 runner-up,  874   matched ``...1e1e8a8`` (the youngest
+                children 0 to 7: ``b.valid``             header), expected ``...1214556``
+                stuck at 0 in the a-against-b
+                compare
+slice   107     ``u_slice_0``: the cached reply's  1188  the receive of X's key matched X
+                context source written when              (``...2458c56``), expected its
+                ``cache_reply`` is low, not when         successor (``...246ddb9``)
+                it is high
+top     7       body entry 5 of slice 3's reply    1519  result ``6001738561d920bf`` (the
+                queue written in every cycle in          fifteenth reply) for the fifth,
+                which the write pointer is 5             expected ``600123d851ec5fb8``
+top     93      ``u_slice_7``, level-2 runner-up,  865   matched ``...1d84b33``, expected
+                children 8 to 15: ``older(a, d)``        ``...118ddf6``
+                stuck at 0
+top     97      ``u_slice_7``, level-1 runner-up,  801   matched ``...198f095``, expected
+                children 0 to 7: ``older(b, d)``         ``...0d8efc3``
+                inverted
+======= ======= ================================== ===== =====================================
+
+The file holds 1,368 events and adds 3 us to the resets run's 72 us of
+simulated time. The sign-off of the bench with the new plusargs
+(``signoff run signoff/umq_top.toml --only bench``) passed, every run
+passing, with the twelve runs at 28.8 s together and the resets run at
+2.3 s.
+
+Survivors that no sequence reaches
+----------------------------------
+
+The survivors that change nothing an input sequence can bring to an
+output, and why, are listed below.
+
+======= ======= ================================ ============================================
+Level   Mutant  Place and change                 Why no port shows it
+======= ======= ================================ ============================================
+slice   15      bit 2 of the request's op stuck  The spine issues only ops 0 to 4 (spine
+                at 0 in the receive match of     design description, section 2.2), and the
+                ``head_issue_head``              mutant changes the issue condition of op 5
+                                                 alone, which takes the error branch.
+slice   23      bit 10 of the push's clear mask  A push to another entry clears
+                of ``verdict_decided``           ``decided[10]``, which matters only while
+                inverted                         entry 10 holds a verdict that waits. Verdicts
+                                                 wait only while the held candidate is not
+                                                 filed, a second-offer walk is in stages 1
+                                                 and 2, or a promotion, refresh or committed
+                                                 rewrite is due, and then no any-source walk
+                                                 can reach stage 7 and no cached reply can be
+                                                 given. A push to entry 10 keeps the bit,
+                                                 which matters only if entry 10's last
+                                                 verdict came after the fifteen pushes to
+                                                 the other entries, each of which clears it.
+                                                 That needs sixteen requests awaiting
+                                                 verdicts, and the spine's credits allow
+                                                 twelve.
+slice   91      found of the level-3 free list   An insert that needs a new level-3 node needs
+                stuck at 1                       a new level-4 node too, and every allocated
+                                                 level-3 node has one below it, taken ones
+                                                 included, so level 4 is full whenever level 3
+                                                 is and the insert is refused all the same.
+top     4       ``u_slice_1`` root:              As 4 of the draw of f7cc748. From the second
+                ``top_pending`` loses its reset  of the slice's reset edges on the register is
+                                                 0, as in the design.
+top     10      result stage: bit 2 of slice     As 10 of the draw of f7cc748. A slice
+                4's reply kind stuck at 0 in     answers a spill with kind 6 or 3 only, and
+                ``single_kind``                  the mutant turns 6 into 2, which is still
+                                                 emitted.
+top     22      ``u_slice_4``: ``rsp_src[1]``    As 23 of the draw of f7cc748. The bit
+                inverted on the reply            toggles only while ``rsp_valid`` is low,
+                register's hold input            when the RSP station's bank of slice 4 does
+                                                 not sample it.
+top     25      ``u_slice_5``: bit 2 of the      The branch issues only the committed
+                issued op set in the urgent      candidate's rewrite pass, and every use of a
+                pass branch (a constant of the   stage's op is gated by the pass being a walk.
+                issue word)
+top     27      ``u_slice_5``: bit 1 of the      Only an any-source request answered without
+                request's op stuck at 0 in the   a walk sets ``miss``. With it clear, that
+                insert, receive and cancel       pass reads the trie along the request's
+                group of ``head_issue``          ignored source and tag in a slot that the
+                                                 issue rules reserve for a walk, and replies
+                                                 in stage 7 with its set kind. Nothing reads
+                                                 what it read.
+top     96      ``u_slice_3``: ``report_stamp``  As 94 of the draw of f7cc748. The stamp is
+                loaded while the root settles    used only with ``report_valid``, which still
+                                                 waits for the root. An unsettled root holds a
+                                                 state between SRC writes, never younger than
+                                                 the headers held, and a new source's insert
+                                                 is covered by the pending report. At most a
+                                                 spill is answered with kind 3 and dropped.
+top     108     ``u_slice_0``: ``verdict_take &  A verdict taken with two offers clears
+                verdict_head_candidate`` stuck   ``offer_passed`` later in the same block, so
+                at 0 in the stage-7 load of      the register is loaded as in the design.
+                ``offer_passed``                 Logically equivalent.
+======= ======= ================================ ============================================
+
+For 23, a monitor in a copy of the bench outside the repository saw, over
+the twelve runs and in every slice, no push while a verdict waited, and at
+most three verdict queue entries in use.
+
+The comparison of every output of the top, ``make mutant-diff``, now reads
+``tests/mutants/release11_survivors.toml``. It holds these ten survivors as
+RTL edits, the slice's in ``u_slice_0``, and mutant 98 of the slice's draw
+as its bad input. The run with the new cases took 13 minutes and ended
+``MUTANT DIFF PASS``: none of the ten changes any output in any cycle of the
+24 runs, and 98 differs in both starts of the resets run, first at trace
+line 4408 (``res_data 4000680001e1e8a8`` against ``4000680001214556``).
+With 98 listed as ``same`` it ends ``MUTANT DIFF FAIL`` (``outputs differs,
+expected same``). The comparison covers the bench's stimulus only, so it
+supports the reasons above rather than proves them.
+
+Open
+----
+
+Mutant 102 of the top's control draw (``u_slice_1``: the lock of context 11
+not seen by the stage-2 check of a walk from the root) was neither caught
+nor shown to be out of reach. Context 11 is taken only with the other eleven
+in use. A stream of requests holds at most ten, because the pass queue's
+bound keeps walks and queued descriptors at eight and at most two passes
+are in flight when a walk issues, so both hold registers must be full as
+well. A walk from the root must then meet the source of the operation on
+context 11 while that operation still holds its lock. Over the twelve runs
+no slice had more than ten contexts in use, and context 11 was never
+locked. No case was built, and the control draw passes without it.

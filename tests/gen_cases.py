@@ -2618,6 +2618,112 @@ def case_model_cases():
 RUNS.append(case_model_cases)
 
 
+# -----------------------------------------------------------------------------
+# Runner-up, cache and reply queue cases
+# -----------------------------------------------------------------------------
+# The resets run reads this file after its own (+also=mutant_cases).
+
+# Three children of one tag-level node, as offsets within one half of its
+# sixteen, in stamp order: the oldest, which a fixed receive removes, then
+# the next two. The runner-up pick pairs the children and picks the oldest
+# of four pairs (a to d), so each triple leaves the outcome to one compare
+# of that pick: b against a, a against d, and b against d.
+RUNNER_TRIPLES = [(6, 2, 0), (2, 0, 6), (0, 2, 6)]
+
+# An any-source receive that offers the cached candidate waits at the head
+# while an older walk of its slice is in stages 1 to 7, and walks instead
+# when it can issue first. Offered seven idle cycles after a fixed receive
+# that misses, it reaches the head in the cycle after that walk has left
+# stage 7 and released its context; six and eight keep the sequence
+# covered if the pipeline moves by a cycle.
+CACHE_GAPS = (6, 7, 8)
+
+# With res_ready low the output, skid and result registers hold three
+# results, so a slice's twelve-entry reply queue is full after fifteen
+# events. A lead of nine leaves its body pointers at entry 5 before the fill.
+QUEUE_SLICE = 3
+QUEUE_LEAD  = 9
+QUEUE_FILL  = 15
+
+
+def runner_tag(level, child):
+    return child << (4 * (4 - level))
+
+
+def runner_picks(case):
+    # One source per level, half and triple in every slice. Removing the
+    # oldest header leaves each node's oldest index to the runner-up, which
+    # the any-tag receive of the same source then follows.
+    keys = []
+    for level in range(1, 5):
+        for half in (0, 8):
+            for triple in RUNNER_TRIPLES:
+                keys.append([runner_tag(level, half + child) for child in triple])
+    sources = [((n + 1) << 3) | slice_index for n in range(len(keys)) for slice_index in range(8)]
+    tags = [key for key in keys for _ in range(8)]
+    handles = [[order_handle(case.insert(src, key[rank])) for src, key in zip(sources, tags)]
+               for rank in range(3)]
+    for src, key, handle in zip(sources, tags, handles[0]):
+        order_expect(case.receive(src, key[0]), MATCHED, handle)
+    for rank in (1, 2):
+        for src, handle in zip(sources, handles[rank]):
+            order_expect(case.receive(src, 0, 0, 1), MATCHED, handle)
+    case.drain()
+    assert not case.model.live_headers()
+
+
+def cache_after_walk(case, slice_index, gap):
+    # X of slice k loses to W of the next slice and is cached. A fixed
+    # receive of an empty key in slice k takes the lowest walk context, and
+    # the next any-source receive answers from the cache when that walk has
+    # freed it. The cached candidate must lock its source again in that
+    # context, so the receive of X's key behind it waits for the verdict.
+    src = (0x11 << 3) | slice_index
+    winner = order_handle(case.insert((0x12 << 3) | ((slice_index + 1) % 8), 0x0031))
+    first = order_handle(case.insert(src, 0x0032))
+    second = order_handle(case.insert(src, 0x0032))
+    case.drain()
+    order_expect(order_any(case), MATCHED, winner)
+    case.drain()
+    case.gap(2)
+    order_expect(case.receive((0x13 << 3) | slice_index, 0x0033), NO_MATCH)
+    case.gap(gap)
+    order_expect(order_any(case), MATCHED, first)
+    order_expect(case.receive(src, 0x0032), MATCHED, second)
+    order_clean(case)
+
+
+def reply_queue_fill(case, slice_index, count):
+    # Receives of absent keys echo their own fields, so every reply differs
+    case.ready(1, 0)
+    for n in range(count):
+        order_expect(case.receive(((0x20 + n) << 3) | slice_index, 0x0044), NO_MATCH)
+    case.gap(40)
+    case.ready(0)
+    case.drain()
+
+
+def case_mutant_cases():
+    case = Case("mutant_cases", 118)
+    case.gaps(0)
+    case.ready(0)
+    case.drain()
+    case.core_reset(2, 12)
+    case.section("runner-up of every tag level and half, every slice")
+    runner_picks(case)
+    case.section("cached candidate answered as a walk frees its context, every slice")
+    for slice_index in range(8):
+        for gap in CACHE_GAPS:
+            cache_after_walk(case, slice_index, gap)
+    case.section(f"reply queue of slice {QUEUE_SLICE} full with its body pointers at entry 5")
+    reply_queue_fill(case, QUEUE_SLICE, QUEUE_LEAD)
+    reply_queue_fill(case, QUEUE_SLICE, QUEUE_FILL)
+    return case
+
+
+RUNS.append(case_mutant_cases)
+
+
 def main():
     global CASES
     if len(sys.argv) > 1:
