@@ -75,7 +75,7 @@ four-state:
 # Mutant comparison: every output of the top, with and without each mutant
 # ---------------------------------------------------------------------------
 MUTANT_DIFF_OUT  ?= $(BUILD)/mutant_diff
-MUTANT_DIFF_LIST ?= tests/mutants/top_survivors.toml
+MUTANT_DIFF_LIST ?= tests/mutants/release11_survivors.toml
 MUTANT_DIFF_ONLY ?=
 SIM_VERILATE     := $(SIM_EXE) verilate
 
