@@ -384,7 +384,9 @@ stamp) or with kind 3, and keeps its lock until its verdict. Verdicts arrive
 in order, one per any-source request, and are matched to the requests in an
 sixteen-entry verdict queue (one entry for each of the spine's twelve
 credits at most); a verdict for the queue's head is taken in the
-cycle it leaves the port register. A commit makes the candidate's entry and
+cycle it leaves the port register. The head entry is also kept in flops of
+its own, loaded with the entry at the read pointer's next value, so that
+the take does not wait for a select on the pointer. A commit makes the candidate's entry and
 emptied nodes taken (2.6) and issues the rewrite at once. A cancel frees the
 context. When the next any-source request has been answered with two offers,
 the verdict acts as 5.7 gives.
@@ -594,11 +596,14 @@ than R must not decide its entry or its refusal before A's verdict when
 that verdict can change them. insert_wait is set in the cycle in which R
 issues its second-offer walk, and cleared when A's verdict is taken or R's
 walk is dropped. While it is set, an insert at the head waits if another
-insert is between its issue and its allocation in stage 6, or A's entry is
-lower than the lowest free entry, or HDR has no free entry, or any tag level
-has no free node. The first condition lets the free lists that the insert is
-judged on be those that it finds in stage 6. Other inserts, and every
-receive and cancel on another source, go on.
+insert is between its issue and stage 7, or A's entry is lower than the
+lowest free entry, or HDR has no free entry, or any tag level has no free
+node. The free lists are taken as they stood in the previous cycle, which
+keeps the 256-entry encoder off the issue path. Entries freed since then
+can only lengthen the wait, and an insert that allocated in that cycle is
+still in stage 7, so the insert is judged on the free lists that it finds
+in stage 6. Other inserts, and every receive and cancel on another source,
+go on.
 
 Collisions are resolved as follows.
 
