@@ -104,3 +104,50 @@ Setup fell by 6.4 ps from run 34 to run 35, which the larger scan enable
 drivers explain only in part. The placed cells are 70,928 (logic, without
 taps and fill) and the cells and macros cover 60.87% of the core, both from
 ``make slice-utilization``. The SLVT share is from ``make vt-share-slice``.
+
+Top layout on the closed slice
+==============================
+
+Top run R39 is the first top of release 1.1, placed and routed on the views
+of slice run 35 with the flow of release 1.0 and one added repair. The
+spine's twelve-entry queues and the second offers raised the top's own
+cells at synthesis from 17,671 to 23,542 (limit 24,000). It routed with no
+overflow and no router violation, with 1,701 hold buffers (1,173 in R37).
+``signoff --only slack,electrical`` passed with setup +10.6 ps and hold
++11.5 ps. ``make flat-timing`` passed every mode and corner, with setup
++3.7 ps (func, SS, inside a slice) and hold +12.2 ps (FF). A separate
+``signoff --only ir`` run passed at 1.04%, where release 1.0's top read
+6.09% with one node per slice (see below).
+
+The added repair concerns the hand-off views. They are written without the
+stated driving cell, so an event input reaches its register about 50 ps
+earlier than under the func constraints. At release 1.0 that left
+``ev_data[9]`` at -36.2 ps of hold at SS. After the shift-mode hold repair,
+the clock tree hook now repairs the event inputs' hold once more with
+their minimum input delay lowered by 55 ps, the stated driver's delay at
+SS. The views read back with a worst hold of -5.5 ps at SS.
+
+========================== ================ ================ ================
+Views' hold at SS (STA)    R39 (ev, 55 ps)  R40 (+res, 75)   R41 (+res, 50)
+========================== ================ ================ ================
+res_ready to skid_valid    -7.4 ps          -10.5 ps         -11.5 ps
+ev_data to the intake      -3.5 ps          above -3.5 ps    -4.2 ps
+========================== ================ ================ ================
+
+R40 and R41 added ``res_ready`` to the repaired inputs. The repair stopped
+with 107 endpoints whose hold would take setup slack that the repair could
+not win back, and the result stage's registers came out worse, so both
+were dropped and R39 was built again, with the same paths and figures. The
+integration notes (section 10) give the 10 ps that an integrator with a
+driver faster than the stated one must keep at these pins.
+
+The top IR rows of release 1.0 were tool rows: sign-off 1.6d joined each
+slice's current to its pins at one node. On R39 the same sign-off reads
+1.04% against the top's 1.5%, and reports that nothing fails under those
+rows, so they were removed from ``signoff/pending``.
+
+The other checks of the sign-off script ran on R39 with slice run 35:
+``make vt-share`` (slice 12.71%, top 18.08%), ``make four-state`` (70
+signals), ``make scan-shift-slice`` and ``make scan-shift-top`` (all
+chains), ``make power-ratio`` (1.59%) and the hand-off read-back (30 of 30
+reads).

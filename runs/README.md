@@ -56,6 +56,9 @@ were routed from one placement and clock tree of the flow of R31.
 | slice 33 | umq_slice | routed, GDS, sign-off slack and electrical | +10.2 (sign-off) | 0 | +8.9 | 0 | 0 (router) | 68,344 placed, 13.9% SLVT | bded724 with SLVT admitted to repair (trial); electrical fails, 15 pins over the slew limit |
 | slice 34 | umq_slice | routed, GDS, sign-off slack and electrical | +16.2 (sign-off) | 0 | +12.9 | 0 | 0 (router) | 64,130 synth cells | e678412 (verdict head in flops, insert wait on last cycle's free lists) with SLVT; electrical fails, 24 pins of the scan enable tree over the slew limit |
 | slice 35 | umq_slice | routed, GDS, sign-off slack and electrical | +9.8 (sign-off) | 0 | +13.1 | 0 | 0 (router) | 64,130 synth cells, 70,928 placed, 887 hold buffers, 12.71% SLVT, 60.87% | 8a1c8d7, design repair after timing repair at global routing; slack and electrical pass |
+| top R39 | umq_top | routed, GDS, sign-off slack and electrical | +10.6 (sign-off) | 0 | +11.5 (sign-off) | 0 | 0 (router) | 23,542 synth cells, 1,701 hold buffers, 18.08% SLVT | fb354a7 on slice run 35; event inputs' hold repaired for an edge 55 ps earlier; flat setup +3.7 ps, hold +12.2 ps; views' hold -5.5 ps at SS (read-back) |
+| top R40 | umq_top | routed, GDS | - | - | - | 0 | 0 (router) | - | R39 with res_ready added and 75 ps: hold repair stopped by setup, views' hold -10.5 ps at res_ready (STA); dropped |
+| top R41 | umq_top | routed, GDS | - | - | - | 0 | 0 (router) | - | as R40 with 50 ps: views' hold -11.5 ps at res_ready (STA); dropped, R39 built again (same paths and figures) |
 | top R38 | umq_top | routed, GDS, full sign-off (`make signoff`) | +17.8 (sign-off) | 0 | +6.6 FF | - | 0 (deck) | 1,173 hold buffers, 19.06% SLVT | 76caea3, DEF identical to R37, on slice run 31; SIGNOFF OPEN on mutants (tool row), ir (tool rows) and goals, each item pending; 13 of 13 steps pass |
 | E1 | both | synthesis | -4 slice, +1 top (synthesis estimate) | - | - | - | - | 53,132 slice and 17,622 top own cells (52,715 and 18,006 for RTL 85920c6 in the same session) | RTL 5dec212, early verdict; top against slice run 25's views with the rsp_any pin added by hand; see throughput.rst |
 | slice E1 | umq_slice | detailed placement + repair (`make ci-flow`) | +25.5 | 0 | +13.1 | - | not run | 57,480 placed cells; floorplan check held, netlist proved equal to the RTL | RTL 5dec212, the early verdict's rsp_any pin |
