@@ -131,7 +131,7 @@ SS. The views read back with a worst hold of -5.5 ps at SS.
 Views' hold at SS (STA)    R39 (ev, 55 ps)  R40 (+res, 75)   R41 (+res, 50)
 ========================== ================ ================ ================
 res_ready to skid_valid    -7.4 ps          -10.5 ps         -11.5 ps
-ev_data to the intake      -3.5 ps          above -3.5 ps    -4.2 ps
+ev_data to the intake      -3.5 ps          not read         -4.2 ps
 ========================== ================ ================ ================
 
 R40 and R41 added ``res_ready`` to the repaired inputs. The repair stopped
