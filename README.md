@@ -52,15 +52,22 @@ budget, then measured).
   and the spine, with a wait of two cycles for an early verdict.
 - Twelve credits per slice, with twelve-entry reply, intake and verdict
   queues, and an eight-entry pass queue.
+- For timing at SS, the verdict queue's head is kept in flops and the
+  insert wait reads the free lists of the previous cycle.
 
-At commit bded724 every bench run passes, the sustained run holds **0.919
-events per cycle** (0.765 at release 1.0) and the uncontended latency stays
-15 cycles. The slice's first layout with this RTL (slice run 32,
-`runs/release11.rst`) routes cleanly but misses setup by 139.5 ps at SS,
-and the top has not been laid out again, so the layout, timing, power, IR
-and bus-plan figures below are still those of release 1.0, and the mutants of the changed RTL have not been drawn under
-a full sign-off. The slice keeps its frozen outline; its start utilization
-on it is now 56.89% (54% at the freeze).
+Both levels are laid out again in the frozen slice outline (slice run 35,
+top run R39, `runs/release11.rst`). The slice's timing repair now takes
+SLVT cells, and its design repair runs once more after the timing repair
+at global routing. The top's flow repairs the event inputs' hold for the
+hand-off views. The sustained run holds **0.919 events per cycle** (0.765
+at release 1.0) and the uncontended latency stays 15 cycles.
+
+A `make signoff RELEASE=1` on a clean clone of commit 307846b built both
+levels with DEFs identical to slice run 35 and top run R39. The slice's
+release sign-off passed every check but the record, since
+`runs/signoff.csv` still held release 1.0's figures, so release 1.1 is not
+declared yet. A normal `make signoff`, which writes the record, comes
+first, then the release run on the commit that holds it.
 
 ## Targets and results
 
