@@ -65,37 +65,38 @@ at release 1.0) and the uncontended latency stays 15 cycles.
 A `make signoff RELEASE=1` on a clean clone of commit 307846b built both
 levels with DEFs identical to slice run 35 and top run R39. The slice's
 release sign-off passed every check but the record, since
-`runs/signoff.csv` still held release 1.0's figures, so release 1.1 is not
-declared yet. A normal `make signoff`, which writes the record, comes
-first, then the release run on the commit that holds it.
+`runs/signoff.csv` still held release 1.0's figures, and the run was
+stopped after the own checks, which all passed. A normal `make signoff`,
+which writes the record, ran next on a clean clone of commit f7e76a4; its
+slice sign-off gave SIGNOFF PASS. Release 1.1 is not declared until a
+release run passes on the commit that holds the new record.
 
 ## Targets and results
 
-Every figure below comes from that run unless the row names another. A
-normal `make signoff` of commit 76caea3 (slice run 31, top run R38, DEFs
-identical) gave the same figures, 13 of 13 steps passing, with SIGNOFF PASS
-at the slice and SIGNOFF OPEN at the top, where every open item stands in
-`signoff/pending` ([runs/final_signoff.rst](runs/final_signoff.rst),
-section 4).
+Every figure below is of release 1.1's layout, slice run 35 and top run
+R39, which the normal `make signoff` of commit f7e76a4 built again with
+identical DEFs ([runs/release11.rst](runs/release11.rst)); a row names the
+check that gave it. Release 1.0's figures are in
+[runs/final_signoff.rst](runs/final_signoff.rst).
 Runs are recorded in [runs/](runs/README.md).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| uncontended latency, any-source any-tag included | at most 20 cycles | 15 cycles (every counted kind) | bench `test=latency` under sign-off |
-| sustained throughput | at least 0.9 events per cycle | release 1.1 RTL: 0.919 (release 1.0: 0.765, missed) | bench `test=sustained`, commit bded724; release 1.0 under sign-off |
-| clock, 1.19 GHz (840 ps), slice | setup and hold met in every mode and corner | setup +19.6 ps (SS), hold +12.8 ps (FF) | sign-off of slice run 30 |
-| clock, 1.19 GHz (840 ps), top | setup and hold met in every mode and corner | setup +17.8 ps (func, SS), hold +6.6 ps (FF, func and shift) | sign-off of top run R37 |
-| flat timing across both levels, ports included | met in func and shift, SS and FF | setup +12.3 ps (func, SS), hold +10.6 ps (FF); ports: setup +23.9 ps, hold +13.2 ps | `make flat-timing` |
-| idle over full-load standard-cell power | at most 15% | 1.22% | `make power-ratio` |
-| SLVT share of cells | at most 25% at each level | slice 0%, top 19.06% | `make vt-share` |
-| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.30% (sign-off); top 0.92% VDD, 0.98% VSS (own check); sign-off reads 6.09% on VDD and 6.32% on VSS at the top: **tool row** | sign-off of slice run 30, `make ir-top` |
-| slice outline | die at most 43,694 um2 (locked at RTL freeze) | 195.21 x 223.83 um, 43,693.9 um2 | sign-off of slice run 30 |
-| slice utilization | 54% planned at synthesis | 57.43% after the tree and repair | `make slice-utilization` |
-| slice cells | requirements' estimate 26,000; corrected plan 51,680 (specification, section 12.4); locked limit 52,000 | 53,122 at synthesis (52,922 logic), 59,242 placed, 685 hold buffers | sign-off of slice run 30 |
-| top's own cells | requirements' estimate 12,000; corrected plan 16,750 (specification, section 12.4); locked limit 24,000 | 17,671 at synthesis (17,667 logic), 26,226 routed, 1,173 hold buffers | sign-off of top run R37 |
-| coverage | 90% of lines and branches | release 1.1 RTL, top: 99.58% / 99.70%; release 1.0: slice 99.37% / 99.25%, top 99.51% / 99.47% | CI dry run of commit bded724; sign-off of slice run 30 and top run R37 |
-| mutants | over all modules and in control logic: top 26 of 30 and 14 of 20, slice 85% and 70% | slice 26 of 30 and 16 of 20; top 25 of 30: **tool row** (proofs out of memory; `make mutant-diff` stands in), and 16 of 20 | sign-off of slice run 30 and top run R37 |
-| bus plan against the routed top | every item, cycle count equal to the bench's latency | 447 of 447 items; cycle count 15 = bench | `make bus-plan` |
+| uncontended latency, any-source any-tag included | at most 20 cycles | 15 cycles (every counted kind) | bench `test=latency` under the slice's sign-off |
+| sustained throughput | at least 0.9 events per cycle | 0.919 (release 1.0: 0.765) | bench `test=sustained` under the slice's sign-off |
+| clock, 1.19 GHz (840 ps), slice | setup and hold met in every mode and corner | setup +9.8 ps (SS), hold +13.1 ps (FF) | sign-off of slice run 35, SIGNOFF PASS |
+| clock, 1.19 GHz (840 ps), top | setup and hold met in every mode and corner | setup +10.6 ps (func, SS), hold +11.5 ps | `signoff --only slack,electrical` of top run R39 |
+| flat timing across both levels, ports included | met in func and shift, SS and FF | setup +3.7 ps (func, SS), hold +12.2 ps (FF); ports: setup +15.9 ps, hold +12.2 ps | `make flat-timing` |
+| idle over full-load standard-cell power | at most 15% | 1.59% | `make power-ratio` |
+| SLVT share of cells | at most 25% at each level | slice 12.71%, top 18.08% | `make vt-share` |
+| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.43% (sign-off); top 1.04% (`signoff --only ir` of R39) | sign-off of slice run 35 |
+| slice outline | die at most 43,694 um2 (locked at RTL freeze) | 195.21 x 223.83 um, 43,693.9 um2 | sign-off of slice run 35 |
+| slice utilization | 54% planned at synthesis | 60.87% after the tree and repair (57.43% at release 1.0) | `make slice-utilization` |
+| slice cells | requirements' estimate 26,000; corrected plan 51,680 (specification, section 12.4); locked size 52,000 | 64,120 at synthesis (63,928 logic; 53,122 at release 1.0), 70,928 placed, 880 hold buffers; sign-off's size check passes | sign-off of slice run 35 |
+| top's own cells | requirements' estimate 12,000; corrected plan 16,750 (specification, section 12.4); locked size 24,000 | 23,542 at synthesis (17,671 at release 1.0), 1,701 hold buffers (1,173) | synthesis and routed netlist of top run R39 |
+| coverage | 90% of lines and branches | slice 99.49% / 99.60% | sign-off of slice run 35 |
+| mutants | over all modules and in control logic: 26 of 30 and 14 of 20 at each level | slice 28 of 30 and 19 of 20; top 25 of 30 (pending) and 17 of 20 | sign-off of slice run 35; `signoff --only mutants` of the top |
+| bus plan against the routed top | every item, cycle count equal to the bench's latency | not yet run on R39 | `make bus-plan` |
 
 The IR-drop figures are conservative, because the slice's sign-off, whose
 power the top's own check also takes for each slice, adds the locked SRAM
@@ -190,30 +191,21 @@ with pytest, and rumur for `make model`.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
-- Release 1.1 layout and sign-off: both levels must be laid out again
-  with the release 1.1 RTL, in the frozen slice outline, and signed off.
-  Until then the layout figures are those of release 1.0, whose RTL
-  missed the throughput goal (0.765).
-- Mutants at the top (function): 24 of 30 over all modules (bar 26) in
-  the CI dry run of commit bded724, with the control-logic draw passing.
-  With the stage arrays packed, sign-off's proof conversion now completes
-  (202 s, 5.5 GB peak; at release 1.0 it passed 42 GB and was stopped), so
-  this is no longer a `tool:` row: the six survivors' proofs end undecided
-  at sign-off's time limit, and the survivors must be traced and answered
-  with cases. `make mutant-diff` covers only the survivors of release 1.0.
-- Static IR drop at the top (`tool:` rows): sign-off reads 6.09% on VDD
-  and 6.32% on VSS because its solver joins each slice's whole current to
-  the slice's pins at one height; the grid meets every pin through 756 vias
-  a slice, and `make ir-top`, which spreads the current along the pins,
-  reads 0.92% VDD, 0.98% VSS. Tried again with sign-off 1.6d on R36 and on
-  R37, with the same figures. See `runs/top_ir.rst`.
-- Weaknesses found and left as they are: under the views' constraints, with no driving cell,
-  the top reads hold -36.2 ps at SS on `ev_data` with an ideal input edge
-  (integration notes, section 10); the slice's mutants row (26 of 30, at
-  its bar) rests on sign-off's equivalence proofs, and in the run of slice
-  run 31 the kernel stopped one of its proof runs for memory, although the
-  check still reported the two proved mutants (runs/final_signoff.rst,
-  section 4).
+- Release 1.1 is not declared. The normal `make signoff` of commit
+  f7e76a4 wrote the record of release 1.1's figures; the release run must
+  now run on the commit that holds it.
+- Mutants at the top (function): 25 of 30 over all modules (bar 26), with
+  the control-logic draw passing (17 of 20). The five survivors (4, 10, 22,
+  25 and 27) change no output of the top in any cycle of any bench run
+  (`make mutant-diff`), and each is traced in `runs/mutants.rst` (release
+  1.1 draws) as out of reach of the ports; their proofs end undecided at
+  sign-off's time limit. Top control survivor 102, a lock of context 11,
+  needs all twelve contexts of one slice in use and has no case.
+- Weaknesses found and left as they are: under the views' constraints,
+  with no driving cell, the top reads hold -5.5 ps at SS at `res_ready` and
+  `ev_data` with an ideal input edge (integration notes, section 10, which
+  give the 10 ps that an integrator must keep); the slice engine's default
+  error case is not covered, since the spine never sends it.
 - Hold buffers: the slice's fell from 1,932 to 685 by stitching the scan
   chains by clock leaf, and the top's from 2,353 to 1,173 by taking the
   spine buses' surplus delay cells off; the rest of the top's are the
