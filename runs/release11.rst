@@ -142,12 +142,53 @@ integration notes (section 10) give the 10 ps that an integrator with a
 driver faster than the stated one must keep at these pins.
 
 The top IR rows of release 1.0 were tool rows: sign-off 1.6d joined each
-slice's current to its pins at one node. On R39 the same sign-off reads
-1.04% against the top's 1.5%, and reports that nothing fails under those
-rows, so they were removed from ``signoff/pending``.
+slice's current to its pins at one node. A ``signoff --only ir`` run on
+R39 read 1.04%, but without the power check, and the full sign-off of the
+normal ``make signoff`` read 6.36% on VDD and 6.60% on VSS at the same
+single nodes, so the rows stay. ``make ir-top`` reads 1.26% and 1.21%.
 
 The other checks of the sign-off script ran on R39 with slice run 35:
 ``make vt-share`` (slice 12.71%, top 18.08%), ``make four-state`` (70
 signals), ``make scan-shift-slice`` and ``make scan-shift-top`` (all
 chains), ``make power-ratio`` (1.59%) and the hand-off read-back (30 of 30
 reads).
+
+Normal make signoff of commit f7e76a4
+=====================================
+
+A ``make signoff RELEASE=1`` of commit 307846b on a clean clone rebuilt both
+levels with DEFs identical to slice run 35 and top run R39, and its slice
+sign-off passed every check but ``record``, because ``runs/signoff.csv``
+still held release 1.0's figures. It was stopped after the own checks. The
+normal ``make signoff`` of commit f7e76a4, on a clean clone with an empty
+``build/``, then took 118 minutes and ended as listed below, again with
+identical DEFs. It wrote the new record.
+
+====================== ======= ==============================================
+Step                   Result  Figures
+====================== ======= ==============================================
+slice layout           pass    253 s
+top layout             pass    722 s
+slice sign-off         PASS    28 checks; setup +9.8 ps SS, hold +13.1 ps FF;
+                               IR 0.43%; coverage 99.49% / 99.60%; mutants 28
+                               of 30 and 19 of 20
+scan shift, both       pass    every chain
+four-state reset       pass    70 signals
+flat timing            pass
+SLVT share             pass    slice 12.71%, top 18.08%
+slice utilization      pass    60.87%
+power ratio            pass    1.59%
+mutant comparison      pass    ten survivors unchanged, one caught
+top sign-off           FAIL    26 checks pass; slack -0.098 ps (ev_data[7]),
+                               ir 6.36% / 6.60% (tool rows), mutants 25 of 30
+                               (open); hold +12.1 ps; coverage 99.59% /
+                               99.70%; power 553.3 mW
+top IR drop (own)      pass    1.26% VDD, 1.21% VSS
+bus plan               FAIL    437 of 447 items
+====================== ======= ==============================================
+
+The setup miss at ``ev_data[7]`` was not seen by the ``--only
+slack,electrical`` run of the same DEF (+10.6 ps) and has not been traced.
+The bus plan's failures are the plan's own release 1.0 figures (station
+flop counts, the new ``rsp_second`` wire, CTL.1 repeaters). Each open item
+stands in ``signoff/pending``.

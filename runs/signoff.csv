@@ -1,9 +1,9 @@
 name,figure,value
 umq_slice,bench_anysource_busy_loser_cycles,15
 umq_slice,bench_anysource_loop_cycles,15
-umq_slice,bench_events_per_cycle,0.765
-umq_slice,bench_idle_end_ns,8939.6
-umq_slice,bench_idle_start_ns,3939.6
+umq_slice,bench_events_per_cycle,0.919
+umq_slice,bench_idle_end_ns,8839.6
+umq_slice,bench_idle_start_ns,3839.6
 umq_slice,bench_latency_cancel_seventh_s0_cycles,15
 umq_slice,bench_latency_cancel_seventh_s7_cycles,15
 umq_slice,bench_latency_error_s0_cycles,3
@@ -27,26 +27,37 @@ umq_slice,bench_latency_search_nodes_1_2_3_cycles,73
 umq_slice,bench_latency_search_nodes_2_cycles,41
 umq_slice,bench_latency_search_nodes_63_cycles,41
 umq_slice,bench_latency_search_nodes_9_40_cycles,57
-umq_slice,bench_sustained_end_ns,12638.4
-umq_slice,bench_sustained_start_ns,1661.3
+umq_slice,bench_sustained_end_ns,10601.4
+umq_slice,bench_sustained_start_ns,1457.2
 umq_slice,bench_uncontended_latency_cycles,15
-umq_slice,cell_area_um2,9012.2
+umq_slice,bench_walk_after_chain_insert_cycles,2
+umq_slice,bench_walk_after_new_chain_cycles,3
+umq_slice,bench_walk_after_new_node_cycles,3
+umq_slice,bench_walk_after_new_source_cycles,3
+umq_slice,bench_walk_after_removal_cycles,3
+umq_slice,bench_walk_after_successor_removal_cycles,2
+umq_slice,bench_walk_after_tail_cancel_cycles,2
+umq_slice,bench_walk_inserts_s0_cycles,4
+umq_slice,bench_walk_inserts_s7_cycles,4
+umq_slice,bench_walk_removals_s0_cycles,4
+umq_slice,bench_walk_removals_s7_cycles,4
+umq_slice,cell_area_um2,10485.4
 umq_slice,core_area_um2,42793.4
 umq_slice,die_area_um2,43693.9
 umq_slice,excepted_endpoints,0
 umq_slice,exceptions,2
-umq_slice,hold_slack_ns,0.012848
+umq_slice,hold_slack_ns,0.013095
 umq_slice,period_ns,0.84
-umq_slice,power_mw,65.0204
-umq_slice,setup_slack_ns,0.019617
-umq_slice,synth_cells,53122
-umq_slice,timed_endpoints,52428
-umq_slice,wire_length_um,466654
+umq_slice,power_mw,67.9061
+umq_slice,setup_slack_ns,0.009781
+umq_slice,synth_cells,64120
+umq_slice,timed_endpoints,60368
+umq_slice,wire_length_um,537242
 umq_top,bench_anysource_busy_loser_cycles,15
 umq_top,bench_anysource_loop_cycles,15
-umq_top,bench_events_per_cycle,0.765
-umq_top,bench_idle_end_ns,8939.6
-umq_top,bench_idle_start_ns,3939.6
+umq_top,bench_events_per_cycle,0.919
+umq_top,bench_idle_end_ns,8839.6
+umq_top,bench_idle_start_ns,3839.6
 umq_top,bench_latency_cancel_seventh_s0_cycles,15
 umq_top,bench_latency_cancel_seventh_s7_cycles,15
 umq_top,bench_latency_error_s0_cycles,3
@@ -70,19 +81,30 @@ umq_top,bench_latency_search_nodes_1_2_3_cycles,73
 umq_top,bench_latency_search_nodes_2_cycles,41
 umq_top,bench_latency_search_nodes_63_cycles,41
 umq_top,bench_latency_search_nodes_9_40_cycles,57
-umq_top,bench_sustained_end_ns,12638.4
-umq_top,bench_sustained_start_ns,1661.3
+umq_top,bench_sustained_end_ns,10601.4
+umq_top,bench_sustained_start_ns,1457.2
 umq_top,bench_uncontended_latency_cycles,15
-umq_top,cell_area_um2,4814.91
+umq_top,bench_walk_after_chain_insert_cycles,2
+umq_top,bench_walk_after_new_chain_cycles,3
+umq_top,bench_walk_after_new_node_cycles,3
+umq_top,bench_walk_after_new_source_cycles,3
+umq_top,bench_walk_after_removal_cycles,3
+umq_top,bench_walk_after_successor_removal_cycles,2
+umq_top,bench_walk_after_tail_cancel_cycles,2
+umq_top,bench_walk_inserts_s0_cycles,4
+umq_top,bench_walk_inserts_s7_cycles,4
+umq_top,bench_walk_removals_s0_cycles,4
+umq_top,bench_walk_removals_s7_cycles,4
+umq_top,cell_area_um2,6325.81
 umq_top,core_area_um2,399308
 umq_top,die_area_um2,403180
 umq_top,excepted_endpoints,2204
 umq_top,exceptions,20
-umq_top,hold_slack_ns,0.006615
+umq_top,hold_slack_ns,0.01206
 umq_top,max_delays_ns,10.84
 umq_top,period_ns,0.84
-umq_top,power_mw,528.322
-umq_top,setup_slack_ns,0.017826
-umq_top,synth_cells,17671
-umq_top,timed_endpoints,33798
-umq_top,wire_length_um,739671
+umq_top,power_mw,553.287
+umq_top,setup_slack_ns,-9.8e-05
+umq_top,synth_cells,23534
+umq_top,timed_endpoints,44234
+umq_top,wire_length_um,801628
