@@ -20,6 +20,13 @@ SYNTH_LIBS    := $(foreach vt,$(SYNTH_VT),$(KIT_LIB)/asap7sc7p5t_AO_$(vt)VT_SS_n
                    $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
                    $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
                  $(KIT_LIB)/fakeram7_64x256.lib $(KIT_LIB)/fakeram_256x128.lib
+# The placed netlist may also hold the SLVT cells that timing repair takes.
+LAYOUT_LIBS   := $(foreach vt,$(SYNTH_VT) SL,$(KIT_LIB)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+                   $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+                   $(KIT_LIB)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+                   $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+                   $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
+                 $(KIT_LIB)/fakeram7_64x256.lib $(KIT_LIB)/fakeram_256x128.lib
 SYNTH_TECH_LEF  := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 SYNTH_CELL_LEFS := $(foreach vt,$(SYNTH_VT),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                    $(KIT_DIR)/lef/fakeram7_64x256.lef $(KIT_DIR)/lef/fakeram_256x128.lef
@@ -89,7 +96,7 @@ $(SYNTH_EXE) ref --top $(1) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-p
 sed -e '/^module $(1)/,/;/s/\bscan_out\b\s*,\?//' \
   -e 's/^\(\s*\)output\s*\(\[1:0\]\)\?\s*scan_out;/\1wire \2 scan_out;/' $(3) > $(5)/in/net.v
 cp -r $(4) $(5)/in/stages
-for lib in $(SYNTH_LIBS); do zcat -f $$lib > $(5)/in/libs/$$(basename $$lib .gz); done
+for lib in $(LAYOUT_LIBS); do zcat -f $$lib > $(5)/in/libs/$$(basename $$lib .gz); done
 x_rule=free; if grep -E '^(x|undriven|full_case|parallel_case) ' $(5)/in/findings.txt; then x_rule=dont_care; fi; \
 sed -e 's/@TOP@/$(1)/g' -e "s|@LIBS@|$$(cd $(5) && ls in/libs/*.lib | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g')|" \
   -e "s/^golden_x: .*/golden_x: $$x_rule/" $(EQCHECK_JOB) > $(5)/job.yaml
