@@ -125,10 +125,9 @@ with a line `N passed, N failed`.
 
 Resources, as measured on the 15-core, 47 GB build machine: `make ci`
 took 29.5 minutes and left 3.5 GB in `build/` (a clean clone of commit
-e519108 with an empty HOME). `make signoff` took 157 minutes and left
-16 GB in `build/` (slice run 31, top run R38; the release run, 139
-minutes and 17 GB); its mutant proofs took the machine's memory to about
-45 GB. A disk that fills stops a layout stage part way: one CI run
+e519108 with an empty HOME). `make signoff` took 118 minutes for release 1.1
+(slice run 36, top run R42; 157 minutes at release 1.0, whose mutant
+proofs took the machine's memory to about 45 GB). A disk that fills stops a layout stage part way: one CI run
 failed so, at the copy of the slice's routed database with 2.2 GB left on
 the disk, and the same commit passed once old build folders were removed.
 
