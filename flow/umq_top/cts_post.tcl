@@ -43,11 +43,14 @@ set_propagated_clock [all_clocks]
 # The hand-off's Liberty view leaves out the stated driving cell, which adds
 # about 50 ps at SS to an event input. Their hold is repaired once more for
 # an input edge that much earlier, so that the view comes near hold with an
-# ideal input edge as well. Repair stops where a path's setup slack runs
-# out (integration notes, section 10).
+# ideal input edge as well. Repair stops where a path's setup slack would
+# fall under the routed repair's setup margin, since the wires to come take
+# a few picoseconds more from these port paths (integration notes,
+# section 10).
 set_input_delay {*}[at_mean_arrival clk] -min -$::env(TOP_EVENT_DRIVER_DELAY) \
   [get_ports {ev_valid ev_data[*]}]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -setup_margin $::env(ECO_SETUP_MARGIN)
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
