@@ -143,9 +143,14 @@ setup repair one per 100 um, from the delay-optimal spacing of 94 to
 longest path. To these come:
 
 - two for the inverter after a QN output and a port buffer;
-- the levels of a buffer tree with a fan-out of about 20 where a net reaches
-  many loads, two for the spine reset's 190 gates and four for the 8,700
-  pins of ``scan_en``;
+- the levels of the buffers that the repairs put on a net that reaches
+  many loads: four for the 8,700 pins of ``scan_en``, from a tree with a
+  fan-out of about 20, and ten for the spine reset. Since release 1.1 the
+  spine reset reaches 672 gates (the reply and verdict queues have twelve
+  entries), and the design and setup repairs reach them through chains of
+  buffers along the spine, not through a balanced tree: the routed top of
+  run R39 has up to ten levels of them between the reset's inverter and a
+  gate, where release 1.0 had 190 gates and two levels;
 - inverters that synthesis left in a hop's logic, one on CTL.1 and five in
   the APB decode on APB.1;
 - the delay cells that hold needs.
@@ -296,37 +301,37 @@ SLICE.2 req_pins_far  rsp_pins_far  --          --        --     --        none 
 7. Reply bus (RSP)
 ==================
 
-Each slice drives 81 reply wires (valid, kind, stamp, src, handle, len and
-the any-source mark) to its station, which registers them and passes them
+Each slice drives 82 reply wires (valid, kind, stamp, src, handle, len,
+the any-source mark and the second-offer mark) to its station, which registers them and passes them
 to that slice's reply queue at the south end, and the offer and stamp of an
 any-source reply also to the slice's candidate queue beside it. A reply that reaches an empty queue is written
 straight into its head register, so the bus spends 2 cycles. The far
 station's reply lane sits at the boundary of pairs 1 and 2, so the replies of
 pair 3 run the longest hop of any slice output. Each reply bit reaches the
-head and the eight entries of its queue, and the queues' 2,532 registers
-fill the south end, so the longest path of the hops into them runs to the
+head and the eleven entries of its queue, and the reply queues' 5,288
+registers and the candidate queues' 840 fill the south end, so the longest path of the hops into them runs to the
 south end's farthest corner, 130 um beyond its centre. The stations are
 listed below.
 
 ============= ===== ==== ===== ====================
 Station       Zone  Edge Count Registers or pins
 ============= ===== ==== ===== ====================
-rsp_pins_near slice 11   324   ``u_slice_{0..3}/{rsp_valid,rsp_kind[*],rsp_stamp[*],rsp_src[*],rsp_handle[*],rsp_len[*],rsp_any}``
-rsp_pins_far  slice 11   324   ``u_slice_{4..7}/{rsp_valid,rsp_kind[*],rsp_stamp[*],rsp_src[*],rsp_handle[*],rsp_len[*],rsp_any}``
-rsp_near      b01   12   324   ``u_station_near.rsp_valid[*]``
+rsp_pins_near slice 11   328   ``u_slice_{0..3}/{rsp_valid,rsp_kind[*],rsp_stamp[*],rsp_src[*],rsp_handle[*],rsp_len[*],rsp_any,rsp_second}``
+rsp_pins_far  slice 11   328   ``u_slice_{4..7}/{rsp_valid,rsp_kind[*],rsp_stamp[*],rsp_src[*],rsp_handle[*],rsp_len[*],rsp_any,rsp_second}``
+rsp_near      b01   12   328   ``u_station_near.rsp_valid[*]``
                                ``u_station_near.g_reply[*].u_rsp_bank.q[*]``
-rsp_far       b12   12   324   ``u_station_mid.rsp_valid[*]``
+rsp_far       b12   12   328   ``u_station_mid.rsp_valid[*]``
                                ``u_station_mid.g_reply[*].u_rsp_bank.q[*]``
-queue_near    south 13   1764  ``g_reply_queue[{0..3}].u_reply_queue.head_valid``
+queue_near    south 13   2644  ``g_reply_queue[{0..3}].u_reply_queue.head_valid``
                                ``g_reply_queue[{0..3}].u_reply_queue.u_head_bank.q[*]``
                                ``g_reply_queue[{0..3}].u_reply_queue.g_entry[*].u_bank.q[*]``
-queue_far     south 13   1764  ``g_reply_queue[{4..7}].u_reply_queue.head_valid``
+queue_far     south 13   2644  ``g_reply_queue[{4..7}].u_reply_queue.head_valid``
                                ``g_reply_queue[{4..7}].u_reply_queue.u_head_bank.q[*]``
                                ``g_reply_queue[{4..7}].u_reply_queue.g_entry[*].u_bank.q[*]``
-cand_near     south 13   404   ``u_verdict.g_candidate_queue[{0..3}].u_candidate_queue.head_valid``
+cand_near     south 13   420   ``u_verdict.g_candidate_queue[{0..3}].u_candidate_queue.head_valid``
                                ``u_verdict.g_candidate_queue[{0..3}].u_candidate_queue.u_head_bank.q[*]``
                                ``u_verdict.g_candidate_queue[{0..3}].u_candidate_queue.g_entry[*].u_bank.q[*]``
-cand_far      south 13   404   ``u_verdict.g_candidate_queue[{4..7}].u_candidate_queue.head_valid``
+cand_far      south 13   420   ``u_verdict.g_candidate_queue[{4..7}].u_candidate_queue.head_valid``
                                ``u_verdict.g_candidate_queue[{4..7}].u_candidate_queue.u_head_bank.q[*]``
                                ``u_verdict.g_candidate_queue[{4..7}].u_candidate_queue.g_entry[*].u_bank.q[*]``
 ============= ===== ==== ===== ====================
@@ -370,7 +375,7 @@ output  south 15   130   ``u_result.out_valid``
 res_out port  15   65    ``res_valid`` ``res_data[*]``
 res_rdy port  --   1     ``res_ready``
 out_ctl south --   2     ``u_result.out_valid`` ``u_result.skid_valid``
-verdict south --   33    ``u_verdict.u_verdict_queue.head_valid``
+verdict south --   145   ``u_verdict.u_verdict_queue.head_valid``
                          ``u_verdict.u_verdict_queue.u_head_bank.q[*]``
                          ``u_verdict.u_verdict_queue.g_entry[*].u_bank.q[*]``
 ======= ===== ==== ===== ====================
@@ -515,9 +520,9 @@ RST.6 rst_out_far    rst_pins_far   124-143     0-6       M2-M7  M4-M7     none 
 ===== =========== ============= =========== ========= ====== ========= ============ ====== ====
 Hop   From        To            Length (um) Repeaters Layers Long runs Feedthroughs Cycles Path
 ===== =========== ============= =========== ========= ====== ========= ============ ====== ====
-CTL.1 reset_src   ctl_near      175         0-12      M2-M7  M4-M7     none         1      --
-CTL.2 reset_src   ctl_far_reply 402         1-13      M2-M7  M4-M7     none         1      --
-CTL.3 reset_src   ctl_far       629         2-17      M2-M7  M4-M7     none         1      --
+CTL.1 reset_src   ctl_near      175         0-20      M2-M7  M4-M7     none         1      --
+CTL.2 reset_src   ctl_far_reply 402         1-21      M2-M7  M4-M7     none         1      --
+CTL.3 reset_src   ctl_far       629         2-25      M2-M7  M4-M7     none         1      --
 CTL.4 awake_south awake_gate    629         2-15      M2-M7  M4-M7     none         1      --
 ===== =========== ============= =========== ========= ====== ========= ============ ====== ====
 
