@@ -595,31 +595,38 @@ Liberty view alone holds no registers for the mean clock arrival, so its
 ports are timed from the ideal ``clk`` pin and its slack is off by the
 level's insertion delay. It is a summary of the read, not a sign-off figure.
 
-On the views of slice run 35 and top run R39, all 30 reads passed. Under
+On the views of slice run 35 and top run R43, all 30 reads passed. Under
 the constraints that the Liberty views were written from, which name no
-driving cell, the top's netlist reads a worst hold slack of -5.5 ps at SS.
-A timing session with the same netlist, SPEF, slice view and constraints
-lists three endpoints below zero, each fed by a core input with an ideal
-edge. They are shown in the table below.
+driving cell, the top's netlist reads a worst hold slack of -15.7 ps at SS.
+A timing session in OpenSTA with the same netlist, SPEF, slice view and
+constraints lists three endpoints below zero, each fed by a core input
+with an ideal edge. They are shown in the table below.
 
-=========== ============================== ===========
-Input       Register                       Hold at SS
-=========== ============================== ===========
-res_ready   ``u_result.skid_valid``        -7.4 ps
-res_ready   ``u_result.out_valid``         -5.1 ps
-ev_data[56] ``u_intake.u_in_bank.q[56]``   -3.5 ps
-=========== ============================== ===========
+=========== ============================== =========== ===========
+Input       Register                       R39         R43
+=========== ============================== =========== ===========
+ev_data[56] ``u_intake.u_in_bank.q[56]``   -3.5 ps     0 or above
+ev_data[57] ``u_intake.u_in_bank.q[57]``   0 or above  -14.1 ps
+res_ready   ``u_result.out_valid``         -5.1 ps     -10.9 ps
+res_ready   ``u_result.skid_valid``        -7.4 ps     -9.7 ps
+=========== ============================== =========== ===========
 
 The input's minimum delay is the mean clock arrival at the top's registers,
 and the stated driver (section 2) adds about 50 ps at SS to that path.
-Under the ``func`` constraints, with the driving cell, the same paths hold
-by more than 25 ps. The layout repairs the event inputs' hold for an edge
-55 ps ahead of the minimum budget, which took the worst of them from
--36.2 ps (release 1.0) to -3.5 ps. The repair stops where the same gates
-carry a path that needs its setup slack, as at ``res_ready``, whose
+Under the ``func`` constraints, with the driving cell, the same paths hold:
+sign-off's worst hold at SS is +30.5 ps, at ``ev_data[57]`` (top run R43,
+``signoff --only slack,electrical``). The layout repairs the event inputs'
+hold once more for an edge 55 ps ahead of the minimum budget. In top run
+R39 that repair took the worst of them from -36.2 ps (release 1.0) to
+-3.5 ps, but it took setup slack from the same paths, and the full
+sign-off of R39 then failed setup by 0.098 ps at ``ev_data[7]``. From R43
+on, the repair keeps the 15 ps of setup margin that the routed repair
+aims at, so it stops earlier: sign-off's setup at SS is +15.3 ps, and the
+views' hold is the figure above. The repair also stops where the same
+gates carry a path that needs its setup slack, as at ``res_ready``, whose
 registers also take paths from the result stage. An integrator whose
 driver is faster than the stated one must hold ``ev_valid``, ``ev_data``
-and ``res_ready`` at the pin for at least 10 ps after the mean clock
+and ``res_ready`` at the pin for at least 20 ps after the mean clock
 arrival at the top's registers, at SS.
 
 11. Runs behind these notes

@@ -192,3 +192,41 @@ slack,electrical`` run of the same DEF (+10.6 ps) and has not been traced.
 The bus plan's failures are the plan's own release 1.0 figures (station
 flop counts, the new ``rsp_second`` wire, CTL.1 repeaters). Each open item
 stands in ``signoff/pending``.
+
+Top run R43: setup margin kept by the event inputs' repair
+==========================================================
+
+The setup miss of R42 sat on a path that the event inputs' extra hold
+repair had padded: ``ev_data[7]`` reaches ``u_intake.u_in_bank.q[7]``
+through three hold buffers (about 100 ps at SS) after its input buffers,
+and the intake's clock arrives about 117 ps before the reference register
+of the port budget. That repair ran with no setup margin at placement, and
+the routed repair of R39 read the worst setup slack at +4.8 ps against its
+margin of 15 ps. The two sign-off runs of the same DEF differ by 10.7 ps
+on this path (+10.6 ps in ``signoff --only slack,electrical``, -0.098 ps
+in the full run); that difference was not traced.
+
+From commit be3e205 the event repair keeps the routed repair's setup
+margin (15 ps). Top run R43, built from the placement of R39 with that
+change, is listed below against R39 and R42.
+
+================================= ============ ============
+Figure                            R39 / R42    R43
+================================= ============ ============
+hold buffers of the event repair  444          401
+hold buffers in the routed top    1,701        1,647
+cells in the routed top           33,329       33,230
+routed repair, worst setup        +4.8 ps      +16.2 ps
+sign-off setup, SS (--only)       +10.6 ps     +15.3 ps
+sign-off hold (--only)            +11.5 ps     +12.7 ps FF
+views' hold at SS (read-back)     -5.5 ps      -15.7 ps
+``make bus-plan``                 437 of 447   447 of 447
+================================= ============ ============
+
+The bus plan's 447 items pass on R42 and R43 once the plan gives release
+1.1's stations (commit 50b4513). The hand-off read-back passed 30 of 30
+reads on R43; its worst hold under the views' constraints fell by 10 ps,
+and the integration notes (section 10) now ask an integrator with a
+driver faster than the stated one to hold the event inputs and
+``res_ready`` 20 ps. The top built by ``make handoff`` from scratch gave a
+DEF identical to R43.
