@@ -95,16 +95,16 @@ umq_top,bench_walk_inserts_s0_cycles,4
 umq_top,bench_walk_inserts_s7_cycles,4
 umq_top,bench_walk_removals_s0_cycles,4
 umq_top,bench_walk_removals_s7_cycles,4
-umq_top,cell_area_um2,6325.81
+umq_top,cell_area_um2,6326.96
 umq_top,core_area_um2,399308
 umq_top,die_area_um2,403180
 umq_top,excepted_endpoints,2204
 umq_top,exceptions,20
-umq_top,hold_slack_ns,0.01206
+umq_top,hold_slack_ns,0.01266
 umq_top,max_delays_ns,10.84
 umq_top,period_ns,0.84
-umq_top,power_mw,553.287
-umq_top,setup_slack_ns,-9.8e-05
+umq_top,power_mw,553.31
+umq_top,setup_slack_ns,0.015262
 umq_top,synth_cells,23534
 umq_top,timed_endpoints,44234
-umq_top,wire_length_um,801628
+umq_top,wire_length_um,797750
