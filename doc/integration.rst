@@ -6,7 +6,7 @@
 Cantanhede-UMQ integration notes
 ================================
 
-``umq_top`` is a hard block of 433.08 x 930.96 um (top run R36, the LEF's
+``umq_top`` is a hard block of 433.08 x 930.96 um (top run R43, the LEF's
 SIZE). Its 262 signal pins sit on M5 along the south edge, beside the
 receive pipeline and the delivery engine, and its supply pins are M9
 straps. The block obstructs every layer from M1 to M9 over its whole area,
@@ -17,12 +17,15 @@ specified in the Cantanhede-UMQ interface specification, and its
 organisation and budgets in the Cantanhede-UMQ specification. These notes
 give what the block needs from the chip and what its views hold.
 
-Every measured figure below names its run. Slice run 29 and top run R36
-were built together by one ``make signoff`` from a clean checkout, and top
-run R36 holds the views, netlist and parasitics of slice run 29. The
-release build (slice run 30, top run R37) repeated both databases exactly,
-so every figure of runs 29 and R36 is also that of the release. Section 11
-lists the runs and what was not run.
+Every measured figure below names its run. Release 1.1 is slice run 35 and
+top run R43, which was placed and routed on the views of slice run 35 and
+holds its netlist and parasitics. Slice runs 36 and 37 and top run R44
+rebuilt both levels from clean checkouts and gave routed DEFs identical to
+those, so a figure of any of them holds for the release. The slice's
+sign-off figures come from the normal ``make signoff`` of commit f7e76a4
+(slice run 36), and the top's sign-off, flat timing, scan and IR figures
+from the normal ``make signoff`` of commit 50b4513 (top run R44, on slice
+run 37). Section 11 lists the runs and what was not run.
 
 1. Clocks
 =========
@@ -42,35 +45,35 @@ Every port budget of section 2 counts from the mean clock arrival at the
 top's own registers, slices excluded. Sign-off takes the arrival of each
 register's active edge midway between early and late, averages it over the
 registers of that clock and times the ports from the register nearest that
-mean. The reference of top run R36 is listed below, with the register that
+mean. The reference of top run R44 is listed below, with the register that
 sign-off chose and the mean that flat timing of both levels finds.
 
 ===== ====== ============ ========================================================== ===========
 Clock Corner Mean arrival Reference register (sign-off)                              Flat timing
 ===== ====== ============ ========================================================== ===========
-clk   SS     831.0 ps     ``u_intake.u_req_bank.q[73]``                              828.9 ps
-clk   TT     592.9 ps     ``g_reply_queue[4].u_reply_queue.g_entry[4].u_bank.q[49]`` not run
-clk   FF     452.7 ps     ``u_intake.u_req_bank.q[29]``                              449.7 ps
-pclk  SS     164.0 ps     ``u_apb.g_copy[9].held[21]``                               163.8 ps
-pclk  TT     119.1 ps     ``u_apb.g_copy[1].held[19]``                               not run
-pclk  FF     94.8 ps      ``u_apb.g_copy[19].held[4]``                               94.4 ps
+clk   SS     843.8 ps     ``g_reply_queue[1].u_reply_queue.g_entry[3].u_bank.q[40]`` 842.2 ps
+clk   TT     598.4 ps     ``u_order_queue.g_entry[20].u_bank.q[3]``                  not run
+clk   FF     454.5 ps     ``u_intake.u_status_bank.q[30]``                           451.9 ps
+pclk  SS     181.0 ps     ``u_apb.g_copy[10].held[9]``                               181.6 ps
+pclk  TT     130.4 ps     ``u_apb.g_copy[15].held[5]``                               not run
+pclk  FF     103.0 ps     ``u_apb.g_copy[1].held[6]``                                103.1 ps
 ===== ====== ============ ========================================================== ===========
 
-The sign-off figures come from the report of the full ``signoff run`` on
-top run R36, and the reference pins from its effective constraints of each
-mode and corner, which name the same register in ``func`` and ``shift``.
-The flat figures come from ``make flat-timing`` on the same run (7,285
-registers on ``clk`` and 580 on ``pclk``), which loads the slices'
-netlists and parasitics where sign-off loads their Liberty views. The two
-differ by up to 3.0 ps.
+The sign-off figures come from the report of the normal ``make signoff`` of
+commit 50b4513 (top run R44), and the reference pins from its effective
+constraints of each mode and corner, which name the same register in
+``func`` and ``shift``. The flat figures come from ``make flat-timing`` in
+the same run (9,872 registers on ``clk`` and 580 on ``pclk``), which loads
+the slices' netlists and parasitics where sign-off loads their Liberty
+views. The two differ by up to 2.6 ps.
 
 The chip's tree must clock the receive pipeline's and the delivery engine's
 registers at this arrival, as it would a sink of that insertion delay at
 the ``clk`` pin, and the APB bridge's registers at the ``pclk`` arrival. The
 block's Liberty views carry the tree's delay as minimum and maximum clock
-tree path arcs on ``clk`` and ``pclk``. Around the mean, the 222 registers
-at the ``clk`` ports spread by 8.8 ps at SS and 10.5 ps at FF, and the 68 at
-the ``pclk`` ports by 6.2 ps and 9.7 ps (sign-off of top run R36). The
+tree path arcs on ``clk`` and ``pclk``. The 222 registers at the ``clk``
+ports lie within 13.8 ps of the mean at SS and 12.4 ps at FF, and the 68 at
+the ``pclk`` ports within 3.4 ps and 2.9 ps (sign-off of top run R44). The
 specification's planned arrivals (550 ps at SS, 300 ps at FF) are
 superseded by these.
 
@@ -88,8 +91,8 @@ loaded with 4 fF. An input delay of D means that the input arrives at most
 D after the reference edge of section 1. An output delay of D means that
 the chip needs D after the output changes, so the output is valid by the
 period less D. Minimum delays are 0 at every port. The budgets are listed
-below, with each group's place on the south edge, measured from the die's
-vertical centre line (x = 216.54 um).
+below, with each group's place on the south edge in top run R43, measured
+from the die's vertical centre line (x = 216.54 um).
 
 =========== ======================================== ===== ========= ========= =======================
 Interface   Ports                                    Clock Input max Output    Pins on M5
@@ -97,11 +100,11 @@ Interface   Ports                                    Clock Input max Output    P
 =========== ======================================== ===== ========= ========= =======================
 event       ``ev_valid``, ``ev_data[71:0]`` in,      clk   336 ps    336 ps    13.1 to 6.1 um west
             ``ev_ready`` out
-result      ``res_ready`` in, ``res_valid``,         clk   378 ps    378 ps    6.0 to 25.8 um east
+result      ``res_ready`` in, ``res_valid``,         clk   378 ps    378 ps    6.0 to 14.8 um east
             ``res_data[63:0]`` out
 APB         ``apb_*`` (81 pins), with ``pclk`` and   pclk  5 ns      5 ns      150.0 to 70.0 um west
             ``presetn``
-core        ``clk``, ``rst_n``                       clk   section 3 none      4.0 west to 3.8 um east
+core        ``clk``, ``rst_n``                       clk   section 3 none      4.0 to 3.9 um west
 scan        ``scan_in[16:0]``, ``scan_out[16:0]``    clk   5 ns      5 ns      70.1 to 129.9 um east
             (shift mode only)
 scan        ``scan_in[17]``, ``scan_out[17]``        pclk  5 ns      5 ns      70.9 to 129.8 um east
@@ -114,28 +117,29 @@ at 0. In the ``shift`` mode ``scan_en`` is held at 1, and the event, result
 and APB ports take 5 ns each way. Neither mode times a change of
 ``scan_en``, so it should change only while both clocks are stopped.
 
-The port paths of top run R36 meet every budget. Their worst slack in the
+The port paths of top run R44 meet every budget. Their worst slack in the
 flat timing of both levels is listed below.
 
 ============ ============ ============ ============ ============
 Session      Setup, from  Hold, from   Setup, to    Hold, to
              inputs       inputs       outputs      outputs
 ============ ============ ============ ============ ============
-func, SS     +23.9 ps     +14.7 ps     +185.2 ps    +105.4 ps
-func, FF     +212.8 ps    +13.2 ps     +307.4 ps    +46.8 ps
-shift, SS    +3,407.2 ps  +14.7 ps     +3,914.2 ps  +105.4 ps
-shift, FF    +4,273.0 ps  +13.2 ps     +4,352.7 ps  +46.8 ps
+func, SS     +19.4 ps     +23.8 ps     +121.1 ps    +71.8 ps
+func, FF     +210.6 ps    +13.5 ps     +252.1 ps    +38.2 ps
+shift, SS    +3,575.6 ps  +23.8 ps     +4,017.5 ps  +71.8 ps
+shift, FF    +4,306.4 ps  +13.5 ps     +4,412.2 ps  +38.2 ps
 ============ ============ ============ ============ ============
 
 Sign-off of the same run, with the slices as views, gives the worst port
-paths as follows: setup +17.8 ps at SS (``ev_data[69]`` to
-``u_intake.req_wake[3]``), hold +12.7 ps at SS (``ev_data[15]`` to
-``u_intake.u_skid_bank.q[15]``), output setup +210.1 ps at SS
-(``res_data[27]``), output hold +55.4 ps at FF (``res_data[18]``), and in
-the ``shift`` mode setup +3,399.6 ps at SS (``scan_in[14]`` to
-``u_slice_7/scan_in[0]``) and output hold +55.2 ps at FF
-(``scan_out[16]``). Its worst hold at FF, +6.6 ps in both modes, lies
-inside the spine (``u_station_mid``).
+paths as follows: setup +15.3 ps at SS (``ev_data[70]`` to
+``u_intake.req_wake[7]``), hold +30.5 ps at SS (``ev_data[57]`` to
+``u_intake.u_in_bank.q[57]``) and +12.7 ps at FF (``apb_pwdata[4]`` to
+``u_apb.slice_enable[4]``), output setup +160.5 ps at SS
+(``res_data[59]``), output hold +52.7 ps at FF (``res_data[44]``), and in
+the ``shift`` mode setup +3,613.9 ps at SS (``apb_paddr[7]`` to
+``u_apb.apb_prdata[0]``) and output hold +52.7 ps at FF
+(``res_data[44]``). The APB input path at FF is also the worst hold of the
+whole block, +12.7 ps in both modes.
 
 3. Resets
 =========
@@ -159,8 +163,8 @@ Both resets are timed as asynchronous inputs. Each has an input delay of 0
 from the ideal edge of its clock and a maximum delay of one cycle of that
 clock (840 ps for ``rst_n`` in ``func``, 10 ns otherwise) to its
 synchronizer, with the clock tree's latency left out, and no hold check. In
-top run R36 the recovery check of ``rst_n`` at the synchronizer has
-+796.2 ps at SS (sign-off).
+top run R44 the recovery check of ``rst_n`` at the synchronizer has
++799.7 ps at SS (sign-off).
 
 4. APB
 ======
@@ -186,27 +190,27 @@ The block has 18 chains on ``scan_in[17:0]`` and ``scan_out[17:0]``, with
 ``scan_en`` common to both domains. In shift both clocks run at 10 ns and
 both resets must stay high. ``scan_en`` must be 0 in functional operation.
 The chains are assigned in the interface specification (section 7). Their
-lengths, counted by the scan shift simulation of top run R36 from its final
-netlist and that of slice run 29, are listed below.
+lengths, counted by the scan shift simulation of top run R44 from its final
+netlist and that of slice run 37, are listed below.
 
 =========================== ======= ================ =========== ============
 Chains                      Clock   Runs through     Flops each  Shifts
 =========================== ======= ================ =========== ============
-0, 2, 4, ... 14             clk     slice k          5,933       complement
-1, 3, 5, ... 15             clk     slice k          5,933       complement
-16                          clk     spine, core      7,283       complement
+0, 2, 4, ... 14             clk     slice k          6,925       complement
+1, 3, 5, ... 15             clk     slice k          6,926       pattern
+16                          clk     spine, core      9,870       pattern
 17                          pclk    spine, APB       578         pattern
-all                                                  102,789
+all                                                  121,256
 =========================== ======= ================ =========== ============
 
 Chains 2k and 2k+1 run through slice k. Every scan flop drives the next
 from its QN output, and a slice's chains also pass inverters, so a chain
 with an odd number of inversions shifts the complement of the pattern, as
-the scan shift simulation states. It counts 6,179 and 6,023 inversions on
-a slice's two chains, 7,283 on chain 16 and 578 on chain 17. The slice's
-own scan shift simulation gives the same two chains of 5,933 flops (11,866
-in all). The scan shift simulation passed every chain of top run R36 and
-of slice run 29.
+the scan shift simulation states. It counts 7,011 and 7,068 inversions on
+a slice's two chains, 9,870 on chain 16 and 578 on chain 17. The slice's
+own scan shift simulation gives the same two chains of 6,925 and 6,926
+flops (13,851 in all). The scan shift simulation passed every chain of top
+run R44 and of slice runs 36 and 37.
 
 6. Clock structure
 ==================
@@ -222,13 +226,13 @@ lie over 150 um apart. Each tap drives the clock gates and registers of one
 region or the clock pins of one slice pair. A tap's driver
 is a BUFx6f, or an INVx4 where the trunk above it is inverted, and BUFx4f
 padding between the driver and its tree brings every tap to the latest. The
-taps of top run R36 are listed below, with the sinks from its layout log
+taps of top run R43 are listed below, with the sinks from its layout log
 and the padding counted in its final netlist.
 
 ============== =============================== ===== =======
 Tap            Drives                          Sinks Padding
 ============== =============================== ===== =======
-south          the south end and every other   282   25
+south          the south end and every other   534   25
                sink of the spine
 near           near station lane               35    21
 far_rsp        far station's reply lane        8     16
@@ -240,9 +244,10 @@ pair3          ``u_slice_6``, ``u_slice_7``    2     0
 ============== =============================== ===== =======
 
 The padding is sized at placement, with each slice pin counted as a sink of
-380 ps behind it (the slice's insertion at SS), to the latest tap, which is
-pair 3 at 891.5 ps (layout log of top run R36, estimate). The spine's
-clock gates (``umq_icg``, ICGx1, 248 in top run R36) each drive a tree of
+380 ps behind it (the flow's figure for the slice's insertion at SS, which
+sign-off of slice run 36 measures at 386.1 ps), to the latest tap, which is
+pair 3 at 898.9 ps (layout log of top run R43, estimate). The spine's
+clock gates (``umq_icg``, ICGx1, 292 in top run R43) each drive a tree of
 their own, built before the taps' trees so that these balance the delay
 behind each gate. A gate that stands more than 100 um from the centre of
 its registers is moved there. The stations' valid and wake bits run on the ungated clock (spine
@@ -252,18 +257,23 @@ end.
 6.2 Slice
 ---------
 
-Each slice's ``clk`` pin drives its root clock gate (``umq_icg``, ICGx1),
-which opens on ``req_wake`` one cycle ahead of a request and stays open
-while the slice has work or is in reset (umq_slice micro-architecture,
-section 8). The slice's tree of 500 cells (slice run 29) follows the gate.
+Each slice's ``clk`` pin drives its root clock gate (``umq_icg``, ICGx1)
+through two buffers. The gate opens on ``req_wake`` one cycle ahead of a
+request and stays open while the slice has work or is in reset
+(umq_slice micro-architecture, section 8). The tree behind it holds 567 of
+the 580 clock buffers that the clock tree step built in slice run 35
+(layout log and final netlist). The slice's reset register runs on the
+ungated clock, behind a chain of eleven more buffers that brings it close
+to the gated registers' arrival.
 The ten SRAM clock pins are taken off the tree before it is built and
 joined after it, each through a BUFx4 of its own, to the net two levels
 above the nearest register leaf, so they are clocked early by a planned
-70 ps at SS (about 40 ps at FF). From slice run 26 on, each scan chain is
-stitched again leaf by leaf once the tree is built, so that a scan hop
-rarely joins two clock leaves. In slice run 26 that cut the hops between
-leaves from 5,344 to 281 and the slice's hold buffers from 1,932 to 728.
-Slice run 29 holds 685 hold buffers.
+70 ps at SS (about 40 ps at FF). Each scan chain is stitched again leaf by
+leaf once the tree is built, so that a scan hop rarely joins two clock
+leaves. In slice run 35 that cut the hops between leaves from 7,615 to 509
+(layout log). When it was first used, in slice run 26, it took the slice's
+hold buffers from 1,932 to 728. Slice run 35 holds 880 hold buffers in its
+final netlist.
 
 6.3 Insertion
 -------------
@@ -276,13 +286,14 @@ behind it, are listed below.
 ================================== ========= ========= ========= ====================
 Path                               SS        TT        FF        Run (sign-off)
 ================================== ========= ========= ========= ====================
-top, ``clk`` pin to own registers  831.0 ps  592.9 ps  452.7 ps  top run R36
-top, ``pclk`` pin to registers     164.0 ps  119.1 ps  94.8 ps   top run R36
-slice, ``clk`` pin to registers    384.4 ps  273.8 ps  211.0 ps  slice run 29
+top, ``clk`` pin to own registers  843.8 ps  598.4 ps  454.5 ps  top run R44
+top, ``pclk`` pin to registers     181.0 ps  130.4 ps  103.0 ps  top run R44
+slice, ``clk`` pin to registers    386.1 ps  277.0 ps  215.6 ps  slice run 36
 ================================== ========= ========= ========= ====================
 
-The slice's 221 port registers spread by 9.0 ps around their mean at SS and
-7.8 ps at FF (slice run 29), within sign-off's 42 ps.
+The slice's 222 port registers lie within 20.5 ps of their mean at SS and
+11.0 ps at FF (slice run 36), inside sign-off's 42 ps. The latest of them at
+SS is the reset register on the ungated clock (section 6.2).
 
 7. Slice partition budgets
 ==========================
@@ -343,7 +354,7 @@ setup and uncertainty at the station (60 ps) and a station clock up to
 has 504 ps, less setup, uncertainty and an early register clock, for its
 pin-to-register path. The wake's hop of 120 to 147 um (WAKE.3, WAKE.5)
 takes about 50 ps, so it arrives about 195 ps after the reference, just
-within its 200 ps. Flat timing of top run R36 reads at least +80.3 ps on
+within its 200 ps. Flat timing of top run R44 reads at least +60.2 ps on
 every slice input at SS, the wake included (section 7.3).
 
 For hold at FF, a station launching 30 ps early with 40 ps of clock to
@@ -360,8 +371,8 @@ copy for about 200 fewer at the top.
 7.3 Measured across the boundary
 --------------------------------
 
-Flat timing of top run R36 with all eight netlists and parasitics of slice
-run 29 confirms the budgets in every placement. The worst slack of the
+Flat timing of top run R44 with all eight netlists and parasitics of slice
+run 37 confirms the budgets in every placement. The worst slack of the
 paths across each slice's boundary in the ``func`` mode is listed below
 (in: top into the slice's inputs, out: the slice's outputs into the top).
 Even slices are the west, mirrored copies.
@@ -370,14 +381,14 @@ Even slices are the west, mirrored copies.
 Slice        Setup SS Setup SS Setup FF Setup FF Hold SS  Hold SS  Hold FF  Hold FF
              in       out      in       out      in       out      in       out
 ============ ======== ======== ======== ======== ======== ======== ======== ========
-u_slice_0    98.4     196.1    420.6    509.2    96.8     75.4     66.9     25.6
-u_slice_1    100.2    224.2    432.4    519.8    91.8     71.7     59.4     27.3
-u_slice_2    87.7     128.9    418.1    460.3    158.2    86.0     78.6     43.6
-u_slice_3    80.3     109.5    410.3    452.1    101.3    80.9     51.5     40.5
-u_slice_4    140.3    138.7    443.6    476.7    111.6    121.8    67.9     44.4
-u_slice_5    151.5    139.2    447.2    412.3    147.1    123.3    71.2     44.7
-u_slice_6    121.6    115.1    437.3    369.6    190.8    211.7    92.7     110.4
-u_slice_7    114.4    65.0     436.4    403.6    195.0    151.0    94.2     81.9
+u_slice_0    74.9     210.2    433.8    505.8    116.3    44.2     56.2     27.3
+u_slice_1    73.3     290.0    429.9    540.5    139.0    45.5     55.5     28.3
+u_slice_2    61.0     63.4     418.4    417.1    177.4    131.9    81.0     76.2
+u_slice_3    60.2     65.4     433.5    408.6    128.1    117.8    50.5     67.3
+u_slice_4    149.3    57.8     469.6    423.3    119.2    100.6    61.1     45.9
+u_slice_5    148.9    129.4    467.1    442.4    119.6    97.6     58.0     38.5
+u_slice_6    141.2    60.3     464.0    391.2    190.3    199.4    72.9     123.8
+u_slice_7    144.2    91.5     462.9    409.2    188.6    176.7    74.9     104.8
 ============ ======== ======== ======== ======== ======== ======== ======== ========
 
 The same paths in the ``shift`` mode are listed below. Their hold slack
@@ -387,22 +398,22 @@ equals that of the ``func`` mode at each corner.
 Slice        Setup SS Setup SS Setup FF Setup FF Hold SS  Hold SS  Hold FF  Hold FF
              in       out      in       out      in       out      in       out
 ============ ======== ======== ======== ======== ======== ======== ======== ========
-u_slice_0    4,396.3  4,355.7  4,692.2  4,645.4  96.8     75.4     66.9     25.6
-u_slice_1    4,473.8  4,412.3  4,717.7  4,671.9  91.8     71.7     59.4     27.3
-u_slice_2    4,188.5  4,203.2  4,601.6  4,543.6  158.2    86.0     78.6     43.6
-u_slice_3    4,149.3  4,261.0  4,587.3  4,554.1  101.3    80.9     51.5     40.5
-u_slice_4    3,952.7  3,956.3  4,496.9  4,392.8  111.6    121.8    67.9     44.4
-u_slice_5    3,923.3  4,118.5  4,477.1  4,471.8  147.1    123.3    71.2     44.7
-u_slice_6    3,674.2  3,943.5  4,387.9  4,365.9  190.8    211.7    92.7     110.4
-u_slice_7    3,407.2  3,914.2  4,273.0  4,352.7  195.0    151.0    94.2     81.9
+u_slice_0    4,347.9  4,541.7  4,687.1  4,737.7  116.3    44.2     56.2     27.3
+u_slice_1    4,436.3  4,571.6  4,727.8  4,758.0  139.0    45.5     55.5     28.3
+u_slice_2    4,079.0  4,241.9  4,564.8  4,576.7  177.4    131.9    81.0     76.2
+u_slice_3    4,221.1  4,316.7  4,633.7  4,606.1  128.1    117.8    50.5     67.3
+u_slice_4    3,825.0  4,058.0  4,452.6  4,466.6  119.2    100.6    61.1     45.9
+u_slice_5    3,961.5  4,198.0  4,520.1  4,525.7  119.6    97.6     58.0     38.5
+u_slice_6    3,593.7  4,017.5  4,356.4  4,412.2  190.3    199.4    72.9     123.8
+u_slice_7    3,745.3  4,051.8  4,412.6  4,418.2  188.6    176.7    74.9     104.8
 ============ ======== ======== ======== ======== ======== ======== ======== ========
 
-All figures are in ps. The worst crossing is an output of ``u_slice_7``
-at +65.0 ps (setup, SS), the worst input one of ``u_slice_3`` at
-+80.3 ps (setup, SS), and the worst hold an output of ``u_slice_0`` at
-+25.6 ps (FF). ``make flat-timing`` prints the worst path of each slice and
-group only, and these paths were not read by port in top run R36. Paths
-inside each slice read +12.3 ps setup at SS and +12.9 ps hold at FF in
+All figures are in ps. The worst crossing is an output of ``u_slice_4``
+at +57.8 ps (setup, SS), the worst input one of ``u_slice_3`` at
++60.2 ps (setup, SS), and the worst hold an output of ``u_slice_0`` at
++27.3 ps (FF). ``make flat-timing`` prints the worst path of each slice and
+group only, and these paths were not read by port in top run R44. Paths
+inside each slice read +3.7 ps setup at SS and +13.7 ps hold at FF in
 every copy. They include the SRAM paths, so they are estimates
 (section 9.2). The boundary paths start and end at flops, or at the root
 gate's enable, and pass no SRAM.
@@ -413,7 +424,7 @@ gate's enable, and pass no SRAM.
 8.1 Supply pins and layers
 --------------------------
 
-The supply pins of top run R36 are 20 vertical M9 straps of ``VDD`` and
+The supply pins of top run R43 are 20 vertical M9 straps of ``VDD`` and
 20 of ``VSS``, each 1.6 um wide at a 21.6 um pitch, running from 2.15 um to
 928.81 um above the south edge. The layers are used as below.
 
@@ -434,7 +445,7 @@ M8-M9  none                                  power mesh (21.6 um pitch),
 
 Each slice brings 36 ``VDD`` and 36 ``VSS`` pins up on M5, and the top's
 M6 straps land on every one of them. In ``u_slice_0`` that takes 756 vias
-per rail, as the routed DEF of top run R36 holds and the run record "Static
+per rail, as the routed DEF of top run R43 holds and the run record "Static
 IR drop of the top" (section 1) gives for top run R31.
 
 8.2 IR drop
@@ -449,29 +460,29 @@ are listed below, at TT and 0.70 V.
 ====== ================================ ===== ====== ====== ==============================
 Level  From and to                      Share VDD    VSS    Run
 ====== ================================ ===== ====== ====== ==============================
-slice  M5 pins to cells and macros      0.5%  0.302% 0.274% sign-off of slice run 29
-top    M9 pins to slice pins and cells  1.5%  0.92%  0.98%  ``make ir-top`` on top run R36
-sum                                     2%    1.22%  1.25%
+slice  M5 pins to cells and macros      0.5%  0.432% 0.187% sign-off of slice run 36
+top    M9 pins to slice pins and cells  1.5%  1.32%  1.21%  ``make ir-top`` on top run R44
+sum                                     2%    1.75%  1.40%
 ====== ================================ ===== ====== ====== ==============================
 
-In the ``make signoff`` run, ``make ir-top`` came before the top's
-sign-off, whose cell power it reads, and stopped with ``FAIL: cannot read
-build/signoff/umq_top/power/instances.tsv``. It was run again on the same
-build once the sign-off had ended, and gave the figures above.
+``make ir-top`` reads the cell power that the top's sign-off writes, so
+``make signoff`` runs it after that sign-off. In the run of commit 50b4513
+it passed on both rails, and its worst drop on a slice pin was 0.95% on
+``VDD`` and 1.02% on ``VSS`` (``u_slice_5``).
 
-Sign-off's own check of top run R36 reads 6.09% on ``VDD`` and 6.32% on
+Sign-off's own check of top run R44 reads 6.36% on ``VDD`` and 6.60% on
 ``VSS`` (6.13% and 6.36% in top run R31), because it draws each slice's
 whole current at one node at the slice's centre. ``make ir-top`` spreads
 that current over the slice's 36 pins, and the run record "Static IR drop
 of the top" (sections 2 and 3) gives the evidence. That check stands open
 as a limitation of the tool.
 
-Both levels take each SRAM at its typical Liberty power plus 1.5 mW (4.26 mW
-per macro in slice run 29), where the requirements take 1.5 mW, so the IR
-figures are conservative estimates. At full load, the block draws 528.3 mW
-at TT on the testbench's sustained run, 65.02 mW in each slice and 8.16 mW
-in the top's own cells (sign-off of top run R36 and slice run 29), which is
-about 755 mA per rail. That figure is an estimate for the same reason.
+Both levels take each SRAM at its typical Liberty power plus 1.5 mW
+(4.21 mW per macro on average in slice run 36), where the requirements
+take 1.5 mW, so the IR figures are conservative estimates. At full load, the block draws 553.3 mW
+at TT on the testbench's sustained run, 67.91 mW in each slice and 10.06 mW
+in the top's own cells (sign-off of top run R44 and slice run 36), which is
+about 790 mA per rail. That figure is an estimate for the same reason.
 
 9. Hand-off views
 =================
