@@ -230,3 +230,42 @@ and the integration notes (section 10) now ask an integrator with a
 driver faster than the stated one to hold the event inputs and
 ``res_ready`` 20 ps. The top built by ``make handoff`` from scratch gave a
 DEF identical to R43.
+
+Normal make signoff of commit 50b4513
+=====================================
+
+The normal ``make signoff`` of commit 50b4513 ran on a clean clone with an
+empty ``build/`` and took 102 minutes. It rebuilt the slice with a DEF
+identical to slice run 35 (slice run 37) and the top with a DEF identical
+to R43 (top run R44), and every step passed, as listed below. It wrote the
+record in ``runs/signoff.csv`` (commit 96a6d30).
+
+====================== ======= ==============================================
+Step                   Result  Figures
+====================== ======= ==============================================
+slice layout           pass    176 s
+top layout             pass    505 s
+slice sign-off         PASS    28 checks; setup +9.8 ps SS, hold +13.1 ps FF;
+                               IR 0.43%; coverage 99.49% / 99.60%; mutants 28
+                               of 30 (3 more proved equivalent) and 19 of 20
+scan shift, both       pass    every chain
+four-state reset       pass    70 signals
+flat timing            pass    setup +3.7 ps (func, SS, inside a slice), hold
+                               +13.5 ps (FF); ports setup +19.4 ps, hold
+                               +13.5 ps
+SLVT share             pass    slice 12.71%, top 18.53%
+slice utilization      pass    60.87%
+power ratio            pass    1.59%
+mutant comparison      pass    ten survivors unchanged at the ports in 24
+                               runs, the bad-input mutant 98 caught
+top sign-off           OPEN    27 checks pass; setup +15.3 ps SS, hold
+                               +12.7 ps FF; coverage 99.59% / 99.70%; power
+                               553.3 mW; open under their pending rows:
+                               mutants 25 of 30 (17 of 20 in control), ir
+                               6.36% / 6.60% (tool rows)
+top IR drop (own)      pass    1.32% VDD, 1.21% VSS
+bus plan               pass    447 of 447 items
+====================== ======= ==============================================
+
+The sign-off's IR figures at the top are again those of one node per slice
+(``u_slice_0`` for VDD, ``u_slice_1`` for VSS), so both rows stay tool rows.

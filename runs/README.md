@@ -55,13 +55,15 @@ were routed from one placement and clock tree of the flow of R31.
 | slice 32 | umq_slice | routed, GDS, sign-off slack and electrical | -139.5 (sign-off) | -69.2 | +9.1 | 0 | 0 (router) | 61,935 synth cells, 675 hold buffers, start utilization 56.9% | bded724 (release 1.1 RTL, first layout): setup fails, see release11.rst |
 | slice 33 | umq_slice | routed, GDS, sign-off slack and electrical | +10.2 (sign-off) | 0 | +8.9 | 0 | 0 (router) | 68,344 placed, 13.9% SLVT | bded724 with SLVT admitted to repair (trial); electrical fails, 15 pins over the slew limit |
 | slice 34 | umq_slice | routed, GDS, sign-off slack and electrical | +16.2 (sign-off) | 0 | +12.9 | 0 | 0 (router) | 64,130 synth cells | e678412 (verdict head in flops, insert wait on last cycle's free lists) with SLVT; electrical fails, 24 pins of the scan enable tree over the slew limit |
-| slice 35 | umq_slice | routed, GDS, sign-off slack and electrical | +9.8 (sign-off) | 0 | +13.1 | 0 | 0 (router) | 64,130 synth cells, 70,928 placed, 887 hold buffers, 12.71% SLVT, 60.87% | 8a1c8d7, design repair after timing repair at global routing; slack and electrical pass |
+| slice 35 | umq_slice | routed, GDS, sign-off slack and electrical | +9.8 (sign-off) | 0 | +13.1 | 0 | 0 (router) | 64,130 synth cells, 70,928 placed, 887 hold buffers inserted (880 in the final netlist), 12.71% SLVT, 60.87% | 8a1c8d7, design repair after timing repair at global routing; slack and electrical pass |
 | top R39 | umq_top | routed, GDS, sign-off slack and electrical | +10.6 (sign-off) | 0 | +11.5 (sign-off) | 0 | 0 (router) | 23,542 synth cells, 1,701 hold buffers, 18.08% SLVT | fb354a7 on slice run 35; event inputs' hold repaired for an edge 55 ps earlier; flat setup +3.7 ps, hold +12.2 ps; views' hold -5.5 ps at SS (read-back) |
 | top R40 | umq_top | routed, GDS | - | - | - | 0 | 0 (router) | - | R39 with res_ready added and 75 ps: hold repair stopped by setup, views' hold -10.5 ps at res_ready (STA); dropped |
 | top R41 | umq_top | routed, GDS | - | - | - | 0 | 0 (router) | - | as R40 with 50 ps: views' hold -11.5 ps at res_ready (STA); dropped, R39 built again (same paths and figures) |
 | slice 36 | umq_slice | routed, GDS, full sign-off (`make signoff`) | +9.8 (sign-off) | 0 | +13.1 FF | 0 | 0 (deck) | 64,120 synth cells, 70,928 placed, 880 hold buffers, 12.71% SLVT, 60.87% | f7e76a4, DEF identical to slice run 35; **SIGNOFF PASS** |
 | top R42 | umq_top | routed, GDS, full sign-off (`make signoff`) | -0.098 (sign-off) | -0.0001 | +12.1 FF | 0 | 0 (deck) | 23,534 synth cells, 33,329 placed, 1,701 hold buffers, 18.08% SLVT | f7e76a4, DEF identical to R39, on slice run 36; SIGNOFF FAIL on slack (ev_data[7]) and ir (tool rows), mutants open; bus plan 437 of 447 |
 | top R43 | umq_top | routed, GDS, sign-off slack and electrical | +15.3 (sign-off) | 0 | +12.7 FF | 0 | 0 (router) | 33,230 placed, 1,647 hold buffers | be3e205 on slice run 35: the event inputs' hold repair keeps 15 ps of setup; views' hold -15.7 ps at SS (read-back); bus plan 447 of 447 |
+| slice 37 | umq_slice | routed, GDS, full sign-off (`make signoff`) | +9.8 (sign-off) | 0 | +13.1 FF | 0 | 0 (deck) | 64,120 synth cells, 70,928 placed, 880 hold buffers, 12.71% SLVT, 60.87% | 50b4513, DEF identical to slice run 35; **SIGNOFF PASS** |
+| top R44 | umq_top | routed, GDS, full sign-off (`make signoff`) | +15.3 (sign-off) | 0 | +12.7 FF | 0 | 0 (deck) | 23,534 synth cells, 33,230 placed, 1,647 hold buffers, 18.53% SLVT | 50b4513, DEF identical to R43, on slice run 37; SIGNOFF OPEN on mutants and ir (tool rows), each pending; 14 of 14 steps pass, bus plan 447 of 447 |
 | top R38 | umq_top | routed, GDS, full sign-off (`make signoff`) | +17.8 (sign-off) | 0 | +6.6 FF | - | 0 (deck) | 1,173 hold buffers, 19.06% SLVT | 76caea3, DEF identical to R37, on slice run 31; SIGNOFF OPEN on mutants (tool row), ir (tool rows) and goals, each item pending; 13 of 13 steps pass |
 | E1 | both | synthesis | -4 slice, +1 top (synthesis estimate) | - | - | - | - | 53,132 slice and 17,622 top own cells (52,715 and 18,006 for RTL 85920c6 in the same session) | RTL 5dec212, early verdict; top against slice run 25's views with the rsp_any pin added by hand; see throughput.rst |
 | slice E1 | umq_slice | detailed placement + repair (`make ci-flow`) | +25.5 | 0 | +13.1 | - | not run | 57,480 placed cells; floorplan check held, netlist proved equal to the RTL | RTL 5dec212, the early verdict's rsp_any pin |
