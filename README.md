@@ -74,9 +74,10 @@ release run passes on the commit that holds the new record.
 ## Targets and results
 
 Every figure below is of release 1.1's layout, slice run 35 and top run
-R39, which the normal `make signoff` of commit f7e76a4 built again with
-identical DEFs ([runs/release11.rst](runs/release11.rst)); a row names the
-check that gave it. Release 1.0's figures are in
+R43, which the normal `make signoff` of commit 50b4513 built again with
+identical DEFs as slice run 37 and top run R44
+([runs/release11.rst](runs/release11.rst)); a row names the check that
+gave it. Release 1.0's figures are in
 [runs/final_signoff.rst](runs/final_signoff.rst).
 Runs are recorded in [runs/](runs/README.md).
 
@@ -85,18 +86,18 @@ Runs are recorded in [runs/](runs/README.md).
 | uncontended latency, any-source any-tag included | at most 20 cycles | 15 cycles (every counted kind) | bench `test=latency` under the slice's sign-off |
 | sustained throughput | at least 0.9 events per cycle | 0.919 (release 1.0: 0.765) | bench `test=sustained` under the slice's sign-off |
 | clock, 1.19 GHz (840 ps), slice | setup and hold met in every mode and corner | setup +9.8 ps (SS), hold +13.1 ps (FF) | sign-off of slice run 35, SIGNOFF PASS |
-| clock, 1.19 GHz (840 ps), top | setup and hold met in every mode and corner | setup -0.098 ps at `ev_data[7]` (**pending**; +10.6 ps in `signoff --only slack,electrical` of the same DEF), hold +12.1 ps | sign-off of top run R39 in the normal `make signoff` |
-| flat timing across both levels, ports included | met in func and shift, SS and FF | setup +3.7 ps (func, SS), hold +12.2 ps (FF); ports: setup +15.9 ps, hold +12.2 ps | `make flat-timing` |
-| idle over full-load standard-cell power | at most 15% | 1.59% (top 553.3 mW at SS in sign-off) | `make power-ratio` |
-| SLVT share of cells | at most 25% at each level | slice 12.71%, top 18.08% | `make vt-share` |
-| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.43% (sign-off); top 1.26% VDD, 1.21% VSS (own check); sign-off reads 6.36% on VDD and 6.60% on VSS at the top: **tool row** | sign-off of slice run 35, `make ir-top` |
+| clock, 1.19 GHz (840 ps), top | setup and hold met in every mode and corner | setup +15.3 ps (SS), hold +12.7 ps (FF) (release 1.0: +17.8, +6.6) | sign-off of top run R44 |
+| flat timing across both levels, ports included | met in func and shift, SS and FF | setup +3.7 ps (func, SS), hold +13.5 ps (FF); ports: setup +19.4 ps, hold +13.5 ps | `make flat-timing` |
+| idle over full-load standard-cell power | at most 15% | 1.59% (top 553.3 mW at TT in sign-off; release 1.0: 528.3 mW) | `make power-ratio` |
+| SLVT share of cells | at most 25% at each level | slice 12.71%, top 18.53% | `make vt-share` |
+| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.43% (sign-off); top 1.32% VDD, 1.21% VSS (own check); sign-off reads 6.36% on VDD and 6.60% on VSS at the top: **tool row** | sign-off of slice run 37, `make ir-top` |
 | slice outline | die at most 43,694 um2 (locked at RTL freeze) | 195.21 x 223.83 um, 43,693.9 um2 | sign-off of slice run 35 |
 | slice utilization | 54% planned at synthesis | 60.87% after the tree and repair (57.43% at release 1.0) | `make slice-utilization` |
-| slice cells | requirements' estimate 26,000; corrected plan 51,680 (specification, section 12.4); locked size 52,000 | 64,120 at synthesis (63,928 logic; 53,122 at release 1.0), 70,928 placed, 880 hold buffers; sign-off's size check passes | sign-off of slice run 35 |
-| top's own cells | requirements' estimate 12,000; corrected plan 16,750 (specification, section 12.4); locked size 24,000 | 23,542 at synthesis (17,671 at release 1.0), 1,701 hold buffers (1,173) | synthesis and routed netlist of top run R39 |
-| coverage | 90% of lines and branches | slice 99.49% / 99.60%, top 99.59% / 99.70% | sign-off of slice run 35 and top run R39 |
-| mutants | over all modules and in control logic: 26 of 30 and 14 of 20 at each level | slice 28 of 30 and 19 of 20; top 25 of 30 (**pending**) and 17 of 20 | sign-off of slice run 35 and top run R39 |
-| bus plan against the routed top | every item, cycle count equal to the bench's latency | 437 of 447 items (**pending**: the plan still holds release 1.0's station counts); cycle count 15 = bench | `make bus-plan` |
+| slice cells | requirements' estimate 26,000; corrected plan 51,680 (specification, section 12.4); locked size 52,000 | 64,120 at synthesis (63,928 logic; 53,122 at release 1.0), 70,928 placed, 880 hold buffers (685); sign-off's size check passes | sign-off of slice run 37 |
+| top's own cells | requirements' estimate 12,000; corrected plan 16,750 (specification, section 12.4); locked size 24,000 | 23,534 at synthesis (23,530 logic; 17,671 at release 1.0), 33,230 placed, 1,647 hold buffers (1,173) | sign-off of top run R44 |
+| coverage | 90% of lines and branches | slice 99.49% / 99.60%, top 99.59% / 99.70% | sign-off of slice run 37 and top run R44 |
+| mutants | over all modules and in control logic: 26 of 30 and 14 of 20 at each level | slice 28 of 30 and 19 of 20; top 25 of 30 (**pending**) and 17 of 20 | sign-off of slice run 37 and top run R44 |
+| bus plan against the routed top | every item, cycle count equal to the bench's latency | 447 of 447 items; cycle count 15 = bench | `make bus-plan` on top run R44 |
 
 The IR-drop figures are conservative, because the slice's sign-off, whose
 power the top's own check also takes for each slice, adds the locked SRAM
@@ -125,8 +126,8 @@ with a line `N passed, N failed`.
 
 Resources, as measured on the 15-core, 47 GB build machine: `make ci`
 took 29.5 minutes and left 3.5 GB in `build/` (a clean clone of commit
-e519108 with an empty HOME). `make signoff` took 118 minutes for release 1.1
-(slice run 36, top run R42; 157 minutes at release 1.0, whose mutant
+e519108 with an empty HOME). `make signoff` took 102 minutes for release 1.1
+(slice run 37, top run R44, commit 50b4513; 157 minutes at release 1.0, whose mutant
 proofs took the machine's memory to about 45 GB). A disk that fills stops a layout stage part way: one CI run
 failed so, at the copy of the slice's routed database with 2.2 GB left on
 the disk, and the same commit passed once old build folders were removed.
@@ -200,20 +201,14 @@ Every miss stands in `signoff/pending` with its figure and cause.
   1.1 draws) as out of reach of the ports; their proofs end undecided at
   sign-off's time limit. Top control survivor 102, a lock of context 11,
   needs all twelve contexts of one slice in use and has no case.
-- Setup at the top: one endpoint misses by 0.098 ps at SS (`ev_data[7]`
-  into the intake) in the full sign-off of top run R39, where a run of the
-  slack check alone read +10.6 ps on the same DEF. Not yet traced.
 - Static IR drop at the top (`tool:` rows): sign-off 1.6d reads 6.36% on
   VDD and 6.60% on VSS, joining each slice's current to its pins at one
   node; `make ir-top`, which spreads it along the pins, reads 1.26% and
   1.21% (limit 1.5%). See `runs/top_ir.rst`.
-- Bus plan: 437 of 447 items. The plan still gives release 1.0's station
-  flop counts and does not trace the new `rsp_second` wire; CTL.1 has more
-  repeaters than planned.
 - Weaknesses found and left as they are: under the views' constraints,
-  with no driving cell, the top reads hold -5.5 ps at SS at `res_ready` and
-  `ev_data` with an ideal input edge (integration notes, section 10, which
-  give the 10 ps that an integrator must keep); the slice engine's default
+  with no driving cell, the top reads hold -15.7 ps at SS at `ev_data` and
+  `res_ready` with an ideal input edge (integration notes, section 10, which
+  give the 20 ps that an integrator with a faster driver must keep); the slice engine's default
   error case is not covered, since the spine never sends it.
 - Hold buffers: the slice's fell from 1,932 to 685 by stitching the scan
   chains by clock leaf, and the top's from 2,353 to 1,173 by taking the
