@@ -643,44 +643,53 @@ arrival at the top's registers, at SS.
 11. Runs behind these notes
 ===========================
 
-These notes stand as of slice run 30 and top run R37, release 1.0. Both
-were built by one ``make signoff RELEASE=1`` on a fresh clone of commit
-afabe90 with an empty ``build/``, which took each level from synthesis to
-GDS and its views, ran ``signoff run --release`` at each level and then
-the project's own checks. Their routed databases are identical to those of
-slice run 29 and top run R36 (commit f7cc748), from which the figures of
-sections 1 to 10 were first taken. The hand-off views of the release build
-were then collected and read back. What was run for each figure is listed
-below.
+These notes stand as of release 1.1, slice run 35 and top run R43. One
+``make signoff RELEASE=1`` on a fresh clone of commit 790c2ae with an empty
+``build/`` took each level from synthesis to GDS and its views (slice run
+38, top run R45), ran ``signoff run --release`` at each level and then the
+project's own checks. The normal ``make signoff`` of commit 50b4513 (slice
+run 37, top run R44) had run the same way with ``signoff run --record``
+and written the record that the release run compares with. The routed DEFs
+of all these runs are identical to those of slice run 35 and top run R43.
+The hand-off views of top run R43 and slice run 35 were collected and read
+back by ``make handoff handoff-readback``. What was run for each figure is
+listed below.
 
 ============ ============================================= ============================
 Run          What was run                                  Figures used here
 ============ ============================================= ============================
-slice 30     ``make signoff RELEASE=1`` at afabe90: layout slice die, tree, insertion,
-             from synthesis (685 hold buffers), ``signoff  port skew, hold buffers, IR
-             run --release``, SIGNOFF PASS; scan shift     drop, power, SRAM power,
-             simulation (PASS)                             chain lengths
-top R37      the same run: layout on slice run 30's        die, pins, supply pins, taps,
-             views (1,173 hold buffers), ``signoff run     clock gates, port reference,
-             --release``, FAIL on mutants, ir (a tool row) port skew, sign-off port
-             and goals, each item under its pending row    slack, recovery, power,
-                                                           sign-off IR drop
-top R37      the same run: ``make flat-timing`` (all four  boundary, port and inside
-             sessions PASS), scan shift simulation         slack, flat reference, chain
-             (PASS), ``make ir-top`` (PASS), ``make        lengths, top IR drop
-             bus-plan`` (PASS, 447 of 447 items)
-hand-off     ``make handoff-collect handoff-readback`` on  view contents, read-back
-             the same build, 30 of 30 reads passed
+slice 36     ``make signoff`` at f7e76a4: layout from      slice sign-off figures (tree,
+             synthesis (880 hold buffers), ``signoff run   insertion, port skew, IR
+             --record``, SIGNOFF PASS                      drop, power, SRAM power)
+slice 35     layout of the slice (``make final-slice``)    hold buffers, tree cells,
+             and its views                                 hops between clock leaves
+top R43      layout on slice run 35's views (1,647 hold    die, pins, supply pins, taps,
+             buffers), ``signoff --only                    clock gates, section 10
+             slack,electrical``, hand-off read-back (30
+             of 30 reads passed)
+top R44      ``make signoff`` at 50b4513: layout on slice  port reference, port skew,
+             run 37's views, ``signoff run --record``,     sign-off port slack,
+             SIGNOFF OPEN (mutants, ir, both pending);     recovery, power, sign-off IR
+             ``make flat-timing`` (four sessions PASS),    drop, boundary, port and
+             scan shift (PASS), ``make ir-top`` (PASS),    inside slack, chain lengths,
+             ``make bus-plan`` (447 of 447)                top IR drop
+slice 38     ``make signoff RELEASE=1`` at 790c2ae:        the same figures again
+             layout from synthesis, ``signoff run
+             --release``, SIGNOFF PASS with the record
+top R45      the same run: layout on slice run 38's        the same figures again
+             views, ``signoff run --release``, FAIL on
+             the two pending items, mutants and ir (tool
+             rows); own checks as for R44, all PASS
 ============ ============================================= ============================
 
-The following were not run or gave no figure. No normal sign-off run
-(``signoff run --record``) was made on the release build, whose record
-check agreed with the figures of commit f7cc748. No timing at TT was run
+The following were not run or gave no figure. No timing at TT was run
 beyond sign-off's own, flat timing runs at SS and FF only, and its worst
 boundary paths were not read by port. DRC ran on a sample of windows at
 each level (92 of 460 in the slice, 828 of 4,136 in the top) and passed on
-them.
+them. The SRAMs' clock offset in section 6 is a planned figure and was not
+measured.
 
-The slice is signed off. The top is not: its release sign-off passes 27
-checks and fails mutants (25 of 30 caught, bar 26), ir as a tool row
-(section 8.2) and the throughput goal at 0.765 of 0.9 events per cycle.
+The slice is signed off at the release bars. The top is not: its release
+sign-off passes 28 checks and fails mutants (25 of 30 caught, bar 26) and
+ir as a tool row (section 8.2). The throughput goal is met at 0.919 of 0.9
+events per cycle.

@@ -269,3 +269,42 @@ bus plan               pass    447 of 447 items
 
 The sign-off's IR figures at the top are again those of one node per slice
 (``u_slice_0`` for VDD, ``u_slice_1`` for VSS), so both rows stay tool rows.
+
+Release run of commit 790c2ae
+=============================
+
+A ``make signoff RELEASE=1`` of commit 790c2ae, which holds the record of
+the normal run above, ran on a clean clone with an empty ``build/`` and
+took 122 minutes. It rebuilt both levels with DEFs identical to slice run
+35 and top run R43 (slice run 38, top run R45) and ran ``signoff run
+--release`` at each level. Thirteen of its 14 steps passed, as listed below.
+
+====================== ======= ==============================================
+Step                   Result  Figures
+====================== ======= ==============================================
+slice layout           pass    264 s
+top layout             pass    673 s
+slice sign-off         PASS    29 checks at the release bars, the record
+                               among them (56 of 56 figures); setup +9.8 ps
+                               SS, hold +13.1 ps FF; mutants 28 of 30 and 19
+                               of 20
+scan shift, both       pass    every chain
+four-state reset       pass    70 signals
+flat timing            pass    setup +3.7 ps (func, SS), hold +13.5 ps (FF)
+SLVT share             pass    slice 12.71%, top 18.53%
+slice utilization      pass    60.87%
+power ratio            pass    1.59%
+mutant comparison      pass    ten survivors unchanged, mutant 98 caught
+top sign-off           FAIL    28 checks pass, the record and slack among
+                               them (setup +15.3 ps SS, hold +12.7 ps FF);
+                               fails mutants (25 of 30, 17 of 20 in control)
+                               and ir (6.36% / 6.60%, tool rows), the two
+                               items of ``signoff/pending``
+top IR drop (own)      pass    1.32% VDD, 1.21% VSS
+bus plan               pass    447 of 447 items
+====================== ======= ==============================================
+
+The slice is signed off at the release bars. The top's release sign-off
+fails only on the two open items, which the release bars do not excuse.
+The excerpts ``signoff_umq_slice.txt`` and ``signoff_umq_top.txt`` are
+taken from this run.

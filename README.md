@@ -32,7 +32,7 @@ below. Every other check at the top passes, DRC, LVS, slack in every mode
 and corner and the slice's level among them. The release goes on from that
 routed database.
 
-## Release 1.1, in progress
+## Release 1.1
 
 The RTL of release 1.1 removes the two shortfalls of release 1.0 at their
 cause: the sustained run's throughput and the slice's free-context encoder,
@@ -56,20 +56,26 @@ budget, then measured).
   insert wait reads the free lists of the previous cycle.
 
 Both levels are laid out again in the frozen slice outline (slice run 35,
-top run R39, `runs/release11.rst`). The slice's timing repair now takes
+top run R43, `runs/release11.rst`). The slice's timing repair now takes
 SLVT cells, and its design repair runs once more after the timing repair
 at global routing. The top's flow repairs the event inputs' hold for the
-hand-off views. The sustained run holds **0.919 events per cycle** (0.765
-at release 1.0) and the uncontended latency stays 15 cycles.
+hand-off views, keeping 15 ps of setup. The sustained run holds **0.919
+events per cycle** (0.765 at release 1.0) and the uncontended latency stays
+15 cycles.
 
-A `make signoff RELEASE=1` on a clean clone of commit 307846b built both
-levels with DEFs identical to slice run 35 and top run R39. The slice's
-release sign-off passed every check but the record, since
-`runs/signoff.csv` still held release 1.0's figures, and the run was
-stopped after the own checks, which all passed. A normal `make signoff`,
-which writes the record, ran next on a clean clone of commit f7e76a4; its
-slice sign-off gave SIGNOFF PASS. Release 1.1 is not declared until a
-release run passes on the commit that holds the new record.
+**Release 1.1 is commit 790c2ae. The design is not signed off.** One `make
+signoff RELEASE=1` ran on a fresh clone of it with an empty `build/`,
+built both levels from synthesis to GDS with DEFs identical to slice run
+35 and top run R43 (slice run 38, top run R45), ran `signoff run
+--release` at each level and every own check, in 122 minutes. The slice is
+signed off at the release bars (SIGNOFF PASS, 29 checks, the record
+among them). The top's release sign-off passes 28 checks, slack, DRC, LVS,
+levels and the record among them, and fails mutants and ir, the two items
+that stand in `signoff/pending` and are listed under Open items below.
+Every own check passed. The normal `make signoff` of commit 50b4513, which
+differs from 790c2ae only in the record it wrote and in documents, agrees:
+slice SIGNOFF PASS, top SIGNOFF OPEN on the same two items, with the same
+figures (slice run 37, top run R44).
 
 ## Targets and results
 
@@ -191,9 +197,6 @@ with pytest, and rumur for `make model`.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
-- Release 1.1 is not declared. The normal `make signoff` of commit
-  f7e76a4 wrote the record of release 1.1's figures; the release run must
-  now run on the commit that holds it.
 - Mutants at the top (function): 25 of 30 over all modules (bar 26), with
   the control-logic draw passing (17 of 20). The five survivors (4, 10, 22,
   25 and 27) change no output of the top in any cycle of any bench run
