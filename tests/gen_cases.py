@@ -2619,7 +2619,7 @@ RUNS.append(case_model_cases)
 
 
 # -----------------------------------------------------------------------------
-# Runner-up, cache and reply queue cases
+# Runner-up, cache, reply queue and context lock cases
 # -----------------------------------------------------------------------------
 # The resets run reads this file after its own (+also=mutant_cases).
 
@@ -2703,6 +2703,62 @@ def reply_queue_fill(case, slice_index, count):
     case.drain()
 
 
+# Walk context 11 of slice 1 is handed out only while the other eleven are
+# in use: A and B, the slice's two oldest headers, held for two any-source
+# receives, and ten requests that reach the slice in consecutive cycles as in
+# the walks case. Slice 7 answers the first receive late, behind three
+# receives of one key, so A's verdict comes after the tenth request has
+# issued. That request, a fixed receive of X, the third oldest header, takes
+# context 11, and its rewrite queues behind the two HDR fix passes of each of
+# seven cancels. The third any-source receive walks from the root, which
+# still names X, and must wait on that lock rather than take X again. The
+# pause before the first receive moves A's verdict across the lock.
+LOCK_SLICE    = 1
+LOCK_HELD     = ((1, 0x0001), (2, 0x0002))
+LOCK_TARGET   = (3, 0x0003)
+LOCK_REMOVALS = (4, 5)
+LOCK_CANCELS  = range(6, 13)
+LOCK_TAG      = 0x0010
+LOCK_BURST    = 3
+LOCK_PAUSES   = range(9)
+
+
+def lock_source(n):
+    return (n << 3) | LOCK_SLICE
+
+
+def context_eleven(case, pause):
+    held = [order_handle(case.insert(lock_source(n), tag)) for n, tag in LOCK_HELD]
+    target_src = lock_source(LOCK_TARGET[0])
+    target = order_handle(case.insert(target_src, LOCK_TARGET[1]))
+    successors = []
+    for n in LOCK_REMOVALS:
+        case.insert(lock_source(n), LOCK_TAG)
+        successors.append(order_handle(case.insert(lock_source(n), LOCK_TAG)))
+    middles = []
+    for n in LOCK_CANCELS:
+        case.insert(lock_source(n), LOCK_TAG)
+        middles.append(order_handle(case.insert(lock_source(n), LOCK_TAG)))
+        case.insert(lock_source(n), LOCK_TAG)
+    for _ in range(LOCK_BURST):
+        case.insert(ORDER_BURST_SOURCE, ORDER_BURST_TAG)
+    case.drain()
+
+    for _ in range(LOCK_BURST):
+        order_expect(case.receive(ORDER_BURST_SOURCE, ORDER_BURST_TAG), MATCHED)
+    if pause:
+        case.gap(pause)
+    for handle in held:
+        order_expect(order_any(case), MATCHED, handle)
+    for n in LOCK_REMOVALS:
+        order_expect(case.receive(lock_source(n), LOCK_TAG), MATCHED)
+    for handle in middles:
+        order_expect(case.cancel_handle(handle), CANCELLED, handle)
+    order_expect(case.receive(target_src, LOCK_TARGET[1]), MATCHED, target)
+    order_expect(order_any(case), MATCHED, successors[0])
+    order_clean(case)
+
+
 def case_mutant_cases():
     case = Case("mutant_cases", 118)
     case.gaps(0)
@@ -2718,6 +2774,10 @@ def case_mutant_cases():
     case.section(f"reply queue of slice {QUEUE_SLICE} full with its body pointers at entry 5")
     reply_queue_fill(case, QUEUE_SLICE, QUEUE_LEAD)
     reply_queue_fill(case, QUEUE_SLICE, QUEUE_FILL)
+    case.section(f"lock of walk context 11 against a walk from the root, slice {LOCK_SLICE}")
+    for pause in LOCK_PAUSES:
+        case.comment(f"pause {pause}")
+        context_eleven(case, pause)
     return case
 
 
