@@ -308,3 +308,44 @@ The slice is signed off at the release bars. The top's release sign-off
 fails only on the two open items, which the release bars do not excuse.
 The excerpts ``signoff_umq_slice.txt`` and ``signoff_umq_top.txt`` are
 taken from this run.
+
+Normal make signoff of commit f692e8d
+=====================================
+
+Commit f692e8d adds the fourth section of ``mutant_cases.txt``, which
+catches the top's control survivor 102 (``runs/mutants.rst``, section
+Context 11), and changes neither the RTL nor the flow. A ``make signoff``
+of it on a clean clone with an empty ``build/`` rebuilt both levels with
+DEFs identical to slice run 35 and R43 (slice run 39, top run R46) and
+took 117 minutes. Every step passed, and the figures differ from the
+normal run of commit 50b4513 only in the top's control draw, as listed
+below.
+
+====================== ======= ==============================================
+Step                   Result  Figures
+====================== ======= ==============================================
+slice sign-off         PASS    28 checks; setup +9.8 ps SS, hold +13.1 ps FF;
+                               mutants 28 of 30 and 19 of 20
+flat timing            pass    setup +3.7 ps (func, SS), hold +13.5 ps (FF)
+mutant comparison      pass    ten survivors unchanged, mutant 98 caught
+top sign-off           OPEN    27 checks pass; setup +15.3 ps SS, hold
+                               +12.7 ps FF; power 553.3 mW; open under
+                               their pending rows: mutants 25 of 30 (18 of
+                               20 in control, 102 now caught), ir 6.36% /
+                               6.60% (tool rows)
+top IR drop (own)      pass    1.32% VDD, 1.21% VSS
+bus plan               pass    447 of 447 items
+====================== ======= ==============================================
+
+The other steps (layouts, scan shift, four-state reset, SLVT share, slice
+utilization and power ratio) passed with the figures of the normal run
+above. The record that the run wrote equals the committed one.
+
+Before this run, two shorter runs on R43 tried the tool rows and the
+survivors again. ``signoff run signoff/umq_top.toml --only power,ir`` read
+1.11% on VDD and 0.99% on VSS, but its power was 10.06 mW: with no run of
+the slice's own beside it (``levels`` fails so), the slices' 543 mW are
+left out, so it says nothing about the rows. The full run above still
+joins each slice's current at one node and reads 6.36% and 6.60%. A
+mutants run with ``patience = 5`` in a scratch copy of the top's
+configuration left the counts unchanged (``runs/mutants.rst``).

@@ -77,6 +77,13 @@ differs from 790c2ae only in the record it wrote and in documents, agrees:
 slice SIGNOFF PASS, top SIGNOFF OPEN on the same two items, with the same
 figures (slice run 37, top run R44).
 
+Main has since added a bench section that catches the top's control
+survivor 102 (commit f692e8d), with no change to the RTL or the layout. The
+normal `make signoff` of that commit rebuilt both levels with the same DEFs
+(slice run 39, top run R46) in 117 minutes: 14 of 14 steps pass, the slice
+is at SIGNOFF PASS, and the top is at SIGNOFF OPEN on the same two items,
+with its control draw at 18 of 20.
+
 ## Targets and results
 
 Every figure below is of release 1.1's layout, slice run 35 and top run
@@ -102,7 +109,7 @@ Runs are recorded in [runs/](runs/README.md).
 | slice cells | requirements' estimate 26,000; corrected plan 51,680 (specification, section 12.4); locked size 52,000 | 64,120 at synthesis (63,928 logic; 53,122 at release 1.0), 70,928 placed, 880 hold buffers (685); sign-off's size check passes | sign-off of slice run 37 |
 | top's own cells | requirements' estimate 12,000; corrected plan 16,750 (specification, section 12.4); locked size 24,000 | 23,534 at synthesis (23,530 logic; 17,671 at release 1.0), 33,230 placed, 1,647 hold buffers (1,173) | sign-off of top run R44 |
 | coverage | 90% of lines and branches | slice 99.49% / 99.60%, top 99.59% / 99.70% | sign-off of slice run 37 and top run R44 |
-| mutants | over all modules and in control logic: 26 of 30 and 14 of 20 at each level | slice 28 of 30 and 19 of 20; top 25 of 30 (**pending**) and 17 of 20 | sign-off of slice run 37 and top run R44 |
+| mutants | over all modules and in control logic: 26 of 30 and 14 of 20 at each level | slice 28 of 30 and 19 of 20; top 25 of 30 (**pending**) and 18 of 20 | sign-off of slice run 39 and top run R46 (commit f692e8d) |
 | bus plan against the routed top | every item, cycle count equal to the bench's latency | 447 of 447 items; cycle count 15 = bench | `make bus-plan` on top run R44 |
 
 The IR-drop figures are conservative, because the slice's sign-off, whose
@@ -133,7 +140,8 @@ with a line `N passed, N failed`.
 Resources, as measured on the 15-core, 47 GB build machine: `make ci`
 took 29.5 minutes and left 3.5 GB in `build/` (a clean clone of commit
 e519108 with an empty HOME). `make signoff` took 102 minutes for release 1.1
-(slice run 37, top run R44, commit 50b4513; 157 minutes at release 1.0, whose mutant
+(slice run 37, top run R44, commit 50b4513) and 117 minutes for commit
+f692e8d (slice run 39, top run R46; 157 minutes at release 1.0, whose mutant
 proofs took the machine's memory to about 45 GB). A disk that fills stops a layout stage part way: one CI run
 failed so, at the copy of the slice's routed database with 2.2 GB left on
 the disk, and the same commit passed once old build folders were removed.
@@ -198,16 +206,19 @@ with pytest, and rumur for `make model`.
 Every miss stands in `signoff/pending` with its figure and cause.
 
 - Mutants at the top (function): 25 of 30 over all modules (bar 26), with
-  the control-logic draw passing (17 of 20). The five survivors (4, 10, 22,
+  the control-logic draw passing (18 of 20). The five survivors (4, 10, 22,
   25 and 27) change no output of the top in any cycle of any bench run
   (`make mutant-diff`), and each is traced in `runs/mutants.rst` (release
   1.1 draws) as out of reach of the ports; their proofs end undecided at
-  sign-off's time limit. Top control survivor 102, a lock of context 11,
-  needs all twelve contexts of one slice in use and has no case.
+  sign-off's time limit, which the configuration's `patience` does not
+  lengthen. Top control survivor 102, a lock of context 11, is caught by
+  the fourth section of `mutant_cases.txt`, which fills all twelve contexts
+  of slice 1.
 - Static IR drop at the top (`tool:` rows): sign-off 1.6d reads 6.36% on
   VDD and 6.60% on VSS, joining each slice's current to its pins at one
-  node; `make ir-top`, which spreads it along the pins, reads 1.26% and
-  1.21% (limit 1.5%). See `runs/top_ir.rst`.
+  node, again in the normal `make signoff` of commit f692e8d; `make ir-top`,
+  which spreads it along the pins, reads 1.32% and 1.21% (limit 1.5%). See
+  `runs/top_ir.rst`.
 - Weaknesses found and left as they are: under the views' constraints,
   with no driving cell, the top reads hold -15.7 ps at SS at `ev_data` and
   `res_ready` with an ideal input edge (integration notes, section 10, which

@@ -66,6 +66,8 @@ were routed from one placement and clock tree of the flow of R31.
 | top R44 | umq_top | routed, GDS, full sign-off (`make signoff`) | +15.3 (sign-off) | 0 | +12.7 FF | 0 | 0 (deck) | 23,534 synth cells, 33,230 placed, 1,647 hold buffers, 18.53% SLVT | 50b4513, DEF identical to R43, on slice run 37; SIGNOFF OPEN on mutants and ir (tool rows), each pending; 14 of 14 steps pass, bus plan 447 of 447 |
 | slice 38 | umq_slice | routed, GDS, release sign-off (`make signoff RELEASE=1`) | +9.8 (sign-off) | 0 | +13.1 FF | 0 | 0 (deck) | 64,120 synth cells, 70,928 placed, 880 hold buffers, 12.71% SLVT, 60.87% | 790c2ae, DEF identical to slice run 35; **SIGNOFF PASS** at the release bars, record included |
 | top R45 | umq_top | routed, GDS, release sign-off (`make signoff RELEASE=1`) | +15.3 (sign-off) | 0 | +12.7 FF | 0 | 0 (deck) | 23,534 synth cells, 33,230 placed, 1,647 hold buffers, 18.53% SLVT | 790c2ae, DEF identical to R43, on slice run 38; SIGNOFF FAIL on mutants and ir (tool rows), the two pending items; 28 checks pass; 13 of 14 steps pass |
+| slice 39 | umq_slice | routed, GDS, full sign-off (`make signoff`) | +9.8 (sign-off) | 0 | +13.1 FF | 0 | 0 (deck) | 64,120 synth cells, 70,928 placed, 880 hold buffers, 12.71% SLVT, 60.87% | f692e8d (bench section for context 11), DEF identical to slice run 35; **SIGNOFF PASS**, mutants 28 of 30 and 19 of 20 |
+| top R46 | umq_top | routed, GDS, full sign-off (`make signoff`) | +15.3 (sign-off) | 0 | +12.7 FF | 0 | 0 (deck) | 23,534 synth cells, 33,230 placed, 1,647 hold buffers, 18.53% SLVT | f692e8d, DEF identical to R43, on slice run 39; SIGNOFF OPEN on mutants (25 of 30; control 18 of 20) and ir (6.36% / 6.60%, tool rows), each pending; 14 of 14 steps pass in 117 min |
 | top R38 | umq_top | routed, GDS, full sign-off (`make signoff`) | +17.8 (sign-off) | 0 | +6.6 FF | - | 0 (deck) | 1,173 hold buffers, 19.06% SLVT | 76caea3, DEF identical to R37, on slice run 31; SIGNOFF OPEN on mutants (tool row), ir (tool rows) and goals, each item pending; 13 of 13 steps pass |
 | E1 | both | synthesis | -4 slice, +1 top (synthesis estimate) | - | - | - | - | 53,132 slice and 17,622 top own cells (52,715 and 18,006 for RTL 85920c6 in the same session) | RTL 5dec212, early verdict; top against slice run 25's views with the rsp_any pin added by hand; see throughput.rst |
 | slice E1 | umq_slice | detailed placement + repair (`make ci-flow`) | +25.5 | 0 | +13.1 | - | not run | 57,480 placed cells; floorplan check held, netlist proved equal to the RTL | RTL 5dec212, the early verdict's rsp_any pin |
