@@ -101,7 +101,8 @@ The fields of ``res_data`` are listed below.
 Bits    Field    Meaning
 ======= ======== ==========================================================
 63:61   kind     result kind (table below)
-60:52   --       0
+60:54   --       0
+53:52   cause    kind 1: first cause of the refusal (section 4.3); else 0
 51:40   src      source index
 39:16   handle   handle
 15:0    info     length, or entry and check bits, or the event's len
@@ -127,6 +128,10 @@ Kind Name         src, handle, info When
 
 For an any-source receive that finds no match, ``src`` is the event's field,
 as given.
+
+The ``cause`` field belongs to release 1.2. In release 1.1 bits 60:52 of
+every result are 0. Release 1.2 changes only bits 53:52 of a refused insert's
+result, and every other bit of every result is as in release 1.1.
 
 Each slice has 256 header entries. A stored header takes the lowest-numbered
 entry of its slice that is free after every earlier event. An entry is free
@@ -174,6 +179,22 @@ holds 64 nodes. This is judged against the state that every earlier event
 left, in which the entry and nodes of a header matched by the latest
 any-source receive are still taken (section 3). Refused inserts still
 advance the arrival count.
+
+From release 1.2 the refused result gives, in ``cause``, the first of the
+three conditions above that holds, in the order listed below. It is judged
+on the same state as the refusal itself. In release 1.1 the field is 0.
+
+===== ===========================================================
+Cause Condition
+===== ===========================================================
+1     the slice is disabled (SLICE_EN bit ``src[2:0]`` is 0)
+2     the slice already holds 256 headers
+3     a node that the key needs does not exist, and its level
+      already holds 64 nodes
+===== ===========================================================
+
+A disabled slice therefore gives cause 1 even when it is also full, and a
+full header store gives cause 2 even when a tag level is also full.
 
 4.4 Ageing
 ----------
