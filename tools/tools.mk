@@ -57,7 +57,7 @@ endef
 # $(call run_layout,CONFIG,TARGETS..)
 define run_layout
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
-  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(FLOW_THREADS) $(2)
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(FLOW_THREADS) LAYOUT_HOOKS=$(abspath tools/layout_hooks.tcl) $(2)
 endef
 
 # $(call run_layout_script,CONFIG,SCRIPT,LOG,VARIABLES..)
