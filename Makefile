@@ -36,7 +36,7 @@ SLICE_LEFS     := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 
 SLICE_FLOORPLAN_HOOKS := $(addprefix flow/umq_slice/,floorplan.tcl pins.tcl macros.tcl \
                            scan_swap.tcl pdn.tcl supply_check.tcl)
-SLICE_PLACE_HOOKS     := flow/umq_slice/global_place.tcl flow/umq_slice/placed.tcl
+SLICE_PLACE_HOOKS     := flow/umq_slice/global_place.tcl flow/umq_slice/placed.tcl flow/spares.tcl
 
 # ---------------------------------------------------------------------------
 # Input signatures
@@ -129,7 +129,7 @@ route-slice: $(SLICE)/route.odb
 final-slice: $(SLICE)/final.def $(SLICE)/final.png
 
 $(SLICE)/route.inputs: $(SLICE)/cts.odb FORCE
-	$(call signature,$@,$< flow/umq_slice/global_route.tcl,$(call config_sections,Routing))
+	$(call signature,$@,$< flow/umq_slice/global_route.tcl flow/umq_slice/routed_repair.tcl,$(call config_sections,Routing))
 
 $(SLICE)/route.odb: $(SLICE)/route.inputs
 	$(call run_layout,$(SLICE_CONFIG),do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
@@ -172,11 +172,23 @@ $(SLICE_VIEW_FILES) &: $(SLICE)/views.inputs
 # ---------------------------------------------------------------------------
 # Slice checks
 # ---------------------------------------------------------------------------
-.PHONY: check-floorplan equivalence-slice early-slice ci-flow
+.PHONY: check-floorplan check-spares-slice check-spares-final equivalence-slice early-slice ci-flow
 
 check-floorplan: $(SLICE)/placed.def
 	DEF=$< NETLIST=$(SLICE)/synth.v CONFIG=$(SLICE_CONFIG) LEFS="$(SLICE_LEFS)" \
 	  $(OPENROAD_OPEN) scripts/check_floorplan.tcl
+
+# Spare islands: on the placed slice in CI, and on each routed level, there
+# against the placement, in make signoff
+SPARE_CHECK = $(OPENROAD_OPEN) scripts/check_spares.tcl
+
+check-spares-slice: $(SLICE)/placed.def
+	DEF=$< CONFIG=$(SLICE_CONFIG) LEFS="$(SLICE_LEFS)" $(SPARE_CHECK)
+
+check-spares-final:
+	DEF=$(SLICE)/final.def REFERENCE=$(SLICE)/placed.def CONFIG=$(SLICE_CONFIG) LEFS="$(SLICE_LEFS)" $(SPARE_CHECK)
+	DEF=$(TOP_BUILD)/final.def REFERENCE=$(TOP_RESULTS)/3_placed.def CONFIG=flow/umq_top/config.mk \
+	  LEFS="$(SLICE_LEFS) $(TOP_SLICE_LEF)" $(SPARE_CHECK)
 
 equivalence-slice: $(SLICE)/placed.def
 	$(call run_equivalence,umq_slice,$(wildcard $(SLICE)/sources/*.sv),$(SLICE)/placed.v,$(SLICE)/stages,$(SLICE)/equivalence)
@@ -187,7 +199,7 @@ early-slice: $(SLICE)/placed.def
 # Synthesis through global placement, then the checks that CI holds it to,
 # one after the other on the same database.
 .NOTPARALLEL: ci-flow
-ci-flow: $(SLICE)/placed.def check-floorplan equivalence-slice early-slice
+ci-flow: $(SLICE)/placed.def check-floorplan check-spares-slice equivalence-slice early-slice
 
 .PHONY: ci
 ci:

@@ -267,6 +267,9 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     incr cells
   }
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[regexp {^(DFF|DHL|DLL|ASYNC)} $name]} {
     lappend plain [$inst getName]
   } elseif {[string match SDFH* $name]} {

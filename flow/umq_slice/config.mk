@@ -109,6 +109,22 @@ export SLICE_SCAN_CHAINS     = 2
 export SCAN_OUT_BUFFER       = BUFx2_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/placed.tcl
 
+# Spare-cell islands, placed after global placement on a 20 um grid
+export SPARE_TCL    = $(PROJECT_ROOT)/flow/spares.tcl
+export SPARE_PREFIX = spare
+export SPARE_PITCH  = 20 20
+export SPARE_ORIGIN = 10 10
+export SPARE_REACH  = 4
+export SPARE_TIE    = TIELOx1_ASAP7_75t_R
+export SPARE_CELLS  = inv_0 INVx1_ASAP7_75t_R inv_1 INVx1_ASAP7_75t_R \
+                      buf_0 BUFx2_ASAP7_75t_R \
+                      nand_0 NAND2x1_ASAP7_75t_R nand_1 NAND2x1_ASAP7_75t_R \
+                      nor_0 NOR2x1_ASAP7_75t_R nor_1 NOR2x1_ASAP7_75t_R \
+                      and_0 AND2x2_ASAP7_75t_R or_0 OR2x2_ASAP7_75t_R \
+                      aoi_0 AOI21x1_ASAP7_75t_R oai_0 OAI21x1_ASAP7_75t_R \
+                      ao22_0 AO22x1_ASAP7_75t_R xor_0 XOR2x1_ASAP7_75t_R \
+                      flop_0 DFFHQNx1_ASAP7_75t_R flop_1 DFFHQNx1_ASAP7_75t_R
+
 # Lead of the SRAM clock pins over the register leaves at the slow corner, in
 # ps: about 40 ps at the fast corner, scaled by the clock buffers' slow to
 # fast delay ratio of 1.7.
@@ -141,3 +157,12 @@ export SKIP_REPORT_METRICS = 1
 # global routing, in percent
 export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
 export SLICE_SLEW_MARGIN     = 15
+
+# Last repair on the routed wires, with the cuts' resistance in ohms. The
+# setup margin covers the 11 ps by which sign-off read the top's routed
+# paths worse than this repair (top run R34).
+export POST_DETAIL_ROUTE_TCL  = $(SLICE_FLOW)/routed_repair.tcl
+export SLICE_SHIFT_SDC        = $(PROJECT_ROOT)/constraints/umq_slice_shift.sdc
+export ROUTED_SETUP_MARGIN    = 15
+export ROUTED_HOLD_MARGIN     = 5
+export ROUTED_CUT_RESISTANCE  = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3

@@ -94,3 +94,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 # The new buffers take the supply rules of the grid.
 global_connect
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Spare flops hang on the root gate's clock, as every register does.
+proc spare_clock_net {inst} {
+  set block [ord::get_db_block]
+  set clock [[$block findBTerm clk] getNet]
+  foreach iterm [$clock getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm GCLK] getNet]
+    }
+  }
+  utl::error FLW 972 "no root clock gate on [$clock getName]"
+}
+source $::env(SPARE_TCL)

@@ -123,6 +123,24 @@ export PRE_GLOBAL_PLACE_TCL              = $(UMQ_TOP_DIR)/slice_budget.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(UMQ_TOP_DIR)/slice_budget.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(UMQ_TOP_DIR)/placed_report.tcl
 
+# Spare-cell islands after global placement: one column along the spine and
+# one row in the south strip, on a grid of 40 by 45 um
+export POST_GLOBAL_PLACE_TCL = $(UMQ_TOP_DIR)/global_place.tcl
+export SPARE_TCL    = $(abspath $(UMQ_TOP_DIR)/../spares.tcl)
+export SPARE_PREFIX = spare
+export SPARE_PITCH  = 40 45
+export SPARE_ORIGIN = 16.5 12.96
+export SPARE_REACH  = 4
+export SPARE_TIE    = TIELOx1_ASAP7_75t_R
+export SPARE_CELLS  = inv_0 INVx1_ASAP7_75t_R inv_1 INVx1_ASAP7_75t_R \
+                      buf_0 BUFx2_ASAP7_75t_R \
+                      nand_0 NAND2x1_ASAP7_75t_R nand_1 NAND2x1_ASAP7_75t_R \
+                      nor_0 NOR2x1_ASAP7_75t_R nor_1 NOR2x1_ASAP7_75t_R \
+                      and_0 AND2x2_ASAP7_75t_R or_0 OR2x2_ASAP7_75t_R \
+                      aoi_0 AOI21x1_ASAP7_75t_R oai_0 OAI21x1_ASAP7_75t_R \
+                      ao22_0 AO22x1_ASAP7_75t_R xor_0 XOR2x1_ASAP7_75t_R \
+                      flop_0 DFFHQNx1_ASAP7_75t_R flop_1 DFFHQNx1_ASAP7_75t_R
+
 # Ahead of the detailed placement the core reset's synchronizer goes beside
 # the rst_n pin and the regions are released.
 export PRE_DETAIL_PLACE_TCL = $(UMQ_TOP_DIR)/detail_place.tcl
@@ -187,4 +205,5 @@ export ECO_HOLD_MARGIN       = 5
 export ECO_CUT_RESISTANCE    = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
 
 export SKIP_REPORT_METRICS = 1
-export ADDITIONAL_GDS      = $(PROJECT_ROOT)/build/umq_slice/final.gds
+SLICE_GDS                 ?= $(PROJECT_ROOT)/build/umq_slice/final.gds
+export ADDITIONAL_GDS      = $(SLICE_GDS)

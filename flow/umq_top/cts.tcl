@@ -130,8 +130,24 @@ proc sink_tap {name} {
 
 set clk_net [[$block findBTerm clk] getNet]
 set members [dict create]
+# Spare flops take the region tap nearest to them.
+proc spare_tap {inst tap_sites region_taps} {
+  set y [to_um [lindex [$inst getLocation] 1]]
+  set nearest [lindex $region_taps 0]
+  foreach tap $region_taps {
+    if {abs([dict get $tap_sites $tap] - $y) < abs([dict get $tap_sites $nearest] - $y)} {
+      set nearest $tap
+    }
+  }
+  return $nearest
+}
 foreach iterm [$clk_net getITerms] {
-  dict lappend members [sink_tap [string map {\\ ""} [[$iterm getInst] getName]]] $iterm
+  set inst [$iterm getInst]
+  if {[string match $::env(SPARE_PREFIX)_* [$inst getName]]} {
+    dict lappend members [spare_tap $inst $tap_sites $region_taps] $iterm
+  } else {
+    dict lappend members [sink_tap [string map {\\ ""} [$inst getName]]] $iterm
+  }
 }
 foreach iterm [$clk_net getITerms] {
   $iterm disconnect
