@@ -61,9 +61,9 @@ Item                            Value                          Basis
 Core clock                      840 ps (1.19 GHz)              requirement
 APB clock                       10 ns, asynchronous to core    requirement
 Cells per slice                 26,000                         requirements' estimate
-Cells per slice, corrected      51,680                         planned (section 12.4)
+Cells per slice, corrected      64,120                         synthesis (12.4)
 Cells of the top's own logic    12,000                         requirements' estimate
-Top's own cells, corrected      16,750                         planned (section 12.4)
+Top's own cells, corrected      23,534                         synthesis (12.4)
 SRAM macros                     80 (ten per slice)             plan
 Walk contexts per slice         12 (WALKS, accepted 12 to 24)  set at synthesis (3.3)
 Uncontended latency             15 cycles (limit 20)           planned
@@ -1113,177 +1113,241 @@ and their pointers), about 1,400 in the stations, about 1,000 in the APB
 registers, counters and copies, and about 900 in the intake, order, local
 and result logic. That is about 3,400 um2 (estimate), mostly in the south
 end. The flop count holds, but the logic around it was undersized, and
-section 12.4 corrects the count to 16,750 cells. The any-source path of
-section 10.4 adds about 1,800 flops to the spine (candidate queues 880,
-reduction registers 315, previous offer fields 608), and the reply queues
-no longer hold the stamp (1,536 flops fewer), about 8,800 in all (spine
-design description, section 10).
+section 12.4 gives the count of release 1.1, 23,534 cells. The any-source
+path of section 10.4 adds about 1,800 flops to the spine (candidate queues
+880, reduction registers 315, previous offer fields 608), and the reply
+queues no longer hold the stamp (1,536 flops fewer), about 8,800 in all
+(spine design description, section 10).
 
 12.4 Cell counts by structure
 -----------------------------
 
 The requirements estimate 26,000 cells per slice and 12,000 cells of the
-top's own logic, and these remain the requirements' figures. Synthesis of
-the frozen RTL, with every structure at full size, gives 52,705 standard
-cells in the slice and 18,006 in the top's own logic. The plan is corrected
-here structure by structure, from each structure's register bits and its
-logic, to 51,680 cells per slice and 16,750 for the top's own logic.
+top's own logic, and these remain the requirements' figures. Release 1.1
+synthesizes to 64,120 standard cells per slice and 23,534 in the top's own
+logic, with every structure at full size. These are the plan's corrected
+counts. Each structure's count is derived below from its register bits and
+its logic, and the derivations give 62,470 cells per slice and 22,050 for
+the top's own logic, 2.6% and 6.3% below synthesis.
 
-The measured counts come from synthesis run H1 at commit 7f3e24e, on the
-RTL frozen at a8e12e4. It is the flow's synthesis with the module hierarchy
-kept and the same libraries, rules and effort, and its netlists hold exactly
-the cells of the flow's netlists of slice run 25 and top run R31 (equal
-cell usage reports). A structure's count holds its registers, found by
-name, and every gate whose outputs reach only those registers. A gate that
-reaches several structures is shared out evenly among them. The routed
-counts are taken the same way from the final netlists of slice run 25 and
-top run R31, without taps and fill, so that a buffer added in layout falls
-to the structure that it drives. Counts are rounded, so a column may differ
-from its total by one.
+The counts come from the cell-breakdown run of commit 6d7c369, which
+``make cell-breakdown`` ran on four threads in 50 s for both levels. It is
+the flow's synthesis with the module hierarchy kept and the same libraries,
+rules and effort, and the top is synthesized against the slice views of
+release 1.1. The slice's cell usage report equals that of the flow's own
+synthesis of the same RTL, and both totals equal those of slice run 39 and
+top run R46. A structure's count holds its registers, found by name, and
+every gate whose outputs reach only those registers. A gate that reaches
+several structures is shared out evenly among them. A read select therefore
+counts with the registers that it loads, not with the ones that it reads.
+Counts are rounded, so a column may differ from its total by a few cells.
+The run read no routed netlist and gives no routed counts for release 1.1.
+Sign-off of slice run 39 and top run R46 counts 70,928 and 33,230 cells
+placed.
 
-The corrected plan costs each structure with the unit costs below. ASAP7's
+The derivations cost each structure with the unit costs below. ASAP7's
 flops have an inverted output only and neither a load enable nor a
 synchronous reset, and registers are kept as written, so a register bit
 with both costs its flop, an AO32 gate and an inverter. A register in a bank
-behind its own clock gate needs neither gate.
+behind its own clock gate needs neither gate, but a bank that loads the
+output of another bank needs an inverter on each bit.
 
-============================================== =======
-Unit                                           Cells
-============================================== =======
-register bit with load enable and reset        3
-register bit loaded every cycle, with reset    2
-register bit in a clock-gated bank             1
-compare of two 24-bit stamps                   45
-N-to-1 select, per bit                         N/2
-find-first over N bits                         2N
-set or clear decode, per bit                   1
-merge of a new field into a read word, per bit 1
-============================================== =======
+=============================================== =======
+Unit                                            Cells
+=============================================== =======
+register bit with load enable and reset         3
+register bit loaded every cycle, with reset     2
+register bit in a clock-gated bank              1
+inverter on a bank bit loaded from another bank 1
+compare of two 24-bit stamps                    45
+equality compare, per bit                       1
+N-to-1 select, per bit                          N/2
+one-hot select, per source and bit              1
+find-first over N bits                          2N
+set or clear decode, per bit                    1
+merge of a new field into a read word, per bit  1
+=============================================== =======
 
 The slice (WALKS = 12) is broken down below. A stage register counts the
 bits of the stage record that a later stage or pass reads, in each of the
 ten stages.
 
-==================================== ======= ========= ======= ==================================================
-Structure                            Planned Synthesis Routed  Basis of the plan
-==================================== ======= ========= ======= ==================================================
-root node flops                      7,100   8,047     8,385   2,040 bits (64 x 28, 8 x 31) at 3, reads of eight
-                                                               nodes (8 x 25 bits, 8 to 1) 800, child reads and
-                                                               decode 180
-root reduction                       6,950   6,302     6,638   872 bits at 3, 87 compares (three steps of 28,
-                                                               three at a commit), selects 420
-T4 summaries                         4,560   4,809     5,023   1,280 bits at 3, 20 bits read 64 to 1, decode 80
-stage registers, key, path and flags 5,100   5,573     6,146   1,822 bits (about 182 a stage) at 2, child field
-                                                               selects 1,000, issue select 455
-stage registers, runner-up           8,190   8,154     8,342   1,450 bits at 2 (pairs 232 and halves 58 in
-                                                               four stages each, results 290), 84 compares,
-                                                               selects 1,510
-stage registers, context copy        2,670   2,805     3,011   1,053 bits at 2 (the 227-bit record in stages 1
-                                                               to 7, less the fields used), issue select 570
-stage registers, removal stamps      1,070   949       1,049   164 bits at 2, 10 compares, selects 290
-stage registers, request fields      310     273       284     52 bits at 2, read 8 to 1 from the intake queue
-walk contexts and locks              810     870       940     155 bits (12 x 12, retry and issue 11) at 3,
-                                                               36 source compares of 9 bits, find-first 24
-pass queue                           2,900   2,297     2,471   4 x 240 bits and pointers (968) at 3
-held candidate and cache             1,160   1,328     1,507   360 bits (record 227, reply 76, taken 37) at 3,
-                                                               reply select 76
-free lists and occupancy             3,090   2,904     3,080   521 bits at 2, find-first over 4 x 64 and 256,
-                                                               set and clear of 512 bits
-intake queue                         2,730   2,688     2,784   8 x 96 bits and pointers (782) at 3, head read
-                                                               8 to 1
-fixed-tag search                     500     496       543     45 bits at 3, two find-first over 64, one
-                                                               compare, node mask 64
-oldest stamp report                  360     423       476     82 bits at 3, two compares, insert count 20
-reply register                       390     401       485     80 bits at 3, 76 bits from two sources
-verdict queue                        150     166       178     37 bits at 3, head reads and count 40
-port registers                       200     204       430     102 bits at 2
-SRAM write data                      2,800   3,045     3,581   2,560 bits merged at 1 (9 x 256, 2 x 128),
-                                                               child decode and field selects 240
-SRAM address and enables             570     901       1,123   10 addresses from five sources 175, pointer
-                                                               field selects 192, enables 200
-output ports, root clock gate        70      68        208     count output, gate and its enable
-scan chains                          0       2         2,552   added in layout
-clock tree                           0       0         348     added in layout
-total                                51,680  52,705    59,583
-==================================== ======= ========= ======= ==================================================
+==================================== ========= ======= ==================================================
+Structure                            Synthesis Derived Basis of the derivation
+==================================== ========= ======= ==================================================
+root node flops and reduction        15,280    14,890  3,146 bits at 3 (nodes 64 x 28, groups 8 x 31,
+                                                       the three steps 738, the shadow 66, the masked
+                                                       word 234, the two results 68), 87 compares (three
+                                                       steps of 28, three at a commit), reads of eight
+                                                       nodes (8 x 25 bits, 8 to 1) 800, winner selects
+                                                       (3 x 28 bits, 8 to 1) 336, masked word into the
+                                                       capture 224, child reads and decode 180
+stage registers, runner-up           8,543     8,190   1,450 bits at 2 (pairs 232 and halves 58 in four
+                                                       stages each, results 290), 84 compares, selects
+                                                       1,510
+T4 summaries                         6,300     6,400   1,280 bits at 3, set and clear decode of every
+                                                       bit 1,280, data from two sources on every bit
+                                                       1,280
+pass queue                           6,073     5,800   8 x 240 bits (record 227, context 4, source 9)
+                                                       and pointers (1,931) at 3, entry decode 8
+stage registers, key, path and flags 5,856     6,100   1,920 bits (192 a stage) at 2, child field
+                                                       selects 1,000, T4 summary read (20 bits, 64 to
+                                                       1) 640, head read (70 bits, 12 to 1) 420, issue
+                                                       select (100 bits from four sources) 200
+free lists and occupancy             3,819     4,150   531 bits (4 x 64, 256, live count 9, last
+                                                       cycle's encoder outputs 10) at 2, find-first
+                                                       over 4 x 64 and 256 1,024, set from one index and
+                                                       clear from three on each of 512 bits 2,048, live
+                                                       count 20
+intake queue                         3,738     3,520   12 x 96 bits and pointers (1,168) at 3, write
+                                                       decode 12
+stage registers, context copy        3,317     3,240   1,053 bits at 2 (the 227-bit record in stages 1
+                                                       to 7, less the fields used), record from the
+                                                       pass queue (8 to 1) or the hold (2 to 1), 227
+                                                       bits at 5
+SRAM write data                      3,165     2,800   2,560 bits merged at 1 (9 x 256, 2 x 128), child
+                                                       decode and field selects 240
+held candidate and cache             1,629     1,400   364 bits (record 227, reply 76, taken 37,
+                                                       context, source, age and flags 24) at 3, record
+                                                       from the walk or the second hold 227, reply
+                                                       select 76
+walk contexts and locks              1,105     1,090   160 bits (12 x 12, macro use 6, retry 10) at 3,
+                                                       36 source compares of 9 bits, find-first over
+                                                       16, set and clear of 36 flags from seven indices
+                                                       252
+stage registers, removal stamps      1,001     1,070   164 bits at 2, 10 compares, selects 290
+second offer and its hold            998       960     253 bits (record 227, context 4, source 9, branch
+                                                       3, flags 10) at 3, branch choice (one compare and
+                                                       four child compares of 4 bits) 61, set and clear
+                                                       of the ten flags 140
+SRAM address and enables             855       570     10 addresses from five sources 175, pointer
+                                                       field selects 192, enables 200
+fixed-tag search                     509       500     45 bits at 3, two find-first over 64, one
+                                                       compare, node mask 64
+verdict queue                        438       380     68 bits (16 x 3, pointers and count 17, head copy
+                                                       3) at 3, two head reads (3 bits, 16 to 1) 48,
+                                                       write and mark decode of 48 bits 96, count and
+                                                       take 30
+reply register                       426       360     82 bits at 3, 76 bits from three sources (HDR
+                                                       word, request fields, cached reply) at 1.5
+oldest stamp report                  409       360     82 bits at 3, two compares, insert count 20
+stage registers, request fields      381       420     52 bits at 2, read 12 to 1 from the intake queue
+port registers                       204       200     102 bits at 2
+output ports, root clock gate        69        70      count output, gate and its enable
+scan chains                          2         0       added in layout
+total                                64,120    62,470
+==================================== ========= ======= ==================================================
 
 The ten SRAM wrappers hold no logic of their own. The hierarchical
-synthesis groups 2,739 gates into them, which are the write-data merge and
+synthesis groups 2,844 gates into them, which are the write-data merge and
 part of the address selects counted in the two SRAM rows.
+
+Against the frozen RTL, which run H1 synthesized to 52,705 cells, release
+1.1 adds 11,415 cells to the slice:
+
+* The pass queue holds eight entries instead of four (3,776 more).
+* The intake queue holds twelve requests instead of eight (1,050 more),
+  and the verdict queue sixteen entries instead of eight (272 more).
+* The second offer adds its hold register and flags (998), the root's
+  masked word (931 more at the root), the held candidate's load from the
+  second hold and its age (301 more), and a third release index and the
+  last cycle's encoder outputs on the free lists (915 more).
+* The stage record gains the offer, refresh, successor and per-level
+  wildcard fields and a wider queue index (98 bits over the ten stages),
+  and the stage registers take 1,344 more.
+* The T4 summaries take 1,491 more on the same 1,280 bits, which the
+  earlier derivation had costed without the decode and data select of
+  every bit.
+* The walk contexts, the SRAM selects and the smaller registers take the
+  remaining 340 or so.
 
 The estimate of section 12.1 (9,000 flops and 17,000 other cells) was low
 for these reasons:
 
 * It allowed about two cells per flop for all the logic, where a register
-  bit alone costs two or three cells in this library. The slice's 11,865
-  register bits cost about 30,000 cells before any logic.
+  bit alone costs two or three cells in this library. The slice's 13,852
+  register bits cost about 36,000 cells before any logic.
 * It undersized the stage registers. Each stage hands its whole record to
   the next, so the key, path, links and context copy are carried through
-  all ten stages (4,541 bits against about 2,500), and the runner-up side
+  all ten stages (4,639 bits against about 2,500), and the runner-up side
   pipeline alone holds 1,450 of them.
-* It left out the pass queue and the held candidate (1,328 bits) and the
-  root's reduction pipeline (872 bits beside the 2,040 of its nodes, where
-  1,606 were planned for the whole root).
+* It left out the pass queue and the two hold registers (2,548 bits) and
+  the root's reduction pipeline (1,106 bits beside the 2,040 of its nodes,
+  where 1,606 were planned for the whole root).
 * It left out the stamp compares. The root's reduction steps, the
-  runner-up trees, the removal chain, the search and the reports hold about
-  185 compares of 24-bit stamps, some 8,300 cells.
+  runner-up trees, the removal chain, the search, the reports and the
+  second offer hold about 186 compares of 24-bit stamps, some 8,400 cells.
 * It left out the read-modify-write merge in front of the ten macros
   (about 3,000 cells) and the free lists' encoders and decoders (about
-  2,000).
+  3,000).
 
 The top's own logic is broken down below.
 
-==================================== ======= ========= ======= ==================================================
-Structure                            Planned Synthesis Routed  Basis of the plan
-==================================== ======= ========= ======= ==================================================
-south reply queues                   8,450   8,870     10,653  8 x 8 x 79 bits in banks at 1, 72 clock gates,
-                                                               88 control bits at 3, head refill 7 to 1 and push
-                                                               into the head over 632 bits 2,844, gate enables
-                                                               216
-intake, stamp and steering           1,630   2,217     4,121   536 bits in banks at 1, 7 clock gates, 87
-                                                               control bits at 3, eight credit counters 200,
-                                                               eight ageing compares 360, stamp count 74,
-                                                               steering and request build 120, skid select 72
-reduction and result stage           1,890   1,935     1,950   223 bits and gates, 28 compares, winner select
-                                                               60 bits 8 to 1, result build 100, skid select 64
-stations                             1,140   1,206     4,734   1,039 bits and clock gates, mostly in banks at 1,
-                                                               enables and flags 100
-counters                             1,210   1,156     1,216   442 bits and gates, twelve 32-bit incrementers
-                                                               576, transfer select 12 to 1 of 32 bits 192
-APB registers                        1,070   1,129     1,183   602 bits and gates, read select 24 to 1 of 32
-                                                               bits 384, decode 40, count load 40
-order queue                          750     856       871     405 bits and gates, head refill 63 to 1 of 5 bits
-                                                               160, write decode and gate enables 128, control
-                                                               20 bits at 3
-local result queue                   230     264       269     112 bits and gates, head refill and push 104,
-                                                               control 15
-slice pin drivers                    240     240       856     an inverter on each flop output that drives slice
-                                                               pins, 2 x 96 request bits and 6 bits a slice
-output ports                         100     98        218     result skid select 64, ready 36
-resets and synchronizers             40      33        39      13 bits at 2, gates 10
-scan chains                          0       2         855     added in layout
-clock tree                           0       0         964     added in layout
-total                                16,750  18,006    27,929
-==================================== ======= ========= ======= ==================================================
+======================================== ========= ======= ==================================================
+Structure                                Synthesis Derived Basis of the derivation
+======================================== ========= ======= ==================================================
+south reply queues                       9,282     8,890   8 x 12 x 55 bits in banks at 1, 104 clock gates,
+                                                           112 control bits at 3, head refill 11 to 1 and
+                                                           push into the head over 440 bits 2,860, gate
+                                                           enables 312
+candidate queues, reduction and verdicts 3,946     4,230   candidate queues of 8 x 4 x 26 bits in banks at
+                                                           1 with 40 clock gates, 64 control bits at 3,
+                                                           head refill 3 to 1 and push 520, gate enables
+                                                           120, the reduction's 28 compares, offer select
+                                                           200 and winner 64, 224 verdict bits at 3 and a
+                                                           commit bank of 9, a verdict queue of 12 x 12
+                                                           bits in banks with 13 clock gates, 14 control
+                                                           bits at 3, head refill 78 and gate enables 39
+result stage                             2,940     2,150   632 bits in banks at 1 (previous offers 8 x 55,
+                                                           result, output and skid 3 x 64), 11 clock gates,
+                                                           3 control bits at 3, an inverter on each
+                                                           previous-offer bit 440, previous-offer select
+                                                           440, result word from nine sources over 55 bits
+                                                           495, output select 64, fire and pops 60
+intake, stamp and steering               2,279     1,940   536 bits in banks at 1, 7 clock gates, 90
+                                                           control bits at 3, eight 4-bit credit counters
+                                                           240, eight ageing compares against the count and
+                                                           the next count 440, stamp count 74, steering,
+                                                           wake and request build 160, input select from
+                                                           the skid 72, an inverter on each of 136 status
+                                                           bits
+stations                                 1,220     1,200   984 bits in banks at 1 (2 x 96 request, 8 x 81
+                                                           reply, 136 status, 8 commit), 13 clock gates,
+                                                           48 valid and synchronizer bits at 2, 10 reset
+                                                           stages at 1, enables and flags 100
+counters                                 1,187     1,210   442 bits and gates, twelve 32-bit incrementers
+                                                           576, transfer select 12 to 1 of 32 bits 192
+APB registers                            1,171     1,070   602 bits and gates, read select 24 to 1 of 32
+                                                           bits 384, decode 40, count load 40
+order queue                              873       750     405 bits and gates, head refill 63 to 1 of 5 bits
+                                                           160, write decode and gate enables 128, control
+                                                           20 bits at 3
+local result queue                       268       230     112 bits and gates, head refill and push 104,
+                                                           control 15
+slice pin drivers                        240       240     an inverter on each flop output that drives slice
+                                                           pins, 2 x 96 request bits and 6 bits a slice
+output ports                             94        100     an inverter on each of 64 result bits, ready and
+                                                           valid 36
+resets and synchronizers                 32        40      13 bits at 2, gates 10
+scan chains                              2         0       added in layout
+total                                    23,534    22,050
+======================================== ========= ======= ==================================================
 
-The top's estimate counted its register bits well (8,682 with the clock
-gates, against about 8,500 planned), but allowed only about 3,500 cells of
-logic, where the logic takes 9,324. Each reply queue refills its head from
-seven entries and takes a push straight into an empty head, which costs
-about 2,800 cells in the eight queues. The intake's eight ageing compares,
-credit counters and steering, and the result stage's 8-way reduction of 28
-compares, take 3,299 more gates between them.
+The top's own logic holds 10,744 register bits and clock gates and 12,790
+gates. Against the frozen RTL (18,006 cells in run H1), release 1.1 adds
+5,528 cells. The any-source path (candidate queues, early reduction,
+verdicts and the fields of each slice's previous offer) and the result
+stage take 6,886 cells, where the frozen RTL's reduction and result stage
+took 1,935. The reply queues hold twelve entries of 55 bits instead of
+eight of 79, about as many bits (5,280 against 5,056), and take 412 more.
+Each of them refills its head from eleven entries and takes a push
+straight into an empty head, which costs about 2,900 cells in the eight
+queues.
 
-The routed counts add what the layout puts in after synthesis. The scan
-swap replaces each flop one for one and adds no cell. In slice run 25 the
-layout adds 4,842 repair buffers, 1,932 hold buffers, 178 port buffers and
-348 clock-tree cells, and its restructuring removes 422 gates net. Of the
-hold buffers, 1,485 lie on the scan chains, 188 on SRAM write data and 80
-on the port registers. In top run R31 it adds 6,371 repair buffers, 2,353
-hold buffers, 955 clock-tree cells and 243 port buffers. The stations take
-2,230 of the repair buffers on their long bus wires and 1,298 of the hold
-buffers, and the intake takes 887 hold buffers, mostly on the status paths
-from the slices and the event input.
+The derivation is lowest for the result stage (2,150 against 2,940), whose
+fire and pop logic also reaches the reply, order and candidate queues and
+is shared among them, and for the slice's SRAM addresses (570 against
+855).
 
 13. Floorplan
 =============
@@ -1392,6 +1456,61 @@ M7     none                                  buses over slices and spine,
                                              straps
 M8-M9  none                                  power mesh, supply pins on M9
 ====== ===================================== ================================
+
+13.3 Spare cells
+----------------
+
+From release 1.2 both levels carry islands of spare cells, so that a later
+change of function can be made in metal alone. The islands stand on a
+regular grid over the standard-cell area. A grid point gets an island when a
+free stretch of row as wide as the island starts within 4 um of the island's
+place centred on the point. Points inside macros, their halos, blockages and
+slices get none. Each island holds the mix below in one row, chosen as for
+any block of this kind, beside its own tie cell (TIELOx1), which holds every
+input low. The outputs are left open.
+
+=========== ===== ==========================================================
+Cell        Count Use
+=========== ===== ==========================================================
+INVx1       2     inversion, select of a 2:1 mux
+BUFx2       1     a stronger or delayed copy
+NAND2x1     2     two-input logic
+NOR2x1      2     two-input logic
+AND2x2      1     enable, qualifier
+OR2x2       1     merge of conditions
+AOI21x1     1     and-or functions
+OAI21x1     1     or-and functions
+AO22x1      1     a 2:1 mux with one inverter
+XOR2x1      1     compare, parity
+DFFHQNx1    2     a new register bit
+=========== ===== ==========================================================
+
+The grid and counts of each level are listed below (measured on the base
+layouts of release 1.2).
+
+======= ================ ============= ======= ============ =================
+Level   Grid (um)        Origin (um)   Islands Cells        Share of placed
+======= ================ ============= ======= ============ =================
+slice   20 x 20          10, 10        65      1,040        1.5%
+top     40 x 45          16.5, 12.96   31      496          1.5%
+======= ================ ============= ======= ============ =================
+
+In the slice the grid reaches the strip, the channels beside and between
+the macro columns and the pocket by HDR. At the top the origin puts one
+column of islands down the middle of the spine, and the first row of points
+lies in the south strip. The cells are named ``spare_COLUMN_ROW_MEMBER``,
+are placed after global placement and are fixed there. Gates and ties are
+marked dont_touch, so that repair neither sizes nor removes them. The flops
+are left free for the tree builder and stay out of the scan chains.
+
+A spare flop is clocked like the registers around it. In the slice it hangs
+on the root clock gate's output, as every register does. At the top it
+hangs on the core clock, and the tree step gives it to the nearest region
+tap. When an ECO uses a spare flop for a register behind another clock gate,
+its clock pin moves to the leaf of that gate's tree nearest to it. No
+register of the design has an asynchronous reset, so a used spare flop
+takes its reset, like the register that it stands for, through the logic
+on its data input, built from spare gates.
 
 14. Power grid and IR drop
 ==========================

@@ -18,13 +18,16 @@ SLICE_RULES = [
     (r"u_engine\.u_root\.", "root reduction"),
     (r"u_engine\.leaf_(valid|oldest)\b", "T4 summaries"),
     (r"u_engine\.s\[", "stage registers"),
-    (r"u_engine\.(context_\w+|issued|retry_\w+)\b", "walk contexts and locks"),
+    (r"u_engine\.(context_\w+|issued_second|retry_\w+)\b", "walk contexts and locks"),
     (r"u_engine\.queue_\w+\b", "pass queue"),
     (r"u_engine\.(hold_\w+|cache_valid|taken_\w+|install_clean)\b", "held candidate and cache"),
-    (r"u_engine\.(level_free|header_free|live_count)\b", "free lists and occupancy"),
+    (r"u_engine\.(second_\w+|branch|branch_valid|two_offer|offer_\w+|promote_due|refresh_due|insert_wait)\b",
+     "second offer and its hold"),
+    (r"u_engine\.(level_free|header_free|live_count|header_first_last|header_any_last|level_any_last)\b",
+     "free lists and occupancy"),
     (r"u_engine\.(search_\w+|best_\w+)\b", "fixed-tag search"),
     (r"u_engine\.rsp_\w+\b", "reply register"),
-    (r"u_engine\.verdict_\w+\b", "verdict queue"),
+    (r"u_engine\.(verdict_\w+|head_decided|head_candidate|head_commit)\b", "verdict queue"),
     (r"u_engine\.(report_\w+|pending_\w+|sts_\w+|insert_count|linger)\b", "oldest stamp report"),
     (r"u_intake\.", "intake queue"),
     (r"(request_\w+|verdict_valid|verdict_commit|enable_held|wake_held|reset)\b", "port registers"),
@@ -46,9 +49,13 @@ TOP_RULES = [
 
 # Members of one stage register (stage_t of the slice engine), most
 # significant first, with their widths; CW is the context index width.
+# The ten stages are one packed vector, so a flop's index runs over all of
+# them, stage 1 lowest.
+STAGES = 10
 STAGE_MEMBERS = [
-    ("valid", 1), ("pass", 3), ("op", 3), ("wild", 1), ("any_source", 1), ("none_kind", 3),
-    ("second", 1), ("last", 1), ("installed", 1), ("context_index", "CW"), ("queue_index", 3),
+    ("valid", 1), ("pass", 3), ("op", 3), ("wild", 1), ("level_wild", 4), ("offer", 1),
+    ("refresh", 1), ("at_successor", 1), ("successor", 8), ("any_source", 1), ("none_kind", 3),
+    ("second", 1), ("last", 1), ("installed", 1), ("context_index", "CW"), ("queue_index", 4),
     ("source", 9), ("tag", 16), ("len", 16), ("stamp", 24), ("request_src", 12),
     ("request_handle", 24), ("request_len", 16), ("miss", 1), ("miss_level", 3), ("node", 24),
     ("child", 16), ("only", 4), ("on_oldest", 4), ("part_a", 232), ("part_b", 58), ("runner", 116),
@@ -145,11 +152,19 @@ def read_netlist(text):
 # ---------------------------------------------------------------------------
 # Attribution
 # ---------------------------------------------------------------------------
-def stage_class(name, context_width):
-    match = re.match(r"u_engine\.s\[(\d+)\]\[(\d+)\]", name)
+def stage_width(context_width):
+    return sum(context_width if width == "CW" else width for _, width in STAGE_MEMBERS)
+
+
+def stage_bit(name, context_width):
+    match = re.match(r"u_engine\.s\[(\d+)\]$", name)
     if not match:
-        return None
-    bit = int(match.group(2))
+        raise NetlistError(f"stage register {name} is not one packed vector")
+    return int(match.group(1)) % stage_width(context_width)
+
+
+def stage_class(name, context_width):
+    bit = stage_bit(name, context_width)
     widths = [(member, context_width if width == "CW" else width) for member, width in STAGE_MEMBERS]
     position = sum(width for _, width in widths)
     for member, width in widths:
@@ -162,11 +177,11 @@ def stage_class(name, context_width):
 def check_stage_layout(cells, context_width):
     # The valid bit leads the record and is read in every stage, so it is
     # never removed; a different top bit means that the record has changed.
-    width = sum(context_width if width == "CW" else width for _, width in STAGE_MEMBERS)
+    width = stage_width(context_width)
     bits = [int(match.group(1)) for _, name, _ in cells
-            for match in [re.match(r"u_engine\.s\[\d+\]\[(\d+)\]", name)] if match]
-    if bits and max(bits) != width - 1:
-        raise NetlistError(f"stage register bits reach {max(bits)}, the record holds {width}")
+            for match in [re.match(r"u_engine\.s\[(\d+)\]", re.sub(r"\$_.*$", "", name))] if match]
+    if bits and max(bits) != STAGES * width - 1:
+        raise NetlistError(f"stage register bits reach {max(bits)}, {STAGES} records hold {STAGES * width}")
 
 
 def structure_of(name, rules, context_width):
@@ -207,6 +222,10 @@ def breakdown(ports, cells, aliases, level, context_width):
     for index, (cell, name, pins) in enumerate(cells):
         if PHYSICAL_ONLY.match(cell):
             kinds[index] = "physical"
+            continue
+        # Spare islands serve no structure until an ECO uses them.
+        if name.startswith("spare_"):
+            kinds[index] = "spare"
             continue
         if cell == "umq_slice":
             kinds[index] = "slice"
@@ -356,7 +375,7 @@ def report(table, added, placed, totals, modules, title):
         lines.append(f"{label:<{width}}{row['state']:>8}{row['gates']:>10.0f}{row['shared']:>16.0f}"
                      f"{row['state'] + row['gates']:>10.0f}{row['layout']:>17.0f}")
     lines.append(f"{'standard cells':<{width}}{state_sum:>8}{gate_sum:>10.0f}{'':>16}{state_sum + gate_sum:>10.0f}")
-    for kind in ("macro", "slice", "physical"):
+    for kind in ("macro", "slice", "physical", "spare"):
         if totals.get(kind):
             lines.append(f"{kind + ' instances, apart':<{width}}{totals[kind]:>44}")
     if added:

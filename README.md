@@ -106,8 +106,8 @@ Runs are recorded in [runs/](runs/README.md).
 | static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.43% (sign-off); top 1.32% VDD, 1.21% VSS (own check); sign-off reads 6.36% on VDD and 6.60% on VSS at the top: **tool row** | sign-off of slice run 37, `make ir-top` |
 | slice outline | die at most 43,694 um2 (locked at RTL freeze) | 195.21 x 223.83 um, 43,693.9 um2 | sign-off of slice run 35 |
 | slice utilization | 54% planned at synthesis | 60.87% after the tree and repair (57.43% at release 1.0) | `make slice-utilization` |
-| slice cells | requirements' estimate 26,000; corrected plan 51,680 (specification, section 12.4); locked size 52,000 | 64,120 at synthesis (63,928 logic; 53,122 at release 1.0), 70,928 placed, 880 hold buffers (685); sign-off's size check passes | sign-off of slice run 37 |
-| top's own cells | requirements' estimate 12,000; corrected plan 16,750 (specification, section 12.4); locked size 24,000 | 23,534 at synthesis (23,530 logic; 17,671 at release 1.0), 33,230 placed, 1,647 hold buffers (1,173) | sign-off of top run R44 |
+| slice cells | requirements' estimate 26,000; corrected plan 64,120 from release 1.1's structures (specification, section 12.4); locked size 52,000 | 64,120 at synthesis (63,928 logic; 53,122 at release 1.0), 70,928 placed, 880 hold buffers (685); sign-off's size check passes | sign-off of slice run 37 |
+| top's own cells | requirements' estimate 12,000; corrected plan 23,534 from release 1.1's structures (specification, section 12.4); locked size 24,000 | 23,534 at synthesis (23,530 logic; 17,671 at release 1.0), 33,230 placed, 1,647 hold buffers (1,173) | sign-off of top run R44 |
 | coverage | 90% of lines and branches | slice 99.49% / 99.60%, top 99.59% / 99.70% | sign-off of slice run 37 and top run R44 |
 | mutants | over all modules and in control logic: 26 of 30 and 14 of 20 at each level | slice 28 of 30 and 19 of 20; top 25 of 30 (**pending**) and 18 of 20 | sign-off of slice run 39 and top run R46 (commit f692e8d) |
 | bus plan against the routed top | every item, cycle count equal to the bench's latency | 447 of 447 items; cycle count 15 = bench | `make bus-plan` on top run R44 |
