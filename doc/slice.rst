@@ -242,6 +242,16 @@ and one free node at each level from the first missing one down. Allocation
 in stage 6 and release in stage 7 happen in request order, because walks
 reach those stages in request order.
 
+Release 1.2 also records why an insert is refused, in two cause bits
+registered beside stage 7. They are loaded in every cycle with
+``cfg_enable`` and with ``~cfg_enable | header_any`` (``header_any`` is set
+while HDR has a free entry), the terms that the refusal itself reads in
+stage 6.
+For a refused insert they give 1 when the slice is disabled, 2 when HDR is
+full and 3 when a level has no free node, which is the order of causes in
+the specification, section 4.3. Only a refused insert in stage 7 reads
+them, so they have no reset. Release 1.1 has no cause bits.
+
 In stage 7 the entry e is written whole, with its back pointer at the
 chain's tail t (the head's tail field) or invalid for a new chain, and its
 own index as tail. The stored reply leaves then. The write pass follows:
@@ -659,6 +669,19 @@ spill          6 or 3    header or header or   header (kind 6)
                          request   request
 other op       7         request   request     --
 ============== ========= ========= =========== ==============================
+
+In release 1.2 the reply to a refused insert carries its cause (4.2) in
+``src[1:0]``, and every other field is as listed. In release 1.1 those bits
+are the request's, and the spine's result leaves the cause 0. The slice's
+ports are the same in both releases. The stamp of a refused reply is
+unused, but the spine's reply queues keep only kind, src, handle and len.
+Bits 2:0 of the src of every reply to an insert equal the slice's own
+index, because the spine steers an insert by ``src[2:0]``, so these bits
+tell the spine nothing that it does not already know. The spine restores
+them from its order queue. Only a refused insert sets the stage-7 refused
+flag, so that flag alone selects the cause, and the cause replaces the
+request's bits ahead of the select of HDR read data. No reply held for the
+any-source cache is an insert's, so the cached reply never holds a cause.
 
 ``rsp_any`` is set in every reply to an any-source request. ``rsp_second``
 is set in a reply with two offers (5.7): the reply's own fields are the

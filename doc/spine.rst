@@ -315,7 +315,9 @@ local       nothing                         pop the local queue, result kind 7
 =========== =============================== =====================================
 
 The result word is built from the reply as kind, nine zero bits, src,
-handle and len, so a slice's reply carries the result word's fields. One
+handle and len, so a slice's reply carries the result word's fields. In
+release 1.2 the result register takes the order queue head's slice index,
+bits 1:0, in place of bits 53:52 of the word (5.4). One
 select bit per reply queue, and one for the local queue, is formed from the
 order queue's head and the reduction's winner, so the word is a single
 AND-OR of the nine heads.
@@ -398,6 +400,18 @@ result stage fires when the result register is empty or moving on, so
 ``res_ready`` is low the skid register fills, the result stage stops, the
 reply queues fill, the credits run out and the intake holds ``ev_ready``
 low. Nothing is dropped.
+
+In release 1.2 the output and skid registers are loaded from the result
+register through a swap that sets the ``cause`` field of the result word
+(bits 53:52). For a kind 1 result, bits 53:52 take the reply's
+``src[1:0]``, where the slice places the refusal cause, and ``src[1:0]``
+takes the slice index that the result register holds in bits 53:52. For
+every other kind, bits 53:52 are 0 and the word is exactly that of release
+1.1. In release 1.1 the result register holds 0 in bits 53:52 and the
+output registers take it unchanged. The swap follows the result register
+because the path from the reduction's winner into that register has the
+least slack of the result stage, and a kind decode and a select on it would
+not fit.
 
 6. APB registers and counters
 =============================
