@@ -21,8 +21,9 @@ include $(wildcard tools/*.mk)
 # ---------------------------------------------------------------------------
 # Slice sources and settings
 # ---------------------------------------------------------------------------
-SLICE_RTL      ?= $(sort $(wildcard rtl/umq_slice*.sv)) rtl/umq_sram_64x256.sv \
-                  rtl/umq_sram_256x128.sv rtl/umq_icg.sv
+FROZEN_SLICE_RTL := $(sort $(wildcard rtl/umq_slice*.sv)) rtl/umq_sram_64x256.sv \
+                    rtl/umq_sram_256x128.sv rtl/umq_icg.sv
+SLICE_RTL        ?= $(FROZEN_SLICE_RTL)
 SLICE_SDC      := constraints/umq_slice_func.sdc
 SLICE_VIEW_SDC := constraints/umq_slice_abstract.sdc
 SLICE_CONFIG   := flow/umq_slice/config.mk
@@ -354,3 +355,93 @@ handoff-readback:
 	    READBACK_EXTRA_LIBS="$(call handoff_libs,$(level),slow)" $(HANDOFF_SESSION))) \
 	echo "$$((reads - failed)) of $$reads reads passed"; \
 	[ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------
+# Release 1.2 ECO
+# ---------------------------------------------------------------------------
+# The frozen design's RTL and tests are copied and patched under build/eco,
+# the patched RTL is synthesized as each level's own, and the change is cut
+# from that netlist and made on spare cells of each routed base level.
+ECO         := $(BUILD)/eco
+ECO_SRC     := $(ECO)/src
+ECO_PATCHES := eco/rtl.patch eco/tests.patch
+ECO_SLICE   := $(ECO)/umq_slice
+ECO_TOP     := $(ECO)/umq_top
+
+ECO_SLICE_RTL := $(subst rtl/,$(ECO_SRC)/rtl/,$(FROZEN_SLICE_RTL))
+ECO_TOP_RTL   := $(subst rtl/,$(ECO_SRC)/rtl/,$(filter-out rtl/umq_slice% rtl/umq_sram%,$(wildcard rtl/*.sv)))
+ECO_STD_LIBS  := $(filter-out %fakeram7_64x256.lib %fakeram_256x128.lib,$(LAYOUT_LIBS))
+
+ECO_SLICE_RESULTS := $(SLICE)/orfs/results/asap7/umq_slice/eco
+ECO_TOP_RESULTS   := $(TOP_ORFS)/results/asap7/umq_top/eco
+
+.PHONY: eco-src eco-synth-slice eco-synth-top eco-derive-slice eco-derive-top
+.PHONY: eco-slice eco-top eco-views-slice
+
+$(ECO_SRC)/patched.inputs: FORCE
+	$(call signature,$@,$(ECO_PATCHES) $(FROZEN_SLICE_RTL) $(wildcard rtl/*.sv) tb/umq_tb.sv \
+	  model/umq_model.py tests/gen_cases.py,true)
+
+$(ECO_SRC)/patched: $(ECO_SRC)/patched.inputs
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO_SRC)/model
+	cp -r rtl tb tests model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SRC) < $$patch; done
+	touch $@
+
+eco-src: $(ECO_SRC)/patched
+
+# Synthesis of the patched RTL, with each level's own settings and rules
+eco-synth-slice: eco-src
+	$(MAKE) --no-print-directory synth-slice SLICE=$(ECO_SLICE) SLICE_RTL="$(ECO_SLICE_RTL)"
+
+eco-synth-top: eco-src $(SLICE_VIEW_FILES)
+	$(MAKE) --no-print-directory $(ECO_TOP)/synth.v TOP_BUILD=$(ECO_TOP) TOP_SOURCES="$(ECO_TOP_RTL)"
+
+# The edits: changed points, new logic and the spares that take it
+eco-derive-slice: eco-synth-slice
+	python3 scripts/eco_derive.py --base $(SLICE)/final.v --base-def $(SLICE)/final.def \
+	  --patched $(ECO_SLICE)/synth.v --liberty $(ECO_STD_LIBS) \
+	  --macro-lef $(KIT_DIR)/lef/fakeram7_64x256.lef $(KIT_DIR)/lef/fakeram_256x128.lef \
+	  --clock clk --out $(ECO_SLICE)/edits.tcl --report $(ECO_SLICE)/derive.rpt
+
+eco-derive-top: eco-synth-top
+	python3 scripts/eco_derive.py --base $(TOP_BUILD)/final.v --base-def $(TOP_BUILD)/final.def \
+	  --patched $(ECO_TOP)/synth.v --liberty $(ECO_STD_LIBS) --macro-lef $(TOP_SLICE_LEF) \
+	  --clock clk pclk --out $(ECO_TOP)/edits.tcl --report $(ECO_TOP)/derive.rpt
+
+# The change on the routed slice, then its report, extraction and GDS as a
+# variant of the flow
+eco-slice: eco-derive-slice
+	rm -rf $(ECO_SLICE_RESULTS) && mkdir -p $(ECO_SLICE_RESULTS)
+	$(call run_layout_script,$(SLICE_CONFIG),flow/eco.tcl,eco,FLOW_VARIANT=eco \
+	  ECO_START_DB=$(abspath $(SLICE_FLOW_RESULTS)/6_final.odb) ECO_EDITS=$(abspath $(ECO_SLICE)/edits.tcl) \
+	  ECO_RECORD=$(abspath $(ECO_SLICE)/eco.rpt) ECO_RESULT_DB=$(abspath $(ECO_SLICE_RESULTS)/6_1_fill.odb))
+	cp $(SLICE_FLOW_RESULTS)/6_1_fill.sdc $(SLICE_FLOW_RESULTS)/6_final.sdc $(ECO_SLICE_RESULTS)/
+	$(call run_layout,$(SLICE_CONFIG),FLOW_VARIANT=eco do-6_report do-gds)
+	for ext in odb v spef gds def; do cp $(ECO_SLICE_RESULTS)/6_final.$$ext $(ECO_SLICE)/final.$$ext; done
+
+ECO_SLICE_VIEWS := $(ECO_SLICE)/views
+eco-views-slice:
+	mkdir -p $(ECO_SLICE_VIEWS)
+	for corner in slow typical fast; do \
+	  $(call run_layout_script,$(SLICE_CONFIG),flow/umq_slice/abstract.tcl,views_$$corner,FLOW_VARIANT=eco \
+	    SLICE_VIEW_CORNER=$$corner SLICE_VIEW_DB=$(abspath $(ECO_SLICE)/final.odb) \
+	    SLICE_VIEW_SPEF=$(abspath $(ECO_SLICE)/final.spef) \
+	    SLICE_VIEW_SDC=$(abspath $(SLICE_VIEW_SDC)) SLICE_VIEWS=$(abspath $(ECO_SLICE_VIEWS))); \
+	done
+	cp $(ECO_SLICE)/final.gds $(ECO_SLICE)/final.v $(ECO_SLICE)/final.spef $(SLICE_SDC) $(ECO_SLICE_VIEWS)/
+
+# The top's change takes the changed slice's views and GDS.
+eco-top: eco-derive-top
+	rm -rf $(ECO_TOP_RESULTS) && mkdir -p $(ECO_TOP_RESULTS)
+	$(MAKE) --no-print-directory eco-top-layout TOP_SLICE_VIEWS=$(ECO_SLICE_VIEWS)
+
+.PHONY: eco-top-layout
+eco-top-layout:
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco FLOW_VARIANT=eco \
+	  SLICE_GDS=$(abspath $(ECO_SLICE)/final.gds) \
+	  ECO_START_DB=$(TOP_RESULTS)/6_final.odb ECO_EDITS=$(abspath $(ECO_TOP)/edits.tcl) \
+	  ECO_RECORD=$(abspath $(ECO_TOP)/eco.rpt) ECO_RESULT_DB=$(ECO_TOP_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/
+	$(TOP_FLOW) FLOW_VARIANT=eco SLICE_GDS=$(abspath $(ECO_SLICE)/final.gds) do-6_report do-gds
+	for ext in odb v spef gds def; do cp $(ECO_TOP_RESULTS)/6_final.$$ext $(ECO_TOP)/final.$$ext; done
