@@ -135,14 +135,16 @@ if {$env(POWER_SLICE_SPEF) ne ""} {
 }
 
 # Every driver with a load must have extracted parasitics. Outputs that
-# drive nothing, such as unused full adder carries, are not routed and have
-# none.
+# drive nothing, such as unused full adder carries and the open outputs of
+# spare cells, are not routed and have none. Spare outputs are counted
+# apart, and more than 1000 others mean a lost SPEF.
 if {$extracted} {
   set text [checked "parasitic annotation" {report_parasitic_annotation -report_unannotated}]
+  set spare_outputs [llength [regexp -all -inline -line {^\s+(?:\S+/)?spare_\S+$} $text]]
   if {![regexp {Found (\d+) unannotated drivers} $text -> missing]
       || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     problem "parasitic annotation: cannot read its report"
-  } elseif {$partial > 0 || $missing > 1000} {
+  } elseif {$partial > 0 || $missing - $spare_outputs > 1000} {
     problem "parasitic annotation: $missing drivers without parasitics, $partial in part"
   } else {
     set unloaded 0
@@ -150,14 +152,18 @@ if {$extracted} {
       if {![regexp {^\s+(\S+/\S+)$} $line -> name]} {
         continue
       }
-      set net [get_nets -of_objects [get_pins $name]]
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+      if {$net eq ""} {
+        incr unloaded
+        continue
+      }
       if {[llength [get_pins -of_objects $net -filter "direction == input"]]} {
         problem "parasitic annotation: no parasitics on $name, which has loads"
       } else {
         incr unloaded
       }
     }
-    puts "parasitics on every loaded driver; $unloaded drivers without load have none"
+    puts "parasitics on every loaded driver; $unloaded drivers without load have none, $spare_outputs of them spare outputs"
   }
 }
 if {[llength $problems]} finish
