@@ -238,9 +238,12 @@ early-top: $(SLICE_VIEW_FILES) $(TOP_BUILD)/synth.v
 BUS_PLAN_FIGURE ?= $(BUILD)/signoff/umq_top/report.json
 
 .PHONY: bus-plan
+BUS_PLAN_DEF     ?= $(BUILD)/umq_top/final.def
+BUS_PLAN_NETLIST ?= $(BUILD)/umq_top/final.v
+
 bus-plan:
 	python3 scripts/check_bus_plan.py --plan doc/bus_plan.rst \
-	  --def $(BUILD)/umq_top/final.def --netlist $(BUILD)/umq_top/final.v \
+	  --def $(BUS_PLAN_DEF) --netlist $(BUS_PLAN_NETLIST) \
 	  --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 	        $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	        $(SLICE)/views/umq_slice.lef \
@@ -445,3 +448,56 @@ eco-top-layout:
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/
 	$(TOP_FLOW) FLOW_VARIANT=eco SLICE_GDS=$(abspath $(ECO_SLICE)/final.gds) do-6_report do-gds
 	for ext in odb v spef gds def; do cp $(ECO_TOP_RESULTS)/6_final.$$ext $(ECO_TOP)/final.$$ext; done
+
+# The ECO'd top's timing views, from the changed slice's
+.PHONY: eco-views-top
+eco-views-top:
+	$(MAKE) --no-print-directory views-top TOP_BUILD=$(ECO_TOP) TOP_SLICE_VIEWS=$(abspath $(ECO_SLICE_VIEWS))
+
+# ---------------------------------------------------------------------------
+# Own checks of the ECO'd design
+# ---------------------------------------------------------------------------
+# The same checks as on the base, on the ECO'd netlists, parasitics and
+# DEFs, and on the patched RTL and bench where they simulate.
+ECO_RTL_FILES := $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' eco/rtl.patch 2>/dev/null)
+
+.PHONY: eco-scan-shift-slice eco-scan-shift-top eco-four-state eco-flat-timing eco-vt-share
+.PHONY: eco-slice-utilization eco-power-ratio eco-ir-top eco-bus-plan
+
+eco-scan-shift-slice:
+	$(MAKE) --no-print-directory scan-shift-slice SCAN_SLICE_NETLIST=$(ECO_SLICE)/final.v \
+	  SCAN_SLICE_OUT=$(BUILD)/scan/eco_slice
+
+eco-scan-shift-top:
+	$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_NETLIST=$(ECO_TOP)/final.v \
+	  SCAN_SLICE_NETLIST=$(ECO_SLICE)/final.v SCAN_TOP_OUT=$(BUILD)/scan/eco_top
+
+eco-four-state: eco-src
+	$(MAKE) --no-print-directory four-state FOUR_STATE_OUT=$(BUILD)/four_state_eco \
+	  FOUR_STATE_REPLACE="$(foreach file,$(ECO_RTL_FILES),$(file)=$(ECO_SRC)/$(file))"
+
+eco-flat-timing:
+	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(BUILD)/flat_eco \
+	  FLAT_TOP_NETLIST=$(ECO_TOP)/final.v FLAT_TOP_SPEF=$(ECO_TOP)/final.spef \
+	  FLAT_SLICE_NETLIST=$(ECO_SLICE)/final.v FLAT_SLICE_SPEF=$(ECO_SLICE)/final.spef
+
+eco-vt-share:
+	$(MAKE) --no-print-directory vt-share VT_SHARE_SLICE_NETLIST=$(ECO_SLICE)/final.v \
+	  VT_SHARE_TOP_NETLIST=$(ECO_TOP)/final.v
+
+eco-slice-utilization:
+	$(MAKE) --no-print-directory slice-utilization UTILIZATION_DEF=$(ECO_SLICE)/final.def
+
+eco-power-ratio: eco-src
+	$(MAKE) --no-print-directory power-ratio POWER_BUILD=$(BUILD)/power_eco \
+	  POWER_TOP_NETLIST=$(ECO_TOP)/final.v POWER_TOP_SPEF=$(ECO_TOP)/final.spef \
+	  POWER_SLICE_NETLIST=$(ECO_SLICE)/final.v POWER_SLICE_SPEF=$(ECO_SLICE)/final.spef \
+	  POWER_SIM_FILES="$(subst tb/umq_tb.sv,$(ECO_SRC)/tb/umq_tb.sv,$(subst rtl/,$(ECO_SRC)/rtl/,$(POWER_SIM_FILES)))"
+
+eco-ir-top:
+	$(MAKE) --no-print-directory ir-top IR_BUILD=$(BUILD)/ir_eco IR_DESIGN=$(ECO_TOP)/final.def \
+	  IR_TOP_SIGNOFF=$(BUILD)/signoff/umq_top_eco IR_SLICE_SIGNOFF=$(BUILD)/signoff/umq_slice_eco
+
+eco-bus-plan:
+	$(MAKE) --no-print-directory bus-plan BUS_PLAN_DEF=$(ECO_TOP)/final.def \
+	  BUS_PLAN_NETLIST=$(ECO_TOP)/final.v BUS_PLAN_FIGURE=$(BUILD)/signoff/umq_top_eco/report.json

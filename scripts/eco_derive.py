@@ -705,8 +705,38 @@ class Patch:
             return self.build('AND2x2', [inverse, self.cover(low, rest, near)], near)
         if low == ones:
             return self.build('OR2x2', [inverse, self.cover(high, rest, near)], near)
-        return self.build('AO22x1', [select, self.cover(high, rest, near),
-                                     inverse, self.cover(low, rest, near)], near)
+        return self.mux(select, self.cover(high, rest, near), self.cover(low, rest, near), near)
+
+    # A 2:1 mux is an AO22 with an inverter on the select, or three NAND2 or
+    # two AND2 and an OR2 with it; the one whose spares lie nearest is taken,
+    # since an island holds a single AO22.
+    MUX_RECIPES = (('AO22x1',), ('NAND2x1', 'NAND2x1', 'NAND2x1'), ('AND2x2', 'AND2x2', 'OR2x2'))
+
+    def recipe_distance(self, recipe, near):
+        if near is None:
+            return 0
+        used = defaultdict(int)
+        total = 0
+        for spare_type in recipe:
+            places = sorted(abs(x - near[0]) + abs(y - near[1]) for _, x, y in self.spares.get(spare_type, []))
+            if used[spare_type] >= len(places):
+                return float('inf')
+            total += places[used[spare_type]]
+            used[spare_type] += 1
+        return total / len(recipe)
+
+    def mux(self, select, when_high, when_low, near):
+        inverse = self.build('INVx1', [select], near)
+        recipe = min(self.MUX_RECIPES, key=lambda item: self.recipe_distance(item, near))
+        if recipe[0] == 'AO22x1':
+            return self.build('AO22x1', [select, when_high, inverse, when_low], near)
+        if recipe[0] == 'NAND2x1':
+            first = self.build('NAND2x1', [select, when_high], near)
+            second = self.build('NAND2x1', [inverse, when_low], near)
+            return self.build('NAND2x1', [first, second], near)
+        first = self.build('AND2x2', [select, when_high], near)
+        second = self.build('AND2x2', [inverse, when_low], near)
+        return self.build('OR2x2', [first, second], near)
 
     def realise(self, plan, arguments, near):
         if plan[0] == 'input':
@@ -719,6 +749,13 @@ class Patch:
         key = (spare_type, tuple(inputs))
         if key in self.built:
             return self.built[key]
+        # A gate that reads a net of the routed design stands by that net's
+        # driver, so that the net gains a short branch and little load.
+        drivers = [self.positions[self.base.drivers[net][0]] for net in inputs
+                   if net in self.base.drivers and self.base.drivers[net][0] in self.positions]
+        if drivers:
+            near = (sum(place[0] for place in drivers) / len(drivers),
+                    sum(place[1] for place in drivers) / len(drivers))
         instance, x, y = self.take_spare(spare_type, near)
         output_pin, input_pins, _ = SPARE_TYPES[spare_type]
         output = self.new_net()
@@ -866,14 +903,19 @@ class Patch:
             for polarity, effective in ((1, value), (0, ~value & MASK)):
                 if not differ & ~effective:
                     selects.append((bin(effective & care).count('1'), name, polarity, effective))
-        selects.sort()
+        # Selects from the patched netlist, built once and shared
+        for name, value in candidates:
+            for polarity, effective in ((1, value), (0, ~value & MASK)):
+                if not differ & ~effective:
+                    selects.append((bin(effective & care).count('1'), ('patched', name), polarity, effective))
+        selects.sort(key=lambda item: (item[0], isinstance(item[1], tuple)))
         # Data nets for a select made of two nets: the new registers' outputs
         registers = [(net, value) for net, value in candidates
                      if self.patched.drivers.get(net) and is_register(self.patched.netlist.cells[
                          self.patched.drivers[net][0]][0]) and not self.base.netlist.cells.get(
                          self.patched.drivers[net][0])]
         pairs = []
-        for _, name, polarity, effective in selects[:tries]:
+        for _, name, polarity, effective in [item for item in selects if not isinstance(item[1], tuple)][:tries]:
             first = effective & care
             for other, value in self.base_values:
                 for other_polarity, other_effective in ((1, value), (0, ~value & MASK)):
@@ -925,10 +967,11 @@ class Patch:
             polarity = 1
         else:
             name, polarity = select
-        inverse = self.build('INVx1', [name], near)
+            if isinstance(name, tuple):
+                name = self.resolve(name[1], near)
         if polarity:
-            return self.build('AO22x1', [name, data, inverse, net], near)
-        return self.build('AO22x1', [inverse, data, name, net], near)
+            return self.mux(name, data, net, near)
+        return self.mux(name, net, data, near)
 
     def trial_mux_cost(self, net, select, candidate, near):
         saved = (copy.deepcopy(self.spares), list(self.gates), list(self.registers), dict(self.resolved),
@@ -943,16 +986,88 @@ class Patch:
         return cost
 
     def new_register(self, instance, near):
+        # The flop stands by the logic that feeds it, since the path into it
+        # is the stage's own and the path out of it reaches a mux of the
+        # routed design. Its net is known before its data cone, which may
+        # loop back.
         cell, pins = self.patched.netlist.cells[instance]
-        flop, x, y = self.take_spare('DFFHQNx1', near)
         output = self.new_net()
-        self.positions[flop] = (x, y)
-        # The flop's net is known before its data cone, which may loop back.
         self.resolved[self.patched.netlist.resolve(pins['QN'][0])] = output
-        data = self.resolve(pins['D'][0], (x, y))
+        data = self.resolve(pins['D'][0], near)
+        source = self.net_driver_place(data) or near
+        flop, x, y = self.take_spare('DFFHQNx1', source)
+        self.positions[flop] = (x, y)
         clock = self.clock_source(self.patched.netlist.resolve(pins['CLK'][0]))
         self.registers.append((flop, instance, data, output, clock))
         return output
+
+    def net_driver_place(self, net):
+        if net in self.base.drivers:
+            return self.positions.get(self.base.drivers[net][0])
+        for instance, _, _, _, output in self.gates:
+            if output == net:
+                return self.positions.get(instance)
+        for flop, _, _, output, _ in self.registers:
+            if output == net:
+                return self.positions.get(flop)
+        return None
+
+    # -----------------------------------------------------------------------
+    # Repeaters
+    # -----------------------------------------------------------------------
+    # A new net whose load lies more than REACH away from its driver gets
+    # spare buffers along the way, one for each REACH, since a spare gate of
+    # size 1 on a long wire breaks the slew limit (an INVx1 on about 100 um
+    # gave 0.69 ns at SS). Where the buffers run out, two inverters serve.
+    REACH = 60000
+
+    def repeat_long_nets(self, edits):
+        loads = defaultdict(list)
+        for index, (instance, spare_type, connections, output_pin, output) in enumerate(self.gates):
+            for pin, net in connections.items():
+                loads[net].append(('gate', index, pin, self.positions.get(instance)))
+        for index, (flop, register, data, output, clock) in enumerate(self.registers):
+            loads[data].append(('register', index, 'D', self.positions.get(flop)))
+        for index, edit in enumerate(edits):
+            if edit[0] == 'sink':
+                loads[edit[3]].append(('edit', index, None, self.positions.get(edit[1][0])))
+        added = 0
+        for net, sinks in list(loads.items()):
+            if not net.startswith('eco_net_'):
+                continue
+            start = self.net_driver_place(net)
+            if start is None:
+                continue
+            for kind, index, pin, place in sinks:
+                if place is None:
+                    continue
+                distance = abs(place[0] - start[0]) + abs(place[1] - start[1])
+                steps = int(distance // self.REACH)
+                current = net
+                for step in range(1, steps + 1):
+                    fraction = step / (steps + 1)
+                    point = (start[0] + (place[0] - start[0]) * fraction,
+                             start[1] + (place[1] - start[1]) * fraction)
+                    repeater = ['BUFx2'] if self.spares.get('BUFx2') else ['INVx1', 'INVx1']
+                    for spare_type in repeater:
+                        instance, x, y = self.take_spare(spare_type, point)
+                        output = self.new_net()
+                        self.gates.append((instance, spare_type, {'A': current}, 'Y', output))
+                        self.positions[instance] = (x, y)
+                        current = output
+                        added += 1
+                if current == net:
+                    continue
+                if kind == 'gate':
+                    entry = self.gates[index]
+                    entry[2][pin] = current
+                elif kind == 'register':
+                    flop, register, data, output, clock = self.registers[index]
+                    self.registers[index] = (flop, register, current, output, clock)
+                else:
+                    edit = edits[index]
+                    edits[index] = (edit[0], edit[1], edit[2], current)
+        return added
 
     def clock_source(self, net):
         """Clock gate instance (or port) that a patched clock net comes from."""
@@ -1008,6 +1123,8 @@ def main():
     parser.add_argument('--ignore-ports', nargs='*', default=['scan_out*'],
                         help='outputs that the layout adds or rewires')
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--reach', type=float, default=60.0,
+                        help='longest new wire without a repeater, um')
     parser.add_argument('--out', required=True, help='connection edits for the ECO stage')
     parser.add_argument('--report', required=True)
     arguments = parser.parse_args()
@@ -1121,6 +1238,9 @@ def main():
                 new = patch.resolve(target, near)
                 edits.append(('sink', (instance, pin), old, new))
 
+    patch.REACH = arguments.reach * 1000
+    repeaters = patch.repeat_long_nets(edits)
+
     # Tie cells left with no load once their sinks move
     moved_from = defaultdict(int)
     for edit in edits:
@@ -1166,6 +1286,7 @@ def main():
         for instance, spare_type, connections, output_pin, output in patch.gates:
             handle.write('  %-28s %-8s %s -> %s\n' % (instance, spare_type,
                                                      ' '.join('%s=%s' % item for item in connections.items()), output))
+        handle.write('spare buffers and inverters among them, as repeaters on long new nets: %d\n' % repeaters)
         handle.write('spare flops used: %d\n' % len(patch.registers))
         for flop, register, data, output, clock in patch.registers:
             handle.write('  %-28s for %s, clock %s %s\n' % (flop, register, clock[0], clock[1]))
