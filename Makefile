@@ -410,7 +410,7 @@ eco-derive-slice: eco-synth-slice
 eco-derive-top: eco-synth-top
 	python3 scripts/eco_derive.py --base $(TOP_BUILD)/final.v --base-def $(TOP_BUILD)/final.def \
 	  --patched $(ECO_TOP)/synth.v --liberty $(ECO_STD_LIBS) --macro-lef $(TOP_SLICE_LEF) \
-	  --clock clk pclk --out $(ECO_TOP)/edits.tcl --report $(ECO_TOP)/derive.rpt
+	  --clock clk pclk --reach 30 --out $(ECO_TOP)/edits.tcl --report $(ECO_TOP)/derive.rpt
 
 # The change on the routed slice, then its report, extraction and GDS as a
 # variant of the flow

@@ -592,6 +592,8 @@ class Patch:
         self.resolved = {}
         self.built = {}
         self.base_values = []
+        self.same_value = defaultdict(list)
+        self.point_edits = {}
         self.index_base_values()
 
     def index_base_values(self):
@@ -609,7 +611,26 @@ class Patch:
                     continue
             value = model.value(net)
             self.by_value.setdefault(value, net)
+            self.same_value[value].append(net)
             self.base_values.append((net, value))
+
+    # Of the routed design's nets that carry a value, a new gate taps the one
+    # with the strongest driver, since the tap adds a branch of wire to an
+    # island (an INVxp33 went over its capacitance limit so).
+    # A net driven by a size below 1 (xp33, xp5) is tapped through its
+    # complement and a spare inverter where the complement's driver is
+    # stronger.
+    def strength(self, net):
+        driver = self.base.drivers.get(net)
+        if not driver:
+            return 1.0
+        match = re.search(r'x(p?)(\d+)', cell_key(self.base.netlist.cells[driver[0]][0]))
+        if not match:
+            return 1.0
+        return float('0.' + match.group(2)) if match.group(1) else float(match.group(2))
+
+    def strongest(self, value):
+        return max(self.same_value[value], key=lambda net: (self.strength(net), net == self.by_value[value]))
 
     def new_net(self):
         self.new_nets += 1
@@ -645,7 +666,12 @@ class Patch:
         if value == 0 or value == MASK:
             raise SystemExit('patched net %s is constant; not supported' % net)
         if value in self.by_value:
-            self.resolved[net] = self.by_value[value]
+            chosen = self.strongest(value)
+            complement = ~value & MASK
+            if self.strength(chosen) < 1 and complement in self.by_value \
+                    and self.strength(self.strongest(complement)) >= 1:
+                chosen = self.build('INVx1', [self.strongest(complement)], near)
+            self.resolved[net] = chosen
             return self.resolved[net]
         driver = self.patched.drivers.get(net)
         if driver is None:
@@ -666,12 +692,34 @@ class Patch:
         places = [place for place in places if place]
         here = (sum(place[0] for place in places) / len(places),
                 sum(place[1] for place in places) / len(places)) if places else None
-        table = truth_table(lambda values: evaluate(tree, {name: values[index] for index, name in enumerate(names)}),
-                            len(names))
-        result = self.cover(table, arguments, here)
+        if len(names) > 3:
+            # Wider cells (AO32, OA211 and the like) are built from their
+            # function's own and-or tree, two inputs a gate.
+            result = self.map_tree(tree, dict(zip(names, arguments)), here)
+        else:
+            table = truth_table(lambda values: evaluate(tree, {name: values[index]
+                                                               for index, name in enumerate(names)}),
+                                len(names))
+            result = self.cover(table, arguments, here)
         self.resolved[net] = result
         self.by_value[value] = result
         return result
+
+    def map_tree(self, tree, nets, near):
+        kind = tree[0]
+        if kind == 'var':
+            return nets[tree[1]]
+        if kind == 'const':
+            raise SystemExit('a constant in the new logic is not supported')
+        if kind == 'not':
+            inner = tree[1]
+            if inner[0] in ('and', 'or'):
+                gate = 'NAND2x1' if inner[0] == 'and' else 'NOR2x1'
+                return self.build(gate, [self.map_tree(inner[1], nets, near),
+                                         self.map_tree(inner[2], nets, near)], near)
+            return self.build('INVx1', [self.map_tree(inner, nets, near)], near)
+        gate = {'and': 'AND2x2', 'or': 'OR2x2', 'xor': 'XOR2x1'}[kind]
+        return self.build(gate, [self.map_tree(tree[1], nets, near), self.map_tree(tree[2], nets, near)], near)
 
     def cover(self, table, arguments, near):
         """A net with the given truth table over the argument nets."""
@@ -745,10 +793,68 @@ class Patch:
         inputs = [self.realise(child, arguments, near) for child in children]
         return self.build(spare_type, inputs, near)
 
+    # Equivalent forms of each gate from other spare types, for when the
+    # type asked for is used up nearby; an island holds only one or two of
+    # each.
+    ALTERNATIVES = {
+        'AND2x2': (('NAND2x1', 'INVx1'), ('INVx1', 'INVx1', 'NOR2x1')),
+        'OR2x2': (('NOR2x1', 'INVx1'), ('INVx1', 'INVx1', 'NAND2x1')),
+        'NAND2x1': (('AND2x2', 'INVx1'),),
+        'NOR2x1': (('OR2x2', 'INVx1'),),
+        'BUFx2': (('INVx1', 'INVx1'),),
+    }
+
     def build(self, spare_type, inputs, near):
         key = (spare_type, tuple(inputs))
         if key in self.built:
             return self.built[key]
+        place = self.input_place(inputs) or near
+        alternatives = self.ALTERNATIVES.get(spare_type, ())
+        if place is not None and alternatives:
+            own = self.recipe_distance((spare_type,), place)
+            best = min(alternatives, key=lambda recipe: self.recipe_distance(recipe, place))
+            if self.recipe_distance(best, place) + 5000 < own:
+                result = self.build_form(spare_type, best, inputs, near)
+                self.built[key] = result
+                return result
+        return self.build_one(spare_type, inputs, near)
+
+    def input_place(self, inputs):
+        drivers = [self.positions[self.base.drivers[net][0]] for net in inputs
+                   if net in self.base.drivers and self.base.drivers[net][0] in self.positions]
+        if not drivers:
+            return None
+        return (sum(place[0] for place in drivers) / len(drivers), sum(place[1] for place in drivers) / len(drivers))
+
+    def build_form(self, spare_type, recipe, inputs, near):
+        first, second = inputs[0], inputs[-1]
+        if recipe == ('NAND2x1', 'INVx1'):
+            return self.build_one('INVx1', [self.build_one('NAND2x1', inputs, near)], near)
+        if recipe == ('NOR2x1', 'INVx1'):
+            return self.build_one('INVx1', [self.build_one('NOR2x1', inputs, near)], near)
+        if recipe == ('AND2x2', 'INVx1'):
+            return self.build_one('INVx1', [self.build_one('AND2x2', inputs, near)], near)
+        if recipe == ('OR2x2', 'INVx1'):
+            return self.build_one('INVx1', [self.build_one('OR2x2', inputs, near)], near)
+        if recipe == ('INVx1', 'INVx1', 'NOR2x1'):
+            return self.build_one('NOR2x1', [self.build_one('INVx1', [first], near),
+                                             self.build_one('INVx1', [second], near)], near)
+        if recipe == ('INVx1', 'INVx1', 'NAND2x1'):
+            return self.build_one('NAND2x1', [self.build_one('INVx1', [first], near),
+                                              self.build_one('INVx1', [second], near)], near)
+        if recipe == ('INVx1', 'INVx1'):
+            return self.build_one('INVx1', [self.build_one('INVx1', [first], near)], near)
+        raise SystemExit('no form %s for %s' % (recipe, spare_type))
+
+    def build_one(self, spare_type, inputs, near):
+        key = (spare_type, tuple(inputs))
+        if key in self.built:
+            return self.built[key]
+        # The inverse of an inverter's output is its input.
+        if spare_type == 'INVx1':
+            for (other_type, other_inputs), output in self.built.items():
+                if other_type == 'INVx1' and output == inputs[0]:
+                    return other_inputs[0]
         # A gate that reads a net of the routed design stands by that net's
         # driver, so that the net gains a short branch and little load.
         drivers = [self.positions[self.base.drivers[net][0]] for net in inputs
@@ -991,7 +1097,11 @@ class Patch:
         # routed design. Its net is known before its data cone, which may
         # loop back.
         cell, pins = self.patched.netlist.cells[instance]
-        output = self.new_net()
+        # The flop's output net takes the register's name, by which the
+        # equivalence check pairs a renamed register. The name is a plain
+        # bus bit: with escaped brackets the netlist writer gave the driver
+        # and the loads two different names.
+        output = instance.split('$')[0].replace('\\', '')
         self.resolved[self.patched.netlist.resolve(pins['QN'][0])] = output
         data = self.resolve(pins['D'][0], near)
         source = self.net_driver_place(data) or near
@@ -1013,6 +1123,68 @@ class Patch:
         return None
 
     # -----------------------------------------------------------------------
+    # Joint placement
+    # -----------------------------------------------------------------------
+    # Spares are first taken as each gate is built, near its inputs alone.
+    # Once the whole patch is known, each gate and flop is moved in turn to
+    # the free spare of its type nearest to the centre of every pin that it
+    # connects, the routed design's and the other new cells', a few times
+    # over, so that the patch gathers round the points that it changes.
+    def place_jointly(self, edits, rounds=4):
+        cells = [('gate', index) for index in range(len(self.gates))] + \
+                [('register', index) for index in range(len(self.registers))]
+
+        def name_of(cell):
+            kind, index = cell
+            return self.gates[index][0] if kind == 'gate' else self.registers[index][0]
+
+        def nets_of(cell):
+            kind, index = cell
+            if kind == 'gate':
+                instance, spare_type, connections, output_pin, output = self.gates[index]
+                return list(connections.values()) + [output]
+            flop, register, data, output, clock = self.registers[index]
+            return [data, output]
+
+        def pin_places(net, exclude):
+            places = []
+            if net in self.base.drivers and self.base.drivers[net][0] in self.positions:
+                places.append(self.positions[self.base.drivers[net][0]])
+            for instance, _, _ in self.base.loads.get(net, []):
+                if instance in self.positions and len(places) < 8:
+                    places.append(self.positions[instance])
+            for cell in cells:
+                if cell != exclude and net in nets_of(cell):
+                    places.append(self.positions[name_of(cell)])
+            for edit in edits:
+                if edit[0] == 'sink' and edit[3] == net and edit[1][0] in self.positions:
+                    places.append(self.positions[edit[1][0]])
+            return places
+
+        for _ in range(rounds):
+            for cell in cells:
+                places = []
+                for net in nets_of(cell):
+                    places.extend(pin_places(net, cell))
+                if not places:
+                    continue
+                centre = (sum(place[0] for place in places) / len(places),
+                          sum(place[1] for place in places) / len(places))
+                kind, index = cell
+                old = name_of(cell)
+                spare_type = self.gates[index][1] if kind == 'gate' else 'DFFHQNx1'
+                here = self.positions[old]
+                self.spares[spare_type].append((old, here[0], here[1]))
+                instance, x, y = self.take_spare(spare_type, centre)
+                self.positions[instance] = (x, y)
+                if kind == 'gate':
+                    entry = self.gates[index]
+                    self.gates[index] = (instance,) + tuple(entry[1:])
+                else:
+                    entry = self.registers[index]
+                    self.registers[index] = (instance,) + tuple(entry[1:])
+
+    # -----------------------------------------------------------------------
     # Repeaters
     # -----------------------------------------------------------------------
     # A new net whose load lies more than REACH away from its driver gets
@@ -1032,8 +1204,9 @@ class Patch:
             if edit[0] == 'sink':
                 loads[edit[3]].append(('edit', index, None, self.positions.get(edit[1][0])))
         added = 0
+        new_nets = {output for _, _, _, _, output in self.gates} | {output for _, _, _, output, _ in self.registers}
         for net, sinks in list(loads.items()):
-            if not net.startswith('eco_net_'):
+            if net not in new_nets:
                 continue
             start = self.net_driver_place(net)
             if start is None:
@@ -1048,7 +1221,12 @@ class Patch:
                     fraction = step / (steps + 1)
                     point = (start[0] + (place[0] - start[0]) * fraction,
                              start[1] + (place[1] - start[1]) * fraction)
-                    repeater = ['BUFx2'] if self.spares.get('BUFx2') else ['INVx1', 'INVx1']
+                    # A buffer, or else two inverters, near the point; none
+                    # where the nearest lie further off than half a reach.
+                    repeater = min((('BUFx2',), ('INVx1', 'INVx1')),
+                                   key=lambda recipe: self.recipe_distance(recipe, point))
+                    if self.recipe_distance(repeater, point) > self.REACH / 2:
+                        break
                     for spare_type in repeater:
                         instance, x, y = self.take_spare(spare_type, point)
                         output = self.new_net()
@@ -1109,6 +1287,108 @@ def read_macro_pins(paths):
                 pins[name] = (match.group(1).lower() if match else 'input')
             macros[macro] = pins
     return macros
+
+
+def derive(arguments, base, patched, changed, base_points, patched_points, spares, positions, exact):
+    base_netlist = base.netlist
+    patch = Patch(base, patched, spares, positions, arguments.prefix)
+    edits = []
+    rectified = []
+    for key in changed:
+        where = patched_points[key]
+        target = point_net(patched, key, where)
+        if key[0] == 'port':
+            port = key[1]
+            net = base_netlist.resolve(port)
+            driver = base.drivers.get(net)
+            # A port buffer stays; its input takes the change.
+            if driver and cell_key(base_netlist.cells[driver[0]][0]).startswith('BUF'):
+                sink = (driver[0], 'A')
+                old = base_netlist.resolve(base_netlist.cells[driver[0]][1]['A'][0])
+                near = positions.get(driver[0])
+                new = patch.resolve(target, near)
+                edits.append(('sink', sink, old, new))
+            else:
+                near = positions.get(driver[0]) if driver else None
+                new = patch.resolve(target, near)
+                edits.append(('port', port, net, new))
+        else:
+            instance, pin, index = base_points[key]
+            old = point_net(base, key, base_points[key])
+            near = positions.get(instance)
+            rewired, cost = (None, None) if key in exact else patch.rectify((instance, pin), old, target, near)
+            if rewired is not None:
+                rectified.append((key, cost, len(rewired)))
+                for consumer, net, new in rewired:
+                    edits.append(('sink', consumer, net, new))
+            else:
+                new = patch.resolve(target, near)
+                edits.append(('sink', (instance, pin), old, new))
+        patch.point_edits[key] = len(edits)
+
+    patch.place_jointly(edits)
+    patch.REACH = arguments.reach * 1000
+    repeaters = patch.repeat_long_nets(edits)
+    return patch, edits, rectified, repeaters
+
+
+class EditedNetlist:
+    """The routed netlist with a patch's connections made."""
+
+    def __init__(self, netlist, patch, edits):
+        self.ports = netlist.ports
+        self.macros = netlist.macros
+        self.aliases = dict(netlist.aliases)
+        self.cells = dict(netlist.cells)
+        for instance, spare_type, connections, output_pin, output in patch.gates:
+            cell = self.cells[instance][0]
+            self.cells[instance] = (cell, dict({pin: [net] for pin, net in connections.items()},
+                                               **{output_pin: [output]}))
+        for flop, register, data, output, clock in patch.registers:
+            cell, pins = self.cells[flop]
+            self.cells[flop] = (cell, dict(pins, D=[data], QN=[output]))
+        for edit in edits:
+            if edit[0] == 'sink':
+                (instance, pin), old, new = edit[1], edit[2], edit[3]
+                cell, pins = self.cells[instance]
+                self.cells[instance] = (cell, dict(pins, **{pin: [new]}))
+            else:
+                self.aliases[edit[1]] = edit[3]
+
+    def resolve(self, net):
+        seen = 0
+        while net in self.aliases and seen < 100:
+            net = self.aliases[net]
+            seen += 1
+        return net
+
+
+def verify(arguments, library, macros, base_netlist, patched_netlist, patch, edits, changed,
+           base_points, patched_points, seeds=(7, 101, 202, 303)):
+    edited = EditedNetlist(base_netlist, patch, edits)
+    failing = set()
+    saved = SEED[0]
+    for seed in seeds:
+        SEED[0] = seed
+        sources = {}
+        for flop, register, data, output, clock in patch.registers:
+            sources[('register', flop)] = random_word(('register', register))
+        model = Model(edited, library, sources, arguments.clock)
+        reference = Model(patched_netlist, library, sources, arguments.clock)
+        for key in changed:
+            if key[0] == 'port':
+                mine = model.value(edited.resolve(key[1]))
+            else:
+                instance, pin, index = base_points[key]
+                mine = model.value(edited.cells[instance][1][pin][index])
+            if mine != reference.value(point_net(reference, key, patched_points[key])):
+                failing.add(key)
+        for flop, register, data, output, clock in patch.registers:
+            cell, pins = patched_netlist.cells[register]
+            if model.value(data) != reference.value(pins['D'][0]):
+                raise SystemExit('the data of spare flop %s differs from %s' % (flop, register))
+    SEED[0] = saved
+    return failing
 
 
 def main():
@@ -1204,42 +1484,24 @@ def main():
         if not used and instance in positions:
             spares[key].append((instance, positions[instance][0], positions[instance][1]))
 
-    patch = Patch(base, patched, spares, positions, arguments.prefix)
-    edits = []
-    rectified = []
-    for key in changed:
-        where = patched_points[key]
-        target = point_net(patched, key, where)
-        if key[0] == 'port':
-            port = key[1]
-            net = base_netlist.resolve(port)
-            driver = base.drivers.get(net)
-            # A port buffer stays; its input takes the change.
-            if driver and cell_key(base_netlist.cells[driver[0]][0]).startswith('BUF'):
-                sink = (driver[0], 'A')
-                old = base_netlist.resolve(base_netlist.cells[driver[0]][1]['A'][0])
-                near = positions.get(driver[0])
-                new = patch.resolve(target, near)
-                edits.append(('sink', sink, old, new))
-            else:
-                near = positions.get(driver[0]) if driver else None
-                new = patch.resolve(target, near)
-                edits.append(('port', port, net, new))
-        else:
-            instance, pin, index = base_points[key]
-            old = point_net(base, key, base_points[key])
-            near = positions.get(instance)
-            rewired, cost = patch.rectify((instance, pin), old, target, near)
-            if rewired is not None:
-                rectified.append((key, cost, len(rewired)))
-                for consumer, net, new in rewired:
-                    edits.append(('sink', consumer, net, new))
-            else:
-                new = patch.resolve(target, near)
-                edits.append(('sink', (instance, pin), old, new))
-
-    patch.REACH = arguments.reach * 1000
-    repeaters = patch.repeat_long_nets(edits)
+    # The patch is derived, then checked on fresh patterns of other seeds. A
+    # point whose mended pin or chosen net fails there is derived again
+    # from the patched netlist alone, and a point that still fails stops
+    # the derivation.
+    exact = set()
+    for attempt in range(3):
+        patch, edits, rectified, repeaters = derive(arguments, base, patched, changed, base_points,
+                                                    patched_points, copy.deepcopy(spares), dict(positions),
+                                                    exact)
+        failing = verify(arguments, library, macros, base_netlist, patched_netlist, patch, edits,
+                         changed, base_points, patched_points)
+        if not failing:
+            break
+        if failing <= exact:
+            raise SystemExit('the patch differs from the patched netlist at %s' % sorted(failing, key=str)[:4])
+        exact |= failing
+    else:
+        raise SystemExit('the patch still differs from the patched netlist after three attempts')
 
     # Tie cells left with no load once their sinks move
     moved_from = defaultdict(int)
