@@ -640,7 +640,26 @@ driver is faster than the stated one must hold ``ev_valid``, ``ev_data``
 and ``res_ready`` at the pin for at least 20 ps after the mean clock
 arrival at the top's registers, at SS.
 
-11. Runs behind these notes
+11. Release 1.2
+===============
+
+Release 1.2 adds spare-cell islands to both layouts and changes the result
+word in metal alone: a refused insert gives the first cause of its refusal
+in bits 53:52 (interface specification, sections 3 and 4.3). Bits 53:52 of
+every other result, and every other bit of every result, are as in release
+1.1. The slice's pins, their order and its outline are unchanged, and so is
+its abstract LEF, byte for byte. The top's pins are unchanged too.
+
+The slice carries the cause to the spine on bits 1:0 of the source field of
+a refused insert's reply, which repeat the slice's own index in every reply
+to an insert (slice design description, section 7). The slice's Liberty
+views of release 1.2 therefore keep every pin and arc of release 1.1; their
+delays are those of the changed layout. A top built from the slice views
+other than ``umq_top`` must restore the source field's low bits of a
+refused insert from the slice's index, as the spine does, before the
+result leaves.
+
+12. Runs behind these notes
 ===========================
 
 These notes stand as of release 1.1, slice run 35 and top run R43. One

@@ -41,18 +41,18 @@ umq_slice,bench_walk_inserts_s0_cycles,4
 umq_slice,bench_walk_inserts_s7_cycles,4
 umq_slice,bench_walk_removals_s0_cycles,4
 umq_slice,bench_walk_removals_s7_cycles,4
-umq_slice,cell_area_um2,10485.4
+umq_slice,cell_area_um2,10530.9
 umq_slice,core_area_um2,42793.4
 umq_slice,die_area_um2,43693.9
 umq_slice,excepted_endpoints,0
 umq_slice,exceptions,2
-umq_slice,hold_slack_ns,0.013095
+umq_slice,hold_slack_ns,0.013439
 umq_slice,period_ns,0.84
-umq_slice,power_mw,67.9061
-umq_slice,setup_slack_ns,0.009781
+umq_slice,power_mw,68.3154
+umq_slice,setup_slack_ns,0.018901
 umq_slice,synth_cells,64120
 umq_slice,timed_endpoints,60368
-umq_slice,wire_length_um,537242
+umq_slice,wire_length_um,538649
 umq_top,bench_anysource_busy_loser_cycles,15
 umq_top,bench_anysource_loop_cycles,15
 umq_top,bench_events_per_cycle,0.919
@@ -95,16 +95,16 @@ umq_top,bench_walk_inserts_s0_cycles,4
 umq_top,bench_walk_inserts_s7_cycles,4
 umq_top,bench_walk_removals_s0_cycles,4
 umq_top,bench_walk_removals_s7_cycles,4
-umq_top,cell_area_um2,6326.96
+umq_top,cell_area_um2,6246.99
 umq_top,core_area_um2,399308
 umq_top,die_area_um2,403180
 umq_top,excepted_endpoints,2204
 umq_top,exceptions,20
-umq_top,hold_slack_ns,0.01266
+umq_top,hold_slack_ns,0.011083
 umq_top,max_delays_ns,10.84
 umq_top,period_ns,0.84
-umq_top,power_mw,553.31
-umq_top,setup_slack_ns,0.015262
-umq_top,synth_cells,23534
+umq_top,power_mw,556.269
+umq_top,setup_slack_ns,0.021484
+umq_top,synth_cells,23178
 umq_top,timed_endpoints,44234
-umq_top,wire_length_um,797750
+umq_top,wire_length_um,779232

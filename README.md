@@ -84,6 +84,57 @@ normal `make signoff` of that commit rebuilt both levels with the same DEFs
 is at SIGNOFF PASS, and the top is at SIGNOFF OPEN on the same two items,
 with its control draw at 18 of 20.
 
+## Release 1.2 (in progress on main)
+
+Release 1.2 puts spare cells into both layouts and makes the first change
+of function after the freeze as a metal-only ECO on them: a refused
+insert's result gives the first cause of its refusal in bits 53:52
+(interface specification, sections 3 and 4.3). It is not yet declared.
+
+- **Spare cells.** Islands of 15 generic cells and a tie on a regular grid,
+  placed after global placement and fixed (specification, section 13.3):
+  65 islands and 1,040 cells in the slice (1.46% of its placed cells), 31
+  islands and 496 cells along the spine and in the south strip of the top
+  (1.50%). `make check-spares-slice` (in CI) and `make check-spares-final`
+  hold them to the grid, the mix and their ties, and unmoved. The slice
+  flow now also repairs timing on its routed wires, since the islands left
+  walk paths into HDR 13 ps short (slice run 40).
+- **Base.** The normal `make signoff` of commit 6c84b97 on a clean clone
+  built the base, slice run 42 and top run R49, with DEFs identical to
+  slice run 41 and top run R48; `runs/release12.rst` gives its figures
+  against release 1.1. These DEFs are the ECO's start databases.
+- **The change.** `eco/rtl.patch` and `eco/tests.patch` hold the RTL and
+  test changes; make applies them to a copy under `build/eco/src`, and
+  `rtl/` and every locked file stay as in release 1.1. The unpatched bench
+  fails on the changed design exactly where a refused insert's result is
+  checked, since it predicts 0 in bits 53:52: the latency run at case line
+  97, hazards at 199, capacity at 2056, ageing at 1288 and errors_apb at
+  223; the other seven runs pass. The new case (`refusal.txt`, read by the
+  backpressure run) fails on the release 1.1 RTL at case line 13 and
+  passes with the patch.
+- **The ECO.** `make eco-slice eco-top` derives the change from the
+  synthesized patched RTL (`scripts/eco_derive.py`), connects it on the
+  nearest free spares of the routed base, routes only the changed nets and
+  writes the report, parasitics, GDS and views (`flow/eco.tcl`). Each level
+  has its own sign-off configuration (`signoff/umq_slice_eco.toml`,
+  `signoff/umq_top_eco.toml`) with the locked limits, a `[frozen]` table on
+  the base and goals of no cell added, moved or removed. `make signoff` now
+  builds the base, applies the ECO and signs off the ECO'd levels.
+- **Where the ECO stands.** The slice's patch takes 14 spare gates and 2
+  spare flops and reroutes 32 nets; its `[frozen]` table, slack and
+  electrical checks pass, with setup +18.4 ps and hold +13.5 ps. Its
+  equivalence check fails: the two new flops, which stand for the stage-7
+  cause bits, find no partner, so the two `rsp_src` registers that read
+  them stay unproved. The top's patch takes 32 spare gates, reroutes 56
+  nets and frees two tie cells; `[frozen]` and slack pass (setup +14.0 ps),
+  and 9 pins exceed the slew limit (0.45 ns against 0.32 ns). Both stand in
+  `signoff/pending` under the ECO configurations' names. Neither ECO'd
+  level has had a whole sign-off run, nor its own checks, and release 1.2
+  is not declared. `runs/release12.rst` records every attempt.
+
+Release 1.1 stays buildable from its commit: `git checkout 790c2ae` and
+`make signoff` rebuild it with the flow of that commit.
+
 ## Targets and results
 
 Every figure below is of release 1.1's layout, slice run 35 and top run
@@ -132,17 +183,21 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the locked-limit comparison, the reference model's tests, the
-bench, coverage and mutants of `umq_top` under sign-off, the slice flow
-through global placement with its floorplan check, equivalence and early
-sign-off, and the top's early sign-off on its synthesized netlist. It ends
-with a line `N passed, N failed`.
+bench, coverage and mutants of `umq_top` under sign-off, the release 1.2
+patches applied to a copy with the patched model's tests and the patched
+bench on the patched RTL, the slice flow through global placement with its
+floorplan and spare-cell checks, equivalence and early sign-off, and the
+top's early sign-off on its synthesized netlist. It ends with a line `N
+passed, N failed`.
 
 Resources, as measured on the 15-core, 47 GB build machine: `make ci`
 took 29.5 minutes and left 3.5 GB in `build/` (a clean clone of commit
 e519108 with an empty HOME). `make signoff` took 102 minutes for release 1.1
 (slice run 37, top run R44, commit 50b4513) and 117 minutes for commit
 f692e8d (slice run 39, top run R46; 157 minutes at release 1.0, whose mutant
-proofs took the machine's memory to about 45 GB). A disk that fills stops a layout stage part way: one CI run
+proofs took the machine's memory to about 45 GB), and 130 minutes for the
+release 1.2 base at commit 6c84b97 (slice run 42, top run R49), with the
+flow of that commit, before the ECO joined it. A disk that fills stops a layout stage part way: one CI run
 failed so, at the copy of the slice's routed database with 2.2 GB left on
 the disk, and the same commit passed once old build folders were removed.
 
@@ -158,7 +213,9 @@ Other targets:
 | `make cts-top route-top final-top views-top` | top clock trunk and trees, routing with its repair on the routed wires, GDS and views |
 | `make early-top`    | early sign-off of the top on its synthesized netlist       |
 | `make handoff`      | both levels from a clean checkout to GDS, every hand-off view into `build/handoff/` with a manifest, and a read-back of each view |
-| `make signoff`      | both levels from a clean checkout to GDS, `signoff run --record` at each level (with `RELEASE=1`, `signoff run --release`), then every check below |
+| `make signoff`      | both base levels from a clean checkout to GDS, their spare check, the ECO at both levels, `signoff run --record` of each ECO'd level (with `RELEASE=1`, `signoff run --release`), then every check below on the ECO'd design |
+| `make eco-slice eco-views-slice eco-top eco-views-top` | the release 1.2 ECO: patches applied to a copy, the patched RTL synthesized, the change derived and made on the routed base's spare cells, report, extraction, GDS and views |
+| `make check-spares-slice`, `make check-spares-final` | the spare islands of the placed slice (in CI), and of both routed levels against their placement |
 | `make scan-shift-slice`, `make scan-shift-top` | scan shift simulation through every chain |
 | `make four-state`   | four-state reset simulation of the top                     |
 | `make flat-timing`  | flat timing of the top with all eight slice netlists and their SPEF, func and shift, SS and FF |
@@ -204,6 +261,11 @@ with pytest, and rumur for `make model`.
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure and cause.
+
+- Release 1.2 (not declared): the ECO'd slice's equivalence check (the
+  new flops unpaired) and the ECO'd top's slew (9 pins, 0.45 ns), from
+  `signoff run --only` runs; neither ECO'd level has had a whole sign-off
+  run or its own checks, and no release run has been made.
 
 - Mutants at the top (function): 25 of 30 over all modules (bar 26), with
   the control-logic draw passing (18 of 20). The five survivors (4, 10, 22,

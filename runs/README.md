@@ -72,11 +72,19 @@ were routed from one placement and clock tree of the flow of R31.
 | E1 | both | synthesis | -4 slice, +1 top (synthesis estimate) | - | - | - | - | 53,132 slice and 17,622 top own cells (52,715 and 18,006 for RTL 85920c6 in the same session) | RTL 5dec212, early verdict; top against slice run 25's views with the rsp_any pin added by hand; see throughput.rst |
 | slice E1 | umq_slice | detailed placement + repair (`make ci-flow`) | +25.5 | 0 | +13.1 | - | not run | 57,480 placed cells; floorplan check held, netlist proved equal to the RTL | RTL 5dec212, the early verdict's rsp_any pin |
 
+| slice 40 | umq_slice | routed, GDS, sign-off timing | -13.4 (sign-off) | -0.066 | +13.4 FF | 0 | 0 (router) | 71,350 placed with 1,040 spare cells (65 islands) | spare islands; walk paths into HDR's address short (release12.rst) |
+| top R47 | umq_top | routed, GDS | - | - | - | 0 | 0 (router) | 33,167 placed with 496 spare cells (31 islands) | spare islands, on slice run 40's views |
+| slice 41 | umq_slice | routed, GDS, sign-off timing | +18.9 (sign-off) | 0 | +13.4 FF | 0 | 0 (router) | 71,350 placed | f6238ca: repair on the routed wires |
+| top R48 | umq_top | routed, GDS | - | - | - | 0 | 0 (router) | 33,167 placed | on slice run 41's views |
+| slice 42 | umq_slice | routed, GDS, full sign-off (`make signoff`) | +18.9 (sign-off) | 0 | +13.4 FF | 0 | 0 (deck) | 64,120 synth cells, 71,350 placed (1,040 spare), 817 hold buffers, 12.09% SLVT, 60.98% | 6c84b97, release 1.2 base, DEF identical to slice run 41 (md5 af672546); **SIGNOFF PASS** |
+| top R49 | umq_top | routed, GDS, full sign-off (`make signoff`) | +21.5 (sign-off) | 0 | +11.1 FF | 0 | 0 (deck) | 33,167 placed (496 spare), 1,656 hold buffers, 16.80% SLVT | 6c84b97, DEF identical to R48 (md5 6ed07316); SIGNOFF OPEN on mutants (25 of 30) and ir (6.40% / 6.64%, tool rows); 13 of 14 steps pass, power ratio stopped by its own SPEF check on spare outputs (1.62% after b9690b7); 130 min |
+| slice ECO S5 | umq_slice_eco | metal-only ECO on slice run 41, `signoff --only` | +18.4 (sign-off, S3) | 0 | +13.5 FF | - | - | 14 spare gates and 2 spare flops, 32 nets rerouted, no cell added, moved or removed | 68822ee; frozen, slack, electrical PASS (S3); equiv FAIL, the new flops unpaired |
+| top ECO T8 | umq_top_eco | metal-only ECO on top run R48, `signoff --only` | +14.0 (sign-off) | 0 | +11.1 FF | - | - | 32 spare gates, 56 nets rerouted, 2 tie cells freed | frozen and slack PASS; electrical FAIL, 9 slew pins (0.45 ns) |
 
 Records: [slice placement](slice_placement.rst), [top placement](top_placement.rst),
 [slice clock tree and route](slice_route.rst), [top clock tree and route](top_route.rst),
 [top against the bus plan](top_bus_plan.rst),
-[throughput](throughput.rst), [release 1.1](release11.rst), [size](size.rst), [mutants](mutants.rst), [hold buffers](hold_buffers.rst), [top IR drop](top_ir.rst), [make signoff](final_signoff.rst). Sign-off excerpts, written by
+[throughput](throughput.rst), [release 1.1](release11.rst), [release 1.2](release12.rst), [size](size.rst), [mutants](mutants.rst), [hold buffers](hold_buffers.rst), [top IR drop](top_ir.rst), [make signoff](final_signoff.rst). Sign-off excerpts, written by
 `scripts/report_excerpt.py` from each run's report: [slice run 38](signoff_umq_slice.txt)
 and [top run R45](signoff_umq_top.txt), from the release run of commit 790c2ae (release11.rst). `signoff.csv` holds the figures that
-`signoff run --record` wrote in the normal `make signoff` of commit 50b4513.
+`signoff run --record` wrote in the normal `make signoff` of commit 6c84b97 (the release 1.2 base, slice run 42 and top run R49).
