@@ -846,7 +846,13 @@ class Patch:
             return self.build_one('INVx1', [self.build_one('INVx1', [first], near)], near)
         raise SystemExit('no form %s for %s' % (recipe, spare_type))
 
-    def build_one(self, spare_type, inputs, near):
+    def build_one(self, spare_type, inputs, near, tap=False):
+        # A routed net of a driver below size 1 feeds new gates through one
+        # spare buffer beside that driver, so that it gains a single short
+        # branch (two branches to islands 40 um apart broke the slew limit).
+        if not tap:
+            inputs = [self.build_one('BUFx2', [net], near, tap=True)
+                      if net in self.base.drivers and self.strength(net) < 1 else net for net in inputs]
         key = (spare_type, tuple(inputs))
         if key in self.built:
             return self.built[key]
