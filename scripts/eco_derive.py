@@ -351,6 +351,42 @@ class Model:
                     if self.pin_direction(cell, out_pin) == 'output':
                         frontier.extend(netlist.resolve(net) for net in nets)
 
+    def support(self, net):
+        """Registers, ports and macro outputs that a net's value comes from."""
+        net = self.netlist.resolve(net)
+        if not hasattr(self, 'supports'):
+            self.supports = {}
+        if net in self.supports:
+            return self.supports[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.supports:
+                stack.pop()
+                continue
+            driver = self.drivers.get(current)
+            if driver is None:
+                self.supports[current] = frozenset([('port', current)])
+                stack.pop()
+                continue
+            instance, pin, index = driver
+            cell, pins = self.netlist.cells[instance]
+            if is_register(cell) or cell in self.netlist.macros or is_clock_gate(cell):
+                self.supports[current] = frozenset([('cell', instance, pin if cell in self.netlist.macros else '',
+                                                     index if cell in self.netlist.macros else 0)])
+                stack.pop()
+                continue
+            inputs = [self.netlist.resolve(nets[0]) for name, nets in pins.items()
+                      if name != pin and nets and self.pin_direction(cell, name) != 'output']
+            missing = [item for item in inputs if item not in self.supports]
+            if missing:
+                stack.extend(missing)
+                continue
+            self.supports[current] = frozenset().union(*[self.supports[item] for item in inputs]) \
+                if inputs else frozenset()
+            stack.pop()
+        return self.supports[net]
+
     def source_value(self, key):
         if key not in self.sources:
             self.sources[key] = random_word(key)
@@ -629,8 +665,9 @@ class Patch:
             return 1.0
         return float('0.' + match.group(2)) if match.group(1) else float(match.group(2))
 
-    def strongest(self, value):
-        return max(self.same_value[value], key=lambda net: (self.strength(net), net == self.by_value[value]))
+    def strongest(self, value, nets=None):
+        nets = nets if nets is not None else self.same_value[value]
+        return max(nets, key=lambda net: (self.strength(net), net == self.by_value.get(value)))
 
     def new_net(self):
         self.new_nets += 1
@@ -665,12 +702,15 @@ class Patch:
         value = self.patched.value(net)
         if value == 0 or value == MASK:
             raise SystemExit('patched net %s is constant; not supported' % net)
-        if value in self.by_value:
-            chosen = self.strongest(value)
+        matches = [item for item in self.same_value.get(value, [])
+                   if self.base.support(item) == self.patched.support(net)]
+        if matches:
+            chosen = self.strongest(value, matches)
             complement = ~value & MASK
-            if self.strength(chosen) < 1 and complement in self.by_value \
-                    and self.strength(self.strongest(complement)) >= 1:
-                chosen = self.build('INVx1', [self.strongest(complement)], near)
+            opposite = [item for item in self.same_value.get(complement, [])
+                        if self.base.support(item) == self.patched.support(net)]
+            if self.strength(chosen) < 1 and opposite and self.strength(self.strongest(complement, opposite)) >= 1:
+                chosen = self.build('INVx1', [self.strongest(complement, opposite)], near)
             self.resolved[net] = chosen
             return self.resolved[net]
         driver = self.patched.drivers.get(net)
@@ -819,6 +859,19 @@ class Patch:
                 return result
         return self.build_one(spare_type, inputs, near)
 
+    def tap(self, net):
+        complement = ~self.base.value(net) & MASK
+        opposite = [item for item in self.same_value.get(complement, [])
+                    if self.base.support(item) == self.base.support(net)]
+        if opposite and self.strength(self.strongest(complement, opposite)) >= 1:
+            return self.build_one('INVx1', [self.strongest(complement, opposite)], None, tap=True)
+        place = self.positions.get(self.base.drivers[net][0])
+        if place is not None and self.recipe_distance(('INVx1', 'INVx1'), place) + 20000 < \
+                self.recipe_distance(('BUFx2',), place):
+            first = self.build_one('INVx1', [net], place, tap=True)
+            return self.build_one('INVx1', [first], place, tap=True)
+        return self.build_one('BUFx2', [net], place, tap=True)
+
     def input_place(self, inputs):
         drivers = [self.positions[self.base.drivers[net][0]] for net in inputs
                    if net in self.base.drivers and self.base.drivers[net][0] in self.positions]
@@ -851,13 +904,13 @@ class Patch:
         # spare buffer beside that driver, so that it gains a single short
         # branch (two branches to islands 40 um apart broke the slew limit).
         if not tap:
-            inputs = [self.build_one('BUFx2', [net], near, tap=True)
-                      if net in self.base.drivers and self.strength(net) < 1 else net for net in inputs]
+            inputs = [self.tap(net) if net in self.base.drivers and self.strength(net) < 1 else net
+                      for net in inputs]
         key = (spare_type, tuple(inputs))
         if key in self.built:
             return self.built[key]
         # The inverse of an inverter's output is its input.
-        if spare_type == 'INVx1':
+        if spare_type == 'INVx1' and not tap:
             for (other_type, other_inputs), output in self.built.items():
                 if other_type == 'INVx1' and output == inputs[0]:
                     return other_inputs[0]
@@ -905,11 +958,13 @@ class Patch:
                 values[name] = model.value(pins[name][0]) if pins.get(name) else 0
         return evaluate(tree, values)
 
-    def find_base(self, required, care):
-        if care == MASK:
-            return self.by_value.get(required)
+    # A net of the routed design stands for a patched one only when its
+    # values agree and it reads nothing that the patched function does not:
+    # a net that equalled ~enable_held on every pattern but also read a
+    # rare term of the store-full check failed the equivalence proof.
+    def find_base(self, required, care, allowed=None):
         for net, value in self.base_values:
-            if not (value ^ required) & care:
+            if not (value ^ required) & care and (allowed is None or self.base.support(net) <= allowed):
                 return net
         return None
 
@@ -954,6 +1009,7 @@ class Patch:
     def rectify(self, consumer, old_net, target, near, depth_limit=5):
         model = self.base
         wanted = self.patched.value(target)
+        self.allowed = self.patched.support(target) | self.base.support(old_net)
         candidates = [(net, self.patched.value(net)) for net in self.cone(target)]
         frontier = [(consumer, old_net, wanted, MASK, 0)]
         options = []
@@ -961,7 +1017,7 @@ class Patch:
             consumer, net, required, care, depth = frontier.pop(0)
             if bin(care).count('1') < self.MIN_CARE:
                 continue
-            match = self.find_base(required, care)
+            match = self.find_base(required, care, self.allowed)
             if match is not None:
                 return [(consumer, net, match)], 0
             for candidate, value in candidates:
@@ -1012,6 +1068,8 @@ class Patch:
             return
         selects = []
         for name, value in self.base_values:
+            if self.base.support(name) - self.allowed:
+                continue
             for polarity, effective in ((1, value), (0, ~value & MASK)):
                 if not differ & ~effective:
                     selects.append((bin(effective & care).count('1'), name, polarity, effective))
@@ -1030,6 +1088,8 @@ class Patch:
         for _, name, polarity, effective in [item for item in selects if not isinstance(item[1], tuple)][:tries]:
             first = effective & care
             for other, value in self.base_values:
+                if self.base.support(other) - self.allowed:
+                    continue
                 for other_polarity, other_effective in ((1, value), (0, ~value & MASK)):
                     chosen = first & other_effective
                     if differ & ~chosen or bin(chosen).count('1') < self.MIN_CARE:
@@ -1047,11 +1107,11 @@ class Patch:
             chosen = effective & care
             if bin(chosen).count('1') < self.MIN_CARE:
                 continue
-            match = self.find_base(required, chosen)
+            match = self.find_base(required, chosen, self.allowed)
             if match is not None:
                 options.append((consumer, net, ('base', match), (name, polarity)))
                 continue
-            match = self.find_base(~required & MASK, chosen)
+            match = self.find_base(~required & MASK, chosen, self.allowed)
             if match is not None:
                 options.append((consumer, net, ('inverted base', match), (name, polarity)))
             for candidate, value in candidates:
