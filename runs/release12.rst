@@ -150,17 +150,36 @@ T7      no buffer further than half that      slack PASS (+21.5 ps); 6 slew pins
                                               routed nets of INVxp33 drivers tapped twice
 T8      one buffer beside each weak routed    frozen and slack PASS (+14.0 ps, hold +11.1 ps);
         driver (32 gates, 0 flops)            9 slew pins, 0.45 ns, at INVxp33 _29228_
+S6, T10 a routed net stands for a patched     slice: equiv, frozen, electrical PASS, setup
+        one only if it reads the same         -54.3 ps (an inverter pair on a weak tap); top:
+        registers, ports and macro pins       equiv, frozen PASS, setup -18.3 ps, 2 slew pins
+S7, T11 a weak net is tapped by a buffer      slice: equiv, frozen, electrical, slack PASS
+        unless an inverter pair lies 20 um    (+15.4 / +13.4 ps); top unchanged, setup -18.3 ps
+        nearer                                and 2 slew pins at 0.35 ns
 ======= ===================================== ====================================================
 
 The slice's change needs two new registers, the stage-7 copies of the
-cause. Their data functions equal the patched netlist's on every pattern
-of the derivation and of the fresh seeds, and the change at ``rsp_src``
-does too, but sign-off's equivalence check pairs neither flop with its
-register, so the two ``rsp_src`` registers that read them stay unproved
-(``points.txt``: "only in the synthesised netlist:
-u_engine.refuse_cause[0]", "only in the final netlist: spare_2_6_flop_1").
+cause. Through S5 sign-off's equivalence check paired neither spare flop
+with its register. A scratch run with the flops renamed after their
+registers paired them and showed why: their next states differed. The
+derivation had taken ``_033163_``, an AO21 that equals ``~enable_held``
+on every sampled pattern but also reads a rare term of the store-full
+check, for the register's own ``enable_held`` output. Since S6 a routed
+net stands for a patched one only if it reads the same registers, ports
+and macro pins, and the check pairs the flops by function with no
+renaming. The slice's final patch (S7) takes 14 spare gates (one of them
+a buffer on a long net) and 2 spare flops, reroutes 30 nets and passes
+equiv, frozen, electrical and slack (+15.4 ps setup, +13.4 ps hold).
+
 The top's change needs no new register: the result register's bits 53:52
 already stood as flops with their data tied low, and the patch connects
 them to the order queue head's slice index and frees the two tie cells.
+Its final patch (T11) takes 31 spare gates, reroutes 57 nets and passes
+equiv and frozen. Setup misses by 18.3 ps at two endpoints and two pins
+exceed the slew limit (0.35 ns), both on the output bank's new mux, which
+is built from size-1 spare gates on islands 40 um apart.
 
-The ECO'd levels were not signed off whole, and no own check ran on them.
+Each figure above comes from ``signoff run --only`` on the ECO
+configuration. The ECO'd levels were not signed off whole, none of the
+own checks ran on them, and ``make signoff`` in its new form (base, ECO,
+ECO'd sign-off) has not run.

@@ -121,16 +121,14 @@ insert's result gives the first cause of its refusal in bits 53:52
   the base and goals of no cell added, moved or removed. `make signoff` now
   builds the base, applies the ECO and signs off the ECO'd levels.
 - **Where the ECO stands.** The slice's patch takes 14 spare gates and 2
-  spare flops and reroutes 32 nets; its `[frozen]` table, slack and
-  electrical checks pass, with setup +18.4 ps and hold +13.5 ps. Its
-  equivalence check fails: the two new flops, which stand for the stage-7
-  cause bits, find no partner, so the two `rsp_src` registers that read
-  them stay unproved. The top's patch takes 32 spare gates, reroutes 56
-  nets and frees two tie cells; `[frozen]` and slack pass (setup +14.0 ps),
-  and 9 pins exceed the slew limit (0.45 ns against 0.32 ns). Both stand in
-  `signoff/pending` under the ECO configurations' names. Neither ECO'd
-  level has had a whole sign-off run, nor its own checks, and release 1.2
-  is not declared. `runs/release12.rst` records every attempt.
+  spare flops and reroutes 30 nets; its equivalence, `[frozen]`, slack and
+  electrical checks pass (setup +15.4 ps, hold +13.4 ps). The top's patch
+  takes 31 spare gates, reroutes 57 nets and frees two tie cells; its
+  equivalence and `[frozen]` checks pass, setup misses by 18.3 ps at two
+  endpoints and two pins exceed the slew limit (0.35 ns against 0.32 ns),
+  both listed in `signoff/pending`. These come from `signoff run --only`;
+  neither ECO'd level has had a whole sign-off run or its own checks, and
+  release 1.2 is not declared. `runs/release12.rst` records every attempt.
 
 Release 1.1 stays buildable from its commit: `git checkout 790c2ae` and
 `make signoff` rebuild it with the flow of that commit.
@@ -262,10 +260,10 @@ with pytest, and rumur for `make model`.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
-- Release 1.2 (not declared): the ECO'd slice's equivalence check (the
-  new flops unpaired) and the ECO'd top's slew (9 pins, 0.45 ns), from
-  `signoff run --only` runs; neither ECO'd level has had a whole sign-off
-  run or its own checks, and no release run has been made.
+- Release 1.2 (not declared): the ECO'd top's setup (-18.3 ps) and slew
+  (2 pins, 0.35 ns), from `signoff run --only`; neither ECO'd level has
+  had a whole sign-off run or its own checks, and no release run has been
+  made.
 
 - Mutants at the top (function): 25 of 30 over all modules (bar 26), with
   the control-logic draw passing (18 of 20). The five survivors (4, 10, 22,

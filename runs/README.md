@@ -78,8 +78,8 @@ were routed from one placement and clock tree of the flow of R31.
 | top R48 | umq_top | routed, GDS | - | - | - | 0 | 0 (router) | 33,167 placed | on slice run 41's views |
 | slice 42 | umq_slice | routed, GDS, full sign-off (`make signoff`) | +18.9 (sign-off) | 0 | +13.4 FF | 0 | 0 (deck) | 64,120 synth cells, 71,350 placed (1,040 spare), 817 hold buffers, 12.09% SLVT, 60.98% | 6c84b97, release 1.2 base, DEF identical to slice run 41 (md5 af672546); **SIGNOFF PASS** |
 | top R49 | umq_top | routed, GDS, full sign-off (`make signoff`) | +21.5 (sign-off) | 0 | +11.1 FF | 0 | 0 (deck) | 33,167 placed (496 spare), 1,656 hold buffers, 16.80% SLVT | 6c84b97, DEF identical to R48 (md5 6ed07316); SIGNOFF OPEN on mutants (25 of 30) and ir (6.40% / 6.64%, tool rows); 13 of 14 steps pass, power ratio stopped by its own SPEF check on spare outputs (1.62% after b9690b7); 130 min |
-| slice ECO S5 | umq_slice_eco | metal-only ECO on slice run 41, `signoff --only` | +18.4 (sign-off, S3) | 0 | +13.5 FF | - | - | 14 spare gates and 2 spare flops, 32 nets rerouted, no cell added, moved or removed | 68822ee; frozen, slack, electrical PASS (S3); equiv FAIL, the new flops unpaired |
-| top ECO T8 | umq_top_eco | metal-only ECO on top run R48, `signoff --only` | +14.0 (sign-off) | 0 | +11.1 FF | - | - | 32 spare gates, 56 nets rerouted, 2 tie cells freed | frozen and slack PASS; electrical FAIL, 9 slew pins (0.45 ns) |
+| slice ECO S7 | umq_slice_eco | metal-only ECO on slice run 41, `signoff --only` | +15.4 (sign-off) | 0 | +13.4 FF | - | - | 14 spare gates and 2 spare flops, 30 nets rerouted, no cell added, moved or removed | equiv, frozen, slack, electrical PASS |
+| top ECO T11 | umq_top_eco | metal-only ECO on top run R48, `signoff --only` | -18.3 (sign-off) | -0.026 | +11.1 FF | - | - | 31 spare gates, 57 nets rerouted, 2 tie cells freed | equiv and frozen PASS; slack and electrical (2 slew pins, 0.35 ns) FAIL |
 
 Records: [slice placement](slice_placement.rst), [top placement](top_placement.rst),
 [slice clock tree and route](slice_route.rst), [top clock tree and route](top_route.rst),
