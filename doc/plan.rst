@@ -215,7 +215,7 @@ after a read, so read data is used in that cycle and never later.
 --------
 
 A request is sampled at the slice's port register, enters the intake queue
-(eight entries, one per credit) and starts its walk in intake order
+(twelve entries, one per credit) and starts its walk in intake order
 (section 5.1). With the queue empty it reaches the root stage in the next
 cycle. The walk reads the root (flops), then SRC, T1, T2, T3, T4 and
 HDR. Each SRAM's read data selects the next macro's address in the same
@@ -492,13 +492,13 @@ each slice (section 6.6).
 6.3 Credits and order
 ---------------------
 
-A credit is one slot of a slice's south reply queue, eight per slice. It is
+A credit is one slot of a slice's south reply queue, twelve per slice. It is
 taken at issue, one from every slice for an any-source receive, and returned
 when the result stage pops that reply. Spills take credits like any request.
 The order queue holds 64 entries, one for every issued event, spills and
 errors included, with its target and kind. No reply, order, candidate or
 verdict queue can overflow, whatever the pattern of ``res_ready``: the
-credits bound the reply queues and the verdict queue (eight entries, one per
+credits bound the reply queues and the verdict queue (twelve entries, one per
 broadcast outstanding), and the intake's limit of four unreduced
 any-source receives bounds the candidate queues.
 
@@ -606,16 +606,34 @@ sts_count          out  9     headers held
 ================== ==== ===== ================================================
 
 The slice has no back-pressure. The spine issues a request only while it
-holds a credit for the slice's reply, so at most eight requests are
+holds a credit for the slice's reply, so at most twelve requests are
 outstanding at a slice and its intake queue never overflows. Replies leave in
 request order, one per request.
+
+Besides the request fields, the slice relies on these rules of the spine:
+
+* at most one spill is outstanding at a slice, so the next spill comes only
+  after the slice has replied to the previous one,
+* the stamp of an insert or a spill is the arrival count at its issue, so it
+  is never older than the stamp of an earlier insert or spill, except after
+  a count load,
+* a count load takes effect only while no request is outstanding at any
+  slice.
+
+After ``rst`` falls, ``req_wake`` may rise from the second cycle in which
+``rst`` is low. In the first, the slice's own reset register still holds the
+port registers in reset, and a wake would be lost. The spine's first wake
+after a core reset comes in the fifth such cycle at the earliest.
 
 An any-source receive (op 2) is sent to all eight slices. Each replies with
 its oldest matching header as a candidate (kind 2, with its stamp) or with
 kind 3, and holds the candidate. Every slice then gets exactly one
 ``cmt_valid`` for that receive, in request order: commit for the winner,
 cancel for the rest. A slice with no candidate ignores the verdict's value.
-Only a committed candidate is removed.
+Only a committed candidate is removed. A slice's verdict always follows its
+own reply to the receive. The spine raises ``cmt_valid`` no earlier than
+four cycles after the cycle in which that reply has ``rsp_valid`` high, and
+the slice takes a verdict from one cycle after its reply.
 
 A spill (op 4) carries the stamp S of the insert that the spine holds. The
 slice removes its oldest header h only when ``(S - h) mod 2^24`` is 2^23 or
@@ -653,7 +671,7 @@ clock, which holds the slice's gate open.
 The core reset clears the contexts, intake queues, pipeline, verdict queue,
 cached candidate, root, T4 summaries and free lists (which come out full, so
 every live bit is clear). In the spine it clears the input buffer, credits
-(which come out at eight per slice), reply, order, local, candidate and
+(which come out at twelve per slice), reply, order, local, candidate and
 verdict queues, the unreduced count, the verdict sent bits, the previous
 offers and their won bits, station valid bits, result stage, ageing hold,
 arrival count and counters. SRAM contents are kept and
@@ -682,9 +700,9 @@ within 2 us after the release.
 
 The count load crosses by a four-phase handshake and the counter copies by
 a toggle handshake, each side's flops reset by its own domain. After a reset
-of either side alone the next transfer completes. A count load that was
-acknowledged is never replayed, and one still standing after a core reset is
-taken after it.
+of either side alone the next transfer completes. A count load whose
+acknowledgement has reached the APB domain is never replayed, and one still
+standing after a core reset is taken after it.
 
 9. Latency budget
 =================
@@ -765,7 +783,7 @@ Resource                            Use          Capacity
 walk passes                         0.15 / cycle
 write, rewrite and fix passes       0.17 / cycle
 all pipeline passes                 0.32 / cycle 0.5
-credits held, uncontended           2.0          8
+credits held, uncontended           2.0          12
 order queue entries, whole spine    13           64
 =================================== ============ ========
 
@@ -773,7 +791,7 @@ The write passes are counted at their most: 0.056 inserts with a write pass
 and a fix pass each, 0.047 removals (fixed receives that match, and the
 winning any-source candidate) with one rewrite pass, and 0.006 cancels with
 two fix passes. A credit is held from issue (edge 1) to the pop (edge 14),
-about 13 cycles, so each slice holds 0.15 x 13 = 2.0 of its eight.
+about 13 cycles, so each slice holds 0.15 x 13 = 2.0 of its twelve.
 
 10.2 Any-source loop
 --------------------
@@ -824,9 +842,10 @@ For arrivals at 0.045 per cycle that happens to about 57% of them and
 averages 6.2 cycles over all of them, more than the 2.2 allowed. The delay
 costs result cycles only where the result stage has no older work left.
 While the intake is full, results can build up ahead of the result stage for
-about 30 cycles: eight credits at 0.17 requests per cycle cover 47 cycles,
-of which the pipeline itself takes 13, and the order queue (64) covers more.
-That absorbs most of the delay. Waits of any-source walks behind a settling
+about 50 cycles. At one event per cycle the order queue's 64 entries cover
+64 cycles and twelve credits at 0.17 requests per cycle cover 71, so the
+order queue binds, and the pipeline itself takes 13 of those cycles. That
+absorbs most of the delay. Waits of any-source walks behind a settling
 root, and of fixed-source any-tag walks behind their source's lock, add to
 it. This budget has the least margin of all, and the sustained run measures
 it.
