@@ -210,9 +210,12 @@ or refused, and before its refusal is judged.
 
 A load of the arrival count (section 5) can make headers old in this sense,
 and they are spilled ahead of the next insert. The count should only be
-loaded forward of every stored stamp. A load back into the range of stored
-stamps leaves the headers stamped at or after the loaded value in place, and
-their order against later inserts is then free.
+loaded forward, to a value outside the range from the oldest to the youngest
+stamp stored at any time from the write until STATUS bit 0 clears. A load
+back into that range is judged by the same rule, so a slice whose oldest
+header is stamped after the loaded value gives up every header it holds
+ahead of the next insert, while the other slices keep theirs. The order of
+the headers kept against later inserts is then free.
 
 4.5 Order of requests that meet
 -------------------------------
@@ -255,7 +258,10 @@ reordered, whatever the pattern of ``res_ready``.
 With no other traffic, a result is presented at most 20 cycles after its
 event was accepted, any-source receives included. An any-source receive with
 a fixed tag is excluded, since it searches every source that holds headers.
-The block accepts one event per cycle while its queues have room.
+The block accepts one event per cycle while its queues have room. Error
+results wait in a two-entry queue behind the results of earlier events, so
+more than two errors within the latency of a slice's result hold
+``ev_ready`` low (every fifth event an error gives 0.79 events per cycle).
 
 5. APB registers
 ================
@@ -264,39 +270,49 @@ The APB port is APB3, with 32-bit registers at word addresses.
 ``apb_pready`` is high in every cycle outside the APB reset, so accesses
 complete without wait states. An access to an unlisted address, and a write
 to a read-only register, completes with ``apb_pslverr`` high and changes
-nothing. The registers are listed below.
+nothing. An address with ``apb_paddr[1:0]`` not zero is unlisted. The
+registers are listed below.
 
-====== ============= ==== ======= ============================================
-Offset Name          Type Reset   Contents
-====== ============= ==== ======= ============================================
+====== ============= ==== ========== ============================================
+Offset Name          Type Reset      Contents
+====== ============= ==== ========== ============================================
 0x000  ID            RO   0x554D5101 identification
-0x004  SLICE_EN      RW   0xFF    bit k enables slice k
-0x008  COUNT_LOAD    RW   0       bits 23:0: a write loads the arrival count
-0x00C  STATUS        RO   --      bit 0 load pending, bit 1 core in reset
-0x010  ARRIVAL       RO   0       bits 23:0: arrival count
-0x020  EV_INSERT     RO   0       inserts accepted
-0x024  EV_RECEIVE    RO   0       receives accepted
-0x028  EV_CANCEL     RO   0       cancels accepted
-0x02C  EV_RESERVED   RO   0       events with op 3 accepted
-0x030  RES_KIND0     RO   0       results of kind 0 taken at res_*
-...    ...           ...  ...     kind k at 0x030 + 4k
-0x04C  RES_KIND7     RO   0       results of kind 7 taken at res_*
-0x050  OCC0          RO   0       bits 8:0: headers held by slice 0
-...    ...           ...  ...     slice k at 0x050 + 4k
-0x06C  OCC7          RO   0       bits 8:0: headers held by slice 7
-====== ============= ==== ======= ============================================
+0x004  SLICE_EN      RW   0xFF       bit k enables slice k
+0x008  COUNT_LOAD    RW   0          bits 23:0: a write loads the arrival count
+0x00C  STATUS        RO   --         bit 0 load pending, bit 1 core in reset
+0x010  ARRIVAL       RO   0          bits 23:0: arrival count
+0x020  EV_INSERT     RO   0          events with op 0 accepted, errors included
+0x024  EV_RECEIVE    RO   0          receives accepted
+0x028  EV_CANCEL     RO   0          events with op 2 accepted, errors included
+0x02C  EV_RESERVED   RO   0          events with op 3 accepted
+0x030  RES_KIND0     RO   0          results of kind 0 taken at res_*
+...    ...           ...  ...        kind k at 0x030 + 4k
+0x04C  RES_KIND7     RO   0          results of kind 7 taken at res_*
+0x050  OCC0          RO   0          bits 8:0: headers held by slice 0
+...    ...           ...  ...        slice k at 0x050 + 4k
+0x06C  OCC7          RO   0          bits 8:0: headers held by slice 7
+====== ============= ==== ========== ============================================
 
 The counters are 32 bits wide and wrap. They count in the core domain and are
 copied to the APB domain continuously, so a read returns a value at most
-2 us old. ARRIVAL and OCC are copied the same way.
+2 us old. ARRIVAL and OCC are copied the same way. Bits that the table does
+not list read 0. A write ignores bits 31:8 of SLICE_EN and bits 31:24 of
+COUNT_LOAD, and still takes the bits below them.
 
 A disabled slice refuses every insert. It still answers receives and cancels
-and still ages, so it can be drained. A change of SLICE_EN takes effect at
-the core within 2 us.
+and still ages, so it can be drained. A change of SLICE_EN applies to every
+insert accepted 2 us or more after the write, and may already apply to
+inserts accepted before the write completed that are still in flight.
 
 A write to COUNT_LOAD sets STATUS bit 0, and the core loads the written value
-into the arrival count; bit 0 clears once the load has taken effect. The next
-insert accepted after that is stamped with the loaded value.
+into the arrival count. From the cycle in which the request reaches the
+core, the block issues no event to its slices, so ``ev_ready`` falls once
+its two-entry input buffer is full. The load takes effect once the block has
+formed the result of every event issued before then, up to three of which
+may still wait for ``res_ready``. The wait therefore grows with the events in
+flight. Bit 0 clears once the load has taken effect. Events held in the
+input buffer are issued after the load, and the first insert issued is
+stamped with the loaded value.
 
 6. Resets
 =========
@@ -314,14 +330,19 @@ rst_n      Clears every slice (headers, nodes, free lists, walks), the
            of reset; the first event may then be offered in the cycle in
            which ``ev_ready`` rises. The APB registers keep their values. A
            count load that is pending, or written during the reset, takes
-           effect after it. STATUS bit 1 reads 1 while the core is in reset.
+           effect after it. STATUS bit 1 reads 1 from the assertion of
+           ``rst_n`` until ``ev_ready`` may rise. Both changes reach STATUS
+           through a two-stage synchronizer within two ``pclk`` cycles, the
+           assertion after the next ``clk`` edge.
 presetn    Returns SLICE_EN, COUNT_LOAD and the APB copies of the counters to
            their reset values and holds ``apb_pready`` low. Core traffic is
            not disturbed, except that every slice is enabled again once the
            reset value of SLICE_EN reaches the core. A count load that had
-           not taken effect is abandoned. The counters themselves are not
-           cleared, and the APB copies show them again within 2 us after the
-           reset ends.
+           not taken effect is abandoned, except that one already crossing
+           to the core may still take effect up to one ``pclk`` cycle and
+           three ``clk`` cycles (12.5 ns) after the assertion. The counters
+           themselves are not cleared, and the APB copies show them again
+           within 2 us after the reset ends.
 ========== ================================================================
 
 7. Scan
