@@ -427,8 +427,7 @@ loaded in an access cycle with ``apb_pready`` low, and the load takes
 priority over their reset. The synchronized APB reset ends two ``pclk``
 edges after ``presetn`` rises, so a setup phase can fall inside it, and the
 registers that it reads already hold their reset values. A write takes
-effect at the end of the access phase. An address with ``paddr[1:0]`` not
-zero is unlisted.
+effect at the end of the access phase.
 
 6.2 Counters
 ------------
