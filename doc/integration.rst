@@ -640,24 +640,17 @@ driver is faster than the stated one must hold ``ev_valid``, ``ev_data``
 and ``res_ready`` at the pin for at least 20 ps after the mean clock
 arrival at the top's registers, at SS.
 
-11. Release 1.2
+11. Spare cells
 ===============
 
-Release 1.2 adds spare-cell islands to both layouts and changes the result
-word in metal alone: a refused insert gives the first cause of its refusal
-in bits 53:52 (interface specification, sections 3 and 4.3). Bits 53:52 of
-every other result, and every other bit of every result, are as in release
-1.1. The slice's pins, their order and its outline are unchanged, and so is
-its abstract LEF, byte for byte. The top's pins are unchanged too.
-
-The slice carries the cause to the spine on bits 1:0 of the source field of
-a refused insert's reply, which repeat the slice's own index in every reply
-to an insert (slice design description, section 7). The slice's Liberty
-views of release 1.2 therefore keep every pin and arc of release 1.1; their
-delays are those of the changed layout. A top built from the slice views
-other than ``umq_top`` must restore the source field's low bits of a
-refused insert from the slice's index, as the spine does, before the
-result leaves.
+Both levels hold islands of spare cells (specification, section 13.3),
+placed after global placement and fixed, with their inputs tied and their
+outputs open. They add no pin and no arc to either level's views, and take
+no part in the function, the scan chains or the clock trees until an ECO
+connects them. The cause of a refusal in bits 53:52 of a refused insert's
+result (interface specification, sections 3 and 4.3), which release 1.2 was
+to make on them in metal, is deferred, and every result gives 0 in bits
+60:52.
 
 12. Runs behind these notes
 ===========================

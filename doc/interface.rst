@@ -129,8 +129,8 @@ Kind Name         src, handle, info When
 For an any-source receive that finds no match, ``src`` is the event's field,
 as given.
 
-The ``cause`` field belongs to release 1.2. In release 1.1 bits 60:52 of
-every result are 0. Release 1.2 changes only bits 53:52 of a refused insert's
+The ``cause`` field belongs to release 1.2, which is not yet made. The
+present design, as release 1.1, gives 0 in bits 60:52 of every result. Release 1.2 changes only bits 53:52 of a refused insert's
 result, and every other bit of every result is as in release 1.1.
 
 Each slice has 256 header entries. A stored header takes the lowest-numbered

@@ -33,9 +33,6 @@ step model           python3 -m pytest -q model
 step signoff_top     signoff run signoff/umq_top.toml --only lock,design,bench,coverage,mutants
 step signoff_slice   signoff run signoff/umq_slice.toml --only lock,design
 
-# Release 1.2 ECO: the patched RTL and bench, copied and patched by make
-step eco_bench       bash -c "make eco-src && python3 -m pytest -q build/eco/src/model && signoff run signoff/umq_top_eco.toml --only lock,design,bench"
-
 # Slice flow through global placement, equivalence, early sign-off
 step flow_slice      make ci-flow
 step floorplan_slice make check-floorplan

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ===========================================================================
-# signoff.sh  Base layouts, the ECO, then every sign-off check
+# signoff.sh  Every level rebuilt to GDS, then every sign-off check
 # ===========================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -28,34 +28,29 @@ if [ "${RELEASE:-0}" = 1 ]; then
   verdict_args=(--release)
 fi
 
-# Base layout of both levels, slice first, with their spare islands
+# Layout of both levels, slice first, with their spare islands. The slice's
+# sign-off runs alone, since its mutant proofs were stopped for memory
+# beside the top's layout.
 step slice_layout  make final-slice abstract-slice
 step top_layout    make place-top cts-top route-top final-top views-top
 step spares        make check-spares-final
+step signoff_slice signoff run signoff/umq_slice.toml "${verdict_args[@]}"
 
-# Release 1.2 ECO on the routed base: the slice, then the top with the
-# changed slice's views
-step eco_slice     make eco-slice eco-views-slice
-step eco_top       make eco-top eco-views-top
+# Own checks on the routed levels. The top's drop takes the cells' power, and
+# the bus plan the bench's latency, from the top's sign-off report, so those
+# two come after it.
+step scan_slice    make scan-shift-slice
+step scan_top      make scan-shift-top
+step four_state    make four-state
+step flat_timing   make flat-timing
+step vt_share      make vt-share
+step utilization   make slice-utilization
+step power_ratio   make power-ratio
+step mutant_diff   make mutant-diff
 
-# The changed slice's sign-off runs alone, since its mutant proofs were
-# stopped for memory beside a layout.
-step signoff_slice signoff run signoff/umq_slice_eco.toml "${verdict_args[@]}"
-
-# Own checks on the changed levels. The top's drop takes the cells' power,
-# and the bus plan the bench's latency, from the top's sign-off report, so
-# those two come after it.
-step scan_slice    make eco-scan-shift-slice
-step scan_top      make eco-scan-shift-top
-step four_state    make eco-four-state
-step flat_timing   make eco-flat-timing
-step vt_share      make eco-vt-share
-step utilization   make eco-slice-utilization
-step power_ratio   make eco-power-ratio
-
-step signoff_top   signoff run signoff/umq_top_eco.toml "${verdict_args[@]}"
-step ir_top        make eco-ir-top
-step bus_plan      make eco-bus-plan
+step signoff_top   signoff run signoff/umq_top.toml "${verdict_args[@]}"
+step ir_top        make ir-top
+step bus_plan      make bus-plan
 
 passed=$(grep -c '^pass' "$summary")
 failed=$(grep -c '^FAIL' "$summary")

@@ -84,51 +84,32 @@ normal `make signoff` of that commit rebuilt both levels with the same DEFs
 is at SIGNOFF PASS, and the top is at SIGNOFF OPEN on the same two items,
 with its control draw at 18 of 20.
 
-## Release 1.2 (in progress on main)
+## Spare cells and the deferred ECO
 
-Release 1.2 puts spare cells into both layouts and makes the first change
-of function after the freeze as a metal-only ECO on them: a refused
-insert's result gives the first cause of its refusal in bits 53:52
-(interface specification, sections 3 and 4.3). It is not yet declared.
+Both layouts hold islands of 15 generic spare cells and a tie on a regular
+grid, placed after global placement and fixed (specification, section
+13.3): 65 islands and 1,040 cells in the slice, 31 islands and 496 cells
+along the spine and in the south strip of the top, about 1.5% of each
+level's placed cells. `make check-spares-slice` (in CI) and `make
+check-spares-final` hold them to the grid, the mix and their ties, and
+unmoved. The slice flow also repairs timing on its routed wires, since the
+islands left walk paths into HDR 13 ps short (slice run 40).
 
-- **Spare cells.** Islands of 15 generic cells and a tie on a regular grid,
-  placed after global placement and fixed (specification, section 13.3):
-  65 islands and 1,040 cells in the slice (1.46% of its placed cells), 31
-  islands and 496 cells along the spine and in the south strip of the top
-  (1.50%). `make check-spares-slice` (in CI) and `make check-spares-final`
-  hold them to the grid, the mix and their ties, and unmoved. The slice
-  flow now also repairs timing on its routed wires, since the islands left
-  walk paths into HDR 13 ps short (slice run 40).
-- **Base.** The normal `make signoff` of commit 6c84b97 on a clean clone
-  built the base, slice run 42 and top run R49, with DEFs identical to
-  slice run 41 and top run R48; `runs/release12.rst` gives its figures
-  against release 1.1. These DEFs are the ECO's start databases.
-- **The change.** `eco/rtl.patch` and `eco/tests.patch` hold the RTL and
-  test changes; make applies them to a copy under `build/eco/src`, and
-  `rtl/` and every locked file stay as in release 1.1. The unpatched bench
-  fails on the changed design exactly where a refused insert's result is
-  checked, since it predicts 0 in bits 53:52: the latency run at case line
-  97, hazards at 199, capacity at 2056, ageing at 1288 and errors_apb at
-  223; the other seven runs pass. The new case (`refusal.txt`, read by the
-  backpressure run) fails on the release 1.1 RTL at case line 13 and
-  passes with the patch.
-- **The ECO.** `make eco-slice eco-top` derives the change from the
-  synthesized patched RTL (`scripts/eco_derive.py`), connects it on the
-  nearest free spares of the routed base, routes only the changed nets and
-  writes the report, parasitics, GDS and views (`flow/eco.tcl`). Each level
-  has its own sign-off configuration (`signoff/umq_slice_eco.toml`,
-  `signoff/umq_top_eco.toml`) with the locked limits, a `[frozen]` table on
-  the base and goals of no cell added, moved or removed. `make signoff` now
-  builds the base, applies the ECO and signs off the ECO'd levels.
-- **Where the ECO stands.** The slice's patch takes 14 spare gates and 2
-  spare flops and reroutes 30 nets; its equivalence, `[frozen]`, slack and
-  electrical checks pass (setup +15.4 ps, hold +13.4 ps). The top's patch
-  takes 31 spare gates, reroutes 57 nets and frees two tie cells; its
-  equivalence and `[frozen]` checks pass, setup misses by 18.3 ps at two
-  endpoints and two pins exceed the slew limit (0.35 ns against 0.32 ns),
-  both listed in `signoff/pending`. These come from `signoff run --only`;
-  neither ECO'd level has had a whole sign-off run or its own checks, and
-  release 1.2 is not declared. `runs/release12.rst` records every attempt.
+Release 1.2 was to make the first change of function after the freeze, the
+first cause of a refusal in bits 53:52 of a refused insert's result
+(interface specification, sections 3 and 4.3), as a metal-only ECO on
+those spares. It is deferred, and the design on main gives 0 in those bits,
+as release 1.1 does. Its patches and scripts stay in the tree, outside
+`make signoff` and CI: `eco/`, `scripts/eco_derive.py`, `flow/eco.tcl`,
+the `eco-*` targets of the Makefile, `designs/umq_*_eco.json` and
+`signoff/umq_*_eco.toml`. They run at commit affe68b, on that commit's
+base layouts (slice run 42 and top run R49, whose normal `make signoff`
+passed at the slice and was open at the top only on the two items of
+release 1.1). There the ECO'd slice passed equivalence, `[frozen]`, slack
+and electrical, and the ECO'd top passed equivalence and `[frozen]` and
+missed setup by 18.3 ps at two endpoints, in `signoff run --only`;
+`runs/release12.rst` records every attempt. Neither ECO'd level had a whole
+sign-off run.
 
 Release 1.1 stays buildable from its commit: `git checkout 790c2ae` and
 `make signoff` rebuild it with the flow of that commit.
@@ -181,10 +162,9 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the locked-limit comparison, the reference model's tests, the
-bench, coverage and mutants of `umq_top` under sign-off, the release 1.2
-patches applied to a copy with the patched model's tests and the patched
-bench on the patched RTL, the slice flow through global placement with its
-floorplan and spare-cell checks, equivalence and early sign-off, and the
+bench, coverage and mutants of `umq_top` under sign-off, the slice flow
+through global placement with its floorplan and spare-cell checks,
+equivalence and early sign-off, and the
 top's early sign-off on its synthesized netlist. It ends with a line `N
 passed, N failed`.
 
@@ -211,8 +191,8 @@ Other targets:
 | `make cts-top route-top final-top views-top` | top clock trunk and trees, routing with its repair on the routed wires, GDS and views |
 | `make early-top`    | early sign-off of the top on its synthesized netlist       |
 | `make handoff`      | both levels from a clean checkout to GDS, every hand-off view into `build/handoff/` with a manifest, and a read-back of each view |
-| `make signoff`      | both base levels from a clean checkout to GDS, their spare check, the ECO at both levels, `signoff run --record` of each ECO'd level (with `RELEASE=1`, `signoff run --release`), then every check below on the ECO'd design |
-| `make eco-slice eco-views-slice eco-top eco-views-top` | the release 1.2 ECO: patches applied to a copy, the patched RTL synthesized, the change derived and made on the routed base's spare cells, report, extraction, GDS and views |
+| `make signoff`      | both levels from a clean checkout to GDS, their spare check, `signoff run --record` of each level (with `RELEASE=1`, `signoff run --release`), then every check below |
+| `make eco-slice eco-views-slice eco-top eco-views-top` | the deferred release 1.2 ECO, outside `make signoff` and CI; it runs at commit affe68b (see Spare cells and the deferred ECO) |
 | `make check-spares-slice`, `make check-spares-final` | the spare islands of the placed slice (in CI), and of both routed levels against their placement |
 | `make scan-shift-slice`, `make scan-shift-top` | scan shift simulation through every chain |
 | `make four-state`   | four-state reset simulation of the top                     |
@@ -259,11 +239,6 @@ with pytest, and rumur for `make model`.
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure and cause.
-
-- Release 1.2 (not declared): the ECO'd top's setup (-18.3 ps) and slew
-  (2 pins, 0.35 ns), from `signoff run --only`; neither ECO'd level has
-  had a whole sign-off run or its own checks, and no release run has been
-  made.
 
 - Mutants at the top (function): 25 of 30 over all modules (bar 26), with
   the control-logic draw passing (18 of 20). The five survivors (4, 10, 22,
