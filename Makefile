@@ -224,6 +224,33 @@ clean:
 	rm -rf $(SLICE) $(BUILD)/signoff/umq_slice $(BUILD)/signoff/umq_slice.early
 
 # ---------------------------------------------------------------------------
+# Sustained throughput over several draws
+# ---------------------------------------------------------------------------
+# Eight draws of the sustained mix for each warm-up, each measured over two
+# windows of 10,000 events back to back, on the RTL.
+THROUGHPUT         := $(BUILD)/throughput
+THROUGHPUT_SEEDS   := 101 102 103 104 105 106 107 108
+THROUGHPUT_SCHEMES := empty sustained
+THROUGHPUT_DRAWS   := $(foreach scheme,$(THROUGHPUT_SCHEMES),$(addprefix $(scheme)_,$(THROUGHPUT_SEEDS)))
+
+.PHONY: throughput throughput-draws
+throughput:
+	rm -rf $(THROUGHPUT)
+	python3 scripts/throughput_draws.py files --design design.json --kit $(SIM_KIT_MODELS) \
+	  --ram-models $(SIM_RAM_MODELS) --out $(THROUGHPUT)
+	$(foreach scheme,$(THROUGHPUT_SCHEMES),python3 scripts/throughput_draws.py cases \
+	  --scheme $(scheme) --seeds $(THROUGHPUT_SEEDS) --out $(THROUGHPUT)/cases;)
+	$(MAKE) -j 4 throughput-draws
+	python3 scripts/throughput_draws.py table --runs $(THROUGHPUT) --draws $(THROUGHPUT_DRAWS)
+
+throughput-draws: $(foreach draw,$(THROUGHPUT_DRAWS),$(THROUGHPUT)/$(draw)/sim.status)
+
+$(THROUGHPUT)/%/sim.status:
+	mkdir -p $(@D)
+	cp $(THROUGHPUT)/files.f $(@D)/files.f
+	$(call run_draw,$(@D),$(THROUGHPUT)/cases,$*)
+
+# ---------------------------------------------------------------------------
 # Top checks
 # ---------------------------------------------------------------------------
 .PHONY: early-top
