@@ -6,6 +6,9 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=${1:-build/loss}
+test=${2:-sustained}
+cases=${3:-tests/cases}
+window=${4:+"+loss_first=$4 +loss_last=$5"}
 mkdir -p "$out"
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -25,8 +28,9 @@ verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOP
   "$out/cells.sv" tb/models/*.sv $rtl tb/umq_tb.sv tb/perf/umq_loss_monitor.sv > "$out/build.log" 2>&1
 make -s -C "$out/obj" -f Vumq_tb.mk -j 4 OPT_FAST=-O1 >> "$out/build.log" 2>&1
 
-"$out/obj/bench" +verilator+seed+1 +test=sustained +period_ns=0.84 +loss_trace="$out/trace.txt" > "$out/sustained.log"
-grep -E '^LOSS|FIGURE events_per_cycle|BENCH' "$out/sustained.log"
+"$out/obj/bench" +verilator+seed+1 +test="$test" +cases="$cases" $window +period_ns=0.84 \
+  +loss_trace="$out/trace.txt" > "$out/$test.log"
+grep -E '^LOSS|FIGURE|BENCH' "$out/$test.log"
 
 # Pass counts and head waits from the event trace. The replays model the
 # release 1.0 pipeline and are run on that release's trace.

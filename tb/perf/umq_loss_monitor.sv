@@ -169,6 +169,8 @@ module umq_loss_monitor #(
     return CREDITS_FLIGHT;
   endfunction
 
+  int   first_event;
+  int   last_event;
   int   accepted;
   bit   in_window;
   int   window_cycles;
@@ -198,7 +200,12 @@ module umq_loss_monitor #(
   int     offer_wait_count;
   int     offer_wait_max;
 
+  // The window may be moved to another case's events (+loss_first, +loss_last)
   initial begin
+    first_event = FIRST_EVENT;
+    last_event  = LAST_EVENT;
+    void'($value$plusargs("loss_first=%d", first_event));
+    void'($value$plusargs("loss_last=%d", last_event));
     accepted      = 0;
     in_window     = 0;
     window_cycles = 0;
@@ -263,7 +270,7 @@ module umq_loss_monitor #(
     end
     if (u_intake.issue && !u_intake.issue_spill) begin
       accepted++;
-      if (accepted == FIRST_EVENT) begin
+      if (accepted == first_event) begin
         in_window = 1;
         if (trace_file != 0)
           $fwrite(trace_file, "W %0d start\n", trace_cycle);
@@ -296,7 +303,7 @@ module umq_loss_monitor #(
           cause = INTAKE_OTHER;
         charged[cause]++;
       end
-      if (accepted == LAST_EVENT && u_intake.issue && !u_intake.issue_spill) begin
+      if (accepted == last_event && u_intake.issue && !u_intake.issue_spill) begin
         in_window = 0;
         if (trace_file != 0)
           $fwrite(trace_file, "W %0d end\n", trace_cycle);
@@ -308,8 +315,8 @@ module umq_loss_monitor #(
   task automatic report();
     real per_any;
     $display("LOSS window_cycles %0d events %0d lost %0d any_source %0d events_per_cycle %0.3f",
-             window_cycles, LAST_EVENT - FIRST_EVENT + 1, window_lost, any_events,
-             real'(LAST_EVENT - FIRST_EVENT + 1) / real'(window_cycles));
+             window_cycles, last_event - first_event + 1, window_lost, any_events,
+             real'(last_event - first_event + 1) / real'(window_cycles));
     for (int i = 0; i < ALL_CAUSES; i++) begin
       if (charged[i] != 0)
         $display("LOSS %-5s %-50s %6d  %6.2f per any-source",
