@@ -69,7 +69,7 @@
       "+test=ageing +also=ageing_inflight",
       "+test=cancel +also=contexts",
       "+test=resets +also=mutant_cases",
-      "+test=anysource",
+      "+test=anysource +also=anysource_inflight",
       "+test=errors_apb +also=offers",
       "+test=random +also=passes"
     ]

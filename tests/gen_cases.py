@@ -2784,6 +2784,185 @@ def case_mutant_cases():
 RUNS.append(case_mutant_cases)
 
 
+# -----------------------------------------------------------------------------
+# Any-source receives behind an insert in flight
+# -----------------------------------------------------------------------------
+# The anysource run reads this file after its own (+also=anysource_inflight).
+# A, the only header of its slice, is held for the verdict of the receive
+# that took it, and B, a new source of the same slice, is inserted. The next
+# any-source receive is answered with two offers while A's verdict is due,
+# and must offer B although B's walk and write pass are still in flight.
+# A busy slice answers the receive that took A late, behind fixed receives
+# of one key that each wait for the lock of the one before, so that A's
+# verdict comes after the next receive has started.
+
+INFLIGHT_SEQUENCE = [
+    (INSERT,  0x008, 0x0001, 0x000100, 0x0000),
+    (RECEIVE, 0x000, 0x0000, 0x000200, 0x0000),
+    (INSERT,  0x011, 0x0001, 0x000103, 0x0003),
+    (RECEIVE, 0x000, 0x0000, 0x000201, 0x0000),
+    (INSERT,  0x019, 0x0002, 0x000105, 0x0005),
+    (RECEIVE, 0x000, 0x0000, 0x000202, 0x0000),
+]
+
+INFLIGHT_BUSY_TAG = 0x0077
+
+# A is written before the receive that takes it arrives, so that receive
+# walks at once rather than waiting for A's insert.
+INFLIGHT_SETTLE = 20
+
+# B's insert walk issues in cycle I. The next receive can be answered with
+# two offers from I+1, and until I+10 the branch registered for A predates
+# B's write pass.
+INFLIGHT_GAPS = range(15)
+INFLIGHT_PAUSES = range(11)
+INFLIGHT_OFFSETS = (3, 6, 9)
+
+
+def inflight_busy_slice(slice_index):
+    return 3 if slice_index == 7 else 7
+
+
+def inflight_busy_source(slice_index):
+    return (0x3E << 3) | inflight_busy_slice(slice_index)
+
+
+def inflight_busy(case, slice_index, busy):
+    source = inflight_busy_source(slice_index)
+    for _ in range(busy):
+        case.insert(source, INFLIGHT_BUSY_TAG)
+    case.drain()
+    for _ in range(busy):
+        order_expect(case.receive(source, INFLIGHT_BUSY_TAG), MATCHED)
+
+
+def inflight_sequence(case):
+    kinds = []
+    for op, src, tag, handle, length in INFLIGHT_SEQUENCE:
+        flag = int(op == RECEIVE)
+        result = decode_result(case.event(encode_event(op, flag, flag, src, tag, handle, length)))
+        kinds.append((result["kind"], result["src"]))
+    assert kinds == [(STORED, 0x008), (MATCHED, 0x008), (STORED, 0x011), (MATCHED, 0x011),
+                     (STORED, 0x019), (MATCHED, 0x019)]
+    assert (result["handle"], result["info"]) == (0x000105, 0x0005)
+    order_clean(case)
+
+
+def inflight_shape(case, slice_index, position, gap):
+    # The six events with their last two inserts in SLICE_INDEX, the first
+    # in the slice below, and GAP idle cycles before event POSITION
+    keys = [((0x01 << 3) | ((slice_index + 7) % 8), 0x0001), None,
+            ((0x02 << 3) | slice_index, 0x0001), None,
+            ((0x03 << 3) | slice_index, 0x0002), None]
+    handles = []
+    for index, key in enumerate(keys):
+        if index == position and gap:
+            case.gap(gap)
+        if key is None:
+            order_expect(order_any(case), MATCHED, handles[-1])
+        else:
+            handles.append(order_handle(case.insert(*key)))
+    order_clean(case)
+
+
+def inflight_between(case, slice_index, busy, pause, gap_insert, gap_receive, node=0,
+                     younger=None):
+    # B is inserted after the receive that takes A. A header of another
+    # slice, inserted after B, is younger and must not win.
+    inflight_busy(case, slice_index, busy)
+    a = order_handle(case.insert((0x02 << 3) | slice_index, 0x0001))
+    case.gap(INFLIGHT_SETTLE + pause)
+    order_expect(order_any(case), MATCHED, a)
+    if gap_insert:
+        case.gap(gap_insert)
+    b = order_handle(case.insert((node << 6) | (0x04 << 3) | slice_index, 0x0003))
+    if younger is not None:
+        case.insert((0x05 << 3) | younger, 0x0004)
+    if gap_receive:
+        case.gap(gap_receive)
+    order_expect(order_any(case), MATCHED, b)
+    order_clean(case)
+
+
+def inflight_ahead(case, slice_index, busy, pause, gap):
+    # B is inserted ahead of the receive that takes A. That receive holds A
+    # at once only when A is still held from an earlier receive: G, the
+    # oldest header, lies in the busy slice, and A is cancelled only when
+    # G's late reply beats it. The receive that takes A is then answered
+    # with two offers, and the next one starts as soon as A's cancel has
+    # been taken, with B still in flight.
+    g = order_handle(case.insert((0x06 << 3) | inflight_busy_slice(slice_index), 0x0001))
+    a = order_handle(case.insert((0x02 << 3) | slice_index, 0x0001))
+    inflight_busy(case, slice_index, busy)
+    if pause:
+        case.gap(pause)
+    order_expect(order_any(case), MATCHED, g)
+    if gap:
+        case.gap(gap)
+    b = order_handle(case.insert((0x04 << 3) | slice_index, 0x0003))
+    order_expect(order_any(case), MATCHED, a)
+    order_expect(order_any(case), MATCHED, b)
+    order_clean(case)
+
+
+def case_anysource_inflight():
+    case = Case("anysource_inflight", 119)
+    case.gaps(0)
+    case.ready(0)
+    case.drain()
+    case.core_reset(2, 12)
+    case.section("insert and any-source receive, three times in consecutive cycles")
+    inflight_sequence(case)
+
+    case.section("the same with a gap before one event")
+    count = 0
+    for position in range(1, 6):
+        for gap in (1, 3, 6, 9, 12, 15):
+            inflight_shape(case, (count + 1) % 8, position, gap)
+            count += 1
+
+    case.section("the same with results stalled")
+    for slice_index, (low, high) in zip((2, 5, 6), ((4, 1), (12, 3), (40, 5))):
+        case.ready(2, low, high)
+        inflight_shape(case, slice_index, 0, 0)
+        case.ready(0)
+
+    # Every gap before B moves the cycle in which the second receive can
+    # start, relative to B's walk, as does every gap before that receive.
+    case.section("insert after the receive that takes the held header, gap before the insert")
+    for gap in INFLIGHT_GAPS:
+        inflight_between(case, gap % 8, 3, 0, gap, 0, node=9 * (gap % 2))
+    case.section("insert after the receive that takes the held header, gap before the next receive")
+    for gap in INFLIGHT_GAPS:
+        inflight_between(case, (gap + 3) % 8, 3, 0, 4, gap, node=9 * (gap % 2))
+
+    # A pause before the receive that takes A brings A's verdict earlier,
+    # from after B's write pass to before the next receive can start.
+    case.section("verdict of the held header moved across the next receive")
+    count = 0
+    for offset in INFLIGHT_OFFSETS:
+        for pause in INFLIGHT_PAUSES:
+            inflight_between(case, count % 8, 2, pause, offset, 0)
+            count += 1
+
+    case.section("younger header in another slice")
+    for slice_index in range(8):
+        inflight_between(case, slice_index, 3, 0, INFLIGHT_OFFSETS[slice_index % 3], 0,
+                         younger=(slice_index + 1 + slice_index % 3) % 8)
+
+    case.section("insert ahead of the receive that takes the held header")
+    count = 0
+    for busy, pause in ((1, 0), (2, 0), (2, 4), (2, 8), (2, 12)):
+        for gap in range(8, 15):
+            inflight_ahead(case, count % 8, busy, pause, gap)
+            count += 1
+    case.check_counters()
+    return case
+
+
+RUNS.append(case_anysource_inflight)
+
+
 def main():
     global CASES
     if len(sys.argv) > 1:
