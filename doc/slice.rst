@@ -529,9 +529,13 @@ branch       Path of the second-offer walk
              order, as a walk that misses does
 ============ ================================================================
 
-A branch-6 answer counts as a second-offer issue in every respect: it sets
-two_offer and insert_wait, pushes a verdict queue entry in stage 7, and
-counts as having passed stage 7 for 2.6.
+A branch-6 answer needs no context, but it waits while an insert is in
+flight (between its issue and its last pass), because branch was
+registered before that insert's SRC write reached the masked root. The
+write makes the shadow stale, and branch is registered again once the
+masked root has settled. A branch-6 answer counts as a second-offer issue
+in every respect: it sets two_offer and insert_wait, pushes a verdict
+queue entry in stage 7, and counts as having passed stage 7 for 2.6.
 
 The second-offer walk sends no shadow write, so the shadow and the masked
 root stay those of A until A's verdict. In stage 2 the walk is checked as a

@@ -934,11 +934,13 @@ module umq_slice_engine #(
     end
   end
 
+  // Branch 6 was registered before an insert in flight reached the masked
+  // root, so R answers no match from it only once no insert is in flight.
   assign offer_ready = hold_valid & hold_ready & hold_oldest & ~hold_commit & ~verdict_take
                      & ~two_offer & ~offer_decided & ~second_valid & ~promote_due & ~refresh_due
                      & ~offer_pending & ~second_drop
                      & (hold_age >= OFFER_DELAY) & branch_valid & root_shadow_ready & root_settled & ~(retry_wait & retry_locked)
-                     & ((branch == 3'd6) | context_free_any);
+                     & ((branch == 3'd6) ? (insert_count == '0) : context_free_any);
 
   // An insert behind two offers must not take an entry or be refused
   // before A's verdict when that verdict can change the outcome. Only one
