@@ -226,10 +226,11 @@ clean:
 # ---------------------------------------------------------------------------
 # Sustained throughput over several draws
 # ---------------------------------------------------------------------------
-# Eight draws of the sustained mix for each warm-up, each measured over two
-# windows of 10,000 events back to back, on the RTL.
+# Sixteen draws of the sustained mix for each warm-up, each measured over
+# two windows of 10,000 events back to back, on the RTL. The draws after the
+# specification's warm-up (sustained) must hold the target in every window.
 THROUGHPUT         := $(BUILD)/throughput
-THROUGHPUT_SEEDS   := 101 102 103 104 105 106 107 108
+THROUGHPUT_SEEDS   := $(shell seq 101 116)
 THROUGHPUT_SCHEMES := empty sustained
 THROUGHPUT_DRAWS   := $(foreach scheme,$(THROUGHPUT_SCHEMES),$(addprefix $(scheme)_,$(THROUGHPUT_SEEDS)))
 
@@ -241,7 +242,7 @@ throughput:
 	$(foreach scheme,$(THROUGHPUT_SCHEMES),python3 scripts/throughput_draws.py cases \
 	  --scheme $(scheme) --seeds $(THROUGHPUT_SEEDS) --out $(THROUGHPUT)/cases;)
 	$(MAKE) -j 4 throughput-draws
-	python3 scripts/throughput_draws.py table --runs $(THROUGHPUT) --draws $(THROUGHPUT_DRAWS)
+	python3 scripts/throughput_draws.py table --runs $(THROUGHPUT) --draws $(THROUGHPUT_DRAWS) --judge sustained
 
 throughput-draws: $(foreach draw,$(THROUGHPUT_DRAWS),$(THROUGHPUT)/$(draw)/sim.status)
 

@@ -145,8 +145,8 @@ longest path. To these come:
 - two for the inverter after a QN output and a port buffer;
 - the levels of the buffers that the repairs put on a net that reaches
   many loads: four for the 8,700 pins of ``scan_en``, from a tree with a
-  fan-out of about 20, and ten for the spine reset. Since release 1.1 the
-  spine reset reaches 672 gates (the reply and verdict queues have twelve
+  fan-out of about 20, and ten for the spine reset. In release 1.1 the
+  spine reset reached 672 gates (the reply and verdict queues had twelve
   entries), and the design and setup repairs reach them through chains of
   buffers along the spine, not through a balanced tree: the routed top of
   run R39 has up to ten levels of them between the reset's inverter and a

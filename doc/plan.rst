@@ -215,7 +215,7 @@ after a read, so read data is used in that cycle and never later.
 --------
 
 A request is sampled at the slice's port register, enters the intake queue
-(twelve entries, one per credit) and starts its walk in intake order
+(sixteen entries, one per credit) and starts its walk in intake order
 (section 5.1). With the queue empty it reaches the root stage in the next
 cycle. The walk reads the root (flops), then SRC, T1, T2, T3, T4 and
 HDR. Each SRAM's read data selects the next macro's address in the same
@@ -492,13 +492,13 @@ each slice (section 6.6).
 6.3 Credits and order
 ---------------------
 
-A credit is one slot of a slice's south reply queue, twelve per slice. It is
+A credit is one slot of a slice's south reply queue, sixteen per slice. It is
 taken at issue, one from every slice for an any-source receive, and returned
 when the result stage pops that reply. Spills take credits like any request.
 The order queue holds 64 entries, one for every issued event, spills and
 errors included, with its target and kind. No reply, order, candidate or
 verdict queue can overflow, whatever the pattern of ``res_ready``: the
-credits bound the reply queues and the verdict queue (twelve entries, one per
+credits bound the reply queues and the verdict queue (sixteen entries, one per
 broadcast outstanding), and the intake's limit of four unreduced
 any-source receives bounds the candidate queues.
 
@@ -606,7 +606,7 @@ sts_count          out  9     headers held
 ================== ==== ===== ================================================
 
 The slice has no back-pressure. The spine issues a request only while it
-holds a credit for the slice's reply, so at most twelve requests are
+holds a credit for the slice's reply, so at most sixteen requests are
 outstanding at a slice and its intake queue never overflows. Replies leave in
 request order, one per request.
 
@@ -671,7 +671,7 @@ clock, which holds the slice's gate open.
 The core reset clears the contexts, intake queues, pipeline, verdict queue,
 cached candidate, root, T4 summaries and free lists (which come out full, so
 every live bit is clear). In the spine it clears the input buffer, credits
-(which come out at twelve per slice), reply, order, local, candidate and
+(which come out at sixteen per slice), reply, order, local, candidate and
 verdict queues, the unreduced count, the verdict sent bits, the previous
 offers and their won bits, station valid bits, result stage, ageing hold,
 arrival count and counters. SRAM contents are kept and
@@ -763,8 +763,10 @@ The spine issues at most one event per cycle. The sustained run offers an
 event every cycle with ``res_ready`` high: 50% inserts, 40% fixed-source
 receives (three quarters with a fixed tag), 5% any-source any-tag receives
 and 5% cancels, over 256 sources spread evenly and tags 0 to 15, with
-receives aimed at present keys nine times in ten. It must accept at least
-0.9 events per cycle over 10,000 events after warm-up.
+receives aimed at present keys nine times in ten. The warm-up starts from
+an empty block with 600 inserts and then 1,000 events of the mix. The block
+must then accept at least 0.9 events per cycle over the next 10,000 events,
+in every draw of the mix and not only in one generated case.
 
 10.1 Load per slice
 -------------------
@@ -783,7 +785,7 @@ Resource                            Use          Capacity
 walk passes                         0.15 / cycle
 write, rewrite and fix passes       0.17 / cycle
 all pipeline passes                 0.32 / cycle 0.5
-credits held, uncontended           2.0          12
+credits held, uncontended           2.0          16
 order queue entries, whole spine    13           64
 =================================== ============ ========
 
@@ -791,7 +793,7 @@ The write passes are counted at their most: 0.056 inserts with a write pass
 and a fix pass each, 0.047 removals (fixed receives that match, and the
 winning any-source candidate) with one rewrite pass, and 0.006 cancels with
 two fix passes. A credit is held from issue (edge 1) to the pop (edge 14),
-about 13 cycles, so each slice holds 0.15 x 13 = 2.0 of its twelve.
+about 13 cycles, so each slice holds 0.15 x 13 = 2.0 of its sixteen.
 
 10.2 Any-source loop
 --------------------
@@ -843,7 +845,7 @@ averages 6.2 cycles over all of them, more than the 2.2 allowed. The delay
 costs result cycles only where the result stage has no older work left.
 While the intake is full, results can build up ahead of the result stage for
 about 50 cycles. At one event per cycle the order queue's 64 entries cover
-64 cycles and twelve credits at 0.17 requests per cycle cover 71, so the
+64 cycles and sixteen credits at 0.17 requests per cycle cover 94, so the
 order queue binds, and the pipeline itself takes 13 of those cycles. That
 absorbs most of the delay. Waits of any-source walks behind a settling
 root, and of fixed-source any-tag walks behind their source's lock, add to

@@ -17,7 +17,7 @@ in request order, and learns nothing of its own index except through
 1. Organisation
 ===============
 
-Every request enters a twelve-entry intake queue and starts its walk in
+Every request enters a sixteen-entry intake queue and starts its walk in
 request order. A walk is one pass through a fixed pipeline of ten stages:
 one per memory (SRC, T1, T2, T3, T4, HDR and a second HDR cycle) and three
 that finish the stamp chain and file the result. Each stage reads its macro
@@ -37,7 +37,7 @@ Module             Contents
 ================== =========================================================
 umq_slice          port registers, reset register, root clock gate, scan
                    tie-off
-umq_slice_intake   twelve-entry request queue with bypass, held until reply
+umq_slice_intake   sixteen-entry request queue with bypass, held until reply
 umq_slice_engine   issue control, pipeline, macros, T4 summaries, free
                    lists, contexts, pass queue, hold, replies and status
 umq_slice_root     root flops, SRC node and root reductions, commit shadow
@@ -392,7 +392,7 @@ is repeated at 24 timings so that the commit falls inside that lock.
 An any-source receive replies with its candidate (kind 2 and the header's
 stamp) or with kind 3, and keeps its lock until its verdict. Verdicts arrive
 in order, one per any-source request, and are matched to the requests in an
-sixteen-entry verdict queue (one entry for each of the spine's twelve
+sixteen-entry verdict queue (one entry for each of the spine's sixteen
 credits at most); a verdict for the queue's head is taken in the
 cycle it leaves the port register. The head entry is also kept in flops of
 its own, loaded with the entry at the read pointer's next value, so that

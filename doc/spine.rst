@@ -108,8 +108,8 @@ refuse. Error events do not advance it. A load from COUNT_LOAD replaces it
 2.4 Credits and issue
 ---------------------
 
-Each slice has twelve credits, one for each entry of its south reply queue.
-A credit counter per slice starts at 12, is decremented when a request is
+Each slice has sixteen credits, one for each entry of its south reply queue.
+A credit counter per slice starts at 16, is decremented when a request is
 issued to that slice and incremented when the result stage pops that
 slice's reply. An any-source receive takes one credit of every slice. The
 order queue and the local queue are checked the same way. The conditions
@@ -257,9 +257,9 @@ SLICE_EN bit, which is placed beside the slice.
 4. Reply queues
 ===============
 
-Each slice has a twelve-entry reply queue at the south end, written from its
+Each slice has a sixteen-entry reply queue at the south end, written from its
 RSP station and read by the result stage. The queue is a head register
-followed by an eleven-entry body, each entry holding the reply without its
+followed by a fifteen-entry body, each entry holding the reply without its
 stamp (kind, src, handle and len, 55 bits) on its own gated clock. Only the
 reduction reads a reply's stamp, from the candidate queue, so the reply
 queue does not keep it. A reply that reaches an empty queue, or a queue
@@ -353,9 +353,9 @@ not beaten. All 28 comparisons run in parallel from the offer selects,
 which read only registers. When all eight candidate queues are not empty,
 the reduction pops them, pushes the verdict queue, loads the previous
 offers and ``won``, and sends the verdicts (5.3), all in one edge. The
-verdict queue holds twelve entries, because each broadcast that is issued
+verdict queue holds sixteen entries, because each broadcast that is issued
 and not yet taken by the result stage holds one credit of every slice, so
-at most twelve are outstanding whatever the pattern of ``res_ready``.
+at most sixteen are outstanding whatever the pattern of ``res_ready``.
 
 Equal stamps in two slices arise only when a count load lands on a live
 stamp. The spine does not know their arrival order, so the lower slice index
@@ -585,11 +585,12 @@ held for a spill is issued only after the slice's report of the removal has
 reached the spine, so such an insert is outside the uncontended latency.
 
 Two loops pass the spine. The credit loop of a slice takes 6 + L edges from
-issue to the cycle in which the returned credit can be used again, so twelve
-credits carry up to 12 / (6 + L) requests per cycle to one slice (0.86 with
-L = 8). Twelve rather than eight credits let a slice that has fallen behind
-keep taking requests while the result stage waits for its replies in order
-(runs/throughput.rst, release 1.1 budget). The any-source loop spends 5 edges on the spine, from the slice's
+issue to the cycle in which the returned credit can be used again, so
+sixteen credits carry up to 16 / (6 + L) requests per cycle to one slice
+(1.14 with L = 8). The credits are more than that loop needs, so that a
+slice that has fallen behind keeps taking requests while the result stage
+waits for its replies in order (runs/throughput.rst, sections Release 1.1
+budget and Sixteen credits). The any-source loop spends 5 edges on the spine, from the slice's
 reply register to the slice's port register for the verdict: RSP station,
 candidate queue, reduction and CMT south register, CMT station. The
 reduction does not wait for the order queue (5.2). A slice that loses gets its cancel

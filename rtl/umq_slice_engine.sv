@@ -501,7 +501,7 @@ module umq_slice_engine #(
   localparam logic [1:0] SEARCH_DRAIN = 2'd2;
 
   // One entry per any-source request awaiting its verdict, at most one
-  // for each of the spine's twelve credits
+  // for each of the spine's sixteen credits
   logic [15:0]        verdict_candidate;
   logic [15:0]        verdict_decided;
   logic [15:0]        verdict_commit;

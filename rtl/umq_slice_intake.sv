@@ -19,21 +19,21 @@ module umq_slice_intake #(
   output logic             occupied
 );
 
-  localparam int DEPTH = 12;
+  localparam int DEPTH = 16;
 
   logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [3:0]       write_pointer;
   logic [3:0]       issue_pointer;
-  logic [3:0]       held;
-  logic [3:0]       waiting;
+  logic [4:0]       held;
+  logic [4:0]       waiting;
 
   // An entry stays from its arrival until its reply; the spine's credits
-  // keep at most twelve outstanding, so the queue cannot overflow.
-  assign head_valid = (waiting != 4'd0) | push;
-  assign head_data  = (waiting != 4'd0) ? entry[issue_pointer] : push_data;
+  // keep at most sixteen outstanding, so the queue cannot overflow.
+  assign head_valid = (waiting != 5'd0) | push;
+  assign head_data  = (waiting != 5'd0) ? entry[issue_pointer] : push_data;
   assign head_index = issue_pointer;
   assign read_data  = entry[read_index];
-  assign occupied   = (held != 4'd0);
+  assign occupied   = (held != 5'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -52,8 +52,8 @@ module umq_slice_intake #(
       if (advance) begin
         issue_pointer <= (issue_pointer == 4'(DEPTH - 1)) ? 4'd0 : issue_pointer + 4'd1;
       end
-      held    <= held + {3'd0, push} - {3'd0, retire};
-      waiting <= waiting + {3'd0, push} - {3'd0, advance};
+      held    <= held + {4'd0, push} - {4'd0, retire};
+      waiting <= waiting + {4'd0, push} - {4'd0, advance};
     end
   end
 

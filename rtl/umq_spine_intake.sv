@@ -200,7 +200,7 @@ module umq_spine_intake (
   // Issue
   // --------------------------------------------------------------------------
 
-  logic [7:0][3:0] credit;
+  logic [7:0][4:0] credit;
   logic [7:0]      has_credit;
   logic [1:0]      local_credit;
   logic [7:0]      spill_out;
@@ -297,7 +297,7 @@ module umq_spine_intake (
   always_ff @(posedge credit_clk) begin
     for (int k = 0; k < 8; k++) begin
       if (rst) begin
-        credit[k] <= 4'd12;
+        credit[k] <= 5'd16;
       end else if (req_valid_next[k] & ~credit_return[k]) begin
         credit[k] <= credit[k] - 1'b1;
       end else if (~req_valid_next[k] & credit_return[k]) begin

@@ -142,7 +142,7 @@ module umq_spine_verdict (
   // --------------------------------------------------------------------------
 
   // Found and winner of every reduced receive whose result is not yet
-  // built. Credits keep at most eight broadcasts outstanding.
+  // built. Credits keep at most sixteen broadcasts outstanding.
   logic [2:0] winner_index;
   logic       queue_ready;
   logic [11:0] queue_head;
@@ -161,7 +161,7 @@ module umq_spine_verdict (
   assign bypass = verdict_pop & ~queue_ready;
 
   umq_spine_fifo #(
-    .DEPTH (12),
+    .DEPTH (16),
     .WIDTH (12)
   ) u_verdict_queue (
     .clk       (clk),

@@ -239,7 +239,7 @@ module umq_top (
   // from the candidate queue.
   for (genvar k = 0; k < 8; k++) begin : g_reply_queue
     umq_spine_fifo #(
-      .DEPTH (12),
+      .DEPTH (16),
       .WIDTH (55)
     ) u_reply_queue (
       .clk       (clk),

@@ -151,8 +151,19 @@ def command_table(args):
         print(f"{scheme:<10} min {min(rates):.3f} max {max(rates):.3f}, "
               f"{below} of {draws} draws below {TARGET} in a window")
 
+    # Only the specification's warm-up is held to the target; the other
+    # scheme is reported.
+    judged = [(seed, rates) for scheme, seed, rates in rows if scheme == args.judge]
+    if not judged:
+        failures.append(f"no draw of the judged warm-up {args.judge}")
+    for seed, rates in judged:
+        for window, rate in zip(WINDOWS, rates):
+            if rate < TARGET:
+                failures.append(f"{args.judge}_{seed}: {window} {rate:.3f} below {TARGET}")
+
     for text in failures:
         print(f"FAIL  {text}")
+    print("FAIL" if failures else "PASS")
     return 1 if failures else 0
 
 
@@ -178,6 +189,7 @@ def main():
     table = steps.add_parser("table")
     table.add_argument("--runs", required=True)
     table.add_argument("--draws", nargs="+", required=True)
+    table.add_argument("--judge", choices=sorted(SCHEMES), required=True)
 
     args = parser.parse_args()
     if args.step == "cases":
