@@ -32,6 +32,7 @@ step model           python3 -m pytest -q model
 # Function at both levels
 step signoff_top     signoff run signoff/umq_top.toml --only lock,design,bench,coverage,mutants
 step signoff_slice   signoff run signoff/umq_slice.toml --only lock,design
+step throughput      make throughput
 
 # Slice flow through global placement, equivalence, early sign-off
 step flow_slice      make ci-flow

@@ -162,8 +162,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the locked-limit comparison, the reference model's tests, the
-bench, coverage and mutants of `umq_top` under sign-off, the slice flow
-through global placement with its floorplan and spare-cell checks,
+bench, coverage and mutants of `umq_top` under sign-off, the sustained
+mix's draws (`make throughput`), the slice flow through global placement with its floorplan and spare-cell checks,
 equivalence and early sign-off, and the
 top's early sign-off on its synthesized netlist. It ends with a line `N
 passed, N failed`.
@@ -202,6 +202,7 @@ Other targets:
 | `make slice-utilization` | utilization of the routed slice                       |
 | `make ir-top`       | static IR drop of the top, each slice's current spread over its supply pins |
 | `make bus-plan`     | the routed top against the bus plan, and its cycle count against the bench |
+| `make throughput`   | sixteen draws of the sustained mix after each of two warm-ups, two windows of 10,000 events each, on the RTL; fails if a draw after the specification's warm-up falls below 0.9 in a window |
 | `make mutant-diff`  | every output of the top in every cycle of every bench run, with each of the top's surviving mutants against the design |
 | `make model`        | the two Murphi models (outside CI; installs rumur)         |
 
