@@ -173,6 +173,7 @@ export TOP_SDC                = $(SDC_FILE)
 export TOP_SHIFT_SDC          = $(PROJECT_ROOT)/constraints/umq_top_shift.sdc
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
+export SCAN_SLEW_MARGIN       = 20
 
 # Delay of the stated driving cell on an event input at SS, in ps, by which
 # the event inputs' hold is repaired beyond the constraints

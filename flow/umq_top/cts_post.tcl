@@ -34,6 +34,12 @@ unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -from [get_ports {scan_in[*]}]
 unset_path_exceptions -to [get_ports {scan_out[*]}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Held by case analysis, scan_en's nets carry no slew in either mode, so
+# the earlier repairs left buffers of 95 scan enables each at 0.334 ns (top
+# run R50). Its tree is repaired here with scan_en free, with room for the
+# routed wires, which no later repair sees on these nets.
+repair_design -slew_margin $::env(SCAN_SLEW_MARGIN)
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
