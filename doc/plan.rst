@@ -579,7 +579,7 @@ rst                in   1     synchronous reset, active high
 scan_en            in   1     scan shift enable, also the gate's test enable
 scan_in            in   2     scan chain inputs
 scan_out           out  2     scan chain outputs
-req_wake           in   1     a request follows in the next cycle
+req_wake           in   1     a request may follow in the next cycle
 req_valid          in   1     request
 req_op             in   3     0 insert, 1 receive, 2 any-source receive,
                               3 cancel, 4 spill

@@ -233,9 +233,13 @@ len 16 and stamp 24 bits.
 ``req_wake`` of a slice is high in the cycle before its ``req_valid``. The
 spine computes it one stage ahead of the request: the wake south register
 is loaded in the same edge as the input register, from the event that the
-input register will hold (its decode: slice src[2:0], or all eight for an
-any-source receive), and for an insert also from every slice whose A or B
-flag will be set, which covers any spill that the insert can cause. The
+input register will hold: slice src[2:0], or all eight when the event's
+any-source bit is set, and every slice whose A or B flag will be set, which
+covers any spill that an insert can cause. The op is not decoded, so an
+error or a reserved op also wakes slices, because a wake only opens a
+slice's clock gate and a decode would lengthen the path from the event
+port. The event at the port, the one in the skid register and the one held
+are decoded side by side, and ``ev_valid`` only selects between them. The
 wake station registers feed ``req_wake``. A wake is sent in every cycle in
 which such an event waits, issued or not, so a slice can be woken without a
 request following.

@@ -351,36 +351,27 @@ module umq_spine_intake (
     .q       (req_data)
   );
 
-  // Wake, one stage ahead of the request
-  logic [1:0]  view_op;
-  logic        view_any_src;
-  logic        view_flagged;
-  logic        view_insert;
-  logic        view_single;
-  logic        view_broadcast;
-  logic [7:0]  wake_next;
+  // Wake, one stage ahead of the request. A wake only opens a slice's clock
+  // gate a cycle early, so it covers more than the slices that the event
+  // reaches: every slice for a set any-source bit, the target slice for any
+  // other event, and the slices with aged headers for every event, without
+  // a decode of the op on the port's path. The event at the port, the one
+  // in the skid register and the one held are decoded side by side, so that
+  // ev_valid only selects between them at the end of the path.
+  function automatic logic [7:0] wake_of(input logic [71:0] view, input logic [7:0] aged_any);
+    wake_of = (view[69] ? 8'hFF : (8'd1 << view[58:56])) | aged_any;
+  endfunction
 
-  assign view_op        = in_view_next[71:70];
-  assign view_any_src   = in_view_next[69];
-  assign view_flagged   = in_view_next[69] | in_view_next[68];
-  assign view_insert    = (view_op == 2'd0) & ~view_flagged;
-  assign view_broadcast = (view_op == 2'd1) & view_any_src;
-  assign view_single    = view_insert | ((view_op == 2'd1) & ~view_any_src) | ((view_op == 2'd2) & ~view_flagged);
+  logic [7:0] wake_port;
+  logic [7:0] wake_skid;
+  logic [7:0] wake_held;
+  logic [7:0] wake_next;
 
-  always_comb begin
-    wake_next = '0;
-    if (in_valid_next) begin
-      if (view_broadcast) begin
-        wake_next = 8'hFF;
-      end
-      if (view_single) begin
-        wake_next[in_view_next[58:56]] = 1'b1;
-      end
-      if (view_insert) begin
-        wake_next = wake_next | aged_current | aged_following;
-      end
-    end
-  end
+  assign wake_port = wake_of(ev_data, aged_current | aged_following);
+  assign wake_skid = wake_of(skid_data, aged_current | aged_following);
+  assign wake_held = wake_of(in_data, aged_current | aged_following);
+  assign wake_next = in_load ? (skid_valid ? wake_skid : wake_port)
+                             : ((in_valid & ~issue) ? wake_held : '0);
 
   // Valid and wake bits, clocked while an event is offered or held or any bit
   // is set. The enable uses no issue decision, which keeps the order queue and
