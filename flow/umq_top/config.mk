@@ -200,8 +200,10 @@ export BUS_LAYER_SPAN        = 40
 export POST_DETAIL_ROUTE_TCL = $(UMQ_TOP_DIR)/eco.tcl
 # Sign-off reads the event inputs' paths about 11 ps worse than this repair
 # does (top run R34: -4.5 ps against +7.0 ps), since it loads one corner at a
-# time and picks its port reference register for that corner alone.
-export ECO_SETUP_MARGIN      = 15
+# time and picks its port reference register for that corner alone, and a
+# spine path of weak cells on long wires 25 ps worse (top run R56: -9.8 ps
+# against +15.7 ps).
+export ECO_SETUP_MARGIN      = 30
 export ECO_HOLD_MARGIN       = 5
 export ECO_CUT_RESISTANCE    = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
 

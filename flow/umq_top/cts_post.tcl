@@ -19,6 +19,22 @@ report_checks -path_delay min_max -through [get_pins u_slice_*/clk] \
   -format full_clock_expanded -digits 1 > $reports/4_cts_slice_clock.rpt
 
 # ---------------------------------------------------------------------------
+# Event inputs without their driver
+# ---------------------------------------------------------------------------
+# The hand-off's Liberty view leaves out the stated driving cell, which adds
+# about 50 ps at SS to an event input. Their hold is repaired first for an
+# input edge that much earlier, so that the view comes near hold with an
+# ideal input edge as well (integration notes, section 10). Repaired after
+# the setup repair, these buffers took the event registers' setup to
+# -35 ps (top run R54); repaired before it, the setup repair sees them.
+set_input_delay {*}[at_mean_arrival clk] -min -$::env(TOP_EVENT_DRIVER_DELAY) \
+  [get_ports {ev_valid ev_data[*]}]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -setup_margin $::env(ECO_SETUP_MARGIN)
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
 repair_timing_helper
@@ -40,23 +56,6 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 # run R50). Its tree is repaired here with scan_en free, with room for the
 # routed wires, which no later repair sees on these nets.
 repair_design -slew_margin $::env(SCAN_SLEW_MARGIN)
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
-
-# ---------------------------------------------------------------------------
-# Event inputs without their driver
-# ---------------------------------------------------------------------------
-# The hand-off's Liberty view leaves out the stated driving cell, which adds
-# about 50 ps at SS to an event input. Their hold is repaired once more for
-# an input edge that much earlier, so that the view comes near hold with an
-# ideal input edge as well. Repair stops where a path's setup slack would
-# fall under the routed repair's setup margin, since the wires to come take
-# a few picoseconds more from these port paths (integration notes,
-# section 10).
-set_input_delay {*}[at_mean_arrival clk] -min -$::env(TOP_EVENT_DRIVER_DELAY) \
-  [get_ports {ev_valid ev_data[*]}]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -setup_margin $::env(ECO_SETUP_MARGIN)
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 

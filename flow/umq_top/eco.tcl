@@ -36,6 +36,10 @@ set_propagated_clock [all_clocks]
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
+# scan_en is left free in the first round, since under case analysis its nets
+# carry no slew and the repair passed over 7 scan enable pins at 0.375 ns on
+# the routed wires to the mid station (top run R56).
+unset_case_analysis [get_ports scan_en]
 umq_repair_routed $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) \
   $::env(SLEW_MARGIN) $::env(RCX_RULES)
 
