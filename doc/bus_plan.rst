@@ -308,7 +308,7 @@ any-source reply also to the slice's candidate queue beside it. A reply that rea
 straight into its head register, so the bus spends 2 cycles. The far
 station's reply lane sits at the boundary of pairs 1 and 2, so the replies of
 pair 3 run the longest hop of any slice output. Each reply bit reaches the
-head and the eleven entries of its queue, and the reply queues' 5,288
+head and the fifteen entries of its queue, and the reply queues' 7,048
 registers and the candidate queues' 840 fill the south end, so the longest path of the hops into them runs to the
 south end's farthest corner, 130 um beyond its centre. The stations are
 listed below.
@@ -322,10 +322,10 @@ rsp_near      b01   12   328   ``u_station_near.rsp_valid[*]``
                                ``u_station_near.g_reply[*].u_rsp_bank.q[*]``
 rsp_far       b12   12   328   ``u_station_mid.rsp_valid[*]``
                                ``u_station_mid.g_reply[*].u_rsp_bank.q[*]``
-queue_near    south 13   2644  ``g_reply_queue[{0..3}].u_reply_queue.head_valid``
+queue_near    south 13   3524  ``g_reply_queue[{0..3}].u_reply_queue.head_valid``
                                ``g_reply_queue[{0..3}].u_reply_queue.u_head_bank.q[*]``
                                ``g_reply_queue[{0..3}].u_reply_queue.g_entry[*].u_bank.q[*]``
-queue_far     south 13   2644  ``g_reply_queue[{4..7}].u_reply_queue.head_valid``
+queue_far     south 13   3524  ``g_reply_queue[{4..7}].u_reply_queue.head_valid``
                                ``g_reply_queue[{4..7}].u_reply_queue.u_head_bank.q[*]``
                                ``g_reply_queue[{4..7}].u_reply_queue.g_entry[*].u_bank.q[*]``
 cand_near     south 13   420   ``u_verdict.g_candidate_queue[{0..3}].u_candidate_queue.head_valid``
@@ -375,7 +375,7 @@ output  south 15   130   ``u_result.out_valid``
 res_out port  15   65    ``res_valid`` ``res_data[*]``
 res_rdy port  --   1     ``res_ready``
 out_ctl south --   2     ``u_result.out_valid`` ``u_result.skid_valid``
-verdict south --   145   ``u_verdict.u_verdict_queue.head_valid``
+verdict south --   193   ``u_verdict.u_verdict_queue.head_valid``
                          ``u_verdict.u_verdict_queue.u_head_bank.q[*]``
                          ``u_verdict.u_verdict_queue.g_entry[*].u_bank.q[*]``
 ======= ===== ==== ===== ====================

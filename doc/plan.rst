@@ -1151,6 +1151,14 @@ counts. Each structure's count is derived below from its register bits and
 its logic, and the derivations give 62,470 cells per slice and 22,050 for
 the top's own logic, 2.6% and 6.3% below synthesis.
 
+The present RTL gives each slice sixteen credits (section 6.3), with
+intake, reply and verdict queues of sixteen entries. It synthesizes to
+63,256 cells per slice (slice run 44) and 26,652 in the top's own logic
+(top run R57), 3,118 more than release 1.1. The eight reply queues' four
+more entries of 55 bits alone hold 1,760 more register bits. The structures
+derived below are those of release 1.1, and no cell-breakdown run was made
+of the present RTL.
+
 The counts come from the cell-breakdown run of commit 6d7c369, which
 ``make cell-breakdown`` ran on four threads in 50 s for both levels. It is
 the flow's synthesis with the module hierarchy kept and the same libraries,
