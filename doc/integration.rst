@@ -606,39 +606,34 @@ Liberty view alone holds no registers for the mean clock arrival, so its
 ports are timed from the ideal ``clk`` pin and its slack is off by the
 level's insertion delay. It is a summary of the read, not a sign-off figure.
 
-On the views of slice run 35 and top run R43, all 30 reads passed. Under
+On the views of slice run 45 and top run R58, all 30 reads passed. Under
 the constraints that the Liberty views were written from, which name no
-driving cell, the top's netlist reads a worst hold slack of -15.7 ps at SS.
+driving cell, the top's netlist reads a worst hold slack of -22.8 ps at SS.
 A timing session in OpenSTA with the same netlist, SPEF, slice view and
-constraints lists three endpoints below zero, each fed by a core input
-with an ideal edge. They are shown in the table below.
+constraints reads -19.8 ps and lists 35 endpoints below zero, each fed by a
+core input with an ideal edge. They are summarized in the table below.
 
-=========== ============================== =========== ===========
-Input       Register                       R39         R43
-=========== ============================== =========== ===========
-ev_data[56] ``u_intake.u_in_bank.q[56]``   -3.5 ps     0 or above
-ev_data[57] ``u_intake.u_in_bank.q[57]``   0 or above  -14.1 ps
-res_ready   ``u_result.out_valid``         -5.1 ps     -10.9 ps
-res_ready   ``u_result.skid_valid``        -7.4 ps     -9.7 ps
-=========== ============================== =========== ===========
+================ ================================== ========= ===========
+Input            Registers                          Endpoints Worst
+================ ================================== ========= ===========
+``ev_data``      ``u_intake.u_skid_bank.q[*]``      31        -19.8 ps
+``ev_data``      ``u_intake.u_in_bank.q[*]``        3         -1.3 ps
+``ev_data``      ``u_intake.req_wake[7]``           1         -14.8 ps
+================ ================================== ========= ===========
 
 The input's minimum delay is the mean clock arrival at the top's registers,
 and the stated driver (section 2) adds about 50 ps at SS to that path.
-Under the ``func`` constraints, with the driving cell, the same paths hold:
-sign-off's worst hold at SS is +30.5 ps, at ``ev_data[57]`` (top run R43,
-``signoff --only slack,electrical``). The layout repairs the event inputs'
-hold once more for an edge 55 ps ahead of the minimum budget. In top run
-R39 that repair took the worst of them from -36.2 ps (release 1.0) to
--3.5 ps, but it took setup slack from the same paths, and the full
-sign-off of R39 then failed setup by 0.098 ps at ``ev_data[7]``. From R43
-on, the repair keeps the 15 ps of setup margin that the routed repair
-aims at, so it stops earlier: sign-off's setup at SS is +15.3 ps, and the
-views' hold is the figure above. The repair also stops where the same
-gates carry a path that needs its setup slack, as at ``res_ready``, whose
-registers also take paths from the result stage. An integrator whose
-driver is faster than the stated one must hold ``ev_valid``, ``ev_data``
-and ``res_ready`` at the pin for at least 20 ps after the mean clock
-arrival at the top's registers, at SS.
+Under the ``func`` constraints, with the driving cell, the same paths hold
+(sign-off's hold slack, top run R58). The layout repairs the event inputs'
+hold once more for an edge 50 ps ahead of the minimum budget, before its
+setup repair, and stops where a path's setup slack would fall under the
+30 ps that the routed repair aims at. The paths of the event registers
+leave little room between setup and hold, since a port path's launch at the
+mean arrival shares no clock path with its capture and loses about 125 ps
+at SS to the derates on the clock's 900 ps, so that repair stops early on
+most of them. An integrator whose driver is faster than the stated one must
+hold ``ev_valid`` and ``ev_data`` at the pin for at least 25 ps after the
+mean clock arrival at the top's registers, at SS.
 
 11. Spare cells
 ===============
@@ -654,6 +649,14 @@ to make on them in metal, is deferred, and every result gives 0 in bits
 
 12. Runs behind these notes
 ===========================
+
+The present design has sixteen credits per slice and the branch-6 wait of
+the slice design description (section 5.7), and the normal ``make signoff``
+of commit 6881f98 laid out both levels again (slice run 45, top run R58).
+Its hand-off views were collected and read back by ``make handoff-collect
+handoff-readback``, which gives section 10's read-back. The ports, die and
+supply pins are those of release 1.1. The other figures of
+these notes were not taken again, and stand as of release 1.1, as below.
 
 These notes stand as of release 1.1, slice run 35 and top run R43. One
 ``make signoff RELEASE=1`` on a fresh clone of commit 790c2ae with an empty

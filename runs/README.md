@@ -80,11 +80,21 @@ were routed from one placement and clock tree of the flow of R31.
 | top R49 | umq_top | routed, GDS, full sign-off (`make signoff`) | +21.5 (sign-off) | 0 | +11.1 FF | 0 | 0 (deck) | 33,167 placed (496 spare), 1,656 hold buffers, 16.80% SLVT | 6c84b97, DEF identical to R48 (md5 6ed07316); SIGNOFF OPEN on mutants (25 of 30) and ir (6.40% / 6.64%, tool rows); 13 of 14 steps pass, power ratio stopped by its own SPEF check on spare outputs (1.62% after b9690b7); 130 min |
 | slice ECO S7 | umq_slice_eco | metal-only ECO on slice run 41, `signoff --only` | +15.4 (sign-off) | 0 | +13.4 FF | - | - | 14 spare gates and 2 spare flops, 30 nets rerouted, no cell added, moved or removed | equiv, frozen, slack, electrical PASS |
 | top ECO T11 | umq_top_eco | metal-only ECO on top run R48, `signoff --only` | -18.3 (sign-off) | -0.026 | +11.1 FF | - | - | 31 spare gates, 57 nets rerouted, 2 tie cells freed | equiv and frozen PASS; slack and electrical (2 slew pins, 0.35 ns) FAIL |
+| slice 43 | umq_slice | routed, GDS | +14.0 (flow) | 0 | +9.0 | 0 | 0 (router) | twelve credits | d44a4d5 content: branch-6 wait (runs/sixteen_credits.rst) |
+| slice 44 | umq_slice | routed, GDS, sign-off slack, electrical, clocks | +16.4 (flow) | 0 | +14.3 | 0 | 0 (router) | 63,256 synth cells | d3a0cc9, sixteen credits; slack, electrical, clocks PASS |
+| top R50 | umq_top | routed, GDS, sign-off slack, electrical | -39 (sign-off) | -0.279 | +5.0 | 0 | 0 (router) | - | d3a0cc9 on slice run 44; ev_valid to req_wake[0]; 96 scan enable pins at 0.334 ns |
+| top R51 | umq_top | routing stopped | - | - | - | - | - | - | scan_en repaired with scan_en free; superseded |
+| top R52 | umq_top | routed, GDS, sign-off slack, electrical | -20.9 (sign-off) | -0.060 | +12.0 | 0 | 0 (router) | - | wake decoded from loaded and held events; electrical PASS |
+| top R53 | umq_top | tree stage | -51.0 (tree stage) | -4.5 | - | - | - | - | wake decoded from port, skid and held events; input registers behind hold buffers |
+| top R54 | umq_top | tree stage | -38.9 (tree stage) | -2.4 | +2.2 | - | - | - | R53's placement, clock cells kept from repair (trial, not kept) |
+| top R55 | umq_top | tree stage used | +8.4 (tree stage) | 0 | +15.0 | - | - | - | wake without the op, event inputs' hold repair first; routing overlapped R54's, not used |
+| top R56 | umq_top | routed, GDS, sign-off slack, electrical | -9.8 (sign-off) | -0.010 | +10.1 | 0 | 0 (router) | - | R55 alone; spine path of weak cells; 7 scan enable pins at 0.375 ns |
+| top R57 | umq_top | routed, GDS, sign-off slack, electrical | +11.6 (sign-off) | 0 | +10.7 | 0 | 0 (router) | 26,652 synth cells | 77b0ac1: scan_en free in the routed repair, setup margin 30 ps; slack and electrical PASS |
 
 Records: [slice placement](slice_placement.rst), [top placement](top_placement.rst),
 [slice clock tree and route](slice_route.rst), [top clock tree and route](top_route.rst),
 [top against the bus plan](top_bus_plan.rst),
-[throughput](throughput.rst), [release 1.1](release11.rst), [release 1.2](release12.rst), [size](size.rst), [mutants](mutants.rst), [hold buffers](hold_buffers.rst), [top IR drop](top_ir.rst), [make signoff](final_signoff.rst). Sign-off excerpts, written by
+[throughput](throughput.rst), [branch-6 wait and sixteen credits](sixteen_credits.rst), [release 1.1](release11.rst), [release 1.2](release12.rst), [size](size.rst), [mutants](mutants.rst), [hold buffers](hold_buffers.rst), [top IR drop](top_ir.rst), [make signoff](final_signoff.rst). Sign-off excerpts, written by
 `scripts/report_excerpt.py` from each run's report: [slice run 38](signoff_umq_slice.txt)
 and [top run R45](signoff_umq_top.txt), from the release run of commit 790c2ae (release11.rst). `signoff.csv` holds the figures that
 `signoff run --record` wrote in the normal `make signoff` of commit 6c84b97 (the release 1.2 base, slice run 42 and top run R49).
