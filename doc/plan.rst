@@ -1153,8 +1153,8 @@ the top's own logic, 2.6% and 6.3% below synthesis.
 
 The present RTL gives each slice sixteen credits (section 6.3), with
 intake, reply and verdict queues of sixteen entries. It synthesizes to
-63,256 cells per slice (slice run 44) and 26,652 in the top's own logic
-(top run R57), 3,118 more than release 1.1. The eight reply queues' four
+63,246 cells per slice and 26,776 in the top's own logic (sign-off of slice
+run 45 and top run R58), 3,242 more than release 1.1 at the top. The eight reply queues' four
 more entries of 55 bits alone hold 1,760 more register bits. The structures
 derived below are those of release 1.1, and no cell-breakdown run was made
 of the present RTL.

@@ -84,3 +84,42 @@ arrival (the tree already placed them there, 894.9 ps against a target of
 900.5 ps), and keeping every clock cell from repair (R54 changed nothing
 that its cause needed, since the south tap's inverter pair came from the
 tree step).
+
+Sign-off
+========
+
+The normal ``make signoff`` of commit 6881f98 on a clean clone took 130
+minutes and passed all 15 of its steps. It built slice run 45 and top run
+R58 with DEFs identical to slice run 44 (md5 8b447303) and top run R57
+(md5 3992c6dc). The slice reads ``SIGNOFF PASS umq_slice: 28 passed``, the
+top ``SIGNOFF OPEN umq_top (not signed off): 27 passed; open: mutants, ir``,
+the two items of release 1.1 with their causes. The excerpts are
+``signoff_slice45.txt`` and ``signoff_top58.txt``. The figures are listed
+below against the release 1.2 base (slice run 42, top run R49).
+
+================================= ================= =================
+Figure                            Base (42, R49)    Slice 45, top R58
+================================= ================= =================
+slice setup / hold (sign-off)     +18.9 / +13.4 ps  +24.6 / +13.6 ps
+top setup / hold (sign-off)       +21.5 / +11.1 ps  +11.6 / +10.7 ps
+flat timing setup / hold          +15.2 / +11.0 ps  +15.8 / +12.4 ps
+flat timing ports setup / hold    +24.0 / +11.0 ps  +34.5 / +12.7 ps
+slice cells, synthesis / placed   64,120 / 71,350   63,246 / 70,902
+top's cells, synthesis / placed   23,534 / 33,167   26,776 / 37,590
+hold buffers, slice / top         817 / 1,656       608 / 1,457
+SLVT, slice / top                 12.09% / 16.80%   13.95% / 18.30%
+slice utilization                 60.98%            61.36%
+power ratio (top power at TT)     1.62% (556.3 mW)  1.72% (559.6 mW)
+slice IR (sign-off)               0.26%             0.25%
+top IR, own check, VDD / VSS      1.22% / 1.25%     1.41% / 1.42%
+top IR, sign-off (tool rows)      6.40% / 6.64%     6.42% / 6.66%
+mutants, top all / control        25 / 18 of 30/20  25 / 18 of 30/20
+bus plan                          447 of 447        447 of 447
+sustained case                    0.919             0.951
+================================= ================= =================
+
+The top's own IR drop rose by about 0.2 points with the reply queues' 1,760
+more flops, and stays under its limit of 1.5%. ``make handoff-collect
+handoff-readback`` on the views of these runs passed 30 of 30 reads; the
+views' hold with an ideal input edge is in the integration notes, section
+10.

@@ -111,36 +111,69 @@ missed setup by 18.3 ps at two endpoints, in `signoff run --only`;
 `runs/release12.rst` records every attempt. Neither ECO'd level had a whole
 sign-off run.
 
+## Branch-6 wait and sixteen credits
+
+Main has changed the function of both levels twice since release 1.1, with
+no change at the ports or in the result word.
+
+- An any-source any-tag receive answered with two offers no longer resolves
+  to no match while an insert of the held header's slice is in flight. The
+  slice's branch-6 answer (no header besides the held one) waits for such an
+  insert, as the walk from an empty root does (slice design description,
+  section 5.7). The case file `anysource_inflight.txt`, read by the
+  anysource run, fails on the RTL before the change at its line 15 and
+  passes with it.
+- Each slice has sixteen credits, with sixteen-entry intake, reply and
+  verdict queues (specification, section 6.3). With twelve, eight of
+  sixteen draws of the sustained mix fell below 0.9 events per cycle after
+  the specification's warm-up; with sixteen, none does
+  (`runs/throughput.rst`, section Sixteen credits).
+- For the event port's timing, the intake decodes the wake from the port,
+  skid and held events side by side and no longer narrows it by the op, so
+  a wake can also reach slices that get no request (spine design
+  description, section 3.2).
+
+Both levels were laid out again (slice run 44, top runs R50 to R57,
+`runs/sixteen_credits.rst`). The top's flow now repairs scan_en's buffer
+tree with scan_en free, repairs the event inputs' hold for the views ahead
+of the setup repair, and keeps 30 ps of setup in its routed repair. The
+normal `make signoff` of commit 6881f98 on a clean clone (130 minutes)
+built slice run 45 and top run R58, with DEFs identical to slice run 44 and
+top run R57. All 15 of its steps passed. The slice is at SIGNOFF PASS (28
+checks), and the top is at SIGNOFF OPEN on mutants and ir only, the two
+items of release 1.1, with the same causes (27 checks pass, DRC, LVS and
+slack in every mode and corner among them). Its figures are in the table
+below, and the hand-off views of those runs read back 30 of 30.
+
 Release 1.1 stays buildable from its commit: `git checkout 790c2ae` and
 `make signoff` rebuild it with the flow of that commit.
 
 ## Targets and results
 
-Every figure below is of release 1.1's layout, slice run 35 and top run
-R43, which the normal `make signoff` of commit 50b4513 built again with
-identical DEFs as slice run 37 and top run R44
-([runs/release11.rst](runs/release11.rst)); a row names the check that
-gave it. Release 1.0's figures are in
-[runs/final_signoff.rst](runs/final_signoff.rst).
+Every figure below is of slice run 45 and top run R58, from the normal
+`make signoff` of commit 6881f98 ([runs/sixteen_credits.rst](runs/sixteen_credits.rst)),
+unless its row names another run; a row names the check that gave it.
+Release 1.1's figures are in [runs/release11.rst](runs/release11.rst) and
+release 1.0's in [runs/final_signoff.rst](runs/final_signoff.rst).
 Runs are recorded in [runs/](runs/README.md).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | uncontended latency, any-source any-tag included | at most 20 cycles | 15 cycles (every counted kind) | bench `test=latency` under the slice's sign-off |
-| sustained throughput | at least 0.9 events per cycle | 0.919 (release 1.0: 0.765) | bench `test=sustained` under the slice's sign-off |
-| clock, 1.19 GHz (840 ps), slice | setup and hold met in every mode and corner | setup +9.8 ps (SS), hold +13.1 ps (FF) | sign-off of slice run 35, SIGNOFF PASS |
-| clock, 1.19 GHz (840 ps), top | setup and hold met in every mode and corner | setup +15.3 ps (SS), hold +12.7 ps (FF) (release 1.0: +17.8, +6.6) | sign-off of top run R44 |
-| flat timing across both levels, ports included | met in func and shift, SS and FF | setup +3.7 ps (func, SS), hold +13.5 ps (FF); ports: setup +19.4 ps, hold +13.5 ps | `make flat-timing` |
-| idle over full-load standard-cell power | at most 15% | 1.59% (top 553.3 mW at TT in sign-off; release 1.0: 528.3 mW) | `make power-ratio` |
-| SLVT share of cells | at most 25% at each level | slice 12.71%, top 18.53% | `make vt-share` |
-| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.43% (sign-off); top 1.32% VDD, 1.21% VSS (own check); sign-off reads 6.36% on VDD and 6.60% on VSS at the top: **tool row** | sign-off of slice run 37, `make ir-top` |
-| slice outline | die at most 43,694 um2 (locked at RTL freeze) | 195.21 x 223.83 um, 43,693.9 um2 | sign-off of slice run 35 |
-| slice utilization | 54% planned at synthesis | 60.87% after the tree and repair (57.43% at release 1.0) | `make slice-utilization` |
-| slice cells | requirements' estimate 26,000; corrected plan 64,120 from release 1.1's structures (specification, section 12.4); locked size 52,000 | 64,120 at synthesis (63,928 logic; 53,122 at release 1.0), 70,928 placed, 880 hold buffers (685); sign-off's size check passes | sign-off of slice run 37 |
-| top's own cells | requirements' estimate 12,000; corrected plan 23,534 from release 1.1's structures (specification, section 12.4); locked size 24,000 | 23,534 at synthesis (23,530 logic; 17,671 at release 1.0), 33,230 placed, 1,647 hold buffers (1,173) | sign-off of top run R44 |
-| coverage | 90% of lines and branches | slice 99.49% / 99.60%, top 99.59% / 99.70% | sign-off of slice run 37 and top run R44 |
-| mutants | over all modules and in control logic: 26 of 30 and 14 of 20 at each level | slice 28 of 30 and 19 of 20; top 25 of 30 (**pending**) and 18 of 20 | sign-off of slice run 39 and top run R46 (commit f692e8d) |
-| bus plan against the routed top | every item, cycle count equal to the bench's latency | 447 of 447 items; cycle count 15 = bench | `make bus-plan` on top run R44 |
+| sustained throughput | at least 0.9 events per cycle after the specification's warm-up, every draw | 0.914 to 0.961 over 16 draws, two windows each (0.881 to 0.932 with twelve credits); the generated sustained case 0.951 (release 1.1: 0.919) | `make throughput`; bench `test=sustained` under the slice's sign-off |
+| clock, 1.19 GHz (840 ps), slice | setup and hold met in every mode and corner | setup +24.6 ps (SS), hold +13.6 ps (FF) | sign-off of slice run 45, SIGNOFF PASS |
+| clock, 1.19 GHz (840 ps), top | setup and hold met in every mode and corner | setup +11.6 ps (SS), hold +10.7 ps (TT) | sign-off of top run R58 |
+| flat timing across both levels, ports included | met in func and shift, SS and FF | setup +15.8 ps (func, SS), hold +12.4 ps (FF); ports: setup +34.5 ps, hold +12.7 ps | `make flat-timing` |
+| idle over full-load standard-cell power | at most 15% | 1.72% (top 559.6 mW at TT in sign-off) | `make power-ratio` |
+| SLVT share of cells | at most 25% at each level | slice 13.95%, top 18.30% | `make vt-share` |
+| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.25% (sign-off); top 1.41% VDD, 1.42% VSS (own check); sign-off reads 6.42% on VDD and 6.66% on VSS at the top: **tool row** | sign-off of slice run 45, `make ir-top` |
+| slice outline | die at most 43,694 um2 (locked at RTL freeze) | 195.21 x 223.83 um, 43,693.9 um2 | sign-off of slice run 45 |
+| slice utilization | 54% planned at synthesis | 61.36% after the tree and repair, spare cells included | `make slice-utilization` |
+| slice cells | requirements' estimate 26,000; corrected plan 64,120 from release 1.1's structures (specification, section 12.4); locked size 52,000 | 63,246 at synthesis (62,953 logic), 70,902 placed with 1,040 spare cells, 608 hold buffers; sign-off's size check passes | sign-off of slice run 45 |
+| top's own cells | requirements' estimate 12,000; corrected plan 23,534 from release 1.1's structures (specification, section 12.4); locked size 24,000 | 26,776 at synthesis (26,772 logic), 37,590 placed with 496 spare cells, 1,457 hold buffers; sign-off's size check passes | sign-off of top run R58 |
+| coverage | 90% of lines and branches | slice 99.49% / 99.60%, top 99.59% / 99.70% | sign-off of slice run 45 and top run R58 |
+| mutants | over all modules and in control logic: 26 of 30 and 14 of 20 at each level | slice 28 of 30 and 19 of 20; top 25 of 30 (**pending**) and 18 of 20 | sign-off of slice run 45 and top run R58 |
+| bus plan against the routed top | every item, cycle count equal to the bench's latency | 447 of 447 items; cycle count 15 = bench | `make bus-plan` on top run R58 |
 
 The IR-drop figures are conservative, because the slice's sign-off, whose
 power the top's own check also takes for each slice, adds the locked SRAM
@@ -148,10 +181,11 @@ power of 1.5 mW a macro on top of each SRAM's own Liberty power, where the
 requirements take 1.5 mW per macro.
 
 RTL freeze was declared at commit a8e12e4. Since then the spine and slice
-RTL changed once, for the sustained throughput goal (the early verdict,
-commit 1e443eb and its follow-ups, third attempt in
-`runs/throughput.rst`), after an independent review of the changed plan
-(findings T1 to T10). The slice keeps the outline fixed at the freeze, a
+RTL changed for the sustained throughput goal (the early verdict, commit
+1e443eb and its follow-ups, third attempt in `runs/throughput.rst`), after
+an independent review of the changed plan (findings T1 to T10), and again
+for the branch-6 wait and sixteen credits (commits d44a4d5, d3a0cc9 and
+097eab0). The slice keeps the outline fixed at the freeze, a
 die of 195.21 x 223.83 um with a core of 193.05 x 221.67 um; the top's die
 is 433.08 x 930.96 um.
 
@@ -174,8 +208,10 @@ e519108 with an empty HOME). `make signoff` took 102 minutes for release 1.1
 (slice run 37, top run R44, commit 50b4513) and 117 minutes for commit
 f692e8d (slice run 39, top run R46; 157 minutes at release 1.0, whose mutant
 proofs took the machine's memory to about 45 GB), and 130 minutes for the
-release 1.2 base at commit 6c84b97 (slice run 42, top run R49), with the
-flow of that commit, before the ECO joined it. A disk that fills stops a layout stage part way: one CI run
+release 1.2 base at commit 6c84b97 (slice run 42, top run R49), and 130
+minutes for commit 6881f98 (slice run 45, top run R58). A local `make ci`
+on a clean clone of commit 77b0ac1 with an empty HOME took 28.1 minutes
+beside that `make signoff`. A disk that fills stops a layout stage part way: one CI run
 failed so, at the copy of the slice's routed database with 2.2 GB left on
 the disk, and the same commit passed once old build folders were removed.
 
@@ -242,24 +278,30 @@ with pytest, and rumur for `make model`.
 Every miss stands in `signoff/pending` with its figure and cause.
 
 - Mutants at the top (function): 25 of 30 over all modules (bar 26), with
-  the control-logic draw passing (18 of 20). The five survivors (4, 10, 22,
-  25 and 27) change no output of the top in any cycle of any bench run
-  (`make mutant-diff`), and each is traced in `runs/mutants.rst` (release
-  1.1 draws) as out of reach of the ports; their proofs end undecided at
-  sign-off's time limit, which the configuration's `patience` does not
-  lengthen. Top control survivor 102, a lock of context 11, is caught by
-  the fourth section of `mutant_cases.txt`, which fills all twelve contexts
-  of slice 1.
-- Static IR drop at the top (`tool:` rows): sign-off 1.6d reads 6.36% on
-  VDD and 6.60% on VSS, joining each slice's current to its pins at one
-  node, again in the normal `make signoff` of commit f692e8d; `make ir-top`,
-  which spreads it along the pins, reads 1.32% and 1.21% (limit 1.5%). See
-  `runs/top_ir.rst`.
-- Weaknesses found and left as they are: under the views' constraints,
-  with no driving cell, the top reads hold -15.7 ps at SS at `ev_data` and
-  `res_ready` with an ideal input edge (integration notes, section 10, which
-  give the 20 ps that an integrator with a faster driver must keep); the slice engine's default
-  error case is not covered, since the spine never sends it.
+  the control-logic draw passing (18 of 20). The five survivors (6, 10, 22,
+  25 and 27) are the places and changes of release 1.1's survivors (there
+  4, 10, 22, 25 and 27). They change no output of the top in any cycle of
+  any bench run (`make mutant-diff`), and each is traced in
+  `runs/mutants.rst` (release 1.1 draws) as out of reach of the ports;
+  their proofs end undecided at sign-off's time limit, which the
+  configuration's `patience` does not lengthen.
+- Static IR drop at the top (`tool:` rows): sign-off 1.6d reads 6.42% on
+  VDD and 6.66% on VSS, joining each slice's current to its pins at one
+  node, in the normal `make signoff` of commit 6881f98; `make ir-top`,
+  which spreads it along the pins, reads 1.41% and 1.42% (limit 1.5%; 1.22%
+  and 1.25% before the reply queues grew). See `runs/top_ir.rst`.
+- Weaknesses found and left as they are:
+  - After 2,000 events of the mix from an empty block, in place of the
+    specification's warm-up, 5 of 16 draws fall below 0.9 events per cycle
+    in a window (worst 0.874), since a slice that holds few headers loses
+    cycles to its held candidate's source lock and to root settling,
+    which more credits do not reach (`runs/throughput.rst`).
+  - Under the views' constraints, with no driving cell, the top reads hold
+    -22.8 ps at SS at 35 event register endpoints with an ideal input edge
+    (integration notes, section 10, which give the 25 ps that an
+    integrator with a faster driver must keep).
+  - The slice engine's default error case is not covered, since the spine
+    never sends it.
 - Hold buffers: the slice's fell from 1,932 to 685 by stitching the scan
   chains by clock leaf, and the top's from 2,353 to 1,173 by taking the
   spine buses' surplus delay cells off; the rest of the top's are the

@@ -90,11 +90,14 @@ were routed from one placement and clock tree of the flow of R31.
 | top R55 | umq_top | tree stage used | +8.4 (tree stage) | 0 | +15.0 | - | - | - | wake without the op, event inputs' hold repair first; routing overlapped R54's, not used |
 | top R56 | umq_top | routed, GDS, sign-off slack, electrical | -9.8 (sign-off) | -0.010 | +10.1 | 0 | 0 (router) | - | R55 alone; spine path of weak cells; 7 scan enable pins at 0.375 ns |
 | top R57 | umq_top | routed, GDS, sign-off slack, electrical | +11.6 (sign-off) | 0 | +10.7 | 0 | 0 (router) | 26,652 synth cells | 77b0ac1: scan_en free in the routed repair, setup margin 30 ps; slack and electrical PASS |
+| slice 45 | umq_slice | routed, GDS, full sign-off (`make signoff`) | +24.6 (sign-off) | 0 | +13.6 FF | 0 | 0 (deck) | 63,246 synth cells, 70,902 placed (1,040 spare), 608 hold buffers, 13.95% SLVT, 61.36% | 6881f98, DEF identical to slice run 44 (md5 8b447303); **SIGNOFF PASS**; 15 of 15 steps pass in 130 min |
+| top R58 | umq_top | routed, GDS, full sign-off (`make signoff`) | +11.6 (sign-off) | 0 | +10.7 TT | 0 | 0 (deck) | 26,776 synth cells, 37,590 placed (496 spare), 1,457 hold buffers, 18.30% SLVT | 6881f98, DEF identical to R57 (md5 3992c6dc); SIGNOFF OPEN on mutants (25 of 30) and ir (6.42% / 6.66%, tool rows); own IR 1.41% / 1.42%, bus plan 447 of 447; hand-off read-back 30 of 30 |
 
 Records: [slice placement](slice_placement.rst), [top placement](top_placement.rst),
 [slice clock tree and route](slice_route.rst), [top clock tree and route](top_route.rst),
 [top against the bus plan](top_bus_plan.rst),
 [throughput](throughput.rst), [branch-6 wait and sixteen credits](sixteen_credits.rst), [release 1.1](release11.rst), [release 1.2](release12.rst), [size](size.rst), [mutants](mutants.rst), [hold buffers](hold_buffers.rst), [top IR drop](top_ir.rst), [make signoff](final_signoff.rst). Sign-off excerpts, written by
-`scripts/report_excerpt.py` from each run's report: [slice run 38](signoff_umq_slice.txt)
+`scripts/report_excerpt.py` from each run's report: [slice run 45](signoff_slice45.txt)
+and [top run R58](signoff_top58.txt), from the normal `make signoff` of commit 6881f98, and [slice run 38](signoff_umq_slice.txt)
 and [top run R45](signoff_umq_top.txt), from the release run of commit 790c2ae (release11.rst). `signoff.csv` holds the figures that
-`signoff run --record` wrote in the normal `make signoff` of commit 6c84b97 (the release 1.2 base, slice run 42 and top run R49).
+`signoff run --record` wrote in the normal `make signoff` of commit 6881f98 (slice run 45 and top run R58).
