@@ -59,9 +59,12 @@ Both levels are laid out again in the frozen slice outline (slice run 35,
 top run R43, `runs/release11.rst`). The slice's timing repair now takes
 SLVT cells, and its design repair runs once more after the timing repair
 at global routing. The top's flow repairs the event inputs' hold for the
-hand-off views, keeping 15 ps of setup. The sustained run holds **0.919
-events per cycle** (0.765 at release 1.0) and the uncontended latency stays
-15 cycles.
+hand-off views, keeping 15 ps of setup. The generated sustained case read
+0.919 events per cycle (0.765 at release 1.0), but other draws of the same
+mix fell below 0.9: with twelve credits and the branch-6 wait, which moved
+no figure of eight draws by 0.001, sixteen draws read 0.881 to 0.932, eight
+of them below 0.9 in a window (see Branch-6 wait and sixteen credits
+below). The uncontended latency stays 15 cycles.
 
 **Release 1.1 is commit 790c2ae. The design is not signed off.** One `make
 signoff RELEASE=1` ran on a fresh clone of it with an empty `build/`,
