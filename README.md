@@ -213,8 +213,9 @@ f692e8d (slice run 39, top run R46; 157 minutes at release 1.0, whose mutant
 proofs took the machine's memory to about 45 GB), and 130 minutes for the
 release 1.2 base at commit 6c84b97 (slice run 42, top run R49), and 130
 minutes for commit 6881f98 (slice run 45, top run R58). A local `make ci`
-on a clean clone of commit 77b0ac1 with an empty HOME took 28.1 minutes
-beside that `make signoff`. A disk that fills stops a layout stage part way: one CI run
+on a clean clone with an empty HOME passed 8 of 8 steps in 17.9 minutes at
+commit 34b886e, and in 28.1 minutes at commit 77b0ac1 beside that `make
+signoff`. A disk that fills stops a layout stage part way: one CI run
 failed so, at the copy of the slice's routed database with 2.2 GB left on
 the disk, and the same commit passed once old build folders were removed.
 
